@@ -207,6 +207,17 @@ Geometry registers hold a 16-bit value in bits 15:0 and read 0 above it.
      - RW
      - 512
      - bits 9:0 pixel count, 1 to 512
+   * - 0x005
+     - INFO
+     - RO
+     - design
+     - bits 7:0 solver contexts C, bits 11:8 ``CORDIC_STAGES``
+   * - 0x006
+     - SOLVE_CYCLES
+     - RO
+     - 0
+     - cycles of the last solve, from its start until every delay table is
+       complete
    * - 0x010 to 0x013
      - PROBE_X0, PROBE_Y0, PROBE_DX, PROBE_DY
      - RW
@@ -333,9 +344,9 @@ Partition ports
 ---------------
 
 Every partition port is registered at the partition boundary. Partition P
-is instance ``u_partition_P``. The partition has no identity of its own:
-its elements are defined by the element positions that the top writes into
-it.
+is instance ``u_partition_P``. The four instances are identical. The top
+writes each one's index and element positions into its configuration at the
+start of every position.
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +463,9 @@ Configuration space
        PARENT_SLOWNESS, GRAIN_TILT
    * - 0x011D
      - pixel count (1 to 512)
+   * - 0x011E
+     - partition index (0 to 3), which decides the owner of the firing
+       element
    * - 0x1000 to 0x1FFF
      - delay table, read only: {pixel[8:0], element[2:0]} in bits 11:0,
        the delay in bits 15:0 of the read data
