@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Each fault below was shown with
+a failing case. The plan was then fixed, and every row names the test or
+run that covers the fix. Rows S1 to S3 come from a second review of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The chains of a context issue in adjacent slots a and a+1, so both
+       results are in only at a+L+1, while the first chain's next wedge
+       pass would issue at a+L. Three stalled loops a delay give 76 to 78
+       cycles a delay and about 446,000 cycles a position.
+     - serious
+     - Loop period 2C of at least the pass latency plus one; the wedge
+       bound moves in the second chain's return cycle.
+     - Bench ``FIGURE delay_cycles`` at most 72; solver assertion that no
+       slot is empty in steady state; delays bit-exact against the model.
+   * - R2
+     - With C contexts the last batch idles 72 (C ceil(4096/C) - 4096)
+       cycles, 864 at C = 13, against 688 spare cycles a position.
+     - serious
+     - Shot 0's capture starts once the last batch has issued; its sum
+       waits for complete delay tables.
+     - Full-position run at most 430,000 cycles; assertion that no sum
+       starts while a solver is busy.
+   * - R3
+     - A core reset between the core's acknowledge and the host dropping
+       ``reg_req`` clears the acknowledge. The request runs again and the
+       next read returns the previous address's data.
+     - serious
+     - The core side of the handshake is reset by ``host_rst_n`` alone; a
+       request that meets a core reset waits and runs once.
+     - Bench run ``resets``: core reset and host reset at each handshake
+       phase, and an access in the first cycle after each reset.
+   * - R4
+     - The ``rst_n`` retiming registers become scan flops. The alternating
+       shift pattern toggles every partition's reset and chains 8 to 31
+       unload zeros.
+     - serious
+     - Reset registers and synchronizers stay out of the chains; in test
+       mode every reset net comes straight from ``core_rst_n``.
+     - Scan shift simulation of every chain on the final netlist;
+       sign-off crossings in shift and capture.
+   * - R5
+     - BIST started during a solve: ``A_MEN`` is high in the cycle before
+       ``A_BIST_EN`` rises, and the march overwrites the tables mid-run.
+     - serious
+     - Start accepted only while no position runs and egress has drained;
+       wrappers hold both enables low a cycle either side of a change of
+       ``A_BIST_EN``.
+     - Bench run ``bist``: start while busy (refused) and idle (passes);
+       BIST on the final netlist.
+   * - R6
+     - ``A_BIST_CLK`` left unclocked makes every BIST access a
+       no-operation, and BIST fails on a good die.
+     - serious
+     - ``A_BIST_CLK`` tied to the ``A_CLK`` net in each wrapper; the
+       insertion cap covers 36 SRAM clock pins.
+     - Bench run ``bist`` on RTL and netlists; insertion-delay script over
+       all 36 pins.
+   * - R7
+     - Group 4's last shift edge at 32 ns and a capture at 40 ns leave 8 ns
+       for paths closed at 10 ns, and about 7 ns for ``scan_en`` to fall.
+     - serious
+     - One dead 40 ns period with every scan clock low, in which
+       ``scan_en`` falls, before the capture pulse.
+     - Capture-mode timing in sign-off and flat timing; bench run ``scan``
+       follows the protocol.
+   * - R8
+     - One broadcast BIST address aliases in the 256- and 512-word macros:
+       address 256 overwrites word 0 of the slowness table.
+     - moderate
+     - Each macro and its compare are enabled only below its depth.
+     - Bench run ``bist`` on good memories.
+   * - R9
+     - The pixel count is read live by egress. Changed while frame N
+       streams, it cuts the frame short or loses ``image_tlast``.
+     - moderate
+     - Frame registers latched per position; each image buffer keeps its
+       own count.
+     - Bench run ``registers``: FRAME changed while a frame streams.
+   * - R10
+     - No resync rule for the echo stream. A core reset at beat 1,001 makes
+       ingress take an odd beat as beat 0, and every later shot slips.
+     - moderate
+     - Shots counted from the first beat; a misplaced or missing
+       ``echo_tlast`` marks the shot bad and ingress resyncs on the next.
+     - Bench runs ``resets`` (core reset mid-shot) and ``errors`` (early
+       and missing ``echo_tlast``).
+   * - R11
+     - A host write to the slowness table during a solve takes the single
+       port in a path-pass cycle, and the delay no longer matches.
+     - minor
+     - Writes to the slowness table, frame and geometry registers are
+       refused while a position runs, with a sticky error bit.
+     - Bench run ``registers``.
+   * - R12
+     - Sign-off's utilisation_pct counts the SRAMs (74.6% for the layout
+       that the plan calls 53%).
+     - moderate
+     - The project's figure (cells over core less SRAM area) binds; the
+       sign-off figure is reported beside it.
+     - Floorplan check script in CI; README targets table.
+   * - R13
+     - The die height had no margin: at 13 or 14 CORDIC stages the
+       partition passes 1,124 um and a 2.5 mm die does not close.
+     - moderate
+     - Partition height set from the first synthesis; outline fixed at
+       RTL freeze.
+     - First synthesis cell and area count in runs/; floorplan check.
+   * - R14
+     - Host-side flops on a small tree of their own join group 0. Shift
+       edges come 5.5 ns apart, and capture needs about 2.5 ns of hold
+       padding.
+     - moderate
+     - In test mode the host-side flops hang on the balanced group-0 tree.
+     - Edge-separation script over the earliest and latest flop of each
+       group; capture hold in flat timing.
+   * - S1
+     - Shots carry no element number. If a bad shot is not counted, later
+       shots are summed with the wrong transmit delays; if it is counted
+       and is shot 0, the initializing write is skipped and the frame adds
+       to an old one.
+     - serious
+     - A bad shot uses up its element and its place among the 32; the
+       first shot summed overwrites; a position with none gives zeros.
+     - Bench run ``errors`` (cases ``bad8`` with shot 0 bad, and
+       ``zero8``); the reference model implements the rule.
+   * - S2
+     - In capture the five scan clocks come from five tester channels. A
+       200 ps channel skew breaks a hold path between groups that sign-off
+       passes with 50 ps of uncertainty.
+     - serious
+     - In capture every group is clocked from ``scan_clk_top`` through the
+       test clock multiplexers, switched by ``scan_en`` while all clocks
+       are low.
+     - Capture-mode timing from one clock; bench run ``scan``.
+   * - S3
+     - A position or a slowness write accepted while BIST owns the SRAMs
+       is lost without an error.
+     - serious
+     - While BIST runs, START and table writes are refused with sticky
+       bits and ``echo_tready`` stays low.
+     - Bench run ``bist``.
