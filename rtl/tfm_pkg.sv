@@ -3,4 +3,8 @@ package tfm_pkg;
   // micro-rotations of each vectoring cordic
   localparam int CORDIC_STAGES = 12;
 
+  // delay solver pass latency, issue to bracket update, and its contexts
+  localparam int SOLVER_LATENCY = (CORDIC_STAGES + 1) / 2 + 11;
+  localparam int SOLVER_CONTEXTS = (SOLVER_LATENCY + 2) / 2;
+
 endpackage
