@@ -1,7 +1,7 @@
 package tfm_pkg;
 
   // micro-rotations of each vectoring cordic
-  localparam int CORDIC_STAGES = 12;
+  localparam int CORDIC_STAGES = 10;
 
   // delay solver pass latency, issue to bracket update, and its contexts
   localparam int SOLVER_LATENCY = (CORDIC_STAGES + 1) / 2 + 11;
