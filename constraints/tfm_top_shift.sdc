@@ -1,0 +1,59 @@
+create_clock -name scan_clk_top -period 40.0 -waveform {0.0 20.0} [get_ports scan_clk_top]
+create_clock -name scan_clk_p0 -period 40.0 -waveform {8.0 28.0} [get_ports scan_clk_p0]
+create_clock -name scan_clk_p1 -period 40.0 -waveform {16.0 36.0} [get_ports scan_clk_p1]
+create_clock -name scan_clk_p2 -period 40.0 -waveform {24.0 44.0} [get_ports scan_clk_p2]
+create_clock -name scan_clk_p3 -period 40.0 -waveform {32.0 52.0} [get_ports scan_clk_p3]
+set scan_clocks [get_clocks scan_clk_*]
+set_clock_uncertainty -setup 1.20 $scan_clocks
+set_clock_uncertainty -hold 0.05 $scan_clocks
+
+# the clock muxes pass the scan clocks and the resets bypass their synchronizers in test mode
+set_case_analysis 1 [get_ports test_mode]
+# shift, in which every scan flop takes its scan input and each partition runs on its own scan clock
+set_case_analysis 1 [get_ports scan_en]
+
+# the tester holds the functional clocks low in this mode
+set_case_analysis 0 [get_ports {core_clk host_clk}]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+
+# scan chains, data launched on the falling edge at the tester
+foreach {clock first count} {scan_clk_top 0 8 scan_clk_p0 8 6 scan_clk_p1 14 6 scan_clk_p2 20 6 scan_clk_p3 26 6} {
+    set outside [at_mean_arrival $clock]
+    set last [expr {$first + $count - 1}]
+    set chain_in {}
+    set chain_out {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend chain_in "scan_in\[$bit\]"
+        lappend chain_out "scan_out\[$bit\]"
+    }
+    set_input_delay {*}$outside -clock_fall -max 2.0 [get_ports $chain_in]
+    set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports $chain_in]
+    set_output_delay {*}$outside -max 10.0 [get_ports $chain_out]
+    set_output_delay {*}$outside -min 0.0 [get_ports $chain_out]
+}
+
+# functional ports, held by the tester against group 0
+set top_outside [at_mean_arrival scan_clk_top]
+set data_inputs [get_ports {echo_tdata[*] echo_tvalid echo_tlast image_tready reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$top_outside -max 10.0 $data_inputs
+set_input_delay {*}$top_outside -min 0.0 $data_inputs
+set data_outputs [get_ports {echo_tready image_tdata[*] image_tvalid image_tlast reg_ack reg_rdata[*]}]
+set_output_delay {*}$top_outside -max 10.0 $data_outputs
+set_output_delay {*}$top_outside -min 0.0 $data_outputs
+
+# resets
+set_input_delay {*}$top_outside 0.0 [get_ports {core_rst_n host_rst_n}]
+# core_rst_n drives every reset pin straight in test mode and stays high while the chains shift, and host_rst_n
+# reaches only its synchronizers, so assertion is bounded as a wire and never checked against a scan edge
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+# the tester releases the resets at least one scan period before the first shift edge
+set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]

@@ -1,0 +1,51 @@
+ifndef FLOW_COMMON_MK
+FLOW_COMMON_MK = 1
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# kit views, from the platform where it has them, as sign-off reads them
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$1/$2) $(KIT_DIR)/sg13g2_sram/$1/$2)
+sram_lef = $(foreach size,$1,$(call kit_view,lef,RM_IHPSG13_1P_$(size)_c2_bm_bist.lef))
+sram_lib = $(foreach size,$1,$(call kit_view,lib,RM_IHPSG13_1P_$(size)_c2_bm_bist_$(SRAM_CORNER_$2).lib))
+RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+
+# cells that neither synthesis nor repair may pick
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+SCAN_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+SYNTH_DONT_USE = $(DONT_USE) $(SCAN_CELLS)
+
+# synthesis settings of both levels
+SYNTH_SDC_tfm_partition = constraints/tfm_partition_func.sdc
+SYNTH_MACRO_LIBS_tfm_partition = $(call sram_lib,1024x64 256x32,slow)
+SYNTH_SDC_tfm_top ?= constraints/tfm_top_func.sdc
+SYNTH_MACRO_LIBS_tfm_top ?= $(call sram_lib,512x32,slow)
+SYNTH_BLACKBOXES_tfm_top ?= tfm_partition
+
+# the source files and include folders of a level, from its design file
+DESIGNS_DIR ?= designs
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2], [])))' $(DESIGNS_DIR)/$1.json $2)
+design_files = $(call design_list,$1,files)
+design_includes = $(call design_list,$1,inc)
+
+# write the sums of files $2 and the words $3 into $1, and touch it only when they change
+stamp = mkdir -p $(dir $1) && { md5sum $2 && echo '$3'; } > $1.new \
+	&& if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+.PHONY: FORCE synth-partition synth-top
+FORCE:
+
+synth-partition: build/tfm_partition/synth.v
+synth-top: build/tfm_top/synth.v
+
+endif

@@ -1,0 +1,10 @@
+source flow/common/libraries.tcl
+read_db $::env(STAGE_INPUT).odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_RC)
+
+estimate_parasitics -placement
+write_timing_model -library_name tfm_partition_$::env(CORNER) $::env(STAGE_OUTPUT)_$::env(CORNER).lib
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT).lef
+}
