@@ -325,8 +325,9 @@ Resets
        and BIST stop, the frames in accumulation and in egress are lost,
        ``echo_tready`` and ``image_tvalid`` stay low, registers return to
        the values above. SRAM contents are kept. A shot in progress ends
-       bad, and ingress waits for the next ``echo_tlast`` before it counts
-       a new shot. A register access that has not completed waits, and
+       bad, and ingress drops beats up to the next ``echo_tlast`` before it
+       counts a new shot. The one flop that remembers an interrupted shot
+       is reset by ``host_rst_n`` only, so it survives a core reset. A register access that has not completed waits, and
        runs exactly once after the reset ends; one that completed is not
        repeated.
    * - ``host_rst_n`` alone
