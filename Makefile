@@ -1,0 +1,45 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+-include tools/tools.mk
+-include flow/partition.mk
+-include flow/top.mk
+
+.PHONY: ci model-test cases cases-check bench mutants early position layout-checks
+
+# what CI runs
+ci: model-test cases-check bench layout-checks early
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# generated cases must equal what the model writes now
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/gen_cases.py --out build/cases-check
+	diff -r tests/cases build/cases-check --exclude=floorplan_bad
+
+bench:
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff-bench/tfm_top
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff-bench/tfm_partition
+
+mutants:
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only mutants --out build/signoff-mutants/tfm_top
+
+# placement of both levels with their checks; the damaged copy must fail
+layout-checks: place-partition eqcheck-partition place-top check-floorplan
+	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
+		echo "the floorplan check passed a damaged layout"; exit 1; \
+	else \
+		echo "the floorplan check failed the damaged layout, as it must"; \
+	fi
+
+early: place-partition place-top
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --early build/tfm_partition/placed.def --out build/signoff-early/tfm_partition
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --early build/tfm_top/placed.def --out build/signoff-early/tfm_top

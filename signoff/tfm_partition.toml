@@ -1,0 +1,46 @@
+include = "signoff/tfm_partition.limits.toml"
+design = "designs/tfm_partition.json"
+
+[files]
+synth = "build/tfm_partition/synth.v"
+def = "build/tfm_partition/final.def"
+gds = "build/tfm_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfm_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfm_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tfm_partition_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the image buffers of the top, which the bench around this level needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+[power]
+workload = "test=workload"
+
+# the top keeps 65% of the period on each side of a registered boundary
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
