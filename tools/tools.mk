@@ -39,7 +39,7 @@ pnr_stage = $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $2 $1 > /dev/null
 # the placed partition against its rtl, with scan held off and the chain outputs taken off both.
 # the checker refuses a linked path and inputs in its own folder, so it runs in the real folder.
 PARTITION_EQUIVALENCE = build/tfm_partition/eqcheck
-eqcheck-partition: build/tfm_partition/placed.def
+equivalence-partition: build/tfm_partition/placed.def
 	rm -rf $(PARTITION_EQUIVALENCE)
 	mkdir -p $(PARTITION_EQUIVALENCE)/in
 	$(SYNTH) ref --top tfm_partition $(addprefix --lib ,$(CELL_LIB_slow) $(SYNTH_MACRO_LIBS_tfm_partition)) \
@@ -51,4 +51,4 @@ eqcheck-partition: build/tfm_partition/placed.def
 		sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck/partition.yaml > $(PARTITION_EQUIVALENCE)/job.yaml
 	cd $$(realpath $(PARTITION_EQUIVALENCE)) && $(EQUIVALENCE) --config job.yaml
 
-.PHONY: eqcheck-partition
+.PHONY: equivalence-partition
