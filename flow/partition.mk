@@ -34,6 +34,32 @@ global_place_settings = PLACE_DENSITY=$(PARTITION_PLACE_DENSITY)
 scan_stitch_settings = SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)"
 placed_settings =
 
+# the late stages time both corners. The platform's 1024x64 views give the read data's capacitance
+# limit in farads, which no wire meets, so these stages read the kit's own memory views
+kit_sram_lib = $(foreach size,$1,$(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(SRAM_CORNER_$2).lib)
+corner_libs = $(CELL_LIB_$1) $(call kit_sram_lib,$(PARTITION_MACROS),$1)
+late_env = FLOW_LIBS="$(call corner_libs,slow)" FLOW_FAST_LIBS="$(call corner_libs,fast)"
+
+PARTITION_CTS_MAX_SKEW = 0.2
+PARTITION_SETUP_MARGIN = 0.1
+PARTITION_HOLD_MARGIN = 0.1
+PARTITION_ANTENNA_MARGIN = 30
+PARTITION_ROUTE_SEED = 0
+PARTITION_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# the kit's rules are nominal, and its other rule sets lie 12% either side in capacitance
+PARTITION_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
+
+cts_settings = $(late_env) CTS_MAX_SKEW=$(PARTITION_CTS_MAX_SKEW) \
+	SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+global_route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
+	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(PARTITION_ANTENNA_MARGIN)
+route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
+	ROUTE_SEED=$(PARTITION_ROUTE_SEED) RC_RULES=$(RC_RULES)
+final_settings = $(late_env) FILL_CELLS="$(PARTITION_FILL_CELLS)" RC_RULES=$(RC_RULES) \
+	SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_BUILD)/tfm_partition
+
 # each stage starts from the database of the one before: $(call partition_stage,STAGE,INPUT)
 define partition_stage
 $(PARTITION_BUILD)/$1.def: $(PARTITION_BUILD)/$1.sum
@@ -51,22 +77,59 @@ $(eval $(call partition_stage,scan_swap,pdn.def))
 $(eval $(call partition_stage,global_place,scan_swap.def))
 $(eval $(call partition_stage,scan_stitch,global_place.def))
 $(eval $(call partition_stage,placed,scan_stitch.def))
+$(eval $(call partition_stage,cts,placed.def))
+$(eval $(call partition_stage,global_route,cts.def))
+$(eval $(call partition_stage,route,global_route.def))
+$(eval $(call partition_stage,final,route.def))
+
+# detailed routing is the one stage that pays for more threads
+$(PARTITION_BUILD)/route.def: private PNR_THREADS = 8
+
+# the routed layout with the cells' and memories' own layouts
+PARTITION_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach size,$(PARTITION_MACROS),$(call kit_view,gds,RM_IHPSG13_1P_$(size)_c2_bm_bist.gds))
+# the memories hold placeholder cells with no layout
+PARTITION_GDS_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge.py
+	@echo "layout stream $@"
+	@$(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
+		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/gds.log 2>&1 \
+		|| { tail -5 $(PARTITION_BUILD)/gds.log; exit 1; }
+
+$(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/partition/picture.tcl
+	@echo "picture $@"
+	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
+	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl \
+	> $(PARTITION_BUILD)/routed_picture.log 2>&1
 
 $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def flow/partition/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl > $(PARTITION_BUILD)/picture.log 2>&1
 
-# block views for the top, one session for each corner
-$(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/placed.def flow/partition/abstract.tcl
+# block views for the top, from the routed layout, one session for each corner
+$(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/final.def flow/partition/abstract.tcl
 	@echo "timing view $*"
-	@$(partition_env) FLOW_LIBS="$(CELL_LIB_$*) $(call sram_lib,$(PARTITION_MACROS),$*)" TIMING_VIEW=1 CORNER=$* \
-	STAGE_INPUT=$(PARTITION_BUILD)/placed STAGE_OUTPUT=$(PARTITION_BUILD)/tfm_partition \
+	@$(partition_env) FLOW_LIBS="$(call corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
+	STAGE_INPUT=$(PARTITION_BUILD)/final STAGE_OUTPUT=$(PARTITION_BUILD)/tfm_partition \
 	$(call pnr_stage,flow/partition/abstract.tcl,$(PARTITION_BUILD)/abstract_$*.log)
 
 $(PARTITION_BUILD)/tfm_partition.lef: $(PARTITION_BUILD)/tfm_partition_slow.lib
+$(PARTITION_BUILD)/final.v $(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).spef): $(PARTITION_BUILD)/final.def
 
-.PHONY: floorplan-partition place-partition abstract-partition
+PARTITION_VIEWS = $(PARTITION_BUILD)/tfm_partition.lef $(PARTITION_BUILD)/final.v \
+	$(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).lib $(PARTITION_BUILD)/tfm_partition_$(corner).spef)
+
+.PHONY: floorplan-partition place-partition route-partition gds-partition views-partition abstract-partition signoff-partition
 floorplan-partition: $(PARTITION_BUILD)/pdn.def
 place-partition: $(PARTITION_BUILD)/placed.def $(PARTITION_BUILD)/placed.png
-abstract-partition: $(PARTITION_BUILD)/tfm_partition.lef $(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).lib)
+route-partition: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/routed.png
+gds-partition: $(PARTITION_BUILD)/final.gds
+views-partition: $(PARTITION_VIEWS)
+abstract-partition: views-partition
+
+signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS)
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --out build/signoff/tfm_partition

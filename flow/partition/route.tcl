@@ -1,0 +1,17 @@
+set ::clock_tree_built 1
+source flow/common/open_corners.tcl
+
+# detailed route
+set_routing_layers -signal Metal2-Metal5
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed $::env(ROUTE_SEED) \
+  -output_drc $::env(STAGE_OUTPUT)_drc.rpt
+
+# repair on extracted wires, which keeps hold margin into the memories
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RC_RULES)] \
+  -route_args [list -or_seed $::env(ROUTE_SEED) -output_drc $::env(STAGE_OUTPUT)_drc.rpt]
+source flow/common/supplies.tcl
+check_antennas -report_file $::env(STAGE_OUTPUT)_antennas.rpt
+detailed_route -check_only -output_drc $::env(STAGE_OUTPUT)_drc.rpt
+
+source flow/common/save_stage.tcl
