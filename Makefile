@@ -33,7 +33,7 @@ mutants:
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only mutants --out build/signoff-mutants/tfm_top
 
 # placement of both levels with their checks; the damaged copy must fail
-layout-checks: place-partition eqcheck-partition place-top check-floorplan
+layout-checks: place-partition equivalence-partition place-top check-floorplan
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
 		echo "the floorplan check passed a damaged layout"; exit 1; \
 	else \
