@@ -144,3 +144,348 @@ slowness at θ = i 360/256 degrees with the CORDIC gain (1.64676) folded in,
 and its slope is the difference to the next entry, wrapping at 255. With
 weld_a the delays run from about 170 to 580 samples, and about 97% of the
 sample indices of a full frame fall below 1,024.
+
+Testbench
+---------
+
+The testbench ``tfm_tb`` (``tb/tfm_tb.sv``) instantiates ``tfm_top`` as
+``dut`` and drives nothing but its ports, so the same bench runs on the RTL
+and on the netlists. It overrides no parameter and reads only the case
+files, and a missing or short case file fails the run. Each run is chosen
+with ``+test=NAME``, and ``+period_ns`` sets the ``core_clk`` period.
+``host_clk`` has a 40 ns period with its first rising edge at 3.7 ns, so
+that the two domains drift against each other. The scan clocks stay low
+outside the scan run.
+
+Inputs change a tenth of a core period (4 ns on the host side) after the
+rising edge, and outputs are sampled on the falling edge, so that no result
+depends on the order of events inside a time step. Resets are asserted and
+released 0.3 core periods (11 ns on the host side) after a rising edge.
+Both resets are asserted together at power-up, and nothing is judged until
+they have acted.
+
+The bench consists of the following parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Behaviour
+   * - Echo source
+     - Sends a queue of bursts built from the echo test pattern: good
+       shots, shots with an early ``echo_tlast``, shots without one and
+       the extra beats that end them. A beat stays on the bus until it is
+       taken, and gaps of random length can be put between beats. The
+       source can be held before a given beat of a given shot.
+   * - Image sink
+     - Drives ``image_tready`` at random with a set probability and checks
+       that ``image_tdata`` and ``image_tlast`` hold until a beat is
+       taken.
+   * - Register agent
+     - Runs the four-phase handshake with a time-out and checks that
+       ``reg_rdata`` is 0 after a write. The reset runs drive the
+       handshake directly.
+   * - Monitors
+     - Check that ``echo_tready`` and ``image_tvalid`` are low during core
+       reset, that ``reg_ack`` is low during host reset and that
+       ``echo_tready`` is low while BIST runs or no position runs.
+   * - Watchdog
+     - Ends a run after 4 ms of simulated time (1 ms for the shot and scan
+       runs, 8 ms for the full position).
+
+A run passes when its last line is ``BENCH PASS``. Every failed check
+prints a line starting with ``BENCH FAIL`` and the simulated time.
+
+Runs
+~~~~
+
+The last column names the findings of the design review that a run covers.
+The eight runs take about 9 s together on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - Two solves of N1 and 2 N1 pixels from ``solve40``'s geometry, with
+       8 N1 a multiple of C, and ``FIGURE delay_cycles``. Then the
+       ``solve40`` solve, whose start and end are printed as
+       ``FIGURE solve_start_ns`` and ``FIGURE solve_end_ns`` to bound the
+       power window, and its 1,280 delays read back through
+       DELAY_INDEX and DELAY_DATA. The echo source offers beats
+       throughout. None may be taken before the last batch of a solve,
+       and some must be taken before the solve ends. Each position is
+       ended by a core reset.
+     - R1, R2, delay-solve power workload
+   * - ``+test=frame``
+     - ``frame8`` with a solve and 32 shots with random gaps, bit-exact
+       frame and ``image_tlast`` under random back-pressure, all 256
+       delays, SOLVE_CYCLES, the current shot in STATUS in shots 7 and 20,
+       no capture before the previous sum has read the echo banks, ERROR
+       clear at the end.
+     - frame contract, R1
+   * - ``+test=shot``
+     - FRAME = 512, START with REUSE, front end always valid.
+       ``FIGURE shot_cycles`` is the longer of the two intervals between
+       the first taken beats of shots 0, 1 and 2. Each capture must take
+       2,048 consecutive cycles, and the sum and control overhead between
+       two shots must stay within 4 N + 104 cycles.
+     - shot budget
+   * - ``+test=scan``
+     - Shift of 300 and 60 cycles with the staggered scan clocks and an
+       alternating pattern on all 32 chains, the dead period with
+       ``scan_en`` falling, one capture pulse. Then, in capture mode with
+       ``scan_clk_top`` running alone, the engine is reset and a SLOWNESS
+       entry is written and read back, which needs the clocks of the top,
+       the host side and partition 0. Last the engine is reset in func
+       mode and must answer register accesses. The values on ``scan_out``
+       are not checked.
+     - R7, scan-shift power workload
+   * - ``+test=bist``
+     - BIST_START during a solve is refused. From idle BIST passes with
+       BIST_DONE set, BIST_FAIL clear and BIST_STATUS 0. During BIST a
+       START, SLOWNESS, FRAME and geometry writes and SLOWNESS and
+       DELAY_DATA reads are refused, and ``echo_tready`` stays low.
+       BIST_START with a frame waiting in egress is refused. After the
+       slowness table is reloaded, ``frame8`` runs and matches.
+     - R5, R6, R8
+   * - ``+test=resets``
+     - A host reset at six points of the handshake, each followed by a
+       read in the first cycle after release that must return the right
+       register. A core reset held under a request (the access waits and
+       runs once), during the crossing of a START and after its
+       acknowledge (the START is not repeated). A core reset at beat 1,001
+       of shot 5, after which registers are back at reset values, the
+       SRAM contents are kept and the rest of the shot is dropped through
+       its ``echo_tlast``, so that the next position's frame matches. A
+       host reset in mid-shot of that position, and a core reset with a
+       frame in egress, which discards the rest of the frame.
+     - R3, R10
+   * - ``+test=errors``
+     - ``bad8`` with an early ``echo_tlast`` in shot 0 and a missing one
+       in shot 13, under random gaps and back-pressure: BAD_SHOT, the
+       current shot after the resync, and the frame. ``zero8`` with four
+       kinds of bad shot gives a frame of zeros.
+     - R10, bad-shot rules
+   * - ``+test=registers``
+     - Reset values, the bits that each register keeps, unused addresses,
+       writes to read-only registers, the FRAME limits (0 and 513
+       refused), write-1-to-clear, START with BIST_START, REUSE alone.
+       During a solve, SLOWNESS, geometry and FRAME writes and SLOWNESS
+       and DELAY_DATA reads are refused and leave the values unchanged.
+       Two positions fill both image buffers while egress is held, with
+       the front end always valid and the shot spacing bounded as in the
+       shot run. FRAME is changed while the first frame waits, a third
+       START is refused, and the frames come out with 8 and 3 pixels.
+     - R9, R11
+
+The long run ``+test=position`` is not part of the regular bench. It runs
+``full512`` (a full solve and 32 shots of 512 pixels), checks the frame and
+the delays of every 37th pixel in each partition, and prints
+``FIGURE position_cycles``, counted from the START write to the first
+offered image beat. It takes about 5 s.
+
+Figures
+~~~~~~~
+
+The RTL figures below were taken at ``CORDIC_STAGES`` = 10, with nine
+solver contexts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - RTL
+   * - ``delay_cycles``
+     - workload
+     - 72
+     - 72
+   * - ``shot_cycles``
+     - shot
+     - 4,200
+     - 4,106
+   * - ``position_cycles``
+     - position
+     - about 430,000
+     - 426,292
+
+``delay_cycles`` is (T2 - T1) / (8 (N2 - N1)) for the SOLVE_CYCLES values
+T1 and T2 of the two solves. Because both solves are whole batches, the
+tail of the last batch and the pipeline drain cancel. The bench prints the
+figures and leaves their limits to the sign-off goals.
+
+Every SOLVE_CYCLES value that the bench reads must lie between 576 N and
+72 C ceil(8 N / C) + 2 C + 100 cycles, that is whole batches plus a drain
+shorter than the loop period and a margin for the start of the solve.
+
+Not covered by the bench: the scan chains themselves, a BIST run on a
+faulty memory (no faulty SRAM model exists), the collision of a
+write-1-to-clear with a new error in the same cycle, and clock-domain
+crossings, which the sign-off checks.
+
+Project checks
+--------------
+
+The sign-off command does not shift the scan chains, start the design from
+unknown values, time the chip flat across both levels or measure the scan
+clock edges. The project's own checks below cover these and the
+full-position cycle count. Each one runs from make, writes under
+``build/checks/`` and fails when it cannot run to the end, so that a
+missing file, a parse error, a tool error or a time-out never reads as a
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Limit
+   * - Scan shift and capture
+     - ``scan-sim-partition``, ``scan-sim-top``, ``scan-sim-chip``
+     - every chain delivers its input after exactly its length, and
+       nothing unknown after capture
+   * - Four-state reset
+     - ``reset-check``
+     - no control output unknown or floating after reset
+   * - Flat timing
+     - ``flat-timing``
+     - no negative setup or hold slack in any mode at either corner
+   * - Insertion delay
+     - ``insertion-delay``
+     - at most 5.1 ns from ``core_clk`` to every flop and to all 36 SRAM
+       clock pins
+   * - Scan edge separation
+     - ``edge-separation``
+     - at least 6 ns between the active edges of any two groups
+   * - Full position
+     - ``position``
+     - ``position_cycles`` at most 430,000
+
+``make project-checks`` runs all of them, and ``make project-checks-bad``
+runs each against its damaged input and fails unless every check refuses
+it. The netlists come from the layout stage that ``CHECK_STAGE`` names
+(``placed`` until both levels are routed, then ``final``), and
+``CHECK_STAGE_tfm_partition`` or ``CHECK_STAGE_tfm_top`` set one level
+alone. ``CHECK_NETLIST_<level>`` and ``CHECK_SPEF_<level>_<corner>`` name
+other files.
+
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_chains.py`` traces every chain in the netlist from
+``scan_in[i]`` through buffers, inverters and scan flops to
+``scan_out[i]``, through the partition instances at the chip level, and
+fails on a fork, a loop or a chain that ends at another output. The
+lengths it finds drive the testbench ``tests/scan_sim/tfm_scan_tb.sv``,
+which runs the gate netlist in four states with the kit's cell models and
+SRAM models. A small harness connects the bench to the partition or to the
+chip, and at the top level alone ``tests/scan_sim/tfm_partition_stub.sv``
+stands in for the partitions with its outputs held low.
+
+The bench asserts ``test_mode`` and ``scan_en``, pulses the resets with
+the clocks low, and shifts an alternating pattern and then a random one
+through every chain, each for the longest chain plus 16 cycles. At the
+chip level the five scan clocks rise at 0, 8, 16, 24 and 32 ns of the
+40 ns period, and the partition alone has its one clock. Data changes on
+the falling edge of its group's clock. From cycle L - 1 on, the output of
+a chain of length L must equal its input of L - 1 cycles before. The bench
+then follows the shift-to-capture protocol once, with a dead period in
+which ``scan_en`` falls, one ``scan_clk_top`` pulse and a dead period in
+which it rises, and unloads the captured state while it loads a new
+random pattern. No captured bit may be unknown.
+
+The SRAM models start at zero in this run, because the memories are never
+written in test mode and their read registers would otherwise capture
+unknowns. Every flop still starts unknown.
+
+``make scan-sim-bad`` applies ``tests/cases/scan_sim_bad/damage.sed`` to a
+copy of the partition netlist, which ties the scan enable of its first
+scan flop low, and expects that chain to fail.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/reset_check/tfm_reset_tb.sv`` holds every input of ``tfm_top``
+and of a separate ``tfm_partition`` at a known value, asserts both resets
+for 12 core cycles with the clocks running, releases them and then samples
+the controls on 64 falling edges of ``core_clk``. The controls are
+``echo_tready``, ``image_tvalid``, ``image_tlast`` and ``reg_ack`` at the
+chip, and ``ctrl_solve_busy``, ``ctrl_solve_issued``, ``ctrl_sum_busy``,
+``ctrl_sum_released``, ``partial_valid``, ``tx_delay_out_valid``,
+``cfg_rvalid`` and ``bist_fail`` at the partition. The check runs on the
+RTL, on the synthesized netlists and on the netlists of ``CHECK_STAGE``,
+in four states with the kit's cell models.
+
+``make reset-check-bad`` runs the netlists with ``+damage=core_reset``,
+which never asserts ``core_rst_n``, and expects unknown controls.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` reads the top's netlist and the partition's,
+links the chip, reads the top's parasitics and the partition's once for
+each of ``u_partition_0`` to ``u_partition_3``, and then the top's
+constraints of one mode. It runs one session for each of the modes func,
+shift and capture at the slow corner (cells at 1.08 V and 125 C) and the
+fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C), and reports the
+worst and total negative setup and hold slack. While a level is only
+placed, its parasitics are estimated from its placement and the clocks
+stay ideal, as the output says.
+
+``make flat-timing-bad`` times func mode at the slow corner with
+``tests/cases/flat_timing_bad/damage.tcl``, which adds 7 ns of setup
+uncertainty to ``core_clk``, and expects negative setup slack.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``scripts/insertion_delay.tcl`` loads the flat chip in func mode at the
+slow corner with propagated clocks and takes the latest arrival of
+``core_clk``, late derate included, at every flop clock pin and at the
+``A_CLK`` and ``A_BIST_CLK`` pins of all 18 SRAMs. It prints the latest
+and earliest arrival and the five latest pins for flops and memories. It
+fails above 5.1 ns, with fewer than 36 memory clock pins, with no flop, or
+with a flop clock pin that no clock reaches. Flops on ``host_clk`` are
+left out.
+
+``make insertion-delay-bad`` adds 5.2 ns of source latency to
+``core_clk`` with ``tests/cases/insertion_delay_bad/damage.tcl`` and
+expects all 36 memory clock pins above the limit.
+
+Scan edge separation
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/edge_separation.tcl`` loads the flat chip in shift mode with
+propagated clocks at each corner. Group 0 holds the top's flops, the host
+side included, and group N + 1 the flops of ``u_partition_N``. Every flop
+must be clocked by its group's scan clock. For each group the check takes
+the earliest and latest rising-edge arrival, waveform included, and
+measures from the latest edge of each group to the earliest edge of the
+next, and from group 4 to group 0 one period later.
+
+``make edge-separation-bad`` adds 3 ns of source latency to
+``scan_clk_p1`` with ``tests/cases/edge_separation_bad/damage.tcl``, which
+leaves group 2 less than 6 ns before group 3, and expects that pair to
+fail at the slow corner.
+
+Full position
+~~~~~~~~~~~~~
+
+``make position`` builds the testbench on the RTL with the options of the
+sign-off build and the kit's SRAM models, runs ``+test=position`` and
+checks with ``scripts/check_figure.py`` that the run ends in ``BENCH
+PASS`` and prints ``FIGURE position_cycles`` exactly once, at most
+430,000. The two kit cells that the RTL instantiates, ``sg13g2_slgcp_1``
+and ``sg13g2_mux2_2``, come from ``scripts/liberty_models.py``, which
+writes a model of every cell of the kit's typical Liberty file from its
+functions and its flip-flop and latch groups. The clock gates, which
+Liberty gives as a state table, are written out by hand in that script.
+The script fails when a required cell has no model.
+
+``make position-bad`` copies the run's log twice, once with the figure
+raised to 430,001 and once without it, and expects the check to refuse
+both.
