@@ -1,0 +1,9 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
+sizing-1,tfm_partition,synthesis,,,,,,316800,550994f,CORDIC_STAGES 12: 18693 cells (18023 without buffers and ties)
+sizing-2,tfm_partition,synthesis,,,,,,305222,5601a4d,CORDIC_STAGES 10: 17997 cells (17397 without buffers and ties)
+sizing-2,tfm_top,synthesis,,,,,,127455,5601a4d,partitions as black boxes: 6920 cells (6470 without buffers and ties)
+place-1,tfm_partition,placement,0.577,0.000,,,,385600,550994f,die 1650.24 x 907.20 at 12 stages; 64% utilization after scan and repair fails the 53% target
+place-2,tfm_partition,placement,0.304,0.000,,,,373083,c4555bc,die 1650.24 x 971.46 at 10 stages; 52.9% utilization
+route-1,tfm_partition,cts,0.845,0.000,0.102,,,,815938a,insertion 1.03 to 1.22 ns; skew 0.197 ns
+route-1,tfm_partition,global route,0.647,0.000,0.076,0,,,815938a,
+route-1,tfm_partition,detailed route,0.530,0.000,0.121,0,0,,815938a,589 hold buffers in post-route repair; 0 antenna violations
