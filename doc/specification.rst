@@ -195,8 +195,10 @@ The rotation constants A(i) = round(atan(2^-i) * 65536 / (2 pi)) are:
      - 3
      - 1
 
-``CORDIC_STAGES`` is 12 (accepted range 10 to 14). It changes the delays in
+``CORDIC_STAGES`` is 10, chosen within the accepted range of 10 to 14 so
+that the partition comes nearest its planned size. It changes the delays in
 their last bits, the pass latency and the flop count, never the throughput.
+Each CORDIC pipeline stage performs two micro-rotations.
 
 Segment times
 ~~~~~~~~~~~~~
@@ -360,5 +362,10 @@ Sizes
      - 3 x 263,946 + 49,488 = 841,326 um2
    * - Planned cells
      - about 17,000 a partition, 11,000 in the top
+   * - Pass latency L
+     - ceil(``CORDIC_STAGES`` / 2) + 11 cycles, 16 at 10 stages
    * - Contexts C
-     - ceil((L + 1) / 2) for pass latency L
+     - ceil((L + 1) / 2), 9 at 10 stages
+   * - Solve of 512 pixels
+     - 456 batches of 648 cycles, 295,488 cycles, of which 576 are the
+       idle slots of the last batch

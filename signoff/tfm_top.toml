@@ -39,8 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+# the delay-solve phase of the workload run, between the figures it prints
 [power]
 workload = "test=workload"
+from_ns = "solve_start_ns"
+to_ns = "solve_end_ns"
 
 [[timing.port]]
 name = "scan_in*"
