@@ -7,8 +7,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include tools/tools.mk
 -include flow/partition.mk
 -include flow/top.mk
+-include flow/checks.mk
 
-.PHONY: ci model-test cases cases-check bench mutants early position layout-checks
+.PHONY: ci model-test cases cases-check bench early layout-checks
 
 # what CI runs
 ci: model-test cases-check bench layout-checks early
@@ -23,14 +24,11 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r tests/cases build/cases-check --exclude=floorplan_bad
+	diff -r tests/cases build/cases-check --exclude="*_bad"
 
 bench:
-	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff-bench/tfm_top
-	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff-bench/tfm_partition
-
-mutants:
-	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only mutants --out build/signoff-mutants/tfm_top
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench/tfm_top
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench/tfm_partition
 
 # placement of both levels with their checks; the damaged copy must fail
 layout-checks: place-partition equivalence-partition place-top check-floorplan

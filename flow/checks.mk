@@ -1,0 +1,201 @@
+include flow/common/common.mk
+include tools/sim.mk
+include tools/checks.mk
+
+PYTHON ?= python3
+CHECKS_BUILD = build/checks
+
+# the layout stage under check, for each level
+CHECK_STAGE ?= final
+CHECK_STAGE_tfm_partition ?= $(CHECK_STAGE)
+CHECK_STAGE_tfm_top ?= $(CHECK_STAGE)
+CHECK_NETLIST_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).v
+CHECK_NETLIST_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).v
+CHECK_NETLISTS = $(CHECK_NETLIST_tfm_top) $(CHECK_NETLIST_tfm_partition)
+
+# parasitics: the routed level's own extraction, or else an estimate from the stage's placement
+check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter final,$(CHECK_STAGE_$1)),build/$1/$1_$2.spef,$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
+CHECK_DATABASE_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).odb
+CHECK_DATABASE_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).odb
+
+# flat timing is ideal until the top has its clock tree
+CHECK_FLAT_CLOCKS ?= $(if $(filter placed,$(CHECK_STAGE_tfm_top)),ideal,propagated)
+
+KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_CELL_LIBERTY = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_MACROS = 1024x64 256x32 512x32
+sram_model = $(foreach size,$1,$(call kit_view,verilog,RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
+SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(call sram_model,$(CHECK_MACROS))
+check_sram_lib = $(foreach size,$1,$(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(SRAM_CORNER_$2).lib)
+check_libs = $(CELL_LIB_$1) $(call check_sram_lib,$(CHECK_MACROS),$1)
+
+INSERTION_LIMIT = 5.1
+SEPARATION_LIMIT = 6.0
+POSITION_LIMIT = 430000
+
+.PHONY: project-checks project-checks-bad scan-sim scan-sim-partition scan-sim-top scan-sim-chip scan-sim-bad \
+	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
+	edge-separation edge-separation-bad position position-bad check-parasitics
+
+project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position
+
+# each damaged input must make its check fail
+project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad
+
+# must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
+expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
+		echo "$1 passed a damaged input"; exit 1; \
+	elif grep -q -E '$3' $2; then \
+		echo "$1 failed on its damaged input, as it must:"; grep -m3 -E '$3' $2 | sed 's/^/  /'; \
+	else \
+		echo "$1 failed, but not with '$3'"; tail -5 $2; exit 1; \
+	fi
+
+# scan shift through every chain: $(call scan_sim,NAME,TOP,CHAINS,GROUPS,NETLISTS,HARNESS,MORE FILES)
+define scan_sim
+	@mkdir -p $(CHECKS_BUILD)/scan_$1
+	@$(PYTHON) scripts/scan_chains.py --top $2 --chains $3 --out $(CHECKS_BUILD)/scan_$1/chains.txt $5 \
+		> $(CHECKS_BUILD)/scan_$1/chains.log; status=$$?; tail -1 $(CHECKS_BUILD)/scan_$1/chains.log; exit $$status
+	@printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) $(KIT_CELL_MODELS) $5 $7 tests/scan_sim/$6 tests/scan_sim/tfm_scan_tb.sv \
+		> $(CHECKS_BUILD)/scan_$1/files.f
+	@start=$$(date +%s); \
+	$(call sim_run,$(CHECKS_BUILD)/scan_$1/files.f,tfm_scan_tb,$(CHECKS_BUILD)/scan_$1/sim.log,$(SIM_GATE_OPTIONS) \
+		$(SIM_ZERO_MEMORIES) +chains=$(CHECKS_BUILD)/scan_$1/chains.txt +groups=$4); \
+	status=$$?; \
+	grep -E '^SCAN (PASS|FAIL)' $(CHECKS_BUILD)/scan_$1/sim.log | head -8; \
+	echo "scan $1: $$(($$(date +%s) - start)) s"; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_$1/sim.log
+endef
+
+scan-sim: scan-sim-partition scan-sim-top scan-sim-chip
+
+scan-sim-partition:
+	$(call scan_sim,partition,tfm_partition,6,1,$(CHECK_NETLIST_tfm_partition),scan_partition.sv)
+
+# the top alone, with the partitions held quiet
+scan-sim-top:
+	$(call scan_sim,top,tfm_top,8,5,$(CHECK_NETLIST_tfm_top),scan_chip.sv,tests/scan_sim/tfm_partition_stub.sv)
+
+scan-sim-chip:
+	$(call scan_sim,chip,tfm_top,32,5,$(CHECK_NETLISTS),scan_chip.sv)
+
+# the partition with tests/cases/scan_sim_bad/damage.sed applied to a copy of its netlist
+scan-sim-bad:
+	@$(call expect_failure,scan-sim-damaged,$(CHECKS_BUILD)/scan_bad.log,SCAN FAIL)
+
+.PHONY: scan-sim-damaged
+scan-sim-damaged:
+	@mkdir -p $(CHECKS_BUILD)/scan_damaged
+	@sed -f tests/cases/scan_sim_bad/damage.sed $(CHECK_NETLIST_tfm_partition) > $(CHECKS_BUILD)/scan_damaged/partition.v
+	@! cmp -s $(CHECK_NETLIST_tfm_partition) $(CHECKS_BUILD)/scan_damaged/partition.v
+	$(call scan_sim,damaged,tfm_partition,6,1,$(CHECKS_BUILD)/scan_damaged/partition.v,scan_partition.sv)
+
+# four-state reset of the chip and a lone partition: $(call reset_check,NAME,DESIGN FILES,PLUSARGS)
+define reset_check
+	@mkdir -p $(CHECKS_BUILD)/reset
+	@printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) $(KIT_CELL_MODELS) $2 tests/reset_check/tfm_reset_tb.sv \
+		> $(CHECKS_BUILD)/reset/$1.f
+	@$(call sim_run,$(CHECKS_BUILD)/reset/$1.f,tfm_reset_tb,$(CHECKS_BUILD)/reset/$1.log,$(SIM_GATE_OPTIONS) $3); \
+	status=$$?; \
+	grep -m4 -E '^RESET (PASS|FAIL)|RESET FAIL' $(CHECKS_BUILD)/reset/$1.log | sed 's/^/$1: /'; \
+	[ $$status -eq 0 ] && grep -q '^RESET PASS' $(CHECKS_BUILD)/reset/$1.log
+endef
+
+reset-check:
+	$(call reset_check,rtl,$(call design_files,tfm_top))
+	$(call reset_check,synth,build/tfm_top/synth.v build/tfm_partition/synth.v)
+	$(call reset_check,layout,$(CHECK_NETLISTS))
+
+# the damage leaves core_rst_n high from power-up
+reset-check-bad:
+	@$(call expect_failure,reset-check-damaged,$(CHECKS_BUILD)/reset_bad.log,RESET FAIL)
+
+.PHONY: reset-check-damaged
+reset-check-damaged:
+	$(call reset_check,damaged,$(CHECK_NETLISTS),+damage=core_reset)
+
+# estimated parasitics of a placed level
+$(CHECKS_BUILD)/parasitics/%_estimated.spef: FORCE
+	@mkdir -p $(dir $@)
+	@CHECK_LIBS="$(call check_libs,slow)" CHECK_DATABASE=$(CHECK_DATABASE_$*) CHECK_RC=$(RC_SCRIPT) CHECK_SPEF=$@ \
+	$(call pnr_check,scripts/placement_parasitics.tcl,$(CHECKS_BUILD)/parasitics/$*.log) \
+	|| { tail -5 $(CHECKS_BUILD)/parasitics/$*.log; exit 1; }
+
+check_parasitics = $(filter $(CHECKS_BUILD)/parasitics/%,$(call check_spef,tfm_top,slow) $(call check_spef,tfm_partition,slow))
+check-parasitics: $(check_parasitics)
+
+# one flat session: $(call flat_session,SCRIPT,MODE,CORNER,CLOCKS,LOG,DAMAGE)
+flat_session = CHECK_LIBS="$(call check_libs,$3)" \
+	CHECK_TOP_NETLIST=$(CHECK_NETLIST_tfm_top) CHECK_PARTITION_NETLIST=$(CHECK_NETLIST_tfm_partition) \
+	CHECK_TOP_SPEF=$(call check_spef,tfm_top,$3) CHECK_PARTITION_SPEF=$(call check_spef,tfm_partition,$3) \
+	CHECK_SDC=constraints/tfm_top_$2.sdc CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_CLOCKS=$(strip $4) DAMAGE=$6 \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SEPARATION_LIMIT=$(SEPARATION_LIMIT) \
+	$(call pnr_check,$1,$5)
+
+FLAT_MODES = func shift capture
+FLAT_CORNERS = slow fast
+
+# one session with its summary, in a recipe that keeps status: $(call flat_step,SCRIPT,MODE,CORNER,CLOCKS,LOG,LINES)
+flat_step = { $(call flat_session,$1,$2,$3,$4,$5,$(DAMAGE)) || status=1; grep -E '$(strip $6)' $5 || tail -3 $5; };
+
+flat-timing: check-parasitics
+	@mkdir -p $(CHECKS_BUILD)/flat_timing
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,scripts/flat_timing.tcl,$(mode),$(corner),\
+		$(CHECK_FLAT_CLOCKS),$(CHECKS_BUILD)/flat_timing/$(mode)_$(corner).log,^(mode|parasitics|(func|shift|capture) |PASS|FAIL)))) \
+	exit $$status
+
+flat-timing-bad:
+	@$(call expect_failure,flat-timing FLAT_MODES=func FLAT_CORNERS=slow DAMAGE=tests/cases/flat_timing_bad/damage.tcl,$(CHECKS_BUILD)/flat_timing_bad.log,FAIL flat timing func slow: negative setup)
+
+insertion-delay: check-parasitics
+	@mkdir -p $(CHECKS_BUILD)/insertion_delay
+	@status=0; \
+	$(call flat_step,scripts/insertion_delay.tcl,func,slow,propagated,$(CHECKS_BUILD)/insertion_delay/func_slow.log,\
+		^(mode|parasitics|core_clk|flops|memories|  |only|no flop|[0-9]+ clock pins|PASS|FAIL)) \
+	exit $$status
+
+insertion-delay-bad:
+	@$(call expect_failure,insertion-delay DAMAGE=tests/cases/insertion_delay_bad/damage.tcl,$(CHECKS_BUILD)/insertion_delay_bad.log,memories: .* 36 of 36 above)
+
+edge-separation: check-parasitics
+	@mkdir -p $(CHECKS_BUILD)/edge_separation
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_step,scripts/edge_separation.tcl,shift,$(corner),propagated,\
+		$(CHECKS_BUILD)/edge_separation/shift_$(corner).log,^(mode|parasitics|group|u_|PASS|FAIL))) \
+	exit $$status
+
+edge-separation-bad:
+	@$(call expect_failure,edge-separation FLAT_CORNERS=slow DAMAGE=tests/cases/edge_separation_bad/damage.tcl,$(CHECKS_BUILD)/edge_separation_bad.log,group 2 to group 3: .* below)
+
+# the sign-off bench's long run on the rtl
+POSITION_BUILD = $(CHECKS_BUILD)/position
+POSITION_FILES = $(POSITION_BUILD)/cells.v $(SRAM_MODELS) $(call design_files,tfm_top) \
+	$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tfm_top.json"))["bench"]["files"]))')
+
+position:
+	@mkdir -p $(POSITION_BUILD)
+	@$(PYTHON) scripts/liberty_models.py --liberty $(KIT_CELL_LIBERTY) --out $(POSITION_BUILD)/cells.v \
+		--require sg13g2_slgcp_1 sg13g2_mux2_2
+	@$(call sim_build,$(POSITION_BUILD)/obj,tfm_tb,$(POSITION_FILES),$(POSITION_BUILD)/build.log) \
+		|| { tail -5 $(POSITION_BUILD)/build.log; exit 1; }
+	@start=$$(date +%s); \
+	$(call sim_bench,$(POSITION_BUILD)/obj,$(POSITION_BUILD)/run.log,+test=position +period_ns=10); \
+	status=$$?; \
+	echo "position run: $$(($$(date +%s) - start)) s, exit $$status"; \
+	$(PYTHON) scripts/check_figure.py --log $(POSITION_BUILD)/run.log --figure position_cycles --max $(POSITION_LIMIT) \
+		&& [ $$status -eq 0 ]
+
+# the run's own log, damaged in two ways: the figure raised past the limit, and the figure missing
+position-bad:
+	@test -f $(POSITION_BUILD)/run.log || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) position
+	@sed 's/^FIGURE position_cycles .*/FIGURE position_cycles $(shell expr $(POSITION_LIMIT) + 1)/' \
+		$(POSITION_BUILD)/run.log > $(POSITION_BUILD)/run_over.log
+	@grep -v '^FIGURE position_cycles' $(POSITION_BUILD)/run.log > $(POSITION_BUILD)/run_missing.log
+	@for log in run_over run_missing; do \
+		if $(PYTHON) scripts/check_figure.py --log $(POSITION_BUILD)/$$log.log --figure position_cycles \
+			--max $(POSITION_LIMIT); then \
+			echo "the position check passed $$log.log"; exit 1; \
+		fi; \
+	done; \
+	echo "the position check failed both damaged logs, as it must"
