@@ -47,3 +47,13 @@ input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock and reset are selected at the top, so test mode changes nothing inside it; the port keeps the test controls of both levels alike"
+
+[[allow]]
+what = "unread_input"
+names = ["tx_delay_in_valid"]
+reason = "the sum takes the broadcast transmit delay in a fixed cycle of its lock-step schedule; the valid is read only by an assertion of the RTL"

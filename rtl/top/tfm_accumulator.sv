@@ -1,6 +1,7 @@
 module tfm_accumulator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [75:0] partial_sum,
   input  logic [3:0]  partial_valid,
@@ -118,12 +119,13 @@ module tfm_accumulator (
   end
 
   // checks
+  // they are off in test mode, where the partitions' outputs carry shifted scan data
   // lint takes the reset that disables the checks for a synchronous use
   /* verilator lint_off SYNCASYNCNET */
-  partials_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  partials_aligned: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (|partial_valid) |-> (&partial_valid));
 
-  pixel_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  pixel_spacing: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     partial_valid[0] |-> !($past(partial_valid[0], 1) || $past(partial_valid[0], 2) || $past(partial_valid[0], 3)));
   /* verilator lint_on SYNCASYNCNET */
 

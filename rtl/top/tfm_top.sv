@@ -281,6 +281,7 @@ module tfm_top (
   tfm_accumulator u_accumulator (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .test_mode(test_mode),
     .partial_sum(partial_sum),
     .partial_valid(partial_valid),
     .sum_start(sum_start),
