@@ -7,3 +7,4 @@ place-2,tfm_partition,placement,0.304,0.000,,,,373083,c4555bc,die 1650.24 x 971.
 route-1,tfm_partition,cts,0.845,0.000,0.102,,,,815938a,insertion 1.03 to 1.22 ns; skew 0.197 ns
 route-1,tfm_partition,global route,0.647,0.000,0.076,0,,,815938a,
 route-1,tfm_partition,detailed route,0.530,0.000,0.121,0,0,,815938a,589 hold buffers in post-route repair; 0 antenna violations
+signoff-1,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,815938a,FAIL: structure gatesim mutants record; 25 checks passed incl. timing in every mode and corner drc lvs ir (0.053%)
