@@ -3,6 +3,9 @@ PNR = laypnr
 EQUIVALENCE = eqcheck
 SIMULATOR = poppy
 
+# router commands of its own, sourced by the layout stages
+export ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
+
 SYNTH_THREADS = 8
 PNR_THREADS = 4
 
