@@ -68,7 +68,7 @@ $(PARTITION_BUILD)/$1.def: $(PARTITION_BUILD)/$1.sum
 	$$(call pnr_stage,flow/partition/$1.tcl,$(PARTITION_BUILD)/$1.log)
 
 $(PARTITION_BUILD)/$1.sum: $(PARTITION_BUILD)/$2 FORCE
-	@$$(call stamp,$$@,$(PARTITION_BUILD)/$2 flow/partition/$1.tcl $$(wildcard flow/common/*.tcl) $$(partition_constraints),$$(partition_env) $$($1_settings))
+	@$$(call stamp,$$@,$(PARTITION_BUILD)/$2 flow/partition/$1.tcl $$(wildcard flow/common/*.tcl) $$(wildcard tools/hooks/*.tcl) $$(partition_constraints),$$(partition_env) $$($1_settings))
 endef
 
 $(eval $(call partition_stage,floorplan,synth.v))

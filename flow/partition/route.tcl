@@ -6,10 +6,8 @@ set_routing_layers -signal Metal2-Metal5
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed $::env(ROUTE_SEED) \
   -output_drc $::env(STAGE_OUTPUT)_drc.rpt
 
-# repair on extracted wires, which keeps hold margin into the memories
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RC_RULES)] \
-  -route_args [list -or_seed $::env(ROUTE_SEED) -output_drc $::env(STAGE_OUTPUT)_drc.rpt]
+# timing repair on the routed wires
+source $::env(ROUTED_REPAIR_HOOK)
 source flow/common/supplies.tcl
 check_antennas -report_file $::env(STAGE_OUTPUT)_antennas.rpt
 detailed_route -check_only -output_drc $::env(STAGE_OUTPUT)_drc.rpt
