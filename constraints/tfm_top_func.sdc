@@ -13,7 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 # the tester holds the scan clocks low in functional mode
 set_case_analysis 0 [get_ports {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the timing views leave out the driver, which their user times on its own side
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95

@@ -3,9 +3,22 @@ include flow/common/common.mk
 TOP_BUILD = build/tfm_top
 TOP_MACROS = 512x32
 
-# partition views, from the placed partition
-TOP_PARTITION_LEF ?= build/tfm_partition/tfm_partition.lef
-TOP_PARTITION_LIB ?= build/tfm_partition/tfm_partition_slow.lib
+# views of the routed partition
+TOP_PARTITION_BUILD ?= build/tfm_partition
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_BUILD)/tfm_partition.lef
+top_partition_lib = $(TOP_PARTITION_BUILD)/tfm_partition_$1.lib
+TOP_PARTITION_LIB ?= $(call top_partition_lib,slow)
+TOP_PARTITION_GDS ?= $(TOP_PARTITION_BUILD)/final.gds
+TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(foreach corner,slow typ fast,$(call top_partition_lib,$(corner))) $(TOP_PARTITION_GDS)
+
+# the top reads the partition's views as they stand, and each stage's sum holds their content, so building
+# the top never reruns a partition stage. TOP_REBUILD_PARTITION=1 brings the views up to date first
+ifeq ($(TOP_REBUILD_PARTITION),1)
+top_partition_prerequisites = $(TOP_PARTITION_VIEWS)
+endif
+
+# synthesis times the partition by its slow view
+SYNTH_MACRO_LIBS_tfm_top = $(call sram_lib,$(TOP_MACROS),slow) $(TOP_PARTITION_LIB)
 
 # outline and keep-outs, derived in doc/floorplan.rst
 TOP_DIE_WIDTH = 3400.00
@@ -32,6 +45,7 @@ top_env = \
 	FLOW_LIBS="$(CELL_LIB_slow) $(call sram_lib,$(TOP_MACROS),slow) $(TOP_PARTITION_LIB)" \
 	FLOW_RC=$(RC_SCRIPT) \
 	FLOW_SDC=constraints/tfm_top_func.sdc \
+	MODE_SDCS="$(foreach mode,func shift capture,constraints/tfm_top_$(mode).sdc)" \
 	FLOW_DONT_USE="$(DONT_USE) $(SCAN_CELLS)" \
 	MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
 
@@ -45,15 +59,38 @@ top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
 top_placed_settings =
 
+# the late stages time both corners
+top_corner_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_lib,$1)
+top_late_env = FLOW_LIBS="$(call top_corner_libs,slow)" FLOW_FAST_LIBS="$(call top_corner_libs,fast)"
+
+TOP_CTS_MAX_SKEW = 0.2
+TOP_SETUP_MARGIN = 0.1
+TOP_HOLD_MARGIN = 0.15
+TOP_ANTENNA_MARGIN = 30
+TOP_ROUTE_SEED = 0
+TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+TOP_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+TOP_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
+
+top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+top_global_route_settings = $(top_late_env) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
+top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP_RC_RULES)
+top_final_settings = $(top_late_env) FILL_CELLS="$(TOP_FILL_CELLS)" RC_RULES=$(TOP_RC_RULES) \
+	SPEF_SCALES="$(TOP_SPEF_SCALES)" VIEW_STEM=$(TOP_BUILD)/tfm_top
+
 # each stage starts from the database of the one before: $(call top_stage,STAGE,INPUT,INPUT FILE)
+top_stage_inputs = $(TOP_PARTITION_LEF) $(foreach corner,slow fast,$(call top_partition_lib,$(corner)))
 define top_stage
 $(TOP_BUILD)/$1.def: $(TOP_BUILD)/$1.sum
-	$$(top_env) $$(top_$1_settings) STAGE_INPUT=$(TOP_BUILD)/$2 STAGE_OUTPUT=$(TOP_BUILD)/$1 \
+	@echo "layout stage $1"
+	@$$(top_env) $$(top_$1_settings) STAGE_INPUT=$(TOP_BUILD)/$2 STAGE_OUTPUT=$(TOP_BUILD)/$1 \
 	$$(call pnr_stage,flow/top/$1.tcl,$(TOP_BUILD)/$1.log)
 
-$(TOP_BUILD)/$1.sum: $(TOP_BUILD)/$3 $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) FORCE
-	@$$(call stamp,$$@,$(TOP_BUILD)/$3 $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) flow/top/$1.tcl \
-	$$(wildcard flow/common/*.tcl) $$(wildcard constraints/tfm_top_*.sdc),$$(top_$1_settings))
+$(TOP_BUILD)/$1.sum: $(TOP_BUILD)/$3 $$(top_partition_prerequisites) FORCE
+	@$$(call stamp,$$@,$(TOP_BUILD)/$3 $$(top_stage_inputs) flow/top/$1.tcl flow/top/modes.tcl \
+	$$(wildcard flow/common/*.tcl) $$(wildcard constraints/tfm_top_*.sdc),$$(top_env) $$(top_$1_settings))
 endef
 
 $(eval $(call top_stage,floorplan,synth,synth.v))
@@ -62,14 +99,63 @@ $(eval $(call top_stage,scan_swap,pdn,pdn.def))
 $(eval $(call top_stage,global_place,scan_swap,scan_swap.def))
 $(eval $(call top_stage,scan_stitch,global_place,global_place.def))
 $(eval $(call top_stage,placed,scan_stitch,scan_stitch.def))
+$(eval $(call top_stage,cts,placed,placed.def))
+$(eval $(call top_stage,global_route,cts,cts.def))
+$(eval $(call top_stage,route,global_route,global_route.def))
+$(eval $(call top_stage,final,route,route.def))
+
+# detailed routing is the one stage that pays for more threads
+$(TOP_BUILD)/route.def: private PNR_THREADS = 8
+
+# the routed layout with the cells' and memories' own layouts and the routed partition
+TOP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach size,$(TOP_MACROS),$(call kit_view,gds,RM_IHPSG13_1P_$(size)_c2_bm_bist.gds))
+# the memories hold placeholder cells with no layout
+TOP_GDS_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
+	@echo "layout stream $@"
+	@$(PYTHON) flow/common/gds_merge.py --def $(TOP_BUILD)/final.def --out $@ \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TOP_LEFS) --gds $(TOP_GDS) --blocks $(TOP_PARTITION_GDS) \
+		--allow-empty '$(TOP_GDS_EMPTY)' > $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/gds.log; exit 1; }
+
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.def $(top_partition_prerequisites) FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py,$(TOP_GDS) $(TOP_GDS_EMPTY))
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-.PHONY: floorplan-top place-top
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	@echo "picture $@"
+	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=4.0 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
+
+# hand-off views from the routed layout, one session for each corner
+$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/final.def flow/top/abstract.tcl
+	@echo "timing view $*"
+	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
+	STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/tfm_top \
+	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
+
+$(TOP_BUILD)/tfm_top.lef: $(TOP_BUILD)/tfm_top_slow.lib
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).spef): $(TOP_BUILD)/final.def
+
+TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc \
+	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/tfm_top_$(corner).spef)
+
+.PHONY: floorplan-top place-top route-top gds-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/routed.png
+gds-top: $(TOP_BUILD)/final.gds
+views-top: $(TOP_VIEWS)
+
+# timing, limits and clocks of the routed top, without the long checks
+signoff-top-quick: $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/tfm_top.toml -j 6 --only slack,electrical,clocks --out build/signoff-top-quick
 
 # floorplan and scan targets of both levels, from their placed databases: $(call floorplan_check,LEVEL,DATABASE,LOG,SETTINGS)
 floorplan_check = ( LEVEL=$1 DATABASE=$2 $4 $(call pnr_stage,scripts/check_floorplan.tcl,$3) ); \

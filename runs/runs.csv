@@ -8,3 +8,9 @@ route-1,tfm_partition,cts,0.845,0.000,0.102,,,,815938a,insertion 1.03 to 1.22 ns
 route-1,tfm_partition,global route,0.647,0.000,0.076,0,,,815938a,
 route-1,tfm_partition,detailed route,0.530,0.000,0.121,0,0,,815938a,589 hold buffers in post-route repair; 0 antenna violations
 signoff-1,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,815938a,FAIL: structure gatesim mutants record; 25 checks passed incl. timing in every mode and corner drc lvs ir (0.053%)
+top-route-1,tfm_top,synthesis,-2.204,-37.267,,,,127204,47015de,partition timed by its slow view; estimate with fan-out wires over the whole die; 6908 cells
+top-route-1,tfm_top,placement,0.736,0.000,,,,173137,47015de,ideal clocks; func with test controls free
+top-route-1,tfm_top,cts,2.141,0.000,0.151,,,175356,47015de,tree over func shift capture; top flops 2.54 to 2.75 ns; partition clk pins 1.21 to 1.55 ns
+top-route-1,tfm_top,global route,2.063,0.000,0.110,0,,178809,47015de,361 diodes beside gates driven by partition outputs
+top-route-1,tfm_top,detailed route,1.950,0.000,0.116,0,0,178880,47015de,extracted; hold margin 0.15 (0.10 left 0.067 at sign-off)
+top-route-1,tfm_top,sign-off quick,2.040,0.000,0.089,0,0,178880,47015de,PASS slack electrical clocks; flat timing PASS; insertion at most 2.75 ns

@@ -44,6 +44,45 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 workload = "test=workload"
 from_ns = "solve_start_ns"
 to_ns = "solve_end_ns"
+# three supply taps a rail on each of the north and south sides of the TopMetal2 ring
+sources.VDD = [["TopMetal2", 566.67, 2396.84], ["TopMetal2", 1700.00, 2396.84], ["TopMetal2", 2833.33, 2396.84], ["TopMetal2", 566.67, 7.24], ["TopMetal2", 1700.00, 7.24], ["TopMetal2", 2833.33, 7.24]]
+sources.VSS = [["TopMetal2", 566.67, 2381.84], ["TopMetal2", 1700.00, 2381.84], ["TopMetal2", 2833.33, 2381.84], ["TopMetal2", 566.67, 22.24], ["TopMetal2", 1700.00, 22.24], ["TopMetal2", 2833.33, 22.24]]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_host.request"]
+modes = ["func"]
+reason = "the host's request level enters the core through the two-flop u_reg_core.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_host.request_write", "u_reg_host.request_addr", "u_reg_host.request_wdata"]
+modes = ["func"]
+reason = "the request's fields are captured with its rising edge and held until the acknowledge returns, and the core reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack"]
+modes = ["func"]
+reason = "the core's acknowledge level returns to the host through the two-flop u_reg_host.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+modes = ["func"]
+reason = "the read data is held while the acknowledge is high, and the host samples it once, on the rising edge of the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own synchronizers, the handshake's core side through u_handshake_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode core_rst_n drives every reset net straight past the synchronizers and is held inactive by the tester while clocks run, and host_rst_n reaches only the bypassed synchronizers"
 
 [[timing.port]]
 name = "scan_in*"

@@ -1,8 +1,55 @@
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
+
+
+def signature(layout, cell):
+    shapes = sorted((str(layout.get_info(index)), cell.shapes(index).size()) for index in layout.layer_indexes())
+    children = sorted(f"{layout.cell(instance.cell_index).name} {instance.trans} {instance.size()}" for instance in cell.each_inst())
+    return str(cell.bbox()), [item for item in shapes if item[1]], children
+
+
+def merge_block(layout, path):
+    block = db.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        sys.exit(f"{path}: the design has no cell {source.name}")
+    if block.dbu != layout.dbu:
+        sys.exit(f"{path}: database unit {block.dbu} differs from the design's {layout.dbu}")
+
+    # a cell that the design holds already, such as a kit cell or a via named by its size, stands for the block's
+    # cell of that name only if the two are alike. Any other cell of the block keeps its own layout under a
+    # name of the block's
+    layers = {index: layout.layer(block.get_info(index)) for index in block.layer_indexes()}
+    mapped = {}
+    renamed = 0
+    for index in block.each_cell_bottom_up():
+        cell = block.cell(index)
+        if index == source.cell_index():
+            copy = target
+        else:
+            twin = layout.cell(cell.name)
+            if twin is not None and signature(layout, twin) == signature(block, cell):
+                mapped[index] = twin.cell_index()
+                continue
+            if twin is None:
+                copy = layout.create_cell(cell.name)
+            else:
+                copy = layout.create_cell(f"{source.name}_{cell.name}")
+                renamed += 1
+        for layer_index, layer in layers.items():
+            copy.shapes(layer).insert(cell.shapes(layer_index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapped[array.cell_index]
+            copy.insert(array)
+        mapped[index] = copy.cell_index()
+    print(f"merged {path}: {len(mapped)} cells, {renamed} of them renamed")
 
 
 def main():
@@ -12,6 +59,7 @@ def main():
     parser.add_argument("--map", required=True, help="LEF/DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, each with its top cell named as its LEF macro")
     parser.add_argument("--allow-empty", default="", help="regular expression for cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -22,7 +70,7 @@ def main():
     config = options.lefdef_config
     # absolute paths, because the technology's own paths count from the DEF's folder
     config.map_file = args.map
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -35,6 +83,8 @@ def main():
             cell.clear()
     for gds in args.gds:
         layout.read(gds)
+    for gds in args.blocks:
+        merge_block(layout, gds)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []
