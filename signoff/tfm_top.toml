@@ -115,3 +115,7 @@ name = "reg_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# the chip holds over 10,000 cells, so its decks run as at a release
+[decks]
+extra_rules = false
