@@ -69,8 +69,59 @@ multiplexer, so the tester's skew between its clock channels never enters a
 hold check between groups. ``scan_en`` switches the partitions'
 multiplexers only while every scan clock is low, in the dead period
 described below, so the switch cannot glitch. In test mode the host-side
-flops hang on the balanced group-0 tree, so that their insertion delay
-matches the rest of group 0.
+flops take ``scan_clk_top`` through their own multiplexer, and the clock
+tree balances them with the rest of group 0, so that their insertion delay
+matches.
+
+Clock trees
+-----------
+
+Each partition has one tree, from its ``clk`` port to its flops and the
+eight clock pins of its SRAMs. In the top, ``core_clk`` passes its test
+clock multiplexer to the top's flops and the image buffers, and passes the
+partitions' multiplexers to their ``clk`` pins. ``host_clk`` has a small tree
+of its own behind its multiplexer. The scan clocks are buffered only up
+to the multiplexers, and that part is built together with the rest.
+
+The top's tree counts the insertion delay that the partition's timing view
+gives for ``clk``, and it drives the partitions' ``clk`` pins early by about
+that amount. The partitions' registers therefore line up with the top's.
+Flat arrivals below are counted from the ``core_clk`` pin of the top. The
+structure of the trees is given in :doc:`floorplan`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ns, slow corner, late)
+     - Run
+   * - partition flops and SRAMs, from the partition's ``clk``
+     - 1.03 to 1.22
+     - route-1
+   * - top flops, ``core_clk``
+     - 2.54 to 2.75
+     - top-route-1
+   * - image buffer clock pins
+     - 2.54 to 2.55
+     - top-route-1
+   * - partition ``clk`` pins
+     - 1.21 to 1.55
+     - top-route-1
+   * - partition flops and SRAMs, flat
+     - 2.04 to 2.75
+     - top-route-1
+   * - host-side flops, ``host_clk``
+     - 0.88
+     - top-route-1
+   * - group 0 with the host side, ``scan_clk_top`` in capture
+     - 2.56 to 2.77
+     - top-route-1
+
+Over the flat chip the insertion-delay check of :doc:`verification` finds the
+latest flop at 2.750 ns and the latest of the 36 memory clock pins at
+2.550 ns (run top-route-1). Sign-off gives a mean clock latency of 1.206 ns
+with 0.094 ns of skew for the partition (run signoff-1), and 2.606 ns with
+0.093 ns of skew for the top (run top-route-1).
 
 Scan protocol
 -------------
@@ -85,7 +136,8 @@ synchronizers and reset retiming registers are not in any chain.
 In shift mode the five clocks have a 40 ns period with 50% duty and rise at
 0, 8, 16, 24 and 32 ns (``scan_clk_top``, then ``scan_clk_p0`` to
 ``scan_clk_p3``). Active edges stay at least 6 ns apart after insertion
-delay differences of up to 2 ns. Scan data changes on the falling edge of
+delay differences of up to 2 ns. In the built chip the nearest two groups are
+7.29 ns apart (run top-route-1). Scan data changes on the falling edge of
 its group's clock at the tester.
 
 After the last shift edge every scan clock stays low for one full 40 ns

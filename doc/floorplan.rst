@@ -1,10 +1,18 @@
 Floorplan
 =========
 
+The design is laid out in two hardened levels. The partition is placed and
+routed first, with its own SRAMs, power grid, clock tree and scan chains, and
+the top places four instances of it from its abstract and timing views.
+
 Partition
 ---------
 
-The partition is a hard block of 1,650.24 um by 907.20 um. The two echo banks
+.. figure:: ../runs/tfm_partition_routed.png
+
+   The routed partition, north up.
+
+The partition is a hard block of 1,650.24 um by 971.46 um. The two echo banks
 stand side by side along the north edge, the delay table and the slowness
 table sit in the south-east corner, and the logic fills the L-shaped region
 between them. Every signal port is on the west part of the south edge, which
@@ -22,17 +30,21 @@ The width comes from the echo banks. Each is 784.48 um wide, so the pair needs
 the two insets the die is 1,650.24 um wide. The core is then 1,630.08 um wide,
 which is 3,396 sites.
 
-The height comes from the first synthesis with ``CORDIC_STAGES`` = 12, which
-gave 18,693 standard cells of 316,800 um2. Utilization is defined as
-standard-cell area, without fill or decap cells, over the core area less the
-SRAM area of 841,326 um2, and the target is 53%. The core therefore needs
-316,800 / 0.53 + 841,326 = 1,439,060 um2, which is 882.8 um of height. Rounded
-up to 234 rows of 3.78 um, the core is 884.52 um high and the die 907.20 um.
-The utilization at the floorplan is 52.8%.
+The height comes from the placed cell area at ``CORDIC_STAGES`` = 10.
+Utilization is defined as standard-cell area, without fill or decap cells,
+over the core area less the SRAM area of 841,326 um2, and the target of 53%
+applies to the placed block. Scan flops and the buffers of placement repair
+add about 21% to the synthesized area, so the synthesized area cannot size
+the outline. With 372,917 um2 of placed cells
+(``runs/2026-12-22-partition-placement.rst``) the core needs
+372,917 / 0.53 + 841,326 = 1,544,943 um2, which is 947.8 um of height.
+Rounded up to 251 rows of 3.78 um, the core is 948.78 um high and the die
+971.46 um.
 
-Scan flops and the buffers of placement repair raise the standard-cell area
-to 385,600 um2 (64% of the same free area) once the block is placed. The
-halos take a further 123,000 um2 out of the rows, so the rows are 81% full.
+The free core is 705,260 um2. The synthesized cells (305,222 um2, run
+sizing-2) fill 43.3% of it at the floorplan, and the placed cells
+(373,083 um2, run place-2) fill 52.9%. The halos take a further
+122,800 um2 out of the rows, so the rows are 64% full.
 
 Memories
 ~~~~~~~~
@@ -48,12 +60,12 @@ Memories
    * - ``u_echo_bank_0``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - R0
-     - 10.08, 559.40
+     - 10.08, 623.66
      - south
    * - ``u_echo_bank_1``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - R0
-     - 855.36, 559.40
+     - 855.36, 623.66
      - south
    * - ``u_delay_table``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -136,15 +148,10 @@ The rails drop straight to the TopMetal1 straps through via stacks. The SRAMs'
 supply pins run north on Metal4, and their ``VDD!`` pins are only 38.8 um
 long, so the Metal5 straps over each SRAM have a pitch under half that length
 and cross every such pin twice. The Metal5 straps join the TopMetal1 straps
-above them. Metal5 carries no straps over the logic, because pdngen could not
-close the rails around them and the layer is the highest one left for signals.
-The top joins the TopMetal1 pins from its own TopMetal2 grid.
-
-Routing
-~~~~~~~
-
-Signals route on Metal2 to Metal5. Tracks on Metal1 to Metal5 follow the cell
-pins, 0.48 um apart in x and 0.42 um apart in y.
+above them. Metal5 carries no straps over the logic, because the grid
+generator could not connect the rails around them and the layer is the
+highest one left for signals. The top joins the TopMetal1 pins from its own
+TopMetal2 grid.
 
 Scan chains
 ~~~~~~~~~~~
@@ -152,9 +159,9 @@ Scan chains
 Every flop becomes a scan flop under its own name once the power grid is in.
 After global placement the flops are split into six stripes of equal count
 from west to east, and chain i takes stripe i. Each chain runs north through
-the west half of its stripe and back south through the east half, row by row,
-so that both ends are near the ports. A buffer drives ``scan_out[i]`` in place
-of the tie cell of the RTL.
+the west half of its stripe and back south through the east half, in bands
+of two rows, so that both ends are near the ports. A buffer drives
+``scan_out[i]`` in place of the tie cell of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -163,5 +170,444 @@ of the tie cell of the RTL.
      - Flops
      - Flops a chain
    * - 6
-     - 3,384
-     - 564
+     - 3,285
+     - 547 to 548
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built on the placed block from the ``clk`` port to the 3,285
+flops and the eight clock pins of the SRAMs. Leaf clusters hold at most eight
+sinks, which is the fan-out limit of the library, and the skew bound of
+0.2 ns keeps the tree balanced with no skew spent on timing. The port budgets
+are read again once the tree stands, because they count from the mean clock
+arrival at the registers. Repair then runs at the slow and the fast corner
+with a setup margin and a hold margin of 0.1 ns each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (run route-1)
+   * - Buffers
+     - 499 (sg13g2_buf_4, _8 and _16, one sg13g2_buf_2)
+   * - Leaf buffers
+     - 416
+   * - Levels from ``clk`` to a sink
+     - 5 to 6
+   * - Clock wire
+     - 60.3 mm
+
+Insertion delays are given in :doc:`clocking`.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal5, and the supply grid reaches TopMetal1.
+Tracks on Metal1 to Metal5 follow the cell pins, 0.48 um apart in x and
+0.42 um apart in y. The global router removes 65% of the capacity of Metal2,
+50% of Metal3 and 15% of Metal4 and Metal5, because the cell pins crowd the
+lower layers.
+
+Before global routing a diode (``sg13g2_antennanp``) is placed at the foot of
+every input port that has a load, 224 in all. The router of the top sees
+only the block's pin, so without this diode a long top-level wire would
+charge the gates inside. Timing is repaired on the global routes, and
+antennas are repaired with a ratio margin of 30%. After detailed routing the
+timing is repaired once more on extracted wires, with the same margins. That
+step uses a command of the router's own, which is kept in ``tools/``.
+
+Fill cells (``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``) close the rows.
+Decap cells are left out, because they break the Metal1 spacing rule. The parasitics are extracted once
+with the kit's nominal rules, and the views of the slow, typical and fast
+corners scale the capacitance by 1.12, 1.0 and 0.88, which is the spread of
+the kit's other rule sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run route-1)
+     - Setup slack (ns, slow)
+     - Hold slack (ns, fast)
+     - Other
+   * - Clock tree
+     - +0.845
+     - +0.102
+     -
+   * - Global route
+     - +0.647
+     - +0.076
+     - no overflow
+   * - Detailed route
+     - +0.530
+     - +0.121
+     - 0 router violations, 0 antenna violations, 589 hold buffers
+
+Top level
+---------
+
+.. figure:: ../runs/tfm_top_routed.png
+
+   The routed top, north up, supply grid hidden.
+
+The top is a rectangle with one partition in each corner and a horizontal
+spine between the two pairs. ``u_partition_0`` and ``u_partition_1`` stand in
+R0 above the spine and ``u_partition_2`` and ``u_partition_3`` in MX below it,
+so the port edge of every partition faces the spine. The spine holds the top's
+logic and the two image buffers.
+
+Outline
+~~~~~~~
+
+The core is inset 30.24 um from every die edge, which is 63 sites and 8 rows,
+so the core's corner lies on both grids. The inset holds the supply ring.
+
+The width is fixed at 3,400 um. Two partitions of 1,650.24 um and the two
+insets take 3,360.96 um, and the core's east edge falls on the last whole site
+at 3,369.60 um. The partitions are flush with the core's east and west edges,
+which leaves a centre channel of 38.88 um between each pair.
+
+The height follows from the partition's height and a spine of 400 um. The
+spine must hold an image buffer (191.34 um), its halo on both sides, the
+partitions' halo above it and a band of logic below it for the accumulator,
+egress and register port. The core height, twice the partition's height plus
+the spine, is rounded up to whole rows of 3.78 um. With the partition at
+971.46 um, 2 x 971.46 + 400 = 2,342.92 um rounds up to 620 rows
+(2,343.60 um), so the spine is 400.68 um and the die 2,404.08 um high. The
+floorplan script takes the partition's size from its abstract, so the die
+follows the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+   * - West or east die edge to a partition
+     - 30.24, 30.40
+   * - North or south die edge to a partition
+     - 30.24
+   * - Between the partitions of a pair
+     - 38.88
+
+Every gap between partitions, and between a partition and the die edge, is at
+most 40 um.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Halo (um)
+   * - ``u_partition_0``
+     - ``tfm_partition``
+     - R0
+     - 30.24, 1,402.38
+     - 10
+   * - ``u_partition_1``
+     - ``tfm_partition``
+     - R0
+     - 1,719.36, 1,402.38
+     - 10
+   * - ``u_partition_2``
+     - ``tfm_partition``
+     - MX
+     - 30.24, 30.24
+     - 10
+   * - ``u_partition_3``
+     - ``tfm_partition``
+     - MX
+     - 1,719.36, 30.24
+     - 10
+   * - ``u_image_buffer_a``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 2,476.32, 1,179.36
+     - 20
+   * - ``u_image_buffer_b``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 2,932.80, 1,179.36
+     - 20
+
+The spine runs from y = 1,001.70 um to y = 1,402.38 um. The partition ports
+lie on the west part of each partition's port edge. The west pair's ports
+therefore meet the spine near the west edge, where echo ingress and the west
+pair's echo bus are placed, and the east pair's ports meet it just east of the
+centre channel, next to the sequencer, geometry, transmit-delay broadcast and
+the east pair's echo register.
+
+The image buffers stand side by side along the north side of the spine, under
+the east part of ``u_partition_1``, where no partition port reaches the
+spine. Their pins are on their south edge and face the band of logic below
+them, which is left for the BIST controller, image egress and register port
+towards the east edge. The accumulator has the open spine west of the
+buffers. Buffer B ends 20 um short of the core's east edge.
+
+Each macro carries its halo, and no row lies within it. The 10 um halo of the
+partitions leaves a row band of about 19 um in each centre channel for the
+buffers of the test signals.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+     - Layers
+   * - ``echo_*``, ``core_clk``, ``core_rst_n``
+     - west
+     - spine, 1,011.70 to 1,392.38
+     - Metal3, Metal5
+   * - ``image_*``, ``reg_*``, ``host_clk``, ``host_rst_n``
+     - east
+     - spine, 1,011.70 to 1,392.38
+     - Metal3, Metal5
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - south
+     - centre channel, 1,680.96 to 1,718.88
+     - Metal2, Metal4
+
+The west and east spans stop 10 um short of the partitions. The 71 test pins
+fit the centre channel at two tracks apart on each of the two layers. Within
+its span each pin is placed for the shortest wires.
+
+Power grid
+~~~~~~~~~~
+
+The nets are ``VDD`` and ``VSS``, with the SRAM pins joined as in the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails on every row of the spine and the channels
+     - 0.44
+     - 3.78
+   * - Metal5
+     - horizontal straps over each image buffer
+     - 2.0
+     - 20
+   * - TopMetal1
+     - vertical straps over the spine and the channels, ring sides east and
+       west
+     - 4.0, ring 10
+     - 60
+   * - TopMetal2
+     - horizontal straps across the whole die, ring sides north and south
+     - 6.0, ring 10
+     - 60
+
+The ring lies 3 um outside the core, with ``VSS`` inside and ``VDD`` outside
+and 5 um between them. The TopMetal1 straps stop at the partitions' outlines,
+because the partitions' own TopMetal1 straps are their supply pins. The
+TopMetal2 straps cross the partitions and drop vias onto those pins. The rails
+join the TopMetal1 straps through via stacks, and the Metal5 straps over the
+image buffers cross their Metal4 supply pins and join TopMetal1.
+
+Supply enters at six taps a net, all on the TopMetal2 ring, three on its
+north side and three on its south side at one sixth, one half and five sixths
+of the die width. Each tap is a 10 um square pin (``VDD_tap_0`` to
+``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, the first three on the
+north side) centred on its net's ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal2
+     - 566.67, 1,700.00, 2,833.33
+     - 2,396.84 (north), 7.24 (south)
+   * - ``VSS``
+     - TopMetal2
+     - 566.67, 1,700.00, 2,833.33
+     - 2,381.84 (north), 22.24 (south)
+
+The taps move with the outline. The power-grid stage reports the taps of the
+current outline, and the sources of the IR drop analysis in
+``signoff/tfm_top.toml`` must be kept equal to them.
+
+Scan chains
+~~~~~~~~~~~
+
+Group 0 has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Every
+flop of the top becomes a scan flop after the power grid is built, except
+those that must stay out of the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Flops
+   * - ``*_sync.*``
+     - reset synchronizers, and the request and acknowledge synchronizers of
+       the register port
+   * - ``*.partition_reset_q*``
+     - reset retiming registers of the partitions
+
+The host-side flops of the register port are in the chains, since they run on
+``scan_clk_top`` in test mode. After global placement the flops are sorted by
+x and cut into eight stripes of equal count, and chain i takes stripe i from
+the west. Each chain is ordered as in the partition. A buffer driven by the
+last flop takes over ``scan_out[i]`` from the RTL's tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan flops
+     - Flops a chain
+     - Left out
+   * - 8
+     - 1,588
+     - 198 to 199
+     - 14
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with all three modes loaded, each at the slow and the fast
+corner, so that the builder sees ``scan_clk_top`` behind the test clock
+multiplexers as well as ``core_clk``. A tree built in func mode alone leaves
+the host-side flops about 1 ns ahead of group 0 in capture and the
+partitions' registers up to 0.75 ns behind it, which cost 0.82 ns of hold
+before repair (run top-route-1). Leaf clusters and the skew bound are as in
+the partition. Each partition's ``clk`` pin is counted with the insertion
+delay that its timing view gives, so that the partitions' registers line up
+with the top's.
+
+Repair then runs in every mode at both corners with a setup margin of 0.1 ns
+and a hold margin of 0.15 ns. The hold margin is above the partition's
+because hold slack falls between the tree and sign-off, as diodes are added
+and the wires are extracted, and the top has no repair after detailed
+routing. With 0.1 ns the path into ``u_image_buffer_a`` kept only 0.067 ns
+at sign-off. The higher margin
+costs about 80 hold buffers and no setup slack (run top-route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (run top-route-1)
+     - Sinks
+     - Buffers and inverters
+   * - ``core_clk``
+     - 1,527
+     - 258
+   * - ``host_clk``
+     - 83
+     - 15
+   * - ``scan_clk_top`` and ``scan_clk_p0`` to ``scan_clk_p3``
+     - 10
+     - 23
+
+The ``core_clk`` sinks are the top's flops outside the host side, the four
+clock pins of the image buffers and the four partitions' ``clk`` pins. The
+scan clocks reach only the test clock multiplexers. Insertion delays are
+given in :doc:`clocking`.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to TopMetal1, and the supply grid reaches TopMetal2.
+Tracks on Metal1 to Metal5 are 0.48 um apart in x and 0.42 um apart in y, as
+in the partition, and the global router's capacity is reduced in the same
+way, with Metal4 to TopMetal1 at 15%. The partitions' abstracts block every
+layer up to TopMetal1 over their outlines, so the top's signals run only in
+the spine and the centre channels.
+
+Before global routing a diode is placed beside every top-level gate that a
+partition output drives, 349 in all. The driver's diffusion is inside the
+partition, where the router cannot see it, so a long top-level wire would
+otherwise charge the gate alone. Antenna repair at global routing added 12
+diodes and the detailed router 13 more (run top-route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run top-route-1)
+     - Setup slack (ns, slow)
+     - Hold slack (ns, fast)
+     - Cells
+     - Other
+   * - Clock tree
+     - +2.141
+     - +0.151
+     - 9,629
+     - 144 hold buffers
+   * - Global route
+     - +2.063
+     - +0.110
+     - 10,160
+     - no overflow
+   * - Detailed route
+     - +1.950
+     - +0.116
+     - 10,173
+     - 0 router violations, 0 antenna violations
+
+Slack after the tree is the worst over the three modes. The global router
+reports 730 gcell edges above the adjusted capacity, all with free tracks.
+Fill and extraction are as in the partition.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed database of each level and fails
+unless every item below holds. ``make check-floorplan-bad`` runs the same
+script on the top with faults made in memory by
+``tests/cases/floorplan_bad/damage.tcl``, and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - utilization
+     - standard cells over core less SRAM area, 53% within 2 points
+     - not checked
+   * - keepout
+     - no row or cell within 30 um of a macro
+     - no row or cell within 10 um of a partition or 20 um of an image buffer
+   * - orientation
+     - echo banks R0 in the north half, tables MX in the south half
+     - ``u_partition_0`` and ``_1`` R0 north-west and north-east,
+       ``_2`` and ``_3`` MX south-west and south-east
+   * - channel
+     - not checked
+     - every gap above at most 40 um
+   * - pin_sides
+     - every signal pin on the south edge
+     - the edges and spans of the pin table
+   * - scan_chains
+     - 6 chains traced from ``scan_in`` to ``scan_out``, lengths within 5%
+     - 8 chains, as for the partition
+   * - scan_flops
+     - every scan flop on a chain
+     - as for the partition
+   * - scan_exclusion
+     - no flop of the exclusion list on a chain
+     - as for the partition, and every pattern names a flop
+   * - routing_layers, layer_use
+     - signals up to Metal5, supply up to TopMetal1
+     - signals up to TopMetal1, supply up to TopMetal2
+
+Chains are traced through buffers and inverters that repair may add. An item
+that cannot be evaluated counts as failed.
