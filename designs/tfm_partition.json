@@ -64,7 +64,8 @@
       "+test=bist",
       "+test=resets",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=slowness"
     ],
     "instance": "dut.u_partition_0"
   },

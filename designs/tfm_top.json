@@ -101,7 +101,8 @@
       "+test=bist",
       "+test=resets",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=slowness"
     ]
   },
   "spec": "doc/specification.rst",

@@ -200,7 +200,7 @@ Runs
 ~~~~
 
 The last column names the findings of the design review that a run covers.
-The eight runs take about 9 s together on the RTL.
+The nine runs take about 11 s together on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,15 @@ The eight runs take about 9 s together on the RTL.
        shot run. FRAME is changed while the first frame waits, a third
        START is refused, and the frames come out with 8 and 3 pixels.
      - R9, R11
+   * - ``+test=slowness``
+     - Four solves of 2 pixels with ``solve40``'s geometry. The odd
+       SLOWNESS entries keep the case's values, and the even ones hold
+       value 0 with slope -1, value 0 with slope 0, value 65,535 with slope
+       256 and value 65,535 with slope 0 in turn. Because the weld slowness
+       is clamped, the first two solves must give the same 64 delays, and
+       so must the last two. The second and fourth must differ, which shows
+       that the even entries are used.
+     - weld slowness clamp
 
 The long run ``+test=position`` is not part of the regular bench. It runs
 ``full512`` (a full solve and 32 shots of 512 pixels), checks the frame and
@@ -325,7 +334,10 @@ shorter than the loop period and a margin for the start of the solve.
 Not covered by the bench: the scan chains themselves, a BIST run on a
 faulty memory (no faulty SRAM model exists), the collision of a
 write-1-to-clear with a new error in the same cycle, and clock-domain
-crossings, which the sign-off checks.
+crossings, which the sign-off checks. Nor does it see a capture of more
+than 1,024 samples in a partition, which the top never sends, or the exact
+cycle at which a sum releases the echo banks, which shows only in the shot
+spacing.
 
 Project checks
 --------------
