@@ -41,3 +41,16 @@ layout-checks: place-partition equivalence-partition place-top check-floorplan
 early: place-partition place-top
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --early build/tfm_partition/placed.def --out build/signoff-early/tfm_partition
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --early build/tfm_top/placed.def --out build/signoff-early/tfm_top
+
+# every level to GDS, the whole sign-off of each and the project checks; every step runs and the verdict comes last
+.PHONY: signoff signoff-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --out build/signoff/tfm_top
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory TOP_REBUILD_PARTITION=1 signoff-top || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory project-checks-bad || status=1; \
+	exit $$status
