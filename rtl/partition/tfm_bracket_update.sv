@@ -5,6 +5,7 @@ module tfm_bracket_update #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   output logic [3:0]              issue_wedge_bound,
   output logic [3:0]              issue_fusion_bound,
@@ -161,7 +162,7 @@ module tfm_bracket_update #(
 
   /* verilator lint_off SYNCASYNCNET */
   single_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     write_now |-> !written[context_index]
   );
   /* verilator lint_on SYNCASYNCNET */

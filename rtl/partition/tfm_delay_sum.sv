@@ -1,6 +1,7 @@
 module tfm_delay_sum (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         sum_command,
   input  logic [4:0]   firing_element,
@@ -211,16 +212,16 @@ module tfm_delay_sum (
   end
 
   // sum checks
-  assert property (@(posedge clk) disable iff (!rst_n) sum_command |-> !running)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) sum_command |-> !running)
     else $error("sum command while a sum runs");
 
-  assert property (@(posedge clk) disable iff (!rst_n) pixel_stage[4] |-> tx_delay_in_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) pixel_stage[4] |-> tx_delay_in_valid)
     else $error("transmit delay missing at the index stage");
 
-  assert property (@(posedge clk) disable iff (!rst_n) partial_valid |-> !$past(partial_valid, 1) && !$past(partial_valid, 2) && !$past(partial_valid, 3))
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) partial_valid |-> !$past(partial_valid, 1) && !$past(partial_valid, 2) && !$past(partial_valid, 3))
     else $error("partial sums closer than four cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(partial_valid && running, 4) |-> partial_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $past(partial_valid && running, 4) |-> partial_valid)
     else $error("partial sum missing four cycles after the previous one");
 
 endmodule

@@ -259,6 +259,7 @@ module tfm_partition (
   tfm_solver u_solver (
     .clk(solver_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .start(solve_start),
     .pixel_count(pixel_count),
     .element_x(element_x),
@@ -302,6 +303,7 @@ module tfm_partition (
   tfm_echo_capture u_echo_capture (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .capture_start(capture_command),
     .echo_valid(echo_valid_q),
     .echo_data(echo_data_q),
@@ -324,6 +326,7 @@ module tfm_partition (
   tfm_delay_sum u_delay_sum (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .sum_command(sum_command),
     .firing_element(ctrl_element_q),
     .partition_index(partition_index),
@@ -478,15 +481,16 @@ module tfm_partition (
   assign scan_out = '0;
 
   // command checks
+  // every check is off in test mode, where the ports carry scan data
   // lint takes the reset that switches the checks off for a synchronous use
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) sum_command |-> !solver_busy)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) sum_command |-> !solver_busy)
     else $error("sum command while the solver is busy");
 
-  assert property (@(posedge clk) disable iff (!rst_n) solve_start |=> solver_busy)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) solve_start |=> solver_busy)
     else $error("solver did not report busy after its start");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(sum_delay_read && solver_delay_write && solver_clocked))
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(sum_delay_read && solver_delay_write && solver_clocked))
     else $error("delay table written by the solver during a sum");
   // verilator lint_on SYNCASYNCNET
 

@@ -1,6 +1,7 @@
 module tfm_solver (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   input  logic [9:0]   pixel_count,
   input  logic [127:0] element_x,
@@ -89,6 +90,7 @@ module tfm_solver (
   ) u_scheduler (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .start(start),
     .pixel_count(pixel_count),
     .finished(finished),
@@ -235,6 +237,7 @@ module tfm_solver (
   ) u_bracket_update (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .issue_wedge_bound(issue_wedge_bound),
     .issue_fusion_bound(issue_fusion_bound),
     .sum_wedge_pass(stage_wedge[SUM_STAGE]),

@@ -4,6 +4,7 @@ module tfm_solver_scheduler #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 start,
   input  logic [9:0]           pixel_count,
   input  logic                 finished,
@@ -146,7 +147,7 @@ module tfm_solver_scheduler #(
   // every slot of a full batch carries a delay
   /* verilator lint_off SYNCASYNCNET */
   no_empty_slot : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     busy && issue_active && (issue_base != '0) && !last_batch |-> issue_valid
   );
   /* verilator lint_on SYNCASYNCNET */
