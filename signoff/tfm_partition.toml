@@ -1,6 +1,11 @@
 include = "signoff/tfm_partition.limits.toml"
 design = "designs/tfm_partition.json"
 
+[vars]
+workload = "test=workload"
+from = "solve_start_ns"
+to = "solve_end_ns"
+
 [files]
 synth = "build/tfm_partition/synth.v"
 def = "build/tfm_partition/final.def"
@@ -34,11 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# the delay-solve phase of the workload run, between the figures it prints
+# the delay-solve phase of the workload run by default; the scan-shift
+# workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns
 [power]
-workload = "test=workload"
-from_ns = "solve_start_ns"
-to_ns = "solve_end_ns"
+workload = "$workload"
+from_ns = "$from"
+to_ns = "$to"
 
 # the top keeps 65% of the period on each side of a registered boundary
 [[timing.port]]

@@ -1,6 +1,11 @@
 include = "signoff/tfm_top.limits.toml"
 design = "designs/tfm_top.json"
 
+[vars]
+workload = "test=workload"
+from = "solve_start_ns"
+to = "solve_end_ns"
+
 [files]
 synth = "build/tfm_top/synth.v"
 def = "build/tfm_top/final.def"
@@ -39,11 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# the delay-solve phase of the workload run, between the figures it prints
+# the delay-solve phase of the workload run by default; the scan-shift
+# workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns
 [power]
-workload = "test=workload"
-from_ns = "solve_start_ns"
-to_ns = "solve_end_ns"
+workload = "$workload"
+from_ns = "$from"
+to_ns = "$to"
 # three supply taps a rail on each of the north and south sides of the TopMetal2 ring
 sources.VDD = [["TopMetal2", 566.67, 2396.84], ["TopMetal2", 1700.00, 2396.84], ["TopMetal2", 2833.33, 2396.84], ["TopMetal2", 566.67, 7.24], ["TopMetal2", 1700.00, 7.24], ["TopMetal2", 2833.33, 7.24]]
 sources.VSS = [["TopMetal2", 566.67, 2381.84], ["TopMetal2", 1700.00, 2381.84], ["TopMetal2", 2833.33, 2381.84], ["TopMetal2", 566.67, 22.24], ["TopMetal2", 1700.00, 22.24], ["TopMetal2", 2833.33, 22.24]]
