@@ -31,7 +31,7 @@ bench:
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench/tfm_partition
 
 # placement of both levels with their checks; the damaged copy must fail
-layout-checks: place-partition equivalence-partition place-top check-floorplan
+layout-checks: place-partition equivalence-partition views-partition gds-partition place-top check-floorplan
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
 		echo "the floorplan check passed a damaged layout"; exit 1; \
 	else \
