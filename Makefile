@@ -42,10 +42,11 @@ early: place-partition place-top
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --early build/tfm_partition/placed.def --out build/signoff-early/tfm_partition
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --early build/tfm_top/placed.def --out build/signoff-early/tfm_top
 
-# every level to GDS, the whole sign-off of each and the project checks; every step runs and the verdict comes last
+# every level to GDS, the whole sign-off of each and the project checks; every step runs and the verdict comes last.
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv
 .PHONY: signoff signoff-top
 signoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS)
-	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --out build/signoff/tfm_top
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
 signoff:
 	status=0; \

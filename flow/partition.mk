@@ -132,4 +132,4 @@ views-partition: $(PARTITION_VIEWS)
 abstract-partition: views-partition
 
 signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS)
-	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --out build/signoff/tfm_partition
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_partition
