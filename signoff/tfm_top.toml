@@ -5,6 +5,7 @@ design = "designs/tfm_top.json"
 workload = "test=workload"
 from = "solve_start_ns"
 to = "solve_end_ns"
+mode = "func"
 
 [files]
 synth = "build/tfm_top/synth.v"
@@ -45,8 +46,9 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # the delay-solve phase of the workload run by default; the scan-shift
-# workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns
+# workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
 [power]
+mode = "$mode"
 workload = "$workload"
 from_ns = "$from"
 to_ns = "$to"
