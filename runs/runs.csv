@@ -15,4 +15,5 @@ top-route-1,tfm_top,global route,2.063,0.000,0.110,0,,178809,47015de,361 diodes 
 top-route-1,tfm_top,detailed route,1.950,0.000,0.116,0,0,178880,47015de,extracted; hold margin 0.15 (0.10 left 0.067 at sign-off)
 top-route-1,tfm_top,sign-off quick,2.040,0.000,0.089,0,0,178880,47015de,PASS slack electrical clocks; flat timing PASS; insertion at most 2.75 ns
 signoff-2,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,d5c0a4f,SIGNOFF PASS; power 25.9 mW in the delay-solve phase; ir 0.086%
-top-signoff-2,tfm_top,sign-off,2.040,0.000,0.089,0,32,178880,d5c0a4f,FAIL: gatesim (scan run) ir (1.83% VDD 2.81% VSS) drc (tap pins off grid); 27 checks passed incl. lvs levels goals mutants
+top-signoff-2,tfm_top,sign-off,2.040,0.000,0.089,0,32,178880,f2cded0,FAIL: gatesim (scan run) ir (1.83% VDD 2.81% VSS) drc (tap pins off grid); 27 checks passed incl. lvs levels goals mutants
+scan-ir-1,tfm_partition,power and drop,,,,,,,f2cded0,scan-shift workload variant: 9.97 mW; ir 0.029% (0.34 mV)

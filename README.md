@@ -16,9 +16,10 @@ frame buffers.
 ## Targets and results
 
 Figures are from the whole sign-off runs `signoff-2` (partition, commit
-d5c0a4f, SIGNOFF PASS) and `top-signoff-2` (chip, commit d5c0a4f, SIGNOFF
-FAIL), and from the project checks on the same layouts. Records are in
-`runs/`.
+d5c0a4f, SIGNOFF PASS) and `top-signoff-2` (chip, commit f2cded0 with the
+same RTL, SIGNOFF FAIL), the scan-shift variant `scan-ir-1` (partition,
+f2cded0), and the project checks, run at commit f951d59 on the same routed
+layouts. Records are in `runs/`.
 
 | Target | Limit | Partition | Top / chip |
 |---|---|---|---|
