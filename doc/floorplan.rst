@@ -140,9 +140,10 @@ join ``VDD``, and ``VSS!`` joins ``VSS``.
      - 2.2
      - 15.12
    * - TopMetal1
-     - vertical straps over the whole core, also the block's supply pins
+     - vertical straps over the whole core and out to the outline, north and
+       south, also the block's supply pins
      - 2.2
-     - 75.6
+     - 70.38
 
 The rails drop straight to the TopMetal1 straps through via stacks. The SRAMs'
 supply pins run north on Metal4, and their ``VDD!`` pins are only 38.8 um
@@ -151,7 +152,10 @@ and cross every such pin twice. The Metal5 straps join the TopMetal1 straps
 above them. Metal5 carries no straps over the logic, because the grid
 generator could not connect the rails around them and the layer is the
 highest one left for signals. The top joins the TopMetal1 pins from its own
-TopMetal2 grid.
+TopMetal2 grid, and continues each of them in a TopMetal1 strap of its own at
+both ends of the outline. The pitch of 70.38 um is a 24th of the distance
+between the west and east partitions at the top (1,689.12 um), so that one
+pattern of top straps meets the pins of all four.
 
 Scan chains
 ~~~~~~~~~~~
@@ -402,27 +406,40 @@ partition.
      - 2.0
      - 20
    * - TopMetal1
-     - vertical straps over the spine and the channels, ring sides east and
-       west
-     - 4.0, ring 10
-     - 60
+     - vertical straps over the spine and the channels, in line with the
+       partitions' pins, and from those pins to the ring; ring sides east
+       and west
+     - 2.2, ring 10
+     - 70.38
    * - TopMetal2
      - horizontal straps across the whole die, ring sides north and south
      - 6.0, ring 10
      - 60
 
 The ring lies 3 um outside the core, with ``VSS`` inside and ``VDD`` outside
-and 5 um between them. The TopMetal1 straps stop at the partitions' outlines,
-because the partitions' own TopMetal1 straps are their supply pins. The
-TopMetal2 straps cross the partitions and drop vias onto those pins. The rails
-join the TopMetal1 straps through via stacks, and the Metal5 straps over the
-image buffers cross their Metal4 supply pins and join TopMetal1.
+and 5 um between them. The partitions' own TopMetal1 straps are their supply
+pins and run the full height of their outlines. The top's TopMetal1 straps
+have the same width and pitch and stand in line with them, so that each
+column of straps runs unbroken from the ring on the north side, through a
+partition, the spine and the partition below it, to the ring on the south
+side: the top's straps stop at the outlines and meet the pins end to end, and
+short TopMetal1 pieces join the pins that face the ring to the ring side of
+their net through TopVia2 arrays. The TopMetal2 straps cross the partitions
+and drop vias onto the pins. The rails join the TopMetal1 straps through via
+stacks, and the Metal5 straps over the image buffers cross their Metal4
+supply pins and join TopMetal1.
+
+The first grid had its TopMetal1 straps in the spine only, so the taps on the
+ring reached the core only along the ring to its corners, and the drop was
+22 mV on ``VDD`` and 33.7 mV on ``VSS`` (run top-signoff-2). With the columns
+it is 2.7 and 2.4 mV at the same power (113.4 mW, run ir-columns-1).
 
 Supply enters at six taps a net, all on the TopMetal2 ring, three on its
-north side and three on its south side at one sixth, one half and five sixths
-of the die width. Each tap is a 10 um square pin (``VDD_tap_0`` to
-``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, the first three on the
-north side) centred on its net's ring.
+north side and three on its south side, each on the TopMetal1 column of its
+net nearest to one sixth, one half and five sixths of the die width, so that
+its current goes straight down a column. Each tap is a 10 um square pin
+(``VDD_tap_0`` to ``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, the first
+three on the north side) centred on its net's ring.
 
 .. list-table::
    :header-rows: 1
@@ -433,16 +450,18 @@ north side) centred on its net's ring.
      - y (um)
    * - ``VDD``
      - TopMetal2
-     - 566.67, 1,700.00, 2,833.33
+     - 581.77, 1,707.85, 2,833.93
      - 2,396.84 (north), 7.24 (south)
    * - ``VSS``
      - TopMetal2
-     - 566.67, 1,700.00, 2,833.33
+     - 546.58, 1,743.04, 2,798.74
      - 2,381.84 (north), 22.24 (south)
 
 The taps move with the outline. The power-grid stage reports the taps of the
 current outline, and the sources of the IR drop analysis in
-``signoff/tfm_top.toml`` must be kept equal to them.
+``signoff/tfm_top.toml`` must be kept equal to them: the floorplan check
+compares the two (``supply_taps``), and checks that every partition pin meets
+a top strap at both ends (``supply_joins``).
 
 Scan chains
 ~~~~~~~~~~~

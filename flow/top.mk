@@ -53,7 +53,7 @@ top_env = \
 top_floorplan_settings = NETLIST=$(TOP_BUILD)/synth.v DIE_WIDTH=$(TOP_DIE_WIDTH) SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) \
 	CORE_MARGIN=$(TOP_CORE_MARGIN) PARTITION_HALO=$(TOP_PARTITION_HALO) IMAGE_BUFFER_HALO=$(TOP_IMAGE_BUFFER_HALO) \
 	IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist IMAGE_BUFFER_EAST_GAP=$(TOP_IMAGE_BUFFER_EAST_GAP)
-top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist
+top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist
 top_scan_swap_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
 top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
@@ -161,7 +161,7 @@ signoff-top-quick: $(TOP_BUILD)/final.gds
 floorplan_check = ( LEVEL=$1 DATABASE=$2 $4 $(call pnr_stage,scripts/check_floorplan.tcl,$3) ); \
 	status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $3; exit $$status
 partition_check_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" KEEPOUT="RM_IHPSG13_1P_* $(PARTITION_MACRO_HALO)"
-top_check_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+top_check_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SIGNOFF_CONFIG=signoff/tfm_top.toml \
 	KEEPOUT="tfm_partition $(TOP_PARTITION_HALO) RM_IHPSG13_1P_* $(TOP_IMAGE_BUFFER_HALO)"
 
 .PHONY: check-floorplan check-floorplan-bad

@@ -427,6 +427,83 @@ foreach net [$block getNets] {
 report layer_use [expr {[llength $high] == 0}] \
     "pins within [$signal_limit getName], supply within [$supply_limit getName][expr {[llength $high] ? ", first fault: [lindex $high 0]" : ""}]"
 
+# supply at the top: each partition's TopMetal1 pin meets a top strap of its net at both ends of the
+# outline, and the supply taps stand where the sources of the drop analysis say
+if {$level eq "tfm_top"} {
+    set pin_layer [$tech findLayer TopMetal1]
+    set unjoined {}
+    set pins_seen 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set outline [$inst getBBox]
+        set dx [[$inst getMaster] getWidth]
+        set dy [[$inst getMaster] getHeight]
+        foreach net_name {VDD VSS} {
+            set mterm [[$inst getMaster] findMTerm $net_name]
+            if {$mterm eq "NULL"} continue
+            set spans {}
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $pin_layer} continue
+                    set x0 [$box xMin]
+                    set x1 [$box xMax]
+                    if {[$inst getOrient] in {MY R180}} {
+                        lassign [list [expr {$dx - $x1}] [expr {$dx - $x0}]] x0 x1
+                    }
+                    dict set spans "[expr {[$outline xMin] + $x0}] [expr {[$outline xMin] + $x1}]" 1
+                }
+            }
+            set ends {}
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $pin_layer} continue
+                    if {[$box yMin] == [$outline yMax]} { dict set ends "[$box xMin] [$box xMax] north" 1 }
+                    if {[$box yMax] == [$outline yMin]} { dict set ends "[$box xMin] [$box xMax] south" 1 }
+                }
+            }
+            foreach span [dict keys $spans] {
+                incr pins_seen
+                foreach end {north south} {
+                    if {![dict exists $ends "$span $end"]} {
+                        lappend unjoined "[$inst getName] $net_name at x [um [lindex $span 0]] um, $end end"
+                    }
+                }
+            }
+        }
+    }
+    report supply_joins [expr {$pins_seen > 0 && [llength $unjoined] == 0}] \
+        "$pins_seen partition supply pins, [llength $unjoined] ends without a top strap[expr {[llength $unjoined] ? ": [lindex $unjoined 0]" : ""}]"
+
+    set config $::env(SIGNOFF_CONFIG)
+    set sources {}
+    if {[catch {open $config} channel]} {
+        report supply_taps 0 "cannot read $config"
+    } else {
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^sources\.(\w+)\s*=\s*\[(.*)\]\s*$} $line -> net_name points]} {
+                foreach {-> layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $points] {
+                    lappend sources [format "%s %s %.2f %.2f" $net_name $layer $x $y]
+                }
+            }
+        }
+        close $channel
+        set taps {}
+        foreach term [$block getBTerms] {
+            if {![regexp {^(\w+)_tap_\d+$} [$term getName] -> net_name]} continue
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    lappend taps [format "%s %s %.2f %.2f" $net_name [[$box getTechLayer] getName] \
+                        [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+                }
+            }
+        }
+        set missing [lmap tap [lsort $taps] { if {$tap in $sources} continue; set tap }]
+        set extra [lmap source [lsort $sources] { if {$source in $taps} continue; set source }]
+        report supply_taps [expr {[llength $taps] == 12 && [llength $missing] == 0 && [llength $extra] == 0}] \
+            "[llength $taps] taps, [llength $sources] sources in $config[expr {[llength $missing] ? ", tap [lindex $missing 0] is no source" : ""}][expr {[llength $extra] ? ", source [lindex $extra 0] is no tap" : ""}]"
+    }
+}
+
 set failed [llength [lsearch -all $results 0]]
 puts "$level: [expr {[llength $results] - $failed}] passed, $failed failed"
 exit [expr {$failed > 0 || [llength $results] == 0}]

@@ -52,9 +52,10 @@ mode = "$mode"
 workload = "$workload"
 from_ns = "$from"
 to_ns = "$to"
-# three supply taps a rail on each of the north and south sides of the TopMetal2 ring
-sources.VDD = [["TopMetal2", 566.67, 2396.84], ["TopMetal2", 1700.00, 2396.84], ["TopMetal2", 2833.33, 2396.84], ["TopMetal2", 566.67, 7.24], ["TopMetal2", 1700.00, 7.24], ["TopMetal2", 2833.33, 7.24]]
-sources.VSS = [["TopMetal2", 566.67, 2381.84], ["TopMetal2", 1700.00, 2381.84], ["TopMetal2", 2833.33, 2381.84], ["TopMetal2", 566.67, 22.24], ["TopMetal2", 1700.00, 22.24], ["TopMetal2", 2833.33, 22.24]]
+# three supply taps a net on each of the north and south sides of the TopMetal2 ring, as the power-grid
+# stage places them (build/tfm_top/pdn_taps.txt); the floorplan check compares the two
+sources.VDD = [["TopMetal2", 581.77, 2396.84], ["TopMetal2", 1707.85, 2396.84], ["TopMetal2", 2833.93, 2396.84], ["TopMetal2", 581.77, 7.24], ["TopMetal2", 1707.85, 7.24], ["TopMetal2", 2833.93, 7.24]]
+sources.VSS = [["TopMetal2", 546.58, 2381.84], ["TopMetal2", 1743.04, 2381.84], ["TopMetal2", 2798.74, 2381.84], ["TopMetal2", 546.58, 22.24], ["TopMetal2", 1743.04, 22.24], ["TopMetal2", 2798.74, 22.24]]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -25,6 +25,13 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SCAN_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 SYNTH_DONT_USE = $(DONT_USE) $(SCAN_CELLS)
 
+# the partition's TopMetal1 supply straps, which the top continues across the spine and the channels.
+# The pitch is a 24th of the spacing between the west and east partitions at the top (1,689.12 um), so
+# one pattern of top straps meets the straps of both; the top's power-grid stage checks that it does
+SUPPLY_STRAP_WIDTH = 2.2
+SUPPLY_STRAP_PITCH = 70.38
+SUPPLY_STRAP_OFFSET = 13.6
+
 # synthesis settings of both levels
 SYNTH_SDC_tfm_partition = constraints/tfm_partition_func.sdc
 SYNTH_MACRO_LIBS_tfm_partition = $(call sram_lib,1024x64 256x32,slow)

@@ -3,16 +3,103 @@ source flow/common/open_stage.tcl
 source flow/common/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine grid, with a ring whose north and south sides take the supply taps
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set partitions [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfm_partition"} continue
+    set inst
+}]
+if {$partitions eq ""} {
+    error "no tfm_partition instance"
+}
+
+# the supply pins of a partition instance on one layer, as {xmin ymin xmax ymax} in die units
+proc partition_pins {inst net_name layer} {
+    set master [$inst getMaster]
+    set outline [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orientation [$inst getOrient]
+    set boxes [dict create]
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} continue
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            switch $orientation {
+                R0 { }
+                MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                R180 {
+                    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                default { error "partition [$inst getName] has orientation $orientation, which the grid does not handle" }
+            }
+            # the abstract may split one strap into several shapes: join those of one x span
+            set key "$x0 $x1"
+            if {[dict exists $boxes $key]} {
+                lassign [dict get $boxes $key] y0_seen y1_seen
+                set y0 [expr {min($y0, $y0_seen)}]
+                set y1 [expr {max($y1, $y1_seen)}]
+            }
+            dict set boxes $key [list $y0 $y1]
+        }
+    }
+    set pins {}
+    dict for {key span} $boxes {
+        lassign $key x0 x1
+        lassign $span y0 y1
+        lappend pins [list [expr {[$outline xMin] + $x0}] [expr {[$outline yMin] + $y0}] \
+                           [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}]]
+    }
+    return $pins
+}
+
+# the top's TopMetal1 straps continue the partitions' straps, with their width and pitch; the offset
+# puts the first strap on the west-most partition pin
+set strap_width [expr {round($::env(STRAP_WIDTH) * $dbu)}]
+set strap_pitch [expr {round($::env(STRAP_PITCH) * $dbu)}]
+set first_pin ""
+foreach inst $partitions {
+    foreach net_name {VDD VSS} {
+        foreach box [partition_pins $inst $net_name $top_metal1] {
+            if {$first_pin eq "" || [lindex $box 0] < [lindex $first_pin 0]} {
+                set first_pin $box
+            }
+        }
+    }
+}
+if {$first_pin eq ""} {
+    error "the partitions have no TopMetal1 supply pins"
+}
+if {[lindex $first_pin 2] - [lindex $first_pin 0] != $strap_width} {
+    error "the partitions' TopMetal1 pins are [expr {([lindex $first_pin 2] - [lindex $first_pin 0]) / double($dbu)}] um wide, the top's straps $::env(STRAP_WIDTH) um"
+}
+set first_centre [expr {([lindex $first_pin 0] + [lindex $first_pin 2]) / 2}]
+set strap_offset [expr {double(($first_centre - [$core xMin]) % $strap_pitch) / $dbu}]
+puts [format "TopMetal1 straps %.2f um wide at a pitch of %.2f um, offset %.2f um" \
+    $::env(STRAP_WIDTH) $::env(STRAP_PITCH) $strap_offset]
+
+# grid with a ring whose north and south sides take the supply taps
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths $::env(RING_WIDTH) -spacings 5.0 -core_offsets 3.0
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
+    -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# partitions: their TopMetal1 straps are the supply pins, so the top only drops vias onto them
+# partitions: their TopMetal1 straps are the supply pins, so the top drops vias onto them from TopMetal2
 define_pdn_grid -name partition -macro -cells tfm_partition -grid_over_boundary -halo 1.0
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
@@ -22,12 +109,9 @@ add_pdn_stripe -grid image_buffer -layer Metal5 -width 2.0 -pitch 20.0 -offset 5
 add_pdn_connect -grid image_buffer -layers {Metal4 Metal5}
 add_pdn_connect -grid image_buffer -layers {Metal5 TopMetal1}
 
-# the partitions own TopMetal1 over their outline, so the spine straps stop at their edges
-set block [ord::get_db_block]
-set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+# the partitions own TopMetal1 over their outline, so the top's straps stop short of them
 set fences {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tfm_partition"} continue
+foreach inst $partitions {
     set box [$inst getBBox]
     lappend fences [odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -36,10 +120,143 @@ foreach fence $fences {
     odb::dbObstruction_destroy $fence
 }
 
-# supply taps: three a rail on each of the north and south sides of the TopMetal2 ring
-set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+# the top's TopMetal1 straps of a net, as {xmin ymin xmax ymax swire}
+proc top_straps {net layer} {
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
+        }
+    }
+    return $straps
+}
+
+# a via between a TopMetal1 strap and a TopMetal2 shape that it crosses, filling their overlap of
+# width by height with as many cuts as the kit's generate rule allows
+proc supply_via {block width height} {
+    set name "supply_via67_${width}_${height}"
+    set via [$block findVia $name]
+    if {$via ne "NULL" && $via ne ""} {
+        return $via
+    }
+    set tech [ord::get_db_tech]
+    set rule [$tech findViaGenerateRule viagen67]
+    set enclosure 0
+    for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+        set layer_rule [$rule getViaLayerRule $index]
+        if {[$layer_rule hasEnclosure]} {
+            foreach overhang [$layer_rule getEnclosure] { set enclosure [expr {max($enclosure, $overhang)}] }
+        }
+        if {[$layer_rule hasRect]} {
+            set cut [[$layer_rule getRect] dx]
+            set pitch [lindex [$layer_rule getSpacing] 0]
+        }
+    }
+    set columns [expr {($width - 2 * $enclosure + $pitch - $cut) / $pitch}]
+    set rows [expr {($height - 2 * $enclosure + $pitch - $cut) / $pitch}]
+    if {$columns < 1 || $rows < 1} {
+        error "a TopVia2 array does not fit a crossing of [expr {$width / 1000.0}] by [expr {$height / 1000.0}] um"
+    }
+    set x_enclosure [expr {($width - $columns * $cut - ($columns - 1) * ($pitch - $cut)) / 2}]
+    set y_enclosure [expr {($height - $rows * $cut - ($rows - 1) * ($pitch - $cut)) / 2}]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing [expr {$pitch - $cut}]
+    $params setYCutSpacing [expr {$pitch - $cut}]
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $params setXBottomEnclosure $x_enclosure
+    $params setYBottomEnclosure $y_enclosure
+    $params setXTopEnclosure $x_enclosure
+    $params setYTopEnclosure $y_enclosure
+    set via [odb::dbVia_create $block $name]
+    $via setViaParams $params
+    return $via
+}
+
+# the TopMetal2 ring side of a net to the north or south
+proc ring_side {net layer end} {
+    set side ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "RING"} continue
+            if {[$box getDX] < [$box getDY]} continue
+            if {$side eq "" || ($end eq "north" && [$box yMin] > [$side yMin]) || ($end eq "south" && [$box yMin] < [$side yMin])} {
+                set side $box
+            }
+        }
+    }
+    if {$side eq ""} {
+        error "no TopMetal2 ring of [$net getName] on the $end side"
+    }
+    return $side
+}
+
+# each partition pin continues in a top strap at both ends of the outline: where the partition faces the
+# spine or a channel, a TopMetal1 piece closes the gap that the grid generator leaves at the outline; where
+# it faces the ring, a TopMetal1 piece runs to the ring of its net and drops a via array onto it
+set bridges 0
+set ring_joins 0
+foreach inst $partitions {
+    set outline [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set straps [top_straps $net $top_metal1]
+        foreach pin [partition_pins $inst $net_name $top_metal1] {
+            lassign $pin x0 y0 x1 y1
+            if {$y0 != [$outline yMin] || $y1 != [$outline yMax]} {
+                error "pin $net_name of [$inst getName] at x [expr {$x0 / double($dbu)}] um does not reach both ends of the outline"
+            }
+            foreach end {north south} {
+                set nearest ""
+                foreach strap $straps {
+                    lassign $strap sx0 sy0 sx1 sy1 swire
+                    if {$sx0 != $x0 || $sx1 != $x1} continue
+                    if {$end eq "north" && $sy0 >= $y1} {
+                        if {$nearest eq "" || $sy0 < [lindex $nearest 1]} { set nearest $strap }
+                    }
+                    if {$end eq "south" && $sy1 <= $y0} {
+                        if {$nearest eq "" || $sy1 > [lindex $nearest 3]} { set nearest $strap }
+                    }
+                }
+                if {$nearest ne ""} {
+                    lassign $nearest sx0 sy0 sx1 sy1 swire
+                    if {$end eq "north" && $sy0 > $y1} {
+                        odb::dbSBox_create $swire $top_metal1 $x0 $y1 $x1 $sy0 STRIPE
+                        incr bridges
+                    }
+                    if {$end eq "south" && $sy1 < $y0} {
+                        odb::dbSBox_create $swire $top_metal1 $x0 $sy1 $x1 $y0 STRIPE
+                        incr bridges
+                    }
+                    continue
+                }
+                set ring [ring_side $net $top_metal2 $end]
+                if {[$ring xMin] > $x0 || [$ring xMax] < $x1} {
+                    error "the $end ring of $net_name does not reach pin $net_name of [$inst getName] at x [expr {$x0 / double($dbu)}] um"
+                }
+                set swire [$ring getSWire]
+                if {$end eq "north"} {
+                    odb::dbSBox_create $swire $top_metal1 $x0 $y1 $x1 [$ring yMax] STRIPE
+                } else {
+                    odb::dbSBox_create $swire $top_metal1 $x0 [$ring yMin] $x1 $y0 STRIPE
+                }
+                set via [supply_via $block [expr {$x1 - $x0}] [$ring getDY]]
+                odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+                incr ring_joins
+            }
+        }
+    }
+}
+puts "$bridges TopMetal1 pieces join the spine's straps to the partitions' pins, $ring_joins join the pins to the ring"
+
+# supply taps: three a net on each of the north and south sides of the TopMetal2 ring, each on the
+# TopMetal1 strap of its net nearest to one sixth, one half and five sixths of the die width
 set tap_file [open $::env(STAGE_OUTPUT)_taps.txt w]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -55,12 +272,23 @@ foreach net_name {VDD VSS} {
     if {$north eq "" || $south eq ""} {
         error "no TopMetal2 ring of $net_name for the supply taps"
     }
+    set straps [top_straps $net $top_metal1]
     set index 0
     foreach side [list $north $south] {
+        set half [expr {[$side getDY] / 2}]
+        set y [expr {([$side yMin] + [$side yMax]) / 2}]
         foreach share {1 3 5} {
-            set x [expr {[$die xMin] + [$die dx] * $share / 6}]
-            set half [expr {[$side getDY] / 2}]
-            set y [expr {([$side yMin] + [$side yMax]) / 2}]
+            set target [expr {[$die xMin] + [$die dx] * $share / 6}]
+            set x ""
+            foreach strap $straps {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$sy0 > [$side yMax] || $sy1 < [$side yMin]} continue
+                set centre [expr {($sx0 + $sx1) / 2}]
+                if {$x eq "" || abs($centre - $target) < abs($x - $target)} { set x $centre }
+            }
+            if {$x eq ""} {
+                error "no TopMetal1 strap of $net_name reaches the ring for the tap near x [expr {$target / double($dbu)}] um"
+            }
             set term [odb::dbBTerm_create $net "${net_name}_tap_$index"]
             $term setSigType [$net getSigType]
             $term setIoType INOUT
