@@ -17,3 +17,8 @@ top-route-1,tfm_top,sign-off quick,2.040,0.000,0.089,0,0,178880,47015de,PASS sla
 signoff-2,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,d5c0a4f,SIGNOFF PASS; power 25.9 mW in the delay-solve phase; ir 0.086%
 top-signoff-2,tfm_top,sign-off,2.040,0.000,0.089,0,32,178880,f2cded0,FAIL: gatesim (scan run) ir (1.83% VDD 2.81% VSS) drc (tap pins off grid); 27 checks passed incl. lvs levels goals mutants
 scan-ir-1,tfm_partition,power and drop,,,,,,,f2cded0,scan-shift workload variant: 9.97 mW; ir 0.029% (0.34 mV)
+ir-columns-1,tfm_top,power and drop,,,,,,,f9dffed,supply columns through partitions and spine; 113.4 mW; drop 2.65 mV VDD 2.40 mV VSS (0.22% 0.20%) against 22 and 33.7 mV
+signoff-3,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,f9dffed,SIGNOFF PASS on the supply-column grid; power 25.93 mW in the delay-solve phase; ir 0.0705% (0.846 mV)
+scan-ir-2,tfm_partition,power and drop,,,,,,,f9dffed,scan-shift workload variant on the supply-column grid: 9.97 mW; ir 0.026% (0.31 mV)
+top-scan-ir-1,tfm_top,power and drop,,,,,,,f9dffed,scan-shift workload variant: 110.6 mW with each partition at its delay-solve 25.93 mW; ir 0.20% (2.42 mV)
+drc-try-1,tfm_top,drc,,,,,14336,,f9dffed,DRC alone: tap pins now on the grid; 14336 metal1_pin_Offgrid markers all inside the kit's SRAM layouts within the partitions; 58 min at -j 4
