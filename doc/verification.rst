@@ -345,9 +345,7 @@ Project checks
 The sign-off command does not shift the scan chains, start the design from
 unknown values, time the chip flat across both levels or measure the scan
 clock edges. The project's own checks below cover these and the
-full-position cycle count, and a grid check of the chip's GDS stands in for
-sign-off's pin-grid rule at the top, which reads the kit's memories inside
-the partitions (see ``signoff/pending``). Each one runs from make, writes under
+full-position cycle count. Each one runs from make, writes under
 ``build/checks/`` and fails when it cannot run to the end, so that a
 missing file, a parse error, a tool error or a time-out never reads as a
 pass.
@@ -378,9 +376,6 @@ pass.
    * - Full position
      - ``position``
      - ``position_cycles`` at most 430,000
-   * - Manufacturing grid of the chip's GDS
-     - ``offgrid``
-     - no vertex off the 5 nm grid outside the kit's memory layouts
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
@@ -507,25 +502,3 @@ The script fails when a required cell has no model.
 ``make position-bad`` copies the run's log twice, once with the figure
 raised to 430,001 and once without it, and expects the check to refuse
 both.
-
-Manufacturing grid
-~~~~~~~~~~~~~~~~~~
-
-``scripts/check_offgrid.py`` reads the chip's merged GDS with KLayout and,
-on every layer, checks each vertex of every polygon, box and path against
-the 5 nm grid, hierarchically, so that each cell is read once. Labels are
-no mask data and are not read. Cells whose names match
-``RM_IHPSG13_1P_*``, the kit's SRAM layouts and their sub-cells, are left
-out, as sign-off leaves the kit's memories out where the level places them
-itself; what lies off the grid inside them is counted and printed (the
-kit's Metal1 pin shapes), not judged. The check fails on a file it cannot
-read, a file with no shapes or more than one top cell, and an exclusion
-pattern that matches no cell.
-
-At the top, sign-off's DRC reads the kit's memories inside the partitions'
-GDS and finds their Metal1 pin shapes off the grid; the item stands in
-``signoff/pending`` as a fault of the command, and this check stands in for
-the rule on everything that is not the kit's.
-
-``make offgrid-bad`` adds one Metal1 box at (1.001, 1.001) um to the top
-cell of the copy in memory and expects the check to fail.

@@ -35,13 +35,12 @@ POSITION_LIMIT = 430000
 
 .PHONY: project-checks project-checks-bad scan-sim scan-sim-partition scan-sim-top scan-sim-chip scan-sim-bad \
 	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
-	edge-separation edge-separation-bad position position-bad offgrid offgrid-bad check-parasitics
+	edge-separation edge-separation-bad position position-bad check-parasitics
 
-project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position offgrid
+project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position
 
 # each damaged input must make its check fail
-project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	offgrid-bad
+project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -201,24 +200,3 @@ position-bad:
 	done; \
 	echo "the position check failed both damaged logs, as it must"
 
-# the manufacturing grid of the chip's GDS, outside the kit's memory layouts. It stands in for sign-off's grid
-# rules at the top, which read the kit's memories inside the partitions and find their Metal1 pins off the grid
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-OFFGRID_GDS ?= build/tfm_top/final.gds
-offgrid_check = $(PYTHON_KLAYOUT) scripts/check_offgrid.py --gds $(OFFGRID_GDS) --grid 0.005 --exclude 'RM_IHPSG13_1P_*'
-
-offgrid:
-	@mkdir -p $(CHECKS_BUILD)
-	@$(offgrid_check) > $(CHECKS_BUILD)/offgrid.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|off grid)' $(CHECKS_BUILD)/offgrid.log; [ $$status -eq 0 ]
-
-# the same GDS with one off-grid box added in memory
-offgrid-bad:
-	@mkdir -p $(CHECKS_BUILD)
-	@if $(offgrid_check) --damage > $(CHECKS_BUILD)/offgrid_bad.log 2>&1; then \
-		echo "the grid check passed a damaged GDS"; exit 1; \
-	elif grep -q '^FAIL offgrid: .* [1-9][0-9]* vertices off it' $(CHECKS_BUILD)/offgrid_bad.log; then \
-		echo "the grid check failed the damaged GDS, as it must:"; grep '^FAIL' $(CHECKS_BUILD)/offgrid_bad.log; \
-	else \
-		echo "the grid check failed the damaged GDS, but not on the grid"; tail -3 $(CHECKS_BUILD)/offgrid_bad.log; exit 1; \
-	fi

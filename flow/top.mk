@@ -36,6 +36,9 @@ TOP_PLACE_DENSITY = 0.60
 # group 0 chains leave out the reset synchronizers and retiming registers and the register-port synchronizers
 TOP_SCAN_CHAINS = 8
 TOP_SCAN_EXCLUDE = *_sync.* *.partition_reset_q*
+# flops that may not end a chain: the host-side registers run on host_clk in func mode, and scan_out is
+# timed against core_clk there, so a chain that ended on one would make its scan_out a clock crossing
+TOP_SCAN_TAIL_EXCLUDE = u_reg_host.*
 
 TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_MACROS)) $(TOP_PARTITION_LEF)
 
@@ -56,7 +59,8 @@ top_floorplan_settings = NETLIST=$(TOP_BUILD)/synth.v DIE_WIDTH=$(TOP_DIE_WIDTH)
 top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist
 top_scan_swap_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
 top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
-top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
+top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+	SCAN_TAIL_EXCLUDE="$(TOP_SCAN_TAIL_EXCLUDE)"
 top_placed_settings =
 
 # the late stages time both corners

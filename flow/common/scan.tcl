@@ -137,8 +137,9 @@ proc scan_order {stripe bin_height} {
 }
 
 # chain i takes stripe i of the placed scan flops from west to east, and a new buffer
-# drives out_port[i] in place of the tie cell that held it low
-proc scan_stitch {chain_count in_port out_port scan_cells exclude buffer_cell} {
+# drives out_port[i] in place of the tie cell that held it low. A flop that matches tail_exclude
+# never ends a chain: the last flop of the chain that does not match moves to the end
+proc scan_stitch {chain_count in_port out_port scan_cells exclude buffer_cell {tail_exclude {}}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set flops {}
@@ -163,6 +164,19 @@ proc scan_stitch {chain_count in_port out_port scan_cells exclude buffer_cell} {
     set first [expr {$chain * $count / $chain_count}]
     set last [expr {($chain + 1) * $count / $chain_count - 1}]
     set order [scan_order [lrange $flops $first $last] [expr {2 * $row_height}]]
+    if {[matches_any [[lindex $order end] getName] $tail_exclude]} {
+      set tail ""
+      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![matches_any [[lindex $order $index] getName] $tail_exclude]} {
+          set tail $index
+          break
+        }
+      }
+      if {$tail eq ""} {
+        error "every flop of chain $chain matches $tail_exclude, so none can end it"
+      }
+      set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    }
 
     set previous [port_net "$in_port\[$chain\]"]
     foreach inst $order {
