@@ -22,3 +22,5 @@ signoff-3,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,f9dffed,SIGNOFF PA
 scan-ir-2,tfm_partition,power and drop,,,,,,,f9dffed,scan-shift workload variant on the supply-column grid: 9.97 mW; ir 0.026% (0.31 mV)
 top-scan-ir-1,tfm_top,power and drop,,,,,,,f9dffed,scan-shift workload variant: 110.6 mW with each partition at its delay-solve 25.93 mW; ir 0.20% (2.42 mV)
 drc-try-1,tfm_top,drc,,,,,14336,,f9dffed,DRC alone: tap pins now on the grid; 14336 metal1_pin_Offgrid markers all inside the kit's SRAM layouts within the partitions; 58 min at -j 4
+top-signoff-3,tfm_top,sign-off,2.235,0.000,0.108,0,0,180690,85e7e2d,FAIL crossings only: chain 5 ended on u_reg_host.reg_rdata[31] (host_clk) into scan_out[5] timed on core_clk; drc passed with the partition as a black box; ir and gatesim passed
+top-signoff-4,tfm_top,sign-off,2.117,0.000,0.101,0,0,178030,5e082ff,SIGNOFF PASS (30 checks); host-side registers kept off chain ends; superseded by the run on the time-stamp-free partition GDS

@@ -98,7 +98,11 @@ def main():
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged.create_cell(top.name).copy_tree(top)
-    merged.write(args.out)
+    # no time stamps, so that the same layout streams to the same bytes and the stages after it see no change
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}: top cell {top.name}, {len(list(merged.each_cell()))} cells")
 
 
