@@ -24,3 +24,6 @@ top-scan-ir-1,tfm_top,power and drop,,,,,,,f9dffed,scan-shift workload variant: 
 drc-try-1,tfm_top,drc,,,,,14336,,f9dffed,DRC alone: tap pins now on the grid; 14336 metal1_pin_Offgrid markers all inside the kit's SRAM layouts within the partitions; 58 min at -j 4
 top-signoff-3,tfm_top,sign-off,2.235,0.000,0.108,0,0,180690,85e7e2d,FAIL crossings only: chain 5 ended on u_reg_host.reg_rdata[31] (host_clk) into scan_out[5] timed on core_clk; drc passed with the partition as a black box; ir and gatesim passed
 top-signoff-4,tfm_top,sign-off,2.117,0.000,0.101,0,0,178030,5e082ff,SIGNOFF PASS (30 checks); host-side registers kept off chain ends; superseded by the run on the time-stamp-free partition GDS
+signoff-4,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,d45218e,SIGNOFF PASS by make signoff on the time-stamp-free GDS; figures equal to signoff-3
+top-signoff-5,tfm_top,sign-off,2.117,0.000,0.101,0,0,178034,d45218e,SIGNOFF PASS (30 checks) by make signoff; power 113.3 mW; ir 0.22% (2.65 mV); project checks pass: flat +0.546/+0.039 ns; insertion 2.743 ns; edge separation 7.24 ns
+top-scan-ir-2,tfm_top,power and drop,,,,,,,d45218e,scan-shift workload variant on the final layout: 110.5 mW with partitions at 25.93 mW; ir 0.1995% (2.39 mV)

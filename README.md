@@ -15,42 +15,48 @@ frame buffers.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs `signoff-2` (partition, commit
-d5c0a4f, SIGNOFF PASS) and `top-signoff-2` (chip, commit f2cded0 with the
-same RTL, SIGNOFF FAIL), the scan-shift variant `scan-ir-1` (partition,
-f2cded0), and the project checks, run at commit f951d59 on the same routed
-layouts. Records are in `runs/`.
+Both levels are signed off: the whole sign-off of each gives SIGNOFF PASS,
+in runs `signoff-4` (partition) and `top-signoff-5` (chip), both made by
+`make signoff` at commit d45218e, which also ran the project checks on the
+same routed layouts. The scan-shift figures are from the variant runs
+`scan-ir-2` (partition, same layout) and `top-scan-ir-2` (chip, commit
+d45218e). Records are in `runs/`.
 
 | Target | Limit | Partition | Top / chip |
 |---|---|---|---|
-| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.617 ns | +2.040 ns |
-| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.113 ns | +0.089 ns |
-| Setup slack, shift and capture | >= 0 at 40 ns | +10.217 ns | met (sign-off slack check) |
-| Flat timing across the hierarchy | >= 0 | | +0.530 ns setup, +0.053 ns hold |
-| Functional insertion delay, flops and 36 SRAM clock pins | <= 5.1 ns | 1.21 ns (own tree) | 2.75 ns at most |
-| Scan edge separation in shift | >= 6 ns | | 7.29 ns |
+| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.117 ns |
+| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.101 ns |
+| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.378 ns | +2.138 ns (shift), +9.387 ns (capture) |
+| Flat timing across the hierarchy, every mode, both corners | >= 0 | | +0.546 ns setup, +0.039 ns hold |
+| Functional insertion delay, flops and 36 SRAM clock pins | <= 5.1 ns | | 2.743 ns flops, 2.551 ns SRAMs |
+| Scan edge separation in shift | >= 6 ns | | 7.24 ns |
 | Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199 |
-| Static IR drop, delay-solve phase | <= 0.8% a level | 0.086% | **1.83% VDD, 2.81% VSS (miss)** |
-| Static IR drop, scan-shift workload | <= 0.8% a level | 0.029% | not run |
+| Static IR drop, delay-solve phase | <= 0.8% a level | 0.071% (25.9 mW) | 0.22% (113.3 mW, partitions included) |
+| Static IR drop, scan-shift workload | <= 0.8% a level | 0.026% (10.0 mW) | 0.20% (110.5 mW, partitions at their delay-solve power) |
 | Partition utilization (cells over core less SRAM) | 53% | 52.9% (sign-off's own figure, 130%, takes the core from the rows) | |
 | Channels | <= 40 um | | 38.88 um |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels | about 430,000 | | 426,292 cycles |
-| DRC, LVS | clean | clean | LVS clean, **32 DRC markers (miss)** |
-| Mutants caught, all and control | 85%, 70% | 90%, 80% | passed |
+| DRC, LVS | clean | clean | clean |
+| Mutants caught, all and control | 85%, 70% | 90%, 80% | 86.7%, 90% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | passed |
 | Cells at first synthesis | planned 17,000 and 11,000 | 17,997 | 6,908 (37% under plan) |
 
 
 ## Status
 
-The partition is signed off: its whole sign-off run gives SIGNOFF PASS.
-The chip is **not signed off**. Its whole run fails on the static IR drop
-of the top grid, on 32 DRC markers at the supply tap pins, and on the scan
-run of the gate-level simulation, which the bench has since been fixed for
-but which has not been run again. Each miss stands in `signoff/pending`
-with its figure and cause.
+Both levels are signed off, and `signoff/pending` is empty. The project
+checks (scan shift through all 32 chains, the four-state reset check, flat
+timing, insertion delay, scan edge separation, the full position) pass on
+the routed layouts, and each fails on its damaged input.
+
+The chip's grid was rebuilt after the second chip run, which missed the
+drop limit at 22 mV and 33.7 mV: the partitions' TopMetal1 straps now run
+to their outlines at a pitch that lines up across the die, and the top
+continues them through the spine and out to the ring, so every tap feeds
+columns that run from the north ring to the south ring (see
+`doc/floorplan.rst` and `runs/2026-12-22-top-supply-columns.rst`).
 
 The RTL is frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Later RTL
 changes need a reason from a report, a review or a failing test.
