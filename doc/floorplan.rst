@@ -484,8 +484,13 @@ those that must stay out of the chains:
 The host-side flops of the register port are in the chains, since they run on
 ``scan_clk_top`` in test mode. After global placement the flops are sorted by
 x and cut into eight stripes of equal count, and chain i takes stripe i from
-the west. Each chain is ordered as in the partition. A buffer driven by the
-last flop takes over ``scan_out[i]`` from the RTL's tie cell.
+the west. Each chain is ordered as in the partition, except that no
+host-side register (``u_reg_host.*``) may end a chain: in func mode
+``scan_out`` is timed against ``core_clk``, so a chain that ended on a
+``host_clk`` register would make its ``scan_out`` a clock crossing. Where the
+order puts one last, the last flop of the chain that is not host-side moves
+to the end. A buffer driven by the last flop takes over ``scan_out[i]`` from
+the RTL's tie cell.
 
 .. list-table::
    :header-rows: 1
