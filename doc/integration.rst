@@ -210,15 +210,20 @@ The design has one supply, ``VDD`` and ``VSS``. The top takes it at twelve
 taps, six a net, which are 10 um square pins on its TopMetal2 ring. Their
 places are listed in :doc:`floorplan`, and the chip's grid must reach every
 one. Inside the top the TopMetal2 straps drop onto the partitions' supply
-pins, which are their TopMetal1 straps.
+pins, which are their TopMetal1 straps, and the top's own TopMetal1 straps
+meet those pins end to end at the partitions' outlines, north and south. A
+partition placed elsewhere keeps that join only if its pins stay in line with
+the top's straps: the pitch of 70.38 um is a 24th of the distance between the
+west and east partitions.
 The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join ``VDD`` and ``VSS!`` joins
 ``VSS`` in both levels.
 
 Each level is held to an IR drop of 0.8% of the supply (9.6 mV at 1.2 V) from
 its own supply pins. The drop from a top tap to a cell in a partition can
 therefore reach 1.6%, and the chip's grid up to the taps needs a share of
-its own. The partition measured 0.053% (0.632 mV) over the delay-solve phase
-(run signoff-1). The top's drop has not yet been measured.
+its own. Over the delay-solve phase the partition measured 0.071% (0.85 mV,
+run signoff-4) and the top 0.22% (2.65 mV, run top-signoff-5); over the
+scan-shift workload 0.026% (run scan-ir-2) and 0.20% (run top-scan-ir-2).
 
 Antenna diodes
 --------------
