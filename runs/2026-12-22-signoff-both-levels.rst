@@ -85,3 +85,15 @@ the drop, on off-grid tap pins and on the gate-level scan run:
 Commit 7e51169 holds only the removal of the grid check's script; the rest
 of that removal (its make targets, its section of the verification plan and
 its pending row) landed in 5e082ff with the chain-end change.
+
+Antennas across the partition edges
+-----------------------------------
+
+Sign-off judges antennas from the database, in which each partition is its
+abstract. As a check of the GDS itself, the kit's KLayout antenna deck was
+run once on the merged chip GDS (build/tfm_top/final.gds of commit f605be4,
+layout unchanged since d45218e), in a copy whose diode test was made
+stricter, so that a gate counts as protected only by a diode of over
+0.16 um2 on its own net, not by a driver that a higher metal joins. It
+reported no marker on any rule (Ant.a to Ant.i) in 8 minutes (run
+antenna-strict-1). The copy of the deck is not kept in the repository.
