@@ -248,8 +248,11 @@ The nine runs take about 11 s together on the RTL.
        BIST_DONE set, BIST_FAIL clear and BIST_STATUS 0. During BIST a
        START, SLOWNESS, FRAME and geometry writes and SLOWNESS and
        DELAY_DATA reads are refused, and ``echo_tready`` stays low.
-       BIST_START with a frame waiting in egress is refused. After the
-       slowness table is reloaded, ``frame8`` runs and matches.
+       BIST_START with a frame waiting in egress is refused. BIST then
+       runs eight more times, and STATUS is polled from one host cycle
+       later in each, so that some read falls in every host cycle around
+       the end. No read may find both BIST_BUSY and BIST_DONE clear. After
+       the slowness table is reloaded, ``frame8`` runs and matches.
      - R5, R6, R8
    * - ``+test=resets``
      - A host reset at six points of the handshake, each followed by a
@@ -287,8 +290,13 @@ The nine runs take about 11 s together on the RTL.
        256 and value 65,535 with slope 0 in turn. Because the weld slowness
        is clamped, the first two solves must give the same 64 delays, and
        so must the last two. The second and fourth must differ, which shows
-       that the even entries are used.
-     - weld slowness clamp
+       that the even entries are used. Last, with every slowness at 0, a
+       position of 2 pixels gets two good shots with the front end always
+       valid and 30 bad shots of one beat. All delays must read 0, and each
+       pixel must equal the sum of sample 0 over both shots and all 32
+       elements, which a capture opened before the previous sum's last
+       echo-bank read would spoil.
+     - weld slowness clamp, echo-bank release
 
 The long run ``+test=position`` is not part of the regular bench. It runs
 ``full512`` (a full solve and 32 shots of 512 pixels), checks the frame and
@@ -336,8 +344,20 @@ faulty memory (no faulty SRAM model exists), the collision of a
 write-1-to-clear with a new error in the same cycle, and clock-domain
 crossings, which the sign-off checks. Nor does it see a capture of more
 than 1,024 samples in a partition, which the top never sends, or the exact
-cycle at which a sum releases the echo banks, which shows only in the shot
-spacing.
+cycle at which a sum releases the echo banks. A late release shows only in
+the shot spacing, and an early one only in the zero-delay frame of the
+slowness run.
+
+The mutation check of sign-off leaves eleven mutants alive, none of which
+changes what the specification defines at the ports. Four change only a BIST
+compare or a memory's BIST enable, which only a faulty memory would show.
+Two remove the reset of a flop whose input comes from reset flops, so it
+clears on the first clock edge in reset anyway. Three change a value that is
+read only in cycles where it is not valid (the partition's configuration read
+data, the address of a refused read, the delay index between solves). One
+lets the core reset leave its synchronizer a cycle earlier, a latency that
+the specification does not give, and one is the capture past 1,024 samples
+above.
 
 Project checks
 --------------
