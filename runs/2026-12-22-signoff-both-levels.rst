@@ -97,3 +97,20 @@ stricter, so that a gate counts as protected only by a diode of over
 0.16 um2 on its own net, not by a driver that a higher metal joins. It
 reported no marker on any rule (Ant.a to Ant.i) in 8 minutes (run
 antenna-strict-1). The copy of the deck is not kept in the repository.
+
+Stronger bench, signed off again
+--------------------------------
+
+Two bench checks were added for surviving mutants (commit 670045d): a
+zero-delay frame in the slowness run, which an early release of the echo
+banks spoils, and a sweep of STATUS polls over the end of BIST, which finds
+BIST_BUSY falling before BIST_DONE rises. ``make signoff`` then passed both
+levels again (runs signoff-5 and top-signoff-6) with the same layout figures.
+Control mutants caught rose from 80% to 85% at the partition and from 90% to
+95% at the top. The eleven mutants left change nothing that the
+specification defines at the ports; ``doc/verification.rst`` lists why.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tfm_top: 30 passed; not applicable: frozen, rebuilt, faults, record

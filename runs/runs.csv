@@ -28,3 +28,5 @@ signoff-4,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,d45218e,SIGNOFF PA
 top-signoff-5,tfm_top,sign-off,2.117,0.000,0.101,0,0,178034,d45218e,SIGNOFF PASS (30 checks) by make signoff; power 113.3 mW; ir 0.22% (2.65 mV); project checks pass: flat +0.546/+0.039 ns; insertion 2.743 ns; edge separation 7.24 ns
 top-scan-ir-2,tfm_top,power and drop,,,,,,,d45218e,scan-shift workload variant on the final layout: 110.5 mW with partitions at 25.93 mW; ir 0.1995% (2.39 mV)
 antenna-strict-1,tfm_top,antenna,,,,,0,,f605be4,the kit's KLayout antenna deck run on the merged chip GDS with its diode test made stricter (a gate counts as protected only by a diode of over 0.16 um2 on its own net): 0 markers on every rule; 8 min
+signoff-5,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,670045d,SIGNOFF PASS by make signoff with the stronger bench; mutants 90% all 85% control
+top-signoff-6,tfm_top,sign-off,2.117,0.000,0.101,0,0,178034,670045d,SIGNOFF PASS by make signoff with the stronger bench; mutants 86.7% all 95% control; project checks pass as in top-signoff-5

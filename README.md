@@ -16,11 +16,12 @@ frame buffers.
 ## Targets and results
 
 Both levels are signed off: the whole sign-off of each gives SIGNOFF PASS,
-in runs `signoff-4` (partition) and `top-signoff-5` (chip), both made by
-`make signoff` at commit d45218e, which also ran the project checks on the
-same routed layouts. The scan-shift figures are from the variant runs
-`scan-ir-2` (partition, same layout) and `top-scan-ir-2` (chip, commit
-d45218e). Records are in `runs/`.
+in runs `signoff-5` (partition) and `top-signoff-6` (chip), both made by
+`make signoff` at commit 670045d, which also ran the project checks on the
+same routed layouts. The layouts are those of commit d45218e, whose runs
+gave the same figures. The scan-shift figures are from the variant runs
+`scan-ir-2` (partition) and `top-scan-ir-2` (chip) on the same layouts.
+Records are in `runs/`.
 
 | Target | Limit | Partition | Top / chip |
 |---|---|---|---|
@@ -39,7 +40,7 @@ d45218e). Records are in `runs/`.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels | about 430,000 | | 426,292 cycles |
 | DRC, LVS | clean | clean | clean |
-| Mutants caught, all and control | 85%, 70% | 90%, 80% | 86.7%, 90% |
+| Mutants caught, all and control | 85%, 70% | 90%, 85% | 86.7%, 95% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | passed |
 | Cells at first synthesis | planned 17,000 and 11,000 | 17,997 | 6,908 (37% under plan) |
 
