@@ -199,4 +199,3 @@ position-bad:
 		fi; \
 	done; \
 	echo "the position check failed both damaged logs, as it must"
-

@@ -236,6 +236,12 @@ foreach inst $partitions {
                     }
                     continue
                 }
+
+                # only an end on the core's edge faces the ring; a strap missing anywhere else means the
+                # partition's pins are out of line with the top's pattern
+                if {!(($end eq "north" && $y1 == [$core yMax]) || ($end eq "south" && $y0 == [$core yMin]))} {
+                    error "no top strap continues pin $net_name of [$inst getName] at x [expr {$x0 / double($dbu)}] um to the $end"
+                }
                 set ring [ring_side $net $top_metal2 $end]
                 if {[$ring xMin] > $x0 || [$ring xMax] < $x1} {
                     error "the $end ring of $net_name does not reach pin $net_name of [$inst getName] at x [expr {$x0 / double($dbu)}] um"
@@ -260,21 +266,9 @@ puts "$bridges TopMetal1 pieces join the spine's straps to the partitions' pins,
 set tap_file [open $::env(STAGE_OUTPUT)_taps.txt w]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    set north {}
-    set south {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || [$box getWireShapeType] ne "RING"} continue
-            if {$north eq "" || [$box yMin] > [$north yMin]} { set north $box }
-            if {$south eq "" || [$box yMin] < [$south yMin]} { set south $box }
-        }
-    }
-    if {$north eq "" || $south eq ""} {
-        error "no TopMetal2 ring of $net_name for the supply taps"
-    }
     set straps [top_straps $net $top_metal1]
     set index 0
-    foreach side [list $north $south] {
+    foreach side [list [ring_side $net $top_metal2 north] [ring_side $net $top_metal2 south]] {
         set half [expr {[$side getDY] / 2}]
         set y [expr {([$side yMin] + [$side yMax]) / 2}]
         foreach share {1 3 5} {
