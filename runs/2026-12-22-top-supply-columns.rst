@@ -4,8 +4,9 @@ Chip supply grid: columns from ring to ring
 The second whole sign-off of the chip (run top-signoff-2) measured a static
 drop of 22 mV on ``VDD`` and 33.7 mV on ``VSS`` against the level's limit of
 0.8% (9.6 mV). Its drop analysis was repeated on the same layout with only
-the power and drop checks (run ir-base, not recorded as a row), and it gave
-the same figures to the fourth decimal. The voltage of every cell pin, binned
+the power and drop checks (run ir-base-1, on the layout rebuilt at commit
+817c0f1, with the partitions' power given as in ir-columns-1 below), and it
+gave the same figures to the fourth decimal. The voltage of every cell pin, binned
 over the die, was flat: 15.6 to 22 mV on ``VDD`` and 30 to 33.7 mV on
 ``VSS`` everywhere, including next to the taps. So the resistance lay
 between the taps and the rest of the grid, not across the core.

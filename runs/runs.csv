@@ -17,6 +17,7 @@ top-route-1,tfm_top,sign-off quick,2.040,0.000,0.089,0,0,178880,47015de,PASS sla
 signoff-2,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,d5c0a4f,SIGNOFF PASS; power 25.9 mW in the delay-solve phase; ir 0.086%
 top-signoff-2,tfm_top,sign-off,2.040,0.000,0.089,0,32,178880,f2cded0,FAIL: gatesim (scan run) ir (1.83% VDD 2.81% VSS) drc (tap pins off grid); 27 checks passed incl. lvs levels goals mutants
 scan-ir-1,tfm_partition,power and drop,,,,,,,f2cded0,scan-shift workload variant: 9.97 mW; ir 0.029% (0.34 mV)
+ir-base-1,tfm_top,power and drop,,,,,,,817c0f1,the layout of top-signoff-2 rebuilt: drop 22.0 mV VDD 33.7 mV VSS reproduced at 113.4 mW; voltage flat over the die, ; partitions at 25.934 mW through power.macro_mw in a scratch copy of the configuration
 ir-columns-1,tfm_top,power and drop,,,,,,,f9dffed,supply columns through partitions and spine; 113.4 mW; drop 2.65 mV VDD 2.40 mV VSS (0.22% 0.20%) against 22 and 33.7 mV
 signoff-3,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,f9dffed,SIGNOFF PASS on the supply-column grid; power 25.93 mW in the delay-solve phase; ir 0.0705% (0.846 mV)
 scan-ir-2,tfm_partition,power and drop,,,,,,,f9dffed,scan-shift workload variant on the supply-column grid: 9.97 mW; ir 0.026% (0.31 mV)

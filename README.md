@@ -21,7 +21,10 @@ in runs `signoff-5` (partition) and `top-signoff-6` (chip), both made by
 same routed layouts. The layouts are those of commit d45218e, whose runs
 gave the same figures. The scan-shift figures are from the variant runs
 `scan-ir-2` (partition) and `top-scan-ir-2` (chip) on the same layouts.
-Records are in `runs/`.
+Utilization, channels and chain lengths come from the floorplan check
+(`make check-floorplan`) on the placed layouts of the same commits, which
+the chain-end change of 5e082ff was the last to alter. Records are in
+`runs/`.
 
 | Target | Limit | Partition | Top / chip |
 |---|---|---|---|
@@ -41,7 +44,7 @@ Records are in `runs/`.
 | Full position, 512 pixels | about 430,000 | | 426,292 cycles |
 | DRC, LVS | clean | clean | clean |
 | Mutants caught, all and control | 85%, 70% | 90%, 85% | 86.7%, 95% |
-| Lines and branches covered | 90% | 98.4%, 95.8% | passed |
+| Lines and branches covered | 90% | 98.4%, 95.8% | 97.8%, 96.1% |
 | Cells at first synthesis | planned 17,000 and 11,000 | 17,997 | 6,908 (37% under plan) |
 
 
