@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/partition.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: ci model-test cases cases-check bench early layout-checks
 
@@ -42,10 +43,11 @@ early: place-partition place-top
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --early build/tfm_partition/placed.def --out build/signoff-early/tfm_partition
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --early build/tfm_top/placed.def --out build/signoff-early/tfm_top
 
-# every level to GDS, the whole sign-off of each and the project checks; every step runs and the verdict comes last.
+# every level to GDS, the whole sign-off of each, the project checks and the hand-off views; every step runs and the
+# verdict comes last.
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv
 .PHONY: signoff signoff-top
-signoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS) handoff-top
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
 signoff:
@@ -54,4 +56,12 @@ signoff:
 	$(MAKE) --no-print-directory TOP_REBUILD_PARTITION=1 signoff-top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory project-checks-bad || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory read-views || status=1; \
+	$(MAKE) --no-print-directory read-views-bad || status=1; \
 	exit $$status
+
+# the release bars at both levels, then the same project checks and the hand-off manifests
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"

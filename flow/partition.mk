@@ -131,5 +131,5 @@ gds-partition: $(PARTITION_BUILD)/final.gds
 views-partition: $(PARTITION_VIEWS)
 abstract-partition: views-partition
 
-signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS)
+signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) handoff-partition
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_partition

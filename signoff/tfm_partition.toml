@@ -65,3 +65,12 @@ reason = "the partition's clock and reset are selected at the top, so test mode 
 what = "unread_input"
 names = ["tx_delay_in_valid"]
 reason = "the sum takes the broadcast transmit delay in a fixed cycle of its lock-step schedule; the valid is read only by an assertion of the RTL"
+
+# the committed hand-off views are the ones that make handoff writes from this layout
+[[rebuilt]]
+committed = "views/tfm_partition/tfm_partition.lef"
+built = "build/handoff/tfm_partition/tfm_partition.lef"
+
+[[rebuilt]]
+committed = "views/tfm_partition/tfm_partition_*.lib"
+built = "build/handoff/tfm_partition/tfm_partition_*.lib"

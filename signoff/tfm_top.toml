@@ -128,3 +128,12 @@ output_ns = [0.0, 10.0]
 # the chip holds over 10,000 cells, so its decks run as at a release
 [decks]
 extra_rules = false
+
+# the committed hand-off views are the ones that make handoff writes from this layout
+[[rebuilt]]
+committed = "views/tfm_top/tfm_top.lef"
+built = "build/handoff/tfm_top/tfm_top.lef"
+
+[[rebuilt]]
+committed = "views/tfm_top/tfm_top_*.lib"
+built = "build/handoff/tfm_top/tfm_top_*.lib"

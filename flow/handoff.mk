@@ -1,0 +1,61 @@
+# hand-off views of both levels, collected from the routed layouts into build/handoff/<level>/
+HANDOFF_DIR = build/handoff
+HANDOFF_MODES = func shift capture
+HANDOFF_CORNERS = slow typ fast
+
+# the netlist with supply pins and each mode's constraints, from the routed database
+$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_BUILD)/tfm_partition_$(corner).spef) \
+		flow/handoff.tcl $(partition_constraints) constraints/tfm_partition_shift.sdc constraints/tfm_partition_capture.sdc
+	@mkdir -p $(dir $@)
+	@for mode in $(HANDOFF_MODES); do \
+		$(partition_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call corner_libs,$(corner))") \
+		STAGE_INPUT=$(PARTITION_BUILD)/final HANDOFF_STEM=$(PARTITION_BUILD)/handoff/tfm_partition \
+		HANDOFF_SPEF_STEM=$(PARTITION_BUILD)/tfm_partition HANDOFF_MODE=$$mode \
+		HANDOFF_SDC=constraints/tfm_partition_$$mode.sdc \
+		$(call pnr_stage,flow/handoff.tcl,$(PARTITION_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
+	done
+
+$(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/tfm_top_$(corner).spef) \
+		flow/handoff.tcl $(wildcard constraints/tfm_top_*.sdc)
+	@mkdir -p $(dir $@)
+	@for mode in $(HANDOFF_MODES); do \
+		$(top_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call top_corner_libs,$(corner))") \
+		STAGE_INPUT=$(TOP_BUILD)/final HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
+		HANDOFF_SPEF_STEM=$(TOP_BUILD)/tfm_top HANDOFF_MODE=$$mode \
+		HANDOFF_SDC=constraints/tfm_top_$$mode.sdc \
+		$(call pnr_stage,flow/handoff.tcl,$(TOP_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
+	done
+
+.PHONY: handoff handoff-partition handoff-top
+handoff: handoff-partition handoff-top
+
+handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
+	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+handoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v
+	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+# the committed views read as a chip team reads them, against the layout and its sign-off
+READ_VIEWS = $(PYTHON) scripts/read_views.py
+read_views_top = --level tfm_top --handoff $(HANDOFF_DIR)/tfm_top --block-views views/tfm_partition \
+	--report build/signoff/tfm_top/report.json --pins tests/cases/read_views/tfm_top_pins.sdc
+read_views_partition = --level tfm_partition --handoff $(HANDOFF_DIR)/tfm_partition \
+	--report build/signoff/tfm_partition/report.json --pins tests/cases/read_views/tfm_partition_pins.sdc
+
+.PHONY: read-views read-views-bad
+read-views: handoff
+	$(READ_VIEWS) $(read_views_partition) --views views/tfm_partition --out build/checks/read_views/tfm_partition
+	$(READ_VIEWS) $(read_views_top) --views views/tfm_top --out build/checks/read_views/tfm_top
+
+# the partition's views with every slow table 5% slower must fail
+read-views-bad: handoff
+	rm -rf build/checks/read_views_bad
+	$(PYTHON) tests/cases/read_views_bad/damage.py views/tfm_partition build/checks/read_views_bad/views tfm_partition
+	@if $(READ_VIEWS) $(read_views_partition) --views build/checks/read_views_bad/views \
+		--out build/checks/read_views_bad/tfm_partition > build/checks/read_views_bad.log 2>&1; then \
+		echo "the view check passed a damaged view"; exit 1; \
+	else \
+		grep DIFFERS build/checks/read_views_bad.log; echo "the view check failed the damaged view, as it must"; \
+	fi
