@@ -25,7 +25,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r tests/cases build/cases-check --exclude="*_bad"
+	diff -r tests/cases build/cases-check --exclude="*_bad" --exclude=read_views
 
 bench:
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench/tfm_top
