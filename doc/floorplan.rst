@@ -463,6 +463,19 @@ current outline, and the sources of the IR drop analysis in
 compares the two (``supply_taps``), and checks that every partition pin meets
 a top strap at both ends (``supply_joins``).
 
+Drop budget
+~~~~~~~~~~~
+
+The requirement is a static drop of at most 2% of the supply on each rail, at
+1.25 times the power of each workload, from the taps to any cell. A cell in a
+partition sees the top's drop at the partition's pins plus the partition's
+own drop, so the two levels add. At the workloads' own power the budget is
+2% / 1.25 = 1.6%, and it is split evenly, 0.8% (9.6 mV) for each level, which
+is the ``ir_drop_pct`` limit of both sign-off configurations. Sign-off judges
+each level against its share. The chip total, (partition drop + top drop) x
+1.25 on each rail, is the project's own figure, computed from the per-rail
+drops of the sign-off runs and given in the README for both workloads.
+
 Scan chains
 ~~~~~~~~~~~
 

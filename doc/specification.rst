@@ -361,7 +361,8 @@ Sizes
    * - SRAM area of a partition
      - 3 x 263,946 + 49,488 = 841,326 um2
    * - Planned cells
-     - about 17,000 a partition, 11,000 in the top
+     - 17,997 a partition and 6,908 in the top, 78,896 in the chip, as
+       synthesized at 10 CORDIC stages
    * - Pass latency L
      - ceil(``CORDIC_STAGES`` / 2) + 11 cycles, 16 at 10 stages
    * - Contexts C
@@ -369,3 +370,12 @@ Sizes
    * - Solve of 512 pixels
      - 456 batches of 648 cycles, 295,488 cycles, of which 576 are the
        idle slots of the last batch
+
+The planned cell counts are those of synthesis with every unit in, as
+sign-off counts them. The first synthesis (``runs/2026-12-22-sizing.rst``)
+gave the same partition and 6,920 cells in the top. The first estimate for the top was 11,000
+cells. It was made before the top's units were designed and assumed more
+logic than they hold: counters, handshakes, the register file, the stream
+registers and one 32-bit accumulator come to 6,506 cells without buffers and
+ties, 1,602 of them registers. No logic was added or removed to meet either
+figure.
