@@ -162,7 +162,18 @@ stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``
 and waits for ``reg_ack`` to fall before the next request. ``reg_rdata`` is
 valid while ``reg_ack`` is high after a read and is 0 after a write. Every
 access completes, including one to an unused address (read 0, write
-ignored). An access takes about six ``host_clk`` cycles.
+ignored).
+
+``reg_req`` is sampled on the rising edges of ``host_clk``. The core applies
+an access on the third ``core_clk`` rising edge after the ``host_clk`` edge
+that first samples ``reg_req`` high, and ``reg_ack`` rises on the third
+``host_clk`` rising edge after the core edge that applies it. A read of
+SLOWNESS or DELAY_DATA that is not refused waits in addition for the
+partition's configuration read. With ``core_clk`` at four times the
+frequency of ``host_clk``, ``reg_ack`` therefore rises three ``host_clk``
+cycles after ``reg_req`` is sampled. These counts hold when no edge of one
+clock falls within the setup and hold window of the other. Otherwise a
+synchronizer may take one edge more.
 
 Registers
 ---------
@@ -336,10 +347,49 @@ Resets
        already been applied stays applied. The core keeps running.
 
 Both resets are asynchronous on assertion and synchronized on release in
-their own domains. A request may be raised in the first ``host_clk`` cycle
-after ``host_rst_n`` is released, and beats may be offered in the first
-``core_clk`` cycle after ``core_rst_n`` is released (they are taken once a
-position opens a capture).
+their own domains. In functional mode each reset is released on a fixed
+rising edge of its clock, counted from the first edge after the pin rises.
+The logic keeps its reset values through that edge and first changes on the
+next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Logic
+     - Clock
+     - Released on edge
+     - First active edge
+   * - ``core_rst_n``
+     - core logic of the top
+     - ``core_clk``
+     - 2
+     - 3
+   * - ``core_rst_n``
+     - partitions (registered copy)
+     - ``core_clk``
+     - 3
+     - 4
+   * - ``host_rst_n``
+     - host side of the register port
+     - ``host_clk``
+     - 2
+     - 3
+   * - ``host_rst_n``
+     - core side of the handshake
+     - ``core_clk``
+     - 2
+     - 3
+
+A request may be raised in the first ``host_clk`` cycle after
+``host_rst_n`` is released. It is sampled on the third ``host_clk`` edge,
+and the access then takes the latency of the register port. A register
+access that waits over a core reset is applied on the fourth ``core_clk``
+edge after ``core_rst_n`` rises, because the first active edge only marks
+the core ready, and ``reg_ack`` rises on the third ``host_clk`` edge after
+that. Beats may be offered in the first ``core_clk`` cycle after
+``core_rst_n`` is released (they are taken once a position opens a
+capture). In test mode ``core_rst_n`` drives every reset directly.
 
 Partition ports
 ---------------
