@@ -125,6 +125,10 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+[[fault]]
+patch = "tests/faults/early_core_release.patch"
+fails = "bench:run/test=resets"
+
 # the chip holds over 10,000 cells, so its decks run as at a release
 [decks]
 extra_rules = false
