@@ -126,6 +126,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[fault]]
+patch = "tests/faults/error_clear_wins.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
 patch = "tests/faults/early_core_release.patch"
 fails = "bench:run/test=resets"
 
