@@ -183,8 +183,8 @@ The bench consists of the following parts:
        taken.
    * - Register agent
      - Runs the four-phase handshake with a time-out and checks that
-       ``reg_rdata`` is 0 after a write. The reset runs drive the
-       handshake directly.
+       ``reg_rdata`` is 0 after a write. The reset runs and the ERROR
+       steps of the error run drive the handshake directly.
    * - Monitors
      - Check that ``echo_tready`` and ``image_tvalid`` are low during core
        reset, that ``reg_ack`` is low during host reset and that
@@ -200,7 +200,7 @@ Runs
 ~~~~
 
 The last column names the findings of the design review that a run covers.
-The nine runs take about 11 s together on the RTL.
+The nine runs take about 6 s together on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +264,27 @@ The nine runs take about 11 s together on the RTL.
        SRAM contents are kept and the rest of the shot is dropped through
        its ``echo_tlast``, so that the next position's frame matches. A
        host reset in mid-shot of that position, and a core reset with a
-       frame in egress, which discards the rest of the frame.
-     - R3, R10
+       frame in egress, which discards the rest of the frame. The release
+       latencies of :doc:`interface`: a read raised in the first host
+       cycle after a host reset, and a read held over a core reset whose
+       release steps through the four core cycles of a host period. In
+       each, ``reg_ack`` must rise on exactly the host edge that the
+       latencies give, so that a reset released one cycle early or late
+       moves it by a host cycle in at least one step.
+     - R3, R10, reset release
    * - ``+test=errors``
      - ``bad8`` with an early ``echo_tlast`` in shot 0 and a missing one
        in shot 13, under random gaps and back-pressure: BAD_SHOT, the
        current shot after the resync, and the frame. ``zero8`` with four
-       kinds of bad shot gives a frame of zeros.
-     - R10, bad-shot rules
+       kinds of bad shot gives a frame of zeros. Then ``zero8`` again with
+       one-beat shots sent one at a time, while a write of 1 to BAD_SHOT
+       or a read of ERROR steps in core cycles over the cycle in which the
+       shot sets the bit. Both accesses are applied on the same core edge,
+       so in every step exactly one of them must find the bit: the read
+       when the bit was set before that edge, the write when it was set on
+       that edge or later. The steps must begin before that cycle, and the
+       run prints the step of the collision.
+     - R10, bad-shot rules, ERROR clear against a new error
    * - ``+test=registers``
      - Reset values, the bits that each register keeps, unused addresses,
        writes to read-only registers, the FRAME limits (0 and 513
@@ -340,24 +353,41 @@ Every SOLVE_CYCLES value that the bench reads must lie between 576 N and
 shorter than the loop period and a margin for the start of the solve.
 
 Not covered by the bench: the scan chains themselves, a BIST run on a
-faulty memory (no faulty SRAM model exists), the collision of a
-write-1-to-clear with a new error in the same cycle, and clock-domain
-crossings, which the sign-off checks. Nor does it see a capture of more
+faulty memory (no faulty SRAM model exists), and clock-domain crossings,
+which the sign-off checks. Nor does it see a capture of more
 than 1,024 samples in a partition, which the top never sends, or the exact
 cycle at which a sum releases the echo banks. A late release shows only in
 the shot spacing, and an early one only in the zero-delay frame of the
 slowness run.
 
-The mutation check of sign-off leaves eleven mutants alive, none of which
-changes what the specification defines at the ports. Four change only a BIST
-compare or a memory's BIST enable, which only a faulty memory would show.
-Two remove the reset of a flop whose input comes from reset flops, so it
-clears on the first clock edge in reset anyway. Three change a value that is
-read only in cycles where it is not valid (the partition's configuration read
-data, the address of a refused read, the delay index between solves). One
-lets the core reset leave its synchronizer a cycle earlier, a latency that
-the specification does not give, and one is the capture past 1,024 samples
-above.
+The mutation check of sign-off leaves ten mutants alive, four at the top
+level and six in the partition, none of which changes what the
+specification defines at the ports. Four change only a BIST compare or a
+memory's BIST enable, which only a faulty memory would show. Two remove the
+reset of a flop whose input comes from reset flops, so it clears on the
+first clock edge in reset anyway. Three change a value that is read only in
+cycles where it is not valid (the partition's configuration read data, the
+address of a refused read, the delay index between solves). One is the
+capture past 1,024 samples above. The mutant that lets the core reset leave
+its synchronizer one cycle early is caught by the release steps of the
+reset run.
+
+The sign-off configuration of the top also plants two faults of its own,
+each a patch under ``tests/faults/`` that the named run must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Run
+   * - ``error_clear_wins.patch``
+     - a write of 1 clears an ERROR bit in the cycle in which it is set
+       again
+     - ``+test=errors``
+   * - ``early_core_release.patch``
+     - the core reset synchronizer has one flop instead of two
+     - ``+test=resets``
 
 Project checks
 --------------
