@@ -1,239 +1,738 @@
 Integration
 ===========
 
-The engine is handed over as one hard block, ``tfm_top``, which contains the
-four placed instances of the hard partition ``tfm_partition``. The chip
-places ``tfm_top`` and connects its 448 signal pins and its supply taps. The
+The engine is handed over as one hard block, ``tfm_top``, of 3,400 um by
+2,404.08 um. It contains four placed instances of the hard partition
+``tfm_partition`` (1,650.24 um by 971.46 um), the shared logic and the two
+image buffers. The chip places ``tfm_top``, connects its 448 signal pins and
+its 12 supply taps, and times it from its abstract and Liberty views. The
 partition's views are needed only to rebuild the top and to time the chip
 flat.
 
 Hand-off views
 --------------
 
-Every view is written from the routed layout by make, into the level's build
-folder (``PARTITION_BUILD`` in ``flow/partition.mk``, ``TOP_BUILD`` in
-``flow/top.mk``).
+``make handoff`` collects the views of both levels from their routed layouts
+into ``build/handoff/<level>/``, where the level is ``tfm_partition`` or
+``tfm_top``. Each view is written from the final database of its level.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Partition
-     - Top
-   * - Abstract (LEF)
-     - ``tfm_partition.lef``
-     - ``tfm_top.lef``
-   * - Timing (Liberty), one a corner
-     - ``tfm_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``tfm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - Netlist
-     - ``final.v``
-     - ``final.v``
-   * - Parasitics (SPEF), one a corner
-     - ``tfm_partition_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - ``tfm_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
-   * - Constraints
-     - ``constraints/tfm_partition_{func,shift,capture}.sdc``
-     - ``final.sdc`` (func mode), and
-       ``constraints/tfm_top_{func,shift,capture}.sdc``
-   * - Layout (GDS)
-     - ``final.gds``
-     - ``final.gds``, with the partition's layout merged in
-   * - make target
-     - ``views-partition``, ``gds-partition``
-     - ``views-top``, ``gds-top``
+   * - File
+     - Content
+     - Corner or mode
+   * - ``<level>.gds``
+     - layout, in the top's case with the partitions, the standard cells
+       and the SRAMs merged in
+     -
+   * - ``<level>.lef``
+     - abstract
+     -
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing view
+     - one a corner
+   * - ``<level>.v``
+     - final netlist without supply pins
+     -
+   * - ``<level>_supplies.v``
+     - final netlist with the supply pins of every cell, macro and partition
+     -
+   * - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics
+     - one a corner
+   * - ``<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints
+     - one a mode
+   * - ``manifest.json``
+     - list of the files above and the sign-off they belong to
+     -
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C, SRAMs at -55 C). The parasitics come from one extraction with
-the kit's nominal rules, and the slow, typical and fast files scale its
-capacitance by 1.12, 1.0 and 0.88. The SRAM layouts of the kit hold
-placeholder bit cells that have no shapes, and the merge accepts them by
-name, so a chip-level layout check will see them as empty cells.
+The constraints are written from the routed design, with the parasitics of
+all three corners loaded and the clock trees propagated. Each port budget
+therefore names its reference register (``-reference_pin`` on the clock pin
+of the register that sign-off takes), and the driving cell carries no
+library name, so that the same file loads at any corner. Because they name
+internal pins, the constraints are read with the hand-off netlist, not with
+a Liberty view. The first line of each abstract and Liberty view names the
+level and ``make handoff`` in place of the writer's stamp. In the top's
+netlist with supply pins the taps are twelve ``inout`` ports,
+``VDD_tap_0`` to ``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, each
+joined to ``VDD`` or ``VSS`` by an ``assign``.
 
-The top reads the partition's views as they stand, and building the top never
-reruns a partition stage. ``TOP_REBUILD_PARTITION=1`` brings the partition's
-views up to date first.
+.. list-table:: ``manifest.json``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``level``
+     - ``tfm_partition`` or ``tfm_top``
+   * - ``commit``
+     - short hash of the checkout, with ``-modified`` when tracked files
+       differ from it
+   * - ``signoff.report``
+     - the level's sign-off report, ``build/signoff/<level>/report.json``
+   * - ``signoff.verdict``, ``release``, ``signoff_version``
+     - taken from that report, where ``release`` is true when sign-off ran
+       with the release bars of ``make release``
+   * - ``signoff.same_gds``
+     - true when the GDS in the folder is the one that sign-off read
+   * - ``signoff.recorded_run``
+     - the last sign-off run of the level in ``runs/runs.csv``
+   * - ``files``
+     - one entry a file: ``file``, ``kind``, ``corner``, ``mode`` and
+       ``sha256``
+
+The abstract and Liberty views of both levels are committed under
+``views/tfm_partition/`` and ``views/tfm_top/``. Sign-off's ``rebuilt``
+check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
+``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
+wrote from the layout being signed off, and holds the two equal. The
+committed views belong to the layouts of sign-off runs RUN_PARTITION
+(partition) and RUN_TOP (top), which the README names. The other files are
+built, not committed, and the manifest identifies them by their sha256.
+
+The top reads the partition's views from ``build/tfm_partition/`` as they
+stand, and building the top never reruns a partition stage.
+``TOP_REBUILD_PARTITION=1`` brings the partition's views up to date first.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Parasitic capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - x 1.0
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - x 0.88
+
+The parasitics come from one extraction with the kit's nominal rules. The
+three files differ only in the unit of capacitance, so the resistance is the
+same in each.
 
 Timing views
 ~~~~~~~~~~~~
 
 Each corner's Liberty view is written in a session of its own, from that
-corner's cell and SRAM libraries and that corner's parasitics, so a view never
-mixes corners. The views are written without the driving cell of the
-constraints, so their input arcs start at the pin and the user must time its
-own driver.
+corner's cell and SRAM libraries and that corner's parasitics, so a view
+never mixes corners. The views are written without the driving cell of the
+constraints, so their input arcs start at the pin and the user must time
+its own driver. A Liberty view holds port arcs only.
 
 The partition's views keep the scan arcs, because ``test_mode`` and
 ``scan_en`` are left free when they are written, and the top times shift and
-capture through them. The top's views are written in func mode, with the test
-controls at 0 and the scan clocks low, so they hold ``core_clk`` and
-``host_clk`` arcs only. They also leave out the exceptions between
-``core_clk`` and ``host_clk``, so they time those crossings tighter than the
-constraints do. Test-mode timing of the chip must be done flat, from the
-netlists and parasitics.
+capture through them. ``test_mode`` and ``tx_delay_in_valid`` have no arc,
+because nothing in the partition reads them.
 
-Abstracts
+The top's views are written in func mode, with the test controls at 0 and
+the scan clocks low. They hold arcs of ``core_clk`` and ``host_clk`` only,
+and ``test_mode``, ``scan_en`` and the five scan clocks have none. Every
+data port has setup and hold arcs, or clock-to-output arcs, against the
+clock of its port. The resets have setup (recovery) arcs and no hold arcs.
+``core_rst_n`` has them against ``core_clk``, and ``host_rst_n`` against
+both ``host_clk`` and ``core_clk``, because it also resets the core side of
+the register handshake through a synchronizer on ``core_clk``. The
+exceptions of the constraints do not carry over into a Liberty view, so the
+chip's constraints must treat ``host_rst_n`` to ``core_clk`` as asynchronous
+and bound the resets as ``constraints/tfm_top_func.sdc`` does.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+``make read-views`` (``scripts/read_views.py``) reads the committed views as
+a chip team would and holds their timing to the layout and to sign-off. For
+each level and each corner it runs three timing sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reads
+     - Constraints
+   * - views (OpenROAD)
+     - the kit's technology and cell LEF, the committed abstract, the cell
+       Liberty and the committed Liberty view, and a wrapper that
+       instantiates the block with every port
+     - ``tests/cases/read_views/<level>_pins.sdc``
+   * - layout (OpenSTA)
+     - the cell and SRAM Liberty, for the top the partition's committed
+       Liberty views, the hand-off netlist and its parasitics
+     - the same
+   * - modes (OpenSTA)
+     - as the layout session
+     - the hand-off ``<level>_func.sdc``
+
+The pin constraints put the clocks at the clock pins in func mode and every
+external delay at 0, so that each figure is the block's own share of a port
+path with the outside clocked from the pin. They keep the 5% derates and the
+20 fF loads and add no uncertainty. Each session reports the worst slack of
+input setup, input hold, output setup and output hold (outputs only in the
+modes session), and any error, warning or unknown pin fails the check. The
+views figures must equal the layout figures within 1%, or within 0.5 ps
+where that is larger. The modes
+figures must equal the ``output_setup`` and ``output_hold`` items of the
+level's sign-off report within 1% of the 10 ns period (0.1 ns), because
+sign-off extracts its own parasitics. ``make read-views-bad`` makes every
+slow table of the partition's views 5% slower and must fail.
+
+Both levels pass at every corner. The views and the layout
+agree within 2.4 ps (top, output setup, slow), and the hand-off constraints
+agree with sign-off within 21 ps (partition, output setup, slow). The
+figures of the views session are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Input setup (ns)
+     - Input hold (ns)
+     - Output setup (ns)
+     - Output hold (ns)
+   * - ``tfm_top``
+     - slow
+     - 9.556
+     - -1.995
+     - 5.179
+     - 3.088
+   * - ``tfm_top``
+     - typ
+     - 9.747
+     - -1.243
+     - 7.109
+     - 1.888
+   * - ``tfm_top``
+     - fast
+     - 9.864
+     - -0.822
+     - 8.180
+     - 1.224
+   * - ``tfm_partition``
+     - slow
+     - 8.973
+     - -0.593
+     - 7.389
+     - 1.545
+   * - ``tfm_partition``
+     - typ
+     - 9.444
+     - -0.342
+     - 8.428
+     - 0.960
+   * - ``tfm_partition``
+     - fast
+     - 9.703
+     - -0.215
+     - 9.019
+     - 0.630
+
+The input hold slack is negative because the clock reaches the registers
+inside the block later than the pin. Logic outside the top that is clocked
+from the ``core_clk`` or ``host_clk`` pin must therefore hold its inputs to
+the top for at least 2.0 ns after the edge at the slow corner.
+
+Pins
+----
+
+Top
+~~~
+
+Every signal pin of the top is a rectangle on the die edge, 0.72 um deep
+into the block and 0.20 um wide. The pins on the west and east edges are on
+Metal3 and Metal5 and those on the south edge on Metal2 and Metal4. No
+signal pin is on the north edge. The span below runs from the centre of the
+first pin to the centre of the last, in y on the west and east edges and
+in x on the south edge, in um from the lower-left corner of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Layers (pins)
+     - Pins
+     - Span (um)
+   * - ``core_clk``
+     - west
+     - Metal3
+     - 1
+     - 1,011.78
+   * - ``core_rst_n``
+     - west
+     - Metal3
+     - 1
+     - 1,064.70
+   * - ``echo_tdata``
+     - west
+     - Metal3 (233), Metal5 (23)
+     - 256
+     - 1,084.02 to 1,313.34
+   * - ``echo_tvalid``
+     - west
+     - Metal3
+     - 1
+     - 1,086.54
+   * - ``echo_tlast``
+     - west
+     - Metal3
+     - 1
+     - 1,087.38
+   * - ``echo_tready``
+     - west
+     - Metal5
+     - 1
+     - 1,087.38
+   * - ``host_clk``
+     - east
+     - Metal3
+     - 1
+     - 1,039.50
+   * - ``host_rst_n``
+     - east
+     - Metal5
+     - 1
+     - 1,084.86
+   * - ``image_tdata``
+     - east
+     - Metal3 (20), Metal5 (12)
+     - 32
+     - 1,058.82 to 1,139.46
+   * - ``image_tvalid``
+     - east
+     - Metal3
+     - 1
+     - 1,079.82
+   * - ``image_tlast``
+     - east
+     - Metal3
+     - 1
+     - 1,071.42
+   * - ``image_tready``
+     - east
+     - Metal5
+     - 1
+     - 1,078.14
+   * - ``reg_req``
+     - east
+     - Metal5
+     - 1
+     - 1,156.26
+   * - ``reg_write``
+     - east
+     - Metal3
+     - 1
+     - 1,146.18
+   * - ``reg_addr``
+     - east
+     - Metal3 (8), Metal5 (4)
+     - 12
+     - 1,153.74 to 1,180.62
+   * - ``reg_wdata``
+     - east
+     - Metal3 (22), Metal5 (10)
+     - 32
+     - 1,171.38 to 1,244.46
+   * - ``reg_ack``
+     - east
+     - Metal3
+     - 1
+     - 1,111.74
+   * - ``reg_rdata``
+     - east
+     - Metal3 (22), Metal5 (10)
+     - 32
+     - 1,080.66 to 1,130.22
+   * - ``test_mode``
+     - south
+     - Metal2
+     - 1
+     - 1,693.92
+   * - ``scan_en``
+     - south
+     - Metal4
+     - 1
+     - 1,693.92
+   * - ``scan_in``
+     - south
+     - Metal2 (15), Metal4 (17)
+     - 32
+     - 1,682.40 to 1,717.92
+   * - ``scan_out``
+     - south
+     - Metal2 (18), Metal4 (14)
+     - 32
+     - 1,688.16 to 1,712.16
+   * - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - south
+     - Metal2 (3), Metal4 (2)
+     - 5
+     - 1,681.44 to 1,708.32
+
+The west edge carries 261 pins, the east edge 116 and the south edge 71.
+The west and east pins lie along the spine, and the south pins in the centre
+channel between ``u_partition_2`` and ``u_partition_3`` (see
+:doc:`floorplan`). Within its span each pin was placed for the shortest
+wires inside, so the bits of a bus are not in order along the edge.
+
+The exact rectangle of every pin is in the abstract, each as a ``PIN`` with
+a ``PORT``, a ``LAYER`` and one ``RECT x1 y1 x2 y2`` in um. This command
+lists them one a line:
+
+.. code-block:: sh
+
+   awk '$1 == "PIN" {pin = $2} $1 == "OBS" {pin = "OBS"}
+        $1 == "LAYER" {layer = $2}
+        $1 == "RECT" {print pin, layer, $2, $3, $4, $5}' views/tfm_top/tfm_top.lef
+
+Partition
 ~~~~~~~~~
 
-Each abstract blocks every layer it uses over its whole outline. The
-partition blocks Metal1 to TopMetal1, so the top routes no signal over a
-partition. The top blocks Metal1 to TopMetal2 outside its pins, so the chip
-routes nothing over the top. Both abstracts carry the antenna areas of their
-pins.
-
-Port budgets
-------------
-
-Every partition port is registered inside the partition. The top keeps 65%
-of the period on each side of the boundary. An input may arrive up to 6.5 ns
-after the clock edge at the partition's registers, and an output is valid
-within 3.5 ns of that edge (26 ns and 14 ns of the 40 ns period in shift and
-capture). Both budgets count from the mean clock arrival at the partition's
-registers once its tree is built, so its insertion delay is not part of them.
-Minimum delays are 0 ns on every port. The budgets are set in
-``constraints/tfm_partition_common.sdc``.
-
-The chip pins of the top have these budgets, counted in the same way from the
-top's registers. Each number is the delay outside the top.
+All 310 signal pins of the partition lie on its south edge, which faces the
+spine once the top has placed it (``u_partition_2`` and ``u_partition_3``
+stand in MX, so their pins are on their north side in the top). They
+alternate between Metal2 and Metal4, 155 on each, and each is 0.20 um wide
+and 0.72 um deep. The groups follow the order of the interfaces from west
+to east.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Input (ns)
-     - Output (ns)
-   * - ``echo_tdata``, ``echo_tvalid``, ``echo_tlast``, ``echo_tready``
-     - ``core_clk``
-     - 5.0
-     - 5.0
-   * - ``image_tready``, ``image_tdata``, ``image_tvalid``, ``image_tlast``
-     - ``core_clk``
-     - 4.0
-     - 4.0
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
-       ``reg_ack``, ``reg_rdata``
-     - ``host_clk``
-     - 16.0
-     - 16.0
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in func mode
-     - ``core_clk``
-     - 2.0
-     - 2.0
-   * - ``scan_in``, ``scan_out`` in shift and capture
-     - the group's scan clock in shift, ``scan_clk_top`` in capture, inputs
-       from the falling edge
-     - 2.0
-     - 10.0
-   * - functional ports in shift and capture
-     - ``scan_clk_top``
-     - 10.0
-     - 10.0
+     - Pins
+     - Span in x (um)
+   * - ``echo_data``, ``echo_valid``
+     - 129
+     - 12.00 to 163.68
+   * - ``tx_delay_in_data``, ``tx_delay_in_valid``
+     - 17
+     - 165.12 to 183.84
+   * - ``tx_delay_out_data``, ``tx_delay_out_valid``
+     - 17
+     - 185.28 to 204.00
+   * - ``partial_sum``, ``partial_valid``
+     - 20
+     - 205.44 to 228.00
+   * - ``ctrl_*``
+     - 12
+     - 228.96 to 241.92
+   * - ``cfg_*``
+     - 80
+     - 243.36 to 336.96
+   * - ``bist_*``
+     - 19
+     - 338.40 to 359.52
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 14
+     - 360.48 to 376.32
+   * - ``rst_n``
+     - 1
+     - 377.28
+   * - ``clk``
+     - 1
+     - 378.72
 
-Because the budgets count from the top's registers, which the clock reaches
-about 2.6 ns after the ``core_clk`` pin (see :doc:`clocking`), the outside
-logic is assumed to be clocked in step with those registers. Outside logic
-clocked from the pin itself runs about 2.6 ns ahead of that, which costs
-hold margin on the inputs and setup margin on the outputs. Every input is timed as driven by
-``sg13g2_buf_4`` and every output as loaded with 20 fF.
-
-Clocks and resets
------------------
-
-``core_clk`` has a period of 10 ns and ``host_clk`` of 40 ns, and the two
-are asynchronous. The constraints allow 0.30 ns of setup uncertainty on ``core_clk``,
-1.20 ns on the 40 ns clocks and 0.05 ns of hold uncertainty on each, and the
-chip's clock sources must keep their jitter within that. In func mode
-``test_mode`` and ``scan_en`` must be low and the five scan clocks held low.
-In shift and capture ``core_clk`` and ``host_clk`` must be held low and
-``test_mode`` held high.
-
-``core_rst_n`` and ``host_rst_n`` are asserted asynchronously and released
-through two-flop synchronizers, each on its own clock. The clocks must
-therefore run for a domain to leave reset. The partitions leave reset one
-core cycle after the top, through their retiming register. Both resets
-should be asserted together at power-up. Reset is verified only with the
-clocks running (the four-state reset check of :doc:`verification`).
-
-In test mode ``core_rst_n`` drives every reset net directly and
-``host_rst_n`` reaches only its bypassed synchronizers. The tester must hold
-``core_rst_n`` high while the chains shift and release it at least one scan
-period before the first shift edge or the capture pulse.
-
-Scan
-----
-
-There are five scan groups, each on its own scan clock. The shift and
-capture protocol is given in :doc:`clocking`.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Clock
-     - Flops
-     - ``scan_in``, ``scan_out`` bits
-     - Flops a chain
-   * - 0
-     - ``scan_clk_top``
-     - the top's, the host side included
-     - 0 to 7
-     - 198 to 199
-   * - 1
-     - ``scan_clk_p0``
-     - ``u_partition_0``
-     - 8 to 13
-     - 547 to 548
-   * - 2
-     - ``scan_clk_p1``
-     - ``u_partition_1``
-     - 14 to 19
-     - 547 to 548
-   * - 3
-     - ``scan_clk_p2``
-     - ``u_partition_2``
-     - 20 to 25
-     - 547 to 548
-   * - 4
-     - ``scan_clk_p3``
-     - ``u_partition_3``
-     - 26 to 31
-     - 547 to 548
-
-A full load therefore takes 548 shift cycles, 21.9 us at 40 ns. The reset
-synchronizers and retiming registers are left out of the chains.
+The partition's supply pins are its TopMetal1 straps, 23 for ``VDD`` and 23
+for ``VSS``, 2.2 um wide at a pitch of 70.38 um and running the full height
+of the outline. The first ``VSS`` strap spans x = 22.58 um to 24.78 um and
+the first ``VDD`` strap x = 57.77 um to 59.97 um. The same command lists
+them from ``views/tfm_partition/tfm_partition.lef``.
 
 Supply
 ------
 
-The design has one supply, ``VDD`` and ``VSS``. The top takes it at twelve
-taps, six a net, which are 10 um square pins on its TopMetal2 ring. Their
-places are listed in :doc:`floorplan`, and the chip's grid must reach every
-one. Inside the top the TopMetal2 straps drop onto the partitions' supply
-pins, which are their TopMetal1 straps, and the top's own TopMetal1 straps
-meet those pins end to end at the partitions' outlines, north and south. A
-partition placed elsewhere keeps that join only if its pins stay in line with
-the top's straps: the pitch of 70.38 um is a 24th of the distance between the
-west and east partitions.
-The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join ``VDD`` and ``VSS!`` joins
-``VSS`` in both levels.
+The design has one supply, ``VDD`` and ``VSS``, at 1.2 V. The top takes it
+at twelve taps, six a net, which are 10 um square pins on its TopMetal2
+ring. The ring lies 3 um outside the core, with ``VDD`` outside and ``VSS``
+inside, each 10 um wide. Every tap stands on the TopMetal1 column of its net
+nearest one sixth, one half and five sixths of the die width, so its
+current goes straight down a column. The chip's grid must reach every tap.
 
-Each level is held to an IR drop of 0.8% of the supply (9.6 mV at 1.2 V) from
-its own supply pins. The drop from a top tap to a cell in a partition can
-therefore reach 1.6%, and the chip's grid up to the taps needs a share of
-its own. Over the delay-solve phase the partition measured 0.071% (0.85 mV,
-run signoff-4) and the top 0.22% (2.65 mV, run top-signoff-5); over the
-scan-shift workload 0.026% (run scan-ir-2) and 0.20% (run top-scan-ir-2).
+.. list-table::
+   :header-rows: 1
 
-Antenna diodes
---------------
+   * - Pins
+     - Side
+     - Centre x (um)
+     - Centre y (um)
+   * - ``VDD_tap_0`` to ``VDD_tap_2``
+     - north
+     - 581.77, 1,707.85, 2,833.93
+     - 2,396.84
+   * - ``VDD_tap_3`` to ``VDD_tap_5``
+     - south
+     - 581.77, 1,707.85, 2,833.93
+     - 7.24
+   * - ``VSS_tap_0`` to ``VSS_tap_2``
+     - north
+     - 546.58, 1,743.04, 2,798.74
+     - 2,381.84
+   * - ``VSS_tap_3`` to ``VSS_tap_5``
+     - south
+     - 546.58, 1,743.04, 2,798.74
+     - 22.24
 
-The router of one level sees only the pins of the level below it, not the
-gates and diffusion behind them. Each partition therefore has a diode at the
-foot of every input pin that has a load, and the top has a diode beside every
-gate that a partition output drives. The top's own inputs have no such
-diode, and its abstract gives the gate area of each pin, so the chip's
-router must check and repair the wires that reach them.
+The same positions are the sources of the top's IR drop analysis
+(``[power] sources`` in ``signoff/tfm_top.toml``), and the floorplan check
+holds them equal to the taps that the power-grid stage reports
+(``build/tfm_top/pdn_taps.txt``).
+
+Inside the top, horizontal TopMetal2 straps (6.0 um at a 60 um pitch) cross
+the whole die, the partitions included, and drop onto the partitions'
+TopMetal1 straps. The top's own TopMetal1 straps (2.2 um at 70.38 um) stand
+in line with the partitions' pins and meet them end to end at the outlines,
+so each column runs unbroken from the north ring through a partition, the
+spine and the partition below to the south ring. The pitch of 70.38 um is
+a 24th of the distance between the west and east partitions, and a
+partition placed elsewhere keeps the join only if its pins stay in line
+with the top's straps. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join
+``VDD`` and ``VSS!`` joins ``VSS`` in both levels. The grid is described in
+:doc:`floorplan`.
+
+IR drop
+~~~~~~~
+
+The requirement is a static drop of at most 2% of the supply on each rail,
+at 1.25 times the power of each workload, over the whole path from a tap to
+a cell. A cell in a partition sees the top's drop at the partition's pins
+plus the partition's own, so the drops of the two levels add. At the
+workload's own power the path may drop 2% / 1.25 = 1.6%, which is split as
+0.8% a level, and sign-off holds each level to 0.8% from its own supply
+pins. Each analysis is static, with ideal supplies at the level's own
+pins, the partition's TopMetal1 straps or the top's twelve taps. The top's
+analysis draws each partition's delay-solve power at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Level
+     - Power
+     - Worst drop
+     - Run
+   * - delay-solve phase
+     - partition
+     - 25.93 mW
+     - 0.071% (0.85 mV)
+     - signoff-5
+   * - delay-solve phase
+     - chip (top and four partitions)
+     - 113.3 mW
+     - 0.22% (2.65 mV)
+     - top-signoff-6
+   * - scan shift
+     - partition
+     - 10.0 mW
+     - 0.026% (0.31 mV)
+     - scan-ir-2
+   * - scan shift
+     - chip, partitions at their delay-solve power
+     - 110.5 mW
+     - 0.1995% (2.39 mV)
+     - top-scan-ir-2
+
+The path from a tap to a cell in a partition therefore drops
+(0.071 + 0.22) x 1.25 = 0.36% over the delay-solve phase and
+(0.026 + 0.1995) x 1.25 = 0.28% in scan shift, against 2%. These figures are
+to be confirmed by the next sign-off of each level. The drop of the chip's
+own grid up to the taps is outside this requirement.
+
+Clocks and constraints
+----------------------
+
+The constraints of each mode are in ``constraints/tfm_top_<mode>.sdc`` and
+``constraints/tfm_partition_<mode>.sdc``, and :doc:`clocking` describes the
+clock trees and multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Clocks (period, rising edge)
+     - Held low
+   * - func
+     - 0, 0
+     - ``core_clk`` (10 ns, 0), ``host_clk`` (40 ns, 0), asynchronous
+     - the five scan clocks
+   * - shift
+     - 1, 1
+     - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3`` (40 ns, 0, 8,
+       16, 24 and 32 ns)
+     - ``core_clk``, ``host_clk``
+   * - capture
+     - 1, 0
+     - ``scan_clk_top`` (40 ns, 0), clocking every group
+     - ``core_clk``, ``host_clk``, ``scan_clk_p0`` to ``scan_clk_p3``
+
+Every clock has 50% duty. Setup uncertainty is 0.30 ns on ``core_clk`` and
+1.20 ns on the 40 ns clocks, and hold uncertainty 0.05 ns on each. The chip's
+clock sources must keep their jitter within these. Cell and net delays are
+derated by 5% early and late. ``test_mode`` and ``scan_en`` are constants in
+every mode, so their changes are not timed, and ``scan_en`` may change only
+in a dead period (see `Scan test`_).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget below is the delay outside the top, counted from the clock's
+arrival at the top's reference register, which sign-off takes at the mean
+arrival of the clock tree. The minimum delay is 0 ns on every port. Every
+input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - func
+     - ``echo_tdata``, ``echo_tvalid``, ``echo_tlast``, ``echo_tready``
+     - ``core_clk``
+     - 5.0
+     - 5.0
+   * - func
+     - ``image_tready``, ``image_tdata``, ``image_tvalid``, ``image_tlast``
+     - ``core_clk``
+     - 4.0
+     - 4.0
+   * - func
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+     - ``host_clk``
+     - 16.0
+     - 16.0
+   * - func
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 2.0
+     - 2.0
+   * - func
+     - ``core_rst_n``, ``host_rst_n``
+     - ``core_clk``, ``host_clk``
+     - 0.0, assertion bounded to 10 ns
+     -
+   * - shift
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_clk_top``, inputs from the falling edge
+     - 2.0
+     - 10.0
+   * - shift
+     - ``scan_in``, ``scan_out`` bits 8 to 13, 14 to 19, 20 to 25, 26 to 31
+     - ``scan_clk_p0`` to ``scan_clk_p3`` in turn, inputs from the falling
+       edge
+     - 2.0
+     - 10.0
+   * - shift, capture
+     - the functional data ports
+     - ``scan_clk_top``
+     - 10.0
+     - 10.0
+   * - shift, capture
+     - ``core_rst_n``, ``host_rst_n``
+     - ``scan_clk_top``
+     - 0.0, assertion bounded to 20 ns
+     -
+   * - capture
+     - ``scan_in``, ``scan_out``
+     - ``scan_clk_top``, inputs from the falling edge
+     - 2.0
+     - 10.0
+
+The resets are timed for assertion only, as a wire from the pin, and carry
+no hold check, because their release passes synchronizers in func mode and
+is held a scan period away from any clock edge in test mode. Between
+``core_clk`` and ``host_clk`` every path is bounded to 10 ns without clock
+latency and has no hold check. The top holds no register of groups 1 to 4,
+so in the hand-off shift constraints the budgets of scan bits 8 to 31 count
+from the scan clock's edge at the pin.
+
+The clock reaches the reference registers at these mean arrivals, which the
+budgets do not include (runs signoff-5 and top-signoff-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk`` at the top's registers
+     - 2.59
+     - 1.61
+     - 1.07
+   * - ``host_clk`` at the host-side registers
+     - 1.12
+     - 0.69
+     - 0.44
+   * - ``scan_clk_top`` at group 0
+     - 2.59
+     - 1.61
+     - 1.08
+   * - ``clk`` at the partition's registers, from its pin
+     - 1.21
+     - 0.76
+     - 0.50
+
+Outside logic is assumed to be clocked in step with these registers. Logic
+clocked from the pin itself runs ahead of them by the arrival, which costs
+hold margin on the inputs and setup margin on the outputs (see `Reading the
+views`_).
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top keeps
+65% of the period on each side of the boundary. An input may arrive up to
+6.5 ns after the clock edge at the partition's registers, and an output is
+valid within 3.5 ns of that edge (26 ns and 14 ns of the 40 ns period in
+shift and capture). Both budgets count from the mean clock arrival at the
+partition's registers, so its insertion delay is not part of them. Minimum
+delays are 0 ns. The partition's single clock port ``clk`` is ``core_clk``
+(10 ns) in func mode and ``scan_clk`` (40 ns) in shift and capture. The
+budgets are set in ``constraints/tfm_partition_common.sdc``.
+
+Resets
+------
+
+``core_rst_n`` and ``host_rst_n`` are active low, asserted asynchronously and
+released through two-flop synchronizers, each on its own clock. The clocks
+must therefore run for a domain to leave reset. Each partition receives a
+registered ``rst_n`` from the top and leaves reset after it.
+
+At power-up:
+
+1. Hold ``test_mode`` and ``scan_en`` low and the five scan clocks low.
+2. Start ``core_clk`` and ``host_clk``, and assert both resets together.
+3. Release both resets with the clocks running.
+4. Raise the first register request and offer the first echo beat no
+   earlier than the release latencies allow.
+
+The release latencies, the first ``host_clk`` cycle in which a request may
+be raised and the effect of each reset alone are given under Resets in
+:doc:`interface`. Either reset may be asserted alone at any time. Reset is
+verified only with the clocks running (the four-state reset check of
+:doc:`verification`, which holds both resets for 12 core cycles).
+
+In test mode ``core_rst_n`` drives every reset net directly, past the
+synchronizers and the partitions' retiming registers, and ``host_rst_n``
+reaches only its bypassed synchronizers, so it has no effect. The tester
+must hold ``core_rst_n`` high while the chains shift and release it at least
+one scan period before the first shift edge or the capture pulse.
 
 Front end and frame store
 -------------------------
@@ -247,9 +746,9 @@ missing ``echo_tlast`` is marked bad and still uses up its element.
 ``echo_tready`` is low while a position solves and while each shot is summed,
 so the front end must hold its data for that time. At 512 pixels the solve
 takes about 295,000 cycles (2.95 ms) before the capture of shot 0 opens, and
-each sum takes four cycles a pixel (2,048 cycles). Beats should come at full rate, because every
-gap in a capture lengthens the shot against the shot budget of
-:doc:`specification`.
+each sum takes four cycles a pixel (2,048 cycles). Beats should come at full
+rate, because every gap in a capture lengthens the shot against the shot
+budget of :doc:`specification`.
 
 The frame store takes a frame of N beats in pixel order, with
 ``image_tlast`` on the last, and may hold ``image_tready`` low at any time.
@@ -257,3 +756,193 @@ The two image buffers alternate, so a frame must have been taken before the
 position after next can start. Until then START is refused. A core reset
 discards the frame in egress, so the frame store must drop a frame that ends
 without ``image_tlast``.
+
+Memory BIST
+-----------
+
+The BIST controller in the top tests all 18 SRAMs at once with March C-
+over addresses 0 to 1,023, each macro only below its own depth. A run takes
+about 10,260 core cycles (103 us at 100 MHz), which is ten operations an
+address and 16 cycles to switch the memories' ports. BIST runs in func mode
+and is controlled from the register port.
+
+1. Wait until STATUS shows none of POSITION_BUSY, BIST_BUSY and
+   EGRESS_BUSY.
+2. Clear ERROR.BIST_REFUSED by writing 1 to it.
+3. Write CONTROL with BIST_START alone (0x4).
+4. Read ERROR. If BIST_REFUSED is set, BIST did not start.
+5. Poll STATUS until BIST_DONE is set. BIST_BUSY falls in the same cycle.
+6. Read BIST_FAIL in STATUS, and BIST_STATUS for the failing macros.
+7. Reload the slowness table (SLOWNESS, 0x100 to 0x1FF) and start the next
+   position without REUSE, so that the delay tables are solved again.
+
+BIST_START is refused while a position or BIST runs, while egress is busy
+and when it is written together with START. While BIST runs, START,
+writes to FRAME, the geometry registers and SLOWNESS, and reads of SLOWNESS
+and DELAY_DATA are refused, and ``echo_tready`` stays low. The refusals and
+their error bits are listed under Conflicts on one resource in
+:doc:`interface`. BIST overwrites every SRAM, so the delay
+tables, slowness tables and image buffers hold no useful data afterwards.
+The registers are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - STATUS (0x002)
+     - 2 BIST_BUSY
+     - BIST runs
+   * - STATUS (0x002)
+     - 3 BIST_DONE
+     - the last accepted BIST has ended, cleared when the next one is
+       accepted and by a core reset
+   * - STATUS (0x002)
+     - 4 BIST_FAIL
+     - some bit of BIST_STATUS is set
+   * - ERROR (0x003)
+     - 2 BIST_REFUSED
+     - a BIST_START was refused, cleared by writing 1
+   * - BIST_STATUS (0x030)
+     - 4P + 0
+     - ``u_partition_P``, echo bank 0 (1,024 x 64)
+   * - BIST_STATUS (0x030)
+     - 4P + 1
+     - ``u_partition_P``, echo bank 1 (1,024 x 64)
+   * - BIST_STATUS (0x030)
+     - 4P + 2
+     - ``u_partition_P``, delay table (1,024 x 64)
+   * - BIST_STATUS (0x030)
+     - 4P + 3
+     - ``u_partition_P``, slowness table (256 x 32)
+   * - BIST_STATUS (0x030)
+     - 16, 17
+     - image buffers A and B (512 x 32)
+
+Each fail flag is sticky for the run. The flags are cleared when BIST starts
+and by a core reset. A core reset also stops a running BIST.
+
+Scan test
+---------
+
+There are 32 chains in five groups, each group on its own scan clock in
+shift. No chain crosses a group, and the reset synchronizers and retiming
+registers are left out of the chains. The lengths are those of the
+floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shift clock
+     - Flops
+     - ``scan_in``, ``scan_out`` bits
+     - Flops a chain
+   * - 0
+     - ``scan_clk_top``
+     - the top's, the host side included (1,588)
+     - 0 to 7
+     - 198 to 199
+   * - 1
+     - ``scan_clk_p0``
+     - ``u_partition_0`` (3,285)
+     - 8 to 13
+     - 547 to 548
+   * - 2
+     - ``scan_clk_p1``
+     - ``u_partition_1`` (3,285)
+     - 14 to 19
+     - 547 to 548
+   * - 3
+     - ``scan_clk_p2``
+     - ``u_partition_2`` (3,285)
+     - 20 to 25
+     - 547 to 548
+   * - 4
+     - ``scan_clk_p3``
+     - ``u_partition_3`` (3,285)
+     - 26 to 31
+     - 547 to 548
+
+A test pattern runs as follows:
+
+1. With ``core_clk``, ``host_clk`` and the scan clocks low, raise
+   ``test_mode`` and ``scan_en``. Hold ``core_rst_n`` high from at least
+   one scan period before the first shift edge.
+2. Shift. The five scan clocks run at 40 ns with 50% duty and rise at 0,
+   8, 16, 24 and 32 ns (``scan_clk_top``, then ``scan_clk_p0`` to
+   ``scan_clk_p3``). Scan data changes on the falling edge of its group's
+   clock and ``scan_out`` is strobed in the last 10 ns before the next
+   rising edge. A full load takes 548 shift cycles, 21.92 us.
+3. Dead period. After the last shift edge every scan clock stays low for one
+   full period of 40 ns, and ``scan_en`` falls within it.
+4. Capture. One pulse of ``scan_clk_top`` clocks every group through its
+   multiplexer, while ``scan_clk_p0`` to ``scan_clk_p3`` stay low. The
+   functional inputs are held by the tester, timed against
+   ``scan_clk_top``.
+5. Dead period. Every clock stays low and ``scan_en`` rises.
+6. Shift again, unloading the captured state while the next pattern is
+   loaded.
+
+The dead period keeps the last shift edge of group 4 at 32 ns from falling
+8 ns before the capture pulse, and it lets ``scan_en`` switch the
+partitions' clock multiplexers while their inputs are low, so that the
+switch cannot glitch. Active edges of different groups stay at least 6 ns
+apart in shift. The protocol is given in :doc:`clocking`. After test mode,
+both resets must be asserted before functional use, because every register
+holds the last pattern.
+
+Antennas and keep-outs
+----------------------
+
+Each abstract blocks every layer it uses over its whole outline. The
+partition blocks Metal1 to TopMetal1, so the top routes no signal over a
+partition, and the top keeps a 10 um halo around each partition. The top
+blocks Metal1 to TopMetal2, so the chip routes nothing over the top. Both
+abstracts carry the antenna areas of their pins.
+
+The router of one level sees only the pins of the level below it, not the
+gates and diffusion behind them. Each partition therefore has a diode at
+the foot of every input pin that has a load (224 pins), and the top has a
+diode beside every gate that a partition output drives. The top places no
+diode at its own inputs, and its abstract gives the gate area of each of
+its 348 inputs, so the chip's router must check and repair the wires that
+reach them. Antenna repair in the top's routing left a diode on 19 input
+nets (six ``echo_tdata`` bits, ten ``reg_wdata`` bits, ``scan_in[21]``,
+``scan_clk_top`` and ``scan_clk_p2``), whose pins therefore also show a
+diffusion area.
+
+Open items and limitations
+--------------------------
+
+Both levels are signed off, and sign-off's pending list
+(``signoff/pending``) is empty. The release has the following open items and
+limitations:
+
+* The abstract leaves no opening for the supply connections. The ``VDD``
+  taps lie 2.24 um inside the north and south edges, and the ``VSS`` taps
+  17.24 um inside, on the inner ring behind the ``VDD`` ring on the same
+  layer. At every ``VSS`` tap TopMetal1 is free under the ``VDD`` ring, so
+  a connection can come in on TopMetal1 and rise to the tap through TopVia2,
+  but the chip must draw it past the abstract's blockage.
+* Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
+  takes the core from the cut rows. The floorplan check gives 52.9% of the
+  free core against the target of 53%.
+* The chip's scan-shift drop counts the partitions at their delay-solve
+  power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
+  overstates the drop.
+* The SRAM layouts of the kit hold placeholder bit cells that have no
+  shapes. The GDS merge accepts them by name, so a chip-level layout check
+  will see them as empty cells.
+* The top's timing views are func-mode views. Test-mode timing of the chip
+  must be done flat, from the netlists, parasitics and the hand-off shift
+  and capture constraints.
+* The input arcs of the timing views start at the pin, with no driver. The
+  chip must time its own drivers.
+* The testbench does not cover BIST on a faulty memory, because no faulty
+  SRAM model exists, and eleven mutants survive sign-off's mutation check.
+  None of them changes what the specification defines at the ports, and
+  four of them would show only with a faulty memory. The full list of what
+  is not covered is in :doc:`verification`.
+* Reset is verified only with the clocks running.
