@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=errors",
       "+test=registers",
-      "+test=slowness"
+      "+test=slowness",
+      "+test=bist_fault"
     ],
     "instance": "dut.u_partition_0"
   },

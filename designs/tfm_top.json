@@ -102,7 +102,8 @@
       "+test=resets",
       "+test=errors",
       "+test=registers",
-      "+test=slowness"
+      "+test=slowness",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",
