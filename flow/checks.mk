@@ -170,7 +170,9 @@ edge-separation-bad:
 
 # the sign-off bench's long run on the rtl
 POSITION_BUILD = $(CHECKS_BUILD)/position
-POSITION_FILES = $(POSITION_BUILD)/cells.v $(SRAM_MODELS) $(call design_files,tfm_top) \
+BENCH_SRAM_MODELS = tb/tfm_sram_fault.sv tb/tfm_sram_models.sv \
+	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+POSITION_FILES = $(POSITION_BUILD)/cells.v $(BENCH_SRAM_MODELS) $(call design_files,tfm_top) \
 	$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tfm_top.json"))["bench"]["files"]))')
 
 position:
