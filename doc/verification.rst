@@ -196,11 +196,37 @@ The bench consists of the following parts:
 A run passes when its last line is ``BENCH PASS``. Every failed check
 prints a line starting with ``BENCH FAIL`` and the simulated time.
 
+Memory models
+~~~~~~~~~~~~~
+
+The three SRAM macros are simulated by the project's models in
+``tb/tfm_sram_models.sv``, which sign-off uses for the bench, the netlists
+and the mutants of both levels. Each model has the kit's ports and wraps the
+kit's core model ``SRAM_1P_behavioral_bm_bist`` as the kit's own wrapper
+does under ``FUNCTIONAL``. With no fault selected it behaves as the kit's
+model.
+
+Faults are planted through the package ``tfm_sram_fault``
+(``tb/tfm_sram_fault.sv``). At time 0 every model registers its instance
+path in the RTL form, without the bench's top, the escape characters of
+netlist names and the extra ``u_`` with which the gate-level simulation
+writes netlist instances. The bench can then hold one ``A_DOUT`` bit of one
+instance at 0 or 1, either for every word or only while the word of one
+address is on the output. Before each fault the bench ends the run unless
+exactly one model registered under the target name, so a name that a
+netlist does not hold fails the run.
+
+The models also check the wrapper rule of :doc:`specification` that
+``A_MEN`` and ``A_BIST_MEN`` are low at the clock edges on either side of a
+change of ``A_BIST_EN``, and report a violation with ``$error``. The check
+is on in every run except the scan run, in which the shift toggles the
+wrappers' port switch at random.
+
 Runs
 ~~~~
 
 The last column names the findings of the design review that a run covers.
-The nine runs take about 11 s together on the RTL.
+The ten runs take about 8 s together on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +323,102 @@ The nine runs take about 11 s together on the RTL.
        elements, which a capture opened before the previous sum's last
        echo-bank read would spoil.
      - weld slowness clamp, echo-bank release
+   * - ``+test=bist_fault``
+     - Fourteen BIST passes, each with one stuck output bit from the table
+       below. Right after each BIST_START, BIST_FAIL, BIST_DONE and
+       BIST_STATUS must read clear, and at the end of the pass BIST_DONE
+       and BIST_FAIL must be set and BIST_STATUS must hold the bit of the
+       faulty memory alone. With the fault removed, one more pass must end
+       with BIST_FAIL clear and BIST_STATUS 0. The slowness table is then
+       reloaded, and ``frame8`` runs and matches. The echo source offers
+       the frame's beats from the start, and ``echo_tready`` must stay low
+       until the position runs.
+     - BIST fail path
+
+The fault run covers every kind of partition memory in every partition and
+both image buffers, with data bits in both halves of the word. A fault on
+one address shows only in the reads of that word. The slowness-table fault
+of partition 1 sits on word 255, the last word that its compare checks, and
+the fault of image buffer B on word 511.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - BIST_STATUS bit
+     - ``A_DOUT`` bit
+     - Stuck at
+     - Address
+   * - partition 0, echo bank 0
+     - 0
+     - 5
+     - 1
+     - every
+   * - partition 0, delay table
+     - 2
+     - 47
+     - 0
+     - every
+   * - partition 0, slowness table
+     - 3
+     - 20
+     - 1
+     - every
+   * - partition 1, echo bank 1
+     - 5
+     - 62
+     - 0
+     - 1023
+   * - partition 1, delay table
+     - 6
+     - 9
+     - 1
+     - every
+   * - partition 1, slowness table
+     - 7
+     - 31
+     - 0
+     - 255
+   * - partition 2, echo bank 0
+     - 8
+     - 33
+     - 0
+     - 0
+   * - partition 2, delay table
+     - 10
+     - 0
+     - 0
+     - every
+   * - partition 2, slowness table
+     - 11
+     - 3
+     - 1
+     - 128
+   * - partition 3, echo bank 1
+     - 13
+     - 14
+     - 1
+     - every
+   * - partition 3, delay table
+     - 14
+     - 63
+     - 1
+     - 512
+   * - partition 3, slowness table
+     - 15
+     - 16
+     - 0
+     - every
+   * - image buffer A
+     - 16
+     - 7
+     - 1
+     - every
+   * - image buffer B
+     - 17
+     - 24
+     - 0
+     - 511
 
 The long run ``+test=position`` is not part of the regular bench. It runs
 ``full512`` (a full solve and 32 shots of 512 pixels), checks the frame and
@@ -339,8 +461,7 @@ Every SOLVE_CYCLES value that the bench reads must lie between 576 N and
 72 C ceil(8 N / C) + 2 C + 100 cycles, that is whole batches plus a drain
 shorter than the loop period and a margin for the start of the solve.
 
-Not covered by the bench: the scan chains themselves, a BIST run on a
-faulty memory (no faulty SRAM model exists), the collision of a
+Not covered by the bench: the scan chains themselves, the collision of a
 write-1-to-clear with a new error in the same cycle, and clock-domain
 crossings, which the sign-off checks. Nor does it see a capture of more
 than 1,024 samples in a partition, which the top never sends, or the exact
@@ -348,16 +469,25 @@ cycle at which a sum releases the echo banks. A late release shows only in
 the shot spacing, and an early one only in the zero-delay frame of the
 slowness run.
 
-The mutation check of sign-off leaves eleven mutants alive, none of which
-changes what the specification defines at the ports. Four change only a BIST
-compare or a memory's BIST enable, which only a faulty memory would show.
-Two remove the reset of a flop whose input comes from reset flops, so it
-clears on the first clock edge in reset anyway. Three change a value that is
-read only in cycles where it is not valid (the partition's configuration read
-data, the address of a refused read, the delay index between solves). One
-lets the core reset leave its synchronizer a cycle earlier, a latency that
-the specification does not give, and one is the capture past 1,024 samples
-above.
+The mutation check of sign-off catches 28 of 30 mutants over all modules
+and 20 of 20 in control logic at the top (``build/signoff-bench/tfm_top``),
+and 28 of 30 and 17 of 20 in the partition
+(``build/signoff-bench/tfm_partition``). The fault run catches the BIST
+compares that no good memory can show: the fail flag of image buffer B, the
+slowness-table compare of partition 1 and the partition's BIST read strobe.
+The enable check of the memory models catches an ``A_BIST_MEN`` of partition
+1's delay table that stays high. The fault run alone does not show that
+mutant, because the kit's core model ignores an enable without a read or
+write.
+
+Seven mutants survive, none of which changes what the specification defines
+at the ports. Two remove the reset of a flop whose input comes from reset
+flops, so it clears on the first clock edge in reset anyway. Three change a
+value that is read only in cycles where it is not valid (the partition's
+configuration read data, the address of a refused read, the delay index
+between solves). One lets the core reset leave its synchronizer a cycle
+earlier, a latency that the specification does not give, and one is the
+capture past 1,024 samples above.
 
 Project checks
 --------------
@@ -509,7 +639,7 @@ Full position
 ~~~~~~~~~~~~~
 
 ``make position`` builds the testbench on the RTL with the options of the
-sign-off build and the kit's SRAM models, runs ``+test=position`` and
+sign-off build and the bench's SRAM models, runs ``+test=position`` and
 checks with ``scripts/check_figure.py`` that the run ends in ``BENCH
 PASS`` and prints ``FIGURE position_cycles`` exactly once, at most
 430,000. The two kit cells that the RTL instantiates, ``sg13g2_slgcp_1``

@@ -73,7 +73,7 @@ changes need a reason from a report, a review or a failing test.
 | `doc/` | the specification, interface, clocking, floorplan, verification plan, design review and integration notes (reStructuredText; start at `doc/index.rst`) |
 | `rtl/` | SystemVerilog, one module per file: `tfm_pkg.sv`, wrappers in `common/`, `partition/`, `top/` |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the SRAM models that plant its memory faults |
 | `tests/` | model unit tests, generated cases, the reset-check and scan-shift benches, bad inputs of the project checks |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
 | `flow/` | layout stages of both levels, from floorplan to GDS and hand-off views, and the project checks |
