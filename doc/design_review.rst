@@ -7,7 +7,7 @@ floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each fault below was shown with
 a failing case. The plan was then fixed, and every row names the test or
 run that covers the fix. Rows S1 to S3 come from a second review of the
-plan.
+plan, and rows V1 to V4 from a reading of the signed-off design.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,46 @@ plan.
      - While BIST runs, START and table writes are refused with sticky
        bits and ``echo_tready`` stays low.
      - Bench run ``bist``.
+   * - V1
+     - A memory fault was never planted, so a BIST whose compare never
+       flags, or whose enable misses one macro, passes every run: four such
+       mutants of the BIST compare and enable survived sign-off's mutation
+       check.
+     - serious
+     - Project models of the three SRAM macros wrap the kit's behavioural
+       core and hold one read-data bit stuck while the bench selects that
+       instance; each planted fault must end BIST with BIST_FAIL and
+       exactly its own bit in BIST_STATUS. The design is unchanged.
+     - Bench run ``bist_fault``, also on the synthesized and final
+       netlists (sign-off's gate-level check).
+   * - V2
+     - The release latency of the reset synchronizers was not specified,
+       so a core reset that leaves its synchronizer a cycle early broke no
+       stated rule and its mutant survived.
+     - moderate
+     - The release edge of every reset and the exact register access
+       latency are specified in :doc:`interface`.
+     - Bench run ``resets``: a read raised right after host reset and a read
+       held over a core reset, with the release stepped through a host
+       period, each acknowledged on the stated edge; planted fault
+       ``early_core_release``.
+   * - V3
+     - A write of 1 to an ERROR bit in the cycle in which the bit is set
+       again must leave it set, but no test reached that cycle, so logic in
+       which the clear wins passed.
+     - moderate
+     - None needed in the design; a directed test reaches the collision.
+     - Bench run ``errors``: the clearing write and a read stepped in core
+       cycles over the cycle of a one-beat bad shot; planted fault
+       ``error_clear_wins``.
+   * - V4
+     - The drop requirement (2% per rail at 1.25 times each workload's
+       power, from the taps to a cell) was reported only as each level
+       against its 0.8% share, so the sum seen by a partition cell was never
+       formed.
+     - minor
+     - The share is derived in :doc:`floorplan` (2% / 1.25 = 1.6%, 0.8% a
+       level), and the README gives the chip total for each rail and
+       workload.
+     - Per-rail drops of the sign-off runs of both levels and of their
+       scan-shift variants.

@@ -342,9 +342,11 @@ has a sticky fail flag, readable in BIST_STATUS.
 
 BIST is started by CONTROL.BIST_START and is accepted only while no
 position runs and egress has drained; otherwise it is refused
-(BIST_REFUSED). While BIST runs, START and every table write are refused
-and ``echo_tready`` stays low. They are released only after every wrapper
-has returned to its functional port. Each wrapper holds ``A_MEN`` and
+(BIST_REFUSED). An accepted BIST_START clears BIST_DONE, BIST_FAIL and
+every fail flag in BIST_STATUS, so each run reports only its own faults.
+While BIST runs, START and every table write are refused and
+``echo_tready`` stays low. They are released only after every wrapper has
+returned to its functional port. Each wrapper holds ``A_MEN`` and
 ``A_BIST_MEN`` low for one cycle on either side of every change of
 ``A_BIST_EN``. BIST overwrites every SRAM, so the delay tables, slowness
 tables and image buffers hold no useful data afterwards and the host must
