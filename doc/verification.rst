@@ -226,7 +226,7 @@ Runs
 ~~~~
 
 The last column names the findings of the design review that a run covers.
-The ten runs take about 9 s together on the RTL.
+The ten runs take about 8 s together on the RTL.
 
 .. list-table::
    :header-rows: 1
