@@ -32,7 +32,8 @@ build/%/synth.v: build/%/synth.sum
 
 .PRECIOUS: build/%/synth.v build/%/synth.sum
 build/%/synth.sum: FORCE
-	@$(call stamp,$@,$(DESIGNS_DIR)/$*.json $(call design_files,$*) $(wildcard constraints/$*_*.sdc) tools/synth.tcl,$(SYNTH_BLACKBOXES_$*) $(SYNTH_MACRO_LIBS_$*) $(SYNTH_DONT_USE))
+	@$(call stamp,$@,$(DESIGNS_DIR)/$*.json $(call design_files,$*) $(wildcard constraints/$*_*.sdc) tools/synth.tcl \
+		$(SYNTH_MACRO_LIBS_$*),$(SYNTH_BLACKBOXES_$*) $(SYNTH_DONT_USE))
 
 # one layout stage: $(call pnr_stage,SCRIPT,LOG), with its inputs in the environment
 pnr_stage = $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $2 $1 > /dev/null 2>&1 \
