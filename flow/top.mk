@@ -17,8 +17,9 @@ ifeq ($(TOP_REBUILD_PARTITION),1)
 top_partition_prerequisites = $(TOP_PARTITION_VIEWS)
 endif
 
-# synthesis times the partition by its slow view
+# synthesis times the partition by its slow view, so its sum holds that view's content too
 SYNTH_MACRO_LIBS_tfm_top = $(call sram_lib,$(TOP_MACROS),slow) $(TOP_PARTITION_LIB)
+build/tfm_top/synth.sum: $(top_partition_prerequisites)
 
 # outline and keep-outs, derived in doc/floorplan.rst
 TOP_DIE_WIDTH = 3400.00
