@@ -88,8 +88,10 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of sign-off runs RUN_PARTITION
-(partition) and RUN_TOP (top), which the README names. The other files are
+committed views belong to the layouts of sign-off runs signoff-6
+(partition) and top-signoff-7 (top), made at commit e5e7d83 from a clean
+build, and of the release runs release-1 and top-release-1 on the same
+layouts. The other files are
 built, not committed, and the manifest identifies them by their sha256.
 
 The top reads the partition's views from ``build/tfm_partition/`` as they
@@ -188,10 +190,11 @@ level's sign-off report within 1% of the 10 ns period (0.1 ns), because
 sign-off extracts its own parasitics. ``make read-views-bad`` makes every
 slow table of the partition's views 5% slower and must fail.
 
-Both levels pass at every corner. The views and the layout
-agree within 2.4 ps (top, output setup, slow), and the hand-off constraints
-agree with sign-off within 21 ps (partition, output setup, slow). The
-figures of the views session are:
+Both levels pass at every corner on the layouts of runs signoff-6 and
+top-signoff-7 (``make signoff`` at commit e5e7d83 from a clean build). The
+views and the layout agree within 3.6 ps (top, output setup, slow), and the
+hand-off constraints agree with sign-off within 21 ps (partition, output
+setup, slow). The figures of the views session are:
 
 .. list-table::
    :header-rows: 1
@@ -204,22 +207,22 @@ figures of the views session are:
      - Output hold (ns)
    * - ``tfm_top``
      - slow
-     - 9.556
-     - -1.995
-     - 5.179
-     - 3.088
+     - 9.300
+     - -1.806
+     - 5.732
+     - 2.809
    * - ``tfm_top``
      - typ
-     - 9.747
-     - -1.243
-     - 7.109
-     - 1.888
+     - 9.590
+     - -1.131
+     - 7.393
+     - 1.749
    * - ``tfm_top``
      - fast
-     - 9.864
-     - -0.822
-     - 8.180
-     - 1.224
+     - 9.769
+     - -0.756
+     - 8.332
+     - 1.156
    * - ``tfm_partition``
      - slow
      - 8.973
@@ -242,7 +245,7 @@ figures of the views session are:
 The input hold slack is negative because the clock reaches the registers
 inside the block later than the pin. Logic outside the top that is clocked
 from the ``core_clk`` or ``host_clk`` pin must therefore hold its inputs to
-the top for at least 2.0 ns after the edge at the slow corner.
+the top for at least 1.9 ns after the edge at the slow corner.
 
 Pins
 ----
@@ -274,12 +277,12 @@ in x on the south edge, in um from the lower-left corner of the block.
      - west
      - Metal3
      - 1
-     - 1,064.70
+     - 1,056.30
    * - ``echo_tdata``
      - west
-     - Metal3 (233), Metal5 (23)
+     - Metal3 (220), Metal5 (36)
      - 256
-     - 1,084.02 to 1,313.34
+     - 1,081.50 to 1,309.98
    * - ``echo_tvalid``
      - west
      - Metal3
@@ -289,72 +292,72 @@ in x on the south edge, in um from the lower-left corner of the block.
      - west
      - Metal3
      - 1
-     - 1,087.38
+     - 1,089.06
    * - ``echo_tready``
      - west
-     - Metal5
+     - Metal3
      - 1
      - 1,087.38
    * - ``host_clk``
      - east
      - Metal3
      - 1
-     - 1,039.50
+     - 1,038.66
    * - ``host_rst_n``
      - east
-     - Metal5
+     - Metal3
      - 1
-     - 1,084.86
+     - 1,074.78
    * - ``image_tdata``
      - east
-     - Metal3 (20), Metal5 (12)
+     - Metal3 (25), Metal5 (7)
      - 32
-     - 1,058.82 to 1,139.46
+     - 1,050.42 to 1,139.46
    * - ``image_tvalid``
      - east
      - Metal3
      - 1
-     - 1,079.82
+     - 1,143.66
    * - ``image_tlast``
+     - east
+     - Metal5
+     - 1
+     - 1,138.62
+   * - ``image_tready``
      - east
      - Metal3
      - 1
-     - 1,071.42
-   * - ``image_tready``
-     - east
-     - Metal5
-     - 1
-     - 1,078.14
+     - 1,141.98
    * - ``reg_req``
      - east
-     - Metal5
+     - Metal3
      - 1
-     - 1,156.26
+     - 1,157.10
    * - ``reg_write``
      - east
      - Metal3
      - 1
-     - 1,146.18
+     - 1,182.30
    * - ``reg_addr``
      - east
-     - Metal3 (8), Metal5 (4)
+     - Metal3 (10), Metal5 (2)
      - 12
-     - 1,153.74 to 1,180.62
+     - 1,177.26 to 1,211.70
    * - ``reg_wdata``
      - east
-     - Metal3 (22), Metal5 (10)
+     - Metal3 (23), Metal5 (9)
      - 32
-     - 1,171.38 to 1,244.46
+     - 1,189.86 to 1,218.42
    * - ``reg_ack``
      - east
      - Metal3
      - 1
-     - 1,111.74
+     - 1,098.30
    * - ``reg_rdata``
      - east
-     - Metal3 (22), Metal5 (10)
+     - Metal3 (21), Metal5 (11)
      - 32
-     - 1,080.66 to 1,130.22
+     - 1,075.62 to 1,127.70
    * - ``test_mode``
      - south
      - Metal2
@@ -379,7 +382,7 @@ in x on the south edge, in um from the lower-left corner of the block.
      - south
      - Metal2 (3), Metal4 (2)
      - 5
-     - 1,681.44 to 1,708.32
+     - 1,681.44 to 1,709.28
 
 The west edge carries 261 pins, the east edge 116 and the south edge 71.
 The west and east pins lie along the spine, and the south pins in the centre
@@ -525,29 +528,59 @@ analysis draws each partition's delay-solve power at its pins.
    * - delay-solve phase
      - partition
      - 25.93 mW
-     - 0.071% (0.85 mV)
-     - signoff-5
+     - 0.0705% (0.85 mV)
+     - signoff-6
    * - delay-solve phase
      - chip (top and four partitions)
-     - 113.3 mW
-     - 0.22% (2.65 mV)
-     - top-signoff-6
+     - 114.2 mW
+     - 0.239% (2.87 mV)
+     - top-signoff-7
    * - scan shift
      - partition
-     - 10.0 mW
+     - 9.97 mW
      - 0.026% (0.31 mV)
      - scan-ir-2
    * - scan shift
      - chip, partitions at their delay-solve power
-     - 110.5 mW
-     - 0.1995% (2.39 mV)
-     - top-scan-ir-2
+     - 110.8 mW
+     - 0.207% (2.48 mV)
+     - top-scan-ir-3
 
-The path from a tap to a cell in a partition therefore drops
-(0.071 + 0.22) x 1.25 = 0.36% over the delay-solve phase and
-(0.026 + 0.1995) x 1.25 = 0.28% in scan shift, against 2%. These figures are
-to be confirmed by the next sign-off of each level. The drop of the chip's
-own grid up to the taps is outside this requirement.
+The path from a tap to a cell in a partition is the sum of the two levels'
+drops on the same rail, at 1.25 times the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Partition
+     - Top
+     - (partition + top) x 1.25
+   * - delay-solve phase
+     - ``VDD``
+     - 0.0702%
+     - 0.2388%
+     - 0.386% (4.63 mV)
+   * - delay-solve phase
+     - ``VSS``
+     - 0.0705%
+     - 0.2108%
+     - 0.352% (4.22 mV)
+   * - scan shift
+     - ``VDD``
+     - 0.0259%
+     - 0.2069%
+     - 0.291% (3.49 mV)
+   * - scan shift
+     - ``VSS``
+     - 0.0216%
+     - 0.1801%
+     - 0.252% (3.03 mV)
+
+Every total is under the 2% of the requirement. The scan-shift partition
+drop comes from run scan-ir-2, on the same partition layout as signoff-6.
+The drop of the chip's own grid up to the taps is outside this requirement.
 
 Clocks and constraints
 ----------------------
@@ -662,7 +695,7 @@ so in the hand-off shift constraints the budgets of scan bits 8 to 31 count
 from the scan clock's edge at the pin.
 
 The clock reaches the reference registers at these mean arrivals, which the
-budgets do not include (runs signoff-5 and top-signoff-6):
+budgets do not include (runs signoff-6 and top-signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -672,17 +705,17 @@ budgets do not include (runs signoff-5 and top-signoff-6):
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` at the top's registers
-     - 2.59
-     - 1.61
-     - 1.07
+     - 2.35
+     - 1.51
+     - 1.02
    * - ``host_clk`` at the host-side registers
-     - 1.12
-     - 0.69
-     - 0.44
-   * - ``scan_clk_top`` at group 0
-     - 2.59
-     - 1.61
      - 1.08
+     - 0.67
+     - 0.43
+   * - ``scan_clk_top`` at group 0
+     - 2.61
+     - 1.65
+     - 1.10
    * - ``clk`` at the partition's registers, from its pin
      - 1.21
      - 0.76
@@ -908,10 +941,11 @@ the foot of every input pin that has a load (224 pins), and the top has a
 diode beside every gate that a partition output drives. The top places no
 diode at its own inputs, and its abstract gives the gate area of each of
 its 348 inputs, so the chip's router must check and repair the wires that
-reach them. Antenna repair in the top's routing left a diode on 19 input
-nets (six ``echo_tdata`` bits, ten ``reg_wdata`` bits, ``scan_in[21]``,
-``scan_clk_top`` and ``scan_clk_p2``), whose pins therefore also show a
-diffusion area.
+reach them. Antenna repair in the top's routing left a diode on 29 input
+nets of the layout of run top-signoff-7 (eight ``echo_tdata`` bits, four
+``reg_addr`` bits, thirteen ``reg_wdata`` bits, ``scan_clk_top``,
+``scan_clk_p0``, ``scan_clk_p1`` and ``scan_clk_p3``), whose pins therefore
+also show a diffusion area.
 
 Open items and limitations
 --------------------------
@@ -940,9 +974,14 @@ limitations:
   and capture constraints.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
-* The testbench does not cover BIST on a faulty memory, because no faulty
-  SRAM model exists, and eleven mutants survive sign-off's mutation check.
-  None of them changes what the specification defines at the ports, and
-  four of them would show only with a faulty memory. The full list of what
-  is not covered is in :doc:`verification`.
+* Six mutants survive sign-off's mutation check (one in the top, five in
+  the partition, runs top-signoff-7 and signoff-6). None of them changes
+  what the specification defines at the ports. The BIST fail path is
+  tested only with the stuck read-data bits of the project's SRAM models,
+  one macro at a time. The full list of what is not covered is in
+  :doc:`verification`.
+* The bench checks the exact reset release and register access latencies
+  only with its own phase-locked clocks (10 ns and 40 ns, the host edges
+  3.7 ns off the core edges). With other phases a synchronizer may take one
+  edge more, as :doc:`interface` states.
 * Reset is verified only with the clocks running.

@@ -363,7 +363,7 @@ Sizes
    * - SRAM area of a partition
      - 3 x 263,946 + 49,488 = 841,326 um2
    * - Planned cells
-     - 17,997 a partition and 6,908 in the top, 78,896 in the chip, as
+     - 17,997 a partition and 6,880 in the top, 78,868 in the chip, as
        synthesized at 10 CORDIC stages
    * - Pass latency L
      - ceil(``CORDIC_STAGES`` / 2) + 11 cycles, 16 at 10 stages
@@ -375,9 +375,10 @@ Sizes
 
 The planned cell counts are those of synthesis with every unit in, as
 sign-off counts them. The first synthesis (``runs/2026-12-22-sizing.rst``)
-gave the same partition and 6,920 cells in the top. The first estimate for the top was 11,000
-cells. It was made before the top's units were designed and assumed more
-logic than they hold: counters, handshakes, the register file, the stream
-registers and one 32-bit accumulator come to 6,506 cells without buffers and
-ties, 1,602 of them registers. No logic was added or removed to meet either
-figure.
+gave the same partition and 6,920 cells in the top, which was synthesized
+against an earlier timing view of the partition. The first estimate for
+the top was 11,000 cells. It was made before the top's units were designed
+and assumed more logic than they hold: counters, handshakes, the register
+file, the stream registers and one 32-bit accumulator come to 6,488 cells
+without buffers and ties, 1,602 of them registers. No logic was added or
+removed to meet either figure.
