@@ -966,6 +966,9 @@ limitations:
 * The chip's scan-shift drop counts the partitions at their delay-solve
   power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
   overstates the drop.
+* Neither level has metal fill, and the kit's density rules were not run
+  on either (sign-off reports them as not checked). Fill is left to the
+  chip.
 * The SRAM layouts of the kit hold placeholder bit cells that have no
   shapes. The GDS merge accepts them by name, so a chip-level layout check
   will see them as empty cells.

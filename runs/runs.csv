@@ -31,3 +31,11 @@ top-scan-ir-2,tfm_top,power and drop,,,,,,,d45218e,scan-shift workload variant o
 antenna-strict-1,tfm_top,antenna,,,,,0,,f605be4,the kit's KLayout antenna deck run on the merged chip GDS with its diode test made stricter (a gate counts as protected only by a diode of over 0.16 um2 on its own net): 0 markers on every rule; 8 min
 signoff-5,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,670045d,SIGNOFF PASS by make signoff with the stronger bench; mutants 90% all 85% control
 top-signoff-6,tfm_top,sign-off,2.117,0.000,0.101,0,0,178034,670045d,SIGNOFF PASS by make signoff with the stronger bench; mutants 86.7% all 95% control; project checks pass as in top-signoff-5
+signoff-clean-1,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,58b1fe5,make signoff from a clean clone in an empty build folder: SIGNOFF PASS (31 checks; die-area goal 1603142 of 1603200 um2); partition layout byte-identical to signoff-5
+top-signoff-clean-1,tfm_top,sign-off,2.175,0.000,0.086,0,0,180466,58b1fe5,make signoff from a clean clone: SIGNOFF FAIL on rebuilt (committed top views differ) and record (excepted_endpoints 7564 against 7544): the clean top was synthesized against the current partition view (6880 cells) where the cached build kept one synthesized against an earlier view (6908); read-views failed the same way; fixed in 6ffb0c4 (synthesis sum holds the content of macro views)
+signoff-6,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,e5e7d83,make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF PASS (30 checks); mutants 93.3% all 85% control; rebuilt views equal; die area 1603142 um2
+top-signoff-7,tfm_top,sign-off,2.175,0.000,0.086,0,0,180466,e5e7d83,SIGNOFF PASS (32 checks) in the same run; power 114.2 mW; ir 0.239% (2.87 mV); mutants 96.7% all 100% control; both planted faults caught; project checks pass: flat +0.546/+0.059 ns; insertion 2.476 ns; edge separation 7.32 ns; position 426292
+top-scan-ir-3,tfm_top,power and drop,,,,,,,e5e7d83,scan-shift workload variant on the layout of top-signoff-7: 110.8 mW with partitions at 25.93 mW; ir 0.2069% VDD 0.1801% VSS (2.48 mV)
+read-views-1,both,hand-off views,,,,,,,e5e7d83,make read-views in the same run: both levels at three corners; views against layout within 3.6 ps; hand-off constraints against sign-off within 21 ps; read-views-bad fails the 5% slower view
+release-1,tfm_partition,release,0.664,0.000,0.124,0,0,392003,e5e7d83,make release in the same clean clone: SIGNOFF PASS at the release bars (31 checks; extra DRC rules left out above 10000 cells; density not checked); figures equal signoff-6
+top-release-1,tfm_top,release,2.175,0.000,0.086,0,0,180466,e5e7d83,SIGNOFF PASS at the release bars (33 checks); figures equal top-signoff-7; project checks and read-views pass again

@@ -1,0 +1,131 @@
+Release 1.0: clean builds, sign-off and release bars
+====================================================
+
+Both levels were built and signed off from clean clones in empty build
+folders, as a new user would, first at 58b1fe5 and then at e5e7d83. The
+second gave the figures of release 1.0.
+
+First clean build (58b1fe5)
+---------------------------
+
+``make signoff`` (8 jobs at most, 6 here) rebuilt both levels from the RTL.
+The partition came out byte for byte as in the cached build and passed. The
+chip failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 31 passed; not applicable: frozen, levels, faults
+   FAIL  rebuilt      0 of 4 items passed
+         views/tfm_top/tfm_top.lef differs from build/handoff/tfm_top/tfm_top.lef
+   FAIL  record       20 of 21 items passed
+         excepted_endpoints: 7564, recorded as 7544
+   SIGNOFF FAIL tfm_top (not signed off): 30 passed; failed: rebuilt, record
+
+The view check failed the same way, by up to 0.56 ns between the committed
+top views and the new layout. Every top stage differed from the cached
+build, starting with synthesis: 6,880 cells against 6,908. The top's
+synthesis reads the partition's slow timing view, but its sum held only the
+view's path, so the cached build had kept a top synthesized against an
+earlier partition view. The signed-off chip of top-signoff-6 could
+therefore not be rebuilt from its commit.
+
+The synthesis sum now holds the content of the macro views it reads
+(6ffb0c4), and the top's synthesis waits for the partition's views when
+they are rebuilt. The cached build then gave exactly the clean build's top
+(synthesis, DEF and GDS equal), and its views were committed (e5e7d83).
+
+Sign-off at e5e7d83 (runs signoff-6, top-signoff-7)
+---------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone, in about 26
+minutes on 8 jobs: synthesis, layout and views of both levels, the whole
+sign-off of each, the project checks and their damaged inputs, the hand-off
+views and their reading. It ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS tfm_top: 32 passed; not applicable: frozen, record
+   goals   1.6031e+06 (at most 1.6032e+06)                   partition
+   goals   8.1739e+06 (at most 8.174e+06)                    chip
+   faults  caught by bench:run/test=errors: ERROR clear step 3: the read did not find BAD_SHOT and the write cleared it
+   faults  caught by bench:run/test=resets: reg_ack rose on host_clk edge 2 ... expected edge 3
+   SCAN PASS 32 chains, 1692 shift cycles, capture without unknowns
+   layout: RESET PASS chip 0000 partition 01010000000 after 64 cycles
+   func slow setup: worst slack 0.546 ns      func fast hold: worst slack 0.059 ns
+   flops: latest 2.476 ns, earliest 1.995 ns, 0 of 14659 above 5.1 ns
+   memories: latest 2.316 ns, earliest 1.867 ns, 0 of 36 above 5.1 ns
+   PASS position_cycles 426,292, at most 430,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-6 (cached, 670045d)
+     - top-signoff-7 (clean, e5e7d83)
+   * - Cells at synthesis
+     - 6,908
+     - 6,880
+   * - Setup slack, func, slow
+     - +2.117 ns
+     - +2.175 ns
+   * - Hold slack, worst mode, fast
+     - +0.101 ns
+     - +0.086 ns
+   * - Power and drop, delay-solve phase
+     - 113.3 mW, 0.221%
+     - 114.2 mW, 0.239%
+   * - Mutants caught, all and control
+     - 86.7%, 95%
+     - 96.7%, 100%
+   * - Flat hold, worst mode
+     - +0.039 ns
+     - +0.059 ns
+   * - Insertion delay, flops
+     - 2.743 ns
+     - 2.476 ns
+   * - Scan edge separation
+     - 7.24 ns
+     - 7.32 ns
+
+The partition's figures are those of signoff-5, and its mutants rose from
+90% and 85% to 93.3% and 85% with the fault and collision runs. The scan-shift
+drop of the new chip layout is 0.207% on ``VDD`` and 0.180% on ``VSS`` at
+110.8 mW (variant run top-scan-ir-3).
+
+The committed views were read back by ``make read-views`` in the same run.
+The views agree with the layout within 3.6 ps and the hand-off constraints
+with sign-off within 21 ps at every corner, and the view made 5% slower
+fails.
+
+Release bars (runs release-1, top-release-1)
+--------------------------------------------
+
+``make release`` in the same clone then ran sign-off with ``--release`` on
+the same layouts, with the project checks, the hand-off and the reading of
+the views again. It ended with exit status 0, and both reports carry
+``release: true`` with nothing left unrun.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS tfm_top: 33 passed; not applicable: frozen
+   drc   the kit's extra rules were not run: this is a release of over 10,000 cells
+   drc   density was not checked
+
+Every figure equals that of signoff-6 and top-signoff-7 (setup +0.664 and
++2.175 ns, hold +0.124 and +0.086 ns, drop 0.0705% and 0.239%, 0 DRC
+markers), and the record check passed against the figures that signoff-6
+and top-signoff-7 recorded.
+
+Not run or not checked
+----------------------
+
+The kit's density rules were not run at either level: neither layout has
+metal fill, which is left to the chip. The extra rules of the kit's DRC deck
+ran at the partition in signoff-6 and were left out at the chip, which has
+over 10,000 cells, and at both release runs. The manifests of the clean
+clone name the sign-off rows of the run table as they stood in that clone
+(signoff-5 and top-signoff-6) and its commit as ``e5e7d83-modified``, since
+the recording run had renewed ``runs/signoff.csv``; their ``same_gds``
+entries are true.
