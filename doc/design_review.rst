@@ -163,10 +163,12 @@ plan, and rows V1 to V4 from a reading of the signed-off design.
      - serious
      - Project models of the three SRAM macros wrap the kit's behavioural
        core and hold one read-data bit stuck while the bench selects that
-       instance; each planted fault must end BIST with BIST_FAIL and
+       instance, and check that both enables stay low around a change of
+       ``A_BIST_EN``; each planted fault must end BIST with BIST_FAIL and
        exactly its own bit in BIST_STATUS. The design is unchanged.
-     - Bench run ``bist_fault``, also on the synthesized and final
-       netlists (sign-off's gate-level check).
+     - Bench runs ``bist_fault`` and ``bist``, also on the synthesized
+       and final netlists (sign-off's gate-level check); all four mutants
+       caught in runs signoff-6 and top-signoff-7.
    * - V2
      - The release latency of the reset synchronizers was not specified,
        so a core reset that leaves its synchronizer a cycle early broke no
