@@ -37,7 +37,7 @@ they are rebuilt. The cached build then gave exactly the clean build's top
 Sign-off at e5e7d83 (runs signoff-6, top-signoff-7)
 ---------------------------------------------------
 
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone, in about 26
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone, in about 27
 minutes on 8 jobs: synthesis, layout and views of both levels, the whole
 sign-off of each, the project checks and their damaged inputs, the hand-off
 views and their reading. It ended with exit status 0.
@@ -103,7 +103,8 @@ Release bars (runs release-1, top-release-1)
 
 ``make release`` in the same clone then ran sign-off with ``--release`` on
 the same layouts, with the project checks, the hand-off and the reading of
-the views again. It ended with exit status 0, and both reports carry
+the views again, in about 29 minutes. It ended with exit status 0, and both
+reports carry
 ``release: true`` with nothing left unrun.
 
 .. code-block:: text
@@ -116,7 +117,8 @@ the views again. It ended with exit status 0, and both reports carry
 Every figure equals that of signoff-6 and top-signoff-7 (setup +0.664 and
 +2.175 ns, hold +0.124 and +0.086 ns, drop 0.0705% and 0.239%, 0 DRC
 markers), and the record check passed against the figures that signoff-6
-and top-signoff-7 recorded.
+and top-signoff-7 recorded. The figures of the README were taken from these
+reports and read against them once more before the release was declared.
 
 Not run or not checked
 ----------------------
