@@ -78,7 +78,8 @@ joined to ``VDD`` or ``VSS`` by an ``assign``.
    * - ``signoff.same_gds``
      - true when the GDS in the folder is the one that sign-off read
    * - ``signoff.recorded_run``
-     - the last sign-off run of the level in ``runs/runs.csv``
+     - the row of ``runs/runs.csv`` of the level whose stage (sign-off or
+       release) and setup and hold slacks are the report's, the last if several
    * - ``files``
      - one entry a file: ``file``, ``kind``, ``corner``, ``mode`` and
        ``sha256``
@@ -507,15 +508,11 @@ with the top's straps. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join
 IR drop
 ~~~~~~~
 
-The requirement is a static drop of at most 2% of the supply on each rail,
-at 1.25 times the power of each workload, over the whole path from a tap to
-a cell. A cell in a partition sees the top's drop at the partition's pins
-plus the partition's own, so the drops of the two levels add. At the
-workload's own power the path may drop 2% / 1.25 = 1.6%, which is split as
-0.8% a level, and sign-off holds each level to 0.8% from its own supply
-pins. Each analysis is static, with ideal supplies at the level's own
-pins, the partition's TopMetal1 straps or the top's twelve taps. The top's
-analysis draws each partition's delay-solve power at its pins.
+Each level is held to 0.8% of the supply from its own supply pins, its
+share of the drop budget derived in :doc:`floorplan`. Each analysis is
+static, with ideal supplies at the level's own pins, the partition's
+TopMetal1 straps or the top's twelve taps. The top's analysis draws each
+partition's delay-solve power at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +543,7 @@ analysis draws each partition's delay-solve power at its pins.
      - 0.207% (2.48 mV)
      - top-scan-ir-3
 
-The path from a tap to a cell in a partition is the sum of the two levels'
-drops on the same rail, at 1.25 times the power:
+The chip total of :doc:`floorplan` for each rail and workload:
 
 .. list-table::
    :header-rows: 1

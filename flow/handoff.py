@@ -53,7 +53,7 @@ def commit():
 
 
 def signoff_run(level, report, gds, runs):
-    """The sign-off report of this layout, and the last sign-off row of the level in the run table."""
+    """The sign-off report of this layout, and the row of the run table that recorded it."""
     entry = {"report": str(report)}
     if not report.exists():
         entry["status"] = "no sign-off report"
@@ -66,8 +66,11 @@ def signoff_run(level, report, gds, runs):
     if signed is None:
         sys.exit(f"handoff: {report} names no {gds}")
     entry["same_gds"] = signed == sha256(gds)
+    # the last row of the run table whose stage and slacks are this report's
+    stage = "release" if data["release"] else "sign-off"
+    slacks = (f"{data['figures']['setup_slack_ns']:.3f}", f"{data['figures']['hold_slack_ns']:.3f}")
     rows = [line.split(",") for line in runs.read_text().splitlines()[1:] if line]
-    labels = [row[0] for row in rows if row[1] == level and row[2] == "sign-off"]
+    labels = [row[0] for row in rows if row[1] == level and row[2] == stage and (row[3], row[5]) == slacks]
     entry["recorded_run"] = labels[-1] if labels else None
     return entry
 

@@ -70,10 +70,8 @@ Utilization, channels and chain lengths come from the floorplan check
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
 | Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns | within 0.004 ns and 0.009 ns |
 
-The chip drop adds each level's drop on the same rail, because a cell in a
-partition sees both, and scales the sum by the 1.25 of the requirement (the
-share of each level is derived in `doc/floorplan.rst`). It is the project's
-own sum of the per-rail drops that sign-off reports, not a check of its own.
+The chip drop is the project's own sum of the per-rail drops that sign-off
+reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
