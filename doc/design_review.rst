@@ -168,7 +168,7 @@ plan, and rows V1 to V4 from a reading of the signed-off design.
        exactly its own bit in BIST_STATUS. The design is unchanged.
      - Bench runs ``bist_fault`` and ``bist``, also on the synthesized
        and final netlists (sign-off's gate-level check); all four mutants
-       caught in runs signoff-6 and top-signoff-7.
+       caught in runs signoff-7 and top-signoff-8.
    * - V2
      - The release latency of the reset synchronizers was not specified,
        so a core reset that leaves its synchronizer a cycle early broke no

@@ -89,9 +89,9 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of sign-off runs signoff-6
-(partition) and top-signoff-7 (top), made at commit e5e7d83 from a clean
-build, and of the release runs release-1 and top-release-1 on the same
+committed views belong to the layouts of sign-off runs signoff-7
+(partition) and top-signoff-8 (top), made at commit d120707 from a clean
+build, and of the release runs release-2 and top-release-2 on the same
 layouts. The other files are
 built, not committed, and the manifest identifies them by their sha256.
 
@@ -191,8 +191,8 @@ level's sign-off report within 1% of the 10 ns period (0.1 ns), because
 sign-off extracts its own parasitics. ``make read-views-bad`` makes every
 slow table of the partition's views 5% slower and must fail.
 
-Both levels pass at every corner on the layouts of runs signoff-6 and
-top-signoff-7 (``make signoff`` at commit e5e7d83 from a clean build). The
+Both levels pass at every corner on the layouts of runs signoff-7 and
+top-signoff-8 (``make signoff`` at commit d120707 from a clean build). The
 views and the layout agree within 3.6 ps (top, output setup, slow), and the
 hand-off constraints agree with sign-off within 21 ps (partition, output
 setup, slow). The figures of the views session are:
@@ -526,12 +526,12 @@ partition's delay-solve power at its pins.
      - partition
      - 25.93 mW
      - 0.0705% (0.85 mV)
-     - signoff-6
+     - signoff-7
    * - delay-solve phase
      - chip (top and four partitions)
      - 114.2 mW
      - 0.239% (2.87 mV)
-     - top-signoff-7
+     - top-signoff-8
    * - scan shift
      - partition
      - 9.97 mW
@@ -575,7 +575,7 @@ The chip total of :doc:`floorplan` for each rail and workload:
      - 0.252% (3.03 mV)
 
 Every total is under the 2% of the requirement. The scan-shift partition
-drop comes from run scan-ir-2, on the same partition layout as signoff-6.
+drop comes from run scan-ir-2, on the same partition layout as signoff-7.
 The drop of the chip's own grid up to the taps is outside this requirement.
 
 Clocks and constraints
@@ -691,7 +691,7 @@ so in the hand-off shift constraints the budgets of scan bits 8 to 31 count
 from the scan clock's edge at the pin.
 
 The clock reaches the reference registers at these mean arrivals, which the
-budgets do not include (runs signoff-6 and top-signoff-7):
+budgets do not include (runs signoff-7 and top-signoff-8):
 
 .. list-table::
    :header-rows: 1
@@ -938,7 +938,7 @@ diode beside every gate that a partition output drives. The top places no
 diode at its own inputs, and its abstract gives the gate area of each of
 its 348 inputs, so the chip's router must check and repair the wires that
 reach them. Antenna repair in the top's routing left a diode on 29 input
-nets of the layout of run top-signoff-7 (eight ``echo_tdata`` bits, four
+nets of the layout of run top-signoff-8 (eight ``echo_tdata`` bits, four
 ``reg_addr`` bits, thirteen ``reg_wdata`` bits, ``scan_clk_top``,
 ``scan_clk_p0``, ``scan_clk_p1`` and ``scan_clk_p3``), whose pins therefore
 also show a diffusion area.
@@ -974,7 +974,7 @@ limitations:
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
 * Six mutants survive sign-off's mutation check (one in the top, five in
-  the partition, runs top-signoff-7 and signoff-6). None of them changes
+  the partition, runs top-signoff-8 and signoff-7). None of them changes
   what the specification defines at the ports. The BIST fail path is
   tested only with the stuck read-data bits of the project's SRAM models,
   one macro at a time. The full list of what is not covered is in

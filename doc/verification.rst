@@ -482,8 +482,8 @@ the shot spacing, and an early one only in the zero-delay frame of the
 slowness run.
 
 The mutation check of sign-off catches 29 of 30 mutants over all modules
-and 20 of 20 in control logic at the top (run top-signoff-7), and 28 of 30
-and 17 of 20 in the partition (run signoff-6). The fault run catches the
+and 20 of 20 in control logic at the top (run top-signoff-8), and 28 of 30
+and 17 of 20 in the partition (run signoff-7). The fault run catches the
 BIST compares that no good memory can show: the fail flag of image buffer
 B, the slowness-table compare of partition 1 and the partition's BIST read
 strobe. The enable check of the memory models catches an ``A_BIST_MEN`` of

@@ -39,3 +39,8 @@ top-scan-ir-3,tfm_top,power and drop,,,,,,,e5e7d83,scan-shift workload variant o
 read-views-1,both,hand-off views,,,,,,,e5e7d83,make read-views in the same run: both levels at three corners; views against layout within 3.6 ps; hand-off constraints against sign-off within 21 ps; read-views-bad fails the 5% slower view
 release-1,tfm_partition,release,0.664,0.000,0.124,0,0,392003,e5e7d83,make release in the same clean clone: SIGNOFF PASS at the release bars (31 checks; extra DRC rules left out above 10000 cells; density not checked); figures equal signoff-6
 top-release-1,tfm_top,release,2.175,0.000,0.086,0,0,180466,e5e7d83,SIGNOFF PASS at the release bars (33 checks); figures equal top-signoff-7; project checks and read-views pass again
+signoff-7,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,d120707,make signoff SIGNOFF_ARGS=--record from a clean clone after the bench's SRAM models were folded into one core: SIGNOFF PASS (30 checks); every figure as signoff-6 (runs/signoff.csv unchanged)
+top-signoff-8,tfm_top,sign-off,2.175,0.000,0.086,0,0,180466,d120707,SIGNOFF PASS (32 checks) in the same run; every figure as top-signoff-7; project checks and read-views pass with the same figures
+release-2,tfm_partition,release,0.664,0.000,0.124,0,0,392003,d120707,make release in the same clone: SIGNOFF PASS at the release bars (31 checks); release 1.0
+top-release-2,tfm_top,release,2.175,0.000,0.086,0,0,180466,d120707,SIGNOFF PASS at the release bars (33 checks); release 1.0
+floorplan-check-1,both,placement,,,,,,,d120707,make check-floorplan on the placed layouts of the same clone: partition 15 and top 28 items pass; utilization 52.9%; widest channel 38.88 um; chains 6 x 547-548 and 8 x 198-199

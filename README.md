@@ -15,14 +15,17 @@ frame buffers.
 
 ## Release 1.0
 
-Release 1.0 is commit e5e7d83. From a clean clone of it, in an empty build
+Release 1.0 is commit d120707. From a clean clone of it, in an empty build
 folder, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels from the
-RTL and gave SIGNOFF PASS for the partition (run `signoff-6`) and the chip
-(run `top-signoff-7`), with every project check and its damaged input
+RTL and gave SIGNOFF PASS for the partition (run `signoff-7`) and the chip
+(run `top-signoff-8`), with every project check and its damaged input
 passing on the same layouts, the hand-off views written and read back. The
 release bars, `make release` (`signoff run --release` at both levels) on
-the same layouts, gave SIGNOFF PASS too (runs `release-1` and
-`top-release-1`). Nothing is open on `signoff/pending`. Records:
+the same layouts, gave SIGNOFF PASS too (runs `release-2` and
+`top-release-2`). The same runs at e5e7d83, before the bench's SRAM models
+were folded into one core, gave the same figures (`signoff-6`,
+`top-signoff-7`, `release-1`, `top-release-1`). Nothing is open on
+`signoff/pending`. Records:
 `runs/2026-12-22-release-1.0.rst`, and the run table `runs/runs.csv`.
 
 `make handoff` writes, for each level, into `build/handoff/<level>/`: the
@@ -38,14 +41,15 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of commit e5e7d83 named in its
+Every figure below comes from the runs of commit d120707 named in its
 column, unless the row names another. Scan-shift drops come from variant
 runs of the power and drop checks on the same layouts (`scan-ir-2` on the
 partition, whose layout is unchanged since that run, and `top-scan-ir-3`).
 Utilization, channels and chain lengths come from the floorplan check
-(`make check-floorplan`) on the placed layouts.
+(`make check-floorplan`, run `floorplan-check-1`) on the placed layouts of
+the same clone.
 
-| Target | Limit | Partition (`signoff-6`) | Top / chip (`top-signoff-7`) |
+| Target | Limit | Partition (`signoff-7`) | Top / chip (`top-signoff-8`) |
 |---|---|---|---|
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
