@@ -47,7 +47,7 @@ early: place-partition place-top
 # verdict comes last.
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv
 .PHONY: signoff signoff-top
-signoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS) handoff-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) handoff-top
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
 signoff:

@@ -8,13 +8,16 @@ CHECKS_BUILD = build/checks
 # the layout stage under check, for each level
 CHECK_STAGE ?= final
 CHECK_STAGE_tfm_partition ?= $(CHECK_STAGE)
-CHECK_STAGE_tfm_top ?= $(CHECK_STAGE)
+# the top's routed layout is the one after its supply ECO
+CHECK_STAGE_tfm_top ?= $(if $(filter final,$(CHECK_STAGE)),eco_supply,$(CHECK_STAGE))
 CHECK_NETLIST_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).v
 CHECK_NETLIST_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).v
 CHECK_NETLISTS = $(CHECK_NETLIST_tfm_top) $(CHECK_NETLIST_tfm_partition)
 
 # parasitics: the routed level's own extraction, or else an estimate from the stage's placement
-check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter final,$(CHECK_STAGE_$1)),build/$1/$1_$2.spef,$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
+routed_spef_tfm_partition = build/tfm_partition/tfm_partition_$1.spef
+routed_spef_tfm_top = build/tfm_top/eco_supply_$1.spef
+check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter final eco_supply,$(CHECK_STAGE_$1)),$(call routed_spef_$1,$2),$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
 CHECK_DATABASE_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).odb
 CHECK_DATABASE_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).odb
 
@@ -37,10 +40,11 @@ POSITION_LIMIT = 430000
 	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
 	edge-separation edge-separation-bad position position-bad check-parasitics
 
-project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position
+project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply
 
 # each damaged input must make its check fail
-project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad
+project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
+	check-supply-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \

@@ -109,64 +109,90 @@ $(eval $(call top_stage,global_route,cts,cts.def))
 $(eval $(call top_stage,route,global_route,global_route.def))
 $(eval $(call top_stage,final,route,route.def))
 
+# supply entry: every tap runs out to the die edge on TopMetal2, and the VDD ring opens around each VSS tap.
+# A metal-only change to the routed top, derived in doc/floorplan.rst
+TOP_TAP_WIDTH = 10.0
+TOP_TAP_CLEARANCE = 5.0
+TOP_BRIDGE_VIA_LENGTH = 12.0
+top_eco_supply_settings = $(top_late_env) RC_RULES=$(TOP_RC_RULES) SPEF_SCALES="$(TOP_SPEF_SCALES)" \
+	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH)
+
+# the stage draws its via arrays with the grid stage's procedure, so that script is one of its inputs
+$(TOP_BUILD)/eco_supply.def: $(TOP_BUILD)/eco_supply.sum
+	@echo "layout stage eco_supply"
+	@$(top_env) $(top_eco_supply_settings) STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/eco_supply \
+	$(call pnr_stage,flow/top/eco_supply.tcl,$(TOP_BUILD)/eco_supply.log)
+
+$(TOP_BUILD)/eco_supply.sum: $(TOP_BUILD)/final.def $(top_partition_prerequisites) FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/final.def $(top_stage_inputs) flow/top/eco_supply.tcl flow/top/pdn.tcl flow/top/modes.tcl \
+	$(wildcard flow/common/*.tcl) $(wildcard constraints/tfm_top_*.sdc),$(top_env) $(top_eco_supply_settings))
+
 # detailed routing is the one stage that pays for more threads
 $(TOP_BUILD)/route.def: private PNR_THREADS = 8
 
-# the routed layout with the cells' and memories' own layouts and the routed partition
+# layouts of the kit's cells and memories
 TOP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach size,$(TOP_MACROS),$(call kit_view,gds,RM_IHPSG13_1P_$(size)_c2_bm_bist.gds))
 # the memories hold placeholder cells with no layout
 TOP_GDS_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
-	@echo "layout stream $@"
-	@$(PYTHON) flow/common/gds_merge.py --def $(TOP_BUILD)/final.def --out $@ \
+# each layout with the cells' and memories' own layouts and the routed partition: $(call top_gds,STAGE,SUM)
+define top_gds
+$(TOP_BUILD)/$1.gds: $(TOP_BUILD)/$2.sum
+	@echo "layout stream $$@"
+	@$(PYTHON) flow/common/gds_merge.py --def $(TOP_BUILD)/$1.def --out $$@ \
 		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 		--lef $(TOP_LEFS) --gds $(TOP_GDS) --blocks $(TOP_PARTITION_GDS) \
-		--allow-empty '$(TOP_GDS_EMPTY)' > $(TOP_BUILD)/gds.log 2>&1 \
-		|| { tail -5 $(TOP_BUILD)/gds.log; exit 1; }
+		--allow-empty '$(TOP_GDS_EMPTY)' > $(TOP_BUILD)/$2.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/$2.log; exit 1; }
 
-$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.def $(top_partition_prerequisites) FORCE
-	@$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py,$(TOP_GDS) $(TOP_GDS_EMPTY))
+$(TOP_BUILD)/$2.sum: $(TOP_BUILD)/$1.def $$(top_partition_prerequisites) FORCE
+	@$$(call stamp,$$@,$(TOP_BUILD)/$1.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py,$(TOP_GDS) $(TOP_GDS_EMPTY))
+endef
+
+# release 1.0's routed top, and the same after the supply ECO, which is the one handed off
+$(eval $(call top_gds,final,gds))
+$(eval $(call top_gds,eco_supply,eco_supply_gds))
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/eco_supply.def flow/top/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=4.0 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
 
-# hand-off views from the routed layout, one session for each corner
-$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/final.def flow/top/abstract.tcl
+# hand-off views from the layout after the supply ECO, one session for each corner
+$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 	@echo "timing view $*"
 	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
-	STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/tfm_top \
+	STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/tfm_top SPEF=$(TOP_BUILD)/eco_supply_$*.spef \
 	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
 
 $(TOP_BUILD)/tfm_top.lef: $(TOP_BUILD)/tfm_top_slow.lib
-$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).spef): $(TOP_BUILD)/final.def
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.def
+$(TOP_BUILD)/eco_supply.v $(foreach corner,slow typ fast,$(TOP_BUILD)/eco_supply_$(corner).spef): $(TOP_BUILD)/eco_supply.def
 
-TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc \
-	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/tfm_top_$(corner).spef)
+TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/final.sdc \
+	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/eco_supply_$(corner).spef)
 
 .PHONY: floorplan-top place-top route-top gds-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
-route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/routed.png
-gds-top: $(TOP_BUILD)/final.gds
+route-top: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/routed.png
+gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds
 views-top: $(TOP_VIEWS)
 
 # timing, limits and clocks of the routed top, without the long checks
-signoff-top-quick: $(TOP_BUILD)/final.gds
+signoff-top-quick: $(TOP_BUILD)/eco_supply.gds
 	$(SIGNOFF) run signoff/tfm_top.toml -j 6 --only slack,electrical,clocks --out build/signoff-top-quick
 
 # floorplan and scan targets of both levels, from their placed databases: $(call floorplan_check,LEVEL,DATABASE,LOG,SETTINGS)
 floorplan_check = ( LEVEL=$1 DATABASE=$2 $4 $(call pnr_stage,scripts/check_floorplan.tcl,$3) ); \
 	status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $3; exit $$status
 partition_check_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" KEEPOUT="RM_IHPSG13_1P_* $(PARTITION_MACRO_HALO)"
-top_check_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SIGNOFF_CONFIG=signoff/tfm_top.toml \
+top_check_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
 	KEEPOUT="tfm_partition $(TOP_PARTITION_HALO) RM_IHPSG13_1P_* $(TOP_IMAGE_BUFFER_HALO)"
 
 .PHONY: check-floorplan check-floorplan-bad
@@ -180,3 +206,20 @@ check-floorplan: $(PARTITION_BUILD)/placed.def $(TOP_BUILD)/placed.def
 check-floorplan-bad: $(TOP_BUILD)/placed.def
 	@$(call floorplan_check,tfm_top,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/check_floorplan_bad.log,$(top_check_settings) \
 	DAMAGE=tests/cases/floorplan_bad/damage.tcl)
+
+# supply entry of the routed top after its ECO: partition pins joined, one pin a net with taps at the edges,
+# taps equal to the drop analysis's sources
+check_supply = ( DATABASE=$(TOP_BUILD)/eco_supply.odb TAPS=$(TOP_BUILD)/eco_supply_taps.txt SIGNOFF_CONFIG=signoff/tfm_top.toml \
+	$1 $(call pnr_stage,scripts/check_supply.tcl,$2) ); status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $2; exit $$status
+
+.PHONY: check-supply check-supply-bad
+check-supply: $(TOP_BUILD)/eco_supply.def
+	@$(call check_supply,,$(TOP_BUILD)/check_supply.log)
+
+# the same check with known faults made in memory, which it must refuse on every item
+.PHONY: check-supply-damaged
+check-supply-damaged: $(TOP_BUILD)/eco_supply.def
+	@$(call check_supply,DAMAGE=tests/cases/supply_bad/damage.tcl DAMAGED_TAPS=$(TOP_BUILD)/check_supply_bad/taps.txt,$(TOP_BUILD)/check_supply_bad.log)
+
+check-supply-bad:
+	@$(call expect_failure,check-supply-damaged,$(TOP_BUILD)/check_supply_bad_make.log,supply: 0 passed)

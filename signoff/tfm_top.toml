@@ -9,8 +9,16 @@ mode = "func"
 
 [files]
 synth = "build/tfm_top/synth.v"
-def = "build/tfm_top/final.def"
-gds = "build/tfm_top/final.gds"
+def = "build/tfm_top/eco_supply.def"
+gds = "build/tfm_top/eco_supply.gds"
+
+# the supply ECO on release 1.0's routed top: no cell, signal wire or signal pin may change on any layer
+[frozen]
+start = "build/tfm_top/final.def"
+keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["VDD", "VSS"]
+reason = "the ECO redraws the supply entry of VDD and VSS on TopMetal1, TopVia2 and TopMetal2 and merges the twelve tap pins into one pin a net"
 
 [[mode]]
 name = "func"
@@ -55,10 +63,10 @@ mode = "$mode"
 workload = "$workload"
 from_ns = "$from"
 to_ns = "$to"
-# three supply taps a net on each of the north and south sides of the TopMetal2 ring, as the power-grid
-# stage places them (build/tfm_top/pdn_taps.txt); the floorplan check compares the two
-sources.VDD = [["TopMetal2", 581.77, 2396.84], ["TopMetal2", 1707.85, 2396.84], ["TopMetal2", 2833.93, 2396.84], ["TopMetal2", 581.77, 7.24], ["TopMetal2", 1707.85, 7.24], ["TopMetal2", 2833.93, 7.24]]
-sources.VSS = [["TopMetal2", 546.58, 2381.84], ["TopMetal2", 1743.04, 2381.84], ["TopMetal2", 2798.74, 2381.84], ["TopMetal2", 546.58, 22.24], ["TopMetal2", 1743.04, 22.24], ["TopMetal2", 2798.74, 22.24]]
+# three supply taps a net on each of the north and south edges, fed where they leave the die, as the supply
+# ECO reports them (build/tfm_top/eco_supply_taps.txt); the floorplan check compares the two
+sources.VDD = [["TopMetal2", 581.77, 2402.96], ["TopMetal2", 1707.85, 2402.96], ["TopMetal2", 2833.93, 2402.96], ["TopMetal2", 581.77, 1.12], ["TopMetal2", 1707.85, 1.12], ["TopMetal2", 2833.93, 1.12]]
+sources.VSS = [["TopMetal2", 546.58, 2402.96], ["TopMetal2", 1743.04, 2402.96], ["TopMetal2", 2798.74, 2402.96], ["TopMetal2", 546.58, 1.12], ["TopMetal2", 1743.04, 1.12], ["TopMetal2", 2798.74, 1.12]]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -46,26 +46,3 @@ lappend exclude *u_sequencer.*
 
 # signals allowed onto TopMetal2
 $block setMaxRoutingLayer [[$tech findLayer TopMetal2] getRoutingLevel]
-
-# one supply tap moved 1 um east of the source that the drop analysis is given
-set term [$block findBTerm VDD_tap_0]
-set pin [lindex [$term getBPins] 0]
-set box [lindex [$pin getBoxes] 0]
-set layer [$box getTechLayer]
-lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-odb::dbBPin_destroy $pin
-set pin [odb::dbBPin_create $term]
-odb::dbBox_create $pin $layer [expr {$x0 + $dbu}] $y0 [expr {$x1 + $dbu}] $y1
-$pin setPlacementStatus FIRM
-
-# the TopMetal1 piece that joins one pin of u_partition_1 to the north ring taken away
-set outline [[$block findInst u_partition_1] getBBox]
-foreach swire [[$block findNet VSS] getSWires] {
-    foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] == [$outline yMax]
-            && [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]} {
-            odb::dbSBox_destroy $box
-            break
-        }
-    }
-}
