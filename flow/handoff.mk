@@ -49,7 +49,10 @@ read-views: handoff
 	$(READ_VIEWS) $(read_views_partition) --views views/tfm_partition --out build/checks/read_views/tfm_partition
 	$(READ_VIEWS) $(read_views_top) --views views/tfm_top --out build/checks/read_views/tfm_top
 
-# the partition's views with every slow table 5% slower must fail
+# the partition's views with every slow table 5% slower must fail, and so must the top's abstract with a supply tap
+# set back from its edge or with the supply geometry of release 1.0
+SUPPLY_REACH = $(PYTHON) scripts/supply_reach.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer TopMetal2 \
+	--macro tfm_top --pins VDD VSS
 read-views-bad: handoff
 	rm -rf build/checks/read_views_bad
 	$(PYTHON) tests/cases/read_views_bad/damage.py views/tfm_partition build/checks/read_views_bad/views tfm_partition
@@ -59,3 +62,13 @@ read-views-bad: handoff
 	else \
 		grep DIFFERS build/checks/read_views_bad.log; echo "the view check failed the damaged view, as it must"; \
 	fi
+	$(PYTHON) tests/cases/read_views_bad/damage_taps.py views/tfm_top/tfm_top.lef build/checks/read_views_bad/taps
+	@for damage in setback release-1.0; do \
+		if $(SUPPLY_REACH) --lef build/checks/read_views_bad/taps/$$damage.lef > build/checks/read_views_bad/taps/$$damage.log 2>&1; then \
+			echo "the supply reach check passed the $$damage abstract"; exit 1; \
+		elif grep '^FAIL' build/checks/read_views_bad/taps/$$damage.log; then \
+			echo "the supply reach check failed the $$damage abstract, as it must"; \
+		else \
+			echo "the supply reach check gave no verdict on the $$damage abstract"; exit 1; \
+		fi; \
+	done
