@@ -40,7 +40,8 @@ handoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_su
 # the committed views read as a chip team reads them, against the layout and its sign-off
 READ_VIEWS = $(PYTHON) scripts/read_views.py
 read_views_top = --level tfm_top --handoff $(HANDOFF_DIR)/tfm_top --block-views views/tfm_partition \
-	--report build/signoff/tfm_top/report.json --pins tests/cases/read_views/tfm_top_pins.sdc
+	--report build/signoff/tfm_top/report.json --pins tests/cases/read_views/tfm_top_pins.sdc \
+	--supply-layer TopMetal2 --supply-pins VDD VSS
 read_views_partition = --level tfm_partition --handoff $(HANDOFF_DIR)/tfm_partition \
 	--report build/signoff/tfm_partition/report.json --pins tests/cases/read_views/tfm_partition_pins.sdc
 

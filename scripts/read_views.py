@@ -9,6 +9,8 @@ The worst slack of the port paths in the views session must equal the layout ses
 the rule for Liberty figures. The output slacks of the modes session must equal sign-off's output_setup and
 output_hold items within 1% of the 10 ns period, since sign-off holds a recorded slack to a share of the period
 and extracts its own parasitics, which differ from the layout's by a few picoseconds.
+With --supply-layer, the supply taps of the abstract on that layer must also be reachable by a wire drawn from
+outside the die (supply_reach.py), and its rows join the summary.
 """
 
 import argparse
@@ -18,6 +20,8 @@ import re
 import subprocess
 import sys
 from pathlib import Path
+
+import supply_reach
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -130,7 +134,11 @@ def main():
     parser.add_argument("--report", required=True, type=Path, help="sign-off report.json of the layout")
     parser.add_argument("--pins", required=True, type=Path, help="pin-referenced constraints")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--supply-layer", help="layer of the supply taps in LEVEL.lef")
+    parser.add_argument("--supply-pins", nargs="+", default=[], help="supply pins on that layer")
     args = parser.parse_args()
+    if bool(args.supply_layer) != bool(args.supply_pins):
+        parser.error("--supply-layer and --supply-pins go together")
 
     level, out = args.level, args.out
     out.mkdir(parents=True, exist_ok=True)
@@ -138,6 +146,12 @@ def main():
     netlist = args.handoff / f"{level}.v"
     text, ports = wrapper(level, netlist)
     (out / "wrapper.v").write_text(text)
+
+    supply_lines, supply_verdict = [], "PASS"
+    if args.supply_layer:
+        supply_lines, supply_verdict = supply_reach.check(args.views / f"{level}.lef", PLATFORM / "lef" / "sg13g2_tech.lef",
+                                                          args.supply_layer, level, args.supply_pins)
+        supply_lines.append(f"supply reach: {supply_verdict}")
 
     rows = []
     failed = False
@@ -190,10 +204,14 @@ def main():
              f"{'corner':6} {'figure':38} {'ns':>9}  {'against':>18}  {'diff':>8}  verdict"]
     lines += [f"{corner:6} {name:38} {value:9.4f}  {other:>18}  {value - float(other.split()[-1]):+8.4f}  {'agrees' if good else 'DIFFERS'}"
               for corner, name, value, other, good in rows]
-    lines.append("FAIL: a figure differs by more than its tolerance" if failed else "PASS")
+    lines += supply_lines
+    reasons = ["a figure differs by more than its tolerance"] if failed else []
+    if supply_verdict != "PASS":
+        reasons.append("the supply taps fail the reach check")
+    lines.append(f"FAIL: {' and '.join(reasons)}" if reasons else "PASS")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sys.exit(1 if failed else 0)
+    sys.exit(1 if reasons else 0)
 
 
 if __name__ == "__main__":
