@@ -15,13 +15,13 @@ $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.de
 		$(call pnr_stage,flow/handoff.tcl,$(PARTITION_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
 
-$(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/tfm_top_$(corner).spef) \
+$(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/eco_supply.def $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/eco_supply_$(corner).spef) \
 		flow/handoff.tcl $(wildcard constraints/tfm_top_*.sdc)
 	@mkdir -p $(dir $@)
 	@for mode in $(HANDOFF_MODES); do \
 		$(top_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call top_corner_libs,$(corner))") \
-		STAGE_INPUT=$(TOP_BUILD)/final HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
-		HANDOFF_SPEF_STEM=$(TOP_BUILD)/tfm_top HANDOFF_MODE=$$mode \
+		STAGE_INPUT=$(TOP_BUILD)/eco_supply HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
+		HANDOFF_SPEF_STEM=$(TOP_BUILD)/eco_supply HANDOFF_MODE=$$mode \
 		HANDOFF_SDC=constraints/tfm_top_$$mode.sdc \
 		$(call pnr_stage,flow/handoff.tcl,$(TOP_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
@@ -33,9 +33,10 @@ handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) $(PARTITION_B
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
-handoff-top: $(TOP_BUILD)/final.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v
+# the top hands off its layout after the supply ECO
+handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
-		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply
 
 # the committed views read as a chip team reads them, against the layout and its sign-off
 READ_VIEWS = $(PYTHON) scripts/read_views.py

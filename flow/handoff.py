@@ -59,12 +59,13 @@ def signoff_run(level, report, gds, runs):
         entry["status"] = "no sign-off report"
         return entry
     data = json.loads(report.read_text())
+    signed = data["inputs"].get(str(gds))
+    if signed is None:
+        entry["status"] = f"the sign-off report is of another layout, not {gds}"
+        return entry
     entry["verdict"] = data["verdict"]
     entry["release"] = data["release"]
     entry["signoff_version"] = data["version"]
-    signed = data["inputs"].get(str(gds))
-    if signed is None:
-        sys.exit(f"handoff: {report} names no {gds}")
     entry["same_gds"] = signed == sha256(gds)
     # the last row of the run table whose stage and slacks are this report's
     stage = "release" if data["release"] else "sign-off"
@@ -82,9 +83,12 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--layout", default="final", help="stem of the handed-off layout stage in the build folder")
+    parser.add_argument("--spef", help="stem of its parasitics, LEVEL by default")
     args = parser.parse_args()
 
     level, build, out = args.level, args.build, args.out
+    layout, spef = build / args.layout, args.spef or level
     out.mkdir(parents=True, exist_ok=True)
     files = []
 
@@ -100,21 +104,21 @@ def main():
             shutil.copyfile(source, target)
         files.append({"file": name, "kind": kind, "corner": corner, "mode": mode, "sha256": sha256(target)})
 
-    take(build / "final.gds", f"{level}.gds", "layout")
+    take(layout.with_suffix(".gds"), f"{level}.gds", "layout")
     take(build / f"{level}.lef", f"{level}.lef", "abstract", stamped=True)
     for corner in args.corners:
         take(build / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, stamped=True)
-    take(build / "final.v", f"{level}.v", "netlist")
+    take(layout.with_suffix(".v"), f"{level}.v", "netlist")
     take(build / "handoff" / f"{level}_supplies.v", f"{level}_supplies.v", "netlist with supply pins")
     for corner in args.corners:
-        take(build / f"{level}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner=corner)
+        take(build / f"{spef}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner=corner)
     for mode in args.modes:
         take(build / "handoff" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "constraints", mode=mode, neutral=True)
 
     manifest = {
         "level": level,
         "commit": commit(),
-        "signoff": signoff_run(level, Path("build/signoff") / level / "report.json", build / "final.gds",
+        "signoff": signoff_run(level, Path("build/signoff") / level / "report.json", layout.with_suffix(".gds"),
                                Path("runs/runs.csv")),
         "files": files,
     }
