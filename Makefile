@@ -50,15 +50,26 @@ early: place-partition place-top
 signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) handoff-top
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
+# the drop in the scan-shift workload, a variant of the power and drop checks of each level
+SCAN_WORKLOAD = -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
+.PHONY: scan-ir scan-ir-partition scan-ir-top
+scan-ir: scan-ir-partition scan-ir-top
+scan-ir-partition: $(PARTITION_BUILD)/final.gds
+	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only power,ir $(SCAN_WORKLOAD) --out build/signoff-scan-ir/tfm_partition
+scan-ir-top: $(TOP_BUILD)/eco_supply.gds
+	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only power,ir $(SCAN_WORKLOAD) --out build/signoff-scan-ir/tfm_top
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-partition || status=1; \
 	$(MAKE) --no-print-directory TOP_REBUILD_PARTITION=1 signoff-top || status=1; \
+	$(MAKE) --no-print-directory scan-ir || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory project-checks-bad || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	$(MAKE) --no-print-directory read-views-bad || status=1; \
+	$(MAKE) --no-print-directory compare-views || status=1; \
 	exit $$status
 
 # the release bars at both levels, then the same project checks and the hand-off manifests

@@ -434,12 +434,28 @@ ring reached the core only along the ring to its corners, and the drop was
 22 mV on ``VDD`` and 33.7 mV on ``VSS`` (run top-signoff-2). With the columns
 it is 2.7 and 2.4 mV at the same power (113.4 mW, run ir-columns-1).
 
-Supply enters at six taps a net, all on the TopMetal2 ring, three on its
-north side and three on its south side, each on the TopMetal1 column of its
-net nearest to one sixth, one half and five sixths of the die width, so that
-its current goes straight down a column. Each tap is a 10 um square pin
-(``VDD_tap_0`` to ``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, the first
-three on the north side) centred on its net's ring.
+Supply enters at six taps a net on TopMetal2, three on the north edge and
+three on the south edge, each on the TopMetal1 column of its net nearest to
+one sixth, one half and five sixths of the die width, so that its current
+goes straight down a column. Each tap is a 10 um wide TopMetal2 shape from
+the die edge to the inner edge of its net's ring, 12.24 um deep for ``VDD``
+and 27.24 um for ``VSS``, and the six taps of a net are the ports of one pin,
+``VDD`` or ``VSS``. A chip's TopMetal2 wire meets a tap at the edge and
+crosses no other metal.
+
+The ``VDD`` ring is the outer one, so it opens around each ``VSS`` tap. The
+opening leaves 5 um on each side of the tap, the ring spacing and more than
+twice the layer's 2 um rule, and is 20 um long. Under it a TopMetal1 bridge of
+the ring's width carries ``VDD``, and a TopVia2 array of 12 um by 10 um
+(6 by 5 cuts) joins it to the ring at each end. In the drop analysis of
+release 1.0 the ring carried at most 6.7 mA at a ``VSS`` tap, against the
+300 mA of 30 cuts at the layer's 10 mA a cut and the 150 mA of 10 um of
+TopMetal1. The bridge and its arrays have about 0.21 ohm, against 0.03 ohm
+for the 20 um of ring they replace, which adds at most about 1.2 mV at that
+current. The arrays are shortened by whole cut pitches where a TopMetal1
+signal wire passes within the layer's spacing, and the stage stops if not
+even one column fits. Every array of the current layout has its full
+30 cuts.
 
 .. list-table::
    :header-rows: 1
@@ -447,21 +463,31 @@ three on the north side) centred on its net's ring.
    * - Net
      - Layer
      - x (um)
-     - y (um)
+     - Tap (um)
+     - Source y (um)
    * - ``VDD``
      - TopMetal2
      - 581.77, 1,707.85, 2,833.93
-     - 2,396.84 (north), 7.24 (south)
+     - 10 wide, y 2,391.84 to 2,404.08 (north) and 0 to 12.24 (south)
+     - 2,402.96 (north), 1.12 (south)
    * - ``VSS``
      - TopMetal2
      - 546.58, 1,743.04, 2,798.74
-     - 2,381.84 (north), 22.24 (south)
+     - 10 wide, y 2,376.84 to 2,404.08 (north) and 0 to 27.24 (south)
+     - 2,402.96 (north), 1.12 (south)
 
-The taps move with the outline. The power-grid stage reports the taps of the
-current outline, and the sources of the IR drop analysis in
-``signoff/tfm_top.toml`` must be kept equal to them: the floorplan check
-compares the two (``supply_taps``), and checks that every partition pin meets
-a top strap at both ends (``supply_joins``).
+The power-grid stage builds the rings with the taps as 10 um squares on them
+(release 1.0), and the supply ECO (``flow/top/eco_supply.tcl``) redraws the
+entry on TopMetal1, TopVia2 and TopMetal2 after the final stage, with no
+cell moved and no signal wire touched. Both stages stay in the flow, so that
+release 1.0's routed top can still be built and compared. The taps move with
+the outline. The ECO reports the taps of the current outline
+(``build/tfm_top/eco_supply_taps.txt``), each fed where it leaves the die,
+halfway between the edge and the outer ring, and the sources of the IR drop
+analysis in ``signoff/tfm_top.toml`` must be kept equal to them. The supply
+check (``make check-supply``) compares the two (``supply_taps``), checks
+that each tap reaches its edge (``supply_pins``), and checks that every
+partition pin meets a top strap at both ends (``supply_joins``).
 
 Drop budget
 ~~~~~~~~~~~
@@ -648,3 +674,24 @@ script on the top with faults made in memory by
 
 Chains are traced through buffers and inverters that repair may add. An item
 that cannot be evaluated counts as failed.
+
+``make check-supply`` reads the top's database after the supply ECO and
+fails unless every item below holds. ``make check-supply-bad`` runs it with
+a partition join removed, a ``VSS`` tap set back 2.24 um from its edge and a
+copy of the tap report with one tap moved 1 um
+(``tests/cases/supply_bad/damage.tcl``), and must fail on all three items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top
+   * - supply_joins
+     - every partition supply pin meets a top strap of its net at both ends
+       of the outline
+   * - supply_pins
+     - one pin a net, ``VDD`` and ``VSS``, with three TopMetal2 taps reaching
+       the north edge and three the south edge, and no other supply pin
+   * - supply_taps
+     - the 12 taps of the ECO's report equal the sources of the drop
+       analysis, and each lies on a tap of its net

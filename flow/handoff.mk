@@ -74,3 +74,11 @@ read-views-bad: handoff
 			echo "the supply reach check gave no verdict on the $$damage abstract"; exit 1; \
 		fi; \
 	done
+
+# how the top's views differ from release 1.0's, for the change notice
+RELEASE_1_0 = d120707
+.PHONY: compare-views
+compare-views: handoff-top
+	@mkdir -p build/checks
+	$(PYTHON) scripts/compare_views.py --level tfm_top --commit $(RELEASE_1_0) --views views/tfm_top \
+		--handoff $(HANDOFF_DIR)/tfm_top | tee build/checks/compare_views.txt
