@@ -5,7 +5,8 @@ The engine is handed over as one hard block, ``tfm_top``, of 3,400 um by
 2,404.08 um. It contains four placed instances of the hard partition
 ``tfm_partition`` (1,650.24 um by 971.46 um), the shared logic and the two
 image buffers. The chip places ``tfm_top``, connects its 448 signal pins and
-its 12 supply taps, and times it from its abstract and Liberty views. The
+its two supply pins, ``VDD`` and ``VSS`` with six TopMetal2 taps each, and
+times it from its abstract and Liberty views. The
 partition's views are needed only to rebuild the top and to time the chip
 flat.
 
@@ -14,7 +15,8 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels from their routed layouts
 into ``build/handoff/<level>/``, where the level is ``tfm_partition`` or
-``tfm_top``. Each view is written from the final database of its level.
+``tfm_top``. The partition's views are written from its final database, the
+top's from its database after the supply ECO.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +58,8 @@ library name, so that the same file loads at any corner. Because they name
 internal pins, the constraints are read with the hand-off netlist, not with
 a Liberty view. The first line of each abstract and Liberty view names the
 level and ``make handoff`` in place of the writer's stamp. In the top's
-netlist with supply pins the taps are twelve ``inout`` ports,
-``VDD_tap_0`` to ``VDD_tap_5`` and ``VSS_tap_0`` to ``VSS_tap_5``, each
-joined to ``VDD`` or ``VSS`` by an ``assign``.
+netlist with supply pins the supply is two ``inout`` ports, ``VDD`` and
+``VSS``. The netlist without supply pins has no supply ports.
 
 .. list-table:: ``manifest.json``
    :header-rows: 1
@@ -458,40 +459,44 @@ Supply
 ------
 
 The design has one supply, ``VDD`` and ``VSS``, at 1.2 V. The top takes it
-at twelve taps, six a net, which are 10 um square pins on its TopMetal2
-ring. The ring lies 3 um outside the core, with ``VDD`` outside and ``VSS``
-inside, each 10 um wide. Every tap stands on the TopMetal1 column of its net
-nearest one sixth, one half and five sixths of the die width, so its
-current goes straight down a column. The chip's grid must reach every tap.
+at two pins, ``VDD`` and ``VSS``, each with six ports, which are TopMetal2
+taps 10 um wide that reach the north or south edge of the die. The ring lies
+3 um outside the core, with ``VDD`` outside and ``VSS`` inside, each 10 um
+wide. Every tap stands on the TopMetal1 column of its net nearest one sixth,
+one half and five sixths of the die width, so its current goes straight
+down a column. A ``VSS`` tap runs through an opening of the ``VDD`` ring,
+5 um clear of it on each side, and ``VDD`` passes under it on TopMetal1. The
+chip's grid meets each tap on TopMetal2 at the edge and must reach every
+tap.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - Side
-     - Centre x (um)
-     - Centre y (um)
-   * - ``VDD_tap_0`` to ``VDD_tap_2``
+   * - Pin
+     - Edge
+     - Tap x (um)
+     - Tap y (um)
+   * - ``VDD``
      - north
-     - 581.77, 1,707.85, 2,833.93
-     - 2,396.84
-   * - ``VDD_tap_3`` to ``VDD_tap_5``
+     - 576.77 to 586.77, 1,702.85 to 1,712.85, 2,828.93 to 2,838.93
+     - 2,391.84 to 2,404.08
+   * - ``VDD``
      - south
-     - 581.77, 1,707.85, 2,833.93
-     - 7.24
-   * - ``VSS_tap_0`` to ``VSS_tap_2``
+     - 576.77 to 586.77, 1,702.85 to 1,712.85, 2,828.93 to 2,838.93
+     - 0 to 12.24
+   * - ``VSS``
      - north
-     - 546.58, 1,743.04, 2,798.74
-     - 2,381.84
-   * - ``VSS_tap_3`` to ``VSS_tap_5``
+     - 541.58 to 551.58, 1,738.04 to 1,748.04, 2,793.74 to 2,803.74
+     - 2,376.84 to 2,404.08
+   * - ``VSS``
      - south
-     - 546.58, 1,743.04, 2,798.74
-     - 22.24
+     - 541.58 to 551.58, 1,738.04 to 1,748.04, 2,793.74 to 2,803.74
+     - 0 to 27.24
 
-The same positions are the sources of the top's IR drop analysis
-(``[power] sources`` in ``signoff/tfm_top.toml``), and the floorplan check
-holds them equal to the taps that the power-grid stage reports
-(``build/tfm_top/pdn_taps.txt``).
+The top's IR drop analysis feeds each tap at its centre line, 1.12 um inside
+the edge (``[power] sources`` in ``signoff/tfm_top.toml``), and the supply
+check holds the sources equal to the taps that the supply ECO reports
+(``build/tfm_top/eco_supply_taps.txt``).
 
 Inside the top, horizontal TopMetal2 straps (6.0 um at a 60 um pitch) cross
 the whole die, the partitions included, and drop onto the partitions'
@@ -511,7 +516,7 @@ IR drop
 Each level is held to 0.8% of the supply from its own supply pins, its
 share of the drop budget derived in :doc:`floorplan`. Each analysis is
 static, with ideal supplies at the level's own pins, the partition's
-TopMetal1 straps or the top's twelve taps. The top's analysis draws each
+TopMetal1 straps or the top's twelve taps (six a pin). The top's analysis draws each
 partition's delay-solve power at its pins.
 
 .. list-table::
@@ -925,11 +930,17 @@ holds the last pattern.
 Antennas and keep-outs
 ----------------------
 
-Each abstract blocks every layer it uses over its whole outline. The
-partition blocks Metal1 to TopMetal1, so the top routes no signal over a
-partition, and the top keeps a 10 um halo around each partition. The top
-blocks Metal1 to TopMetal2, so the chip routes nothing over the top. Both
-abstracts carry the antenna areas of their pins.
+Each abstract blocks every layer it uses over its whole outline, but for
+the top's supply taps. The partition blocks Metal1 to TopMetal1, so the top
+routes no signal over a partition, and the top keeps a 10 um halo around
+each partition. The top blocks Metal1 to TopMetal1 over its outline, and
+TopMetal2 everywhere but a corridor at each tap, as wide as the tap and
+2 um more on each side, from the edge to the tap's inner end. The chip
+routes nothing over the top and reaches each tap straight from the edge.
+``make read-views`` draws a TopMetal2 wire from outside the die to each tap
+of the committed abstract and fails unless it meets its own pin first, with
+the layer's spacing free beside it. Both abstracts carry the antenna areas
+of their pins.
 
 The router of one level sees only the pins of the level below it, not the
 gates and diffusion behind them. Each partition therefore has a diode at
@@ -938,10 +949,10 @@ diode beside every gate that a partition output drives. The top places no
 diode at its own inputs, and its abstract gives the gate area of each of
 its 348 inputs, so the chip's router must check and repair the wires that
 reach them. Antenna repair in the top's routing left a diode on 29 input
-nets of the layout of run top-signoff-8 (eight ``echo_tdata`` bits, four
-``reg_addr`` bits, thirteen ``reg_wdata`` bits, ``scan_clk_top``,
-``scan_clk_p0``, ``scan_clk_p1`` and ``scan_clk_p3``), whose pins therefore
-also show a diffusion area.
+nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
+``reg_wdata`` bits, ``scan_clk_top``, ``scan_clk_p0``, ``scan_clk_p1`` and
+``scan_clk_p3``), whose pins therefore also show a diffusion area. The
+supply ECO keeps them.
 
 Open items and limitations
 --------------------------
