@@ -192,6 +192,18 @@ level's sign-off report within 1% of the 10 ns period (0.1 ns), because
 sign-off extracts its own parasitics. ``make read-views-bad`` makes every
 slow table of the partition's views 5% slower and must fail.
 
+For the top, the same command runs the supply reach check
+(``scripts/supply_reach.py``) on the committed abstract. For each TopMetal2
+port of ``VDD`` and ``VSS`` it draws a wire from outside the die straight
+towards the tap, as wide as the tap and 2 um more on each side (the layer's
+spacing), and fails unless the tap reaches its edge, the wire meets its own
+pin before any blockage or other pin, and each pin has three taps on the
+north edge and three on the south edge. ``make read-views-bad`` also hands
+it two damaged copies of the abstract, one with a ``VSS`` tap set back
+2.24 um from the edge and one with release 1.0's supply geometry (taps
+inside the edge, TopMetal2 blocked over the whole die), and both must
+fail.
+
 Both levels pass at every corner on the layouts of runs signoff-7 and
 top-signoff-8 (``make signoff`` at commit d120707 from a clean build). The
 views and the layout agree within 3.6 ps (top, output setup, slow), and the
