@@ -7,7 +7,8 @@ floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each fault below was shown with
 a failing case. The plan was then fixed, and every row names the test or
 run that covers the fix. Rows S1 to S3 come from a second review of the
-plan, and rows V1 to V4 from a reading of the signed-off design.
+plan, rows V1 to V4 from a reading of the signed-off design, and row V5
+from an attempt to connect the signed-off top as a chip would.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,20 @@ plan, and rows V1 to V4 from a reading of the signed-off design.
        workload.
      - Per-rail drops of the sign-off runs of both levels and of their
        scan-shift variants.
+   * - V5
+     - A TopMetal2 wire drawn from the north edge towards a ``VSS`` tap of
+       release 1.0's top meets the abstract's blockage, and in the layout
+       the ``VDD`` ring, before any ``VSS`` pin: the ``VSS`` taps lay
+       17.24 um inside the edge behind the ``VDD`` ring, the ``VDD`` taps
+       2.24 um inside, the TopMetal2 blockage covered the whole die, and
+       the supply was twelve pins that the block shorts inside.
+     - serious
+     - A metal-only ECO of the routed top (release 1.1) runs every tap out
+       to its edge on TopMetal2, opens the ``VDD`` ring around each ``VSS``
+       tap and carries ``VDD`` under the opening on TopMetal1 with a TopVia2
+       array at each end, and makes the six taps of a net the ports of one
+       pin. The abstract's TopMetal2 blockage leaves a corridor at each tap.
+     - Supply reach check of ``make read-views`` on the committed abstract,
+       with release 1.0's geometry and a set-back tap failing in
+       ``make read-views-bad``; ``make check-supply``; sign-off's frozen
+       check (RUNS).

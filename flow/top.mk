@@ -163,6 +163,13 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/eco_supply.def flow/top/picture.tcl
 	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=4.0 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
 
+# the south supply entry at the middle VSS tap, before and after the supply ECO
+TOP_SUPPLY_PICTURE_AREA = 1690 0 1800 40
+$(TOP_BUILD)/supply_entry_%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl
+	@echo "picture $@"
+	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.05 PICTURE_AREA="$(TOP_SUPPLY_PICTURE_AREA)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/supply_entry_$*.log 2>&1
+
 # hand-off views from the layout after the supply ECO, one session for each corner
 $(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 	@echo "timing view $*"
@@ -180,7 +187,8 @@ TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/fina
 .PHONY: floorplan-top place-top route-top gds-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
-route-top: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/routed.png
+route-top: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/routed.png $(TOP_BUILD)/supply_entry_final.png \
+	$(TOP_BUILD)/supply_entry_eco_supply.png
 gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds
 views-top: $(TOP_VIEWS)
 
