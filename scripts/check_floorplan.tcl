@@ -17,29 +17,8 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 
-set results {}
-proc report {item passed detail} {
-    global results
-    puts [format "%s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-    lappend results $passed
-}
-
-if {[catch {read_db $database} message]} {
-    puts "FAIL database: $message"
-    exit 1
-}
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-
-if {[info exists ::env(DAMAGE)]} {
-    puts "damaging a copy by $::env(DAMAGE)"
-    source $::env(DAMAGE)
-}
-
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+# the damage of a bad case is made after the database is read, so it may use block, tech and dbu
+source scripts/check_open.tcl
 
 proc overlaps {a b} {
     expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&

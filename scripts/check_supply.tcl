@@ -2,30 +2,9 @@ set database $::env(DATABASE)
 set taps_file $::env(TAPS)
 set config $::env(SIGNOFF_CONFIG)
 
-set results {}
-proc report {item passed detail} {
-    global results
-    puts [format "%s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-    lappend results $passed
-}
-
-if {[catch {read_db $database} message]} {
-    puts "FAIL database: $message"
-    exit 1
-}
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
+# the damage of a bad case is made after the database is read, so it may use block, tech and dbu
+source scripts/check_open.tcl
 set die [$block getDieArea]
-
-if {[info exists ::env(DAMAGE)]} {
-    puts "damaging a copy by $::env(DAMAGE)"
-    source $::env(DAMAGE)
-}
-
-proc um {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 # each partition's TopMetal1 pin meets a top strap of its net at both ends of the outline
 set pin_layer [$tech findLayer TopMetal1]

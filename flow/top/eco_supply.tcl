@@ -146,15 +146,14 @@ set cuts_total 0
 set new_pins {}
 foreach tap $taps {
     lassign $tap term_name net_name side x
-    set net [$block findNet $net_name]
-    set ring [ring_piece $net $side [expr {$x - $tap_width / 2}] [expr {$x + $tap_width / 2}]]
-    set swire [$ring getSWire]
-
-    # each tap runs from the die edge to the inner edge of its own ring
     set x0 [expr {$x - $tap_width / 2}]
     set x1 [expr {$x + $tap_width / 2}]
-    # and is fed where it leaves the die, halfway between the edge and the outer ring
-    set outer [ring_piece [$block findNet VDD] $side [expr {$x - $tap_width / 2 - $clearance}] [expr {$x + $tap_width / 2 + $clearance}]]
+    set ring [ring_piece [$block findNet $net_name] $side $x0 $x1]
+    set swire [$ring getSWire]
+
+    # each tap runs from the die edge to the inner edge of its own ring, and is fed where it leaves the die,
+    # halfway between the edge and the outer ring
+    set outer [ring_piece [$block findNet VDD] $side [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
     if {$side eq "south"} {
         set shape [list $x0 [$die yMin] $x1 [$ring yMax]]
         set source_y [expr {([$die yMin] + [$outer yMin]) / 2}]
@@ -255,7 +254,8 @@ check_supplies {VDD VSS}
 write_verilog $::env(STAGE_OUTPUT).v
 source flow/common/save_stage.tcl
 
-# parasitics of the changed layout, extracted as the final stage does, so that the timing can be compared
+# parasitics of the changed layout, extracted as the final stage does; that stage keeps its own copy of these
+# lines, since a change to its script would rebuild release 1.0's layout
 extract_parasitics -ext_model_file $::env(RC_RULES)
 set raw $::env(STAGE_OUTPUT)_nominal.spef
 write_spef $raw

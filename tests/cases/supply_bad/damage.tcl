@@ -16,6 +16,7 @@ if {!$removed} {
 }
 
 # the first VSS tap set back 2.24 um from its edge
+set die [$block getDieArea]
 set pin [lindex [[$block findBTerm VSS] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
