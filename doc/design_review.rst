@@ -217,4 +217,4 @@ from an attempt to connect the signed-off top as a chip would.
      - Supply reach check of ``make read-views`` on the committed abstract,
        with release 1.0's geometry and a set-back tap failing in
        ``make read-views-bad``; ``make check-supply``; sign-off's frozen
-       check (RUNS).
+       check (runs top-release-3, read-views-2, check-supply-1).

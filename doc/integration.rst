@@ -90,10 +90,10 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of sign-off runs signoff-7
-(partition) and top-signoff-8 (top), made at commit d120707 from a clean
-build, and of the release runs release-2 and top-release-2 on the same
-layouts. The other files are
+committed views belong to the layouts of the release runs release-3
+(partition) and top-release-3 (top, after the supply ECO), made at commit
+412a52c from a clean build. The partition's views are those of release
+1.0. The other files are
 built, not committed, and the manifest identifies them by their sha256.
 
 The top reads the partition's views from ``build/tfm_partition/`` as they
@@ -204,11 +204,13 @@ it two damaged copies of the abstract, one with a ``VSS`` tap set back
 inside the edge, TopMetal2 blocked over the whole die), and both must
 fail.
 
-Both levels pass at every corner on the layouts of runs signoff-7 and
-top-signoff-8 (``make signoff`` at commit d120707 from a clean build). The
-views and the layout agree within 3.6 ps (top, output setup, slow), and the
-hand-off constraints agree with sign-off within 21 ps (partition, output
-setup, slow). The figures of the views session are:
+Both levels pass at every corner on the layouts of runs release-3 and
+top-release-3 (``make release`` at commit 412a52c from a clean build, run
+read-views-2), with the same figures as release 1.0. The views and the
+layout agree within 3.6 ps (top, output setup, slow), and the hand-off
+constraints agree with sign-off within 21 ps (partition, output setup,
+slow). All 12 supply taps of the top pass the reach check. The figures of
+the views session are:
 
 .. list-table::
    :header-rows: 1
@@ -543,22 +545,22 @@ partition's delay-solve power at its pins.
      - partition
      - 25.93 mW
      - 0.0705% (0.85 mV)
-     - signoff-7
+     - release-3
    * - delay-solve phase
      - chip (top and four partitions)
      - 114.2 mW
-     - 0.239% (2.87 mV)
-     - top-signoff-8
+     - 0.264% (3.17 mV)
+     - top-release-3
    * - scan shift
      - partition
      - 9.97 mW
      - 0.026% (0.31 mV)
-     - scan-ir-2
+     - scan-ir-3
    * - scan shift
      - chip, partitions at their delay-solve power
-     - 110.8 mW
-     - 0.207% (2.48 mV)
-     - top-scan-ir-3
+     - 110.9 mW
+     - 0.232% (2.78 mV)
+     - top-scan-ir-4
 
 The chip total of :doc:`floorplan` for each rail and workload:
 
@@ -573,26 +575,28 @@ The chip total of :doc:`floorplan` for each rail and workload:
    * - delay-solve phase
      - ``VDD``
      - 0.0702%
-     - 0.2388%
-     - 0.386% (4.63 mV)
+     - 0.2642%
+     - 0.418% (5.01 mV)
    * - delay-solve phase
      - ``VSS``
      - 0.0705%
-     - 0.2108%
-     - 0.352% (4.22 mV)
+     - 0.2310%
+     - 0.377% (4.52 mV)
    * - scan shift
      - ``VDD``
      - 0.0259%
-     - 0.2069%
-     - 0.291% (3.49 mV)
+     - 0.2316%
+     - 0.322% (3.86 mV)
    * - scan shift
      - ``VSS``
      - 0.0216%
-     - 0.1801%
-     - 0.252% (3.03 mV)
+     - 0.1998%
+     - 0.277% (3.32 mV)
 
-Every total is under the 2% of the requirement. The scan-shift partition
-drop comes from run scan-ir-2, on the same partition layout as signoff-7.
+Every total is under the 2% of the requirement. Each tap is fed at the
+point where it leaves the die, so the top's figures include the taps
+themselves and the ``VDD`` bridges under the ``VSS`` taps (release 1.0 fed
+them on the ring and read 0.239% and 0.211% in the delay-solve phase).
 The drop of the chip's own grid up to the taps is outside this requirement.
 
 Clocks and constraints
@@ -708,7 +712,8 @@ so in the hand-off shift constraints the budgets of scan bits 8 to 31 count
 from the scan clock's edge at the pin.
 
 The clock reaches the reference registers at these mean arrivals, which the
-budgets do not include (runs signoff-7 and top-signoff-8):
+budgets do not include (runs release-3 and top-release-3, as at release
+1.0):
 
 .. list-table::
    :header-rows: 1
@@ -966,6 +971,90 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.1
+--------------------------
+
+Release 1.1 changes only the top's supply entry, by a metal-only ECO of
+release 1.0's routed top (commit d120707). The partition, its layout, its
+views and its sign-off are unchanged.
+
+What changed, on TopMetal1, TopVia2 and TopMetal2 only:
+
+* Each of the twelve taps now runs on TopMetal2 from the north or south
+  edge to the inner edge of its net's ring, where it was a 10 um square on
+  the ring.
+* The ``VDD`` ring on TopMetal2 is open for 20 um around each ``VSS`` tap.
+  Under each opening a TopMetal1 bridge carries ``VDD``, joined to the ring
+  by a TopVia2 array of 30 cuts at each end.
+* The twelve supply pins ``VDD_tap_0`` to ``VDD_tap_5`` and ``VSS_tap_0`` to
+  ``VSS_tap_5`` are now two pins, ``VDD`` and ``VSS``, each with its six
+  taps as ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.0 pins
+     - Release 1.0 shape (um)
+     - Release 1.1 pin
+     - Release 1.1 shape (um)
+   * - ``VDD_tap_0`` to ``VDD_tap_2``
+     - 10 by 10, y 2,391.84 to 2,401.84
+     - ``VDD``
+     - 10 wide, y 2,391.84 to 2,404.08
+   * - ``VDD_tap_3`` to ``VDD_tap_5``
+     - 10 by 10, y 2.24 to 12.24
+     - ``VDD``
+     - 10 wide, y 0 to 12.24
+   * - ``VSS_tap_0`` to ``VSS_tap_2``
+     - 10 by 10, y 2,376.84 to 2,386.84
+     - ``VSS``
+     - 10 wide, y 2,376.84 to 2,404.08
+   * - ``VSS_tap_3`` to ``VSS_tap_5``
+     - 10 by 10, y 17.24 to 27.24
+     - ``VSS``
+     - 10 wide, y 0 to 27.24
+
+Every tap keeps its x span: 576.77 to 586.77, 1,702.85 to 1,712.85 and
+2,828.93 to 2,838.93 um for ``VDD``, 541.58 to 551.58, 1,738.04 to
+1,748.04 and 2,793.74 to 2,803.74 um for ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of ``tfm_top``
+     - Release 1.1 against 1.0
+   * - GDS
+     - changed: supply entry on TopMetal1, TopVia2 and TopMetal2
+   * - LEF abstract
+     - changed: pins ``VDD`` and ``VSS`` in place of the twelve tap pins,
+       and the TopMetal2 blockage opened at each tap
+   * - Liberty, three corners
+     - changed: ``pg_pin`` ``VDD`` and ``VSS`` in place of the twelve. The
+       same 1,767 timing tables, every value within 0.05 ps of release
+       1.0's (two fast-corner tables are sampled at one index point fewer)
+   * - netlist with supply pins
+     - changed: ports ``VDD`` and ``VSS`` in place of the twelve
+   * - SPEF, three corners
+     - changed: 15 nets near the new TopMetal1 bridges gain up to 0.07% of
+       their capacitance
+   * - netlist without supply pins
+     - unchanged, byte for byte
+   * - SDC of the three modes
+     - unchanged, byte for byte
+   * - views of ``tfm_partition``
+     - unchanged
+
+``make compare-views`` gives the pin and timing-table comparison. Sign-off's
+frozen check compares the ECO's layout with release 1.0's routed top. It
+finds no cell added, removed, resized or moved, no change to the netlist,
+the clock tree, the signal pins or the outline, and no change on any metal
+or cut layer other than to the two supply nets, which are the 2 nets it
+counts as rerouted. No signal net was rerouted. Every timing figure of
+sign-off and of the flat timing equals release 1.0's. The top's drop rises
+from 0.239% to 0.264% on ``VDD`` and from 0.211% to 0.231% on ``VSS`` in the
+delay-solve phase, because the supply now enters at the edge and ``VDD``
+passes under each ``VSS`` tap.
+
 Open items and limitations
 --------------------------
 
@@ -973,12 +1062,6 @@ Both levels are signed off, and sign-off's pending list
 (``signoff/pending``) is empty. The release has the following open items and
 limitations:
 
-* The abstract leaves no opening for the supply connections. The ``VDD``
-  taps lie 2.24 um inside the north and south edges, and the ``VSS`` taps
-  17.24 um inside, on the inner ring behind the ``VDD`` ring on the same
-  layer. At every ``VSS`` tap TopMetal1 is free under the ``VDD`` ring, so
-  a connection can come in on TopMetal1 and rise to the tap through TopVia2,
-  but the chip must draw it past the abstract's blockage.
 * Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the
   free core against the target of 53%.
@@ -997,7 +1080,7 @@ limitations:
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
 * Six mutants survive sign-off's mutation check (one in the top, five in
-  the partition, runs top-signoff-8 and signoff-7). None of them changes
+  the partition, runs top-release-3 and release-3). None of them changes
   what the specification defines at the ports. The BIST fail path is
   tested only with the stuck read-data bits of the project's SRAM models,
   one macro at a time. The full list of what is not covered is in

@@ -521,8 +521,8 @@ Project checks
 
 The sign-off command does not shift the scan chains, start the design from
 unknown values, time the chip flat across both levels or measure the scan
-clock edges. The project's own checks below cover these and the
-full-position cycle count. Each one runs from make, writes under
+clock edges. The project's own checks below cover these, the
+full-position cycle count and the top's supply entry. Each one runs from make, writes under
 ``build/checks/`` and fails when it cannot run to the end, so that a
 missing file, a parse error, a tool error or a time-out never reads as a
 pass.
@@ -553,11 +553,17 @@ pass.
    * - Full position
      - ``position``
      - ``position_cycles`` at most 430,000
+   * - Supply entry of the top
+     - ``check-supply``
+     - every partition supply pin joined at both ends, one pin a net with
+       three taps at each of the north and south edges, taps equal to the
+       sources of the drop analysis
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
 it. The netlists and parasitics come from the layout stage that
-``CHECK_STAGE`` names, ``final`` by default. An earlier stage such as
+``CHECK_STAGE`` names, ``final`` by default, which for the top means the
+layout after its supply ECO (``eco_supply``). An earlier stage such as
 ``placed`` or ``cts`` takes parasitics estimated from its placement, and
 ``CHECK_STAGE_tfm_partition`` or ``CHECK_STAGE_tfm_top`` set one level
 alone. ``CHECK_NETLIST_<level>`` and ``CHECK_SPEF_<level>_<corner>`` name

@@ -44,3 +44,10 @@ top-signoff-8,tfm_top,sign-off,2.175,0.000,0.086,0,0,180466,d120707,SIGNOFF PASS
 release-2,tfm_partition,release,0.664,0.000,0.124,0,0,392003,d120707,make release in the same clone: SIGNOFF PASS at the release bars (31 checks); release 1.0
 top-release-2,tfm_top,release,2.175,0.000,0.086,0,0,180466,d120707,SIGNOFF PASS at the release bars (33 checks); release 1.0
 floorplan-check-1,both,placement,,,,,,,d120707,make check-floorplan on the placed layouts of the same clone: partition 15 and top 28 items pass; utilization 52.9%; widest channel 38.88 um; chains 6 x 547-548 and 8 x 198-199
+top-signoff-9,tfm_top,sign-off,2.175,0.000,0.086,0,0,180466,24bbe10,working build: first whole sign-off of the supply ECO's layout: SIGNOFF PASS (34 checks with frozen); every timing figure and the record as top-signoff-8; ir VDD 0.264% VSS 0.231% (114.2 mW)
+release-3,tfm_partition,release,0.664,0.000,0.124,0,0,392003,412a52c,make release from a clean clone with an empty HOME in 27.6 min: SIGNOFF PASS at the release bars (31 checks); partition GDS byte for byte as release 1.0's; figures equal release-2
+top-release-3,tfm_top,release,2.175,0.000,0.086,0,0,180466,412a52c,SIGNOFF PASS at the release bars (34 checks) on the supply ECO's layout; release 1.0's top GDS rebuilt with the same sha256; frozen: 0 cells added removed resized or moved and 2 supply nets rerouted; ir VDD 0.264% VSS 0.231% (114.2 mW); release 1.1
+scan-ir-3,tfm_partition,power and drop,,,,,,,412a52c,make scan-ir in the same run: 9.97 mW; ir VDD 0.0259% VSS 0.0216%
+top-scan-ir-4,tfm_top,power and drop,,,,,,,412a52c,scan-shift variant on the supply ECO's layout in the same run: 110.85 mW with partitions at 25.93 mW; ir VDD 0.2316% VSS 0.1998%
+check-supply-1,tfm_top,supply entry,,,,,,,412a52c,make check-supply in the same run: 184 partition pins joined at both ends; 12 taps reaching their edges; taps equal to sources; check-supply-bad fails all three items
+read-views-2,both,hand-off views,,,,,,,412a52c,make read-views in the same run: views against layout within 3.6 ps and against sign-off within 21 ps; supply reach 12 of 12 taps; read-views-bad fails the slow view and the set-back and release-1.0 abstracts

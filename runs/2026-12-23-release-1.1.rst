@@ -1,0 +1,167 @@
+Release 1.1: supply entry ECO of the top
+========================================
+
+Release 1.0 (d120707) was signed off, but its top could not be connected as
+delivered. Each ``VSS`` tap sat on the inner TopMetal2 ring, 17.24 um inside
+the north or south edge and behind the ``VDD`` ring on the same layer, each
+``VDD`` tap 2.24 um inside, and the abstract blocked TopMetal2 over the
+whole die, so a chip's TopMetal2 wire met blockage before any tap. The
+supply was twelve pins that the block shorts inside.
+
+Release 1.1 fixes this by a metal-only ECO of release 1.0's routed top, a
+stage of its own after the final stage (``flow/top/eco_supply.tcl``):
+
+* every tap runs on TopMetal2 from its edge to the inner edge of its net's
+  ring, 10 um wide;
+* the ``VDD`` ring opens for 20 um around each ``VSS`` tap, 5 um clear of it
+  on each side, and a TopMetal1 bridge of the ring's width carries ``VDD``
+  under the opening, with a TopVia2 array of 6 by 5 cuts at each end;
+* the six taps of a net are the ports of one pin, ``VDD`` or ``VSS``;
+* the top's abstract leaves TopMetal2 free at each tap, 2 um on each side,
+  from the edge to the tap's inner end.
+
+The current through the ring at a ``VSS`` tap was read from release 1.0's
+drop analysis (``ir/VDD.current.csv`` of top-signoff-8): at most 6.7 mA in
+any ring segment on TopMetal2, against 300 mA for 30 cuts and 150 mA for
+the 10 um bridge. No TopMetal1 signal wire comes within the layer's spacing
+of a bridge, so every array kept its 30 cuts and no signal net was touched.
+The four scan clock wires that reach the south edge on TopMetal1 near the
+middle taps (``scan_clk_top``, ``scan_clk_p0``, ``scan_clk_p1`` and
+``scan_clk_p3``) pass at least 6.4 um west of the nearest bridge.
+
+Start of the ECO
+----------------
+
+The ECO reads the top's final database, which ``make`` still builds from the
+RTL as before. The top's GDS that the clean build of d120707 streamed (runs
+release-2 and top-release-2) and the one that the clean build of release
+1.1 streamed from its own final database have the same sha256::
+
+   6b7825e245cf78be5fc33e023f575ec4be9ce00559e5d72ca05c7ee16d603c85  d120707, build/tfm_top/final.gds
+   6b7825e245cf78be5fc33e023f575ec4be9ce00559e5d72ca05c7ee16d603c85  412a52c, build/tfm_top/final.gds
+   bb1f8bcd9cb4c07d2581121d7b7e80070fd2f258530d4a693bac5b96ae70a5d4  412a52c, build/tfm_top/eco_supply.gds (handed off)
+
+The ECO's own stage is therefore the only difference between the two
+releases. Its report (``build/tfm_top/eco_supply_report.txt``):
+
+.. code-block:: text
+
+   VSS_tap_4 south x 1743.04: VDD ring opened from 1733.04 to 1753.04, TopMetal1 bridge (1721.04 2.24) (1765.04 12.24), 60 TopVia2 cuts
+   VSS_tap_4 VSS tap (1738.04 0.00) (1748.04 27.24)
+   VDD_tap_4 VDD tap (1702.85 0.00) (1712.85 12.24)
+   6 VDD ring openings, 360 TopVia2 cuts in their bridges; no signal net rerouted
+
+Sign-off settings met on the way
+--------------------------------
+
+Partial sign-off runs on the working build (``--only``) settled two
+settings of the ``[frozen]`` table:
+
+* With ``start`` set to the final ``.odb``, the check stopped: sign-off's
+  OpenROAD reads an older database schema than the router writes
+  (``incompatible database schema revision 0.139 > 0.129``). The start is
+  the final DEF, which holds the same layout.
+* ``layers`` names the layers held unchanged. Listing only the three that the
+  ECO draws on failed on the ECO's own shapes. The table now lists every
+  metal and cut layer, with the two supply nets under ``except``, so that it
+  proves that no signal wire changed on any layer, and that on TopMetal1,
+  TopVia2 and TopMetal2 only ``VDD`` and ``VSS`` did.
+
+The first whole run of the top on the ECO's layout (top-signoff-9, working
+build at 24bbe10) passed all 34 checks, with every timing figure and the
+record check equal to release 1.0's.
+
+Release (runs release-3, top-release-3)
+---------------------------------------
+
+``make release`` from a clean clone of 412a52c, in an empty build folder
+and with an empty ``HOME``, rebuilt both levels from the RTL, applied the
+ECO and ran sign-off with ``--release`` at both levels, the scan-shift drop,
+the project checks with their damaged inputs, the hand-off, the reading of
+the views and their comparison with release 1.0. It took 27.6 minutes and
+ended with exit status 0. ``make handoff`` then wrote both manifests against
+the release reports (``same_gds`` true at both levels).
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS tfm_top: 34 passed
+   frozen  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2
+   frozen  23 of 23 items: ports, netlist, logic, placement, base_layers, clock_tree, pins,
+           pin_order, outline and 13 layers with 0 changes; the except list allows VDD and VSS
+           on TopMetal1 (1 net), TopVia2 (1) and TopMetal2 (2)
+   ir      drop/VDD 0.26417 %, 3.17 mV; drop/VSS 0.231 %, 2.77 mV (at most 0.8)
+   PASS supply_joins     184 partition supply pins, 0 ends without a top strap
+   PASS supply_pins      12 taps on TopMetal2, each reaching its edge
+   PASS supply_taps      12 taps in build/tfm_top/eco_supply_taps.txt, 12 sources in signoff/tfm_top.toml
+   supply reach: PASS (12 of 12 taps meet their own pin at the edge)
+   the supply reach check failed the setback abstract, as it must
+   the supply reach check failed the release-1.0 abstract, as it must
+
+The two nets that the frozen check counts as rerouted are ``VDD`` and
+``VSS``. Every other figure equals release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (top-release-2, d120707)
+     - Release 1.1 (top-release-3, 412a52c)
+   * - Setup slack, func, slow
+     - +2.175 ns
+     - +2.175 ns
+   * - Hold slack, worst mode, fast
+     - +0.086 ns
+     - +0.086 ns
+   * - Flat timing, setup and hold
+     - +0.546 ns, +0.059 ns
+     - +0.546 ns, +0.059 ns
+   * - Insertion delay, flops and SRAMs
+     - 2.476 ns, 2.316 ns
+     - 2.476 ns, 2.316 ns
+   * - Wire length, signal nets
+     - 1,643,224 um
+     - 1,643,224 um
+   * - Power, delay-solve phase
+     - 114.17 mW
+     - 114.17 mW
+   * - Drop, delay-solve phase, ``VDD`` and ``VSS``
+     - 0.239%, 0.211%
+     - 0.264%, 0.231%
+   * - Drop, scan shift, ``VDD`` and ``VSS``
+     - 0.207%, 0.180% (top-scan-ir-3)
+     - 0.232%, 0.200% (top-scan-ir-4)
+   * - Chip drop, (partition + top) x 1.25, delay-solve, ``VDD`` and ``VSS``
+     - 0.386%, 0.352%
+     - 0.418%, 0.377%
+   * - Chip drop, (partition + top) x 1.25, scan shift, ``VDD`` and ``VSS``
+     - 0.291%, 0.252%
+     - 0.322%, 0.277%
+   * - Views against layout, against sign-off
+     - 3.6 ps, 21 ps
+     - 3.6 ps, 21 ps
+
+The drop rises by 0.3 mV on ``VDD`` and 0.24 mV on ``VSS``: the taps are fed
+where they leave the die instead of on the ring, and ``VDD`` passes under
+each ``VSS`` tap through the bridge. The partition's scan-shift drop is that
+of scan-ir-3 (0.0259% and 0.0216%), equal to scan-ir-2. The record check
+passed against the figures of runs/signoff.csv, which were not renewed.
+
+``make compare-views`` against the views of d120707: the abstract lost the
+twelve tap pins and gained ``VDD`` and ``VSS``, no signal pin changed
+shape, and each timing view has the same 1,767 tables, every value within
+0.05 ps (largest at ``scan_out[7]``, fast corner). Two fast-corner tables
+are sampled at one index point fewer. The SPEF of 15 nets near the bridges
+gained up to 0.07% of their capacitance (``scan_clk_p1``, 14 aF). The
+netlist without supply pins and the three SDC files are byte for byte those
+of release 1.0.
+
+Not run or not checked
+----------------------
+
+Density rules and the kit's extra DRC rules were not run, as at release
+1.0 (sign-off leaves them out above 10,000 cells). The stricter antenna deck
+of ``signoff help closing`` was not run on the new GDS; the ECO adds only
+supply metal. The manifests of the clean clone name release-2 and
+top-release-2, the last matching rows of that checkout's run table, because
+release-3 and top-release-3 were added afterwards.

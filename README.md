@@ -13,20 +13,27 @@ frame buffers.
 
 ![The routed chip: four partitions around the spine of the top](runs/tfm_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d120707. From a clean clone of it, in an empty build
-folder, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels from the
-RTL and gave SIGNOFF PASS for the partition (run `signoff-7`) and the chip
-(run `top-signoff-8`), with every project check and its damaged input
-passing on the same layouts, the hand-off views written and read back. The
-release bars, `make release` (`signoff run --release` at both levels) on
-the same layouts, gave SIGNOFF PASS too (runs `release-2` and
-`top-release-2`). The same runs at e5e7d83, before the bench's SRAM models
-were folded into one core, gave the same figures (`signoff-6`,
-`top-signoff-7`, `release-1`, `top-release-1`). Nothing is open on
-`signoff/pending`. Records:
-`runs/2026-12-22-release-1.0.rst`, and the run table `runs/runs.csv`.
+Release 1.1 is commit 412a52c. It changes only the top's supply entry, by a
+metal-only ECO of release 1.0's routed top: every supply tap now runs out to
+the north or south edge on TopMetal2, the `VDD` ring opens around each `VSS`
+tap with `VDD` carried under it on TopMetal1, and the twelve tap pins are two
+pins, `VDD` and `VSS`, with six taps each. No cell, signal wire or signal pin
+changed (sign-off's frozen check), and every timing figure equals release
+1.0's. From a clean clone of it, in an empty build folder, `make release`
+rebuilt release 1.0's layouts from the RTL (the top's GDS with the same
+sha256 as 1.0's), applied the ECO, and gave SIGNOFF PASS at the release bars
+for the partition (run `release-3`) and the chip (run `top-release-3`), with
+every project check and its damaged input passing and the hand-off views
+written and read back. Nothing is open on `signoff/pending`. The change
+notice is in `doc/integration.rst`, the record in
+`runs/2026-12-23-release-1.1.rst`, and the run table in `runs/runs.csv`.
+
+Release 1.0 is commit d120707 (runs `signoff-7`, `top-signoff-8`,
+`release-2`, `top-release-2`, record `runs/2026-12-22-release-1.0.rst`).
+Its top could not be connected as delivered: the `VSS` taps lay behind the
+`VDD` ring, and the abstract blocked TopMetal2 over the whole die.
 
 `make handoff` writes, for each level, into `build/handoff/<level>/`: the
 GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the
@@ -41,15 +48,15 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of commit d120707 named in its
+Every figure below comes from the runs of commit 412a52c named in its
 column, unless the row names another. Scan-shift drops come from variant
-runs of the power and drop checks on the same layouts (`scan-ir-2` on the
-partition, whose layout is unchanged since that run, and `top-scan-ir-3`).
-Utilization, channels and chain lengths come from the floorplan check
-(`make check-floorplan`, run `floorplan-check-1`) on the placed layouts of
-the same clone.
+runs of the power and drop checks on the same layouts (`make scan-ir`, runs
+`scan-ir-3` and `top-scan-ir-4`). Utilization, channels and chain lengths
+come from the floorplan check (`make check-floorplan`, run
+`floorplan-check-1` at d120707) on the placed layouts, which the ECO does not
+change.
 
-| Target | Limit | Partition (`signoff-7`) | Top / chip (`top-signoff-8`) |
+| Target | Limit | Partition (`release-3`) | Top / chip (`top-release-3`) |
 |---|---|---|---|
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
@@ -59,10 +66,12 @@ the same clone.
 | Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner) |
 | Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199 |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
-| Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.239% (114.2 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-2`) | 0.207% (110.8 mW, partitions at their delay-solve power, `top-scan-ir-3`) |
-| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.386%, `VSS` 0.352% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.291%, `VSS` 0.252% (`scan-ir-2`, `top-scan-ir-3`) |
+| Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.264% (114.2 mW, partitions included) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-3`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-4`) |
+| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.418%, `VSS` 0.377% |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-3`, `top-scan-ir-4`) |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`), and reaches its edge in the layout (`make check-supply`) |
+| Supply ECO against release 1.0 (sign-off's frozen check) | metal only | | 0 cells added, removed, resized or moved; no signal net rerouted (2 supply nets) |
 | Partition utilization (cells over core less SRAM) | 53% | 52.9% (sign-off's own figure, 130%, takes the core from the rows) | |
 | Channels | <= 40 um | | 38.88 um |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
@@ -82,30 +91,22 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 Both levels are signed off at the release bars, and `signoff/pending` is
 empty. The project checks (scan shift through all 32 chains, the four-state
 reset check, flat timing, insertion delay, scan edge separation, the full
-position and the hand-off views) pass on the routed layouts, and each fails
-on its damaged input.
+position, the supply entry and the hand-off views with the supply taps'
+reach) pass on the routed layouts, and each fails on its damaged input.
 
 Open items and limitations of the release, each stated in
-`doc/integration.rst`: the `VSS` taps lie behind the `VDD` ring in the
-abstract, so the chip's supply must come in on TopMetal1 under the ring;
-sign-off's `utilisation_pct` reads 130% because it takes the core from the
-rows; the chip's scan-shift drop counts the partitions at their higher
-delay-solve power; the kit's SRAM layouts hold placeholder bit cells; the
-top's timing views are func-mode only; neither level has metal fill, so
-the kit's density rules were not run and fill is left to the chip; six
-mutants survive, none visible at
-the ports (`doc/verification.rst`); the bench checks the exact reset and
-access latencies with its own clock phases only.
+`doc/integration.rst`: sign-off's `utilisation_pct` reads 130% because it
+takes the core from the rows; the chip's scan-shift drop counts the
+partitions at their higher delay-solve power; the kit's SRAM layouts hold
+placeholder bit cells; the top's timing views are func-mode only; neither
+level has metal fill, so the kit's density rules were not run and fill is
+left to the chip; six mutants survive, none visible at the ports
+(`doc/verification.rst`); the bench checks the exact reset and access
+latencies with its own clock phases only; the hand-off manifest can name
+only a run already in the checkout's run table.
 
 The RTL is frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Later RTL
 changes need a reason from a report, a review or a failing test.
-
-The first clean build of this work (at 58b1fe5) failed at the chip: its top
-was synthesized against the partition's current timing view, while the
-cached build had kept a top synthesized against an earlier one, so the
-committed views and recorded figures did not match. The synthesis now
-depends on the content of the views it reads (`runs/2026-12-22-release-1.0.rst`).
-
 
 ## Layout of the repository
 
@@ -117,8 +118,8 @@ depends on the content of the views it reads (`runs/2026-12-22-release-1.0.rst`)
 | `tb/` | the self-checking top-level testbench and the SRAM models that plant its memory faults |
 | `tests/` | model unit tests, generated cases, the reset-check and scan-shift benches, bad inputs of the project checks |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
-| `flow/` | layout stages of both levels, from floorplan to GDS and hand-off views, and the project checks |
-| `scripts/` | the project checks: floorplan and scan, scan shift, flat timing, insertion delay, edge separation, reading of the hand-off views |
+| `flow/` | layout stages of both levels, from floorplan to GDS, the top's supply ECO, the hand-off views, and the project checks |
+| `scripts/` | the project checks: floorplan and scan, supply entry, scan shift, flat timing, insertion delay, edge separation, reading of the hand-off views and the supply taps' reach; the comparison of the views with release 1.0 |
 | `signoff/` | sign-off configuration of each level with the specification's locked limits, and the pending list |
 | `views/` | the abstract and the Liberty views of each level at three corners, generated by `make handoff` from the signed-off layouts and committed for chip integration |
 | `runs/` | the run table (`runs.csv`), a record of each run that decided something, layout pictures |
@@ -135,10 +136,12 @@ is the project's sign-off.
 |---|---|
 | `make ci` | the test command that CI runs: model unit tests, case regeneration check, sign-off's lock, design, bench, coverage and mutant checks of both levels, placement of both levels with the equivalence proof, the floorplan and scan check (and its failure on a damaged layout), and the early sign-off of both levels |
 | `make route-partition gds-partition views-partition` | the partition from RTL to GDS and its hand-off views |
-| `make route-top gds-top views-top` | the chip from the partition's views to GDS and the top's views |
-| `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation and the full-position cycle count; `make project-checks-bad` shows each failing on a bad input |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project checks, the hand-off views and their reading; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make route-top gds-top views-top` | the chip from the partition's views to release 1.0's routed top, the supply ECO on it, the GDS of both and the top's views from the ECO's layout |
+| `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation, the full-position cycle count and the supply entry; `make project-checks-bad` shows each failing on a bad input |
+| `make scan-ir` | the power and drop checks of both levels in the scan-shift workload |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the scan-shift drop, the project checks, the hand-off views, their reading and their comparison with release 1.0; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the same with sign-off's release bars (`--release`) |
 | `make handoff` | each level's hand-off views and manifest in `build/handoff/<level>/`, from the routed layouts |
-| `make read-views` | the committed views timed as a chip team would, against the layout and the sign-off report; `make read-views-bad` must fail a view made 5% slower |
+| `make read-views` | the committed views timed as a chip team would, against the layout and the sign-off report, and a TopMetal2 wire drawn to each supply tap of the top's abstract; `make read-views-bad` must fail a view made 5% slower and two abstracts whose taps cannot be reached |
+| `make compare-views` | how the top's views differ from release 1.0's: pins, supply pins and every timing table |
 | `make cases` | regenerates `tests/cases/` from the reference model |
