@@ -29,6 +29,27 @@ The four scan clock wires that reach the south edge on TopMetal1 near the
 middle taps (``scan_clk_top``, ``scan_clk_p0``, ``scan_clk_p1`` and
 ``scan_clk_p3``) pass at least 6.4 um west of the nearest bridge.
 
+Change notice
+-------------
+
+The full notice, with both releases' pin shapes, is in
+``doc/integration.rst`` (Change notice, release 1.1). In short:
+
+* Layers changed: TopMetal1, TopVia2 and TopMetal2 only.
+* Pins: ``VDD_tap_0`` to ``VDD_tap_5`` become pin ``VDD`` and ``VSS_tap_0``
+  to ``VSS_tap_5`` pin ``VSS``, six TopMetal2 ports each, 10 um wide at
+  unchanged x. The ``VDD`` taps now span y 0 to 12.24 um (south) and
+  2,391.84 to 2,404.08 um (north), the ``VSS`` taps y 0 to 27.24 um and
+  2,376.84 to 2,404.08 um.
+* Views changed: the top's GDS, LEF, Liberty (supply pins only, timing
+  within 0.05 ps), SPEF (15 nets, at most 0.07% of capacitance) and
+  netlist with supply pins.
+* Views unchanged: the partition's views, the top's netlist without supply
+  pins and the SDC of the three modes, byte for byte, and the top's timing
+  arcs.
+* Frozen check: 0 cells added, 0 removed, 0 resized, 0 moved; 2 nets
+  rerouted, both supply nets; no signal net rerouted.
+
 Start of the ECO
 ----------------
 
