@@ -483,7 +483,8 @@ cell moved and no signal wire touched. Both stages stay in the flow, so that
 release 1.0's routed top can still be built and compared. The taps move with
 the outline. The ECO reports the taps of the current outline
 (``build/tfm_top/eco_supply_taps.txt``), each fed where it leaves the die,
-halfway between the edge and the outer ring, and the sources of the IR drop
+halfway between the edge and the outer ring (sign-off takes the 10 um square
+of the tap at the edge around that point), and the sources of the IR drop
 analysis in ``signoff/tfm_top.toml`` must be kept equal to them. The supply
 check (``make check-supply``) compares the two (``supply_taps``), checks
 that each tap reaches its edge (``supply_pins``), and checks that every

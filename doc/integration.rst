@@ -507,10 +507,11 @@ tap.
      - 541.58 to 551.58, 1,738.04 to 1,748.04, 2,793.74 to 2,803.74
      - 0 to 27.24
 
-The top's IR drop analysis feeds each tap at its centre line, 1.12 um inside
-the edge (``[power] sources`` in ``signoff/tfm_top.toml``), and the supply
-check holds the sources equal to the taps that the supply ECO reports
-(``build/tfm_top/eco_supply_taps.txt``).
+The top's IR drop analysis feeds each tap where it leaves the die, at a
+point on its centre line 1.12 um inside the edge (``[power] sources`` in
+``signoff/tfm_top.toml``), which sign-off takes as the 10 um square of the
+tap at the edge. The supply check holds the sources equal to the taps that
+the supply ECO reports (``build/tfm_top/eco_supply_taps.txt``).
 
 Inside the top, horizontal TopMetal2 straps (6.0 um at a 60 um pitch) cross
 the whole die, the partitions included, and drop onto the partitions'
