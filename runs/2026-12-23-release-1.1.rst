@@ -181,8 +181,9 @@ Not run or not checked
 ----------------------
 
 Density rules and the kit's extra DRC rules were not run, as at release
-1.0 (sign-off leaves them out above 10,000 cells). The stricter antenna deck
-of ``signoff help closing`` was not run on the new GDS; the ECO adds only
-supply metal. The manifests of the clean clone name release-2 and
+1.0 (sign-off leaves them out above 10,000 cells). The kit's antenna deck,
+made stricter so that a gate counts as protected only by a diode on its own
+net, found no marker in 31 rule categories on the release's merged GDS
+(run antenna-strict-2, 8 minutes). The manifests of the clean clone name release-2 and
 top-release-2, the last matching rows of that checkout's run table, because
 release-3 and top-release-3 were added afterwards.

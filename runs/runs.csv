@@ -51,3 +51,4 @@ scan-ir-3,tfm_partition,power and drop,,,,,,,412a52c,make scan-ir in the same ru
 top-scan-ir-4,tfm_top,power and drop,,,,,,,412a52c,scan-shift variant on the supply ECO's layout in the same run: 110.85 mW with partitions at 25.93 mW; ir VDD 0.2316% VSS 0.1998%
 check-supply-1,tfm_top,supply entry,,,,,,,412a52c,make check-supply in the same run: 184 partition pins joined at both ends; 12 taps reaching their edges; taps equal to sources; check-supply-bad fails all three items
 read-views-2,both,hand-off views,,,,,,,412a52c,make read-views in the same run: views against layout within 3.6 ps and against sign-off within 21 ps; supply reach 12 of 12 taps; read-views-bad fails the slow view and the set-back and release-1.0 abstracts
+antenna-strict-2,tfm_top,antenna,,,,,0,,412a52c,the kit's KLayout antenna deck made stricter as in antenna-strict-1 on the supply ECO's merged GDS of the clean clone (build/tfm_top/eco_supply.gds): 0 markers in 31 rule categories; 8 min
