@@ -80,5 +80,6 @@ RELEASE_1_0 = d120707
 .PHONY: compare-views
 compare-views: handoff-top
 	@mkdir -p build/checks
-	$(PYTHON) scripts/compare_views.py --level tfm_top --commit $(RELEASE_1_0) --views views/tfm_top \
-		--handoff $(HANDOFF_DIR)/tfm_top | tee build/checks/compare_views.txt
+	@$(PYTHON) scripts/compare_views.py --level tfm_top --commit $(RELEASE_1_0) --views views/tfm_top \
+		--handoff $(HANDOFF_DIR)/tfm_top > build/checks/compare_views.txt; \
+		status=$$?; cat build/checks/compare_views.txt; exit $$status

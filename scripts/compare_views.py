@@ -12,77 +12,37 @@ import subprocess
 import sys
 from pathlib import Path
 
-
-def parse_liberty(text):
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", "")
-    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
-    position = 0
-
-    def group():
-        nonlocal position
-        items = []
-        while position < len(tokens):
-            name = tokens[position]
-            position += 1
-            if name == "}":
-                return items
-            if tokens[position] == ":":
-                items.append((name, tokens[position + 1].strip('"')))
-                position += 2
-                if tokens[position] == ";":
-                    position += 1
-                continue
-            if tokens[position] != "(":
-                sys.exit(f"compare_views: unexpected '{tokens[position]}' after '{name}'")
-            position += 1
-            arguments = []
-            while tokens[position] != ")":
-                if tokens[position] != ",":
-                    arguments.append(tokens[position].strip('"'))
-                position += 1
-            position += 1
-            if position < len(tokens) and tokens[position] == "{":
-                position += 1
-                items.append((name, tuple(arguments), group()))
-            else:
-                if position < len(tokens) and tokens[position] == ";":
-                    position += 1
-                items.append((name, tuple(arguments)))
-        return items
-
-    return group()
+from liberty_models import parse_liberty_text
 
 
-def liberty_arcs(text):
-    library = parse_liberty(text)[0][2]
-    cells = [item for item in library if len(item) == 3 and item[0] == "cell"]
+def liberty_arcs(text, source):
+    cells = parse_liberty_text(text, source).find("cell")
     if len(cells) != 1:
-        sys.exit(f"compare_views: {len(cells)} cells in a view, where one is expected")
-    arcs, supplies = {}, []
-    for item in cells[0][2]:
-        if len(item) == 3 and item[0] == "pg_pin":
-            supplies.append(item[1][0])
-        if len(item) != 3 or item[0] not in ("pin", "bus"):
-            continue
-        pins = [item] if item[0] == "pin" else [pin for pin in item[2] if len(pin) == 3 and pin[0] == "pin"]
-        for pin in pins:
-            for timing in pin[2]:
-                if len(timing) != 3 or timing[0] != "timing":
-                    continue
-                attributes = {entry[0]: entry[1] for entry in timing[2] if len(entry) == 2 and isinstance(entry[1], str)}
-                for table in timing[2]:
-                    if len(table) != 3:
-                        continue
-                    fields = {entry[0]: entry[1] for entry in table[2]}
-                    values = [float(value) for row in fields.get("values", ()) for value in row.split(",")]
-                    arcs[(pin[1][0], attributes.get("related_pin"), attributes.get("timing_type"), table[0])] = values
+        sys.exit(f"compare_views: {len(cells)} cells in {source}, where one is expected")
+    arcs = {}
+    supplies = [pin.arguments[0] for pin in cells[0].find("pg_pin")]
+    pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    for pin in pins:
+        for timing in pin.find("timing"):
+            for table in timing.groups:
+                values = [float(value) for row in table.attributes.get("values", []) for value in row.split(",")]
+                key = (pin.arguments[0], timing.attributes.get("related_pin"), timing.attributes.get("timing_type"),
+                       table.kind)
+                arcs[key] = values
     return arcs, supplies
 
 
 def lef_pins(text):
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.S | re.M):
-        pins[name] = sorted(re.findall(r"LAYER (\S+) ;\s*RECT\s+([-0-9. ]+) ;", body))
+        shapes, layer = [], None
+        for statement in body.split(";"):
+            words = statement.split()
+            if "LAYER" in words:
+                layer = words[words.index("LAYER") + 1]
+            elif "RECT" in words:
+                shapes.append((layer, " ".join(words[words.index("RECT") + 1:])))
+        pins[name] = sorted(shapes)
     return pins
 
 
@@ -118,12 +78,14 @@ def main():
             lines.append(f"  {name} {layer} {rect.strip()}")
 
     for corner in args.corners:
-        old_arcs, old_supplies = liberty_arcs(earlier(args.commit, f"{args.views}/{level}_{corner}.lib"))
-        new_arcs, new_supplies = liberty_arcs((args.handoff / f"{level}_{corner}.lib").read_text())
+        old_arcs, old_supplies = liberty_arcs(earlier(args.commit, f"{args.views}/{level}_{corner}.lib"),
+                                                 f"{args.views}/{level}_{corner}.lib at {args.commit}")
+        new_arcs, new_supplies = liberty_arcs((args.handoff / f"{level}_{corner}.lib").read_text(),
+                                                 args.handoff / f"{level}_{corner}.lib")
         common = set(old_arcs) & set(new_arcs)
         resampled = [key for key in common if len(old_arcs[key]) != len(new_arcs[key])]
         largest, where = 0.0, None
-        for key in common:
+        for key in sorted(common, key=str):
             if len(old_arcs[key]) != len(new_arcs[key]):
                 continue
             for old, new in zip(old_arcs[key], new_arcs[key]):

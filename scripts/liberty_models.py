@@ -4,7 +4,7 @@ import sys
 
 import verilog_netlist
 
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_!][\w.\-+!*]*|-?[\d.]+(?:[eE][-+]?\d+)?|[(){}:;,]', re.S)
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_!][\w.\-+!*]*|-?[\d.]+(?:[eE][-+]?\d+)?[A-Za-z]*|[(){}:;,]', re.S)
 
 # cells whose behaviour Liberty gives only as a state table
 CLOCK_GATES = {
@@ -30,7 +30,10 @@ class Group:
 
 def parse_liberty(path):
     with open(path) as handle:
-        text = handle.read()
+        return parse_liberty_text(handle.read(), path)
+
+
+def parse_liberty_text(text, path):
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     text = text.replace("\\\n", " ")
     words = TOKEN.findall(text)
