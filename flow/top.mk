@@ -85,7 +85,7 @@ top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP
 top_final_settings = $(top_late_env) FILL_CELLS="$(TOP_FILL_CELLS)" RC_RULES=$(TOP_RC_RULES) \
 	SPEF_SCALES="$(TOP_SPEF_SCALES)" VIEW_STEM=$(TOP_BUILD)/tfm_top
 
-# each stage starts from the database of the one before: $(call top_stage,STAGE,INPUT,INPUT FILE)
+# each stage starts from the database of the one before: $(call top_stage,STAGE,INPUT,INPUT FILE,MORE SCRIPTS)
 top_stage_inputs = $(TOP_PARTITION_LEF) $(foreach corner,slow fast,$(call top_partition_lib,$(corner)))
 define top_stage
 $(TOP_BUILD)/$1.def: $(TOP_BUILD)/$1.sum
@@ -94,7 +94,7 @@ $(TOP_BUILD)/$1.def: $(TOP_BUILD)/$1.sum
 	$$(call pnr_stage,flow/top/$1.tcl,$(TOP_BUILD)/$1.log)
 
 $(TOP_BUILD)/$1.sum: $(TOP_BUILD)/$3 $$(top_partition_prerequisites) FORCE
-	@$$(call stamp,$$@,$(TOP_BUILD)/$3 $$(top_stage_inputs) flow/top/$1.tcl flow/top/modes.tcl \
+	@$$(call stamp,$$@,$(TOP_BUILD)/$3 $$(top_stage_inputs) flow/top/$1.tcl $4 flow/top/modes.tcl \
 	$$(wildcard flow/common/*.tcl) $$(wildcard constraints/tfm_top_*.sdc),$$(top_env) $$(top_$1_settings))
 endef
 
@@ -118,14 +118,7 @@ top_eco_supply_settings = $(top_late_env) RC_RULES=$(TOP_RC_RULES) SPEF_SCALES="
 	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH)
 
 # the stage draws its via arrays with the grid stage's procedure, so that script is one of its inputs
-$(TOP_BUILD)/eco_supply.def: $(TOP_BUILD)/eco_supply.sum
-	@echo "layout stage eco_supply"
-	@$(top_env) $(top_eco_supply_settings) STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/eco_supply \
-	$(call pnr_stage,flow/top/eco_supply.tcl,$(TOP_BUILD)/eco_supply.log)
-
-$(TOP_BUILD)/eco_supply.sum: $(TOP_BUILD)/final.def $(top_partition_prerequisites) FORCE
-	@$(call stamp,$@,$(TOP_BUILD)/final.def $(top_stage_inputs) flow/top/eco_supply.tcl flow/top/pdn.tcl flow/top/modes.tcl \
-	$(wildcard flow/common/*.tcl) $(wildcard constraints/tfm_top_*.sdc),$(top_env) $(top_eco_supply_settings))
+$(eval $(call top_stage,eco_supply,final,final.def,flow/top/pdn.tcl))
 
 # detailed routing is the one stage that pays for more threads
 $(TOP_BUILD)/route.def: private PNR_THREADS = 8
