@@ -75,8 +75,9 @@ releases. Its report (``build/tfm_top/eco_supply_report.txt``):
 Sign-off settings met on the way
 --------------------------------
 
-Partial sign-off runs on the working build (``--only``) settled two
-settings of the ``[frozen]`` table:
+Partial sign-off runs on the working build (``--only``, runs frozen-try-1,
+frozen-try-2 and eco-drc-1) settled two settings of the ``[frozen]`` table
+and showed the ECO's GDS clean in DRC and LVS before the whole runs:
 
 * With ``start`` set to the final ``.odb``, the check stopped: sign-off's
   OpenROAD reads an older database schema than the router writes
@@ -120,7 +121,8 @@ the release reports (``same_gds`` true at both levels).
    the supply reach check failed the release-1.0 abstract, as it must
 
 The two nets that the frozen check counts as rerouted are ``VDD`` and
-``VSS``. Every other figure equals release 1.0's:
+``VSS``. The project checks of the same run are recorded as
+project-checks-1. Every other figure equals release 1.0's:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +170,7 @@ each ``VSS`` tap through the bridge. The partition's scan-shift drop is that
 of scan-ir-3 (0.0259% and 0.0216%), equal to scan-ir-2. The record check
 passed against the figures of runs/signoff.csv, which were not renewed.
 
-``make compare-views`` against the views of d120707: the abstract lost the
+``make compare-views`` against the views of d120707 (run compare-views-1): the abstract lost the
 twelve tap pins and gained ``VDD`` and ``VSS``, no signal pin changed
 shape, and each timing view has the same 1,767 tables, every value within
 0.05 ps (largest at ``scan_out[7]``, fast corner). Two fast-corner tables

@@ -17,7 +17,7 @@ top-route-1,tfm_top,sign-off quick,2.040,0.000,0.089,0,0,178880,47015de,PASS sla
 signoff-2,tfm_partition,sign-off,0.617,0.000,0.113,0,0,391987,d5c0a4f,SIGNOFF PASS; power 25.9 mW in the delay-solve phase; ir 0.086%
 top-signoff-2,tfm_top,sign-off,2.040,0.000,0.089,0,32,178880,f2cded0,FAIL: gatesim (scan run) ir (1.83% VDD 2.81% VSS) drc (tap pins off grid); 27 checks passed incl. lvs levels goals mutants
 scan-ir-1,tfm_partition,power and drop,,,,,,,f2cded0,scan-shift workload variant: 9.97 mW; ir 0.029% (0.34 mV)
-ir-base-1,tfm_top,power and drop,,,,,,,817c0f1,the layout of top-signoff-2 rebuilt: drop 22.0 mV VDD 33.7 mV VSS reproduced at 113.4 mW; voltage flat over the die, ; partitions at 25.934 mW through power.macro_mw in a scratch copy of the configuration
+ir-base-1,tfm_top,power and drop,,,,,,,817c0f1,the layout of top-signoff-2 rebuilt: drop 22.0 mV VDD 33.7 mV VSS reproduced at 113.4 mW; voltage flat over the die; partitions at 25.934 mW through power.macro_mw in a scratch copy of the configuration
 ir-columns-1,tfm_top,power and drop,,,,,,,f9dffed,supply columns through partitions and spine; 113.4 mW; drop 2.65 mV VDD 2.40 mV VSS (0.22% 0.20%) against 22 and 33.7 mV
 signoff-3,tfm_partition,sign-off,0.664,0.000,0.124,0,0,392003,f9dffed,SIGNOFF PASS on the supply-column grid; power 25.93 mW in the delay-solve phase; ir 0.0705% (0.846 mV)
 scan-ir-2,tfm_partition,power and drop,,,,,,,f9dffed,scan-shift workload variant on the supply-column grid: 9.97 mW; ir 0.026% (0.31 mV)
@@ -52,3 +52,8 @@ top-scan-ir-4,tfm_top,power and drop,,,,,,,412a52c,scan-shift variant on the sup
 check-supply-1,tfm_top,supply entry,,,,,,,412a52c,make check-supply in the same run: 184 partition pins joined at both ends; 12 taps reaching their edges; taps equal to sources; check-supply-bad fails all three items
 read-views-2,both,hand-off views,,,,,,,412a52c,make read-views in the same run: views against layout within 3.6 ps and against sign-off within 21 ps; supply reach 12 of 12 taps; read-views-bad fails the slow view and the set-back and release-1.0 abstracts
 antenna-strict-2,tfm_top,antenna,,,,,0,,412a52c,the kit's KLayout antenna deck made stricter as in antenna-strict-1 on the supply ECO's merged GDS of the clean clone (build/tfm_top/eco_supply.gds): 0 markers in 31 rule categories; 8 min
+frozen-try-1,tfm_top,sign-off partial,,,,,,,a0ef2d9-modified,working build with the first supply ECO (as committed in 4de69dd) and [frozen] start = build/tfm_top/final.odb: frozen ERROR (sign-off's OpenROAD reads schema 0.129; the router writes 0.139); antenna grid routing power ir PASS; ir VDD 0.264% VSS 0.231% at 114.17 mW; start set to final.def
+frozen-try-2,tfm_top,sign-off partial,,,,,,,a0ef2d9-modified,--only frozen with layers = TopMetal1 TopVia2 TopMetal2: FAIL on the ECO's own VDD and VSS shapes (layers names what must stay unchanged); every other item 0 changes; layers set to all 13 metal and cut layers with VDD and VSS under except: PASS 23 of 23
+eco-drc-1,tfm_top,sign-off partial,,,,,0,,a0ef2d9-modified,--only drc lvs on the ECO's merged GDS in the working build: PASS (590 KLayout rules; LVS 11 items; partition and SRAM as black boxes)
+project-checks-1,both,project checks,,,,,,,412a52c,make project-checks and project-checks-bad in the make release run of release-3 and top-release-3: 32 chains shift; reset check PASS; flat timing +0.546 ns setup +0.059 ns hold; insertion 2.476 ns flops 2.316 ns SRAMs; edge separation 7.32 ns; position 426292 cycles; supply check PASS; each damaged input fails
+compare-views-1,tfm_top,hand-off views,,,,,,,412a52c,make compare-views in the same run against d120707: 12 tap pins replaced by VDD and VSS; no signal pin changed; 1767 timing tables at each corner within 0.05 ps

@@ -61,27 +61,27 @@ change.
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
 | Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.378 ns | +2.837 ns (shift), +9.193 ns (capture) |
-| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs |
-| Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199 |
+| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-1`) |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-1`) |
+| Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner, `project-checks-1`) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-1`) |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
 | Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.264% (114.2 mW, partitions included) |
 | Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-3`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-4`) |
 | Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.418%, `VSS` 0.377% |
 | Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-3`, `top-scan-ir-4`) |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`), and reaches its edge in the layout (`make check-supply`) |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-2`), and reaches its edge in the layout (`make check-supply`, `check-supply-1`) |
 | Supply ECO against release 1.0 (sign-off's frozen check) | metal only | | 0 cells added, removed, resized or moved; no signal net rerouted (2 supply nets) |
-| Partition utilization (cells over core less SRAM) | 53% | 52.9% (sign-off's own figure, 130%, takes the core from the rows) | |
-| Channels | <= 40 um | | 38.88 um |
+| Partition utilization (cells over core less SRAM) | 53% | 52.9% (`floorplan-check-1`; sign-off's own figure, 130%, takes the core from the rows) | |
+| Channels | <= 40 um | | 38.88 um (`floorplan-check-1`) |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
-| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
+| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-1`) |
 | DRC, LVS | clean | clean | clean |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 85% | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns | within 0.004 ns and 0.009 ns |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-2`) | within 0.004 ns and 0.009 ns (`read-views-2`) |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
