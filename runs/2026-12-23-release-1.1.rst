@@ -179,6 +179,20 @@ gained up to 0.07% of their capacitance (``scan_clk_p1``, 14 aF). The
 netlist without supply pins and the three SDC files are byte for byte those
 of release 1.0.
 
+Repeat at 1d95228 (runs release-4, top-release-4)
+-------------------------------------------------
+
+A review of the change then mended the view comparison (it now reads the
+timing views with the project's Liberty parser, reads every pin shape, and
+fails its make target when the script fails, which ``tee`` had hidden) and
+made the ECO stage from the top's stage template, with every stage sum
+unchanged. ``make release`` and ``make handoff`` were repeated from a clean
+clone of 1d95228 with an empty build folder and an empty ``HOME`` (36
+minutes). The partition's GDS, the top's final GDS and the ECO's GDS have
+the same sha256 as at 412a52c, and every sign-off figure, every item of the
+drop and frozen checks, the scan-shift drops, the project checks, the view
+reading and the view comparison are equal. Release 1.1 is 1d95228.
+
 Not run or not checked
 ----------------------
 

@@ -57,3 +57,5 @@ frozen-try-2,tfm_top,sign-off partial,,,,,,,a0ef2d9-modified,--only frozen with 
 eco-drc-1,tfm_top,sign-off partial,,,,,0,,a0ef2d9-modified,--only drc lvs on the ECO's merged GDS in the working build: PASS (590 KLayout rules; LVS 11 items; partition and SRAM as black boxes)
 project-checks-1,both,project checks,,,,,,,412a52c,make project-checks and project-checks-bad in the make release run of release-3 and top-release-3: 32 chains shift; reset check PASS; flat timing +0.546 ns setup +0.059 ns hold; insertion 2.476 ns flops 2.316 ns SRAMs; edge separation 7.32 ns; position 426292 cycles; supply check PASS; each damaged input fails
 compare-views-1,tfm_top,hand-off views,,,,,,,412a52c,make compare-views in the same run against d120707: 12 tap pins replaced by VDD and VSS; no signal pin changed; 1767 timing tables at each corner within 0.05 ps
+release-4,tfm_partition,release,0.664,0.000,0.124,0,0,392003,1d95228,make release repeated from a clean clone with an empty HOME after the review's mends (36 min): SIGNOFF PASS at the release bars (31 checks); every figure equals release-3; release 1.1
+top-release-4,tfm_top,release,2.175,0.000,0.086,0,0,180466,1d95228,SIGNOFF PASS at the release bars (34 checks); final.gds and eco_supply.gds with the same sha256 as at 412a52c; every figure and item of ir and frozen equals top-release-3; scan-shift drop project checks view reading and view comparison of the same run equal those of release-3; release 1.1

@@ -15,7 +15,7 @@ frame buffers.
 
 ## Release 1.1
 
-Release 1.1 is commit 412a52c. It changes only the top's supply entry, by a
+Release 1.1 is commit 1d95228. It changes only the top's supply entry, by a
 metal-only ECO of release 1.0's routed top: every supply tap now runs out to
 the north or south edge on TopMetal2, the `VDD` ring opens around each `VSS`
 tap with `VDD` carried under it on TopMetal1, and the twelve tap pins are two
@@ -26,7 +26,11 @@ rebuilt release 1.0's layouts from the RTL (the top's GDS with the same
 sha256 as 1.0's), applied the ECO, and gave SIGNOFF PASS at the release bars
 for the partition (run `release-3`) and the chip (run `top-release-3`), with
 every project check and its damaged input passing and the hand-off views
-written and read back. Nothing is open on `signoff/pending`. The change
+written and read back. Those runs were made at 412a52c. A review then
+mended the comparison of the views and the stage template of the make
+files, and `make release` from a clean clone of 1d95228 gave the same
+layouts (equal GDS hashes) and every figure unchanged (runs `release-4`
+and `top-release-4`). Nothing is open on `signoff/pending`. The change
 notice is in `doc/integration.rst`, the record in
 `runs/2026-12-23-release-1.1.rst`, and the run table in `runs/runs.csv`.
 
