@@ -200,6 +200,8 @@ Density rules and the kit's extra DRC rules were not run, as at release
 1.0 (sign-off leaves them out above 10,000 cells). The kit's antenna deck,
 made stricter so that a gate counts as protected only by a diode on its own
 net, found no marker in 31 rule categories on the release's merged GDS
-(run antenna-strict-2, 8 minutes). The manifests of the clean clone name release-2 and
-top-release-2, the last matching rows of that checkout's run table, because
-release-3 and top-release-3 were added afterwards.
+(run antenna-strict-2, 8 minutes). A manifest names the last matching row
+of its checkout's run table. The manifests of the clean clone of 412a52c
+name release-2 and top-release-2, because release-3 and top-release-3 were
+added afterwards, and those of 1d95228 name release-3 and top-release-3,
+the identical runs before release-4 and top-release-4.
