@@ -128,11 +128,11 @@ $(CHECKS_BUILD)/parasitics/%_estimated.spef: FORCE
 check_parasitics = $(filter $(CHECKS_BUILD)/parasitics/%,$(call check_spef,tfm_top,slow) $(call check_spef,tfm_partition,slow))
 check-parasitics: $(check_parasitics)
 
-# one flat session: $(call flat_session,SCRIPT,MODE,CORNER,CLOCKS,LOG,DAMAGE)
+# one flat session: $(call flat_session,SCRIPT,MODE,CORNER,CLOCKS,LOG,DAMAGE[,CONSTRAINTS])
 flat_session = CHECK_LIBS="$(call check_libs,$3)" \
 	CHECK_TOP_NETLIST=$(CHECK_NETLIST_tfm_top) CHECK_PARTITION_NETLIST=$(CHECK_NETLIST_tfm_partition) \
 	CHECK_TOP_SPEF=$(call check_spef,tfm_top,$3) CHECK_PARTITION_SPEF=$(call check_spef,tfm_partition,$3) \
-	CHECK_SDC=constraints/tfm_top_$2.sdc CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_CLOCKS=$(strip $4) DAMAGE=$6 \
+	CHECK_SDC=$(or $(strip $7),constraints/tfm_top_$2.sdc) CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_CLOCKS=$(strip $4) DAMAGE=$6 \
 	INSERTION_LIMIT=$(INSERTION_LIMIT) SEPARATION_LIMIT=$(SEPARATION_LIMIT) \
 	$(call pnr_check,$1,$5)
 
@@ -141,6 +141,24 @@ FLAT_CORNERS = slow fast
 
 # one session with its summary, in a recipe that keeps status: $(call flat_step,SCRIPT,MODE,CORNER,CLOCKS,LOG,LINES)
 flat_step = { $(call flat_session,$1,$2,$3,$4,$5,$(DAMAGE)) || status=1; grep -E '$(strip $6)' $5 || tail -3 $5; };
+
+# the slack at every port of the flat design, in one mode at one corner, under the top's hand-off constraints
+# at its ports: the reference that make read-views holds the test-mode views to
+FLAT_PORT_MODES = func shift capture
+FLAT_PORT_CORNERS = slow fast
+flat_port_mode = $(word 1,$(subst _, ,$1))
+flat_port_corner = $(word 2,$(subst _, ,$1))
+$(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS_BUILD)/flat_ports/$(mode)_$(corner).txt)): \
+		$(CHECKS_BUILD)/flat_ports/%.txt: $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc $(CHECK_NETLISTS) \
+		$(foreach corner,slow fast,$(call check_spef,tfm_top,$(corner)) $(call check_spef,tfm_partition,$(corner))) \
+		scripts/flat_ports.tcl scripts/port_slacks.tcl scripts/flat_design.tcl
+	@mkdir -p $(dir $@)
+	@CHECK_PORTS=$@.new $(call flat_session,scripts/flat_ports.tcl,$(call flat_port_mode,$*),$(call flat_port_corner,$*),\
+		propagated,$(CHECKS_BUILD)/flat_ports/$*.log,,$<) || { tail -5 $(CHECKS_BUILD)/flat_ports/$*.log; exit 1; }
+	@mv $@.new $@; tail -1 $(CHECKS_BUILD)/flat_ports/$*.log
+
+.PHONY: flat-ports
+flat-ports: $(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS_BUILD)/flat_ports/$(mode)_$(corner).txt))
 
 flat-timing: check-parasitics
 	@mkdir -p $(CHECKS_BUILD)/flat_timing

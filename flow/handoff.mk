@@ -26,36 +26,54 @@ $(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/eco_supply.def $(foreach c
 		$(call pnr_stage,flow/handoff.tcl,$(TOP_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
 
+# each mode's constraints at the top's ports, for a chip that times the top from its Liberty views: one session
+# for each mode and corner, which takes every budget from its reference register to the clock pin
+HANDOFF_PORT_MODES = func shift capture
+handoff_ports_sdc = $(foreach mode,$(HANDOFF_PORT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1/tfm_top_$(mode)_$(corner)_ports.sdc))
+$(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc: $(TOP_BUILD)/handoff/tfm_top_supplies.v \
+		flow/handoff_ports.tcl
+	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/eco_supply \
+	HANDOFF_SDC=$(TOP_BUILD)/handoff/tfm_top_$(word 1,$(subst _, ,$*)).sdc \
+	HANDOFF_SPEF=$(TOP_BUILD)/eco_supply_$(word 2,$(subst _, ,$*)).spef HANDOFF_PORTS_SDC=$@ \
+	$(call pnr_stage,flow/handoff_ports.tcl,$(TOP_BUILD)/handoff/ports_$*.log)
+
 .PHONY: handoff handoff-partition handoff-top
 handoff: handoff-partition handoff-top
 
 handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
-		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all
 
 # the top hands off its layout after the supply ECO
-handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v
+handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
+		$(call handoff_ports_sdc,$(TOP_BUILD)/handoff)
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
-		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply \
+		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES)
 
 # the committed views read as a chip team reads them, against the layout and its sign-off
 READ_VIEWS = $(PYTHON) scripts/read_views.py
 read_views_top = --level tfm_top --handoff $(HANDOFF_DIR)/tfm_top --block-views views/tfm_partition \
 	--report build/signoff/tfm_top/report.json --pins tests/cases/read_views/tfm_top_pins.sdc \
-	--supply-layer TopMetal2 --supply-pins VDD VSS
+	--supply-layer TopMetal2 --supply-pins VDD VSS \
+	--port-modes $(FLAT_PORT_MODES) --port-corners $(FLAT_PORT_CORNERS) --flat-ports $(CHECKS_BUILD)/flat_ports \
+	--exception-ports core_rst_n host_rst_n
 read_views_partition = --level tfm_partition --handoff $(HANDOFF_DIR)/tfm_partition \
 	--report build/signoff/tfm_partition/report.json --pins tests/cases/read_views/tfm_partition_pins.sdc
 
 .PHONY: read-views read-views-bad
-read-views: handoff
+read-views: handoff flat-ports
 	$(READ_VIEWS) $(read_views_partition) --views views/tfm_partition --out build/checks/read_views/tfm_partition
 	$(READ_VIEWS) $(read_views_top) --views views/tfm_top --out build/checks/read_views/tfm_top
 
 # the partition's views with every slow table 5% slower must fail, and so must the top's abstract with a supply tap
-# set back from its edge or with the supply geometry of release 1.0
+# set back from its edge or with the supply geometry of release 1.0, and the top's shift views with a scan_in arc
+# taken out, with group 2 on another scan clock, or replaced by the func views as release 1.1 had them; each
+# damage with the port where it must fail
+READ_VIEWS_MODE_DAMAGES = scan_in_removed:scan_in[9] clock_moved:scan_in[14] release_1_1:scan_in[0]
 SUPPLY_REACH = $(PYTHON) scripts/supply_reach.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer TopMetal2 \
 	--macro tfm_top --pins VDD VSS
-read-views-bad: handoff
+read-views-bad: handoff flat-ports
 	rm -rf build/checks/read_views_bad
 	$(PYTHON) tests/cases/read_views_bad/damage.py views/tfm_partition build/checks/read_views_bad/views tfm_partition
 	@if $(READ_VIEWS) $(read_views_partition) --views build/checks/read_views_bad/views \
@@ -64,6 +82,18 @@ read-views-bad: handoff
 	else \
 		grep DIFFERS build/checks/read_views_bad.log; echo "the view check failed the damaged view, as it must"; \
 	fi
+	$(PYTHON) tests/cases/read_views_bad/damage_modes.py views/tfm_top build/checks/read_views_bad/modes
+	@for damage in $(READ_VIEWS_MODE_DAMAGES); do \
+		log=build/checks/read_views_bad/modes/$${damage%%:*}.log; \
+		if $(READ_VIEWS) $(read_views_top) --views build/checks/read_views_bad/modes/$${damage%%:*} \
+			--out build/checks/read_views_bad/modes/$${damage%%:*}_out > $$log 2>&1; then \
+			echo "the view check passed the $${damage%%:*} views"; exit 1; \
+		elif grep -F -- "$${damage#*:}" $$log | grep DIFFERS; then \
+			echo "the view check failed the $${damage%%:*} views at $${damage#*:}, as it must"; \
+		else \
+			echo "the view check failed the $${damage%%:*} views, but not at $${damage#*:}"; tail -5 $$log; exit 1; \
+		fi; \
+	done
 	$(PYTHON) tests/cases/read_views_bad/damage_taps.py views/tfm_top/tfm_top.lef build/checks/read_views_bad/taps
 	@for damage in setback release-1.0; do \
 		if $(SUPPLY_REACH) --lef build/checks/read_views_bad/taps/$$damage.lef > build/checks/read_views_bad/taps/$$damage.log 2>&1; then \

@@ -85,6 +85,12 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--layout", default="final", help="stem of the handed-off layout stage in the build folder")
     parser.add_argument("--spef", help="stem of its parasitics, LEVEL by default")
+    parser.add_argument("--timing-mode", default="func",
+                        help="mode of the views LEVEL_CORNER.lib, or all where they hold the arcs of every mode")
+    parser.add_argument("--view-modes", nargs="*", default=[],
+                        help="modes that have timing views of their own, LEVEL_MODE_CORNER.lib, beside the func views")
+    parser.add_argument("--port-modes", nargs="*", default=[],
+                        help="modes whose constraints are also handed off at the ports, LEVEL_MODE_CORNER_ports.sdc")
     args = parser.parse_args()
 
     level, build, out = args.level, args.build, args.out
@@ -107,13 +113,22 @@ def main():
     take(layout.with_suffix(".gds"), f"{level}.gds", "layout")
     take(build / f"{level}.lef", f"{level}.lef", "abstract", stamped=True)
     for corner in args.corners:
-        take(build / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, stamped=True)
+        take(build / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, mode=args.timing_mode,
+             stamped=True)
+    for mode in args.view_modes:
+        for corner in args.corners:
+            take(build / f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.lib", "timing", corner=corner,
+                 mode=mode, stamped=True)
     take(layout.with_suffix(".v"), f"{level}.v", "netlist")
     take(build / "handoff" / f"{level}_supplies.v", f"{level}_supplies.v", "netlist with supply pins")
     for corner in args.corners:
         take(build / f"{spef}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner=corner)
     for mode in args.modes:
         take(build / "handoff" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "constraints", mode=mode, neutral=True)
+    for mode in args.port_modes:
+        for corner in args.corners:
+            name = f"{level}_{mode}_{corner}_ports.sdc"
+            take(build / "handoff" / name, name, "constraints at the ports", corner=corner, mode=mode)
 
     manifest = {
         "level": level,

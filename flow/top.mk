@@ -170,12 +170,25 @@ $(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 	STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/tfm_top SPEF=$(TOP_BUILD)/eco_supply_$*.spef \
 	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
 
+# test-mode views, one session for each mode and corner, from the mode's constraints without the driving cell;
+# the func views above keep their names
+TOP_TEST_MODES = shift capture
+define top_mode_view
+$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/mode_view.tcl constraints/tfm_top_$1.sdc
+	@echo "timing view $1 $$*"
+	@$$(top_env) FLOW_LIBS="$$(call top_corner_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
+	STAGE_INPUT=$$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/eco_supply_$$*.spef \
+	$$(call pnr_stage,flow/top/mode_view.tcl,$$(TOP_BUILD)/mode_view_$1_$$*.log)
+endef
+$(foreach mode,$(TOP_TEST_MODES),$(eval $(call top_mode_view,$(mode))))
+
 $(TOP_BUILD)/tfm_top.lef: $(TOP_BUILD)/tfm_top_slow.lib
 $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.def
 $(TOP_BUILD)/eco_supply.v $(foreach corner,slow typ fast,$(TOP_BUILD)/eco_supply_$(corner).spef): $(TOP_BUILD)/eco_supply.def
 
 TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/final.sdc \
-	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/eco_supply_$(corner).spef)
+	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/eco_supply_$(corner).spef) \
+	$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(mode)_$(corner).lib))
 
 .PHONY: floorplan-top place-top route-top gds-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def

@@ -11,6 +11,15 @@ output_hold items within 1% of the 10 ns period, since sign-off holds a recorded
 and extracts its own parasitics, which differ from the layout's by a few picoseconds.
 With --supply-layer, the supply taps of the abstract on that layer must also be reachable by a wire drawn from
 outside the die (supply_reach.py), and its rows join the summary.
+
+With --port-modes, each named mode's views are also read at the chip's ports: for each mode and each of
+--port-corners, the view of that mode and corner is timed around the wrapper under the hand-off constraints of
+that mode and corner at the ports (LEVEL_MODE_CORNER_ports.sdc), and the worst setup and hold slack at every
+port that is no clock source must equal the flat check's (--flat-ports, MODE_CORNER.txt, the flat design of
+both levels under the same constraints) within 0.1 ns, the record's tolerance. A port with a check on one side
+and none on the other fails. The ports of --exception-ports are bounded by a constraint exception that a Liberty
+view can't carry: their figures are reported and not judged. The worst output slacks are set beside sign-off's
+output_setup and output_hold items of the same mode and corner, for the record only.
 """
 
 import argparse
@@ -79,7 +88,7 @@ def wrapper(level, netlist):
     return "\n".join(lines) + "\n", len(names)
 
 
-def run(tool, script, log, expected):
+def session(tool, script, log):
     command = {"openroad": ["openroad", "-exit", "-no_init", "-no_splash", str(script)],
                "sta": ["sta", "-exit", "-no_splash", str(script)]}[tool]
     try:
@@ -93,8 +102,13 @@ def run(tool, script, log, expected):
               if re.search(r"error|warning|unknown|not found", line, re.I)]
     if faults:
         sys.exit(f"read_views: {script} reported:\n  " + "\n  ".join(faults[:10]))
+    return result.stdout
+
+
+def run(tool, script, log, expected):
+    stdout = session(tool, script, log)
     figures = {}
-    for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", result.stdout, re.M):
+    for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", stdout, re.M):
         if value == "none":
             sys.exit(f"read_views: {script} found no {name} path")
         figures[name] = float(value)
@@ -102,6 +116,52 @@ def run(tool, script, log, expected):
     if missing:
         sys.exit(f"read_views: {script} printed no {', '.join(missing)}")
     return figures
+
+
+PORT_TOLERANCE_NS = 0.1
+
+
+def port_figures(text, source):
+    """{port: (setup, hold)} and {output: (late clock, latest, early clock, earliest)} from PORT and OUTPUT lines."""
+    slacks, outputs = {}, {}
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] not in ("PORT", "OUTPUT"):
+            continue
+        try:
+            if words[0] == "PORT" and len(words) == 4:
+                slacks[words[1]] = tuple(None if value == "none" else float(value) for value in words[2:])
+            elif words[0] == "OUTPUT" and len(words) == 6:
+                outputs[words[1]] = (words[2], None if words[3] == "none" else float(words[3]),
+                                     words[4], None if words[5] == "none" else float(words[5]))
+            else:
+                raise ValueError
+        except ValueError:
+            sys.exit(f"read_views: {source} has a line that can't be read: {line}")
+    if not slacks:
+        sys.exit(f"read_views: {source} has no PORT line")
+    return slacks, outputs
+
+
+def compare_ports(views, flat, exceptions):
+    """Rows (port, check, views, flat, verdict) for every port of either side, verdict agrees, DIFFERS or not judged."""
+    rows = []
+    for port in sorted(set(views) | set(flat)):
+        if port not in views or port not in flat:
+            rows.append((port, "port", None, None, f"DIFFERS: only in the {'views' if port in views else 'flat check'}"))
+            continue
+        for index, check in enumerate(("setup", "hold")):
+            ours, theirs = views[port][index], flat[port][index]
+            if ours is None and theirs is None:
+                continue
+            if port in exceptions:
+                verdict = "not judged"
+            elif ours is None or theirs is None:
+                verdict = f"DIFFERS: no check in the {'views' if ours is None else 'flat check'}"
+            else:
+                verdict = "agrees" if abs(ours - theirs) <= PORT_TOLERANCE_NS else "DIFFERS"
+            rows.append((port, check, ours, theirs, verdict))
+    return rows
 
 
 def signoff_item(report, check, name):
@@ -136,7 +196,15 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--supply-layer", help="layer of the supply taps in LEVEL.lef")
     parser.add_argument("--supply-pins", nargs="+", default=[], help="supply pins on that layer")
+    parser.add_argument("--port-modes", nargs="*", default=[],
+                        help="modes whose views are read at the chip's ports; func reads LEVEL_CORNER.lib")
+    parser.add_argument("--port-corners", nargs="*", default=["slow", "fast"])
+    parser.add_argument("--flat-ports", type=Path, help="folder with the flat check's MODE_CORNER.txt")
+    parser.add_argument("--exception-ports", nargs="*", default=[],
+                        help="ports bounded by a constraint exception that a Liberty view can't carry")
     args = parser.parse_args()
+    if args.port_modes and not args.flat_ports:
+        parser.error("--port-modes needs --flat-ports")
     if bool(args.supply_layer) != bool(args.supply_pins):
         parser.error("--supply-layer and --supply-pins go together")
 
@@ -200,12 +268,73 @@ def main():
             failed |= not good
             rows.append((corner, f"layout {name}, func constraints", from_modes[name], f"sign-off {signed:.4f}", good))
 
+    port_lines, port_failed = [], False
+    for mode in args.port_modes:
+        for corner in args.port_corners:
+            cells = CORNERS[corner][0]
+            view_lib = args.views / (f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib")
+            constraints = args.handoff / f"{level}_{mode}_{corner}_ports.sdc"
+            flat_file = args.flat_ports / f"{mode}_{corner}.txt"
+            for path in (view_lib, constraints, flat_file):
+                if not path.exists():
+                    sys.exit(f"read_views: {path} is missing")
+            script = out / f"ports_{mode}_{corner}.tcl"
+            script.write_text("\n".join([
+                f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}",
+                f"read_lef {PLATFORM / 'lef' / 'sg13g2_stdcell.lef'}",
+                f"read_lef {args.views / f'{level}.lef'}",
+                f"read_liberty {PLATFORM / 'lib' / f'sg13g2_stdcell_{cells}.lib'}",
+                f"read_liberty {view_lib}",
+                f"read_verilog {out / 'wrapper.v'}",
+                f"link_design {level}_wrapper",
+                f"read_sdc {constraints}",
+                f"source {Path(__file__).parent / 'port_slacks.tcl'}",
+                "port_slacks stdout", ""]))
+            log = out / f"ports_{mode}_{corner}.log"
+            views_slacks, views_outputs = port_figures(session("openroad", script, log), log)
+            flat_slacks, _ = port_figures(flat_file.read_text(), flat_file)
+            (out / f"ports_{mode}_{corner}.txt").write_text(
+                "".join(f"PORT {port} {' '.join('none' if v is None else f'{v:.6f}' for v in values)}\n"
+                        for port, values in sorted(views_slacks.items())) +
+                "".join(f"OUTPUT {port} {' '.join('none' if v is None else str(v) for v in values)}\n"
+                        for port, values in sorted(views_outputs.items())))
+            port_rows = compare_ports(views_slacks, flat_slacks, set(args.exception_ports))
+            judged = [row for row in port_rows if row[4] != "not judged"]
+            differing = [row for row in judged if row[4] != "agrees"]
+            port_failed |= bool(differing) or not judged
+            measured = [row for row in judged if row[2] is not None and row[3] is not None]
+            worst = max(measured, key=lambda row: (abs(row[2] - row[3]), row[0], row[1]), default=None)
+            port_lines.append(f"{mode:7} {corner:4} {len({row[0] for row in judged}):3} ports, {len(judged):3} checks, "
+                              f"{len(differing)} differ" +
+                              (f"; worst difference {worst[2] - worst[3]:+.4f} ns at {worst[0]} {worst[1]} "
+                               f"(views {worst[2]:.4f}, flat {worst[3]:.4f})" if worst else "; nothing measured"))
+            for row in differing[:20]:
+                port_lines.append(f"        {row[0]} {row[1]}: views {row[2]}, flat {row[3]}: {row[4]}")
+            for row in port_rows:
+                if row[4] == "not judged":
+                    port_lines.append(f"        {row[0]} {row[1]}: views {row[2]:.4f}, flat {row[3]:.4f}, "
+                                      f"difference {row[2] - row[3]:+.4f}: not judged, bounded by an exception")
+            # the worst output slacks beside sign-off's, for the record
+            for check, index in (("output_setup", 0), ("output_hold", 1)):
+                values = [slacks[index] for port, slacks in views_slacks.items()
+                          if port in views_outputs and slacks[index] is not None]
+                if not values:
+                    continue
+                signed = signoff_item(report, "slack", f"{check}/{mode}/{SIGNOFF_CORNER[corner]}")
+                port_lines.append(f"        {check}: views {min(values):.4f}, sign-off {signed:.4f}, "
+                                  f"difference {min(values) - signed:+.4f} (record only)")
+
     lines = [f"{level}: {ports} ports read from the views at every corner, without errors or unknown pins",
              f"{'corner':6} {'figure':38} {'ns':>9}  {'against':>18}  {'diff':>8}  verdict"]
     lines += [f"{corner:6} {name:38} {value:9.4f}  {other:>18}  {value - float(other.split()[-1]):+8.4f}  {'agrees' if good else 'DIFFERS'}"
               for corner, name, value, other, good in rows]
     lines += supply_lines
+    if args.port_modes:
+        lines.append(f"views of each mode at the chip's ports against the flat check, within {PORT_TOLERANCE_NS} ns:")
+        lines += port_lines
     reasons = ["a figure differs by more than its tolerance"] if failed else []
+    if port_failed:
+        reasons.append("a port's slack in a mode's views differs from the flat check's")
     if supply_verdict != "PASS":
         reasons.append("the supply taps fail the reach check")
     lines.append(f"FAIL: {' and '.join(reasons)}" if reasons else "PASS")
