@@ -157,6 +157,43 @@ $(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS
 		propagated,$(CHECKS_BUILD)/flat_ports/$*.log,,$<) || { tail -5 $(CHECKS_BUILD)/flat_ports/$*.log; exit 1; }
 	@mv $@.new $@; tail -1 $(CHECKS_BUILD)/flat_ports/$*.log
 
+# the timing at every partition pin, with the partitions flat and as Liberty views, under the top's hand-off
+# constraints of each mode: the partition's views, which the top's sign-off times through, must not read
+# better than flat (scripts/compare_partition_pins.py)
+HIERARCHY_MODES = func shift capture
+HIERARCHY_CORNERS = slow fast
+HIERARCHY_BUILD = $(CHECKS_BUILD)/partition_pins
+HIERARCHY_PARTITION_VIEWS ?= views/tfm_partition
+hierarchy_libs = $(call check_libs,$1) $(HIERARCHY_PARTITION_VIEWS)/tfm_partition_$1.lib
+# $(call hierarchy_session,SESSION,MODE,CORNER): one session, which keeps the recipe's status
+hierarchy_session = { CHECK_SESSION=$1 CHECK_PINS=$(HIERARCHY_BUILD)/$1_$2_$3.txt \
+	$(if $(filter flat,$1),$(call flat_session,scripts/partition_pins.tcl,$2,$3,propagated,$(HIERARCHY_BUILD)/$1_$2_$3.log,,\
+		$(HANDOFF_DIR)/tfm_top/tfm_top_$2.sdc),\
+	CHECK_LIBS="$(call hierarchy_libs,$3)" CHECK_TOP_NETLIST=$(CHECK_NETLIST_tfm_top) \
+		CHECK_TOP_SPEF=$(call check_spef,tfm_top,$3) CHECK_SDC=$(HANDOFF_DIR)/tfm_top/tfm_top_$2.sdc \
+		CHECK_MODE=$2 CHECK_CORNER=$3 $(call pnr_check,scripts/partition_pins.tcl,$(HIERARCHY_BUILD)/$1_$2_$3.log)) \
+	|| { status=1; tail -3 $(HIERARCHY_BUILD)/$1_$2_$3.log; }; tail -1 $(HIERARCHY_BUILD)/$1_$2_$3.log; };
+
+.PHONY: hierarchy-timing hierarchy-timing-bad
+hierarchy-timing: handoff-top $(CHECK_NETLISTS) scripts/partition_pins.tcl scripts/partition_pin_slacks.tcl \
+		scripts/compare_partition_pins.py
+	@rm -rf $(HIERARCHY_BUILD); mkdir -p $(HIERARCHY_BUILD)
+	@status=0; \
+	$(foreach mode,$(HIERARCHY_MODES),$(foreach corner,$(HIERARCHY_CORNERS),$(foreach session,flat hierarchical,\
+		$(call hierarchy_session,$(session),$(mode),$(corner))))) \
+	[ $$status = 0 ] || exit 1; \
+	$(PYTHON) scripts/compare_partition_pins.py --folder $(HIERARCHY_BUILD) --modes $(HIERARCHY_MODES) \
+		--corners $(HIERARCHY_CORNERS) --exception-pins rst_n > $(HIERARCHY_BUILD)/summary.txt; \
+	status=$$?; cat $(HIERARCHY_BUILD)/summary.txt; exit $$status
+
+# the partition's views with every slow table 10% faster must fail it, at pins of u_partition_0, where the real
+# views pass
+hierarchy-timing-bad:
+	@rm -rf $(CHECKS_BUILD)/hierarchy_bad_views
+	@$(PYTHON) tests/cases/read_views_bad/damage.py views/tfm_partition $(CHECKS_BUILD)/hierarchy_bad_views tfm_partition 0.9
+	@$(call expect_failure,hierarchy-timing HIERARCHY_PARTITION_VIEWS=$(CHECKS_BUILD)/hierarchy_bad_views \
+		HIERARCHY_BUILD=$(CHECKS_BUILD)/partition_pins_bad,$(CHECKS_BUILD)/hierarchy_timing_bad.log,DIFFERS u_partition_0/)
+
 .PHONY: flat-ports
 flat-ports: $(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS_BUILD)/flat_ports/$(mode)_$(corner).txt))
 

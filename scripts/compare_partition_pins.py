@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Hold the top's timing through the partitions' Liberty views to the flat design, pin by pin.
+
+Reads the PIN lines (PIN NAME DIRECTION LATE EARLY) that scripts/partition_pins.tcl wrote for each mode and corner, once
+from the hierarchical session (the top with the partitions' views, as sign-off times it) and once from the flat
+one (both netlists), under the same hand-off constraints and parasitics: at an input the worst setup and hold
+slack into the partition, at an output the latest and earliest arrival at the first load outside it. At every
+pin of every partition the two figures must agree within 0.1 ns, the record's tolerance, and a pin with a timed
+path on one side must have one on the other. A view is optimistic where an input's slack is higher than flat,
+an output's latest arrival earlier or its earliest arrival later. The pins named by --exception-pins are bounded by a constraint exception that a Liberty view
+can't carry: they are reported, not judged. A missing file, an unread line or a mode with no judged pin fails.
+"""
+
+import argparse
+import sys
+from pathlib import Path
+
+TOLERANCE_NS = 0.1
+
+
+def load(path):
+    """{pin: (late, early)} and the set of output pins, from PIN lines."""
+    if not path.exists():
+        sys.exit(f"compare_partition_pins: {path} is missing")
+    pins, outputs = {}, set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) != 5 or words[0] != "PIN" or words[2] not in ("input", "output"):
+            sys.exit(f"compare_partition_pins: {path} has a line that can't be read: {line}")
+        try:
+            pins[words[1]] = tuple(None if value == "none" else float(value) for value in words[3:])
+        except ValueError:
+            sys.exit(f"compare_partition_pins: {path} has a line that can't be read: {line}")
+        if words[2] == "output":
+            outputs.add(words[1])
+    if not pins:
+        sys.exit(f"compare_partition_pins: {path} has no pin")
+    return pins, outputs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True, type=Path, help="with hierarchical_MODE_CORNER.txt and flat_MODE_CORNER.txt")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--exception-pins", nargs="*", default=[], help="pin names without the instance")
+    args = parser.parse_args()
+
+    lines, failed = [], False
+    for mode in args.modes:
+        for corner in args.corners:
+            hierarchical, outputs = load(args.folder / f"hierarchical_{mode}_{corner}.txt")
+            flat, flat_outputs = load(args.folder / f"flat_{mode}_{corner}.txt")
+            if outputs != flat_outputs:
+                sys.exit(f"compare_partition_pins: the two sessions of {mode} {corner} differ in which pins are outputs")
+            judged, differing, excepted, optimistic, pessimistic = 0, [], [], None, None
+            for pin in sorted(set(hierarchical) | set(flat)):
+                if pin not in hierarchical or pin not in flat:
+                    differing.append(f"{pin}: only in the {'hierarchical' if pin in hierarchical else 'flat'} session")
+                    continue
+                for index, check in enumerate(("setup", "hold")):
+                    ours, theirs = hierarchical[pin][index], flat[pin][index]
+                    # an output's figures are arrivals: optimism is an earlier late or a later early arrival
+                    sign = -1 if (index == 0 and pin in outputs) else 1
+                    if ours is None and theirs is None:
+                        continue
+                    if pin.split("/", 1)[1] in args.exception_pins:
+                        excepted.append(f"{pin} {check}: hierarchical {ours}, flat {theirs}"
+                                        + (f", difference {ours - theirs:+.4f}" if None not in (ours, theirs) else ""))
+                        continue
+                    judged += 1
+                    if ours is None or theirs is None:
+                        differing.append(f"{pin} {check}: no timed path in the {'hierarchical' if ours is None else 'flat'} session")
+                        continue
+                    gap = sign * (ours - theirs)
+                    if abs(gap) > TOLERANCE_NS:
+                        differing.append(f"{pin} {check}: hierarchical {ours:.4f}, flat {theirs:.4f}, optimism {gap:+.4f}")
+                    if optimistic is None or gap > optimistic[0]:
+                        optimistic = (gap, pin, check)
+                    if pessimistic is None or gap < pessimistic[0]:
+                        pessimistic = (gap, pin, check)
+            failed |= bool(differing) or judged == 0
+            summary = f"{mode:7} {corner:4} {judged:4} checks at {len(hierarchical)} pins, {len(differing)} differ"
+            if optimistic:
+                summary += (f"; the views' optimism at most {optimistic[0]:+.4f} ns ({optimistic[1]} {optimistic[2]})"
+                            f", their pessimism at most {-pessimistic[0]:.4f} ({pessimistic[1]} {pessimistic[2]})")
+            lines.append(summary)
+            lines += [f"        DIFFERS {entry}" for entry in differing[:20]]
+            lines += [f"        not judged, bounded by an exception: {entry}" for entry in excepted]
+    lines.append("FAIL: the hierarchical timing differs from the flat timing at a partition pin" if failed else "PASS")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,25 @@
+# The slack through every signal pin of the four partitions, in one mode at one corner, under the top's
+# hand-off constraints of that mode (CHECK_SDC): with CHECK_SESSION flat, from both netlists and both levels'
+# parasitics; with hierarchical, from the top's netlist and parasitics and the partition's Liberty views, as the
+# top's sign-off times them. CHECK_PINS names the file of PIN lines.
+source scripts/partition_pin_slacks.tcl
+if {$::env(CHECK_SESSION) eq "flat"} {
+  source scripts/flat_design.tcl
+} elseif {$::env(CHECK_SESSION) eq "hierarchical"} {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design tfm_top
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+  # the loads that the constraints set count only once the parasitics are read
+  read_spef $::env(CHECK_TOP_SPEF)
+  puts "design: top $::env(CHECK_TOP_NETLIST) with the partitions' Liberty views, parasitics $::env(CHECK_TOP_SPEF)"
+} else {
+  error "CHECK_SESSION is '$::env(CHECK_SESSION)', not flat or hierarchical"
+}
+set channel [open $::env(CHECK_PINS) w]
+set count [partition_pin_slacks $channel $::env(CHECK_SESSION)]
+close $channel
+puts "$count partition pins of mode $::env(CHECK_MODE) at $::env(CHECK_CORNER), $::env(CHECK_SESSION), in $::env(CHECK_PINS)"
