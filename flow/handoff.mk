@@ -113,3 +113,11 @@ compare-views: handoff-top
 	@$(PYTHON) scripts/compare_views.py --level tfm_top --commit $(RELEASE_1_0) --views views/tfm_top \
 		--handoff $(HANDOFF_DIR)/tfm_top > build/checks/compare_views.txt; \
 		status=$$?; cat build/checks/compare_views.txt; exit $$status
+
+# the table of the top's test-mode timing at its scan ports that doc/integration.rst includes, from the last
+# make read-views; TEST_MODE_TABLE_RUN names that run in the table
+.PHONY: test-mode-table
+test-mode-table:
+	@test -n "$(TEST_MODE_TABLE_RUN)" || { echo "name the run of make read-views with TEST_MODE_TABLE_RUN"; exit 1; }
+	$(PYTHON) scripts/test_mode_table.py --ports build/checks/read_views/tfm_top --constraints $(HANDOFF_DIR)/tfm_top \
+		--corners slow fast --run $(TEST_MODE_TABLE_RUN) --out doc/test_mode_timing.inc

@@ -308,12 +308,13 @@ def main():
                               f"{len(differing)} differ" +
                               (f"; worst difference {worst[2] - worst[3]:+.4f} ns at {worst[0]} {worst[1]} "
                                f"(views {worst[2]:.4f}, flat {worst[3]:.4f})" if worst else "; nothing measured"))
-            for row in differing[:20]:
+            for row in differing:
                 port_lines.append(f"        {row[0]} {row[1]}: views {row[2]}, flat {row[3]}: {row[4]}")
             for row in port_rows:
                 if row[4] == "not judged":
-                    port_lines.append(f"        {row[0]} {row[1]}: views {row[2]:.4f}, flat {row[3]:.4f}, "
-                                      f"difference {row[2] - row[3]:+.4f}: not judged, bounded by an exception")
+                    difference = f", difference {row[2] - row[3]:+.4f}" if None not in row[2:4] else ""
+                    port_lines.append(f"        {row[0]} {row[1]}: views {row[2]}, flat {row[3]}{difference}: "
+                                      "not judged, bounded by an exception")
             # the worst output slacks beside sign-off's, for the record
             for check, index in (("output_setup", 0), ("output_hold", 1)):
                 values = [slacks[index] for port, slacks in views_slacks.items()
