@@ -183,7 +183,8 @@ hierarchy-timing: handoff-top $(CHECK_NETLISTS) scripts/partition_pins.tcl scrip
 		$(call hierarchy_session,$(session),$(mode),$(corner))))) \
 	[ $$status = 0 ] || exit 1; \
 	$(PYTHON) scripts/compare_partition_pins.py --folder $(HIERARCHY_BUILD) --modes $(HIERARCHY_MODES) \
-		--corners $(HIERARCHY_CORNERS) --exception-pins rst_n > $(HIERARCHY_BUILD)/summary.txt; \
+		--corners $(HIERARCHY_CORNERS) --exception-pins rst_n --report build/signoff/tfm_top/report.json \
+		> $(HIERARCHY_BUILD)/summary.txt; \
 	status=$$?; cat $(HIERARCHY_BUILD)/summary.txt; exit $$status
 
 # the partition's views with every slow table 10% faster must fail it, at pins of u_partition_0, where the real

@@ -9,9 +9,15 @@ pin of every partition the two figures must agree within 0.1 ns, the record's to
 path on one side must have one on the other. A view is optimistic where an input's slack is higher than flat,
 an output's latest arrival earlier or its earliest arrival later. The pins named by --exception-pins are bounded by a constraint exception that a Liberty view
 can't carry: they are reported, not judged. A missing file, an unread line or a mode with no judged pin fails.
+
+With --report, each mode and corner also gets a line, for the record only, with the worst setup and hold slack
+of sign-off (from its report, with its own extraction), of the hierarchical session and of the flat one (both
+with the layout's parasitics). The flat figures take in the paths inside the partitions too, which the top's
+sign-off does not see and the partition's own sign-off covers.
 """
 
 import argparse
+import json
 import sys
 from pathlib import Path
 
@@ -38,13 +44,27 @@ def load(path):
     return pins, outputs
 
 
+SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def worst(path):
+    if not path.exists():
+        sys.exit(f"compare_partition_pins: {path} is missing")
+    words = path.read_text().split()
+    if len(words) != 3 or words[0] != "WORST":
+        sys.exit(f"compare_partition_pins: {path} can't be read")
+    return float(words[1]), float(words[2])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, type=Path, help="with hierarchical_MODE_CORNER.txt and flat_MODE_CORNER.txt")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--exception-pins", nargs="*", default=[], help="pin names without the instance")
+    parser.add_argument("--report", type=Path, help="the top's sign-off report.json, for the record lines")
     args = parser.parse_args()
+    figures = json.loads(args.report.read_text())["figures"] if args.report else None
 
     lines, failed = [], False
     for mode in args.modes:
@@ -87,6 +107,16 @@ def main():
             lines.append(summary)
             lines += [f"        DIFFERS {entry}" for entry in differing[:20]]
             lines += [f"        not judged, bounded by an exception: {entry}" for entry in excepted]
+            if figures is not None:
+                setup_key = f"setup_slack_{mode}_{SIGNOFF_CORNER[corner]}_ns"
+                hold_key = f"hold_slack_{mode}_{SIGNOFF_CORNER[corner]}_ns"
+                if setup_key not in figures or hold_key not in figures:
+                    sys.exit(f"compare_partition_pins: the sign-off report has no {setup_key} or {hold_key}")
+                ours = worst(args.folder / f"hierarchical_{mode}_{corner}.txt.worst")
+                theirs = worst(args.folder / f"flat_{mode}_{corner}.txt.worst")
+                lines.append(f"        worst setup, hold (record only): sign-off {figures[setup_key]:.4f}, "
+                             f"{figures[hold_key]:.4f}; hierarchical {ours[0]:.4f}, {ours[1]:.4f}; "
+                             f"flat {theirs[0]:.4f}, {theirs[1]:.4f}")
     lines.append("FAIL: the hierarchical timing differs from the flat timing at a partition pin" if failed else "PASS")
     print("\n".join(lines))
     sys.exit(1 if failed else 0)

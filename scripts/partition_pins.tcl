@@ -1,7 +1,8 @@
 # The slack through every signal pin of the four partitions, in one mode at one corner, under the top's
 # hand-off constraints of that mode (CHECK_SDC): with CHECK_SESSION flat, from both netlists and both levels'
 # parasitics; with hierarchical, from the top's netlist and parasitics and the partition's Liberty views, as the
-# top's sign-off times them. CHECK_PINS names the file of PIN lines.
+# top's sign-off times them. CHECK_PINS names the file of PIN lines; CHECK_PINS.worst gets the session's worst
+# setup and hold slack.
 source scripts/partition_pin_slacks.tcl
 if {$::env(CHECK_SESSION) eq "flat"} {
   source scripts/flat_design.tcl
@@ -21,5 +22,9 @@ if {$::env(CHECK_SESSION) eq "flat"} {
 }
 set channel [open $::env(CHECK_PINS) w]
 set count [partition_pin_slacks $channel $::env(CHECK_SESSION)]
+close $channel
+# the worst setup and hold slack of the whole session, for the record beside sign-off's
+set channel [open $::env(CHECK_PINS).worst w]
+puts $channel [format "WORST %.6f %.6f" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $channel
 puts "$count partition pins of mode $::env(CHECK_MODE) at $::env(CHECK_CORNER), $::env(CHECK_SESSION), in $::env(CHECK_PINS)"
