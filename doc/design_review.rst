@@ -7,8 +7,9 @@ floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each fault below was shown with
 a failing case. The plan was then fixed, and every row names the test or
 run that covers the fix. Rows S1 to S3 come from a second review of the
-plan, rows V1 to V4 from a reading of the signed-off design, and row V5
-from an attempt to connect the signed-off top as a chip would.
+plan, rows V1 to V4 from a reading of the signed-off design, row V5
+from an attempt to connect the signed-off top as a chip would, and row V6
+from an attempt to time the chip's scan test with the top as a macro.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,23 @@ from an attempt to connect the signed-off top as a chip would.
        with release 1.0's geometry and a set-back tap failing in
        ``make read-views-bad``; ``make check-supply``; sign-off's frozen
        check (runs top-release-3, read-views-2, check-supply-1).
+   * - V6
+     - A chip that times shift mode with release 1.1's views of the top
+       finds no check at ``scan_in[0]``, nor at any other scan port: the
+       top's views were written in func mode only, so their scan arcs are
+       against ``core_clk``, which shift stops, and none is against the
+       five scan clocks. The hand-off constraints of shift and capture
+       name the clock pins of the top's reference registers, which a chip
+       that loads a Liberty view can't see.
+     - serious
+     - Release 1.2 adds the top's views of shift and capture at each
+       corner, each in a session of its own, and each mode's constraints
+       at the top's ports, with every budget moved to the clock pin by its
+       reference register's latency. The layout does not change.
+     - Test-mode comparison of ``make read-views``: every port of the
+       views against the flat design of both levels under the same
+       constraints, in func, shift and capture at the slow and fast
+       corners, within 0.1 ns; ``make read-views-bad`` fails release
+       1.1's func views at ``scan_in[0]``, a view without the arcs of
+       ``scan_in[9]`` and a view with group 2 on another scan clock (run
+       read-views-3).

@@ -32,8 +32,12 @@ top's from its database after the supply ECO.
      - abstract
      -
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing view
+     - timing view: the top's in func mode, the partition's with the arcs
+       of every mode
      - one a corner
+   * - ``tfm_top_shift_<corner>.lib``, ``tfm_top_capture_<corner>.lib``
+     - the top's timing views in shift and in capture (release 1.2)
+     - one a mode and corner
    * - ``<level>.v``
      - final netlist without supply pins
      -
@@ -46,6 +50,10 @@ top's from its database after the supply ECO.
    * - ``<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - constraints
      - one a mode
+   * - ``tfm_top_<mode>_<corner>_ports.sdc``
+     - the top's constraints of each mode at its ports, for a chip that
+       times the top from its Liberty views (release 1.2)
+     - one a mode and corner
    * - ``manifest.json``
      - list of the files above and the sign-off they belong to
      -
@@ -56,7 +64,24 @@ therefore names its reference register (``-reference_pin`` on the clock pin
 of the register that sign-off takes), and the driving cell carries no
 library name, so that the same file loads at any corner. Because they name
 internal pins, the constraints are read with the hand-off netlist, not with
-a Liberty view. The first line of each abstract and Liberty view names the
+a Liberty view.
+
+A chip that times the top from its Liberty views can't see those registers.
+For the top, ``make handoff`` therefore also writes each mode's constraints
+at the top's ports, ``tfm_top_<mode>_<corner>_ports.sdc``, for func, shift
+and capture at each corner (``flow/handoff_ports.tcl``). In a session of its
+own, with that corner's libraries and parasitics, it reads the clock latency
+of each budget's reference register, of the rising or falling edge that the
+budget names: early for the hold check of an input and the setup check of an
+output, late for the other two. It adds the latency to an input budget and
+takes it from an output budget, so that every budget counts from the clock's
+edge at the top's pin. A budget without a minimum or maximum becomes one of
+each. The other lines are those of the hand-off constraints, with
+``current_design`` left out so that the file applies to the chip's own
+design, and the driving cell without a library name. Each file therefore
+belongs to one corner.
+
+The first line of each abstract and Liberty view names the
 level and ``make handoff`` in place of the writer's stamp. In the top's
 netlist with supply pins the supply is two ``inout`` ports, ``VDD`` and
 ``VSS``. The netlist without supply pins has no supply ports.
@@ -83,18 +108,21 @@ netlist with supply pins the supply is two ``inout`` ports, ``VDD`` and
        release) and setup and hold slacks are the report's, the last if several
    * - ``files``
      - one entry a file: ``file``, ``kind``, ``corner``, ``mode`` and
-       ``sha256``
+       ``sha256``. ``mode`` is ``func``, ``shift`` or ``capture`` for a
+       timing view or constraints of one mode, and ``all`` for the
+       partition's timing views, which hold the arcs of every mode
 
 The abstract and Liberty views of both levels are committed under
 ``views/tfm_partition/`` and ``views/tfm_top/``. Sign-off's ``rebuilt``
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-3
-(partition) and top-release-3 (top, after the supply ECO), made at commit
-412a52c from a clean build. The partition's views are those of release
-1.0. The other files are
-built, not committed, and the manifest identifies them by their sha256.
+committed views belong to the layouts of the release runs release-5
+(partition) and top-release-5 (top, after the supply ECO), made at commit
+89dda00 from a clean build. The partition's views are those of release
+1.0, and the top's abstract and func views those of release 1.1. The other
+files are built, not committed, and the manifest identifies them by their
+sha256.
 
 The top reads the partition's views from ``build/tfm_partition/`` as they
 stand, and building the top never reruns a partition stage.
@@ -139,10 +167,12 @@ its own driver. A Liberty view holds port arcs only.
 The partition's views keep the scan arcs, because ``test_mode`` and
 ``scan_en`` are left free when they are written, and the top times shift and
 capture through them. ``test_mode`` and ``tx_delay_in_valid`` have no arc,
-because nothing in the partition reads them.
+because nothing in the partition reads them. `Timing through the partition's
+views`_ holds them to the flat partitions.
 
-The top's views are written in func mode, with the test controls at 0 and
-the scan clocks low. They hold arcs of ``core_clk`` and ``host_clk`` only,
+The top has a view of each mode at each corner. Its func views,
+``tfm_top_<corner>.lib``, are written in func mode, with the test controls at
+0 and the scan clocks low. They hold arcs of ``core_clk`` and ``host_clk`` only,
 and ``test_mode``, ``scan_en`` and the five scan clocks have none. Every
 data port has setup and hold arcs, or clock-to-output arcs, against the
 clock of its port. The resets have setup (recovery) arcs and no hold arcs.
@@ -152,6 +182,48 @@ the register handshake through a synchronizer on ``core_clk``. The
 exceptions of the constraints do not carry over into a Liberty view, so the
 chip's constraints must treat ``host_rst_n`` to ``core_clk`` as asynchronous
 and bound the resets as ``constraints/tfm_top_func.sdc`` does.
+
+Its test-mode views, ``tfm_top_shift_<corner>.lib`` and
+``tfm_top_capture_<corner>.lib`` (release 1.2), are written in the same way,
+each mode and corner in a session of its own, from
+``constraints/tfm_top_shift.sdc`` and ``constraints/tfm_top_capture.sdc``
+without their driving cell (``flow/top/mode_view.tcl``; the copy read is
+``build/tfm_top/tfm_top_<mode>_<corner>.sdc``):
+
+* Shift: every ``scan_in`` bit has setup and hold arcs, and every
+  ``scan_out`` bit clock-to-output arcs, against its own group's scan clock:
+  bits 0 to 7 ``scan_clk_top``, 8 to 13 ``scan_clk_p0``, 14 to 19
+  ``scan_clk_p1``, 20 to 25 ``scan_clk_p2`` and 26 to 31 ``scan_clk_p3``.
+  The functional data ports have arcs against ``scan_clk_top``, against which
+  the shift constraints hold them. ``core_rst_n`` has recovery arcs against
+  all five scan clocks and ``host_rst_n`` against ``scan_clk_top``.
+* Capture: every data port, the scan ports included, has arcs against
+  ``scan_clk_top`` only, and both resets have recovery arcs against it.
+
+Neither has an arc of ``core_clk`` or ``host_clk``, which these modes stop,
+and the capture views have none of ``scan_clk_p0`` to ``scan_clk_p3``. A
+Liberty view carries no waveform: the edge offset of each group (0, 8, 16,
+24 and 32 ns) is the chip's to set in its clock definitions, as the
+constraints at the ports set it. A chip team loads, for each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Timing view of the top
+     - Constraints at the top's ports
+   * - func
+     - ``tfm_top_<corner>.lib``
+     - ``tfm_top_func_<corner>_ports.sdc``
+   * - shift
+     - ``tfm_top_shift_<corner>.lib``
+     - ``tfm_top_shift_<corner>_ports.sdc``
+   * - capture
+     - ``tfm_top_capture_<corner>.lib``
+     - ``tfm_top_capture_<corner>_ports.sdc``
+
+The partition's views serve every mode and are needed only to rebuild or
+re-time the top.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -204,9 +276,10 @@ it two damaged copies of the abstract, one with a ``VSS`` tap set back
 inside the edge, TopMetal2 blocked over the whole die), and both must
 fail.
 
-Both levels pass at every corner on the layouts of runs release-3 and
-top-release-3 (``make release`` at commit 412a52c from a clean build, run
-read-views-2), with the same figures as release 1.0. The views and the
+Both levels pass at every corner on the layouts of runs release-5 and
+top-release-5 (``make release`` at commit 89dda00 from a clean build, run
+read-views-3), with the same figures as releases 1.0 and 1.1 (read-views-2
+at 412a52c). The views and the
 layout agree within 3.6 ps (top, output setup, slow), and the hand-off
 constraints agree with sign-off within 21 ps (partition, output setup,
 slow). All 12 supply taps of the top pass the reach check. The figures of
@@ -262,6 +335,198 @@ The input hold slack is negative because the clock reaches the registers
 inside the block later than the pin. Logic outside the top that is clocked
 from the ``core_clk`` or ``host_clk`` pin must therefore hold its inputs to
 the top for at least 1.9 ns after the edge at the slow corner.
+
+Test modes at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the top, ``make read-views`` also reads each mode's views at the chip's
+ports, as a chip team that times the top as a macro would. For func, shift
+and capture at the slow and fast corners, OpenROAD reads the kit's LEF, the
+committed abstract, the cell Liberty and the mode's committed view around
+the wrapper, under that mode's constraints at the ports of that corner from
+the hand-off folder, and takes the worst setup and hold slack at every port
+that is no clock source (``scripts/port_slacks.tcl``). The flat design of
+both levels, both final netlists with both levels' parasitics, is timed
+under the same constraints (``make flat-ports``), and the two figures of
+every port must agree within 0.1 ns, the record's tolerance. A port with a
+check on one side and none on the other fails, as does a port on one side
+only.
+
+On the layouts of runs release-5 and top-release-5 (run read-views-3), all
+437 ports with a check agree in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Ports that differ
+     - Worst difference, views less flat (ns)
+     - At
+   * - func
+     - slow
+     - 0
+     - -0.0146
+     - ``scan_in[21]``, setup
+   * - func
+     - fast
+     - 0
+     - -0.0120
+     - ``scan_in[21]``, setup
+   * - shift
+     - slow
+     - 0
+     - -0.0151
+     - ``reg_wdata[7]``, setup
+   * - shift
+     - fast
+     - 0
+     - -0.0118
+     - ``scan_in[21]``, setup
+   * - capture
+     - slow
+     - 0
+     - -0.0151
+     - ``reg_wdata[7]``, setup
+   * - capture
+     - fast
+     - 0
+     - -0.0106
+     - ``scan_in[21]``, setup
+
+Two kinds of figure are reported and not judged:
+
+* The resets. Their assertion is bounded as a wire from the pin
+  (``set_max_delay`` with ``-ignore_clock_latency``), an exception that a
+  Liberty view can't carry, and a view's recovery arc counts from the clock
+  pin. The views therefore read ``core_rst_n`` and ``host_rst_n`` better
+  than the flat design by the clock latency of the registers that they
+  reach, by up to 2.40 ns (``host_rst_n``, shift and capture, slow corner).
+  The bound is signed off inside the top. A chip must not take it from the
+  views, and has only to meet the resets' input budgets at the pins.
+* The worst output slacks, set beside sign-off's ``output_setup`` and
+  ``output_hold`` items. At outputs launched by the top's own registers the
+  views read up to 0.254 ns lower than sign-off (output hold, shift and
+  capture, slow corner), because sign-off counts such a budget from the
+  reference register and credits the part of the clock tree that this
+  register shares with the launching one, which a chip that times the top
+  from its pin can't. At the scan outputs of groups 1 to 4, whose budgets
+  count from the pin, the views read up to 0.054 ns higher (output setup,
+  shift, fast corner), which is within what sign-off's own extraction
+  differs by.
+
+``make read-views-bad`` hands the check three damaged copies of the top's
+views (``tests/cases/read_views_bad/damage_modes.py``), and each must fail
+at its port: the slow shift view without the arcs of ``scan_in[9]``, the
+slow shift view with the arcs of group 2 moved from ``scan_clk_p1`` to
+``scan_clk_p2``, and release 1.1's func views in the place of the shift and
+capture views, with which shift timing finds no check at ``scan_in[0]``.
+All three fail as they must (run read-views-3).
+
+Test-mode timing at the scan ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each scan group, at the slow and fast corners, the table gives what the
+shift views read under the shift constraints at the ports, in the views
+session of ``make read-views`` (``make test-mode-table``): the worst
+``scan_in`` setup and hold slack; the setup and hold times that these slacks
+imply at the pin, before the rising edge that captures and after the rising
+edge before it, with the 1.2 ns and 0.05 ns uncertainties included; and the
+latest and earliest ``scan_out`` clock-to-output after the rising edge of the
+group's clock at its pin, into 20 fF. The constraints let ``scan_in`` change
+up to 2.0 ns after the falling edge of its group's clock; for group 0 that
+budget counts from the reference register and is moved to the pin by its
+latency.
+
+.. include:: test_mode_timing.inc
+
+Timing through the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the partitions through one view a corner, written
+with ``test_mode`` and ``scan_en`` left free. ``make hierarchy-timing``
+shows how far that is from the flat partitions. It times the top under its
+hand-off constraints of each mode at the slow and fast corners twice, with
+the same parasitics: once with the partitions flat and once through their
+committed views. At every partition pin the two must agree within 0.1 ns: at
+an input the worst setup and hold slack into the partition, at an output
+the latest and earliest arrival at the first load outside it, so that what
+the top's own gates make of the signal further on is not counted against
+the view. ``rst_n`` is reported and not judged, because its bound is an
+exception that a view can't carry; its view reads 0.99 ns (slow) and
+0.40 ns (fast) better than flat.
+
+The worst slacks of the whole top, for each mode and corner (run
+hierarchy-timing-1, on the layouts of release-5 and top-release-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Sign-off, setup and hold (ns)
+     - Through the views, setup and hold (ns)
+     - Flat, setup and hold (ns)
+   * - func
+     - slow
+     - 2.175, 0.323
+     - 2.057, 0.326
+     - 0.546, 0.326
+   * - func
+     - fast
+     - 3.826, 0.095
+     - 3.848, 0.102
+     - 3.848, 0.102
+   * - shift
+     - slow
+     - 2.837, 0.323
+     - 2.934, 0.326
+     - 2.928, 0.326
+   * - shift
+     - fast
+     - 5.271, 0.086
+     - 5.366, 0.101
+     - 5.363, 0.101
+   * - capture
+     - slow
+     - 9.193, 0.323
+     - 9.132, 0.326
+     - 9.132, 0.326
+   * - capture
+     - fast
+     - 15.373, 0.086
+     - 15.429, 0.101
+     - 15.425, 0.101
+
+Sign-off extracts its own parasitics; the other two columns use the
+layout's. In shift and capture the top timed through the views and the flat
+top agree within 6 ps, and sign-off is lower than both but for capture
+setup at the slow corner, where its figure (9.193 ns) is 0.061 ns above
+both on a path of ``core_rst_n`` to a reset pin inside the top, which no
+partition is on and which the layout's parasitics time equally in both
+sessions. The flat func setup (0.546 ns) is a path inside a partition,
+which the top does not see and the partition's own sign-off covers.
+
+At the pins the check fails, and stays in as a listed miss: at the slow
+corner, in every mode, ``u_partition_3/tx_delay_out_data[12]`` reaches its
+first load 0.167 ns earlier through the view than flat (a setup optimism),
+and ``u_partition_1/cfg_rdata[3]`` 0.102 ns later (a hold optimism). Every
+other pin agrees within 0.09 ns, and every pin within 0.07 ns at the fast
+corner. Both pins drive a long wire of the top from a ``sg13g2_buf_1`` inside
+the partition. The view's clock-to-output tables have load points at 4.3,
+23.4, 180 and 300 fF. ``tx_delay_out_data[12]`` of ``u_partition_3``
+carries 119 fF of the top and ``cfg_rdata[3]`` of ``u_partition_1`` 62 fF,
+so the view interpolates both delays between 23.4 and 180 fF.
+A partition view of each mode would not close the gap: a capture view of
+the partition, written once by hand at the slow corner (run
+partition-capture-view-1), gives the same arc at ``tx_delay_out_data[12]``
+(2.687 ns) as the committed view, so no view of each mode is given. In the flat design at the slow corner, the setup
+paths through the first pin keep at least 4.13 ns of slack and the hold
+paths through the second at least 1.42 ns in every mode, so neither gap
+hides a miss, and the flat check of ``make project-checks`` times both
+without the views. These path slacks were read once by hand in flat
+sessions with the hand-off constraints (run path-slack-1); no make target
+repeats them.
 
 Pins
 ----
@@ -972,6 +1237,43 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.2
+--------------------------
+
+Release 1.2 adds the top's timing views of the test modes and the
+constraints of every mode at the top's ports, on release 1.1's layouts
+(commit 1d95228). The layout does not change: the GDS, abstracts, netlists,
+SPEF and the hand-off constraints of both levels are byte for byte those of
+release 1.1 (top GDS sha256 bb1f8bcd...5d4, partition GDS b7a3a415...fba2).
+
+Views added, all of ``tfm_top``:
+
+* ``tfm_top_shift_slow.lib``, ``tfm_top_shift_typ.lib`` and
+  ``tfm_top_shift_fast.lib``: shift, every ``scan_in`` and ``scan_out`` bit
+  against its own group's scan clock;
+* ``tfm_top_capture_slow.lib``, ``tfm_top_capture_typ.lib`` and
+  ``tfm_top_capture_fast.lib``: capture, every data port against
+  ``scan_clk_top``;
+* in the hand-off folder, built and named in the manifest,
+  ``tfm_top_<mode>_<corner>_ports.sdc`` for func, shift and capture at each
+  corner: each mode's constraints at the top's ports.
+
+Views unchanged, byte for byte: the top's func views
+``tfm_top_slow.lib``, ``tfm_top_typ.lib`` and ``tfm_top_fast.lib``, its
+abstract ``tfm_top.lef``, every view of ``tfm_partition``, both levels'
+netlists, SPEF and hand-off constraints ``<level>_<mode>.sdc``. No file was
+renamed. The manifest now gives every timing view its mode (``func``,
+``shift``, ``capture``, or ``all`` for the partition's).
+
+A chip team loads ``tfm_top_<corner>.lib`` with ``tfm_top_func_<corner>_ports.sdc``
+for func, ``tfm_top_shift_<corner>.lib`` with
+``tfm_top_shift_<corner>_ports.sdc`` for shift and
+``tfm_top_capture_<corner>.lib`` with ``tfm_top_capture_<corner>_ports.sdc``
+for capture (see `Timing views`_). ``make read-views`` holds each mode's
+views at the chip's ports to the flat design within 0.1 ns (see `Test modes
+at the top's ports`_), and `Test-mode timing at the scan ports`_ gives the
+scan ports' timing by group.
+
 Change notice, release 1.1
 --------------------------
 
@@ -1075,9 +1377,19 @@ limitations:
 * The SRAM layouts of the kit hold placeholder bit cells that have no
   shapes. The GDS merge accepts them by name, so a chip-level layout check
   will see them as empty cells.
-* The top's timing views are func-mode views. Test-mode timing of the chip
-  must be done flat, from the netlists, parasitics and the hand-off shift
-  and capture constraints.
+* The views can't carry the resets' bound, an exception without clock
+  latency: at the top's ports they read the resets up to 2.40 ns better
+  than the flat design, and through the partition's views the top reads
+  ``rst_n`` up to 0.99 ns better. Reset timing comes from the top's own
+  sign-off and the flat check, not from the views.
+* Timed from its views at its pins, the top reads up to 0.254 ns less
+  slack than its sign-off at outputs launched by its own registers, whose
+  sign-off credits the clock tree shared with the reference register.
+* The partition's views read two pins optimistically at the slow corner:
+  ``u_partition_3/tx_delay_out_data[12]`` by 0.167 ns (setup) and
+  ``u_partition_1/cfg_rdata[3]`` by 0.102 ns (hold), beyond the 0.1 ns of
+  ``make hierarchy-timing``, which fails as a listed miss. The paths keep at
+  least 4.13 ns and 1.42 ns of slack flat.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
 * Six mutants survive sign-off's mutation check (one in the top, five in

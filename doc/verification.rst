@@ -636,6 +636,39 @@ stay ideal, as the output says.
 ``tests/cases/flat_timing_bad/damage.tcl``, which adds 7 ns of setup
 uncertainty to ``core_clk``, and expects negative setup slack.
 
+Views against the flat design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two further checks hold timing views to the same flat design, under the
+top's hand-off constraints of each mode rather than ``constraints/``:
+
+* ``make flat-ports`` (``scripts/flat_ports.tcl``) takes the worst setup and
+  hold slack at every port of the top, in func, shift and capture at the slow
+  and fast corners, under the constraints at the top's ports. ``make
+  read-views`` holds the top's views of each mode to these figures within
+  0.1 ns (:doc:`integration`, Test modes at the top's ports), and ``make
+  read-views-bad`` must fail three damaged sets of test-mode views.
+* ``make hierarchy-timing`` (``scripts/partition_pins.tcl``,
+  ``scripts/compare_partition_pins.py``) times the top twice in each mode at
+  both corners, once with the partitions flat and once through their Liberty
+  views as sign-off does, with the same parasitics, and holds every
+  partition pin within 0.1 ns: the worst setup and hold slack into the
+  partition at an input, the latest and earliest arrival at the first load
+  outside it at an output. ``rst_n`` is reported and not judged, since its
+  bound is an exception that a view can't carry. ``make
+  hierarchy-timing-bad`` makes every slow table of the partition's views 10%
+  faster and must fail at pins of ``u_partition_0``.
+
+``make hierarchy-timing`` fails and is a listed miss. At the slow corner, in
+every mode, ``u_partition_3/tx_delay_out_data[12]`` reaches its first load
+0.167 ns earlier through the view than flat, and ``u_partition_1/cfg_rdata[3]``
+0.102 ns later; every other pin agrees within 0.09 ns, and all agree within
+0.07 ns at the fast corner (run hierarchy-timing-1). It is not among the
+checks that ``make project-checks`` and ``make release`` run: it runs on
+its own, and its failure is recorded in the run table. Its figures and
+their cause are in :doc:`integration` (Timing through the partition's
+views).
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -59,3 +59,13 @@ project-checks-1,both,project checks,,,,,,,412a52c,make project-checks and proje
 compare-views-1,tfm_top,hand-off views,,,,,,,412a52c,make compare-views in the same run against d120707: 12 tap pins replaced by VDD and VSS; no signal pin changed; 1767 timing tables at each corner within 0.05 ps
 release-4,tfm_partition,release,0.664,0.000,0.124,0,0,392003,1d95228,make release repeated from a clean clone with an empty HOME after the review's mends (36 min): SIGNOFF PASS at the release bars (31 checks); every figure equals release-3; release 1.1
 top-release-4,tfm_top,release,2.175,0.000,0.086,0,0,180466,1d95228,SIGNOFF PASS at the release bars (34 checks); final.gds and eco_supply.gds with the same sha256 as at 412a52c; every figure and item of ir and frozen equals top-release-3; scan-shift drop project checks view reading and view comparison of the same run equal those of release-3; release 1.1
+partition-capture-view-1,tfm_partition,timing view,,,,,,,a3f27cf-modified,working build: a capture-mode view of the partition at the slow corner written by hand (test_mode 1 and scan_en 0 held) and read in the top's capture session: the arc at u_partition_3/tx_delay_out_data[12] is 2.687 ns as in the committed view; no view of each mode given
+release-5,tfm_partition,release,0.664,0.000,0.124,0,0,392003,89dda00,make release from a clean clone with an empty HOME (38 min for the whole release): SIGNOFF PASS at the release bars (31 checks); GDS b7a3a415...fba2 as release 1.1; every figure equals release-4; release 1.2
+top-release-5,tfm_top,release,2.175,0.000,0.086,0,0,180466,89dda00,SIGNOFF PASS at the release bars (34 checks); final.gds 6b7825e2...c85 and eco_supply.gds bb1f8bcd...5d4 as release 1.1; rebuilt holds the six new test-mode views; every figure equals top-release-4 but the bench's run time; release 1.2
+scan-ir-4,tfm_partition,power and drop,,,,,,,89dda00,make scan-ir in the same run: 9.97 mW; ir VDD 0.0259% VSS 0.0216%
+top-scan-ir-5,tfm_top,power and drop,,,,,,,89dda00,scan-shift variant in the same run: 110.85 mW with partitions at 25.93 mW; ir VDD 0.2316% VSS 0.1998%
+project-checks-2,both,project checks,,,,,,,89dda00,make project-checks and project-checks-bad in the same run: 32 chains shift; reset check PASS; flat timing +0.546 ns setup +0.059 ns hold; insertion 2.476 ns flops 2.316 ns SRAMs; position 426292 cycles; supply check PASS; each damaged input fails; edge separation 7.316 ns (groups 1 to 2 slow) from make edge-separation repeated in the same clone after the run since the damaged run writes the same log
+read-views-3,both,hand-off views,,,,,,,89dda00,make read-views and read-views-bad in the same run: views against layout within 3.6 ps and sign-off within 21 ps; top's views of func shift and capture at its ports against the flat design: 437 ports within 0.0151 ns at slow and fast (resets not judged: up to 2.40 ns better); supply reach 12 of 12; read-views-bad fails the slow partition view and three damaged test-mode view sets (scan_in[9] scan_in[14] scan_in[0]) and two abstracts
+compare-views-2,tfm_top,hand-off views,,,,,,,89dda00,make compare-views in the same run against d120707: as compare-views-1 (func views unchanged)
+hierarchy-timing-1,both,hand-off views,,,,,,,b5782f8,make hierarchy-timing in the clone of release-5 after pulling b5782f8 (no layout input changed): FAIL (listed miss): at slow in every mode u_partition_3/tx_delay_out_data[12] 0.167 ns optimistic (setup) and u_partition_1/cfg_rdata[3] 0.102 ns (hold); fast within 0.067 ns; shift and capture worst slacks through the views and flat within 6 ps; hierarchy-timing-bad fails at u_partition_0 as it must
+path-slack-1,both,flat timing,,,,,,,b5782f8-modified,working build: slack through the two pins of hierarchy-timing-1 read by hand in flat sessions under the hand-off constraints at slow: tx_delay_out_data[12] setup at least 4.13 ns (shift) and cfg_rdata[3] hold at least 1.42 ns (capture)
