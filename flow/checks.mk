@@ -143,19 +143,28 @@ FLAT_CORNERS = slow fast
 flat_step = { $(call flat_session,$1,$2,$3,$4,$5,$(DAMAGE)) || status=1; grep -E '$(strip $6)' $5 || tail -3 $5; };
 
 # the slack at every port of the flat design, in one mode at one corner, under the top's hand-off constraints
-# at its ports: the reference that make read-views holds the test-mode views to
+# at its ports, and under the hand-off constraints from which they were moved (the copy without a library
+# that the moving session read): the references that make read-views holds the top's views of each mode and
+# the constraints at the ports to
 FLAT_PORT_MODES = func shift capture
 FLAT_PORT_CORNERS = slow fast
+FLAT_PORTS_DIR ?= $(CHECKS_BUILD)/flat_ports
+FLAT_PORTS_SDC_DIR ?= $(TOP_BUILD)/handoff
 flat_port_mode = $(word 1,$(subst _, ,$1))
 flat_port_corner = $(word 2,$(subst _, ,$1))
-$(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS_BUILD)/flat_ports/$(mode)_$(corner).txt)): \
-		$(CHECKS_BUILD)/flat_ports/%.txt: $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc $(CHECK_NETLISTS) \
-		$(foreach corner,slow fast,$(call check_spef,tfm_top,$(corner)) $(call check_spef,tfm_partition,$(corner))) \
-		scripts/flat_ports.tcl scripts/port_slacks.tcl scripts/flat_design.tcl
-	@mkdir -p $(dir $@)
-	@CHECK_PORTS=$@.new $(call flat_session,scripts/flat_ports.tcl,$(call flat_port_mode,$*),$(call flat_port_corner,$*),\
-		propagated,$(CHECKS_BUILD)/flat_ports/$*.log,,$<) || { tail -5 $(CHECKS_BUILD)/flat_ports/$*.log; exit 1; }
-	@mv $@.new $@; tail -1 $(CHECKS_BUILD)/flat_ports/$*.log
+flat_port_files = $(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(FLAT_PORTS_DIR)/$(mode)_$(corner)$1.txt))
+flat_port_inputs = $(CHECK_NETLISTS) \
+	$(foreach corner,slow fast,$(call check_spef,tfm_top,$(corner)) $(call check_spef,tfm_partition,$(corner))) \
+	scripts/flat_ports.tcl scripts/port_slacks.tcl scripts/flat_design.tcl
+# $(call flat_ports_session,MODE_CORNER,CONSTRAINTS,OUTPUT)
+flat_ports_session = @mkdir -p $(dir $3); \
+	CHECK_PORTS=$3.new $(call flat_session,scripts/flat_ports.tcl,$(call flat_port_mode,$1),$(call flat_port_corner,$1),\
+		propagated,$3.log,,$2) || { tail -5 $3.log; exit 1; }; \
+	mv $3.new $3; tail -1 $3.log
+$(call flat_port_files,): $(FLAT_PORTS_DIR)/%.txt: $(FLAT_PORTS_SDC_DIR)/tfm_top_%_ports.sdc $(flat_port_inputs)
+	$(call flat_ports_session,$*,$<,$@)
+$(call flat_port_files,_handoff): $(FLAT_PORTS_DIR)/%_handoff.txt: $(FLAT_PORTS_SDC_DIR)/tfm_top_%_ports.sdc $(flat_port_inputs)
+	$(call flat_ports_session,$*,$<.read,$@)
 
 # the timing at every partition pin, with the partitions flat and as Liberty views, under the top's hand-off
 # constraints of each mode: the partition's views, which the top's sign-off times through, must not read
@@ -196,7 +205,7 @@ hierarchy-timing-bad:
 		HIERARCHY_BUILD=$(CHECKS_BUILD)/partition_pins_bad,$(CHECKS_BUILD)/hierarchy_timing_bad.log,DIFFERS u_partition_0/)
 
 .PHONY: flat-ports
-flat-ports: $(foreach mode,$(FLAT_PORT_MODES),$(foreach corner,$(FLAT_PORT_CORNERS),$(CHECKS_BUILD)/flat_ports/$(mode)_$(corner).txt))
+flat-ports: $(call flat_port_files,) $(call flat_port_files,_handoff)
 
 flat-timing: check-parasitics
 	@mkdir -p $(CHECKS_BUILD)/flat_timing

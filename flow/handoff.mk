@@ -57,7 +57,7 @@ read_views_top = --level tfm_top --handoff $(HANDOFF_DIR)/tfm_top --block-views 
 	--report build/signoff/tfm_top/report.json --pins tests/cases/read_views/tfm_top_pins.sdc \
 	--supply-layer TopMetal2 --supply-pins VDD VSS \
 	--port-modes $(FLAT_PORT_MODES) --port-corners $(FLAT_PORT_CORNERS) --flat-ports $(CHECKS_BUILD)/flat_ports \
-	--exception-ports core_rst_n host_rst_n
+	--exception-ports core_rst_n host_rst_n --flat-handoff
 read_views_partition = --level tfm_partition --handoff $(HANDOFF_DIR)/tfm_partition \
 	--report build/signoff/tfm_partition/report.json --pins tests/cases/read_views/tfm_partition_pins.sdc
 
@@ -68,8 +68,9 @@ read-views: handoff flat-ports
 
 # the partition's views with every slow table 5% slower must fail, and so must the top's abstract with a supply tap
 # set back from its edge or with the supply geometry of release 1.0, and the top's shift views with a scan_in arc
-# taken out, with group 2 on another scan clock, or replaced by the func views as release 1.1 had them; each
-# damage with the port where it must fail
+# taken out, with group 2 on another scan clock, or replaced by the func views as release 1.1 had them, each
+# damage with the port where it must fail; and the shift constraints at the ports with one budget that reads
+# better than the hand-off constraints
 READ_VIEWS_MODE_DAMAGES = scan_in_removed:scan_in[9] clock_moved:scan_in[14] release_1_1:scan_in[0]
 SUPPLY_REACH = $(PYTHON) scripts/supply_reach.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer TopMetal2 \
 	--macro tfm_top --pins VDD VSS
@@ -94,6 +95,21 @@ read-views-bad: handoff flat-ports
 			echo "the view check failed the $${damage%%:*} views, but not at $${damage#*:}"; tail -5 $$log; exit 1; \
 		fi; \
 	done
+	$(PYTHON) tests/cases/read_views_bad/damage_ports.py $(HANDOFF_DIR)/tfm_top $(TOP_BUILD)/handoff \
+		build/checks/read_views_bad/ports/handoff
+	@$(MAKE) --no-print-directory FLAT_PORTS_DIR=build/checks/read_views_bad/ports/flat \
+		FLAT_PORTS_SDC_DIR=build/checks/read_views_bad/ports/handoff \
+		build/checks/read_views_bad/ports/flat/shift_slow.txt build/checks/read_views_bad/ports/flat/shift_slow_handoff.txt
+	@log=build/checks/read_views_bad/ports/read_views.log; \
+	if $(READ_VIEWS) $(read_views_top) --handoff build/checks/read_views_bad/ports/handoff --port-modes shift \
+		--port-corners slow --flat-ports build/checks/read_views_bad/ports/flat --views views/tfm_top \
+		--out build/checks/read_views_bad/ports/out > $$log 2>&1; then \
+		echo "the view check passed constraints at the ports that read better than the hand-off constraints"; exit 1; \
+	elif grep -F "scan_out[0] setup" $$log | grep "read better"; then \
+		echo "the view check failed the constraints at the ports that read better at scan_out[0], as it must"; \
+	else \
+		echo "the view check failed the damaged constraints at the ports, but not at scan_out[0]"; tail -5 $$log; exit 1; \
+	fi
 	$(PYTHON) tests/cases/read_views_bad/damage_taps.py views/tfm_top/tfm_top.lef build/checks/read_views_bad/taps
 	@for damage in setback release-1.0; do \
 		if $(SUPPLY_REACH) --lef build/checks/read_views_bad/taps/$$damage.lef > build/checks/read_views_bad/taps/$$damage.log 2>&1; then \

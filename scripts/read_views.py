@@ -20,6 +20,11 @@ both levels under the same constraints) within 0.1 ns, the record's tolerance. A
 and none on the other fails. The ports of --exception-ports are bounded by a constraint exception that a Liberty
 view can't carry: their figures are reported and not judged. The worst output slacks are set beside sign-off's
 output_setup and output_hold items of the same mode and corner, for the record only.
+
+With --flat-handoff, the constraints at the ports are also held to the hand-off constraints that they were moved
+from: in the flat design (MODE_CORNER_handoff.txt) no port may read more than 0.5 ps better under the
+constraints at the ports than under the hand-off constraints, and a port checked under one must be checked under
+the other. The largest amount by which the ports read worse is reported.
 """
 
 import argparse
@@ -119,6 +124,8 @@ def run(tool, script, log, expected):
 
 
 PORT_TOLERANCE_NS = 0.1
+# the constraints at the ports are written to 0.1 ps
+MOVED_TOLERANCE_NS = 0.0005
 
 
 def port_figures(text, source):
@@ -164,6 +171,29 @@ def compare_ports(views, flat, exceptions):
     return rows
 
 
+def compare_moved(ports, handoff, exceptions):
+    """Rows (port, check, ports, handoff, verdict): the constraints at the ports must not read better."""
+    rows = []
+    for port in sorted(set(ports) | set(handoff)):
+        if port in exceptions:
+            continue
+        if port not in ports or port not in handoff:
+            rows.append((port, "port", None, None, "DIFFERS: in one session only"))
+            continue
+        for index, check in enumerate(("setup", "hold")):
+            ours, theirs = ports[port][index], handoff[port][index]
+            if ours is None and theirs is None:
+                continue
+            if ours is None or theirs is None:
+                verdict = "DIFFERS: checked under one set of constraints only"
+            elif ours - theirs > MOVED_TOLERANCE_NS:
+                verdict = "DIFFERS: the constraints at the ports read better"
+            else:
+                verdict = "agrees"
+            rows.append((port, check, ours, theirs, verdict))
+    return rows
+
+
 def signoff_item(report, check, name):
     for item in report["checks"][check]["items"]:
         if item["name"] == name:
@@ -202,6 +232,8 @@ def main():
     parser.add_argument("--flat-ports", type=Path, help="folder with the flat check's MODE_CORNER.txt")
     parser.add_argument("--exception-ports", nargs="*", default=[],
                         help="ports bounded by a constraint exception that a Liberty view can't carry")
+    parser.add_argument("--flat-handoff", action="store_true",
+                        help="also hold the constraints at the ports to the hand-off constraints, MODE_CORNER_handoff.txt")
     args = parser.parse_args()
     if args.port_modes and not args.flat_ports:
         parser.error("--port-modes needs --flat-ports")
@@ -315,6 +347,21 @@ def main():
                     difference = f", difference {row[2] - row[3]:+.4f}" if None not in row[2:4] else ""
                     port_lines.append(f"        {row[0]} {row[1]}: views {row[2]}, flat {row[3]}{difference}: "
                                       "not judged, bounded by an exception")
+            if args.flat_handoff:
+                moved_file = args.flat_ports / f"{mode}_{corner}_handoff.txt"
+                if not moved_file.exists():
+                    sys.exit(f"read_views: {moved_file} is missing")
+                moved_rows = compare_moved(flat_slacks, port_figures(moved_file.read_text(), moved_file)[0],
+                                           set(args.exception_ports))
+                moved_bad = [row for row in moved_rows if row[4] != "agrees"]
+                port_failed |= bool(moved_bad) or not moved_rows
+                measured = [row for row in moved_rows if None not in row[2:4]]
+                loss = min(measured, key=lambda row: (row[2] - row[3], row[0], row[1]), default=None)
+                port_lines.append(f"        constraints at the ports against the hand-off constraints, flat: "
+                                  f"{len(moved_rows)} checks, {len(moved_bad)} read better" +
+                                  (f"; at most {loss[3] - loss[2]:.4f} ns worse at {loss[0]} {loss[1]}" if loss else ""))
+                for row in moved_bad:
+                    port_lines.append(f"        {row[0]} {row[1]}: ports {row[2]}, hand-off {row[3]}: {row[4]}")
             # the worst output slacks beside sign-off's, for the record
             for check, index in (("output_setup", 0), ("output_hold", 1)):
                 values = [slacks[index] for port, slacks in views_slacks.items()
