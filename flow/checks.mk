@@ -142,10 +142,9 @@ FLAT_CORNERS = slow fast
 # one session with its summary, in a recipe that keeps status: $(call flat_step,SCRIPT,MODE,CORNER,CLOCKS,LOG,LINES)
 flat_step = { $(call flat_session,$1,$2,$3,$4,$5,$(DAMAGE)) || status=1; grep -E '$(strip $6)' $5 || tail -3 $5; };
 
-# the slack at every port of the flat design, in one mode at one corner, under the top's hand-off constraints
-# at its ports, and under the hand-off constraints from which they were moved (the copy without a library
-# that the moving session read): the references that make read-views holds the top's views of each mode and
-# the constraints at the ports to
+# slack at every port of the flat design in one mode and corner, under the constraints at the top's ports and
+# under the hand-off constraints they were moved from (the copy that the moving session read); make read-views
+# holds the top's views and the constraints at the ports to them
 FLAT_PORT_MODES = func shift capture
 FLAT_PORT_CORNERS = slow fast
 FLAT_PORTS_DIR ?= $(CHECKS_BUILD)/flat_ports
@@ -166,9 +165,8 @@ $(call flat_port_files,): $(FLAT_PORTS_DIR)/%.txt: $(FLAT_PORTS_SDC_DIR)/tfm_top
 $(call flat_port_files,_handoff): $(FLAT_PORTS_DIR)/%_handoff.txt: $(FLAT_PORTS_SDC_DIR)/tfm_top_%_ports.sdc $(flat_port_inputs)
 	$(call flat_ports_session,$*,$<.read,$@)
 
-# the timing at every partition pin, with the partitions flat and as Liberty views, under the top's hand-off
-# constraints of each mode: the partition's views, which the top's sign-off times through, must not read
-# better than flat (scripts/compare_partition_pins.py)
+# timing at every partition pin, with the partitions flat and through their views, under the top's hand-off
+# constraints of each mode: the views that the top's sign-off times through must agree with flat
 HIERARCHY_MODES = func shift capture
 HIERARCHY_CORNERS = slow fast
 HIERARCHY_BUILD = $(CHECKS_BUILD)/partition_pins
@@ -185,7 +183,8 @@ hierarchy_session = { CHECK_SESSION=$1 CHECK_PINS=$(HIERARCHY_BUILD)/$1_$2_$3.tx
 
 .PHONY: hierarchy-timing hierarchy-timing-bad
 hierarchy-timing: handoff-top $(CHECK_NETLISTS) scripts/partition_pins.tcl scripts/partition_pin_slacks.tcl \
-		scripts/compare_partition_pins.py
+		scripts/compare_partition_pins.py \
+		$(foreach corner,$(HIERARCHY_CORNERS),$(call check_spef,tfm_top,$(corner)) $(call check_spef,tfm_partition,$(corner)))
 	@rm -rf $(HIERARCHY_BUILD); mkdir -p $(HIERARCHY_BUILD)
 	@status=0; \
 	$(foreach mode,$(HIERARCHY_MODES),$(foreach corner,$(HIERARCHY_CORNERS),$(foreach session,flat hierarchical,\

@@ -31,7 +31,7 @@ $(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/eco_supply.def $(foreach c
 HANDOFF_PORT_MODES = func shift capture
 handoff_ports_sdc = $(foreach mode,$(HANDOFF_PORT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1/tfm_top_$(mode)_$(corner)_ports.sdc))
 $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc: $(TOP_BUILD)/handoff/tfm_top_supplies.v \
-		flow/handoff_ports.tcl
+		flow/handoff_ports.tcl $(RC_SCRIPT)
 	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/eco_supply \
 	HANDOFF_SDC=$(TOP_BUILD)/handoff/tfm_top_$(word 1,$(subst _, ,$*)).sdc \
 	HANDOFF_SPEF=$(TOP_BUILD)/eco_supply_$(word 2,$(subst _, ,$*)).spef HANDOFF_PORTS_SDC=$@ \
@@ -69,9 +69,10 @@ read-views: handoff flat-ports
 # the partition's views with every slow table 5% slower must fail, and so must the top's abstract with a supply tap
 # set back from its edge or with the supply geometry of release 1.0, and the top's shift views with a scan_in arc
 # taken out, with group 2 on another scan clock, or replaced by the func views as release 1.1 had them, each
-# damage with the port where it must fail; and the shift constraints at the ports with one budget that reads
-# better than the hand-off constraints
+# damage with the port where it must fail; and the shift constraints at the ports with one output budget that
+# reads better and one input budget that reads worse than the hand-off constraints
 READ_VIEWS_MODE_DAMAGES = scan_in_removed:scan_in[9] clock_moved:scan_in[14] release_1_1:scan_in[0]
+READ_VIEWS_PORT_DAMAGES = better:scan_out[0] worse:scan_in[0]
 SUPPLY_REACH = $(PYTHON) scripts/supply_reach.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer TopMetal2 \
 	--macro tfm_top --pins VDD VSS
 read-views-bad: handoff flat-ports
@@ -96,20 +97,21 @@ read-views-bad: handoff flat-ports
 		fi; \
 	done
 	$(PYTHON) tests/cases/read_views_bad/damage_ports.py $(HANDOFF_DIR)/tfm_top $(TOP_BUILD)/handoff \
-		build/checks/read_views_bad/ports/handoff
-	@$(MAKE) --no-print-directory FLAT_PORTS_DIR=build/checks/read_views_bad/ports/flat \
-		FLAT_PORTS_SDC_DIR=build/checks/read_views_bad/ports/handoff \
-		build/checks/read_views_bad/ports/flat/shift_slow.txt build/checks/read_views_bad/ports/flat/shift_slow_handoff.txt
-	@log=build/checks/read_views_bad/ports/read_views.log; \
-	if $(READ_VIEWS) $(read_views_top) --handoff build/checks/read_views_bad/ports/handoff --port-modes shift \
-		--port-corners slow --flat-ports build/checks/read_views_bad/ports/flat --views views/tfm_top \
-		--out build/checks/read_views_bad/ports/out > $$log 2>&1; then \
-		echo "the view check passed constraints at the ports that read better than the hand-off constraints"; exit 1; \
-	elif grep -F "scan_out[0] setup" $$log | grep "read better"; then \
-		echo "the view check failed the constraints at the ports that read better at scan_out[0], as it must"; \
-	else \
-		echo "the view check failed the damaged constraints at the ports, but not at scan_out[0]"; tail -5 $$log; exit 1; \
-	fi
+		build/checks/read_views_bad/ports
+	@for damage in $(READ_VIEWS_PORT_DAMAGES); do \
+		folder=build/checks/read_views_bad/ports/$${damage%%:*}; port=$${damage#*:}; \
+		$(MAKE) --no-print-directory FLAT_PORTS_DIR=$$folder/flat FLAT_PORTS_SDC_DIR=$$folder/handoff \
+			$$folder/flat/shift_slow.txt $$folder/flat/shift_slow_handoff.txt || exit 1; \
+		if $(READ_VIEWS) $(read_views_top) --handoff $$folder/handoff --port-modes shift --port-corners slow \
+			--flat-ports $$folder/flat --views views/tfm_top --out $$folder/out > $$folder/read_views.log 2>&1; then \
+			echo "the view check passed the $${damage%%:*} constraints at the ports"; exit 1; \
+		elif grep -F "$$port setup" $$folder/read_views.log | grep "constraints at the ports read"; then \
+			echo "the view check failed the $${damage%%:*} constraints at the ports at $$port, as it must"; \
+		else \
+			echo "the view check failed the $${damage%%:*} constraints at the ports, but not at $$port"; \
+			tail -5 $$folder/read_views.log; exit 1; \
+		fi; \
+	done
 	$(PYTHON) tests/cases/read_views_bad/damage_taps.py views/tfm_top/tfm_top.lef build/checks/read_views_bad/taps
 	@for damage in setback release-1.0; do \
 		if $(SUPPLY_REACH) --lef build/checks/read_views_bad/taps/$$damage.lef > build/checks/read_views_bad/taps/$$damage.log 2>&1; then \
@@ -135,5 +137,5 @@ compare-views: handoff-top
 .PHONY: test-mode-table
 test-mode-table:
 	@test -n "$(TEST_MODE_TABLE_RUN)" || { echo "name the run of make read-views with TEST_MODE_TABLE_RUN"; exit 1; }
-	$(PYTHON) scripts/test_mode_table.py --ports build/checks/read_views/tfm_top --constraints $(HANDOFF_DIR)/tfm_top \
-		--corners slow fast --run $(TEST_MODE_TABLE_RUN) --out doc/test_mode_timing.inc
+	$(PYTHON) scripts/test_mode_table.py --ports build/checks/read_views/tfm_top --corners slow fast \
+		--run $(TEST_MODE_TABLE_RUN) --out doc/test_mode_timing.inc

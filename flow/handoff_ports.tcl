@@ -1,6 +1,5 @@
-# one mode's hand-off constraints moved to the block's ports, for one corner: a chip that times the block from
-# its Liberty view can't see the reference registers that the port budgets name, so each budget is taken to
-# the clock pin of the block by that register's clock latency at this corner, in a session of its own
+# a chip that times the block from its Liberty view can't see the reference registers that the budgets name,
+# so each budget moves to the block's clock pin by that register's clock latency at this corner
 foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
@@ -8,8 +7,7 @@ read_db $::env(STAGE_INPUT).odb
 source $::env(FLOW_RC)
 set ::clock_tree_built 1
 
-# the constraints with the driving cell of no library in particular, so that they load at this corner, as the
-# hand-off copies do; this copy is what the session reads
+# driving cell without its library, as in the hand-off copies
 set channel [open $::env(HANDOFF_SDC)]
 set text [read $channel]
 close $channel
@@ -21,8 +19,7 @@ close $channel
 read_sdc $neutral
 read_spef $::env(HANDOFF_SPEF)
 
-# {early late} clock latency of one edge of a clock at a register clock pin: the arrival of that edge, less its
-# time in the waveform, with the derates of the constraints, as the budget that names the pin reads it
+# early and late latency of one clock edge at a register clock pin, derated as the budget reads it
 proc latency {pin clock edge} {
     set mark [expr {$edge eq "rise" ? {\^} : "v"}]
     with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
@@ -44,12 +41,15 @@ set lines [split $text "\n"]
 set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^ \}]+)\}\]( -clock_fall)?( -min| -max)? -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
 set out {}
 set moved 0
+set references {}
 foreach line $lines {
-    # the chip reads the constraints with its own design current
+    # the chip's own design is current
     if {[regexp {^current_design } $line]} {
         lappend out "# $line"
         continue
     }
+    # the session's libraries are of every corner
+    if {[regexp {^# libraries: } $line]} continue
     if {[string first "-reference_pin" $line] < 0} {
         lappend out $line
         continue
@@ -57,7 +57,9 @@ foreach line $lines {
     if {![regexp $delay_line $line -> kind delay clock fall side pin ports]} {
         error "a reference pin in a line that this script can't read: $line"
     }
-    lassign [latency $pin $clock [expr {$fall ne "" ? "fall" : "rise"}]] early late
+    set edge [expr {$fall ne "" ? "fall" : "rise"}]
+    lassign [latency $pin $clock $edge] early late
+    dict set references [list $pin $clock $edge] [list $early $late]
     set sides [expr {$side eq "" ? {max min} : [list [string trim $side " -"]]}]
     foreach side $sides {
         # an input launches at the register's latency, late for setup and early for hold; an output is
@@ -78,6 +80,9 @@ if {$moved == 0} {
 set channel [open $::env(HANDOFF_PORTS_SDC) w]
 puts $channel "# the budgets of [file tail $::env(HANDOFF_SDC)] at the block's ports for the corner of\
 [file tail $::env(HANDOFF_SPEF)]: $moved budgets moved by their reference register's clock latency"
+dict for {key times} $references {
+    puts $channel [format "# reference %s %s %s early %.6f late %.6f" {*}$key {*}$times]
+}
 puts -nonewline $channel [join $out "\n"]
 close $channel
 puts "$moved port budgets moved to the clock pins into $::env(HANDOFF_PORTS_SDC)"

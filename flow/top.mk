@@ -174,7 +174,8 @@ $(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 # the func views above keep their names
 TOP_TEST_MODES = shift capture
 define top_mode_view
-$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/mode_view.tcl constraints/tfm_top_$1.sdc
+$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/mode_view.tcl flow/common/libraries.tcl \
+		constraints/tfm_top_$1.sdc $$(RC_SCRIPT)
 	@echo "timing view $1 $$*"
 	@$$(top_env) FLOW_LIBS="$$(call top_corner_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
 	STAGE_INPUT=$$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/eco_supply_$$*.spef \

@@ -1,19 +1,18 @@
 #!/usr/bin/env python3
-"""Hold the top's timing through the partitions' Liberty views to the flat design, pin by pin.
+"""Hold the top's timing through the partition's views to the flat design, pin by pin.
 
-Reads the PIN lines (PIN NAME DIRECTION LATE EARLY) that scripts/partition_pins.tcl wrote for each mode and corner, once
-from the hierarchical session (the top with the partitions' views, as sign-off times it) and once from the flat
-one (both netlists), under the same hand-off constraints and parasitics: at an input the worst setup and hold
-slack into the partition, at an output the latest and earliest arrival at the first load outside it. At every
-pin of every partition the two figures must agree within 0.1 ns, the record's tolerance, and a pin with a timed
-path on one side must have one on the other. A view is optimistic where an input's slack is higher than flat,
-an output's latest arrival earlier or its earliest arrival later. The pins named by --exception-pins are bounded by a constraint exception that a Liberty view
-can't carry: they are reported, not judged. A missing file, an unread line or a mode with no judged pin fails.
+Reads the PIN lines (PIN NAME DIRECTION LATE EARLY) of scripts/partition_pins.tcl for each mode and corner, from
+the hierarchical session (the top through the partition's views, as sign-off times it) and from the flat one,
+under the same hand-off constraints and parasitics: an input's worst setup and hold slack into the partition,
+an output's latest and earliest arrival at its first load outside. Every pin must agree within 0.1 ns, the
+record's tolerance, and a pin timed on one side must be timed on the other. A view is optimistic where an input
+reads more slack than flat, or an output arrives earlier (latest) or later (earliest). The --exception-pins
+carry a bound that no view can carry and are reported, not judged. A missing file, an unread line or a mode
+without a judged pin fails.
 
-With --report, each mode and corner also gets a line, for the record only, with the worst setup and hold slack
-of sign-off (from its report, with its own extraction), of the hierarchical session and of the flat one (both
-with the layout's parasitics). The flat figures take in the paths inside the partitions too, which the top's
-sign-off does not see and the partition's own sign-off covers.
+With --report, each mode and corner also gets the worst setup and hold slack of sign-off (its own extraction),
+of the hierarchical session and of the flat one, for the record only. The flat figures take in the paths inside
+the partitions, which the partition's own sign-off covers.
 """
 
 import argparse
@@ -105,7 +104,7 @@ def main():
                 summary += (f"; the views' optimism at most {optimistic[0]:+.4f} ns ({optimistic[1]} {optimistic[2]})"
                             f", their pessimism at most {-pessimistic[0]:.4f} ({pessimistic[1]} {pessimistic[2]})")
             lines.append(summary)
-            lines += [f"        DIFFERS {entry}" for entry in differing[:20]]
+            lines += [f"        DIFFERS {entry}" for entry in differing]
             lines += [f"        not judged, bounded by an exception: {entry}" for entry in excepted]
             if figures is not None:
                 setup_key = f"setup_slack_{mode}_{SIGNOFF_CORNER[corner]}_ns"

@@ -1,4 +1,3 @@
-# the slack at every port of the flat design, under the constraints that CHECK_SDC names
 source scripts/flat_design.tcl
 source scripts/port_slacks.tcl
 set channel [open $::env(CHECK_PORTS) w]

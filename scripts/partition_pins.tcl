@@ -1,8 +1,4 @@
-# The slack through every signal pin of the four partitions, in one mode at one corner, under the top's
-# hand-off constraints of that mode (CHECK_SDC): with CHECK_SESSION flat, from both netlists and both levels'
-# parasitics; with hierarchical, from the top's netlist and parasitics and the partition's Liberty views, as the
-# top's sign-off times them. CHECK_PINS names the file of PIN lines; CHECK_PINS.worst gets the session's worst
-# setup and hold slack.
+# partition pins, flat or through the partition's views as sign-off times them
 source scripts/partition_pin_slacks.tcl
 if {$::env(CHECK_SESSION) eq "flat"} {
   source scripts/flat_design.tcl
@@ -23,7 +19,7 @@ if {$::env(CHECK_SESSION) eq "flat"} {
 set channel [open $::env(CHECK_PINS) w]
 set count [partition_pin_slacks $channel $::env(CHECK_SESSION)]
 close $channel
-# the worst setup and hold slack of the whole session, for the record beside sign-off's
+# worst slack of the session
 set channel [open $::env(CHECK_PINS).worst w]
 puts $channel [format "WORST %.6f %.6f" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $channel

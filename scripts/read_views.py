@@ -22,15 +22,18 @@ view can't carry: their figures are reported and not judged. The worst output sl
 output_setup and output_hold items of the same mode and corner, for the record only.
 
 With --flat-handoff, the constraints at the ports are also held to the hand-off constraints that they were moved
-from: in the flat design (MODE_CORNER_handoff.txt) no port may read more than 0.5 ps better under the
-constraints at the ports than under the hand-off constraints, and a port checked under one must be checked under
-the other. The largest amount by which the ports read worse is reported.
+from, in the flat design (MODE_CORNER_handoff.txt). An input must read the same under both within 0.5 ps. An
+output may read worse under the constraints at the ports, by at most the late less the early latency of a
+reference register (the '# reference' lines of the file), which bounds the credit for a clock tree shared by
+the launching and reference registers that only the hand-off constraints can take, and never better. A port
+checked under one set must be checked under the other.
 """
 
 import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -171,8 +174,20 @@ def compare_ports(views, flat, exceptions):
     return rows
 
 
-def compare_moved(ports, handoff, exceptions):
-    """Rows (port, check, ports, handoff, verdict): the constraints at the ports must not read better."""
+def reference_spread(constraints):
+    """The largest late less early clock latency of the reference registers named in the constraints at the ports."""
+    spreads = []
+    for line in constraints.read_text().splitlines():
+        if line.startswith("# reference "):
+            match = re.match(r"# reference \S+ \S+ (rise|fall) early (-?[0-9.]+) late (-?[0-9.]+)$", line)
+            if not match:
+                sys.exit(f"read_views: {constraints} has a reference line that can't be read: {line}")
+            spreads.append(float(match.group(3)) - float(match.group(2)))
+    return max(spreads, default=0.0)
+
+
+def compare_moved(ports, handoff, outputs, spread, exceptions):
+    """Rows (port, check, ports, handoff, verdict): inputs equal, outputs worse by at most the spread."""
     rows = []
     for port in sorted(set(ports) | set(handoff)):
         if port in exceptions:
@@ -188,6 +203,10 @@ def compare_moved(ports, handoff, exceptions):
                 verdict = "DIFFERS: checked under one set of constraints only"
             elif ours - theirs > MOVED_TOLERANCE_NS:
                 verdict = "DIFFERS: the constraints at the ports read better"
+            elif port not in outputs and theirs - ours > MOVED_TOLERANCE_NS:
+                verdict = "DIFFERS: the constraints at the ports read an input worse"
+            elif theirs - ours > spread + MOVED_TOLERANCE_NS:
+                verdict = f"DIFFERS: the constraints at the ports read an output worse than the latency spread {spread:.4f}"
             else:
                 verdict = "agrees"
             rows.append((port, check, ours, theirs, verdict))
@@ -322,9 +341,10 @@ def main():
                 f"read_sdc {constraints}",
                 f"source {Path(__file__).parent / 'port_slacks.tcl'}",
                 "port_slacks stdout", ""]))
+            shutil.copyfile(constraints, out / f"ports_{mode}_{corner}.sdc")
             log = out / f"ports_{mode}_{corner}.log"
             views_slacks, views_outputs = port_figures(session("openroad", script, log), log)
-            flat_slacks, _ = port_figures(flat_file.read_text(), flat_file)
+            flat_slacks, flat_outputs = port_figures(flat_file.read_text(), flat_file)
             (out / f"ports_{mode}_{corner}.txt").write_text(
                 "".join(f"PORT {port} {' '.join('none' if v is None else f'{v:.6f}' for v in values)}\n"
                         for port, values in sorted(views_slacks.items())) +
@@ -351,14 +371,15 @@ def main():
                 moved_file = args.flat_ports / f"{mode}_{corner}_handoff.txt"
                 if not moved_file.exists():
                     sys.exit(f"read_views: {moved_file} is missing")
+                spread = reference_spread(constraints)
                 moved_rows = compare_moved(flat_slacks, port_figures(moved_file.read_text(), moved_file)[0],
-                                           set(args.exception_ports))
+                                           set(flat_outputs), spread, set(args.exception_ports))
                 moved_bad = [row for row in moved_rows if row[4] != "agrees"]
                 port_failed |= bool(moved_bad) or not moved_rows
                 measured = [row for row in moved_rows if None not in row[2:4]]
                 loss = min(measured, key=lambda row: (row[2] - row[3], row[0], row[1]), default=None)
                 port_lines.append(f"        constraints at the ports against the hand-off constraints, flat: "
-                                  f"{len(moved_rows)} checks, {len(moved_bad)} read better" +
+                                  f"{len(moved_rows)} checks, {len(moved_bad)} differ, latency spread {spread:.4f} ns" +
                                   (f"; at most {loss[3] - loss[2]:.4f} ns worse at {loss[0]} {loss[1]}" if loss else ""))
                 for row in moved_bad:
                     port_lines.append(f"        {row[0]} {row[1]}: ports {row[2]}, hand-off {row[3]}: {row[4]}")

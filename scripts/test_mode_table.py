@@ -2,13 +2,13 @@
 """Write the table of the top's test-mode timing at its scan ports, for doc/integration.rst.
 
 Reads what make read-views left for the shift views at the chip's ports: the PORT and OUTPUT lines of
-ports_shift_CORNER.txt (slack at each port, clock-to-output of each output) and the constraints that session
-read, tfm_top_shift_CORNER_ports.sdc (clock waveforms, input delays). For each scan group, by the clock of its
+ports_shift_CORNER.txt (slack at each port, clock-to-output of each output) and the copy of the constraints that
+the session read, ports_shift_CORNER.sdc (clock waveforms, input delays). For each scan group, by the clock of its
 scan_in bits, and each corner it gives the worst scan_in setup and hold slack, the setup and hold times that
 these imply at the pin (setup before the capturing rising edge, hold after the rising edge before it, the
 clock uncertainty included), and the latest and earliest scan_out clock-to-output after the rising edge.
 
-Usage: test_mode_table.py --ports DIR --constraints DIR --corners slow fast --run NAME --out FILE
+Usage: test_mode_table.py --ports DIR --corners slow fast --run NAME --out FILE
 """
 
 import argparse
@@ -66,7 +66,6 @@ def bits(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ports", required=True, type=Path)
-    parser.add_argument("--constraints", required=True, type=Path)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True, type=Path)
@@ -75,7 +74,7 @@ def main():
     rows = []
     for corner in args.corners:
         slacks, outputs = read_ports(args.ports / f"ports_shift_{corner}.txt")
-        clocks, delays = read_constraints(args.constraints / f"tfm_top_shift_{corner}_ports.sdc")
+        clocks, delays = read_constraints(args.ports / f"ports_shift_{corner}.sdc")
         groups = {}
         for port, delay in delays.items():
             groups.setdefault(delay["clock"], []).append(port)

@@ -1,11 +1,8 @@
-# the top's timing view of one test mode at one corner, in a session of its own, from that mode's constraints
-# and that corner's libraries and parasitics of the layout after the supply ECO
 source flow/common/libraries.tcl
 read_db $::env(STAGE_INPUT).odb
 set ::clock_tree_built 1
 
-# the view's input arcs start at the pin, so the mode's constraints are read without their driving cell, as the
-# func view's are; the copy in the build folder is what was read
+# input arcs start at the pin, as in the func views, so the driving cell is left out
 set mode $::env(VIEW_MODE)
 set channel [open $::env(VIEW_SDC)]
 set text [read $channel]
