@@ -117,9 +117,9 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-5
-(partition) and top-release-5 (top, after the supply ECO), made at commit
-89dda00 from a clean build. The partition's views are those of release
+committed views belong to the layouts of the release runs release-6
+(partition) and top-release-6 (top, after the supply ECO), made at commit
+d4beea1 from a clean build. The partition's views are those of release
 1.0, and the top's abstract and func views those of release 1.1. The other
 files are built, not committed, and the manifest identifies them by their
 sha256.
@@ -276,9 +276,9 @@ it two damaged copies of the abstract, one with a ``VSS`` tap set back
 inside the edge, TopMetal2 blocked over the whole die), and both must
 fail.
 
-Both levels pass at every corner on the layouts of runs release-5 and
-top-release-5 (``make release`` at commit 89dda00 from a clean build, run
-read-views-3), with the same figures as releases 1.0 and 1.1 (read-views-2
+Both levels pass at every corner on the layouts of runs release-6 and
+top-release-6 (``make release`` at commit d4beea1 from a clean build, run
+read-views-4), with the same figures as releases 1.0 and 1.1 (read-views-2
 at 412a52c). The views and the
 layout agree within 3.6 ps (top, output setup, slow), and the hand-off
 constraints agree with sign-off within 21 ps (partition, output setup,
@@ -352,7 +352,7 @@ every port must agree within 0.1 ns, the record's tolerance. A port with a
 check on one side and none on the other fails, as does a port on one side
 only.
 
-On the layouts of runs release-5 and top-release-5 (run read-views-3), all
+On the layouts of runs release-6 and top-release-6 (run read-views-4), all
 437 ports with a check agree in every mode and corner:
 
 .. list-table::
@@ -394,6 +394,20 @@ On the layouts of runs release-5 and top-release-5 (run read-views-3), all
      - -0.0106
      - ``scan_in[21]``, setup
 
+The same command holds the constraints at the ports to the hand-off
+constraints that they were moved from. ``make flat-ports`` also times the
+flat design under the hand-off constraints. Every input must read the same
+under both within 0.5 ps, the rounding of the moved budgets. An output may
+read worse under the constraints at the ports, but never better and by no
+more than the reference register's late less early latency (0.2591 ns at
+the slow corner and 0.1049 ns at the fast corner for ``scan_clk_top``,
+listed in each file): the hand-off constraints count such a budget from the
+reference register, and the timer then credits the part of the clock tree
+that this register shares with the launching one (clock reconvergence
+pessimism removal), which it can't do for a budget that counts from the
+pin. The inputs agree, and the outputs read up to 0.229 ns worse (shift and
+capture, slow corner).
+
 Two kinds of figure are reported and not judged:
 
 * The resets. Their assertion is bounded as a wire from the pin
@@ -407,28 +421,30 @@ Two kinds of figure are reported and not judged:
 * The worst output slacks, set beside sign-off's ``output_setup`` and
   ``output_hold`` items. At outputs launched by the top's own registers the
   views read up to 0.254 ns lower than sign-off (output hold, shift and
-  capture, slow corner), because sign-off counts such a budget from the
-  reference register and credits the part of the clock tree that this
-  register shares with the launching one, which a chip that times the top
-  from its pin can't. At the scan outputs of groups 1 to 4, whose budgets
-  count from the pin, the views read up to 0.054 ns higher (output setup,
-  shift, fast corner), which is within what sign-off's own extraction
-  differs by.
+  capture, slow corner), for the reason above. At the scan outputs of
+  groups 1 to 4, whose budgets count from the pin, they read up to
+  0.054 ns higher (output setup, shift, fast corner), which is within what
+  sign-off's own extraction differs by.
 
 ``make read-views-bad`` hands the check three damaged copies of the top's
 views (``tests/cases/read_views_bad/damage_modes.py``), and each must fail
 at its port: the slow shift view without the arcs of ``scan_in[9]``, the
 slow shift view with the arcs of group 2 moved from ``scan_clk_p1`` to
 ``scan_clk_p2``, and release 1.1's func views in the place of the shift and
-capture views, with which shift timing finds no check at ``scan_in[0]``.
-All three fail as they must (run read-views-3).
+capture views, with which shift timing finds no check at ``scan_in[0]``. It
+also hands it two sets of shift constraints at the ports
+(``tests/cases/read_views_bad/damage_ports.py``), one with the output
+budget of ``scan_out[0]`` 1 ns too small and one with the input budget of
+``scan_in[0]`` 1 ns too large, which must fail at those ports. All five
+fail as they must (run read-views-4).
 
 Test-mode timing at the scan ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each scan group, at the slow and fast corners, the table gives what the
 shift views read under the shift constraints at the ports, in the views
-session of ``make read-views`` (``make test-mode-table``): the worst
+session of ``make read-views`` (``make test-mode-table``, run read-views-4):
+the worst
 ``scan_in`` setup and hold slack; the setup and hold times that these slacks
 imply at the pin, before the rising edge that captures and after the rising
 edge before it, with the 1.2 ns and 0.05 ns uncertainties included; and the
@@ -453,11 +469,12 @@ an input the worst setup and hold slack into the partition, at an output
 the latest and earliest arrival at the first load outside it, so that what
 the top's own gates make of the signal further on is not counted against
 the view. ``rst_n`` is reported and not judged, because its bound is an
-exception that a view can't carry; its view reads 0.99 ns (slow) and
-0.40 ns (fast) better than flat.
+exception that a view can't carry; in shift and capture its view reads
+0.99 ns (slow) and 0.40 ns (fast) better than flat, and in func, where
+``rst_n`` comes from a register, within 6 ps.
 
 The worst slacks of the whole top, for each mode and corner (run
-hierarchy-timing-1, on the layouts of release-5 and top-release-5):
+hierarchy-timing-2, on the layouts of release-6 and top-release-6):
 
 .. list-table::
    :header-rows: 1

@@ -53,8 +53,8 @@ In short:
   for capture, ``tfm_top_capture_<corner>.lib`` with
   ``tfm_top_capture_<corner>_ports.sdc``.
 
-Release (runs release-5, top-release-5)
----------------------------------------
+Release (runs release-5 and top-release-5, then release-6 and top-release-6)
+-----------------------------------------------------------------------------
 
 ``make release`` from a clean clone of 89dda00, in an empty build folder and
 with an empty ``HOME``, rebuilt both levels from the RTL, applied the supply
@@ -65,6 +65,15 @@ took 38 minutes and ended with exit status 0. ``make handoff`` then wrote
 both manifests against the release reports (``same_gds`` true at both
 levels).
 
+A review of the new checks then found that they took the first path of one
+path a group, which need not be the worst, and that the test of the moved
+budgets (added after that run, at 00685b1) failed only where they read
+better. Both were mended at d4beea1, with no figure changed, and the whole
+release was repeated from a clean clone of d4beea1 in the same way (runs
+release-6, top-release-6, scan-ir-5, top-scan-ir-6, project-checks-3,
+read-views-4 and compare-views-3, 41 minutes). Release 1.2 is d4beea1.
+The lines below are of that run.
+
 .. code-block:: text
 
    SIGNOFF PASS tfm_partition: 31 passed; not applicable: frozen, levels, faults
@@ -73,15 +82,15 @@ levels).
    bb1f8bcd9cb4c07d2581121d7b7e80070fd2f258530d4a693bac5b96ae70a5d4  build/tfm_top/eco_supply.gds
    b7a3a4152c02b3722257c73c766b7f76f7249e14801631318e31e90c1349fba2  build/tfm_partition/final.gds
 
-The three GDS hashes are those of release 1.1. Every figure of both sign-off
-reports equals release 1.1's (release-4, top-release-4), but the bench's
-run time. Sign-off's ``rebuilt`` check held the six new views equal to the
-ones that ``make handoff`` wrote from the signed-off layout, together with
-the func views and the abstract. The scan-shift drop (scan-ir-4,
-top-scan-ir-5), the project checks (project-checks-2) and the view
-comparison with release 1.0 (compare-views-2) equal release 1.1's.
+The three GDS hashes are those of release 1.1 in both runs. Every figure of
+both sign-off reports equals release 1.1's (release-4, top-release-4), but
+the bench's run time. Sign-off's ``rebuilt`` check held the six new views
+equal to the ones that ``make handoff`` wrote from the signed-off layout,
+together with the func views and the abstract. The scan-shift drop
+(scan-ir-5, top-scan-ir-6), the project checks (project-checks-3) and the
+view comparison with release 1.0 (compare-views-3) equal release 1.1's.
 
-The views at the chip's ports (run read-views-3)
+The views at the chip's ports (run read-views-4)
 ------------------------------------------------
 
 .. code-block:: text
@@ -96,6 +105,13 @@ The views at the chip's ports (run read-views-3)
    the view check failed the scan_in_removed views at scan_in[9], as it must
    the view check failed the clock_moved views at scan_in[14], as it must
    the view check failed the release_1_1 views at scan_in[0], as it must
+   the view check failed the better constraints at the ports at scan_out[0], as it must
+   the view check failed the worse constraints at the ports at scan_in[0], as it must
+
+The constraints at the ports read every input as the hand-off constraints
+do, in the flat design, and every output no better and at most 0.229 ns
+worse, within the reference register's latency spread (0.2591 ns at the
+slow corner, 0.1049 ns at the fast corner, ``scan_clk_top``).
 
 Not judged, and stated in ``doc/integration.rst``: the resets, whose bound
 is an exception without clock latency that no view carries (the views read
@@ -109,28 +125,68 @@ views, shift timing at the chip finds no check at ``scan_in[0]``.
 
 The table of test-mode timing at the scan ports in ``doc/integration.rst``
 (``doc/test_mode_timing.inc``) was written by ``make test-mode-table
-TEST_MODE_TABLE_RUN=read-views-3`` in the same clone after the run.
+TEST_MODE_TABLE_RUN=read-views-4`` in the same clone after the run.
 
-The partition's views against the flat partitions (run hierarchy-timing-1)
+The partition's views against the flat partitions (run hierarchy-timing-2)
 -----------------------------------------------------------------------------
 
-``make hierarchy-timing`` ran in the same clone after pulling b5782f8, which
-changed only the check's scripts and report. It fails, and is a listed miss:
+``make hierarchy-timing`` ran in the same clone after the release. It fails,
+and is a listed miss (hierarchy-timing-1, in the clone of 89dda00 after
+pulling b5782f8, gave the same):
 
 .. code-block:: text
 
-   func    slow 2434 checks at 1240 pins, 2 differ
+   func    slow 2434 checks at 1240 pins, 2 differ; the views' optimism at most +0.1666 ns (u_partition_3/tx_delay_out_data[12] setup), their pessimism at most 0.0893 (u_partition_2/echo_data[119] setup)
            DIFFERS u_partition_1/cfg_rdata[3] hold: hierarchical 3.3209, flat 3.2190, optimism +0.1019
            DIFFERS u_partition_3/tx_delay_out_data[12] setup: hierarchical 3.9971, flat 4.1638, optimism +0.1666
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 6.168062, flat 6.162175, difference +0.0059
+           not judged, bounded by an exception: u_partition_0/rst_n hold: hierarchical 1.374537, flat 1.379327, difference -0.0048
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 6.219587, flat 6.213791, difference +0.0058
+           not judged, bounded by an exception: u_partition_1/rst_n hold: hierarchical 1.376607, flat 1.381386, difference -0.0048
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 5.813164, flat 5.808287, difference +0.0049
+           not judged, bounded by an exception: u_partition_2/rst_n hold: hierarchical 1.726426, flat 1.730361, difference -0.0039
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 6.472986, flat 6.468114, difference +0.0049
+           not judged, bounded by an exception: u_partition_3/rst_n hold: hierarchical 1.139838, flat 1.143902, difference -0.0041
            worst setup, hold (record only): sign-off 2.1746, 0.3233; hierarchical 2.0574, 0.3264; flat 0.5455, 0.3264
-   shift   slow 2434 checks at 1240 pins, 2 differ (the same two pins)
+   func    fast 2434 checks at 1240 pins, 0 differ; the views' optimism at most +0.0668 ns (u_partition_2/echo_data[119] hold), their pessimism at most 0.0733 (u_partition_2/echo_data[119] setup)
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 8.288401, flat 8.285454, difference +0.0029
+           not judged, bounded by an exception: u_partition_0/rst_n hold: hierarchical 0.527593, flat 0.530073, difference -0.0025
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 8.324405, flat 8.321396, difference +0.0030
+           not judged, bounded by an exception: u_partition_1/rst_n hold: hierarchical 0.510934, flat 0.513331, difference -0.0024
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 8.201683, flat 8.199273, difference +0.0024
+           not judged, bounded by an exception: u_partition_2/rst_n hold: hierarchical 0.614484, flat 0.616362, difference -0.0019
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 8.412653, flat 8.410581, difference +0.0021
+           not judged, bounded by an exception: u_partition_3/rst_n hold: hierarchical 0.427663, flat 0.429363, difference -0.0017
+           worst setup, hold (record only): sign-off 3.8257, 0.0947; hierarchical 3.8483, 0.1022; flat 3.8483, 0.1022
+   shift   slow 2434 checks at 1240 pins, 2 differ; the views' optimism at most +0.1666 ns (u_partition_3/tx_delay_out_data[12] setup), their pessimism at most 0.0893 (u_partition_2/echo_data[119] setup)
+           DIFFERS u_partition_1/cfg_rdata[3] hold: hierarchical 19.1259, flat 19.0239, optimism +0.1020
+           DIFFERS u_partition_3/tx_delay_out_data[12] setup: hierarchical 35.7067, flat 35.8733, optimism +0.1666
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 14.246859, flat 13.250721, difference +0.9961
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 12.297121, flat 11.299861, difference +0.9973
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 15.217377, flat 14.220048, difference +0.9973
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 12.509014, flat 11.515821, difference +0.9932
            worst setup, hold (record only): sign-off 2.8365, 0.3233; hierarchical 2.9336, 0.3263; flat 2.9276, 0.3263
-   shift   fast 2434 checks at 1240 pins, 0 differ
+   shift   fast 2434 checks at 1240 pins, 0 differ; the views' optimism at most +0.0668 ns (u_partition_2/echo_data[119] hold), their pessimism at most 0.0733 (u_partition_2/echo_data[119] setup)
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 17.728957, flat 17.324984, difference +0.4040
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 16.985197, flat 16.581658, difference +0.4035
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 18.106715, flat 17.702592, difference +0.4041
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 17.053688, flat 16.651035, difference +0.4027
            worst setup, hold (record only): sign-off 5.2710, 0.0864; hierarchical 5.3659, 0.1010; flat 5.3625, 0.1010
-   capture slow 2434 checks at 1240 pins, 2 differ (the same two pins)
+   capture slow 2434 checks at 1240 pins, 2 differ; the views' optimism at most +0.1666 ns (u_partition_3/tx_delay_out_data[12] setup), their pessimism at most 0.0893 (u_partition_2/echo_data[119] setup)
+           DIFFERS u_partition_1/cfg_rdata[3] hold: hierarchical 3.5887, flat 3.4868, optimism +0.1019
+           DIFFERS u_partition_3/tx_delay_out_data[12] setup: hierarchical 4.2506, flat 4.4172, optimism +0.1666
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 14.246859, flat 13.250721, difference +0.9961
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 12.297121, flat 11.299861, difference +0.9973
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 15.217377, flat 14.220048, difference +0.9973
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 12.509014, flat 11.515821, difference +0.9932
            worst setup, hold (record only): sign-off 9.1929, 0.3233; hierarchical 9.1319, 0.3264; flat 9.1319, 0.3264
-   capture fast 2434 checks at 1240 pins, 0 differ
+   capture fast 2434 checks at 1240 pins, 0 differ; the views' optimism at most +0.0668 ns (u_partition_2/echo_data[119] hold), their pessimism at most 0.0733 (u_partition_2/echo_data[119] setup)
+           not judged, bounded by an exception: u_partition_0/rst_n setup: hierarchical 17.728957, flat 17.324984, difference +0.4040
+           not judged, bounded by an exception: u_partition_1/rst_n setup: hierarchical 16.985197, flat 16.581658, difference +0.4035
+           not judged, bounded by an exception: u_partition_2/rst_n setup: hierarchical 18.106715, flat 17.702592, difference +0.4041
+           not judged, bounded by an exception: u_partition_3/rst_n setup: hierarchical 17.053688, flat 16.651035, difference +0.4027
            worst setup, hold (record only): sign-off 15.3727, 0.0864; hierarchical 15.4288, 0.1010; flat 15.4253, 0.1010
+   FAIL: the hierarchical timing differs from the flat timing at a partition pin
 
 For an output pin the figures are arrivals at the first load outside the
 partition, so a higher latest arrival in the flat session is the view's

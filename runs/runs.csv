@@ -69,3 +69,11 @@ read-views-3,both,hand-off views,,,,,,,89dda00,make read-views and read-views-ba
 compare-views-2,tfm_top,hand-off views,,,,,,,89dda00,make compare-views in the same run against d120707: as compare-views-1 (func views unchanged)
 hierarchy-timing-1,both,hand-off views,,,,,,,b5782f8,make hierarchy-timing in the clone of release-5 after pulling b5782f8 (no layout input changed): FAIL (listed miss): at slow in every mode u_partition_3/tx_delay_out_data[12] 0.167 ns optimistic (setup) and u_partition_1/cfg_rdata[3] 0.102 ns (hold); fast within 0.067 ns; shift and capture worst slacks through the views and flat within 6 ps; hierarchy-timing-bad fails at u_partition_0 as it must
 path-slack-1,both,flat timing,,,,,,,b5782f8-modified,working build: slack through the two pins of hierarchy-timing-1 read by hand in flat sessions under the hand-off constraints at slow: tx_delay_out_data[12] setup at least 4.13 ns (shift) and cfg_rdata[3] hold at least 1.42 ns (capture)
+release-6,tfm_partition,release,0.664,0.000,0.124,0,0,392003,d4beea1,make release repeated from a clean clone with an empty HOME after the review of the view checks (41 min): SIGNOFF PASS at the release bars (31 checks); GDS b7a3a415...fba2; every figure equals release-4 and release-5; release 1.2
+top-release-6,tfm_top,release,2.175,0.000,0.086,0,0,180466,d4beea1,SIGNOFF PASS at the release bars (34 checks); final.gds 6b7825e2...c85 and eco_supply.gds bb1f8bcd...5d4; rebuilt holds the nine Liberty views and the abstract; every figure equals top-release-4 but the bench's run time; release 1.2
+scan-ir-5,tfm_partition,power and drop,,,,,,,d4beea1,make scan-ir in the same run: 9.97 mW; ir VDD 0.0259% VSS 0.0216%
+top-scan-ir-6,tfm_top,power and drop,,,,,,,d4beea1,scan-shift variant in the same run: 110.85 mW with partitions at 25.93 mW; ir VDD 0.2316% VSS 0.1998%
+project-checks-3,both,project checks,,,,,,,d4beea1,make project-checks and project-checks-bad in the same run: as project-checks-2 (32 chains; reset check; flat timing +0.546 ns setup +0.059 ns hold; insertion 2.476 and 2.316 ns; position 426292; supply); edge separation 7.316 ns from make edge-separation repeated after the run
+read-views-4,both,hand-off views,,,,,,,d4beea1,make read-views and read-views-bad in the same run: as read-views-3; constraints at the ports against the hand-off constraints in the flat design: inputs equal and outputs at most 0.229 ns worse within the latency spread (0.2591 ns slow 0.1049 ns fast); read-views-bad also fails moved budgets that read better at scan_out[0] and worse at scan_in[0]
+compare-views-3,tfm_top,hand-off views,,,,,,,d4beea1,make compare-views in the same run against d120707: as compare-views-1
+hierarchy-timing-2,both,hand-off views,,,,,,,d4beea1,make hierarchy-timing in the same clone after the run: FAIL (listed miss) as hierarchy-timing-1: slow in every mode u_partition_3/tx_delay_out_data[12] 0.167 ns and u_partition_1/cfg_rdata[3] 0.102 ns optimistic; fast within 0.067 ns; hierarchy-timing-bad fails at u_partition_0 as it must
