@@ -174,12 +174,12 @@ $(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 # the func views above keep their names
 TOP_TEST_MODES = shift capture
 define top_mode_view
-$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/mode_view.tcl flow/common/libraries.tcl \
+$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl flow/common/libraries.tcl \
 		constraints/tfm_top_$1.sdc $$(RC_SCRIPT)
 	@echo "timing view $1 $$*"
 	@$$(top_env) FLOW_LIBS="$$(call top_corner_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
 	STAGE_INPUT=$$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/eco_supply_$$*.spef \
-	$$(call pnr_stage,flow/top/mode_view.tcl,$$(TOP_BUILD)/mode_view_$1_$$*.log)
+	$$(call pnr_stage,flow/top/abstract.tcl,$$(TOP_BUILD)/abstract_$1_$$*.log)
 endef
 $(foreach mode,$(TOP_TEST_MODES),$(eval $(call top_mode_view,$(mode))))
 

@@ -20,6 +20,8 @@ import json
 import sys
 from pathlib import Path
 
+from read_views import SIGNOFF_CORNER
+
 TOLERANCE_NS = 0.1
 
 
@@ -41,9 +43,6 @@ def load(path):
     if not pins:
         sys.exit(f"compare_partition_pins: {path} has no pin")
     return pins, outputs
-
-
-SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def worst(path):

@@ -6,11 +6,11 @@ proc pin_worst {pin direction side session} {
   } else {
     set endpoints [list -from $pin]
   }
-  set paths [find_timing_paths {*}$endpoints -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return none
-  }
   if {$direction eq "input"} {
+    set paths [find_timing_paths {*}$endpoints -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      return none
+    }
     set value [get_property [lindex $paths 0] slack]
   } else {
     # an output's arrival at its first load past the partition, so that the top's own gates further on (such as
@@ -20,6 +20,9 @@ proc pin_worst {pin direction side session} {
     sta::redirect_string_begin
     report_checks {*}$endpoints -path_delay $side -group_path_count 1 -sort_by_slack -fields {input_pin} -digits 6
     set text [sta::redirect_string_end]
+    if {[string match "*No paths found*" $text]} {
+      return none
+    }
     set value ""
     set inside 0
     foreach line [split $text "\n"] {

@@ -14,15 +14,14 @@ proc port_worst {port side} {
 # launching clock of an output's worst path and its arrival after the launching edge at the clock pin; read from
 # the report, since after many searches a session can no longer read a path's points
 proc output_time {port side} {
-  set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return [list none none]
-  }
   sta::redirect_string_begin
   report_checks -to $port -path_delay $side -group_path_count 1 -sort_by_slack -digits 6
   set text [sta::redirect_string_end]
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)$} $text -> delay edge clock]} {
+  if {[string match "*No paths found*" $text]} {
     return [list none none]
+  }
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)$} $text -> delay edge clock]} {
+    error "no launching clock in the report of the path to [get_full_name $port]:\n$text"
   }
   if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time$} $text -> arrival]} {
     error "no data arrival time in the report of the path to [get_full_name $port]:\n$text"

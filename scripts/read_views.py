@@ -113,6 +113,18 @@ def session(tool, script, log):
     return result.stdout
 
 
+def views_session(views, level, out, cell_lib, view_lib, constraints):
+    """Lines of a session that times the block from its abstract and one Liberty view, around the wrapper."""
+    return [f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}",
+            f"read_lef {PLATFORM / 'lef' / 'sg13g2_stdcell.lef'}",
+            f"read_lef {views / f'{level}.lef'}",
+            f"read_liberty {cell_lib}",
+            f"read_liberty {view_lib}",
+            f"read_verilog {out / 'wrapper.v'}",
+            f"link_design {level}_wrapper",
+            f"read_sdc {constraints}"]
+
+
 def run(tool, script, log, expected):
     stdout = session(tool, script, log)
     figures = {}
@@ -286,16 +298,8 @@ def main():
                 sys.exit(f"read_views: {path} is missing")
 
         views = out / f"views_{corner}.tcl"
-        views.write_text("\n".join([
-            f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}",
-            f"read_lef {PLATFORM / 'lef' / 'sg13g2_stdcell.lef'}",
-            f"read_lef {args.views / f'{level}.lef'}",
-            f"read_liberty {cell_lib}",
-            f"read_liberty {view_lib}",
-            f"read_verilog {out / 'wrapper.v'}",
-            f"link_design {level}_wrapper",
-            f"read_sdc {args.pins}",
-            WORST, REPORT_INPUTS, REPORT_OUTPUTS]))
+        views.write_text("\n".join(views_session(args.views, level, out, cell_lib, view_lib, args.pins) +
+                                    [WORST, REPORT_INPUTS, REPORT_OUTPUTS]))
         layout = out / f"layout_{corner}.tcl"
         layout_lines = [f"read_liberty {lib}" for lib in libs] + [
             f"read_verilog {netlist}",
@@ -330,17 +334,10 @@ def main():
                 if not path.exists():
                     sys.exit(f"read_views: {path} is missing")
             script = out / f"ports_{mode}_{corner}.tcl"
-            script.write_text("\n".join([
-                f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}",
-                f"read_lef {PLATFORM / 'lef' / 'sg13g2_stdcell.lef'}",
-                f"read_lef {args.views / f'{level}.lef'}",
-                f"read_liberty {PLATFORM / 'lib' / f'sg13g2_stdcell_{cells}.lib'}",
-                f"read_liberty {view_lib}",
-                f"read_verilog {out / 'wrapper.v'}",
-                f"link_design {level}_wrapper",
-                f"read_sdc {constraints}",
-                f"source {Path(__file__).parent / 'port_slacks.tcl'}",
-                "port_slacks stdout", ""]))
+            script.write_text("\n".join(
+                views_session(args.views, level, out, PLATFORM / "lib" / f"sg13g2_stdcell_{cells}.lib", view_lib,
+                              constraints) +
+                [f"source {Path(__file__).parent / 'port_slacks.tcl'}", "port_slacks stdout", ""]))
             shutil.copyfile(constraints, out / f"ports_{mode}_{corner}.sdc")
             log = out / f"ports_{mode}_{corner}.log"
             views_slacks, views_outputs = port_figures(session("openroad", script, log), log)

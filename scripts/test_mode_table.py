@@ -16,6 +16,8 @@ import re
 import sys
 from pathlib import Path
 
+from read_views import port_figures
+
 CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+)(?: -waveform \{(\S+) (\S+)\})? ", re.M)
 INPUT = re.compile(r"^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -clock_fall)? -(min|max) -add_delay "
                    r"\[get_ports \{(scan_in\[\d+\])\}\]$", re.M)
@@ -23,22 +25,6 @@ INPUT = re.compile(r"^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -cl
 
 def fail(message):
     sys.exit(f"test_mode_table: {message}")
-
-
-def read_ports(path):
-    slacks, outputs = {}, {}
-    if not path.exists():
-        fail(f"{path} is missing")
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if words[0] == "PORT" and len(words) == 4:
-            slacks[words[1]] = (None if words[2] == "none" else float(words[2]),
-                                None if words[3] == "none" else float(words[3]))
-        elif words[0] == "OUTPUT" and len(words) == 6:
-            outputs[words[1]] = (words[2], float(words[3]), words[4], float(words[5]))
-        else:
-            fail(f"{path} has a line that can't be read: {line}")
-    return slacks, outputs
 
 
 def read_constraints(path):
@@ -73,7 +59,10 @@ def main():
 
     rows = []
     for corner in args.corners:
-        slacks, outputs = read_ports(args.ports / f"ports_shift_{corner}.txt")
+        ports = args.ports / f"ports_shift_{corner}.txt"
+        if not ports.exists():
+            fail(f"{ports} is missing")
+        slacks, outputs = port_figures(ports.read_text(), ports)
         clocks, delays = read_constraints(args.ports / f"ports_shift_{corner}.sdc")
         groups = {}
         for port, delay in delays.items():
@@ -83,7 +72,7 @@ def main():
             ins = sorted(groups[clock], key=bits)
             outs = sorted((port for port, values in outputs.items() if port.startswith("scan_out[") and values[0] == clock),
                           key=bits)
-            if len(outs) != len(ins) or any(outputs[port][2] != clock for port in outs):
+            if len(outs) != len(ins) or any(outputs[port][2] != clock or None in outputs[port] for port in outs):
                 fail(f"the scan_out bits of {clock} at {corner} do not match its {len(ins)} scan_in bits")
             setup, hold, setup_time, hold_time = [], [], [], []
             for port in ins:

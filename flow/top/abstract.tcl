@@ -1,12 +1,30 @@
 source flow/common/libraries.tcl
 read_db $::env(STAGE_INPUT).odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+
+# a test mode's view: input arcs start at the pin, as in the func views, so the driving cell is left out
+if {[info exists ::env(VIEW_MODE)]} {
+    set channel [open $::env(VIEW_SDC)]
+    set text [read $channel]
+    close $channel
+    set dropped [regsub -all -line {^set_driving_cell .*$} $text "# set_driving_cell left out of the timing view" text]
+    if {$dropped != 1} {
+        error "$::env(VIEW_SDC) has $dropped set_driving_cell lines, where the view leaves out exactly one"
+    }
+    set view $::env(VIEW_MODE)_$::env(CORNER)
+    set channel [open $::env(STAGE_OUTPUT)_$view.sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    read_sdc $::env(STAGE_OUTPUT)_$view.sdc
+} else {
+    set view $::env(CORNER)
+    read_sdc $::env(FLOW_SDC)
+}
 source $::env(FLOW_RC)
 read_spef $::env(SPEF)
 
-write_timing_model -library_name tfm_top_$::env(CORNER) $::env(STAGE_OUTPUT)_$::env(CORNER).lib
-if {$::env(CORNER) ne "slow"} {
+write_timing_model -library_name tfm_top_$view $::env(STAGE_OUTPUT)_$view.lib
+if {[info exists ::env(VIEW_MODE)] || $::env(CORNER) ne "slow"} {
     exit
 }
 set lef $::env(STAGE_OUTPUT).lef
