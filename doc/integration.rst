@@ -187,7 +187,7 @@ Its test-mode views, ``tfm_top_shift_<corner>.lib`` and
 ``tfm_top_capture_<corner>.lib`` (release 1.2), are written in the same way,
 each mode and corner in a session of its own, from
 ``constraints/tfm_top_shift.sdc`` and ``constraints/tfm_top_capture.sdc``
-without their driving cell (``flow/top/mode_view.tcl``; the copy read is
+without their driving cell (``flow/top/abstract.tcl``; the copy read is
 ``build/tfm_top/tfm_top_<mode>_<corner>.sdc``):
 
 * Shift: every ``scan_in`` bit has setup and hold arcs, and every
@@ -530,10 +530,11 @@ first load 0.167 ns earlier through the view than flat (a setup optimism),
 and ``u_partition_1/cfg_rdata[3]`` 0.102 ns later (a hold optimism). Every
 other pin agrees within 0.09 ns, and every pin within 0.07 ns at the fast
 corner. Both pins drive a long wire of the top from a ``sg13g2_buf_1`` inside
-the partition. The view's clock-to-output tables have load points at 4.3,
-23.4, 180 and 300 fF. ``tx_delay_out_data[12]`` of ``u_partition_3``
-carries 119 fF of the top and ``cfg_rdata[3]`` of ``u_partition_1`` 62 fF,
-so the view interpolates both delays between 23.4 and 180 fF.
+the partition. The view's clock-to-output tables of both pins have load
+points at 23.4, 180 and 300 fF above a first point of a few femtofarads.
+``tx_delay_out_data[12]`` of ``u_partition_3`` carries 119 fF of the top and
+``cfg_rdata[3]`` of ``u_partition_1`` 62 fF (run boundary-load-1), so the
+view interpolates both delays between 23.4 and 180 fF.
 A partition view of each mode would not close the gap: a capture view of
 the partition, written once by hand at the slow corner (run
 partition-capture-view-1), gives the same arc at ``tx_delay_out_data[12]``
@@ -1378,9 +1379,11 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Both levels are signed off, and sign-off's pending list
-(``signoff/pending``) is empty. The release has the following open items and
-limitations:
+Both levels are signed off. Sign-off's pending list (``signoff/pending``)
+holds no sign-off item, only the project's own rows: the two pins of ``make
+hierarchy-timing``, the reset ports that the view checks report and don't
+judge, and the fill that was not run, each with its figure and run. The
+release has the following open items and limitations:
 
 * Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the

@@ -15,7 +15,7 @@ Release 1.2 adds, on release 1.1's layouts:
 * the top's views of shift and capture at the slow, typical and fast
   corners, each written in a session of its own from that mode's constraints
   without the driving cell and that corner's libraries and parasitics of the
-  supply ECO's layout (``flow/top/mode_view.tcl``);
+  supply ECO's layout (``flow/top/abstract.tcl``);
 * each mode's constraints at the top's ports, for func, shift and capture at
   each corner, with every budget moved from its reference register to the
   top's clock pin by that register's latency (``flow/handoff_ports.tcl``);
@@ -191,10 +191,11 @@ pulling b5782f8, gave the same):
 For an output pin the figures are arrivals at the first load outside the
 partition, so a higher latest arrival in the flat session is the view's
 optimism. Both pins drive a long wire of the top from an ``sg13g2_buf_1``
-inside the partition. The view's clock-to-output tables have load points at
-4.3, 23.4, 180 and 300 fF, and ``u_partition_3/tx_delay_out_data[12]``
-carries 119 fF and ``u_partition_1/cfg_rdata[3]`` 62 fF, both between the
-second and third. A capture-mode view of the partition at
+inside the partition. The view's clock-to-output tables of both pins have
+load points at 23.4, 180 and 300 fF above a first point of a few
+femtofarads, and ``u_partition_3/tx_delay_out_data[12]`` carries 119 fF and
+``u_partition_1/cfg_rdata[3]`` 62 fF (boundary-load-1), both between 23.4
+and 180 fF. A capture-mode view of the partition at
 the slow corner, written by hand (partition-capture-view-1), gives the same
 arc at that pin (2.687 ns), so views of each mode would not close the gap,
 and none is given. The paths through the two pins keep at least 4.13 ns

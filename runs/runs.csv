@@ -77,3 +77,4 @@ project-checks-3,both,project checks,,,,,,,d4beea1,make project-checks and proje
 read-views-4,both,hand-off views,,,,,,,d4beea1,make read-views and read-views-bad in the same run: as read-views-3; constraints at the ports against the hand-off constraints in the flat design: inputs equal and outputs at most 0.229 ns worse within the latency spread (0.2591 ns slow 0.1049 ns fast); read-views-bad also fails moved budgets that read better at scan_out[0] and worse at scan_in[0]
 compare-views-3,tfm_top,hand-off views,,,,,,,d4beea1,make compare-views in the same run against d120707: as compare-views-1
 hierarchy-timing-2,both,hand-off views,,,,,,,d4beea1,make hierarchy-timing in the same clone after the run: FAIL (listed miss) as hierarchy-timing-1: slow in every mode u_partition_3/tx_delay_out_data[12] 0.167 ns and u_partition_1/cfg_rdata[3] 0.102 ns optimistic; fast within 0.067 ns; hierarchy-timing-bad fails at u_partition_0 as it must
+boundary-load-1,both,timing view,,,,,,,b5782f8-modified,working build: by hand in the top's session through the partition's views (func slow): u_partition_3/tx_delay_out_data[12] drives 119 fF of the top (Ceff 117 fF) and its clock-to-output table in views/tfm_partition/tfm_partition_slow.lib has load points 4.3 23.4 180 and 300 fF (cfg_rdata[3]'s: 1.9 23.4 180 and 300 fF); in the flat session u_partition_1/cfg_rdata[3]'s output buffer drives 62.5 fF

@@ -120,8 +120,10 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Both levels are signed off at the release bars, and `signoff/pending` is
-empty. The project checks (scan shift through all 32 chains, the four-state
+Both levels are signed off at the release bars. `signoff/pending` holds no
+sign-off item, only the project's own rows, each with its figure and run:
+the two pins of `make hierarchy-timing` below, the reset ports that the view
+checks report without judging, and the metal fill that was not run. The project checks (scan shift through all 32 chains, the four-state
 reset check, flat timing, insertion delay, scan edge separation, the full
 position, the supply entry and the hand-off views with the supply taps'
 reach and each mode's views at the top's ports) pass on the routed layouts,
@@ -133,11 +135,12 @@ top's sign-off times the partitions, to the flat partitions pin by pin. At
 the slow corner, in every mode, two partition outputs that drive long wires
 of the top read optimistically through the view,
 `u_partition_3/tx_delay_out_data[12]` by 0.167 ns and
-`u_partition_1/cfg_rdata[3]` by 0.102 ns, beyond its 0.1 ns; their paths
-keep at least 4.13 ns and 1.42 ns of slack in the flat design, and the
+`u_partition_1/cfg_rdata[3]` by 0.102 ns, beyond its 0.1 ns, while the
 top's worst slacks in shift and capture agree with the flat design within
-6 ps (run `hierarchy-timing-2`, `doc/integration.rst`). `make release` does
-not run it.
+6 ps (run `hierarchy-timing-2` at d4beea1). The paths through the two pins
+keep at least 4.13 ns and 1.42 ns of slack in the flat design (run
+`path-slack-1`, read by hand at b5782f8). `make release` does not run the
+check; `doc/integration.rst` gives the cause.
 
 Open items and limitations of the release, each stated in
 `doc/integration.rst`: sign-off's `utilisation_pct` reads 130% because it
