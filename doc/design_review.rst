@@ -238,4 +238,4 @@ from an attempt to time the chip's scan test with the top as a macro.
        corners, within 0.1 ns; ``make read-views-bad`` fails release
        1.1's func views at ``scan_in[0]``, a view without the arcs of
        ``scan_in[9]`` and a view with group 2 on another scan clock (run
-       read-views-4).
+       read-views-5).

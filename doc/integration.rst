@@ -117,9 +117,9 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-6
-(partition) and top-release-6 (top, after the supply ECO), made at commit
-d4beea1 from a clean build. The partition's views are those of release
+committed views belong to the layouts of the release runs release-7
+(partition) and top-release-7 (top, after the supply ECO), made at commit
+715a3c3 from a clean build. The partition's views are those of release
 1.0, and the top's abstract and func views those of release 1.1. The other
 files are built, not committed, and the manifest identifies them by their
 sha256.
@@ -276,9 +276,9 @@ it two damaged copies of the abstract, one with a ``VSS`` tap set back
 inside the edge, TopMetal2 blocked over the whole die), and both must
 fail.
 
-Both levels pass at every corner on the layouts of runs release-6 and
-top-release-6 (``make release`` at commit d4beea1 from a clean build, run
-read-views-4), with the same figures as releases 1.0 and 1.1 (read-views-2
+Both levels pass at every corner on the layouts of runs release-7 and
+top-release-7 (``make release`` at commit 715a3c3 from a clean build, run
+read-views-5), with the same figures as releases 1.0 and 1.1 (read-views-2
 at 412a52c). The views and the
 layout agree within 3.6 ps (top, output setup, slow), and the hand-off
 constraints agree with sign-off within 21 ps (partition, output setup,
@@ -352,7 +352,7 @@ every port must agree within 0.1 ns, the record's tolerance. A port with a
 check on one side and none on the other fails, as does a port on one side
 only.
 
-On the layouts of runs release-6 and top-release-6 (run read-views-4), all
+On the layouts of runs release-7 and top-release-7 (run read-views-5), all
 437 ports with a check agree in every mode and corner:
 
 .. list-table::
@@ -436,14 +436,14 @@ also hands it two sets of shift constraints at the ports
 (``tests/cases/read_views_bad/damage_ports.py``), one with the output
 budget of ``scan_out[0]`` 1 ns too small and one with the input budget of
 ``scan_in[0]`` 1 ns too large, which must fail at those ports. All five
-fail as they must (run read-views-4).
+fail as they must (run read-views-5).
 
 Test-mode timing at the scan ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each scan group, at the slow and fast corners, the table gives what the
 shift views read under the shift constraints at the ports, in the views
-session of ``make read-views`` (``make test-mode-table``, run read-views-4):
+session of ``make read-views`` (``make test-mode-table``, run read-views-5):
 the worst
 ``scan_in`` setup and hold slack; the setup and hold times that these slacks
 imply at the pin, before the rising edge that captures and after the rising
@@ -474,7 +474,7 @@ exception that a view can't carry; in shift and capture its view reads
 ``rst_n`` comes from a register, within 6 ps.
 
 The worst slacks of the whole top, for each mode and corner (run
-hierarchy-timing-2, on the layouts of release-6 and top-release-6):
+hierarchy-timing-3, on the layouts of release-7 and top-release-7):
 
 .. list-table::
    :header-rows: 1

@@ -663,7 +663,7 @@ top's hand-off constraints of each mode rather than ``constraints/``:
 every mode, ``u_partition_3/tx_delay_out_data[12]`` reaches its first load
 0.167 ns earlier through the view than flat, and ``u_partition_1/cfg_rdata[3]``
 0.102 ns later; every other pin agrees within 0.09 ns, and all agree within
-0.07 ns at the fast corner (run hierarchy-timing-2). It is not among the
+0.07 ns at the fast corner (run hierarchy-timing-3). It is not among the
 checks that ``make project-checks`` and ``make release`` run: it runs on
 its own, and its failure is recorded in the run table. Its figures and
 their cause are in :doc:`integration` (Timing through the partition's

@@ -53,8 +53,8 @@ In short:
   for capture, ``tfm_top_capture_<corner>.lib`` with
   ``tfm_top_capture_<corner>_ports.sdc``.
 
-Release (runs release-5 and top-release-5, then release-6 and top-release-6)
------------------------------------------------------------------------------
+Release (runs release-5 to release-7, top-release-5 to top-release-7)
+---------------------------------------------------------------------
 
 ``make release`` from a clean clone of 89dda00, in an empty build folder and
 with an empty ``HOME``, rebuilt both levels from the RTL, applied the supply
@@ -71,8 +71,19 @@ budgets (added after that run, at 00685b1) failed only where they read
 better. Both were mended at d4beea1, with no figure changed, and the whole
 release was repeated from a clean clone of d4beea1 in the same way (runs
 release-6, top-release-6, scan-ir-5, top-scan-ir-6, project-checks-3,
-read-views-4 and compare-views-3, 41 minutes). Release 1.2 is d4beea1.
-The lines below are of that run.
+read-views-4, compare-views-3 and hierarchy-timing-2, 41 minutes).
+
+A second review then had the top's abstract script write the test-mode views
+too, where a second script had repeated its session, removed repeated
+parsers and session lines from the view checks (e06994e, every result
+unchanged), and listed every miss in ``signoff/pending`` as project rows
+(715a3c3). The whole release was repeated once more from a clean clone of
+715a3c3 (runs release-7, top-release-7, scan-ir-6, top-scan-ir-7,
+project-checks-4, read-views-5, compare-views-4 and hierarchy-timing-3,
+34 minutes). Sign-off read the project rows of the pending list and gave
+SIGNOFF PASS at the release bars. Release 1.2 is 715a3c3. The lines below
+are of that run; the summaries of read-views and hierarchy-timing are the
+same as those of d4beea1 to the last digit.
 
 .. code-block:: text
 
@@ -82,15 +93,15 @@ The lines below are of that run.
    bb1f8bcd9cb4c07d2581121d7b7e80070fd2f258530d4a693bac5b96ae70a5d4  build/tfm_top/eco_supply.gds
    b7a3a4152c02b3722257c73c766b7f76f7249e14801631318e31e90c1349fba2  build/tfm_partition/final.gds
 
-The three GDS hashes are those of release 1.1 in both runs. Every figure of
+The three GDS hashes are those of release 1.1 in all three runs. Every figure of
 both sign-off reports equals release 1.1's (release-4, top-release-4), but
 the bench's run time. Sign-off's ``rebuilt`` check held the six new views
 equal to the ones that ``make handoff`` wrote from the signed-off layout,
 together with the func views and the abstract. The scan-shift drop
-(scan-ir-5, top-scan-ir-6), the project checks (project-checks-3) and the
-view comparison with release 1.0 (compare-views-3) equal release 1.1's.
+(scan-ir-6, top-scan-ir-7), the project checks (project-checks-4) and the
+view comparison with release 1.0 (compare-views-4) equal release 1.1's.
 
-The views at the chip's ports (run read-views-4)
+The views at the chip's ports (run read-views-5)
 ------------------------------------------------
 
 .. code-block:: text
@@ -125,14 +136,15 @@ views, shift timing at the chip finds no check at ``scan_in[0]``.
 
 The table of test-mode timing at the scan ports in ``doc/integration.rst``
 (``doc/test_mode_timing.inc``) was written by ``make test-mode-table
-TEST_MODE_TABLE_RUN=read-views-4`` in the same clone after the run.
+TEST_MODE_TABLE_RUN=read-views-5`` in the same clone after the run.
 
-The partition's views against the flat partitions (run hierarchy-timing-2)
+The partition's views against the flat partitions (run hierarchy-timing-3)
 -----------------------------------------------------------------------------
 
 ``make hierarchy-timing`` ran in the same clone after the release. It fails,
-and is a listed miss (hierarchy-timing-1, in the clone of 89dda00 after
-pulling b5782f8, gave the same):
+and is a listed miss, with its two pins in ``signoff/pending``
+(hierarchy-timing-1, in the clone of 89dda00 after pulling b5782f8, and
+hierarchy-timing-2 at d4beea1 gave the same):
 
 .. code-block:: text
 

@@ -78,3 +78,11 @@ read-views-4,both,hand-off views,,,,,,,d4beea1,make read-views and read-views-ba
 compare-views-3,tfm_top,hand-off views,,,,,,,d4beea1,make compare-views in the same run against d120707: as compare-views-1
 hierarchy-timing-2,both,hand-off views,,,,,,,d4beea1,make hierarchy-timing in the same clone after the run: FAIL (listed miss) as hierarchy-timing-1: slow in every mode u_partition_3/tx_delay_out_data[12] 0.167 ns and u_partition_1/cfg_rdata[3] 0.102 ns optimistic; fast within 0.067 ns; hierarchy-timing-bad fails at u_partition_0 as it must
 boundary-load-1,both,timing view,,,,,,,b5782f8-modified,working build: by hand in the top's session through the partition's views (func slow): u_partition_3/tx_delay_out_data[12] drives 119 fF of the top (Ceff 117 fF) and its clock-to-output table in views/tfm_partition/tfm_partition_slow.lib has load points 4.3 23.4 180 and 300 fF (cfg_rdata[3]'s: 1.9 23.4 180 and 300 fF); in the flat session u_partition_1/cfg_rdata[3]'s output buffer drives 62.5 fF
+release-7,tfm_partition,release,0.664,0.000,0.124,0,0,392003,715a3c3,make release repeated from a clean clone with an empty HOME after the second review (one writer of the top's views; pending lists every miss as project rows) in 34 min: SIGNOFF PASS at the release bars (31 checks) with the project rows in signoff/pending; GDS b7a3a415...fba2; every figure equals release-4 to release-6; release 1.2
+top-release-7,tfm_top,release,2.175,0.000,0.086,0,0,180466,715a3c3,SIGNOFF PASS at the release bars (34 checks); final.gds 6b7825e2...c85 and eco_supply.gds bb1f8bcd...5d4; rebuilt holds the nine Liberty views and the abstract written by the one script; every figure equals top-release-4 but the bench's run time; release 1.2
+scan-ir-6,tfm_partition,power and drop,,,,,,,715a3c3,make scan-ir in the same run: 9.97 mW; ir VDD 0.0259% VSS 0.0216%
+top-scan-ir-7,tfm_top,power and drop,,,,,,,715a3c3,scan-shift variant in the same run: 110.85 mW with partitions at 25.93 mW; ir VDD 0.2316% VSS 0.1998%
+project-checks-4,both,project checks,,,,,,,715a3c3,make project-checks and project-checks-bad in the same run: as project-checks-3; edge separation 7.316 ns from make edge-separation repeated after the run
+read-views-5,both,hand-off views,,,,,,,715a3c3,make read-views and read-views-bad in the same run: summary equal to read-views-4 to the last digit; read-views-bad fails all eight damaged inputs
+compare-views-4,tfm_top,hand-off views,,,,,,,715a3c3,make compare-views in the same run against d120707: as compare-views-1
+hierarchy-timing-3,both,hand-off views,,,,,,,715a3c3,make hierarchy-timing in the same clone after the run: FAIL (listed miss; both pins in signoff/pending) with a summary equal to hierarchy-timing-2; hierarchy-timing-bad fails at u_partition_0 as it must

@@ -15,7 +15,7 @@ frame buffers.
 
 ## Release 1.2
 
-Release 1.2 is commit d4beea1. It adds the top's timing views of the test
+Release 1.2 is commit 715a3c3. It adds the top's timing views of the test
 modes and hands off every mode's constraints at the top's ports, so that a
 chip can time scan shift and capture with the top as a macro; release 1.1's
 views were func-mode only, and a chip timing shift with them found no check
@@ -39,19 +39,21 @@ release 1.1 (top GDS sha256 bb1f8bcd...5d4, partition b7a3a415...fba2).
   all 437 ports agree within 15 ps in func, shift and capture at the slow and
   fast corners. It also holds the constraints at the ports to the hand-off
   constraints they were moved from: inputs equal, outputs worse by at most a
-  reference register's latency spread (run `read-views-4`). `make
+  reference register's latency spread (run `read-views-5`). `make
   read-views-bad` fails release 1.1's views at `scan_in[0]`, a view without
   a `scan_in` arc, a view with a group on another scan clock, and moved
   budgets that read better or worse than they should.
 
-From a clean clone of d4beea1, in an empty build folder with an empty HOME,
+From a clean clone of 715a3c3, in an empty build folder with an empty HOME,
 `make release` rebuilt both layouts, gave SIGNOFF PASS at the release bars
-for the partition (run `release-6`) and the chip (run `top-release-6`) with
+for the partition (run `release-7`) and the chip (run `top-release-7`) with
 every figure of release 1.1, passed every project check and damaged input,
-and wrote and read back the hand-off views; `make handoff` followed. A first
-clean run at 89dda00 (`release-5`, `top-release-5`) gave the same; a review
-then sorted the checks' worst paths by slack and made the test of the
-moved budgets two-sided. The change notice is in `doc/integration.rst`, the
+and wrote and read back the hand-off views; `make handoff` followed. Clean
+runs at 89dda00 (`release-5`, `top-release-5`) and at d4beea1 (`release-6`,
+`top-release-6`) gave the same. Between them, reviews sorted the checks'
+worst paths by slack, made the test of the moved budgets two-sided, wrote
+every timing view of the top with one script, and listed every miss in
+`signoff/pending`. The change notice is in `doc/integration.rst`, the
 record in `runs/2026-12-23-release-1.2.rst`, and the run table in
 `runs/runs.csv`.
 
@@ -77,43 +79,43 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of commit d4beea1 named in its
+Every figure below comes from the runs of commit 715a3c3 named in its
 column (`make release` from a clean clone), unless the row names another.
 Each equals the figure of releases 1.0 and 1.1. Scan-shift drops come from variant
 runs of the power and drop checks on the same layouts (`make scan-ir`, runs
-`scan-ir-5` and `top-scan-ir-6`). Utilization, channels and chain lengths
+`scan-ir-6` and `top-scan-ir-7`). Utilization, channels and chain lengths
 come from the floorplan check (`make check-floorplan`, run
 `floorplan-check-1` at d120707) on the placed layouts, which neither the ECO
 nor release 1.2 changes.
 
-| Target | Limit | Partition (`release-6`) | Top / chip (`top-release-6`) |
+| Target | Limit | Partition (`release-7`) | Top / chip (`top-release-7`) |
 |---|---|---|---|
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
 | Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.378 ns | +2.837 ns (shift), +9.193 ns (capture) |
-| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-3`) |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-3`) |
-| Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner, `project-checks-3`) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-3`) |
+| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-4`) |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-4`) |
+| Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner, `project-checks-4`) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-4`) |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
 | Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.264% (114.2 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-5`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-6`) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-6`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-7`) |
 | Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.418%, `VSS` 0.377% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-5`, `top-scan-ir-6`) |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-4`), and reaches its edge in the layout (`make check-supply`, `project-checks-3`) |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-6`, `top-scan-ir-7`) |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-5`), and reaches its edge in the layout (`make check-supply`, `project-checks-4`) |
 | Supply ECO against release 1.0 (sign-off's frozen check) | metal only | | 0 cells added, removed, resized or moved; no signal net rerouted (2 supply nets) |
 | Partition utilization (cells over core less SRAM) | 53% | 52.9% (`floorplan-check-1`; sign-off's own figure, 130%, takes the core from the rows) | |
 | Channels | <= 40 um | | 38.88 um (`floorplan-check-1`) |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
-| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-3`) |
+| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-4`) |
 | DRC, LVS | clean | clean | clean |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 85% | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-4`) | within 0.004 ns and 0.009 ns (`read-views-4`) |
-| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-4`) |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | 2 pins beyond, at the slow corner: 0.167 ns and 0.102 ns (`hierarchy-timing-2`, listed miss) | |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-5`) | within 0.004 ns and 0.009 ns (`read-views-5`) |
+| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-5`) |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | 2 pins beyond, at the slow corner: 0.167 ns and 0.102 ns (`hierarchy-timing-3`, listed miss) | |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
@@ -137,7 +139,7 @@ of the top read optimistically through the view,
 `u_partition_3/tx_delay_out_data[12]` by 0.167 ns and
 `u_partition_1/cfg_rdata[3]` by 0.102 ns, beyond its 0.1 ns, while the
 top's worst slacks in shift and capture agree with the flat design within
-6 ps (run `hierarchy-timing-2` at d4beea1). The paths through the two pins
+6 ps (run `hierarchy-timing-3` at 715a3c3). The paths through the two pins
 keep at least 4.13 ns and 1.42 ns of slack in the flat design (run
 `path-slack-1`, read by hand at b5782f8). `make release` does not run the
 check; `doc/integration.rst` gives the cause.
