@@ -40,15 +40,19 @@ $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_p
 .PHONY: handoff handoff-partition handoff-top
 handoff: handoff-partition handoff-top
 
-handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
+# each level hands off its filled layout, in place of the unfilled stream of the same database
+handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
+		$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
-		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all \
+		--gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/final.gds
 
-# the top hands off its layout after the supply ECO
-handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
+# the top hands off its layout after the supply ECO, filled
+handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
 		$(call handoff_ports_sdc,$(TOP_BUILD)/handoff)
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply \
+		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/eco_supply.gds \
 		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES)
 
 # the committed views read as a chip team reads them, against the layout and its sign-off

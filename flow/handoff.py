@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--layout", default="final", help="stem of the handed-off layout stage in the build folder")
     parser.add_argument("--spef", help="stem of its parasitics, LEVEL by default")
+    parser.add_argument("--gds", type=Path, help="the layout handed off, where it is not the stage's own stream")
+    parser.add_argument("--replaces", type=Path, help="an earlier layout of the stage that the handed-off one replaces")
     parser.add_argument("--timing-mode", default="func",
                         help="mode of the views LEVEL_CORNER.lib, or all where they hold the arcs of every mode")
     parser.add_argument("--view-modes", nargs="*", default=[],
@@ -110,7 +112,12 @@ def main():
             shutil.copyfile(source, target)
         files.append({"file": name, "kind": kind, "corner": corner, "mode": mode, "sha256": sha256(target)})
 
-    take(layout.with_suffix(".gds"), f"{level}.gds", "layout")
+    gds = args.gds or layout.with_suffix(".gds")
+    take(gds, f"{level}.gds", "layout")
+    if args.replaces:
+        if not args.replaces.exists():
+            sys.exit(f"handoff: {args.replaces} is missing")
+        files[-1]["replaces"] = {"file": str(args.replaces), "sha256": sha256(args.replaces)}
     take(build / f"{level}.lef", f"{level}.lef", "abstract", stamped=True)
     for corner in args.corners:
         take(build / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, mode=args.timing_mode,
@@ -133,7 +140,7 @@ def main():
     manifest = {
         "level": level,
         "commit": commit(),
-        "signoff": signoff_run(level, Path("build/signoff") / level / "report.json", layout.with_suffix(".gds"),
+        "signoff": signoff_run(level, Path("build/signoff") / level / "report.json", gds,
                                Path("runs/runs.csv")),
         "files": files,
     }

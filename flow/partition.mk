@@ -99,6 +99,39 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge
 		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/gds.log 2>&1 \
 		|| { tail -5 $(PARTITION_BUILD)/gds.log; exit 1; }
 
+# fill, planned on the routed layout for every layer of the kit's density rules that the partition owns
+# (doc/floorplan.rst, Fill): the fill stage adds the metal tiles to the final database, and the device tiles to
+# the stage's GDS alone. The unfilled database and layout stay products of the flow
+PARTITION_FILL_MACROS = $(foreach size,$(PARTITION_MACROS),RM_IHPSG13_1P_$(size)_c2_bm_bist)
+$(PARTITION_BUILD)/fill_shapes.txt: $(PARTITION_BUILD)/fill_plan.sum
+	@echo "fill plan $@"
+	@$(PYTHON) flow/common/fill.py plan --gds $(PARTITION_BUILD)/final.gds --abstract $(PARTITION_BUILD)/tfm_partition.lef \
+		--macro $(PARTITION_FILL_MACROS) --list $@ --report $(PARTITION_BUILD)/fill.rpt \
+		> $(PARTITION_BUILD)/fill_plan.log 2>&1 || { tail -5 $(PARTITION_BUILD)/fill_plan.log; exit 1; }
+$(PARTITION_BUILD)/fill_plan.sum: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/tfm_partition.lef FORCE
+	@$(call stamp,$@,$(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/tfm_partition.lef flow/common/fill.py,$(PARTITION_FILL_MACROS))
+
+$(PARTITION_BUILD)/fill.def: $(PARTITION_BUILD)/fill.sum
+	@echo "layout stage fill"
+	@$(partition_env) FILL_LIST=$(PARTITION_BUILD)/fill_shapes.txt STAGE_INPUT=$(PARTITION_BUILD)/final \
+	STAGE_OUTPUT=$(PARTITION_BUILD)/fill $(call pnr_stage,flow/partition/fill.tcl,$(PARTITION_BUILD)/fill.log)
+$(PARTITION_BUILD)/fill.sum: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/fill_shapes.txt FORCE
+	@$(call stamp,$@,$(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/fill_shapes.txt flow/partition/fill.tcl,$(partition_env))
+
+$(PARTITION_BUILD)/fill_metal.gds: $(PARTITION_BUILD)/fill.def flow/common/gds_merge.py
+	@echo "layout stream $@"
+	@$(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
+		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/fill_metal.log 2>&1 \
+		|| { tail -5 $(PARTITION_BUILD)/fill_metal.log; exit 1; }
+
+$(PARTITION_BUILD)/fill.gds: $(PARTITION_BUILD)/fill_metal.gds $(PARTITION_BUILD)/fill_shapes.txt flow/common/fill.py
+	@echo "fill $@"
+	@$(PYTHON) flow/common/fill.py devices --gds $< --list $(PARTITION_BUILD)/fill_shapes.txt --out $@ \
+		--report $(PARTITION_BUILD)/fill_devices.rpt > $(PARTITION_BUILD)/fill_devices.log 2>&1 \
+		|| { tail -5 $(PARTITION_BUILD)/fill_devices.log; exit 1; }
+
 $(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/partition/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
@@ -123,13 +156,15 @@ $(PARTITION_BUILD)/final.v $(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm
 PARTITION_VIEWS = $(PARTITION_BUILD)/tfm_partition.lef $(PARTITION_BUILD)/final.v \
 	$(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).lib $(PARTITION_BUILD)/tfm_partition_$(corner).spef)
 
-.PHONY: floorplan-partition place-partition route-partition gds-partition views-partition abstract-partition signoff-partition
+.PHONY: floorplan-partition place-partition route-partition gds-partition fill-partition views-partition abstract-partition \
+	signoff-partition
 floorplan-partition: $(PARTITION_BUILD)/pdn.def
 place-partition: $(PARTITION_BUILD)/placed.def $(PARTITION_BUILD)/placed.png
 route-partition: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/routed.png
 gds-partition: $(PARTITION_BUILD)/final.gds
+fill-partition: $(PARTITION_BUILD)/fill.gds
 views-partition: $(PARTITION_VIEWS)
 abstract-partition: views-partition
 
-signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_VIEWS) handoff-partition
+signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) handoff-partition
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_partition

@@ -147,6 +147,41 @@ endef
 $(eval $(call top_gds,final,gds))
 $(eval $(call top_gds,eco_supply,eco_supply_gds))
 
+# fill, planned on the layout after the supply ECO for every layer of the kit's density rules that the top owns
+# (doc/floorplan.rst, Fill), as in the partition. The filled partition's layout enters only the filled top
+TOP_PARTITION_FILL_GDS ?= $(TOP_PARTITION_BUILD)/fill.gds
+TOP_FILL_MACROS = $(foreach size,$(TOP_MACROS),RM_IHPSG13_1P_$(size)_c2_bm_bist) tfm_partition
+$(TOP_BUILD)/fill_shapes.txt: $(TOP_BUILD)/fill_plan.sum
+	@echo "fill plan $@"
+	@$(PYTHON) flow/common/fill.py plan --gds $(TOP_BUILD)/eco_supply.gds --abstract $(TOP_BUILD)/tfm_top.lef \
+		--macro $(TOP_FILL_MACROS) --list $@ --report $(TOP_BUILD)/fill.rpt \
+		> $(TOP_BUILD)/fill_plan.log 2>&1 || { tail -5 $(TOP_BUILD)/fill_plan.log; exit 1; }
+$(TOP_BUILD)/fill_plan.sum: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/tfm_top.lef FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/tfm_top.lef flow/common/fill.py,$(TOP_FILL_MACROS))
+
+$(TOP_BUILD)/fill.def: $(TOP_BUILD)/fill.sum
+	@echo "layout stage fill"
+	@$(top_env) FILL_LIST=$(TOP_BUILD)/fill_shapes.txt STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/fill \
+	$(call pnr_stage,flow/top/fill.tcl,$(TOP_BUILD)/fill.log)
+$(TOP_BUILD)/fill.sum: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/fill_shapes.txt FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/fill_shapes.txt flow/top/fill.tcl,$(top_env))
+
+$(TOP_BUILD)/fill_metal.gds: $(TOP_BUILD)/fill_metal.sum
+	@echo "layout stream $@"
+	@$(PYTHON) flow/common/gds_merge.py --def $(TOP_BUILD)/fill.def --out $@ \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TOP_LEFS) --gds $(TOP_GDS) --blocks $(TOP_PARTITION_FILL_GDS) \
+		--allow-empty '$(TOP_GDS_EMPTY)' > $(TOP_BUILD)/fill_metal.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/fill_metal.log; exit 1; }
+$(TOP_BUILD)/fill_metal.sum: $(TOP_BUILD)/fill.def $(TOP_PARTITION_FILL_GDS) FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/fill.def $(TOP_PARTITION_FILL_GDS) flow/common/gds_merge.py,$(TOP_GDS) $(TOP_GDS_EMPTY))
+
+$(TOP_BUILD)/fill.gds: $(TOP_BUILD)/fill_metal.gds $(TOP_BUILD)/fill_shapes.txt flow/common/fill.py
+	@echo "fill $@"
+	@$(PYTHON) flow/common/fill.py devices --gds $< --list $(TOP_BUILD)/fill_shapes.txt --out $@ \
+		--report $(TOP_BUILD)/fill_devices.rpt > $(TOP_BUILD)/fill_devices.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/fill_devices.log; exit 1; }
+
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
@@ -191,12 +226,13 @@ TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/fina
 	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/eco_supply_$(corner).spef) \
 	$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(mode)_$(corner).lib))
 
-.PHONY: floorplan-top place-top route-top gds-top views-top signoff-top-quick
+.PHONY: floorplan-top place-top route-top gds-top fill-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 route-top: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/routed.png $(TOP_BUILD)/supply_entry_final.png \
 	$(TOP_BUILD)/supply_entry_eco_supply.png
 gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds
+fill-top: $(TOP_BUILD)/fill.gds
 views-top: $(TOP_VIEWS)
 
 # timing, limits and clocks of the routed top, without the long checks
@@ -222,19 +258,30 @@ check-floorplan-bad: $(TOP_BUILD)/placed.def
 	@$(call floorplan_check,tfm_top,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/check_floorplan_bad.log,$(top_check_settings) \
 	DAMAGE=tests/cases/floorplan_bad/damage.tcl)
 
-# supply entry of the routed top after its ECO: partition pins joined, one pin a net with taps at the edges,
-# taps equal to the drop analysis's sources
-check_supply = ( DATABASE=$(TOP_BUILD)/eco_supply.odb TAPS=$(TOP_BUILD)/eco_supply_taps.txt SIGNOFF_CONFIG=signoff/tfm_top.toml \
+# supply entry of the filled top: partition pins joined, one pin a net with taps at the edges, taps equal to the
+# drop analysis's sources, and no TopMetal2 fill in a corridor that the abstract leaves free at a tap
+check_supply = ( DATABASE=$(TOP_BUILD)/fill.odb TAPS=$(TOP_BUILD)/eco_supply_taps.txt SIGNOFF_CONFIG=signoff/tfm_top.toml \
 	$1 $(call pnr_stage,scripts/check_supply.tcl,$2) ); status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $2; exit $$status
+TOP_TAPS = 12
+check_fill_corridors = $(PYTHON) scripts/check_fill_corridors.py --gds $1 --abstract $(TOP_BUILD)/tfm_top.lef --taps $(TOP_TAPS)
 
 .PHONY: check-supply check-supply-bad
-check-supply: $(TOP_BUILD)/eco_supply.def
-	@$(call check_supply,,$(TOP_BUILD)/check_supply.log)
+check-supply: $(TOP_BUILD)/fill.def $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.lef
+	@status=0; \
+	( $(call check_supply,,$(TOP_BUILD)/check_supply.log) ) || status=1; \
+	$(call check_fill_corridors,$(TOP_BUILD)/fill.gds) || status=1; \
+	exit $$status
 
-# the same check with known faults made in memory, which it must refuse on every item
-.PHONY: check-supply-damaged
-check-supply-damaged: $(TOP_BUILD)/eco_supply.def
+# the same checks with known faults, made in memory or in a copy of the fill, which they must refuse on every item
+.PHONY: check-supply-damaged check-fill-corridors-damaged
+check-supply-damaged: $(TOP_BUILD)/fill.def
 	@$(call check_supply,DAMAGE=tests/cases/supply_bad/damage.tcl DAMAGED_TAPS=$(TOP_BUILD)/check_supply_bad/taps.txt,$(TOP_BUILD)/check_supply_bad.log)
+
+check-fill-corridors-damaged: $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.lef
+	@mkdir -p $(TOP_BUILD)/check_supply_bad
+	@$(PYTHON) tests/cases/supply_bad/damage_fill.py $(TOP_BUILD)/fill.gds $(TOP_BUILD)/check_supply_bad/fill.gds
+	@$(call check_fill_corridors,$(TOP_BUILD)/check_supply_bad/fill.gds)
 
 check-supply-bad:
 	@$(call expect_failure,check-supply-damaged,$(TOP_BUILD)/check_supply_bad_make.log,supply: 0 passed)
+	@$(call expect_failure,check-fill-corridors-damaged,$(TOP_BUILD)/check_fill_corridors_bad.log,FAIL fill_corridors)

@@ -77,6 +77,14 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
+    # the database's fill, which the reader puts in a cell of its own, belongs to the design's top cell
+    fill_cell = layout.cell(f"{top.name}_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
+
     # the cells keep only their names from LEF, and take their shapes from the kit's GDS
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
