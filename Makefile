@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/fill_timing.mk
 
 .PHONY: ci model-test cases cases-check bench early layout-checks
 
@@ -46,18 +47,27 @@ early: place-partition place-top
 # every level to GDS, the whole sign-off of each, the project checks and the hand-off views; every step runs and the
 # verdict comes last.
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv
-.PHONY: signoff signoff-top
-signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds $(TOP_VIEWS) handoff-top
+.PHONY: signoff signoff-top extra-rules-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) handoff-top
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
 # the drop in the scan-shift workload, a variant of the power and drop checks of each level
 SCAN_WORKLOAD = -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
 .PHONY: scan-ir scan-ir-partition scan-ir-top
 scan-ir: scan-ir-partition scan-ir-top
-scan-ir-partition: $(PARTITION_BUILD)/final.gds
+scan-ir-partition: $(PARTITION_BUILD)/fill.gds
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) --only power,ir $(SCAN_WORKLOAD) --out build/signoff-scan-ir/tfm_partition
-scan-ir-top: $(TOP_BUILD)/eco_supply.gds
+scan-ir-top: $(TOP_BUILD)/fill.gds
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only power,ir $(SCAN_WORKLOAD) --out build/signoff-scan-ir/tfm_top
+
+# the kit's extra rules once on the filled top, which its configuration leaves out as at a release: a copy of the
+# configuration without that line, with time-outs four times as long
+EXTRA_RULES_CONFIG = build/signoff-extra/tfm_top.toml
+extra-rules-top: $(TOP_BUILD)/fill.gds
+	@mkdir -p $(dir $(EXTRA_RULES_CONFIG))
+	@sed -e '/^extra_rules = false$$/d' -e '1i patience = 4' signoff/tfm_top.toml > $(EXTRA_RULES_CONFIG)
+	@! grep -q extra_rules $(EXTRA_RULES_CONFIG)
+	$(SIGNOFF) run $(EXTRA_RULES_CONFIG) -j $(JOBS) --only drc --out build/signoff-extra/tfm_top
 
 signoff:
 	status=0; \

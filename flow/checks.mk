@@ -40,11 +40,11 @@ POSITION_LIMIT = 430000
 	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
 	edge-separation edge-separation-bad position position-bad check-parasitics
 
-project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply
+project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad
+	check-supply-bad fill-xor-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -235,6 +235,27 @@ edge-separation: check-parasitics
 
 edge-separation-bad:
 	@$(call expect_failure,edge-separation FLAT_CORNERS=slow DAMAGE=tests/cases/edge_separation_bad/damage.tcl,$(CHECKS_BUILD)/edge_separation_bad.log,group 2 to group 3: .* below)
+
+# each filled layout without its fill is the unfilled one, shape for shape on every layer
+FILL_XOR_BUILD = $(CHECKS_BUILD)/fill_xor
+fill_xor = $(PYTHON) scripts/fill_xor.py --filled $1 --reference $2 > $3 2>&1; status=$$?; tail -3 $3; exit $$status
+
+.PHONY: fill-xor fill-xor-bad fill-xor-damaged
+fill-xor: build/tfm_partition/fill.gds build/tfm_top/fill.gds
+	@mkdir -p $(FILL_XOR_BUILD)
+	@status=0; \
+	( $(call fill_xor,build/tfm_partition/fill.gds,build/tfm_partition/final.gds,$(FILL_XOR_BUILD)/tfm_partition.log) ) || status=1; \
+	( $(call fill_xor,build/tfm_top/fill.gds,build/tfm_top/eco_supply.gds,$(FILL_XOR_BUILD)/tfm_top.log) ) || status=1; \
+	exit $$status
+
+# a copy of the filled partition with one wire removed and one fill tile on the drawing datatype
+fill-xor-damaged: build/tfm_partition/fill.gds
+	@mkdir -p $(FILL_XOR_BUILD)
+	@$(PYTHON) tests/cases/fill_xor_bad/damage.py build/tfm_partition/fill.gds $(FILL_XOR_BUILD)/damaged.gds
+	@$(call fill_xor,$(FILL_XOR_BUILD)/damaged.gds,build/tfm_partition/final.gds,$(FILL_XOR_BUILD)/damaged.log)
+
+fill-xor-bad:
+	@$(call expect_failure,fill-xor-damaged,$(CHECKS_BUILD)/fill_xor_bad.log,FAIL fill xor)
 
 # the sign-off bench's long run on the rtl
 POSITION_BUILD = $(CHECKS_BUILD)/position
