@@ -9,8 +9,17 @@ mode = "func"
 
 [files]
 synth = "build/tfm_partition/synth.v"
-def = "build/tfm_partition/final.def"
-gds = "build/tfm_partition/final.gds"
+def = "build/tfm_partition/fill.def"
+gds = "build/tfm_partition/fill.gds"
+
+# the fill stage adds the metal fill to the final database and the device fill to the GDS alone. Every item stays,
+# and every layer that takes no fill; the wires on the filled layers are held to the final stage's by the project's
+# XOR of the layouts without their fill (make fill-xor), since this check counts fill as a change of its layer
+[frozen]
+start = "build/tfm_partition/final.def"
+keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2", "TopMetal2"]
+reason = "the fill stage adds fill alone, and changes no cell, wire, via or pin of the routed partition"
 
 [[mode]]
 name = "func"
@@ -68,6 +77,10 @@ reason = "the partition's clock and reset are selected at the top, so test mode 
 what = "unread_input"
 names = ["tx_delay_in_valid"]
 reason = "the sum takes the broadcast transmit delay in a fixed cycle of its lock-step schedule; the valid is read only by an assertion of the RTL"
+
+# the kit's density rules run on the filled layout
+[decks]
+density = true
 
 # the committed hand-off views are the ones that make handoff writes from this layout
 [[rebuilt]]

@@ -9,16 +9,18 @@ mode = "func"
 
 [files]
 synth = "build/tfm_top/synth.v"
-def = "build/tfm_top/eco_supply.def"
-gds = "build/tfm_top/eco_supply.gds"
+def = "build/tfm_top/fill.def"
+gds = "build/tfm_top/fill.gds"
 
-# the supply ECO on release 1.0's routed top: no cell, signal wire or signal pin may change on any layer
+# the fill stage adds the metal fill to the database of the supply ECO and the device fill to the GDS alone. Every
+# item stays, and every layer that takes no fill; the wires on the filled layers are held to the supply ECO's by the
+# project's XOR of the layouts without their fill (make fill-xor), since this check counts fill as a change of its
+# layer. The supply ECO itself was held to release 1.0's routed top by this check in release 1.1 and 1.2
 [frozen]
-start = "build/tfm_top/final.def"
+start = "build/tfm_top/eco_supply.def"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["VDD", "VSS"]
-reason = "the ECO redraws the supply entry of VDD and VSS on TopMetal1, TopVia2 and TopMetal2 and merges the twelve tap pins into one pin a net"
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "the fill stage adds fill alone, and changes no cell, wire, via or pin of the top after its supply ECO"
 
 [[mode]]
 name = "func"
@@ -47,7 +49,7 @@ model = ["tb/tfm_sram_fault.sv", "tb/tfm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/
 [[macro]]
 name = "tfm_partition"
 lef = "build/tfm_partition/tfm_partition.lef"
-gds = "build/tfm_partition/final.gds"
+gds = "build/tfm_partition/fill.gds"
 lib = { slow = "build/tfm_partition/tfm_partition_slow.lib", typical = "build/tfm_partition/tfm_partition_typ.lib", fast = "build/tfm_partition/tfm_partition_fast.lib" }
 
 [[inserted]]
@@ -144,9 +146,10 @@ fails = "bench:run/test=errors"
 patch = "tests/faults/early_core_release.patch"
 fails = "bench:run/test=resets"
 
-# the chip holds over 10,000 cells, so its decks run as at a release
+# the chip holds over 10,000 cells, so its decks run as at a release; the kit's density rules run on the filled layout
 [decks]
 extra_rules = false
+density = true
 
 # the committed hand-off views are the ones that make handoff writes from this layout
 [[rebuilt]]
