@@ -239,3 +239,24 @@ from an attempt to time the chip's scan test with the top as a macro.
        1.1's func views at ``scan_in[0]``, a view without the arcs of
        ``scan_in[9]`` and a view with group 2 on another scan clock (run
        read-views-5).
+   * - V7
+     - The kit's density rules on release 1.2's GDS break on both levels:
+       the partition has Activ at 31.6%, Metal1 to Metal5 at 31.5%, 23.9%,
+       27.2%, 28.6% and 18.9% and TopMetal1 at 6.1%, against 35% and 25%,
+       with 16 windows of 800 um under the local 25%, worst 14.9% on
+       Metal5; the top has Activ at 29.6%, Metal2 at 20.0% and TopMetal2 at
+       21.0%, with 156 windows under 25%, worst 8.9% on Metal2. The chip's
+       fill can't be placed inside a routed hard block, whose owner must
+       deliver it filled.
+     - serious
+     - Release 1.3 fills both levels on every layer that the density rules
+       check and that the level owns, with sizes and spacings from the
+       kit's layout rules, keeps the fill out of the layers and tap
+       corridors that each abstract leaves free, and signs both off with
+       the density rules. The partition's TopMetal2 stays empty: its rule
+       TM2.c is judged at the top (``signoff/pending``).
+     - Sign-off's density rules on the unfilled and the filled layouts
+       (runs density-before-1, top-density-before-1 and the release runs
+       of 1.3); ``make fill-xor``, the corridor item of ``make
+       check-supply`` and ``make fill-timing``, each with its damaged
+       input.

@@ -630,6 +630,252 @@ Slack after the tree is the worst over the three modes. The global router
 reports 730 gcell edges above the adjusted capacity, all with free tracks.
 Fill and extraction are as in the partition.
 
+Fill
+----
+
+Both levels carry metal and device fill, so that the kit's density rules
+hold on each block as it is handed over. ``flow/common/fill.py plan`` lays
+the fill out on the routed layout, the final one of the partition and the
+top's after the supply ECO, as a list of tiles. The fill stage
+(``flow/partition/fill.tcl``, ``flow/top/fill.tcl``) adds the metal tiles to
+that database as fill, so that the stage's database and DEF hold them, and
+the GDS stream maps them to each layer's filler datatype (22). Activ and
+GatPoly have no place in the database, so their tiles are added to the top
+cell of the stage's GDS alone (``fill.py devices``). No cell, wire, via or
+pin changes, and the unfilled database and GDS of each level stay products
+of the flow. The partition is filled first. The top's synthesis, layout and
+views keep reading the partition's abstract and views, and only the top's
+filled GDS merges the filled partition.
+
+Neither of the kit's own means serves here. The router's density fill with
+the platform's ``fill.json`` fills only the routing layers, runs up to the
+outline, and would put TopMetal2 fill into the partition, whose abstract
+leaves that layer to the top. The kit's KLayout filler fills only inside a
+seal ring, which neither level has. The project's script takes every size
+and spacing from the kit's layout rules (SG13G2 Layout Rules, sections 5.6,
+5.9, 5.18, 5.23 and 5.26). Each layer is filled in passes, the largest tile
+first, each pass on a grid whose origin KLayout's ``fill_region`` chooses for
+every free area, and the next pass fills what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tiles (um)
+     - Apart (um)
+     - From the level's own shapes (um)
+     - Rules
+   * - Activ
+     - 4.0 x 4.0, then 2.0 x 2.0
+     - 1.0
+     - 1.5 from the outline of every cell
+     - 5.6: AFil.a 5.00, AFil.a1 1.00, AFil.b 0.42, AFil.c 1.10,
+       AFil.d 1.00, AFil.i 1.50
+   * - GatPoly
+     - 4.0 x 1.0, then 2.0 x 1.0
+     - 1.0
+     - 1.5 from every cell, 1.1 from the Activ fill
+     - 5.9: GFil.a 5.00, GFil.b 0.70, GFil.c 0.80, GFil.d 1.10, GFil.e 1.10
+   * - Metal1 to Metal5
+     - 5.0 x 2.0 along the layer's routing direction, then 2.0 x 2.0,
+       2.0 x 1.0 and 1.0 x 1.0
+     - 0.6
+     - 0.5
+     - 5.18: MFil.a1 1.00, MFil.a2 5.00, MFil.b 0.42, MFil.c 0.42
+   * - TopMetal1, TopMetal2
+     - 5.0 x 10.0, then 5.0 x 5.0
+     - 3.0
+     - 3.0
+     - 5.23 and 5.26: TMnFil.a 5.00, TMnFil.a1 10.00, TMnFil.b 3.00,
+       TMnFil.c 3.00
+
+The metal tiles keep only 0.5 um from the level's own metal, close to the
+rule's 0.42 um. The routed partition leaves Metal2 at 23.9% (run
+``density-before-1``), and only fill this close to its wires brings it past
+the 35% of M2.j. An empty area takes 69% of metal tiles, under the 75% of
+MFil.k. The GatPoly tiles keep the 1.1 um of GFil.d from the Activ tiles as
+well, so that no GatPoly fill crosses Activ fill.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Distance
+     - Set by
+   * - Each level's outline, inside
+     - 1.0 um on Metal1 to Metal5, 3.0 um on TopMetal1 and TopMetal2,
+       1.5 um on Activ and GatPoly
+     - a wire of the level above may run along the edge (MFil.c 0.42,
+       TMnFil.c 3.00, AFil.c 1.10), and that level's fill keeps the same
+       margin outside (MFil.b 0.42, TMnFil.b 3.00, AFil.b 0.42)
+   * - A layer that the level's abstract leaves free: all of TopMetal2 in
+       the partition, and at the top the TopMetal2 corridor of each of the
+       12 supply taps (14 um wide, 12.24 um deep at a ``VDD`` tap and
+       27.24 um at a ``VSS`` tap)
+     - no fill within the layer's margin of it, 3.0 um at the taps
+     - TM2Fil.c 3.00, so that a chip wire anywhere in the corridor is
+       clear of the fill
+   * - The kit's SRAMs, on the layers that they draw (Activ, GatPoly,
+       Metal1 to Metal4)
+     - the SRAM's outline grown by the layer's margin
+     - as the outline
+   * - The partitions at the top, on the layers that they own (Activ,
+       GatPoly, Metal1 to TopMetal1)
+     - the partition's outline grown by the layer's margin
+     - as the outline
+   * - Cells, on Activ and GatPoly
+     - 1.5 um from each cell's outline, which holds all of its device
+       shapes
+     - AFil.i 1.50, the largest of the Activ and GatPoly fill spacings
+
+The partition takes Metal5 and TopMetal1 fill over its SRAMs, which draw
+neither layer. The top fills TopMetal2 over the whole die, the partitions
+included.
+
+Density
+~~~~~~~
+
+The figures are the global densities that the kit's density deck reports in
+sign-off, on release 1.2's layouts (runs ``density-before-1`` and
+``top-density-before-1``) and on the filled ones. The deck reports an
+800 um window only where it breaks a limit (MFil.h and AFil.g2 at least 25%,
+MFil.k 75% and AFil.g3 65% at most); the worst such window is given where
+there is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule, global
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - Activ
+     - 35% to 55%
+     - 31.59%
+     - 36.91%
+     - 29.59%
+     - 36.96%
+   * - GatPoly
+     - 15% at least
+     - 18.57%
+     - 18.65%
+     - 19.26%
+     - 19.37%
+   * - Metal1
+     - 35% to 60%
+     - 31.50%, 0 windows
+     - 41.52%
+     - 27.71%, 7 windows, worst 20.2%
+     - 44.04%
+   * - Metal2
+     - 35% to 60%
+     - 23.93%, 4 windows, worst 17.3%
+     - 35.62%
+     - 19.97%, 46 windows, worst 8.9%
+     - 39.45%
+   * - Metal3
+     - 35% to 60%
+     - 27.23%, 2 windows, worst 20.9%
+     - 37.82%
+     - 23.51%, 29 windows, worst 13.3%
+     - 39.04%
+   * - Metal4
+     - 35% to 60%
+     - 28.62%, 2 windows, worst 20.6%
+     - 45.01%
+     - 24.16%, 26 windows, worst 11.2%
+     - 46.66%
+   * - Metal5
+     - 35% to 60%
+     - 18.90%, 8 windows, worst 14.9%
+     - 48.94%
+     - 16.84%, 48 windows, worst 9.8%
+     - 47.96%
+   * - TopMetal1
+     - 25% to 70%
+     - 6.13%
+     - 38.67%
+     - 7.47%
+     - 38.64%
+   * - TopMetal2
+     - 25% to 70%
+     - 0.00%
+     - 0.00% (pending, judged at the top)
+     - 21.01%
+     - 46.32%
+
+A window is an 800 um window under the local 25% of MFil.h or AFil.g2; after
+fill no window of either level is marked. The partition's figures after fill
+come from its sign-off run ``fill-signoff-2``, the top's from
+``top-fill-signoff-1``.
+
+The partition holds no TopMetal2, so its own run breaks TM2.c (at least 25%)
+at 0.0% with or without fill, and the item stands in ``signoff/pending``:
+the top fills that layer over the partitions, and the top's run judges it
+over the whole die. Sign-off takes a hardened block as clean only after a
+run of its own that says PASS, so with the partition's run open the top's
+run looks inside the partitions. It then can't compare them in LVS, and it
+marks the Metal1 pin shapes of the kit's SRAMs inside them as off the 5 nm
+grid, where the partition's own run takes those SRAMs as black boxes. Both
+items stand in ``signoff/pending`` as faults of the sign-off command, with
+the partition's own run, which passes them, in their place.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Sign-off's extraction does not count fill: on the filled database of the
+partition it gives the same wire capacitance as on release 1.2's, 185.50 pF
+at the typical corner (run ``fill-signoff-2``). ``make fill-timing`` bounds
+the fill's effect instead. It extracts each
+level with the fill as a grounded net, which gives every net at least the
+capacitance that floating fill gives it, and times the partition alone, the
+top alone and the flat chip in func, shift and capture at the slow and fast
+corners, with and without the fill. It fails on negative slack, and
+``make fill-timing-bad`` fails on a damaged fill list and on a damaged
+timing case. Hold slack rises with the fill everywhere and setup falls by
+0.55 ns at most, in capture, with no slack below zero (run
+``fill-timing-1``), so the timing views and abstracts are not renewed and
+stay byte for byte release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat chip
+     - Setup, slow, unfilled (ns)
+     - Setup, slow, filled (ns)
+     - Hold, fast, unfilled (ns)
+     - Hold, fast, filled (ns)
+   * - func
+     - +0.546
+     - +0.426
+     - +0.059
+     - +0.122
+   * - shift
+     - +2.928
+     - +2.790
+     - +0.102
+     - +0.125
+   * - capture
+     - +9.217
+     - +8.670
+     - +0.059
+     - +0.117
+
+Each level alone gives the same picture: the partition loses at most
+0.120 ns of setup and gains hold, and the top alone loses at most 0.532 ns
+of setup, in capture, and gains hold. The grounded fill raises the wire
+capacitance by 12.7% in the partition and 16.1% in the top. The router's own
+extraction of the filled databases, which counts the fill as it lies,
+raises it by 7.5% and 9.6% (run ``fill-extraction-1``), so the bound is
+loose by about half. These figures are the project's extraction without
+derating, and sit apart from sign-off's, whose extraction sees no fill and
+whose slacks are those of release 1.2.
+
 Checks
 ------
 

@@ -25,8 +25,9 @@ top's from its database after the supply ECO.
      - Content
      - Corner or mode
    * - ``<level>.gds``
-     - layout, in the top's case with the partitions, the standard cells
-       and the SRAMs merged in
+     - layout with its metal and device fill (release 1.3), in the top's
+       case with the filled partitions, the standard cells and the SRAMs
+       merged in
      -
    * - ``<level>.lef``
      - abstract
@@ -1255,6 +1256,39 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.3
+--------------------------
+
+Release 1.3 fills both levels, on release 1.2's layouts (commit 715a3c3).
+The hand-off GDS of each level is now the filled one, and the manifest
+names its sha256 beside the unfilled GDS that it replaces (top bb1f8bcd...5d4,
+partition b7a3a415...fba2). The fill is described in :doc:`floorplan`.
+
+* Metal fill on Metal1 to TopMetal1 in the partition, and in the top's own
+  area (spine, channels, margins), with TopMetal2 over the whole die; Activ
+  and GatPoly fill where no cell stands. All fill is on the layers'
+  filler datatype 22. The metal fill is also in each level's fill-stage
+  database and DEF, as DEF fill.
+* No fill on TopMetal2 in the partition, nor within 3.0 um of the
+  TopMetal2 corridor that the top's abstract leaves at each supply tap, so
+  that a chip wire in a corridor is clear of the top's fill. The fill stays
+  1.0 um (Metal1 to Metal5), 3.0 um (TopMetal1, TopMetal2) and 1.5 um
+  (Activ, GatPoly) inside each outline, so that the chip's wires and fill
+  may run up to the edge.
+* Unchanged, byte for byte: every abstract and timing view under
+  ``views/``, the netlists, SPEF and hand-off constraints. The databases
+  differ from release 1.2's only by the fill, and each filled GDS without
+  its fill equals release 1.2's on every layer (``make fill-xor``).
+
+The top meets every global and local density rule of the kit, with the
+partitions in it (run ``top-fill-signoff-1``). Fill adds capacitance that
+neither this block's sign-off extraction nor the views carry. Timed with the
+fill as a grounded net, which bounds its load, the flat chip keeps at least
++0.426 ns of setup and +0.117 ns of hold in every mode (run
+``fill-timing-1``), and a chip team that extracts the filled GDS should see
+the top's slack fall by up to about 0.55 ns in capture at the slow corner,
+and less in func and shift.
+
 Change notice, release 1.2
 --------------------------
 
@@ -1379,10 +1413,16 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Both levels are signed off. Sign-off's pending list (``signoff/pending``)
-holds no sign-off item, only the project's own rows: the two pins of ``make
-hierarchy-timing``, the reset ports that the view checks report and don't
-judge, and the fill that was not run, each with its figure and run. The
+Neither level is signed off at the release bars. Each level's sign-off
+says OPEN, and every open sign-off item is a fault of the sign-off command
+in the pending list (``signoff/pending``): the partition's run applies the
+chip-level TopMetal2 density rule to a block that leaves TopMetal2 to the
+top, and the top's run, which needs the partition's run to say PASS, then
+looks inside the partitions, can't compare them in LVS and marks the kit's
+SRAM pins inside them as off grid. The partition's own run, on the same
+GDS, passes those items. The other rows are the project's own: the two pins
+of ``make hierarchy-timing`` and the reset ports that the view checks
+report and don't judge, each with its figure and run. The
 release has the following open items and limitations:
 
 * Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
@@ -1391,9 +1431,11 @@ release has the following open items and limitations:
 * The chip's scan-shift drop counts the partitions at their delay-solve
   power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
   overstates the drop.
-* Neither level has metal fill, and the kit's density rules were not run
-  on either (sign-off reports them as not checked). Fill is left to the
-  chip.
+* The partition has no TopMetal2 fill and reads 0% on that layer; the top
+  fills TopMetal2 over it. The kit's extra rules ran once on each filled
+  level outside the release runs (see the release record).
+* Fill adds capacitance that no timing view carries: see the change notice
+  of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no
   shapes. The GDS merge accepts them by name, so a chip-level layout check
   will see them as empty cells.

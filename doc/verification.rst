@@ -522,7 +522,7 @@ Project checks
 The sign-off command does not shift the scan chains, start the design from
 unknown values, time the chip flat across both levels or measure the scan
 clock edges. The project's own checks below cover these, the
-full-position cycle count and the top's supply entry. Each one runs from make, writes under
+full-position cycle count, the top's supply entry and the fill. Each one runs from make, writes under
 ``build/checks/`` and fails when it cannot run to the end, so that a
 missing file, a parse error, a tool error or a time-out never reads as a
 pass.
@@ -558,6 +558,12 @@ pass.
      - every partition supply pin joined at both ends, one pin a net with
        three taps at each of the north and south edges, taps equal to the
        sources of the drop analysis
+   * - Fill
+     - ``check-supply``, ``fill-xor``, ``fill-timing``
+     - no TopMetal2 fill within 3.0 um of a supply tap's corridor; each
+       filled GDS without its fill equal to the unfilled one on every
+       layer; no negative slack with the fill grounded, at either level
+       alone or flat
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
@@ -718,3 +724,36 @@ The script fails when a required cell has no model.
 ``make position-bad`` copies the run's log twice, once with the figure
 raised to 430,001 and once without it, and expects the check to refuse
 both.
+
+Fill
+~~~~
+
+``make check-supply`` also reads the top's filled GDS and its abstract
+(``scripts/check_fill_corridors.py``). It takes the 12 TopMetal2 corridors
+that the abstract leaves free at the supply taps and fails on any TopMetal2
+fill within 3.0 um (TM2Fil.c) of one, or when the abstract leaves another
+number of corridors. ``make check-supply-bad`` adds a copy of the fill with
+one tile 1 um from a corridor (``tests/cases/supply_bad/damage_fill.py``).
+
+``make fill-xor`` takes the filler datatype off each filled GDS and XORs
+every other layer with the unfilled GDS of the same level
+(``scripts/fill_xor.py``). It fails on any difference, on a reference that
+holds fill and on a filled GDS without fill. ``make fill-xor-bad`` feeds it
+a copy of the filled partition with one Metal3 wire removed and one fill
+tile moved onto the Metal2 drawing datatype
+(``tests/cases/fill_xor_bad/damage.py``).
+
+``make fill-timing`` extracts each level twice with the rules and corner
+scales of its final stage (``scripts/fill_parasitics.tcl``), once as
+routed and once with every metal fill tile as a wire of a grounded net,
+which the extractor counts where it skips fill. Grounded fill gives each
+net at least the capacitance that floating fill gives it, so the result
+bounds the fill's load and is no extraction of floating fill. Each level
+alone (``scripts/level_timing.tcl``) and the flat chip (``make
+flat-timing``) are then timed in func, shift and capture at the slow and
+fast corners, and ``scripts/fill_timing_table.py`` writes the table and
+fails on a missing line or a negative slack. The top alone reads the
+partition's views, which carry no fill, and neither level's extraction
+sees the other level's fill. ``make fill-timing-bad`` feeds a fill list
+with a cut line and a clock uncertainty of 7 ns
+(``tests/cases/fill_timing_bad/``).

@@ -86,3 +86,12 @@ project-checks-4,both,project checks,,,,,,,715a3c3,make project-checks and proje
 read-views-5,both,hand-off views,,,,,,,715a3c3,make read-views and read-views-bad in the same run: summary equal to read-views-4 to the last digit; read-views-bad fails all eight damaged inputs
 compare-views-4,tfm_top,hand-off views,,,,,,,715a3c3,make compare-views in the same run against d120707: as compare-views-1
 hierarchy-timing-3,both,hand-off views,,,,,,,715a3c3,make hierarchy-timing in the same clone after the run: FAIL (listed miss; both pins in signoff/pending) with a summary equal to hierarchy-timing-2; hierarchy-timing-bad fails at u_partition_0 as it must
+density-before-1,tfm_partition,drc variant,,,,,12,,944eb49,signoff --only drc with [decks] density = true on release 1.2's GDS: AFil.g 31.586% M1.j 31.500% M2.j 23.927% M3.j 27.232% M4.j 28.616% M5.j 18.899% TM1.c 6.132% TM2.c 0.000%; windows M2Fil.h 4 (worst 17.327%) M3Fil.h 2 (20.946%) M4Fil.h 2 (20.623%) M5Fil.h 8 (14.908%); extra rules ran; no other rule broken
+top-density-before-1,tfm_top,drc variant,,,,,13,,944eb49,as density-before-1 on release 1.2's top: AFil.g 29.591% M1.j 27.705% M2.j 19.965% M3.j 23.509% M4.j 24.159% M5.j 16.839% TM1.c 7.470% TM2.c 21.008%; windows M1Fil.h 7 (20.207%) M2Fil.h 46 (8.853%) M3Fil.h 29 (13.290%) M4Fil.h 26 (11.193%) M5Fil.h 48 (9.819%); drc 3201 s
+frozen-fill-1,tfm_partition,frozen variant,,,,,,,944eb49,signoff --only frozen with the metal fill in the fill stage's database and every layer kept: 16 of 22 items; Metal1 to Metal5 and TopMetal1 fail 'fill new': the check counts fill as a change of its layer
+fill-signoff-0,tfm_partition,sign-off,,,,,,,944eb49,fill in the GDS alone and the fill stage's database equal to the final one: frozen ERROR 'frozen.start is the final layout itself'; run stopped; the metal fill moved into the database
+fill-signoff-1,tfm_partition,sign-off,0.664,0,0.124,,103,1603142,3198c47,FAIL drc: M2Fil.b 84 M3Fil.b 8 M4Fil.b 10 (fill 0.42 um apart at most where parts of the free area a sliver apart took grids of their own origin) and TM2.c open; 31 passed; fill.py then drops one tile of each such pair; run from the work tree that 3198c47 committed
+fill-signoff-2,tfm_partition,sign-off,0.664,0,0.124,,1,1603142,3198c47,OPEN: drc TM2.c 0.000% alone (pending tool row); extra rules ran clean; frozen 16 of 16; lvs and routing pass; density Activ 36.91% M1 41.52% M2 35.62% M3 37.82% M4 45.01% M5 48.94% TM1 38.67%; every timing and drop figure of release 1.2; run from the work tree that 3198c47 committed
+top-fill-signoff-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,3198c47,FAIL before the pending rows: drc metal1_pin_Offgrid 14336 all on the kit's SRAM pins inside the partitions; lvs error inside/tfm_partition (the partition's run says OPEN); levels open; density Activ 36.96% M1 44.04% M2 39.45% M3 39.04% M4 46.66% M5 47.96% TM1 38.64% TM2 46.32% with no window marked; frozen 15 of 15; drc 3798 s; run from the work tree that 3198c47 committed
+fill-timing-1,both,fill timing,0.426,0,0.117,,,,3198c47,make fill-timing: flat chip worst setup 0.426 ns (func slow; 0.546 unfilled) and hold 0.117 ns (capture fast; 0.059 unfilled) with the fill grounded; capacitance at typ +12.65% partition +16.05% top; fill-timing-bad fails both damaged inputs
+fill-extraction-1,both,parasitics,,,,,,,3198c47,the router's extraction of the fill stages' databases with their fill: partition 204.707 pF and top 269.925 pF at typ against 190.379 and 246.357 unfilled and 214.468 and 285.903 grounded; sign-off's extraction of the filled partition gives 185.501 pF as on release 1.2's database (wire_capacitance at typ)

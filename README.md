@@ -13,49 +13,52 @@ frame buffers.
 
 ![The routed chip: four partitions around the spine of the top](runs/tfm_top_routed.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 715a3c3. It adds the top's timing views of the test
-modes and hands off every mode's constraints at the top's ports, so that a
-chip can time scan shift and capture with the top as a macro; release 1.1's
-views were func-mode only, and a chip timing shift with them found no check
-at `scan_in[0]`. The layout does not change: the GDS, abstracts, netlists,
-SPEF and hand-off constraints of both levels are byte for byte those of
-release 1.1 (top GDS sha256 bb1f8bcd...5d4, partition b7a3a415...fba2).
+Release 1.3 is commit fc99504. It fills both levels and signs them off
+with the kit's density rules, which release 1.2 (commit 715a3c3) had never
+run: on its GDS the partition broke twelve density rules in 16 windows and
+globally, the top thirteen rules in 156 windows and globally (runs `density-before-1`,
+`top-density-before-1`). Cells, signal wiring, abstracts and timing views
+are release 1.2's.
 
-- Views added under `views/tfm_top/`: `tfm_top_shift_<corner>.lib` and
-  `tfm_top_capture_<corner>.lib` at the slow, typical and fast corners, each
-  written in a session of its own from that mode's constraints. In shift
-  every `scan_in` and `scan_out` bit has its arcs against its own group's
-  scan clock; in capture every data port against `scan_clk_top`; neither
-  has an arc of a clock that the mode stops. The func views keep their
-  names and content.
-- `make handoff` also writes `tfm_top_<mode>_<corner>_ports.sdc` for func,
-  shift and capture: each budget moved from its reference register to the
-  top's clock pin by that register's latency. The manifest names every view
-  and constraint file with its mode, corner and sha256.
-- `make read-views` times each mode's views at the chip's ports and holds
-  every port to the flat design of both levels under the same constraints:
-  all 437 ports agree within 15 ps in func, shift and capture at the slow and
-  fast corners. It also holds the constraints at the ports to the hand-off
-  constraints they were moved from: inputs equal, outputs worse by at most a
-  reference register's latency spread (run `read-views-5`). `make
-  read-views-bad` fails release 1.1's views at `scan_in[0]`, a view without
-  a `scan_in` arc, a view with a group on another scan clock, and moved
-  budgets that read better or worse than they should.
+- Fill is planned on the routed layout from the kit's layout rules
+  (`flow/common/fill.py`): Metal1 to TopMetal1 in the partition, the top's
+  own area on those layers and TopMetal2 over the whole die, and Activ and
+  GatPoly where no cell stands. The fill stage adds the metal fill to each
+  level's database and the device fill to its GDS alone. Keep-outs and
+  patterns are in `doc/floorplan.rst`.
+- Every global and local density rule holds at the top, with the
+  partitions in it, and at the partition but for TopMetal2, which the
+  partition leaves to the top (table below).
+- Only fill changed: sign-off's frozen check holds each fill stage's
+  database to release 1.2's on every item and on every layer without fill,
+  and `make fill-xor` finds each filled GDS without its fill equal to
+  release 1.2's on every layer.
+- Timed with the fill as a grounded net, which bounds its load, every mode
+  keeps positive slack at both levels and on the flat chip; setup falls by
+  at most 0.547 ns (capture) and hold rises (`make fill-timing`, run
+  `fill-timing-1`). The views are not renewed.
+- The hand-off GDS of each level is the filled one; the manifest names the
+  unfilled GDS it replaces.
 
-From a clean clone of 715a3c3, in an empty build folder with an empty HOME,
-`make release` rebuilt both layouts, gave SIGNOFF PASS at the release bars
-for the partition (run `release-7`) and the chip (run `top-release-7`) with
-every figure of release 1.1, passed every project check and damaged input,
-and wrote and read back the hand-off views; `make handoff` followed. Clean
-runs at 89dda00 (`release-5`, `top-release-5`) and at d4beea1 (`release-6`,
-`top-release-6`) gave the same. Between them, reviews sorted the checks'
-worst paths by slack, made the test of the moved budgets two-sided, wrote
-every timing view of the top with one script, and listed every miss in
-`signoff/pending`. The change notice is in `doc/integration.rst`, the
-record in `runs/2026-12-23-release-1.2.rst`, and the run table in
-`runs/runs.csv`.
+Neither level is signed off at the release bars. Sign-off says OPEN at both
+levels, on items that are faults of the sign-off command, each in
+`signoff/pending` with a stand-in: the partition's run judges its global
+TopMetal2 density (0%), a layer that the partition's abstract leaves to the
+top, and the top's run, which takes a block as clean only after a run of
+its own that says PASS, then looks inside the partitions, can't compare
+them in LVS and marks the Metal1 pins of the kit's SRAMs inside them as off
+grid, which the partition's own run passes. `make release` therefore ends
+in SIGNOFF FAIL at both levels, since the release bars allow no open item;
+every other check of both levels passes. The record is
+`runs/2026-12-23-release-1.3.rst`, the change notice is in
+`doc/integration.rst`.
+
+Release 1.2 is commit 715a3c3 (runs `release-7`, `top-release-7`, record
+`runs/2026-12-23-release-1.2.rst`): the top's timing views of the test
+modes and every mode's constraints at the top's ports, signed off at the
+release bars without density rules.
 
 Release 1.1 is commit 1d95228 (runs `release-4`, `top-release-4`, record
 `runs/2026-12-23-release-1.1.rst`): a metal-only ECO of the top's supply
@@ -79,57 +82,65 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of commit 715a3c3 named in its
+Every figure below comes from the runs of commit fc99504 named in its
 column (`make release` from a clean clone), unless the row names another.
-Each equals the figure of releases 1.0 and 1.1. Scan-shift drops come from variant
-runs of the power and drop checks on the same layouts (`make scan-ir`, runs
-`scan-ir-6` and `top-scan-ir-7`). Utilization, channels and chain lengths
-come from the floorplan check (`make check-floorplan`, run
-`floorplan-check-1` at d120707) on the placed layouts, which neither the ECO
-nor release 1.2 changes.
+Each equals the figure of releases 1.0 to 1.2 except where the row is of
+the fill. Scan-shift drops come from variant runs of the power and drop
+checks on the same layouts (`make scan-ir`, runs `scan-ir-7` and
+`top-scan-ir-8`). Utilization, channels and chain lengths come from the
+floorplan check (`make check-floorplan`, run `floorplan-check-1` at
+d120707) on the placed layouts, which no later release changes.
 
-| Target | Limit | Partition (`release-7`) | Top / chip (`top-release-7`) |
+| Target | Limit | Partition (`release-8`) | Top / chip (`top-release-8`) |
 |---|---|---|---|
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.664 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
 | Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.378 ns | +2.837 ns (shift), +9.193 ns (capture) |
-| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-4`) |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-4`) |
+| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-5`) |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-5`) |
 | Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner, `project-checks-4`) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-4`) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-5`) |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
 | Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.264% (114.2 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-6`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-7`) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.0 mW, `scan-ir-7`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-8`) |
 | Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.418%, `VSS` 0.377% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-6`, `top-scan-ir-7`) |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-5`), and reaches its edge in the layout (`make check-supply`, `project-checks-4`) |
-| Supply ECO against release 1.0 (sign-off's frozen check) | metal only | | 0 cells added, removed, resized or moved; no signal net rerouted (2 supply nets) |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-7`, `top-scan-ir-8`) |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-6`), and reaches its edge in the layout (`make check-supply`, `project-checks-4`) |
+| Fill stage against release 1.2 (sign-off's frozen check, every item and every layer without fill) | fill only | 16 of 16 items unchanged | 15 of 15 items unchanged |
+| Filled GDS without its fill against release 1.2's GDS (`make fill-xor`) | 0 differences | 0 on 34 layers | 0 on 41 layers |
+| Global density after fill, Activ; Metal1 to Metal5; TopMetal1; TopMetal2 | 35 to 55%; 35 to 60%; 25 to 70%; 25 to 70% | 36.91%; 41.52%, 35.62%, 37.82%, 45.01%, 48.94%; 38.67%; 0.00% (pending, judged at the top) | 36.96%; 44.04%, 39.45%, 39.04%, 46.66%, 47.96%; 38.64%; 46.32% |
+| Local density, every 800 um window (MFil.h/k, AFil.g2/g3) | 25 to 75% (Activ 65%) | no window marked (16 before fill) | no window marked (156 before fill) |
+| Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`, `fill-timing-1`) | >= 0 | | +0.426 ns setup (0.120 ns less), +0.117 ns hold |
+| TopMetal2 fill in a supply tap's corridor (`make check-supply`) | none within 3.0 um | | none |
 | Partition utilization (cells over core less SRAM) | 53% | 52.9% (`floorplan-check-1`; sign-off's own figure, 130%, takes the core from the rows) | |
 | Channels | <= 40 um | | 38.88 um (`floorplan-check-1`) |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
-| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-4`) |
-| DRC, LVS | clean | clean | clean |
+| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-5`) |
+| DRC, LVS | clean | clean but for TopMetal2 density (pending, `tool:`) | clean on the top's own layout; inside the partitions not compared (pending, `tool:`) |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 85% | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-5`) | within 0.004 ns and 0.009 ns (`read-views-5`) |
-| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-5`) |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | 2 pins beyond, at the slow corner: 0.167 ns and 0.102 ns (`hierarchy-timing-3`, listed miss) | |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-6`) | within 0.004 ns and 0.009 ns (`read-views-6`) |
+| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-6`) |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | 2 pins beyond, at the slow corner: 0.167 ns and 0.102 ns (`hierarchy-timing-3` at 715a3c3, listed miss) | |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Both levels are signed off at the release bars. `signoff/pending` holds no
-sign-off item, only the project's own rows, each with its figure and run:
-the two pins of `make hierarchy-timing` below, the reset ports that the view
-checks report without judging, and the metal fill that was not run. The project checks (scan shift through all 32 chains, the four-state
-reset check, flat timing, insertion delay, scan edge separation, the full
-position, the supply entry and the hand-off views with the supply taps'
-reach and each mode's views at the top's ports) pass on the routed layouts,
-and each fails on its damaged input.
+Neither level is signed off at the release bars: sign-off says OPEN at
+both, and every open sign-off item is a fault of the command, listed with
+its stand-in in `signoff/pending` (see Release 1.3 above). The other rows
+of the pending list are the project's own, each with its figure and run:
+the two pins of `make hierarchy-timing` below and the reset ports that the
+view checks report without judging. The project checks (scan shift through
+all 32 chains, the four-state reset check, flat timing, insertion delay,
+scan edge separation, the full position, the supply entry with the fill's
+tap corridors, the fill XOR, timing with the fill and the hand-off views
+with the supply taps' reach and each mode's views at the top's ports) pass
+on the filled layouts, and each fails on its damaged input.
 
 One check of the project fails and is a listed miss: `make
 hierarchy-timing`, which holds the partition's views, through which the
@@ -152,9 +163,9 @@ placeholder bit cells; the views can't carry the resets' bound (an
 exception without clock latency), so they read the resets better than the
 flat design and reset timing comes from sign-off and the flat check; at
 outputs launched by the top's registers, the views at the pins read up to
-0.254 ns below sign-off, which credits their shared clock tree; neither
-level has metal fill, so the kit's density rules were not run and fill is
-left to the chip; six mutants survive, none visible at the ports
+0.254 ns below sign-off, which credits their shared clock tree; the fill's
+capacitance is in no view and in neither level's sign-off timing, only
+bounded by `make fill-timing`; six mutants survive, none visible at the ports
 (`doc/verification.rst`); the bench checks the exact reset and access
 latencies with its own clock phases only; the hand-off manifest can name
 only a run already in the checkout's run table.
@@ -191,7 +202,10 @@ is the project's sign-off.
 | `make ci` | the test command that CI runs: model unit tests, case regeneration check, sign-off's lock, design, bench, coverage and mutant checks of both levels, placement of both levels with the equivalence proof, the floorplan and scan check (and its failure on a damaged layout), and the early sign-off of both levels |
 | `make route-partition gds-partition views-partition` | the partition from RTL to GDS and its hand-off views |
 | `make route-top gds-top views-top` | the chip from the partition's views to release 1.0's routed top, the supply ECO on it, the GDS of both and the top's views from the ECO's layout |
-| `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation, the full-position cycle count and the supply entry; `make project-checks-bad` shows each failing on a bad input |
+| `make fill-partition`, `make fill-top` | each level's fill stage: the plan, the filled database and the filled GDS |
+| `make fill-xor`, `make fill-timing` | each filled GDS without its fill against the unfilled one, and every level and the flat chip timed with the fill grounded; `make fill-xor-bad` and `make fill-timing-bad` must fail on damaged inputs |
+| `make extra-rules-top` | the kit's extra rules once on the filled top, which its configuration leaves out as at a release |
+| `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation, the full-position cycle count, the supply entry with the fill's tap corridors, the fill XOR and timing with the fill; `make project-checks-bad` shows each failing on a bad input |
 | `make scan-ir` | the power and drop checks of both levels in the scan-shift workload |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the scan-shift drop, the project checks, the hand-off views, their reading and their comparison with release 1.0; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the same with sign-off's release bars (`--release`) |
