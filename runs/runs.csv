@@ -95,3 +95,11 @@ fill-signoff-2,tfm_partition,sign-off,0.664,0,0.124,,1,1603142,3198c47,OPEN: drc
 top-fill-signoff-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,3198c47,FAIL before the pending rows: drc metal1_pin_Offgrid 14336 all on the kit's SRAM pins inside the partitions; lvs error inside/tfm_partition (the partition's run says OPEN); levels open; density Activ 36.96% M1 44.04% M2 39.45% M3 39.04% M4 46.66% M5 47.96% TM1 38.64% TM2 46.32% with no window marked; frozen 15 of 15; drc 3798 s; run from the work tree that 3198c47 committed
 fill-timing-1,both,fill timing,0.426,0,0.117,,,,3198c47,make fill-timing: flat chip worst setup 0.426 ns (func slow; 0.546 unfilled) and hold 0.117 ns (capture fast; 0.059 unfilled) with the fill grounded; capacitance at typ +12.65% partition +16.05% top; fill-timing-bad fails both damaged inputs
 fill-extraction-1,both,parasitics,,,,,,,3198c47,the router's extraction of the fill stages' databases with their fill: partition 204.707 pF and top 269.925 pF at typ against 190.379 and 246.357 unfilled and 214.468 and 285.903 grounded; sign-off's extraction of the filled partition gives 185.501 pF as on release 1.2's database (wire_capacitance at typ)
+top-extra-1,tfm_top,drc variant,,,,,,,3198c47,make extra-rules-top (the kit's extra rules on the filled top with patience 4): not finished; the kernel killed a 26 GB KLayout process while a release sign-off of the top ran beside it; stopped and not repeated
+release-8,tfm_partition,release,0.664,0,0.124,,1,1603142,fc99504,make release from a clean clone with an empty HOME: SIGNOFF FAIL at the release bars on the open tool row TM2.c alone (31 passed); every other figure as release-7; fill.gds c9f761d6...a0ec
+top-release-8,tfm_top,release,2.175,0,0.086,,14336,8173872,fc99504,same clone; the first run in make release was killed out of memory beside top-extra-1 and this is the same command run alone: SIGNOFF FAIL at the release bars on the open tool rows (lvs inside/tfm_partition and drc metal1_pin_Offgrid) and levels (the partition's run says FAIL); 31 passed; frozen 15 of 15; every density rule passes; fill.gds 65f90585...8487
+scan-ir-7,tfm_partition,power and drop,,,,,,,fc99504,scan-shift variant in make release: 9.97 mW; ir 0.0259%
+top-scan-ir-8,tfm_top,power and drop,,,,,,,fc99504,scan-shift variant in make release: 110.85 mW with partitions at 25.93 mW; ir 0.2316%
+project-checks-5,both,project checks,,,,,,,fc99504,make project-checks and project-checks-bad in make release: every check passes on the filled layouts (check-supply with fill_corridors, fill-xor, fill-timing as fill-timing-1) and every damaged input fails
+read-views-6,both,hand-off views,,,,,,,fc99504,make handoff read-views read-views-bad compare-views in the clean clone after top-release-8: summary equal to read-views-5 (437 ports within 0.0151 ns); read-views-bad fails all eight damaged inputs; the manifests give the filled GDS with the unfilled one it replaces
+compare-views-5,tfm_top,hand-off views,,,,,,,fc99504,make compare-views in the same run against d120707: as compare-views-1
