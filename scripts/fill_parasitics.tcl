@@ -4,8 +4,8 @@ foreach file [concat $::env(CHECK_LIBS) $::env(CHECK_DATABASE) $::env(CHECK_RC_R
   }
 }
 set fill_list $::env(CHECK_FILL)
-if {$fill_list ne "" && ![file isfile $fill_list]} {
-  error "CHECK_FILL: no file $fill_list"
+if {![file isfile $fill_list]} {
+  error "CHECK_FILL: no file '$fill_list'"
 }
 
 # read both corners' libraries, as the final stage does: the extraction depends on the libraries loaded, and
@@ -27,54 +27,55 @@ set die [$block getDieArea]
 set boxes {}
 set expected [dict create]
 set device_count 0
-if {$fill_list ne ""} {
-  set channel [open $fill_list]
-  set number 0
-  while {[gets $channel line] >= 0} {
-    incr number
-    if {![regexp {^(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> layer x1 y1 x2 y2] || $x1 >= $x2 || $y1 >= $y2} {
-      error "$fill_list:$number: not a fill box: '$line'"
-    }
-    if {$layer in $device_layers} {
-      incr device_count
-      continue
-    }
-    if {$layer ni $metal_layers || [$tech findLayer $layer] eq "NULL"} {
-      error "$fill_list:$number: unknown layer $layer"
-    }
-    if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
-      error "$fill_list:$number: box outside the die of [$block getName]: '$line'"
-    }
-    lappend boxes $layer $x1 $y1 $x2 $y2
-    dict incr expected $layer
+set channel [open $fill_list]
+set number 0
+while {[gets $channel line] >= 0} {
+  incr number
+  if {![regexp {^(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> layer x1 y1 x2 y2] || $x1 >= $x2 || $y1 >= $y2} {
+    error "$fill_list:$number: not a fill box: '$line'"
   }
-  close $channel
-  if {$number == 0} {
-    error "$fill_list holds no fill"
+  if {$layer in $device_layers} {
+    incr device_count
+    continue
   }
+  if {$layer ni $metal_layers || [$tech findLayer $layer] eq "NULL"} {
+    error "$fill_list:$number: unknown layer $layer"
+  }
+  if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+    error "$fill_list:$number: box outside the die of [$block getName]: '$line'"
+  }
+  lappend boxes $layer $x1 $y1 $x2 $y2
+  dict incr expected $layer
+}
+close $channel
+if {$number == 0} {
+  error "$fill_list holds no fill"
 }
 
 # fill as a grounded special net
-# the extractor skips fill objects but counts special wires. Grounded fill gives each net at least the
-# capacitance that floating fill would, so these parasitics bound the fill's load from above; they are no
-# extraction of the floating fill itself
+# the database is read without its fill, and every tile becomes a special wire of a grounded net. Grounded fill
+# gives each net at least the capacitance that floating fill would, so these parasitics bound the fill's load from
+# above; they are no extraction of the floating fill itself
+# the router's extraction counts a database's own fill too, which would count these tiles twice
+if {[llength [$block getFills]]} {
+  error "$::env(CHECK_DATABASE) holds fill of its own"
+}
+if {![llength $boxes]} {
+  error "$fill_list holds no metal fill"
+}
+if {[$block findNet FILL] ne "NULL"} {
+  error "[$block getName] already has a net FILL"
+}
+set net [odb::dbNet_create $block FILL]
+$net setSpecial
+$net setSigType GROUND
+set swire [odb::dbSWire_create $net ROUTED]
+foreach {layer x1 y1 x2 y2} $boxes {
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 FILLWIRE
+}
 set added [dict create]
-if {[llength $boxes]} {
-  if {[$block findNet FILL] ne "NULL"} {
-    error "[$block getName] already has a net FILL"
-  }
-  set net [odb::dbNet_create $block FILL]
-  $net setSpecial
-  $net setSigType GROUND
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach {layer x1 y1 x2 y2} $boxes {
-    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 FILLWIRE
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      dict incr added [[$box getTechLayer] getName]
-    }
-  }
+foreach box [$swire getWires] {
+  dict incr added [[$box getTechLayer] getName]
 }
 set total 0
 foreach layer $metal_layers {
@@ -89,8 +90,7 @@ foreach layer $metal_layers {
 if {$total != [llength $boxes] / 5} {
   error "$total fill boxes added, [expr {[llength $boxes] / 5}] listed"
 }
-puts "fill: $total boxes as special wires of FILL, $device_count device boxes skipped,\
-  list [expr {$fill_list eq {} ? {none} : $fill_list}]"
+puts "fill: $total boxes as special wires of FILL, $device_count device boxes skipped, list $fill_list"
 
 # parasitics as the final stage extracts them
 extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)

@@ -80,7 +80,9 @@ def main():
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--capacitance-corner", default="typ")
+    parser.add_argument("--capacitance-corner", default="typ", help="the corner of the parasitics given")
+    parser.add_argument("--spef", nargs=3, action="append", required=True, metavar=("LEVEL", "STATE", "PATH"),
+                        help="a level's parasitics at the corner whose capacitance the table sums")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
     args.out.unlink(missing_ok=True)
@@ -102,11 +104,14 @@ def main():
                 if len(found) == len(STATES):
                     rows.append((level, mode, corner, found["unfilled"], found["filled"]))
 
+    spefs = {(level, state): Path(path) for level, state, path in args.spef}
     loads = {}
     for level in ("tfm_partition", "tfm_top"):
         for state in STATES:
             try:
-                loads[level, state] = capacitance(args.folder / "parasitics" / f"{level}_{state}_{args.capacitance_corner}.spef")
+                if (level, state) not in spefs:
+                    raise Unread(f"no parasitics given for {level} {state}")
+                loads[level, state] = capacitance(spefs[level, state])
             except Unread as error:
                 errors.append(str(error))
         if (level, "unfilled") in loads and (level, "filled") in loads:

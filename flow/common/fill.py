@@ -21,8 +21,7 @@ class Fill:
         self.name = name
         self.layer = layer
         self.tiles = tiles
-        self.gap_x = gap
-        self.gap_y = gap
+        self.gap = gap
         self.to_drawn = to_drawn
         self.margin = margin
         self.to_trans = to_trans
@@ -151,7 +150,7 @@ def place(fillable, fill, dbu):
     scratch.dbu = dbu
     layer = scratch.layer(1, 0)
     top = scratch.create_cell("FILL_AREA")
-    gap_x, gap_y = round(fill.gap_x / dbu), round(fill.gap_y / dbu)
+    gap = round(fill.gap / dbu)
     remaining = fillable.dup()
     for width, height in fill.tiles:
         if remaining.is_empty():
@@ -160,8 +159,8 @@ def place(fillable, fill, dbu):
         cell = scratch.create_cell(f"TILE_{width}x{height}")
         cell.shapes(layer).insert(tile)
         left = db.Region()
-        top.fill_region(remaining, cell.cell_index(), tile, db.Vector(tile.width() + gap_x, 0),
-                        db.Vector(0, tile.height() + gap_y), None, left, db.Vector(gap_x, gap_y), None)
+        top.fill_region(remaining, cell.cell_index(), tile, db.Vector(tile.width() + gap, 0),
+                        db.Vector(0, tile.height() + gap), None, left, db.Vector(gap, gap), None)
         remaining = left
     # a copy of each tile, flat, since a region that iterates the scratch layout ends with it
     tiles = db.Region()
@@ -171,7 +170,7 @@ def place(fillable, fill, dbu):
     # parts of the region a sliver apart get grids of their own origin, so tiles on either side can stand closer
     # than the gap: of each such pair, one tile goes
     tiles.merged_semantics = False
-    pairs = tiles.space_check(min(gap_x, gap_y))
+    pairs = tiles.space_check(gap)
     if not pairs.is_empty():
         tiles = tiles.not_interacting(pairs.second_edges())
     return tiles
@@ -211,12 +210,14 @@ def plan(args):
     if not outline.contains(extent.p1) or not outline.contains(extent.p2):
         sys.exit(f"the layout's extent {extent} lies outside the abstract's outline {outline}")
 
+    # each macro's placed outlines
     macros = {}
     for name in args.macro:
         cell = layout.cell(name)
         if cell is None:
             sys.exit(f"no cell {name} in {args.gds}")
-        macros[cell.cell_index()] = cell
+        macros[cell.cell_index()] = [instance.bbox() for instance in top.each_inst()
+                                     if instance.cell_index == cell.cell_index()]
     cells = device_cells(layout, top)
 
     report = [f"fill of {args.gds} ({top.name}), outline {size[0]} x {size[1]} um, abstract {args.abstract}"]
@@ -236,12 +237,11 @@ def plan(args):
         area -= free.sized(round(fill.margin / dbu))
 
         blocked = db.Region()
-        for index in macros:
+        for index, outlines in macros.items():
             cell = layout.cell(index)
             if any(not cell.bbox(layer).empty() for layer in layer_indexes(layout, number, skip_filler=False)):
-                for instance in top.each_inst():
-                    if instance.cell_index == index:
-                        blocked.insert(instance.bbox())
+                for box in outlines:
+                    blocked.insert(box)
         blocked = blocked.merged().sized(round(fill.margin / dbu))
         if fill in (ACTIV, GATPOLY):
             blocked += cells.sized(round(fill.to_drawn / dbu))
@@ -265,7 +265,7 @@ def plan(args):
             listing.write(f"{fill.name} {box.left} {box.bottom} {box.right} {box.top}\n")
         tile_area = tiles.area() * dbu * dbu
         sizes = ", ".join(f"{width} x {height}" for width, height in fill.tiles)
-        report.append(f"{fill.name}: {tiles.count()} tiles ({sizes} um, {fill.gap_x} um apart, {fill.to_drawn} um "
+        report.append(f"{fill.name}: {tiles.count()} tiles ({sizes} um, {fill.gap} um apart, {fill.to_drawn} um "
                       f"from the level's own shapes), {tile_area:.1f} um2, "
                       f"{100.0 * tile_area / (outline.area() * dbu * dbu):.2f}% of the outline; {fill.rules}")
         print(report[-1], flush=True)
