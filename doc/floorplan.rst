@@ -870,9 +870,8 @@ Each level alone gives the same picture: the partition loses at most
 0.120 ns of setup and gains hold, and the top alone loses at most 0.532 ns
 of setup, in capture, and gains hold. The grounded fill raises the wire
 capacitance by 12.7% in the partition and 16.1% in the top. The router's own
-extraction of the filled databases, which counts the fill as it lies,
-raises it by 7.5% and 9.6% (run ``fill-extraction-1``), so the bound is
-loose by about half. These figures are the project's extraction without
+extraction of the fill stages' databases, which counts their fill in a way
+of its own, raises it by 7.5% and 9.6% (run ``fill-extraction-1``). These figures are the project's extraction without
 derating, and sit apart from sign-off's, whose extraction sees no fill and
 whose slacks are those of release 1.2.
 

@@ -1413,9 +1413,9 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Neither level is signed off at the release bars. Each level's sign-off
-says OPEN, and every open sign-off item is a fault of the sign-off command
-in the pending list (``signoff/pending``): the partition's run applies the
+Neither level is signed off at the release bars. Every sign-off item that
+fails is a fault of the sign-off command, listed in the pending list
+(``signoff/pending``): the partition's run applies the
 chip-level TopMetal2 density rule to a block that leaves TopMetal2 to the
 top, and the top's run, which needs the partition's run to say PASS, then
 looks inside the partitions, can't compare them in LVS and marks the kit's
@@ -1432,8 +1432,10 @@ release has the following open items and limitations:
   power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
   overstates the drop.
 * The partition has no TopMetal2 fill and reads 0% on that layer; the top
-  fills TopMetal2 over it. The kit's extra rules ran once on each filled
-  level outside the release runs (see the release record).
+  fills TopMetal2 over it.
+* The kit's extra rules, which the release runs leave out, ran clean on the
+  filled partition. On the filled top they did not finish: the run ran out
+  of memory beside a release run of the top and was not repeated.
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no

@@ -743,10 +743,11 @@ a copy of the filled partition with one Metal3 wire removed and one fill
 tile moved onto the Metal2 drawing datatype
 (``tests/cases/fill_xor_bad/damage.py``).
 
-``make fill-timing`` extracts each level twice with the rules and corner
-scales of its final stage (``scripts/fill_parasitics.tcl``), once as
-routed and once with every metal fill tile as a wire of a grounded net,
-which the extractor counts where it skips fill. Grounded fill gives each
+``make fill-timing`` extracts each level's routed database, read without
+its fill, with every metal fill tile as a wire of a grounded net, and with
+the rules and corner scales of its final stage
+(``scripts/fill_parasitics.tcl``); the unfilled state is the level's own
+routed SPEF. Grounded fill gives each
 net at least the capacitance that floating fill gives it, so the result
 bounds the fill's load and is no extraction of floating fill. Each level
 alone (``scripts/level_timing.tcl``) and the flat chip (``make
@@ -755,5 +756,5 @@ fast corners, and ``scripts/fill_timing_table.py`` writes the table and
 fails on a missing line or a negative slack. The top alone reads the
 partition's views, which carry no fill, and neither level's extraction
 sees the other level's fill. ``make fill-timing-bad`` feeds a fill list
-with a cut line and a clock uncertainty of 7 ns
-(``tests/cases/fill_timing_bad/``).
+with a cut line, the fill stage's database, which holds its fill already,
+and a clock uncertainty of 7 ns (``tests/cases/fill_timing_bad/``).

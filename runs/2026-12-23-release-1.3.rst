@@ -218,3 +218,37 @@ repeated.
 * Timing with fill is a bound from grounded fill, not an extraction of
   floating fill, and neither level's extraction sees the other level's
   fill.
+
+Review after the release
+------------------------
+
+Files read: ``signoff/tfm_partition.toml``, ``signoff/tfm_top.toml``,
+``signoff/pending``, ``flow/checks.mk``, ``flow/fill_timing.mk``,
+``scripts/fill_parasitics.tcl``, ``scripts/fill_timing_table.py``,
+``scripts/check_fill_corridors.py``, ``scripts/supply_reach.py``,
+``flow/common/fill.py``, and the changed documents. Mended, with every
+result unchanged (run ``fill-review-1``):
+
+* ``make fill-timing`` extracted each level a second time without fill, to
+  get SPEFs equal byte for byte to the routed ones that the flow already
+  writes. The routed SPEFs are now the unfilled state, and only the filled
+  state is extracted.
+* The router's extraction counts a database's own fill (``fill-extraction-1``),
+  so the filled extraction now refuses a database that holds fill, which
+  would count the tiles twice; ``make fill-timing-bad`` shows it on the fill
+  stage's database. A comment that said the extractor skips fill objects
+  was wrong for the router and is gone.
+* The corridor check had a LEF reader of its own; it now uses
+  ``scripts/supply_reach.py``'s, which the supply reach check of the views
+  already used and which refuses what it can't read.
+* ``fill.py`` kept one gap under two names and looked the macros' outlines
+  up again for every layer.
+
+Left as it is: ``fill.py`` keeps its own reader of the level's abstract,
+since the layout flow does not import the project's check scripts.
+
+Corrected in the documents: no top run since the pending rows were listed
+has been made without ``--release``, so the README and the integration notes
+no longer say that the top's sign-off says OPEN; and the kit's extra rules
+did not finish on the top, which the integration notes had said they ran.
+The unfinished run now stands in ``signoff/pending``.

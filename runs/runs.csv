@@ -90,9 +90,9 @@ density-before-1,tfm_partition,drc variant,,,,,12,,944eb49,signoff --only drc wi
 top-density-before-1,tfm_top,drc variant,,,,,13,,944eb49,as density-before-1 on release 1.2's top: AFil.g 29.591% M1.j 27.705% M2.j 19.965% M3.j 23.509% M4.j 24.159% M5.j 16.839% TM1.c 7.470% TM2.c 21.008%; windows M1Fil.h 7 (20.207%) M2Fil.h 46 (8.853%) M3Fil.h 29 (13.290%) M4Fil.h 26 (11.193%) M5Fil.h 48 (9.819%); drc 3201 s
 frozen-fill-1,tfm_partition,frozen variant,,,,,,,944eb49,signoff --only frozen with the metal fill in the fill stage's database and every layer kept: 16 of 22 items; Metal1 to Metal5 and TopMetal1 fail 'fill new': the check counts fill as a change of its layer
 fill-signoff-0,tfm_partition,sign-off,,,,,,,944eb49,fill in the GDS alone and the fill stage's database equal to the final one: frozen ERROR 'frozen.start is the final layout itself'; run stopped; the metal fill moved into the database
-fill-signoff-1,tfm_partition,sign-off,0.664,0,0.124,,103,1603142,3198c47,FAIL drc: M2Fil.b 84 M3Fil.b 8 M4Fil.b 10 (fill 0.42 um apart at most where parts of the free area a sliver apart took grids of their own origin) and TM2.c open; 31 passed; fill.py then drops one tile of each such pair; run from the work tree that 3198c47 committed
-fill-signoff-2,tfm_partition,sign-off,0.664,0,0.124,,1,1603142,3198c47,OPEN: drc TM2.c 0.000% alone (pending tool row); extra rules ran clean; frozen 16 of 16; lvs and routing pass; density Activ 36.91% M1 41.52% M2 35.62% M3 37.82% M4 45.01% M5 48.94% TM1 38.67%; every timing and drop figure of release 1.2; run from the work tree that 3198c47 committed
-top-fill-signoff-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,3198c47,FAIL before the pending rows: drc metal1_pin_Offgrid 14336 all on the kit's SRAM pins inside the partitions; lvs error inside/tfm_partition (the partition's run says OPEN); levels open; density Activ 36.96% M1 44.04% M2 39.45% M3 39.04% M4 46.66% M5 47.96% TM1 38.64% TM2 46.32% with no window marked; frozen 15 of 15; drc 3798 s; run from the work tree that 3198c47 committed
+fill-signoff-1,tfm_partition,sign-off,0.664,0,0.124,,103,1603142,944eb49,FAIL drc: M2Fil.b 84 M3Fil.b 8 M4Fil.b 10 (fill tiles under 0.42 um apart where parts of the free area a sliver apart took grids of their own origin) and TM2.c open; 31 passed; fill.py then drops one tile of each such pair; run from the work tree before 8172a44 (whose fill.py drops the close pairs); configuration as later committed in 3198c47
+fill-signoff-2,tfm_partition,sign-off,0.664,0,0.124,,1,1603142,8172a44,OPEN: drc TM2.c 0.000% alone (pending tool row); extra rules ran clean; frozen 16 of 16; lvs and routing pass; density Activ 36.91% M1 41.52% M2 35.62% M3 37.82% M4 45.01% M5 48.94% TM1 38.67%; every timing and drop figure of release 1.2; fill of 8172a44; configuration as committed in 3198c47
+top-fill-signoff-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,9d911e5,FAIL before the pending rows: drc metal1_pin_Offgrid 14336 all on the kit's SRAM pins inside the partitions; lvs error inside/tfm_partition (the partition's run says OPEN); levels open; density Activ 36.96% M1 44.04% M2 39.45% M3 39.04% M4 46.66% M5 47.96% TM1 38.64% TM2 46.32% with no window marked; frozen 15 of 15; drc 3798 s; fill of 8172a44; configuration as committed in 3198c47 without its pending rows
 fill-timing-1,both,fill timing,0.426,0,0.117,,,,3198c47,make fill-timing: flat chip worst setup 0.426 ns (func slow; 0.546 unfilled) and hold 0.117 ns (capture fast; 0.059 unfilled) with the fill grounded; capacitance at typ +12.65% partition +16.05% top; fill-timing-bad fails both damaged inputs
 fill-extraction-1,both,parasitics,,,,,,,3198c47,the router's extraction of the fill stages' databases with their fill: partition 204.707 pF and top 269.925 pF at typ against 190.379 and 246.357 unfilled and 214.468 and 285.903 grounded; sign-off's extraction of the filled partition gives 185.501 pF as on release 1.2's database (wire_capacitance at typ)
 top-extra-1,tfm_top,drc variant,,,,,,,3198c47,make extra-rules-top (the kit's extra rules on the filled top with patience 4): not finished; the kernel killed a 26 GB KLayout process while a release sign-off of the top ran beside it; stopped and not repeated
@@ -100,6 +100,7 @@ release-8,tfm_partition,release,0.664,0,0.124,,1,1603142,fc99504,make release fr
 top-release-8,tfm_top,release,2.175,0,0.086,,14336,8173872,fc99504,same clone; the first run in make release was killed out of memory beside top-extra-1 and this is the same command run alone: SIGNOFF FAIL at the release bars on the open tool rows (lvs inside/tfm_partition and drc metal1_pin_Offgrid) and levels (the partition's run says FAIL); 31 passed; frozen 15 of 15; every density rule passes; fill.gds 65f90585...8487
 scan-ir-7,tfm_partition,power and drop,,,,,,,fc99504,scan-shift variant in make release: 9.97 mW; ir 0.0259%
 top-scan-ir-8,tfm_top,power and drop,,,,,,,fc99504,scan-shift variant in make release: 110.85 mW with partitions at 25.93 mW; ir 0.2316%
-project-checks-5,both,project checks,,,,,,,fc99504,make project-checks and project-checks-bad in make release: every check passes on the filled layouts (check-supply with fill_corridors, fill-xor, fill-timing as fill-timing-1) and every damaged input fails
+project-checks-5,both,project checks,,,,,,,fc99504,make project-checks and project-checks-bad in make release: every check passes on the filled layouts (check-supply with fill_corridors fill-xor fill-timing as fill-timing-1) and every damaged input fails
 read-views-6,both,hand-off views,,,,,,,fc99504,make handoff read-views read-views-bad compare-views in the clean clone after top-release-8: summary equal to read-views-5 (437 ports within 0.0151 ns); read-views-bad fails all eight damaged inputs; the manifests give the filled GDS with the unfilled one it replaces
 compare-views-5,tfm_top,hand-off views,,,,,,,fc99504,make compare-views in the same run against d120707: as compare-views-1
+fill-review-1,both,review,0.426,0,0.117,,,,8c0191a,after the review's mends: make fill-partition fill-top give the same fill lists and GDS hashes; make fill-timing with the routed SPEFs as the unfilled state gives a summary equal to fill-timing-1; fill-timing-bad fails all three damaged inputs the fill stage's own database among them; check-supply and check-supply-bad as in project-checks-5

@@ -42,14 +42,17 @@ are release 1.2's.
 - The hand-off GDS of each level is the filled one; the manifest names the
   unfilled GDS it replaces.
 
-Neither level is signed off at the release bars. Sign-off says OPEN at both
-levels, on items that are faults of the sign-off command, each in
-`signoff/pending` with a stand-in: the partition's run judges its global
-TopMetal2 density (0%), a layer that the partition's abstract leaves to the
-top, and the top's run, which takes a block as clean only after a run of
-its own that says PASS, then looks inside the partitions, can't compare
-them in LVS and marks the Metal1 pins of the kit's SRAMs inside them as off
-grid, which the partition's own run passes. `make release` therefore ends
+Neither level is signed off at the release bars. Every sign-off item that
+fails is a fault of the sign-off command, listed in `signoff/pending` with a
+stand-in. The partition's run judges its global TopMetal2 density (0%), a
+layer that its abstract leaves to the top, and says OPEN on that item alone
+(`fill-signoff-2`). The top's run takes a block as clean only after a run
+of its own that says PASS, so it then looks inside the partitions, can't
+compare them in LVS and marks the Metal1 pins of the kit's SRAMs inside
+them as off grid, which the partition's own run passes. It failed on those
+two items and on the partition's verdict alone (`top-fill-signoff-1`, run
+before the two rows were listed; the top has not been run since without
+`--release`). `make release` therefore ends
 in SIGNOFF FAIL at both levels, since the release bars allow no open item;
 every other check of both levels passes. The record is
 `runs/2026-12-23-release-1.3.rst`, the change notice is in
@@ -107,7 +110,7 @@ d120707) on the placed layouts, which no later release changes.
 | Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-7`, `top-scan-ir-8`) |
 | Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-6`), and reaches its edge in the layout (`make check-supply`, `project-checks-4`) |
 | Fill stage against release 1.2 (sign-off's frozen check, every item and every layer without fill) | fill only | 16 of 16 items unchanged | 15 of 15 items unchanged |
-| Filled GDS without its fill against release 1.2's GDS (`make fill-xor`) | 0 differences | 0 on 34 layers | 0 on 41 layers |
+| Filled GDS without its fill against release 1.2's GDS (`make fill-xor`, `project-checks-5`) | 0 differences | 0 on 34 layers | 0 on 41 layers |
 | Global density after fill, Activ; Metal1 to Metal5; TopMetal1; TopMetal2 | 35 to 55%; 35 to 60%; 25 to 70%; 25 to 70% | 36.91%; 41.52%, 35.62%, 37.82%, 45.01%, 48.94%; 38.67%; 0.00% (pending, judged at the top) | 36.96%; 44.04%, 39.45%, 39.04%, 46.66%, 47.96%; 38.64%; 46.32% |
 | Local density, every 800 um window (MFil.h/k, AFil.g2/g3) | 25 to 75% (Activ 65%) | no window marked (16 before fill) | no window marked (156 before fill) |
 | Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`, `fill-timing-1`) | >= 0 | | +0.426 ns setup (0.120 ns less), +0.117 ns hold |
@@ -130,9 +133,11 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Neither level is signed off at the release bars: sign-off says OPEN at
-both, and every open sign-off item is a fault of the command, listed with
-its stand-in in `signoff/pending` (see Release 1.3 above). The other rows
+Neither level is signed off at the release bars: every sign-off item that
+fails is a fault of the command, listed with its stand-in in
+`signoff/pending` (see Release 1.3 above). The kit's extra rules ran clean
+on the filled partition and did not finish on the filled top (run
+`top-extra-1`, a project row of the pending list). The other rows
 of the pending list are the project's own, each with its figure and run:
 the two pins of `make hierarchy-timing` below and the reset ports that the
 view checks report without judging. The project checks (scan shift through
