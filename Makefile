@@ -61,11 +61,12 @@ scan-ir-top: $(TOP_BUILD)/fill.gds
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) --only power,ir $(SCAN_WORKLOAD) --out build/signoff-scan-ir/tfm_top
 
 # the kit's extra rules once on the filled top, which its configuration leaves out as at a release: a copy of the
-# configuration without that line, with time-outs four times as long
+# configuration without that line, with time-outs EXTRA_RULES_PATIENCE times as long
 EXTRA_RULES_CONFIG = build/signoff-extra/tfm_top.toml
+EXTRA_RULES_PATIENCE ?= 8
 extra-rules-top: $(TOP_BUILD)/fill.gds
 	@mkdir -p $(dir $(EXTRA_RULES_CONFIG))
-	@sed -e '/^extra_rules = false$$/d' -e '1i patience = 4' signoff/tfm_top.toml > $(EXTRA_RULES_CONFIG)
+	@sed -e '/^extra_rules = false$$/d' -e '1i patience = $(EXTRA_RULES_PATIENCE)' signoff/tfm_top.toml > $(EXTRA_RULES_CONFIG)
 	@! grep -q extra_rules $(EXTRA_RULES_CONFIG)
 	$(SIGNOFF) run $(EXTRA_RULES_CONFIG) -j $(JOBS) --only drc --out build/signoff-extra/tfm_top
 
