@@ -494,6 +494,19 @@ start of every position.
      - the partition's six chains; ``scan_out`` is tied low in the RTL and
        connected by the flow
 
+Every flop that drives a partition output has an asynchronous reset. From
+the moment ``rst_n`` falls, before the next clock edge, and for as long as
+it stays low, ``ctrl_solve_issued`` and ``ctrl_sum_released`` are 1 and
+every other output except ``scan_out`` is 0. A solve, sum or read in
+progress is abandoned, and a read cut by the reset returns no
+``cfg_rvalid`` pulse. The SRAM contents are kept.
+
+The partition stores samples 0 to 1,023 of a shot and ignores
+``echo_valid`` at all other times, which is after sample 1,023 and while no
+capture is open (from reset to the first CAPTURE). Extra samples therefore
+never overwrite the shot, and samples offered during a sum do not disturb
+it.
+
 Configuration space
 ~~~~~~~~~~~~~~~~~~~
 
@@ -524,4 +537,6 @@ Configuration space
 The top issues configuration accesses only while the partition is idle
 (no solve, capture or sum, and no BIST). A read returns exactly one
 ``cfg_rvalid`` pulse, at most eight cycles after ``cfg_valid``. Writes have
-no response and may be issued one a cycle.
+no response and may be issued one a cycle. ``cfg_rdata`` holds the data of
+the last read and changes only in a cycle in which ``cfg_rvalid`` is high,
+or when a reset clears it.

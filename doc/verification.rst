@@ -1,8 +1,9 @@
 Verification
 ============
 
-The engine is verified by one self-checking top-level testbench, written
-from this specification, against a bit-exact reference model in Python.
+The engine is verified by a self-checking top-level testbench, written
+from this specification, against a bit-exact reference model in Python. A
+second testbench checks what only the ports of a partition show.
 The model computes the delay tables, partial sums and frames that the bench
 expects, and writes them into ``tests/cases/``.
 
@@ -439,6 +440,59 @@ the delays of every 37th pixel in each partition, and prints
 ``FIGURE position_cycles``, counted from the START write to the first
 offered image beat. It takes about 5 s.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+The testbench ``tfm_partition_tb`` (``tb/tfm_partition_tb.sv``)
+instantiates ``tfm_partition`` as ``dut`` and checks the partition's own
+ports, which the top-level bench cannot see. Sign-off runs it as an extra
+bench of the partition in the coverage and mutation checks. It keeps the
+timing rules of the top-level bench, and ``rst_n`` is asserted and released
+0.3 periods after a rising edge, as the top's registered copy would be.
+While ``cfg_valid`` is low the configuration port carries random addresses
+and data, and ``ctrl_op`` and ``ctrl_element`` are random between commands.
+A register from ``tx_delay_out`` to ``tx_delay_in`` stands in for the top's
+transmit-delay broadcast. The watchdog ends a run after 1 ms.
+
+Monitors check on every falling edge that every output but ``scan_out`` is
+at its reset value while ``rst_n`` is low, that ``cfg_rdata`` changes only
+with a ``cfg_rvalid`` pulse, and that every read gets exactly one pulse
+within eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=config``
+     - The 31 registers of the configuration space are written with random
+       values and read back in random order, and the slowness table with
+       random words. Eight slowness entries and eight registers are read in
+       the cycle after their write. A reset is then stepped over a read, from the cycle
+       after ``cfg_valid`` to ten cycles later, so that one step falls in
+       the ``cfg_rvalid`` cycle. The cut read must return no pulse, a write
+       and read must work after each release, and the slowness table must
+       keep its contents.
+   * - ``+test=solve``
+     - ``frame8`` as partition 1, with the element positions computed from
+       the probe registers. A solve of 8 pixels must keep
+       ``ctrl_solve_busy`` high for whole batches of 72 C cycles and less
+       than 2 C + 8 more, and ``ctrl_solve_issued`` must not rise before
+       the last batch. Its 64 delays are read back. Shot 13 (this
+       partition's element 5) and shot 2 (partition 0's element 2, whose
+       delays the bench sends on ``tx_delay_in`` in the cycles in which
+       shot 13's came out) are captured with random gaps, each followed by
+       1,024 samples that no capture may take, and summed. The partial sums
+       must match the echo test pattern and come four cycles apart, and
+       shot 13 must send its transmit delays. Samples are offered during
+       the second sum, and the next capture starts as soon as
+       ``ctrl_sum_released`` rises. Then a reset in mid-solve, a solve of 5
+       pixels whose last batch has idle contexts, and a reset in mid-sum,
+       after which the sum is run again from the kept tables and echo
+       banks.
+
+Both runs take under 0.1 s on the RTL.
+
 Figures
 ~~~~~~~
 
@@ -474,30 +528,44 @@ Every SOLVE_CYCLES value that the bench reads must lie between 576 N and
 72 C ceil(8 N / C) + 2 C + 100 cycles, that is whole batches plus a drain
 shorter than the loop period and a margin for the start of the solve.
 
-Not covered by the bench: the scan chains themselves and clock-domain
-crossings, which the sign-off checks. Nor does it see a capture of more
-than 1,024 samples in a partition, which the top never sends, or the exact
-cycle at which a sum releases the echo banks. A late release shows only in
+Not covered by the top-level bench: the scan chains themselves and
+clock-domain crossings, which the sign-off checks. Nor does it see a
+capture of more than 1,024 samples in a partition, which the top never
+sends and the partition testbench checks, or the exact cycle at which a sum
+releases the echo banks. A late release shows only in
 the shot spacing, and an early one only in the zero-delay frame of the
 slowness run.
 
 The mutation check of sign-off catches 29 of 30 mutants over all modules
-and 20 of 20 in control logic at the top (run top-signoff-8), and 28 of 30
-and 17 of 20 in the partition (run signoff-7). The fault run catches the
-BIST compares that no good memory can show: the fail flag of image buffer
-B, the slowness-table compare of partition 1 and the partition's BIST read
-strobe. The enable check of the memory models catches an ``A_BIST_MEN`` of
-partition 1's delay table that stays high. The fault run alone does not
-show that mutant, because the kit's core model ignores an enable without a
-read or write. The release steps of the reset run catch the mutant that
-lets the core reset leave its synchronizer one cycle early.
+and 20 of 20 in control logic at the top (run top-signoff-8). In the
+partition the top-level bench alone catches 28 of 30 and 17 of 20 (run
+signoff-7), and together with the partition testbench 29 of 30 and 20 of
+20 (run partition-bench-1). The fault run catches the BIST compares that no
+good memory can show: the fail flag of image buffer B, the slowness-table
+compare of partition 1 and the partition's BIST read strobe. The enable
+check of the memory models catches an ``A_BIST_MEN`` of partition 1's delay
+table that stays high. The fault run alone does not show that mutant,
+because the kit's core model ignores an enable without a read or write.
+The release steps of the reset run catch the mutant that lets the core
+reset leave its synchronizer one cycle early.
 
-Six mutants survive, none of which changes what the specification defines
-at the ports. Two remove the reset of a flop whose input comes from reset
-flops, so it clears on the first clock edge in reset anyway. Three change a
-value that is read only in cycles where it is not valid (the partition's
-configuration read data, the address of a refused read, the delay index
-between solves). One is the capture past 1,024 samples above.
+The partition testbench catches four mutants that change partition outputs
+only in cycles in which the top does not read them. One lets ``cfg_rdata``
+follow the slowness table and the register file between ``cfg_rvalid``
+pulses, and the ``cfg_rdata`` monitor fails on it in the config run. Two
+remove the reset of ``cfg_rvalid`` and of ``ctrl_solve_busy``, which then
+keep their value from the fall of ``rst_n`` to the next clock edge. The
+reset stepped over a read in the config run catches the first, and the
+reset in mid-solve of the solve run the second. The fourth lets the echo
+capture take samples past the 1,024th, which overwrite the shot from
+address 0, and the partial sums of the solve run fail on it.
+
+Two mutants survive, neither of which changes what the specification
+defines at the ports. At the top, one sets the partitions' ``cfg_addr`` to
+0x100 instead of 0 in the cycle of a refused read, in which ``cfg_valid``
+is low. In the partition, the other clears bit 5 of the solver's delay
+index once the last batch has been issued. That index then feeds only
+passes that are never retired, and the next SOLVE command clears it.
 
 The sign-off configuration of the top also plants two faults of its own,
 each a patch under ``tests/faults/`` that the named run must fail.

@@ -46,6 +46,12 @@ model = ["tb/tfm_sram_fault.sv", "tb/tfm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/tfm_sram_fault.sv", "tb/tfm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# the partition's own ports, which the top's bench cannot reach
+[[extra_bench]]
+top = "tfm_partition_tb"
+files = ["tb/tfm_partition_tb.sv"]
+plusargs = ["+test=config", "+test=solve"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
