@@ -44,7 +44,7 @@ project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad fill-xor-bad fill-timing-bad
+	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -256,6 +256,23 @@ fill-xor-damaged: build/tfm_partition/fill.gds
 
 fill-xor-bad:
 	@$(call expect_failure,fill-xor-damaged,$(CHECKS_BUILD)/fill_xor_bad.log,FAIL fill xor)
+
+# the kit's extra rules on the filled top in deep mode, which keeps the partitions as cells: sign-off runs them
+# flat, and there they outgrow the machine's memory
+EXTRA_RULES_BUILD = $(CHECKS_BUILD)/extra-rules
+.PHONY: extra-rules-deep extra-rules-damaged extra-rules-bad
+extra-rules-deep: build/tfm_top/fill.gds
+	@$(PYTHON) scripts/extra_rules.py --gds build/tfm_top/fill.gds --top tfm_top --threads 4 --out $(EXTRA_RULES_BUILD)/tfm_top
+
+# Metal1 fill too narrow and too close
+extra-rules-damaged:
+	@mkdir -p $(EXTRA_RULES_BUILD)/damaged
+	@$(PYTHON) tests/cases/extra_rules_bad/draw.py $(EXTRA_RULES_BUILD)/damaged/damaged.gds
+	@$(PYTHON) scripts/extra_rules.py --gds $(EXTRA_RULES_BUILD)/damaged/damaged.gds --top extra_rules_bad --threads 1 \
+		--timeout 600 --out $(EXTRA_RULES_BUILD)/damaged
+
+extra-rules-bad:
+	@$(call expect_failure,extra-rules-damaged,$(CHECKS_BUILD)/extra_rules_bad.log,FAIL extra rules: .*M1Fil.a1 [0-9]+, M1Fil.b [0-9]+)
 
 # the sign-off bench's long run on the rtl
 POSITION_BUILD = $(CHECKS_BUILD)/position
