@@ -1433,9 +1433,15 @@ release has the following open items and limitations:
   overstates the drop.
 * The partition has no TopMetal2 fill and reads 0% on that layer; the top
   fills TopMetal2 over it.
-* The kit's extra rules, which the release runs leave out, ran clean on the
-  filled partition. On the filled top they did not finish: the run ran out
-  of memory beside a release run of the top and was not repeated.
+* The kit's extra rules, which the release runs leave out, ran clean in
+  sign-off on the filled partition. Sign-off runs them flat on one thread,
+  and on the filled top that run was killed out of memory twice, at 26 GB
+  and at 35.4 GB (runs top-extra-1 and top-extra-3). The same deck in deep
+  mode (``make extra-rules-deep``) finds no marker in its 272 rules on the
+  filled top's GDS (run extra-deep-2).
+* Without ``--release`` the top's sign-off says OPEN, with 31 checks passed
+  and only the two pending items and the partition's verdict open (run
+  top-open-1).
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no
@@ -1456,9 +1462,12 @@ release has the following open items and limitations:
   least 4.13 ns and 1.42 ns of slack flat.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
-* Six mutants survive sign-off's mutation check (one in the top, five in
-  the partition, runs top-release-3 and release-3). None of them changes
-  what the specification defines at the ports. The BIST fail path is
+* Six mutants survive the mutation check of the release runs (one in the
+  top, five in the partition, runs top-release-3 and release-3). A
+  partition testbench, added after the release and counted by sign-off
+  outside its release runs, catches four of the five in the partition
+  (run partition-bench-1). The two left change nothing that the
+  specification defines at the ports. The BIST fail path is
   tested only with the stuck read-data bits of the project's SRAM models,
   one macro at a time. The full list of what is not covered is in
   :doc:`verification`.

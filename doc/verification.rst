@@ -826,3 +826,15 @@ partition's views, which carry no fill, and neither level's extraction
 sees the other level's fill. ``make fill-timing-bad`` feeds a fill list
 with a cut line, the fill stage's database, which holds its fill already,
 and a clock uncertainty of 7 ns (``tests/cases/fill_timing_bad/``).
+
+``make extra-rules-deep`` stands in for sign-off's run of the kit's extra
+rules on the filled top, which sign-off makes flat on one thread and which
+did not fit in the machine's memory. It runs the kit's own extra deck in
+deep mode on the top's filled GDS (``scripts/extra_rules.py``) and fails on
+any marker, on a line of the deck's output that it does not read, on a
+report that disagrees with the deck's count and on a run that does not
+end. It is not part of ``make project-checks``, because it takes about 80
+minutes. ``make extra-rules-bad``, which is, feeds it a small layout with
+Metal1 fill 0.5 um wide and two tiles 0.3 um apart
+(``tests/cases/extra_rules_bad/draw.py``), and requires the failure to name
+M1Fil.a1 and M1Fil.b.

@@ -104,3 +104,10 @@ project-checks-5,both,project checks,,,,,,,fc99504,make project-checks and proje
 read-views-6,both,hand-off views,,,,,,,fc99504,make handoff read-views read-views-bad compare-views in the clean clone after top-release-8: summary equal to read-views-5 (437 ports within 0.0151 ns); read-views-bad fails all eight damaged inputs; the manifests give the filled GDS with the unfilled one it replaces
 compare-views-5,tfm_top,hand-off views,,,,,,,fc99504,make compare-views in the same run against d120707: as compare-views-1
 fill-review-1,both,review,0.426,0,0.117,,,,8c0191a,after the review's mends: make fill-partition fill-top give the same fill lists and GDS hashes; make fill-timing with the routed SPEFs as the unfilled state gives a summary equal to fill-timing-1; fill-timing-bad fails all three damaged inputs the fill stage's own database among them; check-supply and check-supply-bad as in project-checks-5
+top-extra-2,tfm_top,drc variant,,,,,,,784e5dd,make extra-rules-top JOBS=2 alone on the machine after top-extra-1: stopped unfinished after 75 minutes when the working session ended; no report
+top-extra-3,tfm_top,drc variant,,,,,,,e573fe8,make extra-rules-top JOBS=2 with patience 8: the kit's extra deck (flat; one thread) was killed out of memory at 35.4 GB after 80 minutes while the main decks of the same run (8 GB) and a bench run shared the machine; drc ERROR klayout exited with -9; the main rules of the run passed as in top-release-8
+extra-deep-1,tfm_top,drc variant,,,,,0,,e573fe8,the kit's extra deck (sg13g2_maximal.drc) by hand in deep mode with 4 threads on the GDS that top-extra-3 streamed for its checks (partitions and their SRAMs included; the top's image buffers left out as black boxes): 272 rules (292 rule outputs) and 0 markers in 77.5 minutes and 3.2 GB
+partition-bench-1,tfm_partition,bench,,,,,,,5fa6b9d,signoff --only design bench then mutants then coverage then gatesim each in its own out folder with the partition testbench as an extra bench: mutants 29 of 30 (96.7%) and control 20 of 20 (before 28 of 30 and 17 of 20 in release-8); survivor 19 only (solver delay index bit 5 after the last batch); lines 98.97% and branches 96.73%; gatesim 20 of 20 (the top bench; the partition bench was also run on both partition netlists outside sign-off and passed)
+top-open-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,e573fe8,signoff run signoff/tfm_top.toml without --release on the layout of release 1.3 with the pending rows as committed: SIGNOFF OPEN; 31 passed; open drc (metal1_pin_Offgrid 14336 on the kit's SRAM pins inside the partitions) lvs (inside/tfm_partition) and levels (the partition's run says OPEN); every density rule passes; IR VDD 0.264% VSS 0.231% at 114.2 mW; drc 5888 s
+extra-deep-2,tfm_top,drc variant,,,,,0,,c869dd9,make extra-rules-deep: the kit's extra deck in deep mode with 4 threads on the hand-off GDS build/tfm_top/fill.gds (the kit's image buffers included): PASS 272 rules and 0 markers in 81 minutes (2.8 GB at its end); make extra-rules-bad fails on its damaged layout with M1Fil.a1 1 and M1Fil.b 1
+top-extra-4,tfm_top,drc variant,,,,,,,c869dd9,make extra-rules-top JOBS=1 alone on the machine: its decks run one at a time and the extra deck comes after the main ones; stopped after 42 minutes in the main decks because it could not end before the work had to land; no report

@@ -49,10 +49,10 @@ layer that its abstract leaves to the top, and says OPEN on that item alone
 (`fill-signoff-2`). The top's run takes a block as clean only after a run
 of its own that says PASS, so it then looks inside the partitions, can't
 compare them in LVS and marks the Metal1 pins of the kit's SRAMs inside
-them as off grid, which the partition's own run passes. It failed on those
-two items and on the partition's verdict alone (`top-fill-signoff-1`, run
-before the two rows were listed; the top has not been run since without
-`--release`). `make release` therefore ends
+them as off grid, which the partition's own run passes. Without
+`--release` the top's run says SIGNOFF OPEN on those two items and on the
+partition's verdict alone, with 31 checks passed (`top-open-1`). `make
+release` therefore ends
 in SIGNOFF FAIL at both levels, since the release bars allow no open item;
 every other check of both levels passes. The record is
 `runs/2026-12-23-release-1.3.rst`, the change notice is in
@@ -121,8 +121,9 @@ d120707) on the placed layouts, which no later release changes.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-5`) |
 | DRC, LVS | clean | clean but for TopMetal2 density (pending, `tool:`) | clean on the top's own layout; inside the partitions not compared (pending, `tool:`) |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 85% | 96.7%, 100% |
-| Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
+| Kit's extra rules on the filled layout | no marker | none (`fill-signoff-2`) | none in deep mode (`make extra-rules-deep`, `extra-deep-2`); sign-off's flat run did not fit in memory (pending, `tool:`) |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 85%; 96.7%, 100% with the partition testbench (`partition-bench-1`, after the release) | 96.7%, 100% |
+| Lines and branches covered | 90% | 98.4%, 95.8%; 99.0%, 96.7% with the partition testbench (`partition-bench-1`) | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
 | Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-6`) | within 0.004 ns and 0.009 ns (`read-views-6`) |
 | Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-6`) |
@@ -136,8 +137,11 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 Neither level is signed off at the release bars: every sign-off item that
 fails is a fault of the command, listed with its stand-in in
 `signoff/pending` (see Release 1.3 above). The kit's extra rules ran clean
-on the filled partition and did not finish on the filled top (run
-`top-extra-1`, a project row of the pending list). The other rows
+in sign-off on the filled partition. On the filled top, sign-off runs them
+flat on one thread, and that run was killed out of memory twice (runs
+`top-extra-1`, `top-extra-3`), a `tool:` row of the pending list. Its
+stand-in, `make extra-rules-deep`, runs the same deck in deep mode and finds
+no marker on the filled top (run `extra-deep-2`). The other rows
 of the pending list are the project's own, each with its figure and run:
 the two pins of `make hierarchy-timing` below and the reset ports that the
 view checks report without judging. The project checks (scan shift through
@@ -170,8 +174,9 @@ flat design and reset timing comes from sign-off and the flat check; at
 outputs launched by the top's registers, the views at the pins read up to
 0.254 ns below sign-off, which credits their shared clock tree; the fill's
 capacitance is in no view and in neither level's sign-off timing, only
-bounded by `make fill-timing`; six mutants survive, none visible at the ports
-(`doc/verification.rst`); the bench checks the exact reset and access
+bounded by `make fill-timing`; two mutants survive, none visible at the
+ports, since the partition testbench was added after the release (six in
+the release's own runs, which leave that bench out, `doc/verification.rst`); the bench checks the exact reset and access
 latencies with its own clock phases only; the hand-off manifest can name
 only a run already in the checkout's run table.
 
@@ -185,7 +190,7 @@ changes need a reason from a report, a review or a failing test.
 | `doc/` | the specification, interface, clocking, floorplan, verification plan, design review and integration notes (reStructuredText; start at `doc/index.rst`) |
 | `rtl/` | SystemVerilog, one module per file: `tfm_pkg.sv`, wrappers in `common/`, `partition/`, `top/` |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level testbench and the SRAM models that plant its memory faults |
+| `tb/` | the self-checking top-level testbench, the partition testbench and the SRAM models that plant the memory faults |
 | `tests/` | model unit tests, generated cases, the reset-check and scan-shift benches, bad inputs of the project checks |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
 | `flow/` | layout stages of both levels, from floorplan to GDS, the top's supply ECO, the hand-off views, and the project checks |
@@ -209,7 +214,8 @@ is the project's sign-off.
 | `make route-top gds-top views-top` | the chip from the partition's views to release 1.0's routed top, the supply ECO on it, the GDS of both and the top's views from the ECO's layout |
 | `make fill-partition`, `make fill-top` | each level's fill stage: the plan, the filled database and the filled GDS |
 | `make fill-xor`, `make fill-timing` | each filled GDS without its fill against the unfilled one, and every level and the flat chip timed with the fill grounded; `make fill-xor-bad` and `make fill-timing-bad` must fail on damaged inputs |
-| `make extra-rules-top` | the kit's extra rules once on the filled top, which its configuration leaves out as at a release |
+| `make extra-rules-top` | the kit's extra rules once on the filled top in sign-off, which its configuration leaves out as at a release |
+| `make extra-rules-deep` | the stand-in: the kit's extra deck in deep mode on the filled top's GDS; `make extra-rules-bad` must fail on a damaged layout |
 | `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation, the full-position cycle count, the supply entry with the fill's tap corridors, the fill XOR and timing with the fill; `make project-checks-bad` shows each failing on a bad input |
 | `make scan-ir` | the power and drop checks of both levels in the scan-shift workload |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the scan-shift drop, the project checks, the hand-off views, their reading and their comparison with release 1.0; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
