@@ -52,11 +52,13 @@ compare them in LVS and marks the Metal1 pins of the kit's SRAMs inside
 them as off grid, which the partition's own run passes. Without
 `--release` the top's run says SIGNOFF OPEN on those two items and on the
 partition's verdict alone, with 31 checks passed (`top-open-1`). `make
-release` therefore ends
-in SIGNOFF FAIL at both levels, since the release bars allow no open item;
-every other check of both levels passes. The record is
-`runs/2026-12-23-release-1.3.rst`, the change notice is in
-`doc/integration.rst`.
+release` therefore ends in SIGNOFF FAIL at both levels, since the release
+bars allow no open item; every other check of both levels passes. The
+record is `runs/2026-12-23-release-1.3.rst`, the change notice is in
+`doc/integration.rst`. The extra rules on the filled top and the partition
+testbench, which came after the release and change neither its layouts nor
+its views, are recorded in
+`runs/2026-12-23-extra-rules-and-partition-bench.rst`.
 
 Release 1.2 is commit 715a3c3 (runs `release-7`, `top-release-7`, record
 `runs/2026-12-23-release-1.2.rst`): the top's timing views of the test
