@@ -111,3 +111,4 @@ partition-bench-1,tfm_partition,bench,,,,,,,5fa6b9d,signoff --only design bench 
 top-open-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,e573fe8,signoff run signoff/tfm_top.toml without --release on the layout of release 1.3 with the pending rows as committed: SIGNOFF OPEN; 31 passed; open drc (metal1_pin_Offgrid 14336 on the kit's SRAM pins inside the partitions) lvs (inside/tfm_partition) and levels (the partition's run says OPEN); every density rule passes; IR VDD 0.264% VSS 0.231% at 114.2 mW; drc 5888 s
 extra-deep-2,tfm_top,drc variant,,,,,0,,c869dd9,make extra-rules-deep: the kit's extra deck in deep mode with 4 threads on the hand-off GDS build/tfm_top/fill.gds (the kit's image buffers included): PASS 272 rules and 0 markers in 81 minutes (2.8 GB at its end); make extra-rules-bad fails on its damaged layout with M1Fil.a1 1 and M1Fil.b 1
 top-extra-4,tfm_top,drc variant,,,,,,,c869dd9,make extra-rules-top JOBS=1 alone on the machine: its decks run one at a time and the extra deck comes after the main ones; stopped after 42 minutes in the main decks because it could not end before the work had to land; no report
+bench-inside-1,tfm_partition,bench,,,,,,,e573fe8,signoff --only design bench on a working copy of the top-level bench with checks of the partition's ports (a bound checker and then hierarchical references to dut.u_partition_0): FAIL design bench/inside (the bench reaches inside the design); the copy was not committed and the checks moved to the partition testbench of partition-bench-1

@@ -51,7 +51,7 @@ of its own that says PASS, so it then looks inside the partitions, can't
 compare them in LVS and marks the Metal1 pins of the kit's SRAMs inside
 them as off grid, which the partition's own run passes. Without
 `--release` the top's run says SIGNOFF OPEN on those two items and on the
-partition's verdict alone, with 31 checks passed (`top-open-1`). `make
+partition's verdict alone, with 31 checks passed (`top-open-1` at e573fe8). `make
 release` therefore ends in SIGNOFF FAIL at both levels, since the release
 bars allow no open item; every other check of both levels passes. The
 record is `runs/2026-12-23-release-1.3.rst`, the change notice is in
@@ -123,9 +123,9 @@ d120707) on the placed layouts, which no later release changes.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-5`) |
 | DRC, LVS | clean | clean but for TopMetal2 density (pending, `tool:`) | clean on the top's own layout; inside the partitions not compared (pending, `tool:`) |
-| Kit's extra rules on the filled layout | no marker | none (`fill-signoff-2`) | none in deep mode (`make extra-rules-deep`, `extra-deep-2`); sign-off's flat run did not fit in memory (pending, `tool:`) |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 85%; 96.7%, 100% with the partition testbench (`partition-bench-1`, after the release) | 96.7%, 100% |
-| Lines and branches covered | 90% | 98.4%, 95.8%; 99.0%, 96.7% with the partition testbench (`partition-bench-1`) | 98.2%, 96.6% |
+| Kit's extra rules on the filled layout | no marker | none (`fill-signoff-2` at 8172a44) | none in deep mode (`make extra-rules-deep`, `extra-deep-2` at c869dd9); sign-off's flat run did not fit in memory (pending, `tool:`) |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 85%; 96.7%, 100% with the partition testbench (`partition-bench-1` at 5fa6b9d, after the release) | 96.7%, 100% |
+| Lines and branches covered | 90% | 98.4%, 95.8%; 99.0%, 96.7% with the partition testbench (`partition-bench-1` at 5fa6b9d) | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 | 6,880 (first estimate 11,000) |
 | Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.021 ns (`read-views-6`) | within 0.004 ns and 0.009 ns (`read-views-6`) |
 | Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0151 ns; resets not judged (`read-views-6`) |
@@ -141,9 +141,9 @@ fails is a fault of the command, listed with its stand-in in
 `signoff/pending` (see Release 1.3 above). The kit's extra rules ran clean
 in sign-off on the filled partition. On the filled top, sign-off runs them
 flat on one thread, and that run was killed out of memory twice (runs
-`top-extra-1`, `top-extra-3`), a `tool:` row of the pending list. Its
+`top-extra-1` at 3198c47, `top-extra-3` at e573fe8), a `tool:` row of the pending list. Its
 stand-in, `make extra-rules-deep`, runs the same deck in deep mode and finds
-no marker on the filled top (run `extra-deep-2`). The other rows
+no marker on the filled top (run `extra-deep-2` at c869dd9). The other rows
 of the pending list are the project's own, each with its figure and run:
 the two pins of `make hierarchy-timing` below and the reset ports that the
 view checks report without judging. The project checks (scan shift through
