@@ -84,7 +84,7 @@ partition outputs only in cycles in which the top does not read them
 (``cfg_rdata`` between reads, ``cfg_rvalid`` and ``ctrl_solve_busy`` without
 reset, samples past the 1,024th). Sign-off refuses a bench that reaches
 inside the design, so a check of those ports in the top-level bench failed
-the design check (``bench/inside``). The partition now has a testbench of
+the design check (``bench/inside``, run bench-inside-1). The partition now has a testbench of
 its own, ``tb/tfm_partition_tb.sv``, which sign-off runs as an extra bench
 of the partition, and ``doc/interface.rst`` states the three behaviours it
 checks. Run partition-bench-1:
@@ -120,3 +120,29 @@ Not run
   Sign-off's gate-level check runs only the top-level bench. The partition
   testbench was run on the partition's two netlists outside sign-off and
   passed.
+
+Review
+------
+
+Files read again after the work: ``tb/tfm_partition_tb.sv`` in full, the
+case loading and echo pattern of ``tb/tfm_tb.sv``, the echo pattern and
+sample rounding of ``model/tfm_model.py``, ``scripts/extra_rules.py``,
+``tests/cases/extra_rules_bad/draw.py``, ``flow/checks.mk``, the
+``Makefile``, ``signoff/pending``, ``signoff/tfm_partition.toml``, and the
+changed parts of the README, ``doc/integration.rst``,
+``doc/verification.rst`` and ``doc/interface.rst``.
+
+The partition testbench loaded the case files again with a weaker check
+than the top-level bench's: it took a slowness or delay file that was too
+long and went on after one that was too short. It now requires exactly 256
+slowness entries and 32 delays a pixel and ends the run on a bad file. A
+delay file one line short and one a line long each end the solve run with
+``delays.hex does not hold 256 delays`` in the simulator. Both runs pass on
+the committed case, and sign-off's coverage check, which runs the partition
+testbench, passes. Its mutation check was not run again after this change.
+
+Left as they are: the two testbenches each keep their own clock, reporting
+and echo pattern, which match the model's, because sign-off builds each
+bench from its own file list. The partition testbench computes the element
+positions and the partial sums from the case files and the echo pattern, as
+the specification states them, instead of reading them from the model.
