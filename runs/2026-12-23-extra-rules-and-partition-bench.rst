@@ -139,7 +139,8 @@ slowness entries and 32 delays a pixel and ends the run on a bad file. A
 delay file one line short and one a line long each end the solve run with
 ``delays.hex does not hold 256 delays`` in the simulator. Both runs pass on
 the committed case, and sign-off's coverage check, which runs the partition
-testbench, passes. Its mutation check was not run again after this change.
+testbench, passes. The mutation check of CI in a clean clone at dcdfd5b,
+which follows the change, again catches 29 of 30 and 20 of 20.
 
 Left as they are: the two testbenches each keep their own clock, reporting
 and echo pattern, which match the model's, because sign-off builds each

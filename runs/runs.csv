@@ -112,3 +112,4 @@ top-open-1,tfm_top,sign-off,2.175,0,0.086,,14336,8173872,e573fe8,signoff run sig
 extra-deep-2,tfm_top,drc variant,,,,,0,,c869dd9,make extra-rules-deep: the kit's extra deck in deep mode with 4 threads on the hand-off GDS build/tfm_top/fill.gds (the kit's image buffers included): PASS 272 rules and 0 markers in 81 minutes (2.8 GB at its end); make extra-rules-bad fails on its damaged layout with M1Fil.a1 1 and M1Fil.b 1
 top-extra-4,tfm_top,drc variant,,,,,,,c869dd9,make extra-rules-top JOBS=1 alone on the machine: its decks run one at a time and the extra deck comes after the main ones; stopped after 42 minutes in the main decks because it could not end before the work had to land; no report
 bench-inside-1,tfm_partition,bench,,,,,,,e573fe8,signoff --only design bench on a working copy of the top-level bench with checks of the partition's ports (a bound checker and then hierarchical references to dut.u_partition_0): FAIL design bench/inside (the bench reaches inside the design); the copy was not committed and the checks moved to the partition testbench of partition-bench-1
+ci-22,both,bench,,,,,,,dcdfd5b,.ci/run in a clean clone with an empty HOME after the partition testbench's case-loading mend: passes; partition mutants 29 of 30 and 20 of 20 with the partition testbench; top 29 of 30 and 20 of 20
