@@ -84,10 +84,9 @@ what = "unread_input"
 names = ["tx_delay_in_valid"]
 reason = "the sum takes the broadcast transmit delay in a fixed cycle of its lock-step schedule; the valid is read only by an assertion of the RTL"
 
-# the kit's density rules run on the filled layout
-[decks]
-density = true
-
+# the kit's density rules are not run here: they are rules of a whole die, and are judged on the merged chip, whose
+# run reads this filled GDS (signoff/tfm_top.toml); the partition leaves TopMetal2 to the top, so the global TM2.c
+# rule can't hold on this block alone
 # the committed hand-off views are the ones that make handoff writes from this layout
 [[rebuilt]]
 committed = "views/tfm_partition/tfm_partition.lef"
