@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/fill_timing.mk
+-include flow/boundary.mk
 
 .PHONY: ci model-test cases cases-check bench early layout-checks
 
