@@ -247,6 +247,80 @@ the kit's other rule sets.
      - +0.121
      - 0 router violations, 0 antenna violations, 589 hold buffers
 
+Boundary budget and ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition was closed against a load of 20 fF on every output and an
+``sg13g2_buf_4`` driving every input. The routed top loads the outputs far
+more heavily, so the boundary budget is taken from the top, and the outputs'
+drivers are fitted to it by an ECO on the routed partition.
+
+**Measured boundary.** ``make boundary-table`` times the routed top
+(``eco_supply.v`` with its slow-corner parasitics) with the partition's slow
+view in func, shift and capture. It writes
+``constraints/budget/tfm_partition_boundary_table.txt``, a generated file.
+For each output, the table gives the top's wire and sink pins; for each
+input, the transition there and the cells that drive it. Each figure is the
+worst of the four instances and the three modes.
+
+- Outputs: 12.6 to 172.9 fF, median 84.6 fF. 83 of the 84 outputs are above
+  20 fF, and 29 of them are above 100 fF.
+- Inputs: transitions up to 1.17 ns (``scan_in``). The top drives many
+  inputs from ``sg13g2_buf_1`` cells and from flip-flop outputs of drive 1.
+
+**Budget.** ``make boundary-budget`` writes
+``constraints/budget/tfm_partition_boundary.sdc`` from the table, also a
+generated file:
+
+- each output group's load is its worst measured load plus 25% for a
+  derivative's wiring, rounded up to 10 fF (30 fF for ``partial_valid`` up
+  to 220 fF for ``tx_delay_out_data``);
+- each input group's driving cell is ``sg13g2_buf_4``, unless the top drives
+  the group with a weaker cell. A weaker cell's drive is the number at the
+  end of its name; a flip-flop or gate of drive 1 counts as ``sg13g2_buf_1``.
+  20 input groups take ``sg13g2_buf_1`` or ``sg13g2_buf_2``.
+
+The layout stages up to ``final`` keep the 20 fF of
+``tfm_partition_common.sdc`` that they were closed against, so that the
+flow rebuilds release 1.4's final database unchanged. The ECO, the views,
+the hand-off constraints and sign-off read the budget after each mode's own
+constraints. The sign-off configuration's ``[[timing.port]]`` entries carry
+the same loads and drivers. ``make boundary-check`` measures the top again
+and holds the table, the constraints and those entries to one another. A
+configuration that keeps 20 fF on ``tx_delay_out_data`` fails it
+(``make boundary-check-bad``).
+
+**Rule.** Every output port is driven by one ``sg13g2_buf_8``, which drives
+the port alone and whose output pin lies within 200 um of the port's pin.
+In the kit's slow table, this cell's delay departs from the straight line
+through its first two load points (1 fF and 187 fF) by at most 17 ps up to
+312 fF, for input transitions up to 0.33 ns. So the view's straight line
+between its load points holds across the budget. An input is left as it is: the first cell behind each
+input pin takes the top's transition, which the view's tables cover up to
+2.5 ns.
+
+**ECO.** The ``eco`` stage (``flow/partition/eco.tcl``) works on the final
+routed database:
+
+1. It removes the fill cells and locks every placed cell.
+2. It inserts the cell of the rule at every output that breaks the rule,
+   aimed at the core's edge in front of the port's pin. The old driver then
+   drives only the new buffer, on a new net.
+3. It legalizes, so only the new cells move. The rows along the south edge
+   are full, so the buffers stand in the nearest rows with free sites.
+4. It routes again only the new nets and the port nets, after removing their
+   wires, and fills the rows again.
+5. It writes the database, netlist and parasitics as the final stage does.
+   ``build/tfm_partition/eco_changes.txt`` lists each port, its old driver,
+   and the new buffer with its distance.
+
+The fill stage then runs on the ECO's database. The stages up to ``final``
+and their views stay as they were, and the top's layout stays as it was
+built against those views. The views of the ECO's database
+(``build/tfm_partition/eco_views``) are the ones that are handed off, and
+the ones that time the top and sign it off.
+
+
 Top level
 ---------
 

@@ -7,7 +7,8 @@ CHECKS_BUILD = build/checks
 
 # the layout stage under check, for each level
 CHECK_STAGE ?= final
-CHECK_STAGE_tfm_partition ?= $(CHECK_STAGE)
+# the partition's routed layout is the one after its boundary-driver ECO
+CHECK_STAGE_tfm_partition ?= $(if $(filter final,$(CHECK_STAGE)),eco,$(CHECK_STAGE))
 # the top's routed layout is the one after its supply ECO
 CHECK_STAGE_tfm_top ?= $(if $(filter final,$(CHECK_STAGE)),eco_supply,$(CHECK_STAGE))
 CHECK_NETLIST_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).v
@@ -15,9 +16,9 @@ CHECK_NETLIST_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).v
 CHECK_NETLISTS = $(CHECK_NETLIST_tfm_top) $(CHECK_NETLIST_tfm_partition)
 
 # parasitics: the routed level's own extraction, or else an estimate from the stage's placement
-routed_spef_tfm_partition = build/tfm_partition/tfm_partition_$1.spef
+routed_spef_tfm_partition = $(PARTITION_ECO_VIEWS)/tfm_partition_$1.spef
 routed_spef_tfm_top = build/tfm_top/eco_supply_$1.spef
-check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter final eco_supply,$(CHECK_STAGE_$1)),$(call routed_spef_$1,$2),$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
+check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter eco eco_supply,$(CHECK_STAGE_$1)),$(call routed_spef_$1,$2),$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
 CHECK_DATABASE_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).odb
 CHECK_DATABASE_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).odb
 
@@ -40,11 +41,12 @@ POSITION_LIMIT = 430000
 	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
 	edge-separation edge-separation-bad position position-bad check-parasitics
 
-project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor fill-timing
+project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor fill-timing \
+	hierarchy-timing boundary-check boundary-timing
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad
+	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -244,7 +246,7 @@ fill_xor = $(PYTHON) scripts/fill_xor.py --filled $1 --reference $2 > $3 2>&1; s
 fill-xor: build/tfm_partition/fill.gds build/tfm_top/fill.gds
 	@mkdir -p $(FILL_XOR_BUILD)
 	@status=0; \
-	( $(call fill_xor,build/tfm_partition/fill.gds,build/tfm_partition/final.gds,$(FILL_XOR_BUILD)/tfm_partition.log) ) || status=1; \
+	( $(call fill_xor,build/tfm_partition/fill.gds,build/tfm_partition/eco.gds,$(FILL_XOR_BUILD)/tfm_partition.log) ) || status=1; \
 	( $(call fill_xor,build/tfm_top/fill.gds,build/tfm_top/eco_supply.gds,$(FILL_XOR_BUILD)/tfm_top.log) ) || status=1; \
 	exit $$status
 
@@ -252,7 +254,7 @@ fill-xor: build/tfm_partition/fill.gds build/tfm_top/fill.gds
 fill-xor-damaged: build/tfm_partition/fill.gds
 	@mkdir -p $(FILL_XOR_BUILD)
 	@$(PYTHON) tests/cases/fill_xor_bad/damage.py build/tfm_partition/fill.gds $(FILL_XOR_BUILD)/damaged.gds
-	@$(call fill_xor,$(FILL_XOR_BUILD)/damaged.gds,build/tfm_partition/final.gds,$(FILL_XOR_BUILD)/damaged.log)
+	@$(call fill_xor,$(FILL_XOR_BUILD)/damaged.gds,build/tfm_partition/eco.gds,$(FILL_XOR_BUILD)/damaged.log)
 
 fill-xor-bad:
 	@$(call expect_failure,fill-xor-damaged,$(CHECKS_BUILD)/fill_xor_bad.log,FAIL fill xor)

@@ -14,7 +14,7 @@ FILL_LIST_tfm_top ?= $(TOP_BUILD)/fill_shapes.txt
 # with the fill as a grounded special net. Grounded fill bounds the load of the floating fill from above; it is no
 # extraction of the floating fill itself
 fill_libs_tfm_partition = $(call corner_libs,slow) $(call corner_libs,fast)
-fill_libs_tfm_top = $(call top_corner_libs,slow) $(call top_corner_libs,fast)
+fill_libs_tfm_top = $(call top_timing_libs,slow) $(call top_timing_libs,fast)
 fill_rules_tfm_partition = $(RC_RULES)
 fill_rules_tfm_top = $(TOP_RC_RULES)
 fill_scales_tfm_partition = $(PARTITION_SPEF_SCALES)
@@ -25,7 +25,7 @@ fill_parasitics = $(if $(filter unfilled,$2),$(foreach corner,slow typ fast,$(ca
 
 # timing of one level alone
 fill_timing_libs_partition = $(call check_libs,$1)
-fill_timing_libs_top = $(call check_libs,$1) $(call top_partition_lib,$1)
+fill_timing_libs_top = $(call check_libs,$1) $(call top_partition_timing_lib,$1)
 
 # $(call fill_extraction,LEVEL)
 define fill_extraction
@@ -73,7 +73,7 @@ fill_timing_sessions = \
 .PHONY: fill-timing fill-timing-bad
 
 fill_timing_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-fill-timing: $(FILL_LIST_tfm_partition) $(FILL_LIST_tfm_top) $(PARTITION_BUILD)/final.def $(TOP_BUILD)/eco_supply.def \
+fill-timing: $(FILL_LIST_tfm_partition) $(FILL_LIST_tfm_top) $(PARTITION_BUILD)/eco.def $(TOP_BUILD)/eco_supply.def \
 		$(CHECK_NETLISTS) $(call fill_parasitics,tfm_partition,unfilled) $(call fill_parasitics,tfm_top,unfilled)
 	@rm -rf $(addprefix $(FILL_TIMING_BUILD)/,parasitics level $(foreach state,$(FILL_TIMING_STATES),flat_$(state)) summary.txt)
 	@mkdir -p $(FILL_TIMING_BUILD)

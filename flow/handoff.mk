@@ -2,16 +2,20 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
+# the last release's manifests, whose files the hand-off names as replaced or unchanged
+HANDOFF_PREVIOUS = views/release-1.4
+HANDOFF_PREVIOUS_RELEASE = 1.4
 
 # the netlist with supply pins and each mode's constraints, from the routed database
-$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_BUILD)/tfm_partition_$(corner).spef) \
-		flow/handoff.tcl $(partition_constraints) constraints/tfm_partition_shift.sdc constraints/tfm_partition_capture.sdc
+$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/eco.def $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_ECO_VIEWS)/tfm_partition_$(corner).spef) \
+		flow/handoff.tcl $(partition_constraints) constraints/tfm_partition_shift.sdc constraints/tfm_partition_capture.sdc \
+		$(PARTITION_BOUNDARY_SDC)
 	@mkdir -p $(dir $@)
 	@for mode in $(HANDOFF_MODES); do \
 		$(partition_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call corner_libs,$(corner))") \
-		STAGE_INPUT=$(PARTITION_BUILD)/final HANDOFF_STEM=$(PARTITION_BUILD)/handoff/tfm_partition \
-		HANDOFF_SPEF_STEM=$(PARTITION_BUILD)/tfm_partition HANDOFF_MODE=$$mode \
-		HANDOFF_SDC=constraints/tfm_partition_$$mode.sdc \
+		STAGE_INPUT=$(PARTITION_BUILD)/eco HANDOFF_STEM=$(PARTITION_BUILD)/handoff/tfm_partition \
+		HANDOFF_SPEF_STEM=$(PARTITION_ECO_VIEWS)/tfm_partition HANDOFF_MODE=$$mode \
+		HANDOFF_SDC="constraints/tfm_partition_$$mode.sdc $(PARTITION_BOUNDARY_SDC)" \
 		$(call pnr_stage,flow/handoff.tcl,$(PARTITION_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
 
@@ -19,7 +23,7 @@ $(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/eco_supply.def $(foreach c
 		flow/handoff.tcl $(wildcard constraints/tfm_top_*.sdc)
 	@mkdir -p $(dir $@)
 	@for mode in $(HANDOFF_MODES); do \
-		$(top_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call top_corner_libs,$(corner))") \
+		$(top_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call top_timing_libs,$(corner))") \
 		STAGE_INPUT=$(TOP_BUILD)/eco_supply HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
 		HANDOFF_SPEF_STEM=$(TOP_BUILD)/eco_supply HANDOFF_MODE=$$mode \
 		HANDOFF_SDC=constraints/tfm_top_$$mode.sdc \
@@ -32,7 +36,7 @@ HANDOFF_PORT_MODES = func shift capture
 handoff_ports_sdc = $(foreach mode,$(HANDOFF_PORT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1/tfm_top_$(mode)_$(corner)_ports.sdc))
 $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc: $(TOP_BUILD)/handoff/tfm_top_supplies.v \
 		flow/handoff_ports.tcl $(RC_SCRIPT)
-	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/eco_supply \
+	@$(top_env) FLOW_LIBS="$(call top_timing_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/eco_supply \
 	HANDOFF_SDC=$(TOP_BUILD)/handoff/tfm_top_$(word 1,$(subst _, ,$*)).sdc \
 	HANDOFF_SPEF=$(TOP_BUILD)/eco_supply_$(word 2,$(subst _, ,$*)).spef HANDOFF_PORTS_SDC=$@ \
 	$(call pnr_stage,flow/handoff_ports.tcl,$(TOP_BUILD)/handoff/ports_$*.log)
@@ -41,11 +45,13 @@ $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_p
 handoff: handoff-partition handoff-top
 
 # each level hands off its filled layout, in place of the unfilled stream of the same database
-handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
+handoff-partition: $(PARTITION_BUILD)/eco.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
 		$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all \
-		--gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/final.gds
+		--layout eco --views $(PARTITION_ECO_VIEWS) --spef eco_views/tfm_partition \
+		--gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/eco.gds \
+		--previous $(HANDOFF_PREVIOUS)/tfm_partition_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 
 # the top hands off its layout after the supply ECO, filled
 handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
@@ -53,7 +59,8 @@ handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TO
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply \
 		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/eco_supply.gds \
-		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES)
+		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES) \
+		--previous $(HANDOFF_PREVIOUS)/tfm_top_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 
 # the committed views read as a chip team reads them, against the layout and its sign-off
 READ_VIEWS = $(PYTHON) scripts/read_views.py

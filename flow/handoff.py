@@ -85,18 +85,23 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--layout", default="final", help="stem of the handed-off layout stage in the build folder")
     parser.add_argument("--spef", help="stem of its parasitics, LEVEL by default")
+    parser.add_argument("--views", type=Path, help="folder of the level's abstract and timing views, the build folder by default")
     parser.add_argument("--gds", type=Path, help="the layout handed off, where it is not the stage's own stream")
     parser.add_argument("--replaces", type=Path, help="an earlier layout of the stage that the handed-off one replaces")
     parser.add_argument("--timing-mode", default="func",
                         help="mode of the views LEVEL_CORNER.lib, or all where they hold the arcs of every mode")
     parser.add_argument("--view-modes", nargs="*", default=[],
                         help="modes that have timing views of their own, LEVEL_MODE_CORNER.lib, beside the func views")
+    parser.add_argument("--previous", type=Path,
+                        help="the manifest of the last release, whose file each handed-off file replaces or equals")
+    parser.add_argument("--previous-release", help="that release's number, as the manifest names it")
     parser.add_argument("--port-modes", nargs="*", default=[],
                         help="modes whose constraints are also handed off at the ports, LEVEL_MODE_CORNER_ports.sdc")
     args = parser.parse_args()
 
     level, build, out = args.level, args.build, args.out
     layout, spef = build / args.layout, args.spef or level
+    views = args.views or build
     out.mkdir(parents=True, exist_ok=True)
     files = []
 
@@ -118,13 +123,13 @@ def main():
         if not args.replaces.exists():
             sys.exit(f"handoff: {args.replaces} is missing")
         files[-1]["replaces"] = {"file": str(args.replaces), "sha256": sha256(args.replaces)}
-    take(build / f"{level}.lef", f"{level}.lef", "abstract", stamped=True)
+    take(views / f"{level}.lef", f"{level}.lef", "abstract", stamped=True)
     for corner in args.corners:
-        take(build / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, mode=args.timing_mode,
+        take(views / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner=corner, mode=args.timing_mode,
              stamped=True)
     for mode in args.view_modes:
         for corner in args.corners:
-            take(build / f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.lib", "timing", corner=corner,
+            take(views / f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.lib", "timing", corner=corner,
                  mode=mode, stamped=True)
     take(layout.with_suffix(".v"), f"{level}.v", "netlist")
     take(build / "handoff" / f"{level}_supplies.v", f"{level}_supplies.v", "netlist with supply pins")
@@ -136,6 +141,25 @@ def main():
         for corner in args.corners:
             name = f"{level}_{mode}_{corner}_ports.sdc"
             take(build / "handoff" / name, name, "constraints at the ports", corner=corner, mode=mode)
+
+    if args.previous:
+        if not args.previous_release:
+            sys.exit("handoff: --previous needs --previous-release")
+        before = json.loads(args.previous.read_text())
+        if before.get("level") != level:
+            sys.exit(f"handoff: {args.previous} is the manifest of {before.get('level')}, not {level}")
+        earlier = {entry["file"]: entry["sha256"] for entry in before["files"]}
+        for entry in files:
+            if entry["file"] not in earlier:
+                entry["new_since"] = args.previous_release
+            elif earlier[entry["file"]] == entry["sha256"]:
+                entry["unchanged_since"] = args.previous_release
+            else:
+                entry["replaces_release"] = {"release": args.previous_release, "sha256": earlier[entry["file"]]}
+        names = {entry["file"] for entry in files}
+        dropped = sorted(name for name in earlier if name not in names)
+        if dropped:
+            sys.exit(f"handoff: release {args.previous_release} handed off {', '.join(dropped)}, which this hand-off lacks")
 
     manifest = {
         "level": level,

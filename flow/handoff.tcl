@@ -1,4 +1,4 @@
-# one mode's constraints as timed, against the routed tree at every corner, so that each port budget
+# one mode's constraints (HANDOFF_SDC: its files in order) as timed, against the routed tree at every corner, so that each port budget
 # takes the reference register that sign-off takes
 foreach corner {slow typ fast} {
     foreach lib $::env(FLOW_LIBS_$corner) {
@@ -9,12 +9,12 @@ read_db $::env(STAGE_INPUT).odb
 source $::env(FLOW_RC)
 set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
-read_sdc -mode $mode $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) { read_sdc -mode $mode $sdc }
 foreach corner {slow typ fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env(FLOW_LIBS_$corner)
     read_spef -corner ${mode}_$corner $::env(HANDOFF_SPEF_STEM)_$corner.spef
 }
-read_sdc -mode $mode $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) { read_sdc -mode $mode $sdc }
 write_sdc -mode $mode $::env(HANDOFF_STEM)_$mode.sdc
 
 # netlist with the supply pins of every cell and macro

@@ -8,7 +8,7 @@ TOP_PARTITION_BUILD ?= build/tfm_partition
 TOP_PARTITION_LEF ?= $(TOP_PARTITION_BUILD)/tfm_partition.lef
 top_partition_lib = $(TOP_PARTITION_BUILD)/tfm_partition_$1.lib
 TOP_PARTITION_LIB ?= $(call top_partition_lib,slow)
-TOP_PARTITION_GDS ?= $(TOP_PARTITION_BUILD)/final.gds
+TOP_PARTITION_GDS ?= $(TOP_PARTITION_BUILD)/eco.gds
 TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(foreach corner,slow typ fast,$(call top_partition_lib,$(corner))) $(TOP_PARTITION_GDS)
 
 # the top reads the partition's views as they stand, and each stage's sum holds their content, so building
@@ -66,6 +66,10 @@ top_placed_settings =
 
 # the late stages time both corners
 top_corner_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_lib,$1)
+# the top's layout was built against the partition's views before its boundary-driver ECO, and is timed, handed
+# off and signed off with the views after it
+top_partition_timing_lib = $(PARTITION_ECO_VIEWS)/tfm_partition_$1.lib
+top_timing_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_timing_lib,$1)
 top_late_env = FLOW_LIBS="$(call top_corner_libs,slow)" FLOW_FAST_LIBS="$(call top_corner_libs,fast)"
 
 TOP_CTS_MAX_SKEW = 0.2
@@ -199,9 +203,9 @@ $(TOP_BUILD)/supply_entry_%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/supply_entry_$*.log 2>&1
 
 # hand-off views from the layout after the supply ECO, one session for each corner
-$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
+$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl $(call top_partition_timing_lib,%)
 	@echo "timing view $*"
-	@$(top_env) FLOW_LIBS="$(call top_corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
+	@$(top_env) FLOW_LIBS="$(call top_timing_libs,$*)" TIMING_VIEW=1 CORNER=$* \
 	STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/tfm_top SPEF=$(TOP_BUILD)/eco_supply_$*.spef \
 	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
 
@@ -210,9 +214,9 @@ $(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl
 TOP_TEST_MODES = shift capture
 define top_mode_view
 $$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl flow/common/libraries.tcl \
-		constraints/tfm_top_$1.sdc $$(RC_SCRIPT)
+		constraints/tfm_top_$1.sdc $$(RC_SCRIPT) $$(call top_partition_timing_lib,%)
 	@echo "timing view $1 $$*"
-	@$$(top_env) FLOW_LIBS="$$(call top_corner_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
+	@$$(top_env) FLOW_LIBS="$$(call top_timing_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
 	STAGE_INPUT=$$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/eco_supply_$$*.spef \
 	$$(call pnr_stage,flow/top/abstract.tcl,$$(TOP_BUILD)/abstract_$1_$$*.log)
 endef

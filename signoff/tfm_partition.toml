@@ -12,26 +12,33 @@ synth = "build/tfm_partition/synth.v"
 def = "build/tfm_partition/fill.def"
 gds = "build/tfm_partition/fill.gds"
 
-# the fill stage adds the metal fill to the final database and the device fill to the GDS alone. Every item stays,
-# and every layer that takes no fill; the wires on the filled layers are held to the final stage's by the project's
-# XOR of the layouts without their fill (make fill-xor), since this check counts fill as a change of its layer
+# the boundary-driver ECO and the fill stage after it, against the final stage of release 1.4, which make rebuilds
+# unchanged: the ECO adds one sg13g2_buf_8 at each output port (listed in build/tfm_partition/eco_changes.txt) on a new
+# net from the old driver, routes those nets and the port nets again, and fills the rows again around the new
+# cells; the fill stage then adds fill alone. Every other item stays, and every layer
+# that neither the ECO's routing (Metal2 to Metal5) nor fill touches
 [frozen]
 start = "build/tfm_partition/final.def"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2", "TopMetal2"]
-reason = "the fill stage adds fill alone, and changes no cell, wire, via or pin of the routed partition"
+layers = ["TopVia1", "TopVia2", "TopMetal2"]
+# eco_port*: the new buffers and the nets from the old drivers to them; FILLER_*: the rows filled again around them;
+# the output ports' nets: each is now driven by its new buffer
+except = ["eco_port*", "FILLER_*", "bist_fail*", "cfg_rdata*", "cfg_rvalid", "ctrl_solve_busy", "ctrl_solve_issued",
+  "ctrl_sum_busy", "ctrl_sum_released", "partial_sum*", "partial_valid", "scan_out*", "tx_delay_out_data*",
+  "tx_delay_out_valid"]
+reason = "the boundary-driver ECO adds a buffer at each output port with its net, and the fill stage adds fill alone"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tfm_partition_func.sdc"]
+sdc = ["constraints/tfm_partition_func.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tfm_partition_shift.sdc"]
+sdc = ["constraints/tfm_partition_shift.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/tfm_partition_capture.sdc"]
+sdc = ["constraints/tfm_partition_capture.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -65,6 +72,136 @@ mode = "$mode"
 workload = "$workload"
 from_ns = "$from"
 to_ns = "$to"
+
+# the boundary budget of constraints/budget/tfm_partition_boundary.sdc, from the routed top's loads and drivers
+# (constraints/budget/tfm_partition_boundary_table.txt); make boundary-check holds the two equal
+[[timing.port]]
+name = "bist_fail*"
+load_ff = 130
+
+[[timing.port]]
+name = "cfg_rdata*"
+load_ff = 180
+
+[[timing.port]]
+name = "cfg_rvalid*"
+load_ff = 90
+
+[[timing.port]]
+name = "ctrl_solve_busy*"
+load_ff = 120
+
+[[timing.port]]
+name = "ctrl_solve_issued*"
+load_ff = 130
+
+[[timing.port]]
+name = "ctrl_sum_busy*"
+load_ff = 110
+
+[[timing.port]]
+name = "ctrl_sum_released*"
+load_ff = 90
+
+[[timing.port]]
+name = "partial_sum*"
+load_ff = 210
+
+[[timing.port]]
+name = "partial_valid*"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 150
+
+[[timing.port]]
+name = "tx_delay_out_data*"
+load_ff = 220
+
+[[timing.port]]
+name = "tx_delay_out_valid*"
+load_ff = 90
+
+[[timing.port]]
+name = "bist_addr*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bist_background*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bist_clear*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "bist_enable*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "bist_read*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "cfg_addr*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "cfg_valid*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "cfg_wdata*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "cfg_write*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "ctrl_element*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "ctrl_op*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "ctrl_valid*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "echo_data*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "echo_valid*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "rst_n*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "scan_en*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "scan_in*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "test_mode*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "tx_delay_in_data*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "tx_delay_in_valid*"
+driver = "sg13g2_buf_2"
 
 # the top keeps 65% of the period on each side of a registered boundary
 [[timing.port]]

@@ -48,9 +48,9 @@ model = ["tb/tfm_sram_fault.sv", "tb/tfm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/
 
 [[macro]]
 name = "tfm_partition"
-lef = "build/tfm_partition/tfm_partition.lef"
+lef = "build/tfm_partition/eco_views/tfm_partition.lef"
 gds = "build/tfm_partition/fill.gds"
-lib = { slow = "build/tfm_partition/tfm_partition_slow.lib", typical = "build/tfm_partition/tfm_partition_typ.lib", fast = "build/tfm_partition/tfm_partition_fast.lib" }
+lib = { slow = "build/tfm_partition/eco_views/tfm_partition_slow.lib", typical = "build/tfm_partition/eco_views/tfm_partition_typ.lib", fast = "build/tfm_partition/eco_views/tfm_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
