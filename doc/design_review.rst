@@ -8,8 +8,10 @@ power plans, and the design's own hazards. Each fault below was shown with
 a failing case. The plan was then fixed, and every row names the test or
 run that covers the fix. Rows S1 to S3 come from a second review of the
 plan, rows V1 to V4 from a reading of the signed-off design, row V5
-from an attempt to connect the signed-off top as a chip would, and row V6
-from an attempt to time the chip's scan test with the top as a macro.
+from an attempt to connect the signed-off top as a chip would, row V6
+from an attempt to time the chip's scan test with the top as a macro,
+row V7 from a run of the kit's density rules, and row V8 from a review of
+the scope of those rules.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +262,18 @@ from an attempt to time the chip's scan test with the top as a macro.
        of 1.3); ``make fill-xor``, the corridor item of ``make
        check-supply`` and ``make fill-timing``, each with its damaged
        input.
+   * - V8
+     - The partition's sign-off runs the kit's density rules on the
+       partition alone, where the global TopMetal2 rule TM2.c reads 0.00%
+       (run fill-signoff-2), because the partition leaves TopMetal2 to the
+       top; its run can then only say OPEN. The top's run takes the
+       partition as clean only after a PASS, so it compares nothing inside
+       it in LVS and marks the Metal1 pins of the kit's SRAMs inside it as
+       off grid (run top-fill-signoff-1).
+     - serious
+     - The density rules are judged on the merged chip: the partition's
+       configuration leaves them out, and the top's runs them over the
+       whole die, on the filled partition GDS.
+     - The release 1.4 runs: the partition's and the top's sign-off at the
+       release bars (runs release-9 and top-release-9), with the top's
+       density rules counting the partitions' shapes and fill.

@@ -824,8 +824,8 @@ there is one.
 
    * - Layer
      - Rule, global
-     - Partition before
-     - Partition after
+     - Partition alone, before
+     - Partition alone, after
      - Top before
      - Top after
    * - Activ
@@ -879,25 +879,29 @@ there is one.
    * - TopMetal2
      - 25% to 70%
      - 0.00%
-     - 0.00% (pending, judged at the top)
+     - 0.00% (left to the top, judged on the merged chip)
      - 21.01%
      - 46.32%
 
 A window is an 800 um window under the local 25% of MFil.h or AFil.g2; after
-fill no window of either level is marked. The partition's figures after fill
-come from its sign-off run ``fill-signoff-2``, the top's from
-``top-fill-signoff-1``.
+fill no window of either level is marked. The partition's figures are of the
+layers it owns, from runs of the density rules on the partition alone
+(``density-before-1`` and, after fill, ``fill-signoff-2``); its TopMetal2 is
+judged at the top. The top's figures count the partitions' shapes and fill,
+from ``top-density-before-1`` and, after fill, ``top-fill-signoff-1``.
 
-The partition holds no TopMetal2, so its own run breaks TM2.c (at least 25%)
-at 0.0% with or without fill, and the item stands in ``signoff/pending``:
-the top fills that layer over the partitions, and the top's run judges it
-over the whole die. Sign-off takes a hardened block as clean only after a
-run of its own that says PASS, so with the partition's run open the top's
-run looks inside the partitions. It then can't compare them in LVS, and it
-marks the Metal1 pin shapes of the kit's SRAMs inside them as off the 5 nm
-grid, where the partition's own run takes those SRAMs as black boxes. Both
-items stand in ``signoff/pending`` as faults of the sign-off command, with
-the partition's own run, which passes them, in their place.
+The partition holds no TopMetal2, so a run of the density rules on the
+partition alone breaks TM2.c (at least 25%) at 0.0% with or without fill
+(run fill-signoff-2). The density rules are therefore judged on the merged
+chip, as rules of a whole die: the partition's sign-off leaves them out
+(from release 1.4), and the top's runs them over the whole die, with the
+filled partitions in it, where the top's fill over the partitions supplies
+TopMetal2. In release 1.3 the partition's own run still held the density
+rules, and its open TM2.c item made the top's run look inside the
+partitions, where it could not compare them in LVS and marked the Metal1
+pin shapes of the kit's SRAMs as off the 5 nm grid. Those items followed
+from the scope of the rules, not from a fault of the sign-off command
+(review row V8).
 
 Timing with fill
 ~~~~~~~~~~~~~~~~

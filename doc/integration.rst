@@ -1256,6 +1256,30 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.4
+--------------------------
+
+Release 1.4 changes no file of the hand-off. The GDS, abstracts, timing
+views, netlists, SPEF and constraints of both levels are byte for byte
+release 1.3's (top GDS sha256 65f90585...8487, partition c9f761d6...a0ec).
+What changes is where the kit's density rules are judged: on the merged
+chip, not on the partition alone.
+
+* The kit's global density rules are rules of a whole die, and their
+  800 um windows span the partition's edges. The partition leaves
+  TopMetal2 to the level above it, so no run on the partition alone can
+  meet the global TopMetal2 rule (TM2.c, at least 25%).
+* A run of the kit's density rules on the partition alone shows TM2.c at
+  0.00% by design (run fill-signoff-2). In the chip, the top's TopMetal2
+  fill over the partitions supplies that layer: 46.32% over the whole die,
+  with no 800 um window marked on any layer (run top-fill-signoff-1).
+* The chip's DRC and density rules must read the filled partition GDS of
+  the hand-off (``tfm_partition.gds``), not an unfilled stream of the
+  partition, and must run on the merged chip.
+* The partition's own sign-off no longer runs the density rules; the
+  top's runs them over the whole die, with the partitions' shapes and fill
+  in it.
+
 Change notice, release 1.3
 --------------------------
 

@@ -93,3 +93,22 @@ boundary-timing-damaged:
 boundary-timing-bad:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@$(call expect_failure,boundary-timing-damaged,$(BOUNDARY_BUILD)/timing_bad.log,FAIL boundary timing: negative slack)
+
+# the partition's abstract after the ECO against release 1.4's: the same size, pins and obstructions; only the
+# antenna figures of the pins may change. A copy with one pin moved must fail
+RELEASE_1_4 = 8e5b89e
+.PHONY: abstract-check abstract-check-damaged abstract-check-bad
+abstract-check: handoff-partition
+	@$(PYTHON) scripts/compare_abstract.py --before $(RELEASE_1_4):views/tfm_partition/tfm_partition.lef \
+		--after $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef
+
+abstract-check-damaged:
+	@mkdir -p $(BOUNDARY_BUILD)
+	@sed -f tests/cases/abstract_bad/damage.sed $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef > $(BOUNDARY_BUILD)/damaged.lef
+	@! cmp -s $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef $(BOUNDARY_BUILD)/damaged.lef
+	@$(PYTHON) scripts/compare_abstract.py --before $(RELEASE_1_4):views/tfm_partition/tfm_partition.lef \
+		--after $(BOUNDARY_BUILD)/damaged.lef
+
+abstract-check-bad:
+	@mkdir -p $(BOUNDARY_BUILD)
+	@$(call expect_failure,abstract-check-damaged,$(BOUNDARY_BUILD)/abstract_bad.log,FAIL abstract: pin cfg_rdata\[3\])

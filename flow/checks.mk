@@ -42,11 +42,11 @@ POSITION_LIMIT = 430000
 	edge-separation edge-separation-bad position position-bad check-parasitics
 
 project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor fill-timing \
-	hierarchy-timing boundary-check boundary-timing
+	hierarchy-timing boundary-check boundary-timing abstract-check
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad
+	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad abstract-check-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
