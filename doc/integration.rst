@@ -16,7 +16,9 @@ Hand-off views
 ``make handoff`` collects the views of both levels from their routed layouts
 into ``build/handoff/<level>/``, where the level is ``tfm_partition`` or
 ``tfm_top``. The partition's views are written from its final database, the
-top's from its database after the supply ECO.
+top's from its database after the supply ECO. From release 1.5 the
+partition's views are written from its database after the boundary-driver
+ECO (:doc:`floorplan`, Boundary budget and ECO).
 
 .. list-table::
    :header-rows: 1
@@ -111,23 +113,34 @@ netlist with supply pins the supply is two ``inout`` ports, ``VDD`` and
      - one entry a file: ``file``, ``kind``, ``corner``, ``mode`` and
        ``sha256``. ``mode`` is ``func``, ``shift`` or ``capture`` for a
        timing view or constraints of one mode, and ``all`` for the
-       partition's timing views, which hold the arcs of every mode
+       partition's timing views, which hold the arcs of every mode. The
+       layout's entry has ``replaces``: the unfilled stream of the same
+       database, with its sha256. From release 1.5 each entry also has
+       ``replaces_release`` (the release and the sha256 of the file of
+       that name that it replaces) or ``unchanged_since`` (the release
+       whose file it equals), from the last release's manifests in
+       ``views/release-1.4/``
 
 The abstract and Liberty views of both levels are committed under
 ``views/tfm_partition/`` and ``views/tfm_top/``. Sign-off's ``rebuilt``
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-7
-(partition) and top-release-7 (top, after the supply ECO), made at commit
-715a3c3 from a clean build. The partition's views are those of release
-1.0, and the top's abstract and func views those of release 1.1. The other
-files are built, not committed, and the manifest identifies them by their
-sha256.
+committed views belong to the layouts of the release runs release-10
+(partition, after the boundary-driver ECO) and top-release-10 (top, after
+the supply ECO), made from a clean build. The partition's abstract differs
+from release 1.4's only in the antenna figures of 85 pins (``make
+abstract-check``); its timing views and the top's timing views are release
+1.5's, and the top's abstract is release 1.1's. The other files are built,
+not committed, and the manifest identifies them by their sha256.
 
-The top reads the partition's views from ``build/tfm_partition/`` as they
-stand, and building the top never reruns a partition stage.
-``TOP_REBUILD_PARTITION=1`` brings the partition's views up to date first.
+The top's layout stages read the partition's views of its final database
+(``build/tfm_partition/tfm_partition*``), the ones that the top's layout
+was built against, as they stand, and building the top never reruns a
+partition stage. ``TOP_REBUILD_PARTITION=1`` brings those views up to date
+first. The top's timing views, its hand-off constraints, the project's
+timing checks and the top's sign-off read the partition's views after the
+ECO (``build/tfm_partition/eco_views/``).
 
 Corners
 ~~~~~~~

@@ -632,11 +632,23 @@ pass.
        filled GDS without its fill equal to the unfilled one on every
        layer; no negative slack with the fill grounded, at either level
        alone or flat
+   * - Partition views against the flat partitions
+     - ``hierarchy-timing``
+     - every partition pin within 0.1 ns, in every mode at the slow and
+       fast corners
+   * - Boundary budget
+     - ``boundary-check``, ``boundary-timing``, ``abstract-check``
+     - the committed table, budget and sign-off port entries equal to what
+       the routed top gives now; no negative slack over all paths or out of
+       the partitions' outputs, flat or through the views, in every mode at
+       slow and fast; the partition's abstract after the ECO with release
+       1.4's size, pins and obstructions
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
 it. The netlists and parasitics come from the layout stage that
-``CHECK_STAGE`` names, ``final`` by default, which for the top means the
+``CHECK_STAGE`` names, ``final`` by default, which for the partition means
+the layout after its boundary-driver ECO (``eco``) and for the top the
 layout after its supply ECO (``eco_supply``). An earlier stage such as
 ``placed`` or ``cts`` takes parasitics estimated from its placement, and
 ``CHECK_STAGE_tfm_partition`` or ``CHECK_STAGE_tfm_top`` set one level
@@ -733,15 +745,34 @@ top's hand-off constraints of each mode rather than ``constraints/``:
   hierarchy-timing-bad`` makes every slow table of the partition's views 10%
   faster and must fail at pins of ``u_partition_0``.
 
-``make hierarchy-timing`` fails and is a listed miss. At the slow corner, in
-every mode, ``u_partition_3/tx_delay_out_data[12]`` reaches its first load
-0.167 ns earlier through the view than flat, and ``u_partition_1/cfg_rdata[3]``
-0.102 ns later; every other pin agrees within 0.09 ns, and all agree within
-0.07 ns at the fast corner (run hierarchy-timing-3). It is not among the
-checks that ``make project-checks`` and ``make release`` run: it runs on
-its own, and its failure is recorded in the run table. Its figures and
-their cause are in :doc:`integration` (Timing through the partition's
-views).
+Until release 1.4, ``make hierarchy-timing`` failed and was a listed miss.
+At the slow corner, in every mode, ``u_partition_3/tx_delay_out_data[12]``
+reached its first load 0.167 ns earlier through the view than flat, and
+``u_partition_1/cfg_rdata[3]`` 0.102 ns later (run hierarchy-timing-3). Both
+are outputs driven by an ``sg13g2_buf_1`` into long wires of the top. After
+the boundary-driver ECO of release 1.5 (:doc:`floorplan`, Boundary budget
+and ECO), every pin agrees within 0.09 ns in every mode at both corners, the
+largest at the input ``u_partition_2/echo_data[119]`` (run
+hierarchy-timing-4). From release 1.5 the check is one of ``make
+project-checks``, and ``make hierarchy-timing-bad`` one of ``make
+project-checks-bad``.
+
+* ``make boundary-check`` measures the routed top again
+  (``scripts/boundary_loads.tcl``) and holds the committed boundary table,
+  the budget's constraints and the sign-off configuration's port entries
+  to it and to each other (``scripts/boundary_table.py``); ``make
+  boundary-check-bad`` fails a configuration whose ``tx_delay_out_data``
+  entry keeps 20 fF.
+* ``make boundary-timing`` takes the worst setup and hold of the chip in
+  every mode at slow and fast, flat and through the partition's views, over
+  all paths and over the paths out of the partitions' outputs, and fails on
+  a negative slack. ``BOUNDARY_STATE=before`` times the partition's final
+  stage and its views instead of the ECO's. ``make boundary-timing-bad``
+  fails a summary with one negative hold slack.
+* ``make abstract-check`` (``scripts/compare_abstract.py``) holds the
+  partition's abstract after the ECO to release 1.4's: the same size, pins
+  and obstructions, with only the antenna figures of the pins free. ``make
+  abstract-check-bad`` fails a copy with one pin moved.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
