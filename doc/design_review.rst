@@ -10,8 +10,9 @@ run that covers the fix. Rows S1 to S3 come from a second review of the
 plan, rows V1 to V4 from a reading of the signed-off design, row V5
 from an attempt to connect the signed-off top as a chip would, row V6
 from an attempt to time the chip's scan test with the top as a macro,
-row V7 from a run of the kit's density rules, and row V8 from a review of
-the scope of those rules.
+row V7 from a run of the kit's density rules, row V8 from a review of
+the scope of those rules, and row V9 from the project's check of the
+partition's views against the flat partitions.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,19 @@ the scope of those rules.
      - The release 1.4 runs: the partition's and the top's sign-off at the
        release bars (runs release-9 and top-release-9), with the top's
        density rules counting the partitions' shapes and fill.
+   * - V9
+     - ``make hierarchy-timing`` finds the partition's slow view
+       optimistic beyond 0.1 ns at two pins, in every mode:
+       ``u_partition_3/tx_delay_out_data[12]`` by 0.167 ns (setup) and
+       ``u_partition_1/cfg_rdata[3]`` by 0.102 ns (hold) (runs
+       hierarchy-timing-2 to hierarchy-timing-4). Every output was closed
+       at 20 fF and driven by an ``sg13g2_buf_1``; the top loads the two
+       pins with 119 fF and 62 fF, and 83 of the 84 outputs with more
+       than 20 fF.
+     - serious
+     - Release 1.5 takes the top's measured loads and drivers into the
+       partition's budget and drives every output with one
+       ``sg13g2_buf_8``, by a scripted ECO on the routed partition.
+     - ``make hierarchy-timing`` in the release 1.5 run: every pin within
+       0.1 ns, the two pins within 0.010 ns (run project-checks-7);
+       ``make boundary-check`` and ``make boundary-timing``.

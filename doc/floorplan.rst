@@ -261,7 +261,7 @@ view in func, shift and capture. It writes
 ``constraints/budget/tfm_partition_boundary_table.txt``, a generated file.
 For each output, the table gives the top's wire and sink pins; for each
 input, the transition there and the cells that drive it. Each figure is the
-worst of the four instances and the three modes.
+worst of the four instances and the three modes (run boundary-table-1).
 
 - Outputs: 12.6 to 172.9 fF, median 84.6 fF. 83 of the 84 outputs are above
   20 fF, and 29 of them are above 100 fF.
@@ -313,6 +313,14 @@ routed database:
 5. It writes the database, netlist and parasitics as the final stage does.
    ``build/tfm_partition/eco_changes.txt`` lists each port, its old driver,
    and the new buffer with its distance.
+
+The stage adds 84 buffers, 53.8 to 172.5 um from their port pins (median
+93.9 um), with no router or antenna violation (run eco-1). Sign-off's
+frozen check against the final database finds 84 cells added, none moved,
+resized or removed, and 183 nets routed again (run release-10). The
+partition's views then agree with the flat partitions within 0.1 ns at
+every pin (``make hierarchy-timing``, run project-checks-7), where two
+outputs had read 0.167 ns and 0.102 ns optimistic before.
 
 The fill stage then runs on the ECO's database. The stages up to ``final``
 and their views stay as they were, and the top's layout stays as it was

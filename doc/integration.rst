@@ -488,7 +488,7 @@ exception that a view can't carry; in shift and capture its view reads
 ``rst_n`` comes from a register, within 6 ps.
 
 The worst slacks of the whole top, for each mode and corner (run
-hierarchy-timing-3, on the layouts of release-7 and top-release-7):
+project-checks-7, on the layouts of release-10 and top-release-10):
 
 .. list-table::
    :header-rows: 1
@@ -510,14 +510,14 @@ hierarchy-timing-3, on the layouts of release-7 and top-release-7):
      - 3.848, 0.102
    * - shift
      - slow
-     - 2.837, 0.323
-     - 2.934, 0.326
-     - 2.928, 0.326
+     - 2.836, 0.323
+     - 2.933, 0.326
+     - 2.927, 0.326
    * - shift
      - fast
-     - 5.271, 0.086
-     - 5.366, 0.101
-     - 5.363, 0.101
+     - 5.263, 0.086
+     - 5.358, 0.101
+     - 5.355, 0.101
    * - capture
      - slow
      - 9.193, 0.323
@@ -525,8 +525,8 @@ hierarchy-timing-3, on the layouts of release-7 and top-release-7):
      - 9.132, 0.326
    * - capture
      - fast
-     - 15.373, 0.086
-     - 15.429, 0.101
+     - 15.372, 0.086
+     - 15.428, 0.101
      - 15.425, 0.101
 
 Sign-off extracts its own parasitics; the other two columns use the
@@ -538,27 +538,22 @@ partition is on and which the layout's parasitics time equally in both
 sessions. The flat func setup (0.546 ns) is a path inside a partition,
 which the top does not see and the partition's own sign-off covers.
 
-At the pins the check fails, and stays in as a listed miss: at the slow
-corner, in every mode, ``u_partition_3/tx_delay_out_data[12]`` reaches its
-first load 0.167 ns earlier through the view than flat (a setup optimism),
-and ``u_partition_1/cfg_rdata[3]`` 0.102 ns later (a hold optimism). Every
-other pin agrees within 0.09 ns, and every pin within 0.07 ns at the fast
-corner. Both pins drive a long wire of the top from a ``sg13g2_buf_1`` inside
-the partition. The view's clock-to-output tables of both pins have load
-points at 23.4, 180 and 300 fF above a first point of a few femtofarads.
-``tx_delay_out_data[12]`` of ``u_partition_3`` carries 119 fF of the top and
-``cfg_rdata[3]`` of ``u_partition_1`` 62 fF (run boundary-load-1), so the
-view interpolates both delays between 23.4 and 180 fF.
-A partition view of each mode would not close the gap: a capture view of
-the partition, written once by hand at the slow corner (run
-partition-capture-view-1), gives the same arc at ``tx_delay_out_data[12]``
-(2.687 ns) as the committed view, so no view of each mode is given. In the flat design at the slow corner, the setup
-paths through the first pin keep at least 4.13 ns of slack and the hold
-paths through the second at least 1.42 ns in every mode, so neither gap
-hides a miss, and the flat check of ``make project-checks`` times both
-without the views. These path slacks were read once by hand in flat
-sessions with the hand-off constraints (run path-slack-1); no make target
-repeats them.
+At every pin the check passes, in every mode at both corners: the views'
+largest difference is 0.086 ns, at the input ``u_partition_2/echo_data[119]``,
+and 0.055 ns at an output (``u_partition_3/tx_delay_out_data[3]``, fast
+corner; run project-checks-7).
+
+Until release 1.4 the check failed at two pins and was a listed miss: at
+the slow corner, in every mode, ``u_partition_3/tx_delay_out_data[12]``
+reached its first load 0.167 ns earlier through the view than flat (a setup
+optimism), and ``u_partition_1/cfg_rdata[3]`` 0.102 ns later (a hold
+optimism) (runs hierarchy-timing-3 and hierarchy-timing-4). Both pins
+drove a long wire of the top (119 fF and 62 fF, run boundary-load-1) from an
+``sg13g2_buf_1``, and the partition had been closed against 20 fF on every
+output. Release 1.5 takes the top's measured loads into the partition's
+budget and drives every output with one ``sg13g2_buf_8`` by an ECO on the
+routed partition (:doc:`floorplan`, Boundary budget and ECO); the two pins
+now agree within 0.010 ns.
 
 Pins
 ----
@@ -1269,6 +1264,43 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.5
+--------------------------
+
+Release 1.5 changes the partition by an ECO on its routed database, and
+with it the timing views of both levels. A chip team must time the top
+again with the new views.
+
+* **Partition.** Every output port is now driven by one ``sg13g2_buf_8``
+  (84 cells added; nothing else moved or removed), sized for the loads
+  that the routed top puts on the outputs. The partition's budget is taken
+  from the top: output loads of 30 to 220 fF by port group and weaker
+  driving cells on 20 input groups (``constraints/budget/``,
+  :doc:`floorplan`, Boundary budget and ECO). Its abstract keeps its size,
+  pins and obstructions; the antenna figures of 85 pins changed.
+* **Views.** The partition's output arcs are faster into heavy loads and
+  slower into light ones: at the slow corner its clock-to-output tables
+  differ from release 1.4's by up to 0.462 ns (``cfg_rdata[14]``), with
+  new load points. The top's timing views change through them: the
+  clock-to-output of ``scan_out[12]`` is 0.567 ns faster at slow, 0.305 ns
+  at typ and 0.158 ns at fast, and other outputs fed from a partition
+  output change less. Hold at the chip's receivers of those outputs must
+  be timed again.
+* **Top.** The top's layout, abstract, netlists, SPEF and constraints are
+  release 1.4's (each manifest entry says ``unchanged_since``); its GDS
+  differs only inside the four partitions. Its sign-off with the new views:
+  every hold slack unchanged, 12 setup slacks lower by up to 0.083 ns
+  (``scan_out[25]``, fed by ``u_partition_2/scan_out[5]``), worst setup
+  +2.175 ns and hold +0.086 ns as before (run top-release-10).
+* **Checks.** The partition's views now agree with the flat partitions
+  within 0.1 ns at every pin (``make hierarchy-timing``). Hold out of the
+  partitions' outputs at the fast corner rises, from +0.255 to +0.297 ns
+  at least, flat and through the views (``make boundary-timing``).
+
+Hand-off GDS sha256: partition 4a82c77a...1695 (replaces c9f761d6...a0ec),
+top 71142155...14ce (replaces 65f90585...8487). Each manifest entry names
+the release 1.4 file that it replaces or equals.
+
 Change notice, release 1.4
 --------------------------
 
@@ -1450,17 +1482,12 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Neither level is signed off at the release bars. Every sign-off item that
-fails is a fault of the sign-off command, listed in the pending list
-(``signoff/pending``): the partition's run applies the
-chip-level TopMetal2 density rule to a block that leaves TopMetal2 to the
-top, and the top's run, which needs the partition's run to say PASS, then
-looks inside the partitions, can't compare them in LVS and marks the kit's
-SRAM pins inside them as off grid. The partition's own run, on the same
-GDS, passes those items. The other rows are the project's own: the two pins
-of ``make hierarchy-timing`` and the reset ports that the view checks
-report and don't judge, each with its figure and run. The
-release has the following open items and limitations:
+Both levels are signed off at the release bars (runs release-10 and
+top-release-10, release 1.5), with the kit's density rules judged on the
+merged chip. The pending list (``signoff/pending``) holds one ``tool:`` row,
+the top's flat extra-rules run (below), and the project's own rows for the
+reset ports that the view checks report and don't judge, each with its
+figure and run. The release has the following open items and limitations:
 
 * Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the
@@ -1468,17 +1495,15 @@ release has the following open items and limitations:
 * The chip's scan-shift drop counts the partitions at their delay-solve
   power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
   overstates the drop.
-* The partition has no TopMetal2 fill and reads 0% on that layer; the top
-  fills TopMetal2 over it.
+* The partition has no TopMetal2 fill and reads 0% on that layer alone;
+  the top fills TopMetal2 over it, and the density rules are judged on the
+  merged chip (change notice of release 1.4).
 * The kit's extra rules, which the release runs leave out, ran clean in
   sign-off on the filled partition. Sign-off runs them flat on one thread,
   and on the filled top that run was killed out of memory twice, at 26 GB
   and at 35.4 GB (runs top-extra-1 and top-extra-3). The same deck in deep
   mode (``make extra-rules-deep``) finds no marker in its 272 rules on the
   filled top's GDS (run extra-deep-2).
-* Without ``--release`` the top's sign-off says OPEN, with 31 checks passed
-  and only the two pending items and the partition's verdict open (run
-  top-open-1).
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no
@@ -1492,15 +1517,18 @@ release has the following open items and limitations:
 * Timed from its views at its pins, the top reads up to 0.254 ns less
   slack than its sign-off at outputs launched by its own registers, whose
   sign-off credits the clock tree shared with the reference register.
-* The partition's views read two pins optimistically at the slow corner:
-  ``u_partition_3/tx_delay_out_data[12]`` by 0.167 ns (setup) and
-  ``u_partition_1/cfg_rdata[3]`` by 0.102 ns (hold), beyond the 0.1 ns of
-  ``make hierarchy-timing``, which fails as a listed miss. The paths keep at
-  least 4.13 ns and 1.42 ns of slack flat.
+* The boundary-driver ECO's buffers stand 54 to 173 um from their ports,
+  since the rows in front of the ports are full; the wire from each old
+  driver to its buffer makes the partition's outputs slower into light
+  loads (up to 0.083 ns less setup slack at the top). The partition's own
+  sign-off models the top's drivers by their cell alone: the top's wires
+  give input transitions up to 1.17 ns, which the partition's views cover
+  and its own sign-off does not see.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
 * Six mutants survive the mutation check of the release runs (one in the
-  top, five in the partition, runs top-release-3 and release-3). A
+  top, five in the partition, runs top-release-10 and release-10, as since
+  release-3). A
   partition testbench, added after the release and counted by sign-off
   outside its release runs, catches four of the five in the partition
   (run partition-bench-1). The two left change nothing that the

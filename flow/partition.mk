@@ -168,6 +168,15 @@ $(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/partition/pictu
 	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl \
 	> $(PARTITION_BUILD)/routed_picture.log 2>&1
 
+# the south edge after the boundary-driver ECO, with its new buffers highlighted (selection needs the GUI, offscreen)
+PARTITION_ECO_PICTURE_AREA = 0 0 420 260
+$(PARTITION_BUILD)/eco_ports.png: $(PARTITION_BUILD)/eco.def flow/partition/picture.tcl
+	@echo "picture $@"
+	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
+	PICTURE_RESOLUTION=0.3 PICTURE_AREA="$(PARTITION_ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_port*" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/partition/picture.tcl \
+	> $(PARTITION_BUILD)/eco_ports_picture.log 2>&1
+
 $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def flow/partition/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
@@ -204,7 +213,7 @@ floorplan-partition: $(PARTITION_BUILD)/pdn.def
 place-partition: $(PARTITION_BUILD)/placed.def $(PARTITION_BUILD)/placed.png
 route-partition: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/routed.png
 gds-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/eco.gds
-eco-partition: $(PARTITION_BUILD)/eco.def
+eco-partition: $(PARTITION_BUILD)/eco.def $(PARTITION_BUILD)/eco_ports.png
 fill-partition: $(PARTITION_BUILD)/fill.gds
 views-partition: $(PARTITION_LAYOUT_VIEWS) $(PARTITION_VIEWS)
 abstract-partition: views-partition

@@ -1,6 +1,13 @@
 Release 1.3: fill and the kit's density rules
 =============================================
 
+.. note::
+
+   The three items that this record calls faults of the sign-off command
+   were not: the fault was running the kit's global density rules on the
+   partition alone. Release 1.4 judges them on the merged chip, and both
+   levels pass at the release bars (``runs/2026-12-23-release-1.4.rst``).
+
 Release 1.2 (715a3c3) had no fill, and sign-off had never run the kit's
 density rules, which run only where a configuration sets ``[decks] density
 = true``. Run once on release 1.2's GDS with that setting (``signoff run

@@ -113,3 +113,25 @@ extra-deep-2,tfm_top,drc variant,,,,,0,,c869dd9,make extra-rules-deep: the kit's
 top-extra-4,tfm_top,drc variant,,,,,,,c869dd9,make extra-rules-top JOBS=1 alone on the machine: its decks run one at a time and the extra deck comes after the main ones; stopped after 42 minutes in the main decks because it could not end before the work had to land; no report
 bench-inside-1,tfm_partition,bench,,,,,,,e573fe8,signoff --only design bench on a working copy of the top-level bench with checks of the partition's ports (a bound checker and then hierarchical references to dut.u_partition_0): FAIL design bench/inside (the bench reaches inside the design); the copy was not committed and the checks moved to the partition testbench of partition-bench-1
 ci-22,both,bench,,,,,,,dcdfd5b,.ci/run in a clean clone with an empty HOME after the partition testbench's case-loading mend: passes; partition mutants 29 of 30 and 20 of 20 with the partition testbench; top 29 of 30 and 20 of 20
+release-9,tfm_partition,release,0.664,0,0.124,,0,1603142,8e5b89e,make release from a clean clone with an empty HOME (57 min): SIGNOFF PASS at the release bars (32 passed); density rules left to the merged chip; drc 590 rules no marker; lvs 45606 instances; frozen 16 of 16; every figure as release-8; fill.gds c9f761d6...a0ec
+top-release-9,tfm_top,release,2.175,0,0.086,,0,8173872,8e5b89e,same clone: SIGNOFF PASS at the release bars (34 passed); density deck over the whole die on density.gds with the four filled partitions: Activ 36.96% M1 44.04% M2 39.45% M3 39.04% M4 46.66% M5 47.96% TM1 38.64% TM2 46.32% as top-fill-signoff-1 and no marker; lvs took the partition as a black box after release-9's PASS; no metal1_pin_Offgrid marker; fill.gds 65f90585...8487
+scan-ir-8,tfm_partition,power and drop,,,,,,,8e5b89e,scan-shift variant in make release: 9.97 mW; ir 0.0259%
+top-scan-ir-9,tfm_top,power and drop,,,,,,,8e5b89e,scan-shift variant in make release: 110.85 mW with partitions at 25.93 mW; ir 0.2316%
+project-checks-6,both,project checks,0.546,0,0.059,,,,8e5b89e,make project-checks and project-checks-bad in make release: every check passes with the figures of project-checks-5 and every damaged input fails
+read-views-7,both,hand-off views,,,,,,,8e5b89e,make handoff read-views read-views-bad compare-views in make release and make handoff after it: as read-views-6; manifests of 13 and 28 files with sign-off PASS at the release bars; both GDS and every committed view equal release 1.3's
+compare-views-6,tfm_top,hand-off views,,,,,,,8e5b89e,make compare-views in the same run against d120707: as compare-views-1
+hierarchy-timing-4,both,hierarchy timing,,,,,,,8e5b89e,make hierarchy-timing in the release 1.4 clone after make release: FAIL as before: u_partition_3/tx_delay_out_data[12] setup optimism 0.1666 ns and u_partition_1/cfg_rdata[3] hold 0.1019 ns at the slow corner in every mode; every other pin within 0.09 ns
+boundary-table-1,both,boundary budget,,,,,,,a9569d0,scripts/boundary_loads.tcl on the routed top (eco_supply.v and slow parasitics) in func shift and capture with the partition's slow view: outputs 12.6 to 172.9 fF (median 84.6; 83 of 84 above 20 fF); input transitions up to 1.174 ns with sg13g2_buf_1 and drive-1 flip-flops among the drivers; written to constraints/budget/tfm_partition_boundary_table.txt
+eco-1,tfm_partition,eco,0.543,0,0.126,,0,1603142,3eccce4,the eco stage on release 1.4's final database: 84 sg13g2_buf_8 at the output ports 53.8 to 172.5 um from their pins (median 93.9; the rows in front of the ports are full; a 30 um reach failed every port); router 0 violations; antennas 0; stage timing under the budget before the edits +0.472 setup (scan_out[4]) +0.125 hold
+eco-signoff-1,both,sign-off,0.486,0,0.124,,,,3eccce4,signoff --only of the ECO's layouts by hand: partition timing logic gatesim rebuilt placement routing antenna pass but sdc FAIL on drivers (the group entries after "*" did not bind); the entries moved before "*" and sdc passed 29 of 29; frozen 13 of 13 (84 cells added 183 nets routed again); top timing and rebuilt pass with the new views; top antenna passes with the new abstract
+hierarchy-timing-5,both,hierarchy timing,,,,,,,3eccce4,make hierarchy-timing with the ECO's views and netlist: PASS 0 of 2434 checks differ in every mode and corner; largest 0.0862 ns at the input u_partition_2/echo_data[119]; the two pins of hierarchy-timing-4 within 0.0097 and 0.0054 ns; largest at an output 0.055 ns (tx_delay_out_data[3] fast)
+boundary-timing-1,both,boundary timing,0.5455,0,0.1010,,,,3eccce4,make boundary-timing after the ECO: no negative slack in 12 sessions; worst hold out of the partitions' outputs +0.2970 ns (flat capture fast)
+boundary-timing-2,both,boundary timing,0.5455,0,0.1010,,,,3eccce4,make boundary-timing BOUNDARY_STATE=before (the final stage and its views): worst hold out of the partitions' outputs +0.2551 ns (flat capture fast)
+eco-release-partition-1,tfm_partition,sign-off,0.486,0,0.124,,0,1603142,3eccce4,signoff run --release of the partition after the ECO by hand: SIGNOFF PASS 32 passed
+release-10,tfm_partition,release,0.486,0,0.124,,0,1603142,a32d519,make release from a clean clone with an empty HOME (53 min): SIGNOFF PASS at the release bars (32 passed); final.def equals release 1.4's; frozen against it 13 of 13 with 84 cells added and 183 nets routed again; recovery +0.486 (rst_n from sg13g2_buf_1) output_setup +0.952 output_hold +0.271; 25.94 mW; fill.gds 4a82c77a...1695
+top-release-10,tfm_top,release,2.175,0,0.086,,0,8173872,a32d519,same clone: SIGNOFF PASS at the release bars (34 passed) with the partition's views after the ECO; layout and fill plan equal release 1.4's; frozen 15 of 15; density Activ 36.98% M1 44.02% M2 39.42% M3 39.01% M4 46.65% M5 47.93% TM1 38.64% TM2 46.32% no marker; 54 of 66 slack items unchanged and 12 setup items up to 0.083 ns lower; 114.21 mW; fill.gds 71142155...14ce
+scan-ir-9,tfm_partition,power and drop,,,,,,,a32d519,scan-shift variant in make release: 10.10 mW; ir 0.0259%
+top-scan-ir-10,tfm_top,power and drop,,,,,,,a32d519,scan-shift variant in make release: 110.89 mW with partitions at 25.94 mW; ir 0.2316%
+project-checks-7,both,project checks,0.546,0,0.059,,,,a32d519,make project-checks and project-checks-bad in make release: every check passes and every damaged input fails; hierarchy-timing PASS as hierarchy-timing-5; boundary-check equal to boundary-table-1; boundary-timing as boundary-timing-1; abstract-check: same size pins and obstructions with antenna figures changed on 85 pins; fill timing +0.426 and +0.117
+read-views-8,both,hand-off views,,,,,,,a32d519,make handoff read-views read-views-bad compare-views in make release and make handoff after it: 437 ports within 0.0159 ns; partition views within 0.003 ns of the layout and 0.024 ns of sign-off; top within 0.004 and 0.040 ns; manifests name release 1.4's files replaced (13 of 13 and 10 of 28)
+compare-views-7,tfm_top,hand-off views,,,,,,,a32d519,make compare-views in the same run against d120707; by hand against 8e5b89e: the top's largest table change 0.567 ns at scan_out[12] (slow) and the partition's 0.462 ns at cfg_rdata[14]
