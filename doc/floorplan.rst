@@ -716,9 +716,10 @@ Fill
 ----
 
 Both levels carry metal and device fill, so that the kit's density rules
-hold on each block as it is handed over. ``flow/common/fill.py plan`` lays
-the fill out on the routed layout, the final one of the partition and the
-top's after the supply ECO, as a list of tiles. The fill stage
+hold on the merged chip, each block with the fill of the layers it owns.
+``flow/common/fill.py plan`` lays the fill out on the routed layout, the
+partition's after its boundary-driver ECO (from release 1.5; its final one
+before) and the top's after the supply ECO, as a list of tiles. The fill stage
 (``flow/partition/fill.tcl``, ``flow/top/fill.tcl``) adds the metal tiles to
 that database as fill, so that the stage's database and DEF hold them, and
 the GDS stream maps them to each layer's filler datatype (22). Activ and

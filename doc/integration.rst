@@ -539,7 +539,7 @@ sessions. The flat func setup (0.546 ns) is a path inside a partition,
 which the top does not see and the partition's own sign-off covers.
 
 At every pin the check passes, in every mode at both corners: the views'
-largest difference is 0.086 ns, at the input ``u_partition_2/echo_data[119]``,
+largest difference is 0.089 ns, at the input ``u_partition_2/echo_data[119]``,
 and 0.055 ns at an output (``u_partition_3/tx_delay_out_data[3]``, fast
 corner; run project-checks-7).
 

@@ -754,7 +754,7 @@ again on release 1.4 in hierarchy-timing-4). Both are outputs driven by an
 of release 1.5 (:doc:`floorplan`, Boundary budget and ECO), the two pins
 agree within 0.010 ns and every pin within 0.09 ns, in every mode at both
 corners. The largest difference is at the input
-``u_partition_2/echo_data[119]`` (0.086 ns at the slow corner); the largest
+``u_partition_2/echo_data[119]`` (0.089 ns at the slow corner); the largest
 at an output is 0.055 ns, at ``u_partition_3/tx_delay_out_data[3]`` at the
 fast corner (runs hierarchy-timing-5 and project-checks-7). From release
 1.5 the check is one of ``make project-checks``, and ``make

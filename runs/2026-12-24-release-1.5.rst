@@ -263,6 +263,12 @@ within 0.003 ns of its layout and 0.024 ns of sign-off, the top's within
    tfm_partition.gds  4a82c77add3dce5f67551997aa7871fd838f2cd386b9352fcbd6c4f3dfa11695  (1.4: c9f761d6...a0ec)
    tfm_top.gds        7114215535b9a2606ac56bca303d143eed42b47c5ac3b11a1f3c225290ee14ce  (1.4: 65f90585...8487)
 
+The picture ``runs/tfm_partition_eco_ports.png`` was made after the release
+run, at 3d7f945, by ``make build/tfm_partition/eco_ports.png`` on an ECO
+database whose sha256 equals release-10's (0eb5fa71...081f for
+``eco.def``); its make target was added after a32d519 and changes no
+product of the flow.
+
 Each manifest names, for every file, the release 1.4 file that it replaces
 (``replaces_release``) or equals (``unchanged_since``): all 13 of the
 partition's files are replaced; of the top's 28, the GDS and the nine

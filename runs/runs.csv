@@ -124,7 +124,7 @@ hierarchy-timing-4,both,hierarchy timing,,,,,,,8e5b89e,make hierarchy-timing in 
 boundary-table-1,both,boundary budget,,,,,,,a9569d0,scripts/boundary_loads.tcl on the routed top (eco_supply.v and slow parasitics) in func shift and capture with the partition's slow view: outputs 12.6 to 172.9 fF (median 84.6; 83 of 84 above 20 fF); input transitions up to 1.174 ns with sg13g2_buf_1 and drive-1 flip-flops among the drivers; written to constraints/budget/tfm_partition_boundary_table.txt
 eco-1,tfm_partition,eco,0.543,0,0.126,,0,1603142,3eccce4,the eco stage on release 1.4's final database: 84 sg13g2_buf_8 at the output ports 53.8 to 172.5 um from their pins (median 93.9; the rows in front of the ports are full; a 30 um reach failed every port); router 0 violations; antennas 0; stage timing under the budget before the edits +0.472 setup (scan_out[4]) +0.125 hold
 eco-signoff-1,both,sign-off,0.486,0,0.124,,,,3eccce4,signoff --only of the ECO's layouts by hand: partition timing logic gatesim rebuilt placement routing antenna pass but sdc FAIL on drivers (the group entries after "*" did not bind); the entries moved before "*" and sdc passed 29 of 29; frozen 13 of 13 (84 cells added 183 nets routed again); top timing and rebuilt pass with the new views; top antenna passes with the new abstract
-hierarchy-timing-5,both,hierarchy timing,,,,,,,3eccce4,make hierarchy-timing with the ECO's views and netlist: PASS 0 of 2434 checks differ in every mode and corner; largest 0.0862 ns at the input u_partition_2/echo_data[119]; the two pins of hierarchy-timing-4 within 0.0097 and 0.0054 ns; largest at an output 0.055 ns (tx_delay_out_data[3] fast)
+hierarchy-timing-5,both,hierarchy timing,,,,,,,3eccce4,make hierarchy-timing with the ECO's views and netlist: PASS 0 of 2434 checks differ in every mode and corner; largest 0.0888 ns (pessimism) and 0.0862 ns (optimism) at the input u_partition_2/echo_data[119]; the two pins of hierarchy-timing-4 within 0.0097 and 0.0054 ns; largest at an output 0.055 ns (tx_delay_out_data[3] fast)
 boundary-timing-1,both,boundary timing,0.5455,0,0.1010,,,,3eccce4,make boundary-timing after the ECO: no negative slack in 12 sessions; worst hold out of the partitions' outputs +0.2970 ns (flat capture fast)
 boundary-timing-2,both,boundary timing,0.5455,0,0.1010,,,,3eccce4,make boundary-timing BOUNDARY_STATE=before (the final stage and its views): worst hold out of the partitions' outputs +0.2551 ns (flat capture fast)
 eco-release-partition-1,tfm_partition,sign-off,0.486,0,0.124,,0,1603142,3eccce4,signoff run --release of the partition after the ECO by hand: SIGNOFF PASS 32 passed
