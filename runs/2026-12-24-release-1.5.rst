@@ -277,6 +277,22 @@ constraint file equal release 1.4's. The partition's manifest names no
 recorded run, since no row of the run table had its slacks when the
 hand-off was written.
 
+After the release
+-----------------
+
+On the layouts of the release, whose GDS the build at 3d7f945 reproduced
+byte for byte:
+
+* the kit's extra rules in sign-off without the release bars (``signoff
+  run --only drc``) on the filled partition: 862 rules, no marker (run
+  extra-part-1);
+* ``make extra-rules-deep`` on the filled top: 272 rules of the extra deck
+  in deep mode, no marker, 58 minutes (run extra-deep-3). Sign-off's own
+  flat run of the extra deck on the top was not tried again; it did not fit
+  in memory at release 1.3.
+* CI (``.ci/run`` in a clean clone with an empty HOME) passed at 3d7f945
+  (run ci-24).
+
 Review
 ------
 

@@ -135,3 +135,6 @@ top-scan-ir-10,tfm_top,power and drop,,,,,,,a32d519,scan-shift variant in make r
 project-checks-7,both,project checks,0.546,0,0.059,,,,a32d519,make project-checks and project-checks-bad in make release: every check passes and every damaged input fails; hierarchy-timing PASS as hierarchy-timing-5; boundary-check equal to boundary-table-1; boundary-timing as boundary-timing-1; abstract-check: same size pins and obstructions with antenna figures changed on 85 pins; fill timing +0.426 and +0.117
 read-views-8,both,hand-off views,,,,,,,a32d519,make handoff read-views read-views-bad compare-views in make release and make handoff after it: 437 ports within 0.0159 ns; partition views within 0.003 ns of the layout and 0.024 ns of sign-off; top within 0.004 and 0.040 ns; manifests name release 1.4's files replaced (13 of 13 and 10 of 28)
 compare-views-7,tfm_top,hand-off views,,,,,,,a32d519,make compare-views in the same run against d120707; by hand against 8e5b89e: the top's largest table change 0.567 ns at scan_out[12] (slow) and the partition's 0.462 ns at cfg_rdata[14]
+extra-part-1,tfm_partition,drc variant,,,,,0,,3d7f945,signoff --only drc without the release bars on the filled partition after the ECO (GDS 4a82c77a...1695 as release-10): the main and extra decks 862 rules no marker
+extra-deep-3,tfm_top,drc variant,,,,,0,,3d7f945,make extra-rules-deep on the filled top of release 1.5 (GDS 71142155...14ce as top-release-10): PASS 272 rules 0 markers in 58 minutes
+ci-24,both,bench,,,,,,,3d7f945,.ci/run in a clean clone with an empty HOME: passes

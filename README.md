@@ -147,7 +147,7 @@ release changes.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-7`) |
 | DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-10` |
-| Kit's extra rules on the filled layout | no marker | EXTRA_PART | EXTRA_TOP |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition after the ECO (`extra-part-1` at 3d7f945, the GDS of `release-10`) | none in deep mode, 272 rules (`make extra-rules-deep`, `extra-deep-3` at 3d7f945, the GDS of `top-release-10`); sign-off's flat run did not fit in memory (pending, `tool:`) |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 85%; 96.7%, 100% with the partition testbench (`partition-bench-1` at 5fa6b9d) | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8%; 99.0%, 96.7% with the partition testbench (`partition-bench-1` at 5fa6b9d) | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 17,997 (and 84 added by the ECO) | 6,880 (first estimate 11,000) |
@@ -163,8 +163,8 @@ Both levels are signed off at the release bars (release 1.5). The pending
 list (`signoff/pending`) holds one `tool:` row: sign-off runs the kit's extra
 rules on the filled top flat, on one thread, and that run was killed out of
 memory twice (runs `top-extra-1` at 3198c47, `top-extra-3` at e573fe8). Its
-stand-in, `make extra-rules-deep`, runs the same deck in deep mode on the
-filled top (table above). The other rows are the project's own: the reset
+stand-in, `make extra-rules-deep`, runs the same deck in deep mode and finds
+no marker on the filled top of release 1.5 (run `extra-deep-3`). The other rows are the project's own: the reset
 ports, which the view checks report without judging, each with its figure
 and run. The project checks pass on the filled layouts after the ECO, and
 each fails on its damaged input: scan shift through all 32 chains, the
