@@ -768,10 +768,11 @@ hierarchy-timing-bad`` one of ``make project-checks-bad``.
   entry keeps 20 fF.
 * ``make boundary-timing`` takes the worst setup and hold of the chip in
   every mode at slow and fast, flat and through the partition's views, over
-  all paths and over the paths out of the partitions' outputs, and fails on
-  a negative slack. ``BOUNDARY_STATE=before`` times the partition's final
-  stage and its views instead of the ECO's. ``make boundary-timing-bad``
-  fails a summary with one negative hold slack.
+  all paths and over the paths out of the partitions' outputs, from the
+  sessions of ``make hierarchy-timing``, which write both, and fails on a
+  negative slack. ``BOUNDARY_STATE=before`` runs those sessions on the
+  partition's final stage and its views instead of the ECO's. ``make
+  boundary-timing-bad`` fails a summary with one negative hold slack.
 * ``make abstract-check`` (``scripts/compare_abstract.py``) holds the
   partition's abstract after the ECO to release 1.4's: the same size, pins
   and obstructions, with only the antenna figures of the pins free. ``make

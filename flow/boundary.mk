@@ -10,10 +10,10 @@ BOUNDARY_MODES = func shift capture
 BOUNDARY_TOP_NETLIST = build/tfm_top/eco_supply.v
 BOUNDARY_TOP_SPEF = build/tfm_top/eco_supply_slow.spef
 BOUNDARY_PARTITION_LIB = build/tfm_partition/tfm_partition_slow.lib
-boundary_libs = $(CELL_LIB_slow) $(foreach size,1024x64 256x32 512x32,$(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(SRAM_CORNER_slow).lib) \
-	$(BOUNDARY_PARTITION_LIB)
+boundary_libs = $(call check_libs,slow) $(BOUNDARY_PARTITION_LIB)
 
 $(BOUNDARY_BUILD)/%.txt: $(BOUNDARY_TOP_NETLIST) $(BOUNDARY_TOP_SPEF) $(BOUNDARY_PARTITION_LIB) scripts/boundary_loads.tcl \
+		scripts/hierarchical_design.tcl \
 		constraints/tfm_top_%.sdc
 	@mkdir -p $(dir $@)
 	@CHECK_LIBS="$(boundary_libs)" CHECK_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) CHECK_TOP_SPEF=$(BOUNDARY_TOP_SPEF) \
@@ -53,42 +53,28 @@ boundary-check-bad:
 	@$(call expect_failure,boundary-check-damaged,$(BOUNDARY_BUILD)/bad.log,FAIL boundary budget: output group tx_delay_out_data)
 
 # worst setup and hold in every mode at slow and fast, flat and with the partitions as views, over all paths and
-# over the paths out of the partitions' outputs: BOUNDARY_STATE=after times the partition after its boundary-driver
-# ECO, BOUNDARY_STATE=before the final stage and the views that the top's layout was built against
+# over the paths out of the partitions' outputs, from the sessions of make hierarchy-timing: BOUNDARY_STATE=after
+# times the partition after its boundary-driver ECO, BOUNDARY_STATE=before the final stage and the views that the
+# top's layout was built against
 BOUNDARY_STATE ?= after
 BOUNDARY_TIMING = $(CHECKS_BUILD)/boundary_timing/$(BOUNDARY_STATE)
-boundary_netlist_after = $(CHECK_NETLIST_tfm_partition)
-boundary_netlist_before = build/tfm_partition/final.v
-boundary_spef_after = $(call check_spef,tfm_partition,$1)
-boundary_spef_before = build/tfm_partition/tfm_partition_$1.spef
-boundary_view_after = $(call top_partition_timing_lib,$1)
-boundary_view_before = $(call top_partition_lib,$1)
-BOUNDARY_SESSIONS = $(foreach session,flat hierarchical,$(foreach mode,func shift capture,$(foreach corner,slow fast,\
-	$(BOUNDARY_TIMING)/$(session)_$(mode)_$(corner).txt)))
-boundary_word = $(word $2,$(subst _, ,$(notdir $(basename $1))))
-
-$(BOUNDARY_TIMING)/%.txt: scripts/boundary_timing.tcl scripts/flat_design.tcl
-	@mkdir -p $(dir $@)
-	@session=$(call boundary_word,$@,1); mode=$(call boundary_word,$@,2); corner=$(call boundary_word,$@,3); \
-	CHECK_SESSION=$$session CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$@ CHECK_CLOCKS=propagated \
-	CHECK_SDC=$(HANDOFF_DIR)/tfm_top/tfm_top_$$mode.sdc \
-	CHECK_TOP_NETLIST=$(CHECK_NETLIST_tfm_top) CHECK_PARTITION_NETLIST=$(boundary_netlist_$(BOUNDARY_STATE)) \
-	CHECK_TOP_SPEF=$(call routed_spef_tfm_top,$(call boundary_word,$@,3)) \
-	CHECK_PARTITION_SPEF=$(call boundary_spef_$(BOUNDARY_STATE),$(call boundary_word,$@,3)) \
-	CHECK_LIBS="$(call check_libs,$(call boundary_word,$@,3)) $(if $(filter hierarchical,$(call boundary_word,$@,1)),$(call boundary_view_$(BOUNDARY_STATE),$(call boundary_word,$@,3)))" \
-	$(call pnr_check,scripts/boundary_timing.tcl,$(basename $@).log) || { tail -5 $(basename $@).log; exit 1; }
+ifeq ($(BOUNDARY_STATE),before)
+HIERARCHY_BUILD = $(CHECKS_BUILD)/partition_pins_before
+CHECK_NETLIST_tfm_partition = build/tfm_partition/final.v
+CHECK_SPEF_tfm_partition_slow = build/tfm_partition/tfm_partition_slow.spef
+CHECK_SPEF_tfm_partition_fast = build/tfm_partition/tfm_partition_fast.spef
+HIERARCHY_PARTITION_VIEWS = build/tfm_partition
+endif
 
 .PHONY: boundary-timing
-boundary-timing: handoff-top
-	@rm -rf $(BOUNDARY_TIMING)
-	@+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j 2 $(BOUNDARY_SESSIONS)
-	@for file in $(BOUNDARY_SESSIONS); do printf '%-40s %s\n' "$$(basename $$file .txt)" "$$(tr '\n' ' ' < $$file)"; done \
-		| tee $(BOUNDARY_TIMING)/summary.txt
-	@$(PYTHON) scripts/boundary_table.py timing --summary $(BOUNDARY_TIMING)/summary.txt --sessions 12
+boundary-timing: hierarchy-sessions
+	@mkdir -p $(BOUNDARY_TIMING)
+	@$(PYTHON) scripts/boundary_table.py timing --folder $(HIERARCHY_BUILD) --modes $(HIERARCHY_MODES) \
+		--corners $(HIERARCHY_CORNERS) --out $(BOUNDARY_TIMING)/summary.txt
 
 # a summary with one negative hold slack must fail
 boundary-timing-damaged:
-	@$(PYTHON) scripts/boundary_table.py timing --summary tests/cases/boundary_bad/timing_summary.txt --sessions 12
+	@$(PYTHON) scripts/boundary_table.py timing --summary tests/cases/boundary_bad/timing_summary.txt
 
 boundary-timing-bad:
 	@mkdir -p $(BOUNDARY_BUILD)
@@ -99,14 +85,14 @@ boundary-timing-bad:
 RELEASE_1_4 = 8e5b89e
 .PHONY: abstract-check abstract-check-damaged abstract-check-bad
 abstract-check: handoff-partition
-	@$(PYTHON) scripts/compare_abstract.py --before $(RELEASE_1_4):views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_4) --path views/tfm_partition/tfm_partition.lef \
 		--after $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef
 
 abstract-check-damaged:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@sed -f tests/cases/abstract_bad/damage.sed $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef > $(BOUNDARY_BUILD)/damaged.lef
 	@! cmp -s $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef $(BOUNDARY_BUILD)/damaged.lef
-	@$(PYTHON) scripts/compare_abstract.py --before $(RELEASE_1_4):views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_4) --path views/tfm_partition/tfm_partition.lef \
 		--after $(BOUNDARY_BUILD)/damaged.lef
 
 abstract-check-bad:

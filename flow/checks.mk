@@ -183,16 +183,19 @@ hierarchy_session = { CHECK_SESSION=$1 CHECK_PINS=$(HIERARCHY_BUILD)/$1_$2_$3.tx
 		CHECK_MODE=$2 CHECK_CORNER=$3 $(call pnr_check,scripts/partition_pins.tcl,$(HIERARCHY_BUILD)/$1_$2_$3.log)) \
 	|| { status=1; tail -3 $(HIERARCHY_BUILD)/$1_$2_$3.log; }; tail -1 $(HIERARCHY_BUILD)/$1_$2_$3.log; };
 
-.PHONY: hierarchy-timing hierarchy-timing-bad
-hierarchy-timing: handoff-top $(CHECK_NETLISTS) scripts/partition_pins.tcl scripts/partition_pin_slacks.tcl \
-		scripts/compare_partition_pins.py \
+# the sessions, which make boundary-timing reads too; each mode and corner, flat and through the views
+.PHONY: hierarchy-sessions hierarchy-timing hierarchy-timing-bad
+hierarchy-sessions: handoff-top $(CHECK_NETLISTS) scripts/partition_pins.tcl scripts/partition_pin_slacks.tcl \
+		scripts/hierarchical_design.tcl scripts/flat_design.tcl \
 		$(foreach corner,$(HIERARCHY_CORNERS),$(call check_spef,tfm_top,$(corner)) $(call check_spef,tfm_partition,$(corner)))
 	@rm -rf $(HIERARCHY_BUILD); mkdir -p $(HIERARCHY_BUILD)
 	@status=0; \
 	$(foreach mode,$(HIERARCHY_MODES),$(foreach corner,$(HIERARCHY_CORNERS),$(foreach session,flat hierarchical,\
 		$(call hierarchy_session,$(session),$(mode),$(corner))))) \
-	[ $$status = 0 ] || exit 1; \
-	$(PYTHON) scripts/compare_partition_pins.py --folder $(HIERARCHY_BUILD) --modes $(HIERARCHY_MODES) \
+	[ $$status = 0 ]
+
+hierarchy-timing: hierarchy-sessions scripts/compare_partition_pins.py
+	@$(PYTHON) scripts/compare_partition_pins.py --folder $(HIERARCHY_BUILD) --modes $(HIERARCHY_MODES) \
 		--corners $(HIERARCHY_CORNERS) --exception-pins rst_n --report build/signoff/tfm_top/report.json \
 		> $(HIERARCHY_BUILD)/summary.txt; \
 	status=$$?; cat $(HIERARCHY_BUILD)/summary.txt; exit $$status

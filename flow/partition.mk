@@ -91,13 +91,16 @@ PARTITION_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # the memories hold placeholder cells with no layout
 PARTITION_GDS_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# a database's DEF streamed with the cells' and memories' own layouts: $(call partition_stream,LOG)
+partition_stream = $(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
+	--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
+	--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/$1 2>&1 \
+	|| { tail -5 $(PARTITION_BUILD)/$1; exit 1; }
+
 $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge.py
 	@echo "layout stream $@"
-	@$(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
-		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
-		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/gds.log 2>&1 \
-		|| { tail -5 $(PARTITION_BUILD)/gds.log; exit 1; }
+	@$(call partition_stream,gds.log)
 
 # boundary-driver ECO on the final routed database (doc/floorplan.rst, Boundary budget): every output port gets
 # one PARTITION_ECO_CELL at its pin, timed under the boundary budget. The stages up to final stay release 1.4's,
@@ -123,11 +126,7 @@ $(PARTITION_BUILD)/eco.sum: $(PARTITION_BUILD)/final.def FORCE
 
 $(PARTITION_BUILD)/eco.gds: $(PARTITION_BUILD)/eco.def flow/common/gds_merge.py
 	@echo "layout stream $@"
-	@$(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
-		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
-		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/eco_gds.log 2>&1 \
-		|| { tail -5 $(PARTITION_BUILD)/eco_gds.log; exit 1; }
+	@$(call partition_stream,eco_gds.log)
 
 # fill, planned on the layout after the ECO for every layer of the kit's density rules that the partition owns
 # (doc/floorplan.rst, Fill): the fill stage adds the metal tiles to the final database, and the device tiles to
@@ -150,11 +149,7 @@ $(PARTITION_BUILD)/fill.sum: $(PARTITION_BUILD)/eco.def $(PARTITION_BUILD)/fill_
 
 $(PARTITION_BUILD)/fill_metal.gds: $(PARTITION_BUILD)/fill.def flow/common/gds_merge.py
 	@echo "layout stream $@"
-	@$(PYTHON) flow/common/gds_merge.py --def $< --out $@ \
-		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS)) \
-		--gds $(PARTITION_GDS) --allow-empty '$(PARTITION_GDS_EMPTY)' > $(PARTITION_BUILD)/fill_metal.log 2>&1 \
-		|| { tail -5 $(PARTITION_BUILD)/fill_metal.log; exit 1; }
+	@$(call partition_stream,fill_metal.log)
 
 $(PARTITION_BUILD)/fill.gds: $(PARTITION_BUILD)/fill_metal.gds $(PARTITION_BUILD)/fill_shapes.txt flow/common/fill.py
 	@echo "fill $@"

@@ -3,14 +3,7 @@
 # transition at an input with the cell that drives it. scripts/boundary_table.py takes the worst over the
 # instances and modes. Inputs in the environment: CHECK_LIBS (with the partition's view of the corner),
 # CHECK_TOP_NETLIST, CHECK_TOP_SPEF, CHECK_SDC, CHECK_MODE, CHECK_CORNER, BOUNDARY_OUT
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(CHECK_TOP_NETLIST)
-link_design tfm_top
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-read_spef $::env(CHECK_TOP_SPEF)
+source scripts/hierarchical_design.tcl
 
 set corner [sta::cmd_corner]
 set out [open $::env(BOUNDARY_OUT).new w]

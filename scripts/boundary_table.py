@@ -7,7 +7,8 @@ budget  writes the constraints of the budget from the table: one load for each o
         load with the stated margin, rounded up to 10 fF, and for each input group the driving cell, sg13g2_buf_4
         unless the table shows a weaker driver in the top.
 check   holds the sign-off configuration's [[timing.port]] entries to the budget.
-timing  reads the summary of make boundary-timing and fails on an unread line or a negative slack.
+timing  writes the worst setup and hold of every session of make hierarchy-timing, over all paths and out of the
+        partitions' outputs, and fails on an unread line or a negative slack.
 
 Generated files say so on their first line. See doc/floorplan.rst, Boundary budget.
 """
@@ -133,13 +134,13 @@ def groups(args_table):
     for port, load in outputs.items():
         loads[group_of(port)] = max(loads[group_of(port)], load)
     budget = {group: math.ceil(load * (1 + MARGIN) / ROUND_FF) * ROUND_FF for group, load in loads.items()}
-    drivers = {}
+    # each input group's weakest drive in the top, held to the default's 4 and rounded down to a buffer of the kit
+    drives = defaultdict(lambda: 4)
     for port, (_, cells) in inputs.items():
-        drives = [drive for drive in map(drive_of, cells) if drive is not None]
-        weakest = min([4] + drives)
         group = group_of(port)
-        drivers[group] = min(drivers.get(group, 4), weakest)
-    return loads, budget, {group: BUFFERS[min(4, max(1, 2 ** int(math.log2(drive))))] for group, drive in drivers.items()}
+        drives[group] = min([drives[group]] + [drive for drive in map(drive_of, cells) if drive is not None])
+    drivers = {group: BUFFERS[max(strength for strength in BUFFERS if strength <= drive)] for group, drive in drives.items()}
+    return loads, budget, drivers
 
 
 def budget(args):
@@ -152,20 +153,17 @@ def budget(args):
         "# drives the group with a weaker cell. Read after the mode's constraints by the ECO, the views and sign-off;",
         "# the layout stages up to final keep the 20 fF of tfm_partition_common.sdc that they were closed against",
     ]
-    for group in sorted(drivers):
-        if drivers[group] != DEFAULT_DRIVER:
-            lines.append("if {![info exists ::env(TIMING_VIEW)]} {")
-            break
-    for group in sorted(drivers):
-        if drivers[group] != DEFAULT_DRIVER:
-            lines.append(f"  set_driving_cell -lib_cell {drivers[group]} -pin X [get_ports {port_pattern(group)}]")
-    if any(driver != DEFAULT_DRIVER for driver in drivers.values()):
+    weaker = {group: driver for group, driver in sorted(drivers.items()) if driver != DEFAULT_DRIVER}
+    if weaker:
+        lines.append("if {![info exists ::env(TIMING_VIEW)]} {")
+        lines += [f"  set_driving_cell -lib_cell {driver} -pin X [get_ports {port_pattern(group)}]"
+                  for group, driver in weaker.items()]
         lines.append("}")
     for group in sorted(loads_ff):
         lines.append(f"# {group}: worst {loads[group]:.2f} fF")
         lines.append(f"set_load {loads_ff[group] / 1000:.3f} [get_ports {port_pattern(group)}]")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"boundary budget: {len(loads_ff)} output groups, {sum(d != DEFAULT_DRIVER for d in drivers.values())} "
+    print(f"boundary budget: {len(loads_ff)} output groups, {len(weaker)} "
           f"input groups with a weaker driver than {DEFAULT_DRIVER}, in {args.out}")
 
 
@@ -205,9 +203,32 @@ def check(args):
           f"{args.config} and {args.sdc}")
 
 
+def timing_summary(folder, modes, corners):
+    """One line a session of make hierarchy-timing: its worst setup and hold over all paths and out of the outputs."""
+    lines = []
+    for session in ("flat", "hierarchical"):
+        for mode in modes:
+            for corner in corners:
+                path = Path(folder) / f"{session}_{mode}_{corner}.txt.worst"
+                rows = [line.split() for line in path.read_text().splitlines()]
+                if [row[0] for row in rows] != ["WORST", "OUTPUTS"] or any(len(row) != 3 for row in rows):
+                    raise TableError(f"{path}: not a session's worst slacks")
+                name = f"{session}_{mode}_{corner}"
+                lines.append(f"{name:<40} WORST all {rows[0][1]} {rows[0][2]} "
+                             f"WORST partition_outputs {rows[1][1]} {rows[1][2]}")
+    return lines
+
+
 def timing(args):
-    """The summary of make boundary-timing: every session read, and no negative slack."""
-    lines = Path(args.summary).read_text().splitlines()
+    """The worst timing of every session, which fails on an unread line or a negative slack."""
+    if args.summary:
+        lines = Path(args.summary).read_text().splitlines()
+        sessions = 12
+    else:
+        lines = timing_summary(args.folder, args.modes, args.corners)
+        sessions = 2 * len(args.modes) * len(args.corners)
+        Path(args.out).write_text("\n".join(lines) + "\n")
+        print("\n".join(lines))
     faults = []
     for line in lines:
         fields = line.split()
@@ -218,8 +239,8 @@ def timing(args):
         for value in fields[3:5] + fields[7:9]:
             if float(value) < 0:
                 faults.append(f"negative slack {value}: {line}")
-    if len(lines) != args.sessions:
-        faults.append(f"{len(lines)} sessions, not {args.sessions}")
+    if len(lines) != sessions:
+        faults.append(f"{len(lines)} sessions, not {sessions}")
     for fault in faults:
         print(f"FAIL boundary timing: {fault}")
     if faults:
@@ -243,8 +264,12 @@ def main():
     three.add_argument("--sdc", required=True)
     three.add_argument("--config", required=True)
     four = commands.add_parser("timing")
-    four.add_argument("--summary", required=True)
-    four.add_argument("--sessions", type=int, required=True)
+    source = four.add_mutually_exclusive_group(required=True)
+    source.add_argument("--folder", help="the sessions of make hierarchy-timing")
+    source.add_argument("--summary", help="a summary written before, read as it stands")
+    four.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
+    four.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    four.add_argument("--out", help="the summary written from --folder")
     args = parser.parse_args()
     try:
         {"table": table, "budget": budget, "check": check, "timing": timing}[args.command](args)

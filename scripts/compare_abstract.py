@@ -3,14 +3,15 @@
 
 Every pin must keep its direction, use and shapes (layer and rectangle), and the obstructions must keep every
 layer and rectangle. The antenna figures of the pins, which follow the wiring behind them, may differ; they are
-counted and reported. The earlier abstract is read from a commit with git show, or from a file.
+counted and reported. The earlier abstract is read from a commit, as make compare-views reads it.
 """
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+from compare_views import earlier
 
 
 class AbstractError(Exception):
@@ -42,22 +43,15 @@ def read_abstract(text, source):
     return name, size.group(1), pins, statements(obstructions[0])
 
 
-def earlier(spec):
-    if ":" in spec and not Path(spec).exists():
-        result = subprocess.run(["git", "show", spec], capture_output=True, text=True)
-        if result.returncode != 0:
-            raise AbstractError(f"cannot read {spec}: {result.stderr.strip()}")
-        return result.stdout
-    return Path(spec).read_text()
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True, help="COMMIT:PATH or a file: the earlier abstract")
+    parser.add_argument("--commit", required=True, help="commit of the earlier release")
+    parser.add_argument("--path", required=True, help="the committed abstract, as a path in the checkout")
     parser.add_argument("--after", required=True, type=Path, help="the abstract now")
     args = parser.parse_args()
+    before = f"{args.commit}:{args.path}"
     try:
-        name_a, size_a, pins_a, obs_a = read_abstract(earlier(args.before), args.before)
+        name_a, size_a, pins_a, obs_a = read_abstract(earlier(args.commit, args.path), before)
         name_b, size_b, pins_b, obs_b = read_abstract(args.after.read_text(), args.after)
     except (AbstractError, OSError) as error:
         sys.exit(f"FAIL abstract: {error}")
@@ -80,7 +74,7 @@ def main():
         removed = len([line for line in obs_a if line not in set(obs_b)])
         added = len([line for line in obs_b if line not in set(obs_a)])
         faults.append(f"obstructions differ: {removed} statements gone, {added} new")
-    print(f"abstract {name_b}: {len(pins_b)} pins and {len(obs_b)} obstruction statements against {args.before}")
+    print(f"abstract {name_b}: {len(pins_b)} pins and {len(obs_b)} obstruction statements against {before}")
     print(f"  antenna figures changed on {len(antenna)} pins" + (f", first {antenna[0]}" if antenna else ""))
     for fault in faults[:20]:
         print(f"FAIL abstract: {fault}")

@@ -46,12 +46,13 @@ def load(path):
 
 
 def worst(path):
+    """A session's worst setup and hold: over all paths (WORST), and out of the partitions' outputs (OUTPUTS)."""
     if not path.exists():
         sys.exit(f"compare_partition_pins: {path} is missing")
-    words = path.read_text().split()
-    if len(words) != 3 or words[0] != "WORST":
+    lines = [line.split() for line in path.read_text().splitlines()]
+    if [words[0] for words in lines if words] != ["WORST", "OUTPUTS"] or any(len(words) != 3 for words in lines):
         sys.exit(f"compare_partition_pins: {path} can't be read")
-    return float(words[1]), float(words[2])
+    return float(lines[0][1]), float(lines[0][2])
 
 
 def main():

@@ -139,7 +139,8 @@ write_verilog $::env(STAGE_OUTPUT).v
 write_sdc $::env(STAGE_OUTPUT).sdc
 source flow/common/save_stage.tcl
 
-# parasitics of each corner as the final stage writes them
+# parasitics of each corner as the final stage writes them; that stage keeps its own copy of these lines, since a
+# change to its script would rebuild release 1.4's final database. Here a SPEF without the unit line fails
 extract_parasitics -ext_model_file $::env(RC_RULES)
 set raw $::env(STAGE_OUTPUT)_nominal.spef
 write_spef $raw
@@ -148,10 +149,14 @@ set text [read $source]
 close $source
 file delete $raw
 foreach {corner scale} $::env(SPEF_SCALES) {
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+    error "the extraction's SPEF holds no '*C_UNIT 1 PF'"
+  }
   set spef [open $::env(VIEW_STEM)_$corner.spef w]
-  puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  puts -nonewline $spef $scaled
   close $spef
 }
+unset scaled
 unset text
 read_spef -corner slow $::env(VIEW_STEM)_slow.spef
 read_spef -corner fast $::env(VIEW_STEM)_fast.spef
