@@ -291,14 +291,20 @@ byte for byte:
   flat run of the extra deck on the top was not tried again; it did not fit
   in memory at release 1.3.
 * CI (``.ci/run`` in a clean clone with an empty HOME) passed at 3d7f945
-  (run ci-24).
+  and a5f918d (runs ci-24 and ci-25).
+
+Before the release run, the partition's sign-off at the release bars ran by
+hand on the working build (eco-release-partition-1: SIGNOFF PASS, 32
+passed), and ``make project-checks``, ``read-views``, ``read-views-bad`` and
+``compare-views`` passed there (pre-release-checks-1). The release was
+started on those results.
 
 Review
 ------
 
 Read after the runs: ``flow/partition/eco.tcl``, ``flow/partition.mk``,
 ``flow/boundary.mk``, ``scripts/boundary_loads.tcl``,
-``scripts/boundary_table.py``, ``scripts/boundary_timing.tcl``,
+``scripts/boundary_table.py``, ``scripts/boundary_timing.tcl`` (since removed),
 ``scripts/compare_abstract.py``, the changes to ``flow/top.mk``,
 ``flow/handoff.mk``, ``flow/handoff.py``, ``flow/checks.mk`` and both
 sign-off configurations, and the changed docs.
@@ -316,3 +322,47 @@ Left as they are, and listed:
   ``make hierarchy-timing`` holds the inputs within 0.09 ns.
 * ``boundary-timing``'s before state times the final stage's netlist with
   the views of the final stage; it runs only by hand.
+
+Second review
+-------------
+
+Read again: ``git diff fab2833`` of ``flow/partition/eco.tcl``,
+``flow/partition/final.tcl``, ``flow/top/final.tcl``,
+``flow/top/eco_supply.tcl``, ``flow/partition.mk``, ``flow/boundary.mk``,
+``flow/checks.mk``, ``flow/top.mk``, ``flow/handoff.mk``,
+``flow/handoff.py``, ``flow/handoff.tcl``, ``flow/fill_timing.mk``,
+``scripts/boundary_loads.tcl``, ``scripts/boundary_timing.tcl``,
+``scripts/boundary_table.py``, ``scripts/compare_abstract.py``,
+``scripts/partition_pins.tcl``, ``scripts/compare_partition_pins.py``,
+``scripts/compare_views.py``, ``scripts/fill_parasitics.tcl`` and both
+sign-off configurations.
+
+Mended (run review-2; every product and figure as in the release):
+
+* Work done twice: ``make boundary-timing`` ran 12 timing sessions of its
+  own, the same sessions, constraints and parasitics as ``make
+  hierarchy-timing``. The hierarchy sessions now also write the worst slack
+  out of the partitions' outputs, and ``make boundary-timing`` reads them;
+  ``scripts/boundary_timing.tcl`` is gone. ``BOUNDARY_STATE=before`` runs
+  the same sessions on the final stage.
+* Written again: the hierarchical session's loading stood in
+  ``scripts/partition_pins.tcl``, ``scripts/boundary_loads.tcl`` and
+  ``scripts/boundary_timing.tcl``; it is now
+  ``scripts/hierarchical_design.tcl``, beside ``scripts/flat_design.tcl``.
+  ``make boundary-check`` took the SRAM libraries by hand where
+  ``check_libs`` had them. ``scripts/compare_abstract.py`` read the earlier
+  abstract with its own ``git show``, where ``scripts/compare_views.py``
+  already had one.
+* More complicated than needed: ``boundary_table.py`` chose the input
+  drivers through a logarithm and wrote the driver block with three
+  passes; both are plain now, and the budget it writes is byte for byte
+  the committed one. The partition's three GDS streams (final, ECO, metal
+  fill) share one make function instead of three copies of the command.
+* The ECO stage's SPEF scaling now fails if the extraction's unit line is
+  missing, as ``scripts/fill_parasitics.tcl`` already did.
+
+Left as it is: the ECO stage keeps its own copy of the final stage's
+extraction and scaling lines, as the top's supply ECO does, because moving
+them into a shared file would change the final stages' scripts and sums and
+rebuild release 1.4's layouts.
+

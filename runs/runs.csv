@@ -138,3 +138,6 @@ compare-views-7,tfm_top,hand-off views,,,,,,,a32d519,make compare-views in the s
 extra-part-1,tfm_partition,drc variant,,,,,0,,3d7f945,signoff --only drc without the release bars on the filled partition after the ECO (GDS 4a82c77a...1695 as release-10): the main and extra decks 862 rules no marker
 extra-deep-3,tfm_top,drc variant,,,,,0,,3d7f945,make extra-rules-deep on the filled top of release 1.5 (GDS 71142155...14ce as top-release-10): PASS 272 rules 0 markers in 58 minutes
 ci-24,both,bench,,,,,,,3d7f945,.ci/run in a clean clone with an empty HOME: passes
+pre-release-checks-1,both,project checks,0.546,0,0.059,,,,a32d519,make project-checks in the working build before the release run (work tree of a32d519 with the partition's release-mode run eco-release-partition-1 beside it) and make read-views read-views-bad compare-views with the partial sign-off reports of eco-signoff-1: all pass and every damaged input fails; the release run was started on this
+ci-25,both,bench,,,,,,,a5f918d,.ci/run in a clean clone with an empty HOME: passes
+review-2,both,project checks,,,,,,,a5f918d,after the review's mends (work tree of a5f918d): the eco stage rerun with its SPEF unit check gives eco.def eco.v SPEF views fill.gds of both levels and hand-off files with release-10's sha256; make hierarchy-timing PASS as project-checks-7; make boundary-timing from the hierarchy sessions gives boundary-timing-1's figures and BOUNDARY_STATE=before boundary-timing-2's; boundary-check abstract-check and the four damaged inputs as before

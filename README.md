@@ -25,8 +25,9 @@ Every project check passes and every damaged input fails
 It fits the partition's boundary to the top that it sits in. The partition
 had been closed against 20 fF on every output, driven by `sg13g2_buf_1`
 cells, while the routed top loads 83 of its 84 outputs with more, up to
-173 fF. Through its views, two pins read up to 0.167 ns optimistic against
-the flat partitions, and `make hierarchy-timing` failed.
+173 fF (run `boundary-table-1` at a9569d0). Through its views, two pins read
+up to 0.167 ns optimistic against the flat partitions, and `make
+hierarchy-timing` failed (`hierarchy-timing-4` at 8e5b89e).
 
 - `make boundary-table` measures the load on every partition output and
   the transition and driver at every input in the routed top, and
@@ -37,13 +38,15 @@ the flat partitions, and `make hierarchy-timing` failed.
   with one `sg13g2_buf_8`. It adds 84 cells, moves or removes nothing else
   and routes only the touched nets again. Fill then runs on the ECO's
   database. Sign-off's frozen check holds it to release 1.4's final
-  database: 84 cells added, 183 nets routed again.
+  database: 84 cells added, 183 nets routed again (`release-10`).
 - The partition's views agree with the flat partitions within 0.1 ns at
-  every pin, in every mode at both corners (the two pins within 0.010 ns),
-  and `make hierarchy-timing` is now one of the project checks.
+  every pin, in every mode at both corners (the two pins within 0.010 ns,
+  `project-checks-7`), and `make hierarchy-timing` is now one of the
+  project checks.
 - The top's layout is release 1.4's. It is timed, handed off and signed
   off with the new views: every hold slack is unchanged, and 12 setup
-  slacks fall by at most 0.083 ns.
+  slacks fall by at most 0.083 ns (`top-release-10` against
+  `top-release-9`).
 - The partition's and the top's timing views change, and so does each GDS.
   The manifests name the release 1.4 file that each file replaces or
   equals. `doc/integration.rst` has the change notice, and
@@ -61,7 +64,8 @@ kit's global density rules are rules of a whole die. The partition leaves
 TopMetal2 to the top, so it can't meet the TopMetal2 rule alone. Its
 sign-off now leaves the density rules out, and the top's runs them over
 the whole die, with the filled partitions in it. Every global figure equals
-release 1.3's, and no window is marked. The GDS and every view are release
+release 1.3's (`top-release-9` against `top-fill-signoff-1` at 9d911e5), and
+no window is marked. The GDS and every view are release
 1.3's, byte for byte.
 
 ## Release 1.3
@@ -121,7 +125,7 @@ release changes.
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
 | Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.086 ns | +2.836 ns (shift), +9.193 ns (capture) |
 | Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-7`) |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.089 ns; the two pins of release 1.4 (0.167 ns and 0.102 ns, `hierarchy-timing-4`) within 0.010 ns (`project-checks-7`) | |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.089 ns; the two pins of release 1.4 (0.167 ns and 0.102 ns, `hierarchy-timing-4` at 8e5b89e) within 0.010 ns (`project-checks-7`) | |
 | Worst hold out of the partitions' outputs, fast corner, every mode, flat and through the views (`make boundary-timing`) | >= 0 | | +0.297 ns (+0.255 ns before the ECO, `boundary-timing-2` at 3eccce4; `project-checks-7`) |
 | Output load budget against the routed top (`make boundary-check`) | every output's worst load plus 25% | 30 to 220 fF by group, from 12.6 to 172.9 fF measured (`boundary-table-1` at a9569d0, again in `project-checks-7`) | |
 | Boundary-driver ECO against release 1.4's final database (sign-off's frozen check) | listed changes only | 13 of 13 items: 84 cells added, 0 moved or removed, 183 nets routed again | |
@@ -164,7 +168,7 @@ list (`signoff/pending`) holds one `tool:` row: sign-off runs the kit's extra
 rules on the filled top flat, on one thread, and that run was killed out of
 memory twice (runs `top-extra-1` at 3198c47, `top-extra-3` at e573fe8). Its
 stand-in, `make extra-rules-deep`, runs the same deck in deep mode and finds
-no marker on the filled top of release 1.5 (run `extra-deep-3`). The other rows are the project's own: the reset
+no marker on the filled top of release 1.5 (run `extra-deep-3` at 3d7f945). The other rows are the project's own: the reset
 ports, which the view checks report without judging, each with its figure
 and run. The project checks pass on the filled layouts after the ECO, and
 each fails on its damaged input: scan shift through all 32 chains, the
@@ -183,12 +187,14 @@ placeholder bit cells; the views can't carry the resets' bound (an
 exception without clock latency), so they read the resets better than the
 flat design and reset timing comes from sign-off and the flat check; at
 outputs launched by the top's registers, the views at the pins read up to
-0.254 ns below sign-off, which credits their shared clock tree; the fill's
+0.254 ns below sign-off, which credits their shared clock tree
+(`read-views-8`); the fill's
 capacitance is in no view and in neither level's sign-off timing, only
 bounded by `make fill-timing`; the ECO's buffers stand 54 to 173 um from
-their ports, behind the full rows there, so the partition's outputs are
-slower into light loads; the partition's own sign-off models the top's
-drivers by their cell, not the top's input transitions of up to 1.17 ns;
+their ports, behind the full rows there (`eco-1` at 3eccce4), so the
+partition's outputs are slower into light loads; the partition's own
+sign-off models the top's drivers by their cell, not the top's input
+transitions of up to 1.17 ns (`boundary-table-1`);
 two mutants survive, none visible at the ports, with the partition
 testbench (six in the release's own runs, which leave that bench out,
 `doc/verification.rst`); the bench checks the exact reset and access
