@@ -141,3 +141,4 @@ ci-24,both,bench,,,,,,,3d7f945,.ci/run in a clean clone with an empty HOME: pass
 pre-release-checks-1,both,project checks,0.546,0,0.059,,,,a32d519,make project-checks in the working build before the release run (work tree of a32d519 with the partition's release-mode run eco-release-partition-1 beside it) and make read-views read-views-bad compare-views with the partial sign-off reports of eco-signoff-1: all pass and every damaged input fails; the release run was started on this
 ci-25,both,bench,,,,,,,a5f918d,.ci/run in a clean clone with an empty HOME: passes
 review-2,both,project checks,,,,,,,a5f918d,after the review's mends (work tree of a5f918d): the eco stage rerun with its SPEF unit check gives eco.def eco.v SPEF views fill.gds of both levels and hand-off files with release-10's sha256; make hierarchy-timing PASS as project-checks-7; make boundary-timing from the hierarchy sessions gives boundary-timing-1's figures and BOUNDARY_STATE=before boundary-timing-2's; boundary-check abstract-check and the four damaged inputs as before
+ci-26,both,bench,,,,,,,3316855,.ci/run in a clean clone with an empty HOME after the review's mends: passes
