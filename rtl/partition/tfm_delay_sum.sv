@@ -1,7 +1,9 @@
 module tfm_delay_sum (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_hold,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         sum_command,
   input  logic [4:0]   firing_element,
@@ -63,6 +65,14 @@ module tfm_delay_sum (
   logic [18:0] accumulator_base;
   logic [18:0] accumulator_next;
 
+  logic        receive_low_clk;
+  logic        receive_high_clk;
+  logic        index_clk;
+  logic        index_clock_enable;
+  logic        accumulator_clk;
+  logic        partial_sum_clk;
+  logic        partial_sum_clock_enable;
+
   assign running = reading || (pixel_stage != '0);
   assign start = sum_command && !running;
 
@@ -121,10 +131,28 @@ module tfm_delay_sum (
   assign load_low = element[2] ? pixel_stage[2] : pixel_stage[1];
   assign load_high = element[2] ? pixel_stage[1] : pixel_stage[2];
 
-  always_ff @(posedge clk) begin
+  // each data bank's gate opens on its load enable, which the bank keeps as well
+  tfm_clock_gate u_receive_low_clock_gate (
+    .clk(clk),
+    .enable(load_low),
+    .test_enable(scan_en),
+    .gated_clk(receive_low_clk)
+  );
+
+  tfm_clock_gate u_receive_high_clock_gate (
+    .clk(clk),
+    .enable(load_high),
+    .test_enable(scan_en),
+    .gated_clk(receive_high_clk)
+  );
+
+  always_ff @(posedge receive_low_clk) begin
     if (load_low) begin
       receive_delay[3:0] <= delay_rdata;
     end
+  end
+
+  always_ff @(posedge receive_high_clk) begin
     if (load_high) begin
       receive_delay[7:4] <= delay_rdata;
     end
@@ -138,7 +166,16 @@ module tfm_delay_sum (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign index_clock_enable = pixel_stage[4] || reset_hold;
+
+  tfm_clock_gate u_index_clock_gate (
+    .clk(clk),
+    .enable(index_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_valid <= '0;
     end else if (pixel_stage[4]) begin
@@ -148,7 +185,7 @@ module tfm_delay_sum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     if (pixel_stage[4]) begin
       for (int e = 0; e < 8; e++) begin
         index_value[e] <= index_sum[e][15:6];
@@ -182,7 +219,14 @@ module tfm_delay_sum (
   assign accumulator_base = pixel_stage[7] ? 19'd0 : accumulator;
   assign accumulator_next = accumulator_base + {{3{sample_0[15]}}, sample_0} + {{3{sample_1[15]}}, sample_1};
 
-  always_ff @(posedge clk) begin
+  tfm_clock_gate u_accumulator_clock_gate (
+    .clk(clk),
+    .enable(accumulate),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (accumulate) begin
       accumulator <= accumulator_next;
     end
@@ -191,12 +235,25 @@ module tfm_delay_sum (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-      partial_sum <= '0;
     end else begin
       partial_valid <= pixel_stage[10];
-      if (pixel_stage[10]) begin
-        partial_sum <= accumulator_next;
-      end
+    end
+  end
+
+  assign partial_sum_clock_enable = pixel_stage[10] || reset_hold;
+
+  tfm_clock_gate u_partial_sum_clock_gate (
+    .clk(clk),
+    .enable(partial_sum_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(partial_sum_clk)
+  );
+
+  always_ff @(posedge partial_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_sum <= '0;
+    end else if (pixel_stage[10]) begin
+      partial_sum <= accumulator_next;
     end
   end
 

@@ -69,6 +69,10 @@ module tfm_partition (
   logic         bist_background_q;
   logic         bist_clear_q;
 
+  logic         echo_data_clk;
+  logic         tx_delay_clk;
+  logic         cfg_port_clk;
+
   logic         solve_command;
   logic         capture_command;
   logic         sum_command;
@@ -176,9 +180,38 @@ module tfm_partition (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data port registers load only with their valid, since nothing reads them in other cycles.
+  // their gates take the valid straight from the port
+  tfm_clock_gate u_echo_data_clock_gate (
+    .clk(clk),
+    .enable(echo_valid),
+    .test_enable(scan_en),
+    .gated_clk(echo_data_clk)
+  );
+
+  tfm_clock_gate u_tx_delay_clock_gate (
+    .clk(clk),
+    .enable(tx_delay_in_valid),
+    .test_enable(scan_en),
+    .gated_clk(tx_delay_clk)
+  );
+
+  tfm_clock_gate u_cfg_port_clock_gate (
+    .clk(clk),
+    .enable(cfg_valid),
+    .test_enable(scan_en),
+    .gated_clk(cfg_port_clk)
+  );
+
+  always_ff @(posedge echo_data_clk) begin
     echo_data_q <= echo_data;
+  end
+
+  always_ff @(posedge tx_delay_clk) begin
     tx_delay_in_data_q <= tx_delay_in_data;
+  end
+
+  always_ff @(posedge cfg_port_clk) begin
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
   end
@@ -192,6 +225,8 @@ module tfm_partition (
   tfm_partition_config u_config (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid_q),
     .cfg_write(cfg_write_q),
     .cfg_addr(cfg_addr_q),
@@ -326,7 +361,9 @@ module tfm_partition (
   tfm_delay_sum u_delay_sum (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .sum_command(sum_command),
     .firing_element(ctrl_element_q),
     .partition_index(partition_index),

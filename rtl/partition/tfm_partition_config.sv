@@ -1,6 +1,8 @@
 module tfm_partition_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_hold,
+  input  logic         scan_en,
 
   input  logic         cfg_valid,
   input  logic         cfg_write,
@@ -61,6 +63,11 @@ module tfm_partition_config (
   logic [4:0]  field;
   logic [15:0] register_value;
 
+  logic        settings_clk;
+  logic        settings_clock_enable;
+  logic        read_data_clk;
+  logic        read_data_clock_enable;
+
   // address decode
   assign slowness_hit = (cfg_addr[12:8] == 5'h00);
   assign register_hit = (cfg_addr[12:5] == 8'h08);
@@ -76,7 +83,17 @@ module tfm_partition_config (
   assign delay_address = cfg_addr[11:2];
 
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate only stops the clock between writes, and each register keeps its own load enable
+  assign settings_clock_enable = register_write || reset_hold;
+
+  tfm_clock_gate u_settings_clock_gate (
+    .clk(clk),
+    .enable(settings_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       setting <= '0;
       pixel_count <= '0;
@@ -158,17 +175,30 @@ module tfm_partition_config (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_rvalid <= read_valid[1];
-      if (read_valid[1]) begin
-        case (pending_kind[1])
-          KIND_SLOWNESS: cfg_rdata <= slowness_rdata;
-          KIND_DELAY: cfg_rdata <= {16'd0, delay_rdata[16*field[1:0] +: 16]};
-          KIND_REGISTER: cfg_rdata <= {16'd0, register_value};
-          default: cfg_rdata <= '0;
-        endcase
-      end
+    end
+  end
+
+  assign read_data_clock_enable = read_valid[1] || reset_hold;
+
+  tfm_clock_gate u_read_data_clock_gate (
+    .clk(clk),
+    .enable(read_data_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (read_valid[1]) begin
+      case (pending_kind[1])
+        KIND_SLOWNESS: cfg_rdata <= slowness_rdata;
+        KIND_DELAY: cfg_rdata <= {16'd0, delay_rdata[16*field[1:0] +: 16]};
+        KIND_REGISTER: cfg_rdata <= {16'd0, register_value};
+        default: cfg_rdata <= '0;
+      endcase
     end
   end
 
