@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/handoff.mk
 -include flow/fill_timing.mk
 -include flow/boundary.mk
+-include flow/power.mk
 
 .PHONY: ci model-test cases cases-check bench early layout-checks
 
