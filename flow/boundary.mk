@@ -9,7 +9,7 @@ BOUNDARY_MODES = func shift capture
 # the top's routed layout and the partition's view that it was built against
 BOUNDARY_TOP_NETLIST = build/tfm_top/eco_supply.v
 BOUNDARY_TOP_SPEF = build/tfm_top/eco_supply_slow.spef
-BOUNDARY_PARTITION_LIB = build/tfm_partition/tfm_partition_slow.lib
+BOUNDARY_PARTITION_LIB = $(TOP_PARTITION_LIB)
 boundary_libs = $(call check_libs,slow) $(BOUNDARY_PARTITION_LIB)
 
 $(BOUNDARY_BUILD)/%.txt: $(BOUNDARY_TOP_NETLIST) $(BOUNDARY_TOP_SPEF) $(BOUNDARY_PARTITION_LIB) scripts/boundary_loads.tcl \
@@ -54,16 +54,17 @@ boundary-check-bad:
 
 # worst setup and hold in every mode at slow and fast, flat and with the partitions as views, over all paths and
 # over the paths out of the partitions' outputs, from the sessions of make hierarchy-timing: BOUNDARY_STATE=after
-# times the partition after its boundary-driver ECO, BOUNDARY_STATE=before the final stage and the views that the
-# top's layout was built against
+# times the partition as built now, BOUNDARY_STATE=before a copy of release 1.5's partition build, after its
+# boundary-driver ECO, in BOUNDARY_BEFORE
 BOUNDARY_STATE ?= after
 BOUNDARY_TIMING = $(CHECKS_BUILD)/boundary_timing/$(BOUNDARY_STATE)
+BOUNDARY_BEFORE ?= build/release-1.5/tfm_partition
 ifeq ($(BOUNDARY_STATE),before)
 HIERARCHY_BUILD = $(CHECKS_BUILD)/partition_pins_before
-CHECK_NETLIST_tfm_partition = build/tfm_partition/final.v
-CHECK_SPEF_tfm_partition_slow = build/tfm_partition/tfm_partition_slow.spef
-CHECK_SPEF_tfm_partition_fast = build/tfm_partition/tfm_partition_fast.spef
-HIERARCHY_PARTITION_VIEWS = build/tfm_partition
+CHECK_NETLIST_tfm_partition = $(BOUNDARY_BEFORE)/eco.v
+CHECK_SPEF_tfm_partition_slow = $(BOUNDARY_BEFORE)/eco_views/tfm_partition_slow.spef
+CHECK_SPEF_tfm_partition_fast = $(BOUNDARY_BEFORE)/eco_views/tfm_partition_fast.spef
+HIERARCHY_PARTITION_VIEWS = $(BOUNDARY_BEFORE)/eco_views
 endif
 
 .PHONY: boundary-timing
@@ -80,19 +81,19 @@ boundary-timing-bad:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@$(call expect_failure,boundary-timing-damaged,$(BOUNDARY_BUILD)/timing_bad.log,FAIL boundary timing: negative slack)
 
-# the partition's abstract after the ECO against release 1.4's: the same size, pins and obstructions; only the
+# the partition's abstract against release 1.5's: the same size, pins and obstructions; only the
 # antenna figures of the pins may change. A copy with one pin moved must fail
-RELEASE_1_4 = 8e5b89e
+RELEASE_1_5 = a32d519
 .PHONY: abstract-check abstract-check-damaged abstract-check-bad
 abstract-check: handoff-partition
-	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_4) --path views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_5) --path views/tfm_partition/tfm_partition.lef \
 		--after $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef
 
 abstract-check-damaged:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@sed -f tests/cases/abstract_bad/damage.sed $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef > $(BOUNDARY_BUILD)/damaged.lef
 	@! cmp -s $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef $(BOUNDARY_BUILD)/damaged.lef
-	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_4) --path views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_5) --path views/tfm_partition/tfm_partition.lef \
 		--after $(BOUNDARY_BUILD)/damaged.lef
 
 abstract-check-bad:

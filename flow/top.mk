@@ -3,16 +3,20 @@ include flow/common/common.mk
 TOP_BUILD = build/tfm_top
 TOP_MACROS = 512x32
 
-# views of the routed partition
+# the partition's views that the top's synthesis and layout were built against: release 1.4's final stage,
+# committed, so that the top's layout stays as released while the partition is laid out anew
 TOP_PARTITION_BUILD ?= build/tfm_partition
-TOP_PARTITION_LEF ?= $(TOP_PARTITION_BUILD)/tfm_partition.lef
-top_partition_lib = $(TOP_PARTITION_BUILD)/tfm_partition_$1.lib
+TOP_LAYOUT_VIEWS = views/release-1.5/tfm_partition_layout
+TOP_PARTITION_LEF ?= $(TOP_LAYOUT_VIEWS)/tfm_partition.lef
+top_partition_lib = $(TOP_LAYOUT_VIEWS)/tfm_partition_$1.lib
 TOP_PARTITION_LIB ?= $(call top_partition_lib,slow)
-TOP_PARTITION_GDS ?= $(TOP_PARTITION_BUILD)/eco.gds
-TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(foreach corner,slow typ fast,$(call top_partition_lib,$(corner))) $(TOP_PARTITION_GDS)
+# the routed partition's layout and its views, with which the top is streamed, timed, handed off and signed off
+TOP_PARTITION_GDS ?= $(TOP_PARTITION_BUILD)/final.gds
+top_partition_timing_lib = $(TOP_PARTITION_BUILD)/tfm_partition_$1.lib
+TOP_PARTITION_VIEWS = $(TOP_PARTITION_GDS) $(foreach corner,slow typ fast,$(call top_partition_timing_lib,$(corner)))
 
-# the top reads the partition's views as they stand, and each stage's sum holds their content, so building
-# the top never reruns a partition stage. TOP_REBUILD_PARTITION=1 brings the views up to date first
+# the top reads the partition's layout and views as they stand, and each sum holds their content, so building
+# the top never reruns a partition stage. TOP_REBUILD_PARTITION=1 brings them up to date first
 ifeq ($(TOP_REBUILD_PARTITION),1)
 top_partition_prerequisites = $(TOP_PARTITION_VIEWS)
 endif
@@ -66,9 +70,6 @@ top_placed_settings =
 
 # the late stages time both corners
 top_corner_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_lib,$1)
-# the top's layout was built against the partition's views before its boundary-driver ECO, and is timed, handed
-# off and signed off with the views after it
-top_partition_timing_lib = $(PARTITION_ECO_VIEWS)/tfm_partition_$1.lib
 top_timing_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_timing_lib,$1)
 top_late_env = FLOW_LIBS="$(call top_corner_libs,slow)" FLOW_FAST_LIBS="$(call top_corner_libs,fast)"
 
