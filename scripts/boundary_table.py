@@ -4,9 +4,12 @@ table   reads the files of scripts/boundary_loads.tcl (one per mode) and writes,
         figure over the four instances and the modes: the load on an output (the top's wire and sink pins) and the
         transition at an input with the weakest cell that drives it.
 budget  writes the constraints of the budget from the table: one load for each output group, the group's worst
-        load with the stated margin, rounded up to 10 fF, and for each input group the driving cell, sg13g2_buf_4
-        unless the table shows a weaker driver in the top.
-check   holds the sign-off configuration's [[timing.port]] entries to the budget.
+        load with the stated margin, rounded up to 10 fF; for each input group the driving cell, sg13g2_buf_4
+        unless the table shows a weaker driver in the top, and the top's wire as a pin load on the input: the
+        capacitance at which that cell's slow-corner transition reaches the group's worst measured transition with
+        the same margin, rounded up to 10 fF.
+check   holds the table, the budget's constraints and the sign-off configuration's [[timing.port]] entries to
+        one another.
 timing  writes the worst setup and hold of every session of make hierarchy-timing, over all paths and out of the
         partitions' outputs, and fails on an unread line or a negative slack.
 
@@ -15,14 +18,19 @@ Generated files say so on their first line. See doc/floorplan.rst, Boundary budg
 
 import argparse
 import math
+import os
 import re
 import sys
 import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-MARGIN = 0.25  # for a derivative's wiring, on the worst measured load
+MARGIN = 0.25  # for a derivative's wiring, on the worst measured load and transition
 ROUND_FF = 10.0
+SLOW_LIBERTY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / \
+    "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+# set_driving_cell gives the cell no input transition, so its tables are read at 0 ns
+DRIVER_INPUT_SLEW = 0.0
 DEFAULT_DRIVER = "sg13g2_buf_4"
 # a cell's drive is the number after its last underscore; a flop's or gate's output counts as that buffer
 BUFFERS = {1: "sg13g2_buf_1", 2: "sg13g2_buf_2", 4: "sg13g2_buf_4"}
@@ -130,6 +138,9 @@ def read_table(path):
 
 def groups(args_table):
     outputs, inputs = read_table(args_table)
+    patterns = overlapping_patterns(list(outputs) + list(inputs))
+    if patterns:
+        raise TableError(f"ports in more than one group: {', '.join(patterns)}")
     loads = defaultdict(float)
     for port, load in outputs.items():
         loads[group_of(port)] = max(loads[group_of(port)], load)
@@ -140,31 +151,129 @@ def groups(args_table):
         group = group_of(port)
         drives[group] = min([drives[group]] + [drive for drive in map(drive_of, cells) if drive is not None])
     drivers = {group: BUFFERS[max(strength for strength in BUFFERS if strength <= drive)] for group, drive in drives.items()}
-    return loads, budget, drivers
+    slews = defaultdict(float)
+    for port, (slew, _) in inputs.items():
+        slews[group_of(port)] = max(slews[group_of(port)], slew)
+    return loads, budget, drivers, dict(slews)
+
+
+def overlapping_patterns(ports):
+    """Ports that the pattern of a group other than their own matches too."""
+    names = {group_of(port) for port in ports}
+    return sorted({port for port in ports for group in names
+                   if group != group_of(port) and re.fullmatch(re.escape(group) + ".*", port)})
+
+
+def liberty_cell(text, cell):
+    start = re.search(r"\bcell\s*\(\s*\"?" + re.escape(cell) + r"\"?\s*\)\s*\{", text)
+    if not start:
+        raise TableError(f"no cell {cell} in the Liberty")
+    depth, index = 1, start.end()
+    while depth:
+        brace = re.compile(r"[{}]").search(text, index)
+        if not brace:
+            raise TableError(f"cell {cell}: unbalanced braces in the Liberty")
+        depth += 1 if brace.group() == "{" else -1
+        index = brace.end()
+    return text[start.end():index]
+
+
+def numbers(text):
+    return [float(value) for value in re.sub(r"[\"\\\s]+", " ", text).replace(",", " ").split()]
+
+
+def transition_tables(text, cell):
+    """The output's rise and fall transition tables of a one-input buffer: (slews, loads, rows) each."""
+    body = liberty_cell(text, cell)
+    tables = {}
+    for edge in ("rise_transition", "fall_transition"):
+        found = re.findall(edge + r"\s*\((\w+)\)\s*\{\s*index_1\s*\(([^)]*)\);\s*index_2\s*\(([^)]*)\);"
+                           r"\s*values\s*\(([^)]*)\);", body)
+        if len(found) != 1:
+            raise TableError(f"cell {cell}: {len(found)} {edge} tables, not 1")
+        template, slews, loads, values = found[0]
+        variables = re.search(r"lu_table_template\s*\(\s*" + template + r"\s*\)\s*\{\s*variable_1\s*:\s*(\w+);"
+                              r"\s*variable_2\s*:\s*(\w+);", text)
+        if not variables or variables.groups() != ("input_net_transition", "total_output_net_capacitance"):
+            raise TableError(f"cell {cell}: {edge} table {template} is not by input transition and load")
+        slews, loads, values = numbers(slews), numbers(loads), numbers(values)
+        if len(values) != len(slews) * len(loads):
+            raise TableError(f"cell {cell}: {edge} table of {len(values)} values")
+        tables[edge] = (slews, loads, [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))])
+    return tables
+
+
+def lookup(table, slew, load):
+    """Bilinear in the table, and straight on beyond its edges, as the timer reads it."""
+    slews, loads, rows = table
+
+    def cell_of(axis, value):
+        index = max(0, min(len(axis) - 2, sum(1 for point in axis if point <= value) - 1))
+        return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+    i, u = cell_of(slews, slew)
+    j, v = cell_of(loads, load)
+    return ((1 - u) * (1 - v) * rows[i][j] + u * (1 - v) * rows[i + 1][j]
+            + (1 - u) * v * rows[i][j + 1] + u * v * rows[i + 1][j + 1])
+
+
+def load_for_slew(tables, target):
+    """The least load in pF at which the slower edge of the driver reaches the target transition."""
+    def slew_at(load):
+        return max(lookup(table, DRIVER_INPUT_SLEW, load) for table in tables.values())
+    low, high = 0.0, 10.0
+    if slew_at(low) >= target:
+        return low
+    if slew_at(high) < target:
+        raise TableError(f"no load up to {high} pF gives a transition of {target:.4f} ns")
+    while high - low > 1e-7:
+        middle = (low + high) / 2
+        low, high = (middle, high) if slew_at(middle) < target else (low, middle)
+    return high
+
+
+def input_loads(slews, drivers, liberty):
+    """Each input group's worst transition, its target and the pin load in fF that gives it."""
+    text = Path(liberty).read_text()
+    tables = {cell: transition_tables(text, cell) for cell in set(drivers.values())}
+    result = {}
+    for group, slew in slews.items():
+        target = slew * (1 + MARGIN)
+        load_ff = load_for_slew(tables[drivers[group]], target) * 1000
+        result[group] = (slew, target, math.ceil(load_ff / ROUND_FF - 1e-9) * ROUND_FF)
+    return result
 
 
 def budget(args):
-    loads, loads_ff, drivers = groups(args.table)
+    loads, loads_ff, drivers, slews = groups(args.table)
+    wires = input_loads(slews, drivers, args.liberty)
     lines = [
         "# generated by make boundary-budget from constraints/budget/tfm_partition_boundary_table.txt "
         "(scripts/boundary_table.py): do not edit",
         f"# the partition's boundary budget: each output group's worst load in the routed top plus {MARGIN:.0%} for a",
-        "# derivative's wiring, rounded up to 10 fF, and each input group's driving cell, sg13g2_buf_4 unless the top",
-        "# drives the group with a weaker cell. Read after the mode's constraints by the ECO, the views and sign-off;",
-        "# the layout stages up to final keep the 20 fF of tfm_partition_common.sdc that they were closed against",
+        "# derivative's wiring, rounded up to 10 fF; each input group's driving cell, sg13g2_buf_4 unless the top drives",
+        "# the group with a weaker cell, and on its inputs the top's wire as the load at which that cell's transition in",
+        f"# {Path(args.liberty).name} reaches the group's worst measured transition plus {MARGIN:.0%}, rounded up to 10 fF.",
+        "# The block's timing views are written without the drivers and the input loads",
+        "if {![info exists ::env(TIMING_VIEW)]} {",
     ]
-    weaker = {group: driver for group, driver in sorted(drivers.items()) if driver != DEFAULT_DRIVER}
-    if weaker:
-        lines.append("if {![info exists ::env(TIMING_VIEW)]} {")
-        lines += [f"  set_driving_cell -lib_cell {driver} -pin X [get_ports {port_pattern(group)}]"
-                  for group, driver in weaker.items()]
-        lines.append("}")
+    for group in sorted(drivers):
+        slew, target, load_ff = wires[group]
+        lines.append(f"  # {group}: worst {slew:.4f} ns, target {target:.4f} ns, {load_ff:g} fF")
+        lines.append(f"  set_driving_cell -lib_cell {drivers[group]} -pin X [get_ports {port_pattern(group)}]")
+        lines.append(f"  set_load -pin_load {load_ff / 1000:.3f} [get_ports {port_pattern(group)}]")
+    lines.append("}")
     for group in sorted(loads_ff):
         lines.append(f"# {group}: worst {loads[group]:.2f} fF")
         lines.append(f"set_load {loads_ff[group] / 1000:.3f} [get_ports {port_pattern(group)}]")
+    lines.append("")
+    lines.append("# the groups, which every port of the block must belong to")
+    lines.append("set boundary_inputs {" + " ".join(port_pattern(group) for group in sorted(drivers)) + "}")
+    lines.append("set boundary_outputs {" + " ".join(port_pattern(group) for group in sorted(loads_ff)) + "}")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"boundary budget: {len(loads_ff)} output groups, {len(weaker)} "
-          f"input groups with a weaker driver than {DEFAULT_DRIVER}, in {args.out}")
+    print(f"boundary budget: {len(loads_ff)} output groups, {len(drivers)} input groups "
+          f"({sum(driver != DEFAULT_DRIVER for driver in drivers.values())} with a weaker driver than "
+          f"{DEFAULT_DRIVER}), in {args.out}")
 
 
 def port_pattern(group):
@@ -173,7 +282,8 @@ def port_pattern(group):
 
 
 def check(args):
-    _, loads_ff, drivers = groups(args.table)
+    _, loads_ff, drivers, slews = groups(args.table)
+    wires = input_loads(slews, drivers, args.liberty)
     config = tomllib.loads(Path(args.config).read_text())
     entries = config.get("timing", {}).get("port", [])
     faults = []
@@ -191,10 +301,23 @@ def check(args):
         entry = named.get(port_pattern(group), default[0] if default else {})
         if entry.get("driver", default[0].get("driver") if default else None) != driver:
             faults.append(f"input group {group}: driver {entry.get('driver')}, budget {driver}")
-    sdc = Path(args.sdc).read_text()
+
+    # the constraints, line for line as the budget writes them
+    sdc = Path(args.sdc).read_text().splitlines()
+    commands = [line.strip() for line in sdc if not line.lstrip().startswith("#")]
     for group, load in sorted(loads_ff.items()):
-        if f"set_load {load / 1000:.3f} [get_ports {port_pattern(group)}]" not in sdc:
+        if f"set_load {load / 1000:.3f} [get_ports {port_pattern(group)}]" not in commands:
             faults.append(f"output group {group}: the constraints do not set {load:g} fF")
+    for group, driver in sorted(drivers.items()):
+        if f"set_driving_cell -lib_cell {driver} -pin X [get_ports {port_pattern(group)}]" not in commands:
+            faults.append(f"input group {group}: the constraints do not drive it by {driver}")
+        load = wires[group][2]
+        if f"set_load -pin_load {load / 1000:.3f} [get_ports {port_pattern(group)}]" not in commands:
+            faults.append(f"input group {group}: the constraints do not load it by {load:g} fF")
+    set_commands = [line for line in commands if line.startswith(("set_load", "set_driving_cell"))]
+    if len(set_commands) != len(loads_ff) + 2 * len(drivers):
+        faults.append(f"the constraints hold {len(set_commands)} loads and drivers, the budget "
+                      f"{len(loads_ff) + 2 * len(drivers)}")
     for fault in faults:
         print(f"FAIL boundary budget: {fault}")
     if faults:
@@ -259,10 +382,12 @@ def main():
     two = commands.add_parser("budget")
     two.add_argument("--table", required=True)
     two.add_argument("--out", required=True)
+    two.add_argument("--liberty", default=SLOW_LIBERTY, help="the cells' slow Liberty, for the input loads")
     three = commands.add_parser("check")
     three.add_argument("--table", required=True)
     three.add_argument("--sdc", required=True)
     three.add_argument("--config", required=True)
+    three.add_argument("--liberty", default=SLOW_LIBERTY, help="the cells' slow Liberty, for the input loads")
     four = commands.add_parser("timing")
     source = four.add_mutually_exclusive_group(required=True)
     source.add_argument("--folder", help="the sessions of make hierarchy-timing")
