@@ -5,12 +5,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# port electrical
-# the block's timing views leave out the driver, which the top times on its own side
-if {![info exists ::env(TIMING_VIEW)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# port electrical, from the boundary budget
+source constraints/budget/tfm_partition_boundary.sdc
+foreach {ports patterns} [list [all_inputs] $boundary_inputs [all_outputs] $boundary_outputs] {
+  set count 0
+  foreach pattern $patterns {
+    incr count [llength [get_ports $pattern]]
+  }
+  if {$count != [llength $ports]} {
+    error "the boundary budget gives [llength $ports] ports $count drivers or loads"
+  }
 }
-set_load 0.020 [all_outputs]
 
 # every port is registered inside, so the top keeps 65% of the period on each side
 set outside [at_mean_arrival $port_clock]

@@ -11,6 +11,8 @@ PARTITION_CORE_MARGIN_Y = 11.34
 PARTITION_MACRO_HALO = 30.0
 
 PARTITION_SDC = constraints/tfm_partition_func.sdc
+# the boundary budget (doc/floorplan.rst, Boundary budget), which tfm_partition_common.sdc reads
+PARTITION_BOUNDARY_SDC = constraints/budget/tfm_partition_boundary.sdc
 PARTITION_PLACE_DENSITY = 0.65
 PARTITION_SCAN_CHAINS = 6
 PARTITION_SCAN_EXCLUDE =
@@ -22,7 +24,7 @@ partition_env = \
 	FLOW_RC=$(RC_SCRIPT) \
 	FLOW_SDC=$(PARTITION_SDC) \
 	FLOW_DONT_USE="$(DONT_USE)"
-partition_constraints = $(PARTITION_SDC) constraints/tfm_partition_common.sdc
+partition_constraints = $(PARTITION_SDC) constraints/tfm_partition_common.sdc $(PARTITION_BOUNDARY_SDC)
 
 # stage settings, which are part of each stage's sum
 floorplan_settings = NETLIST=$(PARTITION_BUILD)/synth.v DIE_WIDTH=$(PARTITION_DIE_WIDTH) \
@@ -106,7 +108,6 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge
 # one PARTITION_ECO_CELL at its pin, timed under the boundary budget. The stages up to final stay release 1.4's,
 # and their views stay the ones that the top's layout was built against; the views of the ECO's database are
 # written to PARTITION_ECO_VIEWS, and the fill stage runs on the ECO's database
-PARTITION_BOUNDARY_SDC = constraints/budget/tfm_partition_boundary.sdc
 PARTITION_ECO_CELL = sg13g2_buf_8
 PARTITION_PORT_REACH = 200
 PARTITION_ECO_VIEWS = $(PARTITION_BUILD)/eco_views
