@@ -26,15 +26,21 @@ partition_env = \
 	FLOW_DONT_USE="$(DONT_USE)"
 partition_constraints = $(PARTITION_SDC) constraints/tfm_partition_common.sdc $(PARTITION_BOUNDARY_SDC)
 
+# every output port is driven alone by one PARTITION_PORT_BUFFER, whose output pin lies within PARTITION_PORT_REACH um
+# of the port's pin: the buffers are fixed in rows at the south edge before global placement
+PARTITION_PORT_BUFFER = sg13g2_buf_8
+PARTITION_PORT_REACH = 27
+port_settings = PORT_BUFFER_CELL=$(PARTITION_PORT_BUFFER) PORT_REACH=$(PARTITION_PORT_REACH)
+
 # stage settings, which are part of each stage's sum
 floorplan_settings = NETLIST=$(PARTITION_BUILD)/synth.v DIE_WIDTH=$(PARTITION_DIE_WIDTH) \
 	DIE_HEIGHT=$(PARTITION_DIE_HEIGHT) CORE_MARGIN_X=$(PARTITION_CORE_MARGIN_X) \
 	CORE_MARGIN_Y=$(PARTITION_CORE_MARGIN_Y) MACRO_HALO=$(PARTITION_MACRO_HALO)
 pdn_settings = STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) STRAP_OFFSET=$(SUPPLY_STRAP_OFFSET)
 scan_swap_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)"
-global_place_settings = PLACE_DENSITY=$(PARTITION_PLACE_DENSITY)
-scan_stitch_settings = SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)"
-placed_settings =
+global_place_settings = PLACE_DENSITY=$(PARTITION_PLACE_DENSITY) $(port_settings)
+scan_stitch_settings = SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" $(port_settings)
+placed_settings = $(port_settings)
 
 # the late stages time both corners. The platform's 1024x64 views give the read data's capacitance
 # limit in farads, which no wire meets, so these stages read the kit's own memory views
@@ -60,7 +66,7 @@ global_route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_
 route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
 	ROUTE_SEED=$(PARTITION_ROUTE_SEED) RC_RULES=$(RC_RULES)
 final_settings = $(late_env) FILL_CELLS="$(PARTITION_FILL_CELLS)" RC_RULES=$(RC_RULES) \
-	SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_BUILD)/tfm_partition
+	SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_BUILD)/tfm_partition $(port_settings)
 
 # each stage starts from the database of the one before: $(call partition_stage,STAGE,INPUT)
 define partition_stage
@@ -70,7 +76,8 @@ $(PARTITION_BUILD)/$1.def: $(PARTITION_BUILD)/$1.sum
 	$$(call pnr_stage,flow/partition/$1.tcl,$(PARTITION_BUILD)/$1.log)
 
 $(PARTITION_BUILD)/$1.sum: $(PARTITION_BUILD)/$2 FORCE
-	@$$(call stamp,$$@,$(PARTITION_BUILD)/$2 flow/partition/$1.tcl $$(wildcard flow/common/*.tcl) $$(wildcard tools/hooks/*.tcl) $$(partition_constraints),$$(partition_env) $$($1_settings))
+	@$$(call stamp,$$@,$(PARTITION_BUILD)/$2 flow/partition/$1.tcl flow/partition/port_buffers.tcl $$(wildcard flow/common/*.tcl) \
+		$$(wildcard tools/hooks/*.tcl) $$(partition_constraints),$$(partition_env) $$($1_settings))
 endef
 
 $(eval $(call partition_stage,floorplan,synth.v))
@@ -109,7 +116,6 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge
 # and their views stay the ones that the top's layout was built against; the views of the ECO's database are
 # written to PARTITION_ECO_VIEWS, and the fill stage runs on the ECO's database
 PARTITION_ECO_CELL = sg13g2_buf_8
-PARTITION_PORT_REACH = 200
 PARTITION_ECO_VIEWS = $(PARTITION_BUILD)/eco_views
 eco_settings = $(late_env) BOUNDARY_SDC=$(PARTITION_BOUNDARY_SDC) ECO_CELL=$(PARTITION_ECO_CELL) \
 	PORT_REACH=$(PARTITION_PORT_REACH) ROUTE_SEED=$(PARTITION_ROUTE_SEED) FILL_CELLS="$(PARTITION_FILL_CELLS)" \

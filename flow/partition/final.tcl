@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/common/open_corners.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/partition/port_buffers.tcl
 
 # fill cells, without decaps, which break the Metal1 spacing rule
 filler_placement $::env(FILL_CELLS)
@@ -9,6 +10,7 @@ source flow/common/supplies.tcl
 check_placement -verbose
 check_macros
 check_supplies {VDD VSS}
+check_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_REACH) $::env(STAGE_OUTPUT)_port_buffers.txt
 
 # extraction drops the router's patches, so the database is written first
 write_verilog $::env(STAGE_OUTPUT).v

@@ -1,4 +1,23 @@
 source flow/common/open_stage.tcl
+source flow/partition/port_buffers.tcl
+
+# output port buffers, fixed in their slots before the logic spreads. The chain outputs are still tied low, so
+# a blockage keeps their slots free until scan_stitch drives them
+set block [ord::get_db_block]
+set cell $::env(PORT_BUFFER_CELL)
+set master [[ord::get_db] findMaster $cell]
+set buffered 0
+foreach slot [port_slots $cell $::env(PORT_REACH)] {
+  lassign $slot port x y orient
+  if {[string match scan_out* $port]} {
+    odb::dbBlockage_create $block $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+  } else {
+    buffer_port $port $cell $x $y $orient
+    incr buffered
+  }
+}
+puts "port buffers: $buffered"
+source flow/common/supplies.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

@@ -1,9 +1,10 @@
 source flow/common/open_stage.tcl
 source flow/common/checks.tcl
+source flow/partition/port_buffers.tcl
 
 # repair on placement wires
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
 repair_design
 detailed_placement
 source flow/common/supplies.tcl
@@ -14,6 +15,7 @@ check_constraints
 check_macros
 check_placement -verbose
 check_supplies {VDD VSS}
+check_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_REACH)
 
 estimate_parasitics -placement
 set report $::env(STAGE_OUTPUT)_timing.txt
