@@ -7,15 +7,15 @@ HANDOFF_PREVIOUS = views/release-1.4
 HANDOFF_PREVIOUS_RELEASE = 1.4
 
 # the netlist with supply pins and each mode's constraints, from the routed database
-$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/eco.def $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_ECO_VIEWS)/tfm_partition_$(corner).spef) \
-		flow/handoff.tcl $(partition_constraints) constraints/tfm_partition_shift.sdc constraints/tfm_partition_capture.sdc \
-		$(PARTITION_BOUNDARY_SDC)
+$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.def \
+		$(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_BUILD)/tfm_partition_$(corner).spef) \
+		flow/handoff.tcl $(partition_constraints) constraints/tfm_partition_shift.sdc constraints/tfm_partition_capture.sdc
 	@mkdir -p $(dir $@)
 	@for mode in $(HANDOFF_MODES); do \
 		$(partition_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call corner_libs,$(corner))") \
-		STAGE_INPUT=$(PARTITION_BUILD)/eco HANDOFF_STEM=$(PARTITION_BUILD)/handoff/tfm_partition \
-		HANDOFF_SPEF_STEM=$(PARTITION_ECO_VIEWS)/tfm_partition HANDOFF_MODE=$$mode \
-		HANDOFF_SDC="constraints/tfm_partition_$$mode.sdc $(PARTITION_BOUNDARY_SDC)" \
+		STAGE_INPUT=$(PARTITION_BUILD)/final HANDOFF_STEM=$(PARTITION_BUILD)/handoff/tfm_partition \
+		HANDOFF_SPEF_STEM=$(PARTITION_BUILD)/tfm_partition HANDOFF_MODE=$$mode \
+		HANDOFF_SDC=constraints/tfm_partition_$$mode.sdc \
 		$(call pnr_stage,flow/handoff.tcl,$(PARTITION_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
 
@@ -45,12 +45,11 @@ $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_p
 handoff: handoff-partition handoff-top
 
 # each level hands off its filled layout, in place of the unfilled stream of the same database
-handoff-partition: $(PARTITION_BUILD)/eco.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
+handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
 		$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all \
-		--layout eco --views $(PARTITION_ECO_VIEWS) --spef eco_views/tfm_partition \
-		--gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/eco.gds \
+		--layout final --gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/final.gds \
 		--previous $(HANDOFF_PREVIOUS)/tfm_partition_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 
 # the top hands off its layout after the supply ECO, filled

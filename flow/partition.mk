@@ -111,48 +111,24 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/gds_merge
 	@echo "layout stream $@"
 	@$(call partition_stream,gds.log)
 
-# boundary-driver ECO on the final routed database (doc/floorplan.rst, Boundary budget): every output port gets
-# one PARTITION_ECO_CELL at its pin, timed under the boundary budget. The stages up to final stay release 1.4's,
-# and their views stay the ones that the top's layout was built against; the views of the ECO's database are
-# written to PARTITION_ECO_VIEWS, and the fill stage runs on the ECO's database
-PARTITION_ECO_CELL = sg13g2_buf_8
-PARTITION_ECO_VIEWS = $(PARTITION_BUILD)/eco_views
-eco_settings = $(late_env) BOUNDARY_SDC=$(PARTITION_BOUNDARY_SDC) ECO_CELL=$(PARTITION_ECO_CELL) \
-	PORT_REACH=$(PARTITION_PORT_REACH) ROUTE_SEED=$(PARTITION_ROUTE_SEED) FILL_CELLS="$(PARTITION_FILL_CELLS)" \
-	RC_RULES=$(RC_RULES) SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_ECO_VIEWS)/tfm_partition \
-	BEFORE_SPEF_STEM=$(PARTITION_BUILD)/tfm_partition
-$(PARTITION_BUILD)/eco.def: $(PARTITION_BUILD)/eco.sum
-	@echo "layout stage eco"
-	@mkdir -p $(PARTITION_ECO_VIEWS)
-	@$(partition_env) $(eco_settings) STAGE_INPUT=$(PARTITION_BUILD)/final STAGE_OUTPUT=$(PARTITION_BUILD)/eco \
-	$(call pnr_stage,flow/partition/eco.tcl,$(PARTITION_BUILD)/eco.log)
-$(PARTITION_BUILD)/eco.sum: $(PARTITION_BUILD)/final.def FORCE
-	@$(call stamp,$@,$(PARTITION_BUILD)/final.def $(foreach corner,slow fast,$(PARTITION_BUILD)/tfm_partition_$(corner).spef) \
-		flow/partition/eco.tcl $(wildcard flow/common/*.tcl) \
-		$(wildcard tools/hooks/*.tcl) $(partition_constraints) $(PARTITION_BOUNDARY_SDC),$(partition_env) $(eco_settings))
-
-$(PARTITION_BUILD)/eco.gds: $(PARTITION_BUILD)/eco.def flow/common/gds_merge.py
-	@echo "layout stream $@"
-	@$(call partition_stream,eco_gds.log)
-
-# fill, planned on the layout after the ECO for every layer of the kit's density rules that the partition owns
+# fill, planned on the final layout for every layer of the kit's density rules that the partition owns
 # (doc/floorplan.rst, Fill): the fill stage adds the metal tiles to the final database, and the device tiles to
 # the stage's GDS alone. The unfilled database and layout stay products of the flow
 PARTITION_FILL_MACROS = $(foreach size,$(PARTITION_MACROS),RM_IHPSG13_1P_$(size)_c2_bm_bist)
 $(PARTITION_BUILD)/fill_shapes.txt: $(PARTITION_BUILD)/fill_plan.sum
 	@echo "fill plan $@"
-	@$(PYTHON) flow/common/fill.py plan --gds $(PARTITION_BUILD)/eco.gds --abstract $(PARTITION_ECO_VIEWS)/tfm_partition.lef \
+	@$(PYTHON) flow/common/fill.py plan --gds $(PARTITION_BUILD)/final.gds --abstract $(PARTITION_BUILD)/tfm_partition.lef \
 		--macro $(PARTITION_FILL_MACROS) --list $@ --report $(PARTITION_BUILD)/fill.rpt \
 		> $(PARTITION_BUILD)/fill_plan.log 2>&1 || { tail -5 $(PARTITION_BUILD)/fill_plan.log; exit 1; }
-$(PARTITION_BUILD)/fill_plan.sum: $(PARTITION_BUILD)/eco.gds $(PARTITION_ECO_VIEWS)/tfm_partition.lef FORCE
-	@$(call stamp,$@,$(PARTITION_BUILD)/eco.gds $(PARTITION_ECO_VIEWS)/tfm_partition.lef flow/common/fill.py,$(PARTITION_FILL_MACROS))
+$(PARTITION_BUILD)/fill_plan.sum: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/tfm_partition.lef FORCE
+	@$(call stamp,$@,$(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/tfm_partition.lef flow/common/fill.py,$(PARTITION_FILL_MACROS))
 
 $(PARTITION_BUILD)/fill.def: $(PARTITION_BUILD)/fill.sum
 	@echo "layout stage fill"
-	@$(partition_env) FILL_LIST=$(PARTITION_BUILD)/fill_shapes.txt STAGE_INPUT=$(PARTITION_BUILD)/eco \
+	@$(partition_env) FILL_LIST=$(PARTITION_BUILD)/fill_shapes.txt STAGE_INPUT=$(PARTITION_BUILD)/final \
 	STAGE_OUTPUT=$(PARTITION_BUILD)/fill $(call pnr_stage,flow/partition/fill.tcl,$(PARTITION_BUILD)/fill.log)
-$(PARTITION_BUILD)/fill.sum: $(PARTITION_BUILD)/eco.def $(PARTITION_BUILD)/fill_shapes.txt FORCE
-	@$(call stamp,$@,$(PARTITION_BUILD)/eco.def $(PARTITION_BUILD)/fill_shapes.txt flow/partition/fill.tcl,$(partition_env))
+$(PARTITION_BUILD)/fill.sum: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/fill_shapes.txt FORCE
+	@$(call stamp,$@,$(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/fill_shapes.txt flow/partition/fill.tcl,$(partition_env))
 
 $(PARTITION_BUILD)/fill_metal.gds: $(PARTITION_BUILD)/fill.def flow/common/gds_merge.py
 	@echo "layout stream $@"
@@ -170,56 +146,45 @@ $(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/partition/pictu
 	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl \
 	> $(PARTITION_BUILD)/routed_picture.log 2>&1
 
-# the south edge after the boundary-driver ECO, with its new buffers highlighted (selection needs the GUI, offscreen)
-PARTITION_ECO_PICTURE_AREA = 0 0 420 260
-$(PARTITION_BUILD)/eco_ports.png: $(PARTITION_BUILD)/eco.def flow/partition/picture.tcl
+# the final layout's south edge, with the port buffers highlighted (selection needs the GUI, offscreen)
+PARTITION_PORTS_PICTURE_AREA = 0 0 420 260
+$(PARTITION_BUILD)/port_buffers.png: $(PARTITION_BUILD)/final.def flow/partition/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
-	PICTURE_RESOLUTION=0.3 PICTURE_AREA="$(PARTITION_ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_port*" \
+	PICTURE_RESOLUTION=0.3 PICTURE_AREA="$(PARTITION_PORTS_PICTURE_AREA)" PICTURE_HIGHLIGHT="*_buffer*" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/partition/picture.tcl \
-	> $(PARTITION_BUILD)/eco_ports_picture.log 2>&1
+	> $(PARTITION_BUILD)/port_buffers_picture.log 2>&1
 
 $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def flow/partition/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl > $(PARTITION_BUILD)/picture.log 2>&1
 
-# block views, one session for each corner: those of the final database, which the top's layout was built against,
-# and those of the ECO's database, which are handed off and timed
+# block views of the final database, one session for each corner
 $(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/final.def flow/partition/abstract.tcl
 	@echo "timing view $*"
 	@$(partition_env) FLOW_LIBS="$(call corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
 	STAGE_INPUT=$(PARTITION_BUILD)/final STAGE_OUTPUT=$(PARTITION_BUILD)/tfm_partition \
 	$(call pnr_stage,flow/partition/abstract.tcl,$(PARTITION_BUILD)/abstract_$*.log)
 
-$(PARTITION_ECO_VIEWS)/tfm_partition_%.lib: $(PARTITION_BUILD)/eco.def flow/partition/abstract.tcl
-	@echo "timing view $* after the eco"
-	@$(partition_env) FLOW_LIBS="$(call corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
-	STAGE_INPUT=$(PARTITION_BUILD)/eco STAGE_OUTPUT=$(PARTITION_ECO_VIEWS)/tfm_partition \
-	$(call pnr_stage,flow/partition/abstract.tcl,$(PARTITION_BUILD)/abstract_eco_$*.log)
-
 $(PARTITION_BUILD)/tfm_partition.lef: $(PARTITION_BUILD)/tfm_partition_slow.lib
 $(PARTITION_BUILD)/final.v $(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).spef): $(PARTITION_BUILD)/final.def
-$(PARTITION_ECO_VIEWS)/tfm_partition.lef: $(PARTITION_ECO_VIEWS)/tfm_partition_slow.lib
-$(PARTITION_BUILD)/eco.v $(foreach corner,slow typ fast,$(PARTITION_ECO_VIEWS)/tfm_partition_$(corner).spef): $(PARTITION_BUILD)/eco.def
 
-PARTITION_LAYOUT_VIEWS = $(PARTITION_BUILD)/tfm_partition.lef $(PARTITION_BUILD)/final.v \
+PARTITION_VIEWS = $(PARTITION_BUILD)/tfm_partition.lef $(PARTITION_BUILD)/final.v \
 	$(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).lib $(PARTITION_BUILD)/tfm_partition_$(corner).spef)
-PARTITION_VIEWS = $(PARTITION_ECO_VIEWS)/tfm_partition.lef $(PARTITION_BUILD)/eco.v \
-	$(foreach corner,slow typ fast,$(PARTITION_ECO_VIEWS)/tfm_partition_$(corner).lib $(PARTITION_ECO_VIEWS)/tfm_partition_$(corner).spef)
 
-.PHONY: floorplan-partition place-partition route-partition gds-partition eco-partition fill-partition views-partition \
+.PHONY: floorplan-partition place-partition route-partition gds-partition ports-partition fill-partition views-partition \
 	abstract-partition \
 	signoff-partition
 floorplan-partition: $(PARTITION_BUILD)/pdn.def
 place-partition: $(PARTITION_BUILD)/placed.def $(PARTITION_BUILD)/placed.png
 route-partition: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/routed.png
-gds-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/eco.gds
-eco-partition: $(PARTITION_BUILD)/eco.def $(PARTITION_BUILD)/eco_ports.png
+gds-partition: $(PARTITION_BUILD)/final.gds
+ports-partition: $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/port_buffers.png
 fill-partition: $(PARTITION_BUILD)/fill.gds
-views-partition: $(PARTITION_LAYOUT_VIEWS) $(PARTITION_VIEWS)
+views-partition: $(PARTITION_VIEWS)
 abstract-partition: views-partition
 
-signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/eco.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
+signoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
 		handoff-partition
 	$(SIGNOFF) run signoff/tfm_partition.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_partition
