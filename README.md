@@ -231,8 +231,8 @@ is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: model unit tests, case regeneration check, sign-off's lock, design, bench, coverage and mutant checks of both levels, placement of both levels with the equivalence proof, the floorplan and scan check (and its failure on a damaged layout), and the early sign-off of both levels |
-| `make route-partition gds-partition views-partition` | the partition from RTL to GDS, its boundary-driver ECO and the views of both its final and its ECO's database |
-| `make eco-partition` | the partition's boundary-driver ECO on the final routed database, and the picture of its new buffers (`build/tfm_partition/eco_ports.png`) |
+| `make route-partition gds-partition views-partition` | the partition from RTL to GDS, with a buffer at each output port, and the views of its final database |
+| `make ports-partition` | the final database and the picture of its south edge with the port buffers highlighted (`build/tfm_partition/port_buffers.png`); `build/tfm_partition/final_port_buffers.txt` lists each output's buffer and distance |
 | `make boundary-table`, `make boundary-budget` | the partition's boundary measured in the routed top (`constraints/budget/tfm_partition_boundary_table.txt`), and the budget written from it (`constraints/budget/tfm_partition_boundary.sdc`) |
 | `make route-top gds-top views-top` | the chip from the partition's views to release 1.0's routed top, the supply ECO on it, the GDS of both and the top's views from the ECO's layout |
 | `make fill-partition`, `make fill-top` | each level's fill stage: the plan, the filled database and the filled GDS |
