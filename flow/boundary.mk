@@ -30,23 +30,23 @@ boundary-table: $(foreach mode,$(BOUNDARY_MODES),$(BOUNDARY_BUILD)/$(mode).txt)
 	$(call boundary_table,$(BOUNDARY_TABLE))
 
 boundary-budget:
-	$(PYTHON) scripts/boundary_table.py budget --table $(BOUNDARY_TABLE) --out $(PARTITION_BOUNDARY_SDC)
+	$(PYTHON) scripts/boundary_table.py budget --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --out $(PARTITION_BOUNDARY_SDC)
 
 # the committed table and constraints equal what the scripts write from the routed top, and the configuration's
 # [[timing.port]] entries carry the same loads and drivers
 boundary-check: $(foreach mode,$(BOUNDARY_MODES),$(BOUNDARY_BUILD)/$(mode).txt)
 	@$(call boundary_table,$(BOUNDARY_BUILD)/table.txt)
 	@diff $(BOUNDARY_TABLE) $(BOUNDARY_BUILD)/table.txt || { echo "FAIL boundary: the committed table is not the routed top's"; exit 1; }
-	@$(PYTHON) scripts/boundary_table.py budget --table $(BOUNDARY_TABLE) --out $(BOUNDARY_BUILD)/budget.sdc
+	@$(PYTHON) scripts/boundary_table.py budget --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --out $(BOUNDARY_BUILD)/budget.sdc
 	@diff $(PARTITION_BOUNDARY_SDC) $(BOUNDARY_BUILD)/budget.sdc || { echo "FAIL boundary: the committed budget is not the table's"; exit 1; }
-	@$(PYTHON) scripts/boundary_table.py check --table $(BOUNDARY_TABLE) --sdc $(PARTITION_BOUNDARY_SDC) --config signoff/tfm_partition.toml
+	@$(PYTHON) scripts/boundary_table.py check --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --sdc $(PARTITION_BOUNDARY_SDC) --config signoff/tfm_partition.toml
 
 # a configuration whose tx_delay_out_data entry keeps the old 20 fF must fail
 boundary-check-damaged:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@sed -f tests/cases/boundary_bad/damage.sed signoff/tfm_partition.toml > $(BOUNDARY_BUILD)/damaged.toml
 	@! cmp -s signoff/tfm_partition.toml $(BOUNDARY_BUILD)/damaged.toml
-	@$(PYTHON) scripts/boundary_table.py check --table $(BOUNDARY_TABLE) --sdc $(PARTITION_BOUNDARY_SDC) --config $(BOUNDARY_BUILD)/damaged.toml
+	@$(PYTHON) scripts/boundary_table.py check --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --sdc $(PARTITION_BOUNDARY_SDC) --config $(BOUNDARY_BUILD)/damaged.toml
 
 boundary-check-bad:
 	@mkdir -p $(BOUNDARY_BUILD)

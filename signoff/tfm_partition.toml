@@ -12,33 +12,17 @@ synth = "build/tfm_partition/synth.v"
 def = "build/tfm_partition/fill.def"
 gds = "build/tfm_partition/fill.gds"
 
-# the boundary-driver ECO and the fill stage after it, against the final stage of release 1.4, which make rebuilds
-# unchanged: the ECO adds one sg13g2_buf_8 at each output port (listed in build/tfm_partition/eco_changes.txt) on a new
-# net from the old driver, routes those nets and the port nets again, and fills the rows again around the new
-# cells; the fill stage then adds fill alone. Every other item stays, and every layer
-# that neither the ECO's routing (Metal2 to Metal5) nor fill touches
-[frozen]
-start = "build/tfm_partition/final.def"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopVia2", "TopMetal2"]
-# eco_port*: the new buffers and the nets from the old drivers to them; FILLER_*: the rows filled again around them;
-# the output ports' nets: each is now driven by its new buffer
-except = ["eco_port*", "FILLER_*", "bist_fail*", "cfg_rdata*", "cfg_rvalid", "ctrl_solve_busy", "ctrl_solve_issued",
-  "ctrl_sum_busy", "ctrl_sum_released", "partial_sum*", "partial_valid", "scan_out*", "tx_delay_out_data*",
-  "tx_delay_out_valid"]
-reason = "the boundary-driver ECO adds a buffer at each output port with its net, and the fill stage adds fill alone"
-
 [[mode]]
 name = "func"
-sdc = ["constraints/tfm_partition_func.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
+sdc = ["constraints/tfm_partition_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tfm_partition_shift.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
+sdc = ["constraints/tfm_partition_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/tfm_partition_capture.sdc", "constraints/budget/tfm_partition_boundary.sdc"]
+sdc = ["constraints/tfm_partition_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -64,6 +48,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# power in the delay-solve window, 15% below release 1.5's 25.94 mW
+[[goal]]
+figure = "power_mw"
+max = 22.0
 
 # the delay-solve phase of the workload run by default; the scan-shift
 # workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
@@ -215,11 +204,6 @@ load_ff = 20
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock and reset are selected at the top, so test mode changes nothing inside it; the port keeps the test controls of both levels alike"
-
-[[allow]]
-what = "unread_input"
-names = ["tx_delay_in_valid"]
-reason = "the sum takes the broadcast transmit delay in a fixed cycle of its lock-step schedule; the valid is read only by an assertion of the RTL"
 
 # the kit's density rules are not run here: they are rules of a whole die, and are judged on the merged chip, whose
 # run reads this filled GDS (signoff/tfm_top.toml); the partition leaves TopMetal2 to the top, so the global TM2.c

@@ -48,15 +48,20 @@ model = ["tb/tfm_sram_fault.sv", "tb/tfm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/
 
 [[macro]]
 name = "tfm_partition"
-lef = "build/tfm_partition/eco_views/tfm_partition.lef"
+lef = "build/tfm_partition/tfm_partition.lef"
 gds = "build/tfm_partition/fill.gds"
-lib = { slow = "build/tfm_partition/eco_views/tfm_partition_slow.lib", typical = "build/tfm_partition/eco_views/tfm_partition_typ.lib", fast = "build/tfm_partition/eco_views/tfm_partition_fast.lib" }
+lib = { slow = "build/tfm_partition/tfm_partition_slow.lib", typical = "build/tfm_partition/tfm_partition_typ.lib", fast = "build/tfm_partition/tfm_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# the chip's power in the delay-solve window: four partitions at 22.0 mW and the top's own 10.45 mW
+[[goal]]
+figure = "power_mw"
+max = 98.5
 
 # the delay-solve phase of the workload run by default; the scan-shift
 # workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
