@@ -23,19 +23,24 @@ set period [get_property [get_clocks $port_clock] period]
 set input_budget [expr {0.65 * $period}]
 set output_budget [expr {0.65 * $period}]
 
+# the top's tree was balanced against the partition's clock latency before its clock gates (0.50 ns at the fast
+# corner, 1.21 ns at the slow one), and the gates lengthen it by about 0.20 and 0.46 ns, so the top's data can
+# change that much before the partition's mean clock arrival; the reset keeps its own budget
+set input_hold_lead 0.4
+
 # reset from the top's retiming register
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # echo capture
 set_input_delay {*}$outside -max $input_budget [get_ports {echo_data[*] echo_valid}]
-set_input_delay {*}$outside -min 0.0 [get_ports {echo_data[*] echo_valid}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {echo_data[*] echo_valid}]
 
 # transmit delay broadcast
 set_output_delay {*}$outside -max $output_budget [get_ports {tx_delay_out_data[*] tx_delay_out_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tx_delay_out_data[*] tx_delay_out_valid}]
 set_input_delay {*}$outside -max $input_budget [get_ports {tx_delay_in_data[*] tx_delay_in_valid}]
-set_input_delay {*}$outside -min 0.0 [get_ports {tx_delay_in_data[*] tx_delay_in_valid}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {tx_delay_in_data[*] tx_delay_in_valid}]
 
 # partial sums
 set_output_delay {*}$outside -max $output_budget [get_ports {partial_sum[*] partial_valid}]
@@ -43,24 +48,24 @@ set_output_delay {*}$outside -min 0.0 [get_ports {partial_sum[*] partial_valid}]
 
 # commands and status
 set_input_delay {*}$outside -max $input_budget [get_ports {ctrl_valid ctrl_op[*] ctrl_element[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {ctrl_valid ctrl_op[*] ctrl_element[*]}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {ctrl_valid ctrl_op[*] ctrl_element[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {ctrl_solve_busy ctrl_solve_issued ctrl_sum_busy ctrl_sum_released}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctrl_solve_busy ctrl_solve_issued ctrl_sum_busy ctrl_sum_released}]
 
 # configuration access
 set_input_delay {*}$outside -max $input_budget [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {cfg_rdata[*] cfg_rvalid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_rvalid}]
 
 # memory bist
 set_input_delay {*}$outside -max $input_budget [get_ports {bist_enable bist_write bist_read bist_addr[*] bist_background bist_clear}]
-set_input_delay {*}$outside -min 0.0 [get_ports {bist_enable bist_write bist_read bist_addr[*] bist_background bist_clear}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {bist_enable bist_write bist_read bist_addr[*] bist_background bist_clear}]
 set_output_delay {*}$outside -max $output_budget [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*]}]
 
 # test controls and chains
 set_input_delay {*}$outside -max $input_budget [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
