@@ -10,13 +10,13 @@ tfm_partition,core_area_um2,948902
 tfm_partition,die_area_um2,1.60314e+06
 tfm_partition,excepted_endpoints,0
 tfm_partition,exceptions,6
-tfm_partition,hold_slack_ns,0.122313
+tfm_partition,hold_slack_ns,0.109366
 tfm_partition,period_ns,10
-tfm_partition,power_mw,20.0297
-tfm_partition,setup_slack_ns,0.346319
+tfm_partition,power_mw,21.7146
+tfm_partition,setup_slack_ns,0.318223
 tfm_partition,synth_cells,18208
 tfm_partition,timed_endpoints,24825
-tfm_partition,wire_length_um,1.27856e+06
+tfm_partition,wire_length_um,1.2759e+06
 tfm_top,bench_delay_cycles,72
 tfm_top,bench_shift_end_ns,12304
 tfm_top,bench_shift_start_ns,284
@@ -31,7 +31,7 @@ tfm_top,exceptions,19
 tfm_top,hold_slack_ns,0.086365
 tfm_top,max_delays_ns,30
 tfm_top,period_ns,10
-tfm_top,power_mw,90.5385
+tfm_top,power_mw,97.317
 tfm_top,setup_slack_ns,2.17456
 tfm_top,synth_cells,6880
 tfm_top,timed_endpoints,17860
