@@ -59,8 +59,8 @@ def read_libraries(paths):
                     if pin.attributes.get("clock_gate_clock_pin") == "true":
                         cell.clock_pin = pin.arguments[0]
             if len(inputs) == 1 and len(functions) == 1:
-                function = next(iter(functions.values()))
-                if function in (inputs[0], f"!{inputs[0]}", f"{inputs[0]}'", f"(!{inputs[0]})"):
+                function = next(iter(functions.values())).replace("(", "").replace(")", "")
+                if function in (inputs[0], f"!{inputs[0]}", f"{inputs[0]}'"):
                     cell.passes = (inputs[0], next(iter(functions)))
             cells[cell.name] = cell
     return cells
