@@ -123,6 +123,119 @@ latest flop at 2.750 ns and the latest of the 36 memory clock pins at
 with 0.094 ns of skew for the partition (run signoff-1), and 2.606 ns with
 0.093 ns of skew for the top (run top-route-1).
 
+Clock gates
+-----------
+
+Each partition gates its clock to eleven register groups that are idle in
+most cycles. Every gate is the wrapper ``tfm_clock_gate``, one
+``sg13g2_slgcp_1``: its latch is open while the clock is low and holds the
+enable OR the test enable, and the gated clock is the clock AND that
+value. The test enable of every gate is the partition's ``scan_en``, so
+all gates are open in shift mode. In capture mode each gate follows its
+functional enable, like any other captured logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Flops
+     - Enable
+   * - ``u_solver_clock_gate``
+     - the solver
+     - 1,974
+     - ``solve_start || solver_busy || reset_hold``
+   * - ``u_config.u_settings_clock_gate``
+     - the 29 settings, ``pixel_count``, ``partition_index``
+     - 476
+     - ``register_write || reset_hold``
+   * - ``u_config.u_read_data_clock_gate``
+     - ``cfg_rdata``
+     - 32
+     - ``read_valid[1] || reset_hold``
+   * - ``u_delay_sum.u_receive_low_clock_gate``
+     - ``receive_delay[3:0]``
+     - 64
+     - ``load_low``
+   * - ``u_delay_sum.u_receive_high_clock_gate``
+     - ``receive_delay[7:4]``
+     - 64
+     - ``load_high``
+   * - ``u_delay_sum.u_index_clock_gate``
+     - ``index_value``, ``index_valid``
+     - 88
+     - ``pixel_stage[4] || reset_hold``
+   * - ``u_delay_sum.u_accumulator_clock_gate``
+     - ``accumulator``
+     - 19
+     - ``pixel_stage[7] || ... || pixel_stage[10]``
+   * - ``u_delay_sum.u_partial_sum_clock_gate``
+     - ``partial_sum``
+     - 19
+     - ``pixel_stage[10] || reset_hold``
+   * - ``u_echo_data_clock_gate``
+     - ``echo_data_q``
+     - 128
+     - port ``echo_valid``
+   * - ``u_tx_delay_clock_gate``
+     - ``tx_delay_in_data_q``
+     - 16
+     - port ``tx_delay_in_valid``
+   * - ``u_cfg_port_clock_gate``
+     - ``cfg_addr_q``, ``cfg_wdata_q``
+     - 45
+     - port ``cfg_valid``
+
+The first gate has been in the partition since release 1.0. The other ten
+came with release 1.6, where the power breakdown of the delay-solve window
+showed these groups clocked in every cycle while they hold. Every group
+behind one of the new gates that had a load enable keeps it, so a register
+loads exactly as it did, whether its gate is open or not. The gate only
+stops the clock in cycles in which the enable would hold the register.
+
+``reset_hold`` is set by ``rst_n`` and cleared by the first clock edge after
+the reset ends. It opens the gates of groups with an asynchronous reset
+during reset. Hardware resets those flops without a clock, but a two-state
+simulation that starts with ``rst_n`` already low sees no falling edge, and
+resets them only on clock edges.
+
+The three data port registers have no load enable. Each loads when its
+port's valid is high, since nothing reads it in other cycles: the echo
+banks write ``echo_data_q`` only with ``echo_valid_q``, the sum reads
+``tx_delay_in_data_q`` only at ``pixel_stage[4]``, where
+``tx_delay_in_valid_q`` is high, and the configuration unit uses
+``cfg_addr_q`` and ``cfg_wdata_q`` only with ``cfg_valid_q`` or two cycles
+later in its read pipeline. These three gates take their enable straight
+from the input port, which is the one exception to the rule that every
+partition input ends at a register. The path has the port's input budget
+and ends at the gate's latch, whose clock is earlier than the port
+registers'. Sign-off times it as a clock gating check in every mode.
+
+The trees behind the gates are built first, and the root's tree after
+them, so that the root's tree takes in the latency behind each gate and
+drives the solver's gate, whose 1,974 flops need five levels, straight from
+the port. Built in one call, the tree put two buffers ahead of the
+solver's gate, and the partition's mean clock latency grew from 1.21 ns
+(slow) and 0.50 ns (fast) in release 1.5 to 1.69 and 0.70 ns. Built in two
+steps it is 1.35 ns (slow). The gated trees of the first step are
+built of ``sg13g2_inv_16`` cells, so the clock network draws 5.7 mW in the
+delay-solve window against 4.0 mW for the tree of one call, which is the
+price of the shorter latency.
+
+The top's layout is frozen, and its tree still drives the partitions'
+``clk`` pins early by release 1.5's latency. A longer partition latency
+takes hold margin from the top's data at the partition's inputs, and in a
+flat session it moves the chip's mean clock arrival, from which the top's
+port budgets count, onto later partition flops. With the tree of one call
+``make flat-timing`` found -0.002 ns of hold at ``image_tdata[11]`` in
+capture at the fast corner. The partition's data inputs also have a hold
+budget that lets them change 0.4 ns before the partition's mean clock
+arrival (``input_hold_lead`` in ``tfm_partition_common.sdc``), and the
+partition's repair adds the delay. With both, the worst hold at the fast
+corner is +0.102 ns in func and +0.101 ns in capture through the views and
+across the partition boundary, and +0.093 and +0.092 ns over the flat chip
+(runs boundary-timing-6 and flat-timing-2).
+
 Scan protocol
 -------------
 

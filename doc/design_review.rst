@@ -12,7 +12,11 @@ from an attempt to connect the signed-off top as a chip would, row V6
 from an attempt to time the chip's scan test with the top as a macro,
 row V7 from a run of the kit's density rules, row V8 from a review of
 the scope of those rules, and row V9 from the project's check of the
-partition's views against the flat partitions.
+partition's views against the flat partitions. Rows C1 to C4 come from the
+review of the partition's clock gates of release 1.6, which was given the
+requirements, the plan and the proposed gates with their power breakdown,
+row V10 from the project's boundary timing of that layout, and row P1 is
+the power target of that release.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +298,74 @@ partition's views against the flat partitions.
      - ``make hierarchy-timing`` in the release 1.5 run: every pin within
        0.1 ns, the two pins within 0.010 ns (run project-checks-7);
        ``make boundary-check`` and ``make boundary-timing``.
+   * - C1
+     - The proposed settings gate opens on a write to any configuration
+       register, and the proposal dropped each register's own load enable:
+       a write of A to setting 3 and then of B to setting 7 leaves every
+       setting, ``pixel_count`` and ``partition_index`` holding B.
+     - serious
+     - Every gated group that had a load enable keeps it behind its gate,
+       so the gate only stops the clock.
+     - The partition testbench's config run and every bench run on RTL and
+       netlists (runs bench-16 and the release 1.6 runs).
+   * - C2
+     - ``reset_hold`` is still high in the low phase after ``rst_n`` rises,
+       so the gates of the settings, the sample indices and the partial sum
+       open on the first edge after reset. Without load enables those
+       registers would take their data inputs there, stale values or X,
+       instead of keeping their reset values.
+     - serious
+     - Kept load enables (C1): on that edge the registers hold.
+     - The four-state reset check and the reset runs of both benches
+       (release 1.6 runs).
+   * - C3
+     - The proposal's saving rests on about 4.35 uW an idle flop and 948
+       gated flops; the breakdown's mean is 4.69 uW, the gated groups hold
+       951 flops, and the clock tree's share is uncertain, so the target of
+       22.0 mW was not assured by the estimate.
+     - moderate
+     - The power was measured on a trial layout with the gates before the
+       release layout.
+     - Sign-off's power check: 20.09 mW on the trial layout (power-trial-1)
+       and the release 1.6 runs.
+   * - C4
+     - The gates of ``echo_data_q``, ``tx_delay_in_data_q`` and the
+       configuration port registers take their enables straight from the
+       input ports, against the rule that every partition input ends at a
+       register, and their latches are clocked earlier than the port
+       registers.
+     - minor
+     - The exception and its reason are stated in :doc:`clocking`.
+       Sign-off times the three enables as clock gating checks under the
+       input budget in every mode.
+     - Sign-off's timing of the partition and the flat chip (release 1.6
+       runs).
+   * - V10
+     - With the gates the partition's mean clock latency grew from 1.21 to
+       1.68 ns (slow) and from 0.50 to 0.70 ns (fast), while the frozen
+       top's tree still drives the partitions' ``clk`` pins early by the
+       old latency. The top's data reached the partitions' port registers
+       too early: worst hold at the fast corner -0.003 ns in func (from
+       ``u_geometry.cfg_wdata[119]`` to ``u_partition_3/cfg_wdata[23]``),
+       flat and through the views (run boundary-timing-3).
+     - serious
+     - The data inputs take a hold budget 0.4 ns before the partition's
+       mean clock arrival, and its repair adds the delay (run
+       boundary-timing-5). That did not cover the flat chip, whose mean
+       clock arrival moved onto the later partition flops: ``make
+       flat-timing`` then found -0.002 ns at ``image_tdata[11]`` in
+       capture (release run of 496c20f). The tree is now built behind the
+       gates first, which brings the latency back to about 1.3 ns for
+       1.7 mW more clock power (:doc:`clocking`, Clock gates).
+     - ``make boundary-timing`` and ``make flat-timing`` in the release 1.6
+       runs: worst hold at fast +0.101 ns through the views and +0.092 ns
+       flat.
+   * - P1
+     - The partition draws 25.94 mW in the delay-solve window (release
+       1.5), 15% more than the battery budget of 22.0 mW for each
+       partition; most of its clock is never gated.
+     - serious
+     - Ten clock gates on the groups that the breakdown shows idle
+       (:doc:`clocking`).
+     - ``[[goal]]`` power_mw at most 22.0 in the partition's sign-off and at
+       most 98.5 in the top's (release 1.6 runs).

@@ -247,19 +247,17 @@ the kit's other rule sets.
      - +0.121
      - 0 router violations, 0 antenna violations, 589 hold buffers
 
-Boundary budget and ECO
-~~~~~~~~~~~~~~~~~~~~~~~
+Boundary budget and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition was closed against a load of 20 fF on every output and an
-``sg13g2_buf_4`` driving every input. The routed top loads the outputs far
-more heavily, so the boundary budget is taken from the top, and the outputs'
-drivers are fitted to it by an ECO on the routed partition.
+The partition is closed against the loads and drivers that the routed top
+gives its ports, from its first layout stage on.
 
 **Measured boundary.** ``make boundary-table`` times the routed top
-(``eco_supply.v`` with its slow-corner parasitics) with the partition's slow
-view in func, shift and capture. It writes
-``constraints/budget/tfm_partition_boundary_table.txt``, a generated file.
-For each output, the table gives the top's wire and sink pins; for each
+(``eco_supply.v`` with its slow-corner parasitics) with the partition's view
+that the top's layout was built against, in func, shift and capture. It
+writes ``constraints/budget/tfm_partition_boundary_table.txt``, a generated
+file. For each output, the table gives the top's wire and sink pins; for each
 input, the transition there and the cells that drive it. Each figure is the
 worst of the four instances and the three modes (run boundary-table-1).
 
@@ -270,63 +268,54 @@ worst of the four instances and the three modes (run boundary-table-1).
 
 **Budget.** ``make boundary-budget`` writes
 ``constraints/budget/tfm_partition_boundary.sdc`` from the table, also a
-generated file:
+generated file, and ``tfm_partition_common.sdc`` reads it ahead of the port
+delays, so every layout stage, the views and sign-off time the same budget.
+A port that no group of the budget covers stops the constraints.
 
-- each output group's load is its worst measured load plus 25% for a
+- Each output group's load is its worst measured load plus 25% for a
   derivative's wiring, rounded up to 10 fF (30 fF for ``partial_valid`` up
-  to 220 fF for ``tx_delay_out_data``);
-- each input group's driving cell is ``sg13g2_buf_4``, unless the top drives
+  to 220 fF for ``tx_delay_out_data``).
+- Each input group's driving cell is ``sg13g2_buf_4``, unless the top drives
   the group with a weaker cell. A weaker cell's drive is the number at the
   end of its name; a flip-flop or gate of drive 1 counts as ``sg13g2_buf_1``.
   20 input groups take ``sg13g2_buf_1`` or ``sg13g2_buf_2``.
+- Each input group also carries the top's wire as a pin load. The load is
+  the one at which the group's driving cell, at the slow corner, gives the
+  group's worst measured transition plus 25%, rounded up to 10 fF. Sign-off
+  wants a driving cell on every input, and in the timer a driving cell takes
+  precedence over an input transition, so the transition is set through
+  the load. ``scan_in`` gets 240 fF for 1.47 ns, ``echo_valid`` 90 fF for
+  0.54 ns.
 
-The layout stages up to ``final`` keep the 20 fF of
-``tfm_partition_common.sdc`` that they were closed against, so that the
-flow rebuilds release 1.4's final database unchanged. The ECO, the views,
-the hand-off constraints and sign-off read the budget after each mode's own
-constraints. The sign-off configuration's ``[[timing.port]]`` entries carry
-the same loads and drivers. ``make boundary-check`` measures the top again
-and holds the table, the constraints and those entries to one another. A
-configuration that keeps 20 fF on ``tx_delay_out_data`` fails it
+The sign-off configuration's ``[[timing.port]]`` entries carry the same
+output loads and input drivers. ``make boundary-check`` measures the top
+again and holds the table, the constraints and those entries to one
+another. A configuration that keeps 20 fF on ``tx_delay_out_data`` fails it
 (``make boundary-check-bad``).
 
-**Rule.** Every output port is driven by one ``sg13g2_buf_8``, which drives
-the port alone and whose output pin lies within 200 um of the port's pin.
-In the kit's slow table, this cell's delay departs from the straight line
-through its first two load points (1 fF and 187 fF) by at most 17 ps up to
-312 fF, for input transitions up to 0.33 ns. So the view's straight line
-between its load points holds across the budget. An input is left as it is: the first cell behind each
-input pin takes the top's transition, which the view's tables cover up to
-2.5 ns.
+**Port buffers.** Every output port is driven by one ``sg13g2_buf_8``, which
+drives the port alone and whose output pin lies within 27 um of the port's
+pin (``PARTITION_PORT_REACH``). In the kit's slow table, this cell's delay
+departs from the straight line through its first two load points (1 fF and
+187 fF) by at most 17 ps up to 312 fF, for input transitions up to 0.33 ns.
+So the view's straight line between its load points holds across the
+budget.
 
-**ECO.** The ``eco`` stage (``flow/partition/eco.tcl``) works on the final
-routed database:
+The buffers are placed by the main flow, before global placement
+(``flow/partition/port_buffers.tcl``). The core's south edge lies 11.34 um
+above the pins and a row is 3.78 um high, so only the first four rows in
+front of each output group lie within reach. A slot planner fills those
+rows from west to east and then slides each buffer back towards its own
+pin. The buffers are fixed and kept from resizing, so the placer, the clock
+tree and every repair work around them. The six chain outputs' slots are
+held by placement blockages until the scan stitch, which ends each chain in
+its port's buffer and moves it into its slot. The placed and final stages
+stop on any output that breaks the rule, and the final stage lists each
+port's buffer and distance in ``build/tfm_partition/final_port_buffers.txt``.
 
-1. It removes the fill cells and locks every placed cell.
-2. It inserts the cell of the rule at every output that breaks the rule,
-   aimed at the core's edge in front of the port's pin. The old driver then
-   drives only the new buffer, on a new net.
-3. It legalizes, so only the new cells move. The rows along the south edge
-   are full, so the buffers stand in the nearest rows with free sites.
-4. It routes again only the new nets and the port nets, after removing their
-   wires, and fills the rows again.
-5. It writes the database, netlist and parasitics as the final stage does.
-   ``build/tfm_partition/eco_changes.txt`` lists each port, its old driver,
-   and the new buffer with its distance.
-
-The stage adds 84 buffers, 53.8 to 172.5 um from their port pins (median
-93.9 um), with no router or antenna violation (run eco-1). Sign-off's
-frozen check against the final database finds 84 cells added, none moved,
-resized or removed, and 183 nets routed again (run release-10). The
-partition's views then agree with the flat partitions within 0.1 ns at
-every pin (``make hierarchy-timing``, run project-checks-7), where two
-outputs had read 0.167 ns and 0.102 ns optimistic before.
-
-The fill stage then runs on the ECO's database. The stages up to ``final``
-and their views stay as they were, and the top's layout stays as it was
-built against those views. The views of the ECO's database
-(``build/tfm_partition/eco_views``) are the ones that are handed off, and
-the ones that time the top and sign it off.
+In release 1.6 the 84 buffers stand 13.1 to 26.9 um from their pins, median
+21.6 um (run route-16). Release 1.5 added the same buffers by an ECO on the
+routed partition, whose full rows put them 54 to 173 um away.
 
 
 Top level
@@ -718,8 +707,8 @@ Fill
 Both levels carry metal and device fill, so that the kit's density rules
 hold on the merged chip, each block with the fill of the layers it owns.
 ``flow/common/fill.py plan`` lays the fill out on the routed layout, the
-partition's after its boundary-driver ECO (from release 1.5; its final one
-before) and the top's after the supply ECO, as a list of tiles. The fill stage
+partition's final one (in release 1.5 the one after its boundary-driver
+ECO) and the top's after the supply ECO, as a list of tiles. The fill stage
 (``flow/partition/fill.tcl``, ``flow/top/fill.tcl``) adds the metal tiles to
 that database as fill, so that the stage's database and DEF hold them, and
 the GDS stream maps them to each layer's filler datatype (22). Activ and

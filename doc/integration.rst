@@ -1264,6 +1264,47 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.6
+--------------------------
+
+Release 1.6 lays the partition out anew from synthesis, with ten more
+clock gates, and keeps the top's layout. A chip team must time the chip
+again with the new partition views.
+
+* **Partition.** Ten clock gates on register groups that are idle in most
+  cycles (:doc:`clocking`, Clock gates). The partition draws 21.72 mW in
+  the delay-solve window, against release 1.5's 25.94 mW, 14.81 mW in
+  the capture-and-sum window (21.37 mW) and 10.38 mW in the scan-shift
+  workload (10.10 mW). The outline, pins, pin order and SRAM placement are
+  release 1.5's, and ``make abstract-check`` finds the same size, pins and
+  obstructions; the antenna figures of most pins changed.
+* **Boundary.** Every output is driven by one ``sg13g2_buf_8`` within 27 um
+  of its pin (13.1 to 26.9 um), placed by the main flow, where release 1.5's
+  ECO had put them 54 to 173 um away. The inputs are timed with the top's
+  measured transitions plus 25% (:doc:`floorplan`, Boundary budget and port
+  buffers), and every data input has a hold budget 0.4 ns before the
+  partition's mean clock arrival.
+* **Clock.** The partition's mean clock latency is 1.35 ns at the slow
+  corner (release 1.5: 1.21 ns). The top still drives the partitions'
+  ``clk`` pins early by the old latency.
+* **Views.** Every partition view is new, and so are the top's timing
+  views, which are timed through them. Against release 1.5, the
+  partition's input arcs carry the delay that the hold budget adds (up to
+  1.31 ns on the setup of ``echo_data[109]`` at slow), four tables are new
+  (setup and hold of ``tx_delay_in_valid``, which release 1.5 read only in
+  an assertion and which now enables its clock gate), and the top's clock-to-output of ``scan_out[30]`` moves by
+  up to 0.610 ns at slow (``scripts/compare_views.py`` against a32d519). The top's layout, abstract, netlists,
+  SPEF and constraints are release 1.5's (the manifest entries say
+  ``unchanged_since``); its GDS differs only inside the four partitions.
+* **Checks.** The views agree with the flat partitions within 0.1 ns at
+  every pin. The worst hold at the fast corner is +0.101 ns through the
+  views and +0.092 ns over the flat chip, and out of the partitions'
+  outputs at least +0.207 ns (release 1.5: +0.297 ns).
+
+Hand-off GDS sha256: partition d5ff4eb2...c8fb (replaces
+4a82c77a...1695), top f9fcc606...9270 (replaces 71142155...14ce). Each
+manifest entry names the release 1.5 file that it replaces or equals.
+
 Change notice, release 1.5
 --------------------------
 
@@ -1482,18 +1523,19 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Both levels are signed off at the release bars (runs release-10 and
-top-release-10, release 1.5), with the kit's density rules judged on the
+Both levels are signed off at the release bars (runs release-12 and
+top-release-12, release 1.6), with the kit's density rules judged on the
 merged chip. The pending list (``signoff/pending``) holds one ``tool:`` row,
 the top's flat extra-rules run (below), and the project's own rows for the
 reset ports that the view checks report and don't judge, each with its
 figure and run. The release has the following open items and limitations:
 
-* Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
+* Sign-off's ``utilisation_pct`` reads 131% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the
-  free core against the target of 53%.
+  free core against the target of 53% on release 1.0's placement; release
+  1.6's synthesis starts the partition's placement at 43.4%.
 * The chip's scan-shift drop counts the partitions at their delay-solve
-  power (25.93 mW each) instead of their scan-shift power (10.0 mW), so it
+  power (21.72 mW each) instead of their scan-shift power (10.38 mW), so it
   overstates the drop.
 * The partition has no TopMetal2 fill and reads 0% on that layer alone;
   the top fills TopMetal2 over it, and the density rules are judged on the
@@ -1518,25 +1560,28 @@ figure and run. The release has the following open items and limitations:
 * Timed from its views at its pins, the top reads up to 0.254 ns less
   slack than its sign-off at outputs launched by its own registers, whose
   sign-off credits the clock tree shared with the reference register.
-* The boundary-driver ECO's buffers stand 54 to 173 um from their ports,
-  since the rows in front of the ports are full; the wire from each old
-  driver to its buffer makes the partition's outputs slower into light
-  loads (up to 0.083 ns less setup slack at the top). The partition's own
-  sign-off models the top's drivers by their cell alone: the top's wires
-  give input transitions up to 1.17 ns, which the partition's views cover
-  and its own sign-off does not see.
+* The partition's clock latency is about 0.12 ns (slow) longer than the
+  latency that the frozen top's tree was balanced against, and its data
+  inputs take a hold budget 0.4 ns before its mean clock arrival. Keeping
+  the latency close to release 1.5's costs 1.7 mW of clock power in the
+  partition. A new top layout would balance its tree against the new views
+  and could drop both.
+* The partition's inputs are timed with the top's measured transitions
+  through a pin load at each input, because sign-off wants a driving cell
+  on every input and a driving cell takes precedence over an input
+  transition in the timer. The load also slows the driving cell, whose
+  delay then counts in the input paths, which is pessimistic.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
-* Six mutants survive the mutation check of the release runs (one in the
-  top, five in the partition, runs top-release-10 and release-10, as since
-  release-3). A
-  partition testbench, added after the release and counted by sign-off
-  outside its release runs, catches four of the five in the partition
-  (run partition-bench-1). The two left change nothing that the
-  specification defines at the ports. The BIST fail path is
-  tested only with the stuck read-data bits of the project's SRAM models,
-  one macro at a time. The full list of what is not covered is in
-  :doc:`verification`.
+* Five mutants survive the mutation check of the release runs (four in
+  the partition, run release-12, as since release-3, and one in the top,
+  top-release-12). The partition testbench, which sign-off counts outside
+  its release runs, catches three of the four in the partition (run
+  bench-16 on the gated RTL). The one left there, and the top's, change nothing
+  that the specification defines at the ports (:doc:`verification`). The
+  BIST fail path is tested only with the stuck read-data bits of the
+  project's SRAM models, one macro at a time. The full list of what is not
+  covered is in :doc:`verification`.
 * The bench checks the exact reset release and register access latencies
   only with its own phase-locked clocks (10 ns and 40 ns, the host edges
   3.7 ns off the core edges). With other phases a synchronizer may take one

@@ -352,6 +352,60 @@ returned to its functional port. Each wrapper holds ``A_MEN`` and
 tables and image buffers hold no useful data afterwards and the host must
 reload the slowness table and solve again.
 
+Clock gating
+------------
+
+The partition's clock reaches eleven register groups through clock gates
+(:doc:`clocking`). No gate changes what a register holds in any cycle. A
+group that loads under an enable keeps that enable behind its gate, and its
+gate opens at least in every cycle in which the enable is high. The three
+data port registers have no enable of their own. Each loads only in the
+cycles after which its value can be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Loads
+     - Gate opens
+   * - solver
+     - every cycle of a solve
+     - a solve starts or runs, or ``rst_n`` is low or has just risen
+   * - settings, ``pixel_count``, ``partition_index``
+     - on a write to its own register
+     - on a write to any configuration register, or in reset
+   * - ``cfg_rdata``
+     - when a read returns
+     - when a read returns, or in reset
+   * - receive delays 0 to 3, 4 to 7
+     - at the delay-word stage of each pixel that holds their word
+     - same
+   * - sample indices and their valid bits
+     - at ``pixel_stage[4]``
+     - same, or in reset
+   * - accumulator
+     - in the four accumulate cycles of each pixel
+     - same
+   * - partial sum
+     - at ``pixel_stage[10]``
+     - same, or in reset
+   * - ``echo_data_q``
+     - when ``echo_valid`` is high at the port
+     - same
+   * - ``tx_delay_in_data_q``
+     - when ``tx_delay_in_valid`` is high at the port
+     - same
+   * - ``cfg_addr_q``, ``cfg_wdata_q``
+     - when ``cfg_valid`` is high at the port
+     - same
+
+The values of ``echo_data_q``, ``tx_delay_in_data_q``, ``cfg_addr_q`` and
+``cfg_wdata_q`` are used only in the cycle after their valid was high, or
+two cycles later in the configuration read pipeline. In every other cycle
+they are free to hold an older value.
+
+In shift mode every gate is open.
+
 Sizes
 -----
 
@@ -364,7 +418,8 @@ Sizes
      - 3 x 263,946 + 49,488 = 841,326 um2
    * - Planned cells
      - 17,997 a partition and 6,880 in the top, 78,868 in the chip, as
-       synthesized at 10 CORDIC stages
+       synthesized at 10 CORDIC stages; 18,208 a partition with the clock
+       gates of release 1.6
    * - Pass latency L
      - ceil(``CORDIC_STAGES`` / 2) + 11 cycles, 16 at 10 stages
    * - Contexts C

@@ -567,6 +567,22 @@ is low. In the partition, the other clears bit 5 of the solver's delay
 index once the last batch has been issued. That index then feeds only
 passes that are never retired, and the next SOLVE command clears it.
 
+Release 1.6 changed the partition's RTL, and with it the draw of both
+levels. The top's draw (run bench-16) leaves one survivor that the earlier
+draws did not hold: ``u_partition_1.ctrl_solve_issued`` inverted. The
+sequencer takes a partition's issued flag by its rising edge. The inverted
+flag rises as the solve starts, so its bit is marked at once, and the
+capture of shot 0 waits for the other three partitions, which issue their
+last batch in the same cycle because all four solve the same batches in
+lock step. The capture therefore starts in the same cycle as without the
+mutant, and no port of the chip shows it. The partition testbench catches
+the same fault in its solve run, which fails when ``ctrl_solve_issued`` is
+high as a solve starts, but the top's mutants are judged with the top's
+bench alone. The new clock gates' enables only widen what the gate lets
+through, since every gated group keeps its load enable. A mutant that
+holds such an enable high changes only power, and one that holds it low
+stops loads that the benches check.
+
 The sign-off configuration of the top also plants two faults of its own,
 each a patch under ``tests/faults/`` that the named run must fail.
 
@@ -641,14 +657,18 @@ pass.
      - the committed table, budget and sign-off port entries equal to what
        the routed top gives now; no negative slack over all paths or out of
        the partitions' outputs, flat or through the views, in every mode at
-       slow and fast; the partition's abstract after the ECO with release
-       1.4's size, pins and obstructions
+       slow and fast; the partition's abstract with release 1.5's size,
+       pins and obstructions
+   * - Power breakdown of the partition
+     - ``power-breakdown`` (outside ``project-checks``)
+     - each table by group and by unit sums to within 2% of sign-off's
+       ``power_mw`` in the delay-solve, capture-and-sum and scan-shift
+       windows
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
 it. The netlists and parasitics come from the layout stage that
-``CHECK_STAGE`` names, ``final`` by default, which for the partition means
-the layout after its boundary-driver ECO (``eco``) and for the top the
+``CHECK_STAGE`` names, ``final`` by default, which for the top means the
 layout after its supply ECO (``eco_supply``). An earlier stage such as
 ``placed`` or ``cts`` takes parasitics estimated from its placement, and
 ``CHECK_STAGE_tfm_partition`` or ``CHECK_STAGE_tfm_top`` set one level
@@ -770,13 +790,32 @@ hierarchy-timing-bad`` one of ``make project-checks-bad``.
   every mode at slow and fast, flat and through the partition's views, over
   all paths and over the paths out of the partitions' outputs, from the
   sessions of ``make hierarchy-timing``, which write both, and fails on a
-  negative slack. ``BOUNDARY_STATE=before`` runs those sessions on the
-  partition's final stage and its views instead of the ECO's. ``make
+  negative slack. ``BOUNDARY_STATE=before`` runs those sessions on a copy of
+  release 1.5's partition build (``BOUNDARY_BEFORE``). ``make
   boundary-timing-bad`` fails a summary with one negative hold slack.
 * ``make abstract-check`` (``scripts/compare_abstract.py``) holds the
-  partition's abstract after the ECO to release 1.4's: the same size, pins
+  partition's abstract to release 1.5's: the same size, pins
   and obstructions, with only the antenna figures of the pins free. ``make
   abstract-check-bad`` fails a copy with one pin moved.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``make power-breakdown`` runs sign-off's power check on the partition in
+three windows and tables each result by group (clock network, registers,
+combinational logic, SRAM macros, leakage) and by unit
+(``scripts/power_breakdown.py``). The delay-solve window and the
+scan-shift window are sign-off's own. The capture-and-sum window runs from
+the end of partition 0's solve to the end of its last sum in the frame run.
+Sign-off's bench may not reach into the design, so the window is taken in
+the project's own simulation of the same bench and netlist, with a monitor
+bound into it (``tb/tfm_phase_monitor.sv``), and given to sign-off as
+times. Registers carry their unit in their names. A cell without one is
+counted to the unit of the registers or memories that its output reaches
+first, else to that of the registers that drive it. Each table must sum to
+within 2% of sign-off's ``power_mw``, and the script fails on a missing
+file, column or value. ``make power-breakdown-bad`` runs it on four
+damaged copies of a run, each of which must fail with its own message.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -142,3 +142,31 @@ pre-release-checks-1,both,project checks,0.546,0,0.059,,,,a32d519,make project-c
 ci-25,both,bench,,,,,,,a5f918d,.ci/run in a clean clone with an empty HOME: passes
 review-2,both,project checks,,,,,,,a5f918d,after the review's mends (work tree of a5f918d): the eco stage rerun with its SPEF unit check gives eco.def eco.v SPEF views fill.gds of both levels and hand-off files with release-10's sha256; make hierarchy-timing PASS as project-checks-7; make boundary-timing from the hierarchy sessions gives boundary-timing-1's figures and BOUNDARY_STATE=before boundary-timing-2's; boundary-check abstract-check and the four damaged inputs as before
 ci-26,both,bench,,,,,,,3316855,.ci/run in a clean clone with an empty HOME after the review's mends: passes
+power-breakdown-1,tfm_partition,power,,,,,,,e7f1b67,make power-breakdown on release 1.5's filled partition: delay solve 25.939 mW (clock network 5.80; registers 15.40; combinational 1.46; SRAM 3.27); capture and sum 21.370 mW (window 163315 to 862875 ns of the frame run); scan shift 10.100 mW; each table within 0.00% of power_mw; idle register banks at about 4.35 uW a flop: configuration settings 2.3 mW; delay-and-sum banks 1.2 mW; data port registers 1.0 mW
+power-trial-1,tfm_partition,final,0.648,0,0.132,,,305734,91727ec,the gated RTL through release 1.5's flow to its final stage (work tree): sign-off's power check on final.def 20.094 mW in the delay-solve window; scan shift 9.05 mW
+flow-ports-1,tfm_partition,fill,0.347,0,0.358,0,0,391045,8409c76,the new flow on release 1.5's RTL (work tree): 84 sg13g2_buf_8 at 13.11 to 26.86 um from their pins; inputs timed with the top's transitions; sign-off's placement routing electrical slack and sdc pass; final.def and fill.gds repeat byte for byte
+route-16,tfm_partition,final,0.564,0,0.135,0,0,,283f0a9,the gated RTL through the new flow: power 20.062 mW (signoff-quick-16); clock latency 1.677 ns slow and 0.700 ns fast against 1.214 and 0.504 in release 1.5; port buffers 13.11 to 26.86 um
+boundary-timing-3,both,project checks,,,-0.003,,,,283f0a9,make boundary-timing on route-16: worst hold flat func fast -0.003 ns (u_geometry.cfg_wdata[119] to u_partition_3/cfg_wdata[23]); capture fast +0.005; func slow +0.041; fails
+route-17,tfm_partition,final,0.401,0,0.124,0,0,,25f802e,the gated trees built first and the root after them: latency 1.335 ns slow; power 21.767 mW with the clock network at 5.77 mW (sg13g2_inv_16 in the gated trees); the views 0.112 ns optimistic at u_partition_3/tx_delay_out_data[3] hold (slow); not kept
+route-18,tfm_partition,final,0.426,0,0.126,0,0,,25f802e,as route-17 with -no_inverters (work tree): latency 1.403 ns; power 23.841 mW with the clock network at 7.79 mW (sg13g2_buf_16); not kept
+route-19,tfm_partition,final,0.240,0,0.131,0,0,,25f802e,one tree call again and a hold lead of 0.25 ns at the data inputs (working build): boundary-timing-4 worst hold flat capture fast +0.004 ns; func fast +0.058 ns; sign-off electrical failed on one repair buffer at 301.7 fF
+route-20,tfm_partition,final,0.260,0,0.128,0,0,402690,729d36e,hold lead 0.4 ns: boundary-timing-5 worst hold at fast +0.102 ns (func) and +0.101 ns (capture); out of the partition outputs at least +0.370 ns; make hierarchy-timing passes (largest difference 0.080 ns); power 20.03 mW (signoff-quick-16e)
+signoff-16,tfm_partition,signoff,0.346,0,0.122,,0,402690,729d36e,full sign-off of route-20 in the working build: every check passes but record (the recorded figures were release 1.5's); power 20.03 mW; ir 0.070%
+top-quick-16,tfm_top,signoff,2.175,0,0.086,,,,729d36e,slack electrical clocks power frozen of the top with route-20's views: pass; power 90.54 mW; frozen 15 of 15; rebuilt failed on the top's committed views, renewed in 496c20f
+release-11,tfm_partition,signoff,0.346,0,0.122,,0,402690,496c20f,make release in a clean clone: SIGNOFF PASS at the release bars (31 checks); power 20.03 mW; ir 0.070%; mutant survivors as release 1.5 (four in the partition); fill.gds 609887fb...8b55
+top-release-11,tfm_top,signoff,2.175,0,0.086,,0,180466,496c20f,the same release run: SIGNOFF PASS at the release bars (34 checks); power 90.54 mW; frozen 15 of 15; ir 0.223%; one mutant survivor (u_partition_1.ctrl_solve_issued inverted)
+project-checks-release-11,both,project checks,0.516,0,-0.002,,,,496c20f,the project checks of that release run: scan-sim and reset-check pass; make flat-timing fails: capture fast hold -0.002 ns at image_tdata[11] from u_image_egress.entry_data[11] against the mean clock arrival at a partition flop (func fast +0.021; capture slow +0.039); the checks after it did not run; every damaged input fails as it must
+extra-part-2,tfm_partition,drc variant,,,,,0,,496c20f,signoff --only drc without the release bars on release-11's filled partition: 862 KLayout rules no marker (that layout was then replaced)
+route-21,tfm_partition,fill,0.144,0,0.105,0,0,,4bb47d9,the two-step tree of route-17 with the hold lead of 0.4 ns and the kept input buffers (work tree): sign-off slack +0.318 ns hold +0.109 ns; power 21.715 mW (clock network 5.715); electrical passes
+flat-timing-2,both,project checks,0.305,0,0.092,,,,4bb47d9,make flat-timing on route-21: hold at fast +0.093 ns (func) +0.092 ns (capture) +0.102 ns (shift); func slow setup +0.305 ns
+boundary-timing-6,both,project checks,0.305,0,0.101,,,,4bb47d9,make hierarchy-timing and boundary-timing on route-21: every pin within 0.0895 ns (u_partition_0/scan_out[3] hold slow); worst hold at fast +0.102 ns (func) +0.101 ns (capture); out of the partition outputs at least +0.207 ns
+ci-27,both,bench,,,,,,,496c20f,.ci/run in a clean clone with an empty HOME: passes
+bench-16,both,bench,,,,,,,91727ec,signoff --only lock design bench coverage mutants on the gated RTL: both levels pass; partition 93.3% all 90% control by the top-level bench alone with only survivor 19 (solver delay index bit 5) left once the partition testbench runs; top 96.7% and 100% with survivor 32 (u_partition_1.ctrl_solve_issued inverted)
+power-breakdown-2,tfm_partition,power,,,,,,,4bb47d9,make power-breakdown on route-21 (release-12's layout byte for byte): delay solve 21.715 mW (clock network 5.715 of which the solver's gated tree 4.941; registers 11.341; combinational 1.414; SRAM 3.245); capture and sum 14.813 mW (same window); scan shift 10.379 mW; each table within 0.00% of power_mw (the breakdown's inverter fix of 33b48b2 applied)
+release-12,tfm_partition,signoff,0.318,0,0.109,,0,403824,4bb47d9,make release in a clean clone with an empty HOME: SIGNOFF PASS at the release bars (31 checks); power 21.715 mW (goal 22.0); clock latency 1.345 ns skew 0.147 ns; ir 0.119%; four mutant survivors as since release-3; fill.gds d5ff4eb2...c8fb
+top-release-12,tfm_top,signoff,2.175,0,0.086,,0,180466,4bb47d9,the same release run: SIGNOFF PASS at the release bars (34 checks); power 97.317 mW (goal 98.5); frozen 15 of 15; ir 0.235%; density on the merged chip clean; one mutant survivor (u_partition_1.ctrl_solve_issued inverted); fill.gds f9fcc606...9270
+scan-ir-10,tfm_partition,power variant,,,,,,,4bb47d9,the release run's scan-shift workload: 10.379 mW; drop 0.0315% VDD 0.0327% VSS
+top-scan-ir-11,tfm_top,power variant,,,,,,,4bb47d9,the release run's scan-shift workload: 93.98 mW with the partitions at their delay-solve power; drop 0.202% VDD 0.174% VSS
+project-checks-8,both,project checks,0.305,0,0.092,,,,4bb47d9,the release run's project checks: all pass and every damaged input fails; flat hold at fast +0.093 (func) +0.092 (capture); insertion delay 2.486 ns flops 2.316 ns SRAMs; edge separation 7.27 ns; position 426292 cycles; fill timing +0.167 ns setup +0.116 ns hold; hierarchy within 0.0895 ns; boundary-check equal to the committed table and budget; boundary timing +0.101 ns (+0.207 ns out of the outputs); abstract as release 1.5's
+read-views-9,both,hand-off,,,,,,,4bb47d9,the release run's make handoff read-views read-views-bad compare-views: the views within 0.002 and 0.025 ns (partition) and 0.004 and 0.009 ns (top) of the layout and sign-off; 437 ports within 0.0156 ns; resets 2.379 and 2.399 ns not judged; each damaged view fails; manifests name release 1.5's files (top 18 unchanged 10 replaced)
+extra-part-3,tfm_partition,drc variant,,,,,0,,4bb47d9,signoff --only drc without the release bars on release-12's filled partition (d5ff4eb2...c8fb): 862 KLayout rules no marker

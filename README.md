@@ -13,6 +13,42 @@ frame buffers.
 
 ![The routed chip: four partitions around the spine of the top](runs/tfm_top_routed.png)
 
+## Release 1.6
+
+Release 1.6 is commit 4bb47d9. Both levels are signed off at the release
+bars: `make release` from a clean clone gives SIGNOFF PASS for the
+partition (31 checks, run `release-12`) and for the top (34 checks,
+`top-release-12`). Every project check passes and every damaged input
+fails (`project-checks-8`).
+
+It cuts the partition's power. A breakdown of release 1.5's partition
+(`make power-breakdown`, run `power-breakdown-1`) showed 25.94 mW in the
+delay-solve window, with the configuration settings, the delay-and-sum's
+data banks and the data port registers clocked in every cycle while they
+held. Ten clock gates now stop their clock (`doc/clocking.rst`, Clock
+gates), after a design review of the proposal whose findings are rows C1
+to C4 of `doc/design_review.rst`.
+
+- The partition draws 21.72 mW in the delay-solve window (goal 22.0 mW,
+  release 1.5 25.94 mW), 14.81 mW in the capture-and-sum window
+  (21.37 mW) and 10.38 mW in the scan-shift workload (10.10 mW). The
+  chip draws 97.32 mW (goal 98.5 mW).
+- The partition is laid out anew from synthesis at release 1.5's outline,
+  pins and SRAM places, against the boundary budget from its first stage.
+  Each output's `sg13g2_buf_8` is placed by the main flow within 27 um of
+  its pin (13.1 to 26.9 um; release 1.5's ECO put them 54 to 173 um away),
+  and each input is timed with the top's measured transition plus 25%.
+- The top's layout is release 1.5's, item for item (sign-off's frozen
+  check, 15 of 15), timed with the new partition views. The partition's
+  clock tree is built behind its gates first, which keeps its latency
+  near release 1.5's, for 1.7 mW of clock power; with the tree of one call
+  the flat chip missed hold by 0.002 ns.
+- `doc/integration.rst` has the change notice, and
+  `runs/2026-12-24-release-1.6.rst` the record, with the breakdown before
+  and after.
+
+![The partition's south edge in release 1.6: the 84 output buffers, highlighted, in the first rows in front of their pins](runs/tfm_partition_port_buffers.png)
+
 ## Release 1.5
 
 Release 1.5 is commit a32d519. Both levels are signed off at the release
@@ -110,99 +146,108 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 1.5, made at commit
-a32d519 from a clean clone by `make release` and named in its column,
-unless the row names another. Scan-shift drops come from variant runs of
+Every figure below comes from the runs of release 1.6, made at commit
+4bb47d9 from a clean clone by `make release` and named in its column,
+unless the row names another. Scan-shift figures come from variant runs of
 the power and drop checks on the same layouts (`make scan-ir`, runs
-`scan-ir-9` and `top-scan-ir-10`). Utilization, channels and chain lengths
+`scan-ir-10` and `top-scan-ir-11`), and the project checks' figures from
+`project-checks-8` in the same run. Channels and the top's chain lengths
 come from the floorplan check (`make check-floorplan`, run
-`floorplan-check-1` at d120707) on the placed layouts, which no later
+`floorplan-check-1` at d120707) on the top's placed layout, which no later
 release changes.
 
-| Target | Limit | Partition (`release-10`) | Top / chip (`top-release-10`) |
+| Target | Limit | Partition (`release-12`) | Top / chip (`top-release-12`) |
 |---|---|---|---|
-| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.486 ns (recovery at `rst_n`, driven by the budget's `sg13g2_buf_1`); +0.664 ns register to register | +2.175 ns |
-| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.124 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
-| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +10.086 ns | +2.836 ns (shift), +9.193 ns (capture) |
-| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.546 ns setup, +0.059 ns hold (`project-checks-7`) |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.089 ns; the two pins of release 1.4 (0.167 ns and 0.102 ns, `hierarchy-timing-4` at 8e5b89e) within 0.010 ns (`project-checks-7`) | |
-| Worst hold out of the partitions' outputs, fast corner, every mode, flat and through the views (`make boundary-timing`) | >= 0 | | +0.297 ns (+0.255 ns before the ECO, `boundary-timing-2` at 3eccce4; `project-checks-7`) |
-| Output load budget against the routed top (`make boundary-check`) | every output's worst load plus 25% | 30 to 220 fF by group, from 12.6 to 172.9 fF measured (`boundary-table-1` at a9569d0, again in `project-checks-7`) | |
-| Boundary-driver ECO against release 1.4's final database (sign-off's frozen check) | listed changes only | 13 of 13 items: 84 cells added, 0 moved or removed, 183 nets routed again | |
-| Abstract after the ECO against release 1.4's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed on 85 pins (`project-checks-7`) | |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.476 ns flops, 2.316 ns SRAMs (`project-checks-7`) |
-| Scan edge separation in shift (project check) | >= 6 ns | | 7.32 ns (groups 1 to 2, slow corner, `project-checks-7`) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 (`floorplan-check-1`) | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift (`project-checks-7`) |
+| Power, delay-solve window (`[[goal]]`) | <= 22.0 mW a partition, <= 98.5 mW the chip | 21.72 mW (25.94 mW in release 1.5, `release-10`) | 97.32 mW: the top's own 10.46 and four partitions (114.17 mW in release 1.5) |
+| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-2`) | no rise | 14.81 mW (21.37 mW in release 1.5, `power-breakdown-1`) | |
+| Power, scan-shift workload | reported | 10.38 mW (10.10 mW in release 1.5) | 93.98 mW, partitions at their delay-solve power |
+| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.318 ns | +2.175 ns |
+| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.109 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
+| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +9.918 ns | +2.622 ns (shift), +9.193 ns (capture) |
+| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.305 ns setup, +0.092 ns hold |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.090 ns | |
+| Worst hold at the fast corner, every mode, flat and through the views, over all paths and out of the partitions' outputs (`make boundary-timing`) | >= 0 | | +0.101 ns over all paths, +0.207 ns out of the outputs (release 1.5: +0.101 and +0.297 ns) |
+| Output load and input transition budget against the routed top (`make boundary-check`) | worst plus 25% | 30 to 220 fF by output group; input loads for the top's transitions up to 1.47 ns (`boundary-table-1` at a9569d0, measured again in `project-checks-8`) | |
+| Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 at 13.1 to 26.9 um (27 um reach) | |
+| Abstract against release 1.5's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed on 309 pins | |
+| Top's layout against release 1.5 (sign-off's frozen check of the fill stage against the supply ECO; the top's DEFs rebuilt equal) | unchanged | | 15 of 15 items unchanged |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.486 ns flops, 2.316 ns SRAMs |
+| Partition clock latency and skew (sign-off's clock figures) | | 1.345 ns, 0.147 ns (1.214 and 0.093 ns in release 1.5) | |
+| Scan edge separation in shift (project check) | >= 6 ns | | 7.27 ns (groups 1 to 2, slow corner) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
-| Static IR drop a level, delay-solve phase | <= 0.8% | 0.0705% (25.9 mW) | 0.264% (114.2 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.026% (10.1 mW, `scan-ir-9`) | 0.232% (110.9 mW, partitions at their delay-solve power, `top-scan-ir-10`) |
-| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.418%, `VSS` 0.377% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.322%, `VSS` 0.277% (`scan-ir-9`, `top-scan-ir-10`) |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-8`), and reaches its edge in the layout (`make check-supply`, `project-checks-7`) |
-| Top's layout against release 1.4 (sign-off's frozen check of the fill stage against the supply ECO, every item and every layer without fill) | unchanged | | 15 of 15 items unchanged; the supply ECO's and the fill stage's databases and the fill plan have release 1.4's sha256 |
-| Filled GDS without its fill against the unfilled one (`make fill-xor`, `project-checks-7`) | 0 differences | 0 on 34 layers | 0 on 41 layers |
-| Global density after fill, Activ; Metal1 to Metal5; TopMetal1; TopMetal2 | 35 to 55%; 35 to 60%; 25 to 70%; 25 to 70% | judged on the merged chip; the partition alone, on the layers it owns: 36.91%; 41.52%, 35.62%, 37.82%, 45.01%, 48.94%; 38.67%; none of its own (`fill-signoff-2` at 8172a44, before the ECO) | 36.98%; 44.02%, 39.42%, 39.01%, 46.65%, 47.93%; 38.64%; 46.32%, the partitions' shapes and fill included |
-| Local density, every 800 um window (MFil.h/k, AFil.g2/g3) | 25 to 75% (Activ 65%) | judged on the merged chip | no window marked, the windows over the partitions included |
-| Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`, `project-checks-7`) | >= 0 | | +0.426 ns setup, +0.117 ns hold |
+| Static IR drop a level, delay-solve phase | <= 0.8% | 0.119% (21.7 mW) | 0.235% (97.3 mW, partitions included) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.033% (10.4 mW) | 0.202% (94.0 mW, partitions at their delay-solve power) |
+| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.428%, `VSS` 0.406% |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.292%, `VSS` 0.258% |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-9`), and reaches its edge in the layout (`make check-supply`) |
+| Filled GDS without its fill against the unfilled one (`make fill-xor`) | 0 differences | 0 | 0 |
+| Global and local density after fill | the kit's | judged on the merged chip | clean: sign-off's density rules on the whole die with the filled partitions |
+| Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`) | >= 0 | | +0.167 ns setup, +0.116 ns hold |
 | TopMetal2 fill in a supply tap's corridor (`make check-supply`) | none within 3.0 um | | none |
-| Partition utilization (cells over core less SRAM) | 53% | 52.9% (`floorplan-check-1`; sign-off's own figure, 130%, takes the core from the rows) | |
+| Partition utilization (cells over core less SRAM) | 53% | 43.4% of the free core after synthesis; sign-off's own figure, 131%, takes the core from the rows | |
 | Channels | <= 40 um | | 38.88 um (`floorplan-check-1`) |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
-| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles (`project-checks-7`) |
-| DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-10` |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition after the ECO (`extra-part-1` at 3d7f945, the GDS of `release-10`) | none in deep mode, 272 rules (`make extra-rules-deep`, `extra-deep-3` at 3d7f945, the GDS of `top-release-10`); sign-off's flat run did not fit in memory (pending, `tool:`) |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 85%; 96.7%, 100% with the partition testbench (`partition-bench-1` at 5fa6b9d) | 96.7%, 100% |
-| Lines and branches covered | 90% | 98.4%, 95.8%; 99.0%, 96.7% with the partition testbench (`partition-bench-1` at 5fa6b9d) | 98.2%, 96.6% |
-| Cells at synthesis | planned 17,997 and 6,880 | 17,997 (and 84 added by the ECO) | 6,880 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.003 ns and 0.024 ns (`read-views-8`) | within 0.004 ns and 0.040 ns (`read-views-8`) |
-| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0159 ns; resets not judged (`read-views-8`) |
+| Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
+| DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-12` |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | not yet run on release 1.6's filled top at this commit; none in deep mode, 272 rules, on release 1.5's (`extra-deep-3`); sign-off's flat run did not fit in memory (pending, `tool:`) |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90% | 96.7%, 100% |
+| Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
+| Cells at synthesis | planned 17,997 and 6,880 | 18,208 with the clock gates | 6,880 (first estimate 11,000) |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.025 ns (`read-views-9`) | within 0.004 ns and 0.009 ns (`read-views-9`) |
+| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0156 ns; resets not judged (`read-views-9`) |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Both levels are signed off at the release bars (release 1.5). The pending
-list (`signoff/pending`) holds one `tool:` row: sign-off runs the kit's extra
-rules on the filled top flat, on one thread, and that run was killed out of
-memory twice (runs `top-extra-1` at 3198c47, `top-extra-3` at e573fe8). Its
-stand-in, `make extra-rules-deep`, runs the same deck in deep mode and finds
-no marker on the filled top of release 1.5 (run `extra-deep-3` at 3d7f945). The other rows are the project's own: the reset
-ports, which the view checks report without judging, each with its figure
-and run. The project checks pass on the filled layouts after the ECO, and
-each fails on its damaged input: scan shift through all 32 chains, the
-four-state reset check, flat timing, the partition's views against the flat
-partitions, insertion delay, scan edge separation, the full position, the
-supply entry with the fill's tap corridors, the fill XOR, timing with the
-fill, the boundary budget and its timing, the partition's abstract against
-release 1.4's, and the hand-off views with the supply taps' reach and each
-mode's views at the top's ports.
+Both levels are signed off at the release bars (release 1.6), and the
+power goals hold: 21.72 mW a partition and 97.32 mW the chip in the
+delay-solve window. The pending list (`signoff/pending`) holds one `tool:`
+row: sign-off runs the kit's extra rules on the filled top flat, on one
+thread, and that run was killed out of memory twice (runs `top-extra-1` at
+3198c47, `top-extra-3` at e573fe8). Its stand-in, `make extra-rules-deep`,
+runs the same deck in deep mode on the filled top (run on release 1.6's filled top after this commit; `extra-deep-3` found no marker on release 1.5's). The
+other rows are the project's own: the reset ports, which the view checks
+report without judging, each with its figure and run. The project checks
+pass on the filled layouts, and each fails on its damaged input: scan
+shift through all 32 chains, the four-state reset check, flat timing, the
+partition's views against the flat partitions, insertion delay, scan edge
+separation, the full position, the supply entry with the fill's tap
+corridors, the fill XOR, timing with the fill, the boundary budget and its
+timing, the partition's abstract against release 1.5's, and the hand-off
+views with the supply taps' reach and each mode's views at the top's
+ports. The release's first run (at 496c20f, with the partition's clock tree
+built in one call) failed the flat timing check by 0.002 ns of hold, which
+release 1.6 fixed in the partition's clock tree
+(`runs/2026-12-24-release-1.6.rst`).
 
 Open items and limitations of the release, each stated in
-`doc/integration.rst`: sign-off's `utilisation_pct` reads 130% because it
+`doc/integration.rst`: sign-off's `utilisation_pct` reads 131% because it
 takes the core from the rows; the chip's scan-shift drop counts the
-partitions at their higher delay-solve power; the kit's SRAM layouts hold
+partitions at their delay-solve power; the kit's SRAM layouts hold
 placeholder bit cells; the views can't carry the resets' bound (an
 exception without clock latency), so they read the resets better than the
 flat design and reset timing comes from sign-off and the flat check; at
-outputs launched by the top's registers, the views at the pins read up to
-0.254 ns below sign-off, which credits their shared clock tree
-(`read-views-8`); the fill's
-capacitance is in no view and in neither level's sign-off timing, only
-bounded by `make fill-timing`; the ECO's buffers stand 54 to 173 um from
-their ports, behind the full rows there (`eco-1` at 3eccce4), so the
-partition's outputs are slower into light loads; the partition's own
-sign-off models the top's drivers by their cell, not the top's input
-transitions of up to 1.17 ns (`boundary-table-1`);
-two mutants survive, none visible at the ports, with the partition
-testbench (six in the release's own runs, which leave that bench out,
-`doc/verification.rst`); the bench checks the exact reset and access
-latencies with its own clock phases only; the hand-off manifest can name
-only a run already in the checkout's run table.
+outputs launched by the top's registers, the views at the pins read below
+sign-off, which credits their shared clock tree; the fill's capacitance is
+in no view and in neither level's sign-off timing, only bounded by `make
+fill-timing`; the partition's clock latency is 0.13 ns above the one that
+the frozen top was balanced against, and its data inputs carry a 0.4 ns
+hold budget for it; keeping the latency costs 1.9 mW of clock power in the
+solver's gated tree; the input transitions are modelled by a pin load on
+each input's driving cell, which also slows that cell; mutants survive in
+the release runs (four in the partition and one in the top, none visible at
+the chip's ports, `doc/verification.rst`); the bench checks the exact reset
+and access latencies with its own clock phases only; the hand-off manifest
+can name only a run already in the checkout's run table.
 
-The RTL is frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Release 1.6
+changed the partition's RTL for its clock gates (91727ec), for the reason
+of the power breakdown. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 
