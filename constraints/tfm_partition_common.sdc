@@ -23,9 +23,9 @@ set period [get_property [get_clocks $port_clock] period]
 set input_budget [expr {0.65 * $period}]
 set output_budget [expr {0.65 * $period}]
 
-# the top's tree was balanced against the partition's clock latency before its clock gates (0.50 ns at the fast
-# corner, 1.21 ns at the slow one), and the gates lengthen it by about 0.20 and 0.46 ns, so the top's data can
-# change that much before the partition's mean clock arrival; the reset keeps its own budget
+# the top's tree was balanced against the partition's clock latency before its clock gates (1.21 ns at the slow
+# corner), and the gated partition's flops come later, so the top's data can change before the partition's mean
+# clock arrival; the reset keeps its own budget
 set input_hold_lead 0.4
 
 # reset from the top's retiming register
