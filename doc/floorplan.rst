@@ -314,8 +314,9 @@ stop on any output that breaks the rule, and the final stage lists each
 port's buffer and distance in ``build/tfm_partition/final_port_buffers.txt``.
 
 In release 1.6 the 84 buffers stand 13.1 to 26.9 um from their pins, median
-21.6 um (run route-16). Release 1.5 added the same buffers by an ECO on the
-routed partition, whose full rows put them 54 to 173 um away.
+21.6 um (runs route-16 to route-21, and release-12). Release 1.5 added the
+same buffers by an ECO on the routed partition, whose full rows put them 54
+to 173 um away.
 
 
 Top level

@@ -236,8 +236,8 @@ sign-off, which credits their shared clock tree; the fill's capacitance is
 in no view and in neither level's sign-off timing, only bounded by `make
 fill-timing`; the partition's clock latency is 0.13 ns above the one that
 the frozen top was balanced against, and its data inputs carry a 0.4 ns
-hold budget for it; keeping the latency costs 1.9 mW of clock power in the
-solver's gated tree; the input transitions are modelled by a pin load on
+hold budget for it; keeping the latency costs 1.7 mW of clock power against a
+tree built in one call; the input transitions are modelled by a pin load on
 each input's driving cell, which also slows that cell; mutants survive in
 the release runs (four in the partition and one in the top, none visible at
 the chip's ports, `doc/verification.rst`); the bench checks the exact reset
