@@ -1541,12 +1541,12 @@ figure and run. The release has the following open items and limitations:
   the top fills TopMetal2 over it, and the density rules are judged on the
   merged chip (change notice of release 1.4).
 * The kit's extra rules, which the release runs leave out, ran clean in
-  sign-off on the filled partition after the ECO (862 rules, run
-  extra-part-1). Sign-off runs them flat on one thread, and on the filled
+  sign-off on the filled partition of release 1.6 (862 rules, run
+  extra-part-3). Sign-off runs them flat on one thread, and on the filled
   top that run was killed out of memory twice, at 26 GB and at 35.4 GB
   (runs top-extra-1 and top-extra-3, release 1.3). The same deck in deep
   mode (``make extra-rules-deep``) finds no marker in its 272 rules on the
-  filled top's GDS of release 1.5 (run extra-deep-3).
+  filled top's GDS of release 1.6 (run extra-deep-4).
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no

@@ -188,9 +188,9 @@ Sign-off
 - Hand-off GDS: partition d5ff4eb2...c8fb, top f9fcc606...9270; the manifests name the
   release 1.5 file that each file replaces or equals.
 - Kit's extra rules after the release: 862 rules in sign-off without the
-  release bars, no marker on the filled partition (extra-part-3). The
-  top's deep-mode run on the filled top had not ended at this record's
-  commit.
+  release bars, no marker on the filled partition (extra-part-3); 272
+  rules in deep mode, no marker on the filled top (``make
+  extra-rules-deep``, extra-deep-4, on the same GDS as top-release-12).
 
 Timing before and after
 -----------------------
