@@ -60,6 +60,13 @@ gates an exception to the rule that inputs end at registers (C4, stated in
 the clocking document). A trial layout of the gated RTL through release
 1.5's flow gave 20.09 mW (power-trial-1) before the release layout.
 
+Expected savings in the delay-solve window, from the breakdown: the
+settings gate 2.1 mW, the delay-and-sum bank gates 1.2 mW, the data port
+register gates 0.8 mW, and the leaves of the clock tree behind the new
+gates about 1.3 mW, about 5 mW in all. SRAM read registers (0.9 mW) and
+the SRAM clocks were held in reserve, since their wrapper is shared with
+the top, whose RTL and layout stay.
+
 Layout anew
 -----------
 
