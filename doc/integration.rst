@@ -16,9 +16,10 @@ Hand-off views
 ``make handoff`` collects the views of both levels from their routed layouts
 into ``build/handoff/<level>/``, where the level is ``tfm_partition`` or
 ``tfm_top``. The partition's views are written from its final database, the
-top's from its database after the supply ECO. From release 1.5 the
-partition's views are written from its database after the boundary-driver
-ECO (:doc:`floorplan`, Boundary budget and ECO).
+top's from its database after the supply ECO. Release 1.5 wrote the
+partition's views from its database after a boundary-driver ECO; release
+1.6 lays the partition out anew and writes them from its final database
+again.
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +127,22 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-10
-(partition, after the boundary-driver ECO) and top-release-10 (top, after
-the supply ECO), made from a clean build. The partition's abstract differs
-from release 1.4's only in the antenna figures of 85 pins (``make
-abstract-check``); its timing views and the top's timing views are release
-1.5's, and the top's abstract is release 1.1's. The other files are built,
+committed views belong to the layouts of the release runs release-12
+(partition) and top-release-12 (top, after the supply ECO), made from a
+clean build. The partition's abstract differs from release 1.5's only in
+the antenna figures of its pins (``make abstract-check``); its timing views
+and the top's timing views are release 1.6's, and the top's abstract is
+release 1.1's. The other files are built,
 not committed, and the manifest identifies them by their sha256.
 
-The top's layout stages read the partition's views of its final database
-(``build/tfm_partition/tfm_partition*``), the ones that the top's layout
-was built against, as they stand, and building the top never reruns a
-partition stage. ``TOP_REBUILD_PARTITION=1`` brings those views up to date
-first. The top's timing views, its hand-off constraints, the project's
-timing checks and the top's sign-off read the partition's views after the
-ECO (``build/tfm_partition/eco_views/``).
+The top's synthesis and layout stages read the partition's views that the
+top's layout was built against, release 1.4's final stage, committed under
+``views/release-1.5/tfm_partition_layout/``, so that the top's layout
+stays as released. The top's timing views, its hand-off constraints, the
+project's timing checks and the top's sign-off read the partition's views
+as built now (``build/tfm_partition/tfm_partition*``), and building the top
+never reruns a partition stage. ``TOP_REBUILD_PARTITION=1`` brings those
+views up to date first.
 
 Corners
 ~~~~~~~
@@ -552,8 +554,9 @@ drove a long wire of the top (119 fF and 62 fF, run boundary-load-1) from an
 ``sg13g2_buf_1``, and the partition had been closed against 20 fF on every
 output. Release 1.5 takes the top's measured loads into the partition's
 budget and drives every output with one ``sg13g2_buf_8`` by an ECO on the
-routed partition (:doc:`floorplan`, Boundary budget and ECO); the two pins
-now agree within 0.010 ns.
+routed partition; the two pins then agreed within 0.010 ns. Release 1.6
+places those buffers in the main flow (:doc:`floorplan`, Boundary budget
+and port buffers), and every pin agrees within 0.090 ns.
 
 Pins
 ----
@@ -1317,7 +1320,7 @@ again with the new views.
   that the routed top puts on the outputs. The partition's budget is taken
   from the top: output loads of 30 to 220 fF by port group and weaker
   driving cells on 20 input groups (``constraints/budget/``,
-  :doc:`floorplan`, Boundary budget and ECO). Its abstract keeps its size,
+  :doc:`floorplan`, Boundary budget and port buffers). Its abstract keeps its size,
   pins and obstructions; the antenna figures of 85 pins changed.
 * **Views.** The partition's output arcs are faster into heavy loads and
   slower into light ones: at the slow corner its clock-to-output tables

@@ -771,12 +771,14 @@ reached its first load 0.167 ns earlier through the view than flat, and
 ``u_partition_1/cfg_rdata[3]`` 0.102 ns later (run hierarchy-timing-3, and
 again on release 1.4 in hierarchy-timing-4). Both are outputs driven by an
 ``sg13g2_buf_1`` into long wires of the top. After the boundary-driver ECO
-of release 1.5 (:doc:`floorplan`, Boundary budget and ECO), the two pins
-agree within 0.010 ns and every pin within 0.09 ns, in every mode at both
-corners. The largest difference is at the input
-``u_partition_2/echo_data[119]`` (0.089 ns at the slow corner); the largest
-at an output is 0.055 ns, at ``u_partition_3/tx_delay_out_data[3]`` at the
-fast corner (runs hierarchy-timing-5 and project-checks-7). From release
+of release 1.5, the two pins agreed within 0.010 ns and every pin within
+0.09 ns, in every mode at both corners, at most at the input
+``u_partition_2/echo_data[119]`` (0.089 ns at the slow corner; runs
+hierarchy-timing-5 and project-checks-7). In release 1.6, whose port
+buffers the main flow places (:doc:`floorplan`, Boundary budget and port
+buffers), every pin agrees within 0.090 ns, at most at
+``u_partition_0/scan_out[3]`` (hold, slow corner, run project-checks-8).
+From release
 1.5 the check is one of ``make project-checks``, and ``make
 hierarchy-timing-bad`` one of ``make project-checks-bad``.
 
