@@ -171,3 +171,4 @@ project-checks-8,both,project checks,0.305,0,0.092,,,,4bb47d9,the release run's 
 read-views-9,both,hand-off,,,,,,,4bb47d9,the release run's make handoff read-views read-views-bad compare-views: the views within 0.002 and 0.025 ns (partition) and 0.004 and 0.009 ns (top) of the layout and sign-off; 437 ports within 0.0156 ns; resets 2.379 and 2.399 ns not judged; each damaged view fails; manifests name release 1.5's files (top 18 unchanged 10 replaced)
 extra-part-3,tfm_partition,drc variant,,,,,0,,4bb47d9,signoff --only drc without the release bars on release-12's filled partition (d5ff4eb2...c8fb): 862 KLayout rules no marker
 extra-deep-4,tfm_top,drc variant,,,,,0,,4bb47d9,make extra-rules-deep on the filled top's GDS of release 1.6 (f9fcc606...9270 as top-release-12; made in a work tree of 496c20f with the two-step tree of 4bb47d9): 272 rules of the kit's extra deck 0 markers
+ci-28,both,bench,,,,,,,ab11c8f,.ci/run in a clean clone with an empty HOME on the release 1.6 products and its constraints' comment: passes
