@@ -1528,10 +1528,9 @@ Open items and limitations
 
 Both levels are signed off at the release bars (runs release-12 and
 top-release-12, release 1.6), with the kit's density rules judged on the
-merged chip. The pending list (``signoff/pending``) holds one ``tool:`` row,
-the top's flat extra-rules run (below), and the project's own rows for the
-reset ports that the view checks report and don't judge, each with its
-figure and run. The release has the following open items and limitations:
+merged chip. The pending list (``signoff/pending``) holds the project's
+own rows for the reset ports that the view checks report and don't judge,
+each with its figure and run. The release has the following open items and limitations:
 
 * Sign-off's ``utilisation_pct`` reads 131% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the
@@ -1544,12 +1543,12 @@ figure and run. The release has the following open items and limitations:
   the top fills TopMetal2 over it, and the density rules are judged on the
   merged chip (change notice of release 1.4).
 * The kit's extra rules, which the release runs leave out, ran clean in
-  sign-off on the filled partition of release 1.6 (862 rules, run
-  extra-part-3). Sign-off runs them flat on one thread, and on the filled
-  top that run was killed out of memory twice, at 26 GB and at 35.4 GB
-  (runs top-extra-1 and top-extra-3, release 1.3). The same deck in deep
-  mode (``make extra-rules-deep``) finds no marker in its 272 rules on the
-  filled top's GDS of release 1.6 (run extra-deep-4).
+  sign-off on both filled levels of release 1.6 (862 rules each, runs
+  extra-part-3 and top-extra-5), the top's with the partitions taken as
+  signed off. The top's run had been killed out of memory twice at
+  release 1.3 (runs top-extra-1 and top-extra-3). The same deck in deep
+  mode (``make extra-rules-deep``) also finds no marker in its 272 rules on
+  the filled top (run extra-deep-4).
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no

@@ -903,9 +903,12 @@ sees the other level's fill. ``make fill-timing-bad`` feeds a fill list
 with a cut line, the fill stage's database, which holds its fill already,
 and a clock uncertainty of 7 ns (``tests/cases/fill_timing_bad/``).
 
-``make extra-rules-deep`` stands in for sign-off's run of the kit's extra
+``make extra-rules-deep`` stood in for sign-off's run of the kit's extra
 rules on the filled top, which sign-off makes flat on one thread and which
-did not fit in the machine's memory. It runs the kit's own extra deck in
+did not fit in the machine's memory at release 1.3. On release 1.6, with
+the partitions taken as signed off, sign-off's own run (``make
+extra-rules-top``) passed in 22 minutes (run top-extra-5), and the deep
+run is kept as a second reading. It runs the kit's own extra deck in
 deep mode on the top's filled GDS (``scripts/extra_rules.py``) and fails on
 any marker, on a line of the deck's output that it does not read, on a
 report that disagrees with the deck's count and on a run that does not

@@ -198,6 +198,11 @@ Sign-off
   release bars, no marker on the filled partition (extra-part-3); 272
   rules in deep mode, no marker on the filled top (``make
   extra-rules-deep``, extra-deep-4, on the same GDS as top-release-12).
+  Sign-off's own flat run of the extra rules on the filled top, killed out
+  of memory at release 1.3, was tried again: 862 rules, no marker, in
+  1,320 s, with the partitions taken as signed off (``make
+  extra-rules-top``, top-extra-5). Its ``tool:`` row in
+  ``signoff/pending`` is removed.
 
 Timing before and after
 -----------------------

@@ -172,3 +172,4 @@ read-views-9,both,hand-off,,,,,,,4bb47d9,the release run's make handoff read-vie
 extra-part-3,tfm_partition,drc variant,,,,,0,,4bb47d9,signoff --only drc without the release bars on release-12's filled partition (d5ff4eb2...c8fb): 862 KLayout rules no marker
 extra-deep-4,tfm_top,drc variant,,,,,0,,4bb47d9,make extra-rules-deep on the filled top's GDS of release 1.6 (f9fcc606...9270 as top-release-12; made in a work tree of 496c20f with the two-step tree of 4bb47d9): 272 rules of the kit's extra deck 0 markers
 ci-28,both,bench,,,,,,,ab11c8f,.ci/run in a clean clone with an empty HOME on the release 1.6 products and its constraints' comment: passes
+top-extra-5,tfm_top,drc variant,,,,,0,,4bb47d9,make extra-rules-top in the release clone on the filled top of top-release-12 (f9fcc606...9270): sign-off's drc without the release bars ran 862 KLayout rules with density and no marker in 1320 s; tfm_partition a black box passed in its own report; the tool: row of signoff/pending removed

@@ -191,7 +191,7 @@ release changes.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
 | DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-12` |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | none in deep mode, 272 rules (`make extra-rules-deep`, `extra-deep-4`, on the filled top's GDS of `top-release-12`, f9fcc606...9270); sign-off's flat run did not fit in memory (pending, `tool:`) |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-5`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-4`), both on the filled top's GDS of `top-release-12` (f9fcc606...9270) |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 90% | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 18,208 with the clock gates | 6,880 (first estimate 11,000) |
@@ -205,12 +205,12 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 Both levels are signed off at the release bars (release 1.6), and the
 power goals hold: 21.72 mW a partition and 97.32 mW the chip in the
-delay-solve window. The pending list (`signoff/pending`) holds one `tool:`
-row: sign-off runs the kit's extra rules on the filled top flat, on one
-thread, and that run was killed out of memory twice (runs `top-extra-1` at
-3198c47, `top-extra-3` at e573fe8). Its stand-in, `make extra-rules-deep`,
-runs the same deck in deep mode and finds no marker on the filled top of release 1.6 (run `extra-deep-4`). The
-other rows are the project's own: the reset ports, which the view checks
+delay-solve window. The kit's extra rules, which the release runs leave
+out, ran clean in sign-off on both filled levels (runs `extra-part-3` and
+`top-extra-5`), so the `tool:` row that sign-off's flat run on the top had
+kept since release 1.3 (out of memory in `top-extra-1` and `top-extra-3`)
+is closed. The pending list (`signoff/pending`) holds the project's own
+rows: the reset ports, which the view checks
 report without judging, each with its figure and run. The project checks
 pass on the filled layouts, and each fails on its damaged input: scan
 shift through all 32 chains, the four-state reset check, flat timing, the
