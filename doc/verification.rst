@@ -792,9 +792,9 @@ hierarchy-timing-bad`` one of ``make project-checks-bad``.
   every mode at slow and fast, flat and through the partition's views, over
   all paths and over the paths out of the partitions' outputs, from the
   sessions of ``make hierarchy-timing``, which write both, and fails on a
-  negative slack. ``BOUNDARY_STATE=before`` runs those sessions on a copy of
-  release 1.5's partition build (``BOUNDARY_BEFORE``). ``make
-  boundary-timing-bad`` fails a summary with one negative hold slack.
+  negative slack. A release's figures before a change are those of its
+  own recorded run. ``make boundary-timing-bad`` fails a summary with one
+  negative hold slack.
 * ``make abstract-check`` (``scripts/compare_abstract.py``) holds the
   partition's abstract to release 1.5's: the same size, pins
   and obstructions, with only the antenna figures of the pins free. ``make

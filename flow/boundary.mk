@@ -53,19 +53,8 @@ boundary-check-bad:
 	@$(call expect_failure,boundary-check-damaged,$(BOUNDARY_BUILD)/bad.log,FAIL boundary budget: output group tx_delay_out_data)
 
 # worst setup and hold in every mode at slow and fast, flat and with the partitions as views, over all paths and
-# over the paths out of the partitions' outputs, from the sessions of make hierarchy-timing: BOUNDARY_STATE=after
-# times the partition as built now, BOUNDARY_STATE=before a copy of release 1.5's partition build, after its
-# boundary-driver ECO, in BOUNDARY_BEFORE
-BOUNDARY_STATE ?= after
-BOUNDARY_TIMING = $(CHECKS_BUILD)/boundary_timing/$(BOUNDARY_STATE)
-BOUNDARY_BEFORE ?= build/release-1.5/tfm_partition
-ifeq ($(BOUNDARY_STATE),before)
-HIERARCHY_BUILD = $(CHECKS_BUILD)/partition_pins_before
-CHECK_NETLIST_tfm_partition = $(BOUNDARY_BEFORE)/eco.v
-CHECK_SPEF_tfm_partition_slow = $(BOUNDARY_BEFORE)/eco_views/tfm_partition_slow.spef
-CHECK_SPEF_tfm_partition_fast = $(BOUNDARY_BEFORE)/eco_views/tfm_partition_fast.spef
-HIERARCHY_PARTITION_VIEWS = $(BOUNDARY_BEFORE)/eco_views
-endif
+# over the paths out of the partitions' outputs, from the sessions of make hierarchy-timing
+BOUNDARY_TIMING = $(CHECKS_BUILD)/boundary_timing
 
 .PHONY: boundary-timing
 boundary-timing: hierarchy-sessions
