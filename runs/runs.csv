@@ -145,12 +145,12 @@ ci-26,both,bench,,,,,,,3316855,.ci/run in a clean clone with an empty HOME after
 power-breakdown-1,tfm_partition,power,,,,,,,e7f1b67,make power-breakdown on release 1.5's filled partition: delay solve 25.939 mW (clock network 5.80; registers 15.40; combinational 1.46; SRAM 3.27); capture and sum 21.370 mW (window 163315 to 862875 ns of the frame run); scan shift 10.100 mW; each table within 0.00% of power_mw; idle register banks at about 4.35 uW a flop: configuration settings 2.3 mW; delay-and-sum banks 1.2 mW; data port registers 1.0 mW
 power-trial-1,tfm_partition,final,0.648,0,0.132,,,305734,91727ec,the gated RTL through release 1.5's flow to its final stage (work tree): sign-off's power check on final.def 20.094 mW in the delay-solve window; scan shift 9.05 mW
 flow-ports-1,tfm_partition,fill,0.347,0,0.358,0,0,391045,8409c76,the new flow on release 1.5's RTL (work tree): 84 sg13g2_buf_8 at 13.11 to 26.86 um from their pins; inputs timed with the top's transitions; sign-off's placement routing electrical slack and sdc pass; final.def and fill.gds repeat byte for byte
-route-16,tfm_partition,final,0.564,0,0.135,0,0,,283f0a9,the gated RTL through the new flow: power 20.062 mW (signoff-quick-16); clock latency 1.677 ns slow and 0.700 ns fast against 1.214 and 0.504 in release 1.5; port buffers 13.11 to 26.86 um
+route-16,tfm_partition,final,0.564,0,0.135,0,0,,283f0a9,the gated RTL through the new flow: power 20.062 mW by sign-off's power check on that layout; clock latency 1.677 ns slow and 0.700 ns fast against 1.214 and 0.504 in release 1.5; port buffers 13.11 to 26.86 um
 boundary-timing-3,both,project checks,,,-0.003,,,,283f0a9,make boundary-timing on route-16: worst hold flat func fast -0.003 ns (u_geometry.cfg_wdata[119] to u_partition_3/cfg_wdata[23]); capture fast +0.005; func slow +0.041; fails
 route-17,tfm_partition,final,0.401,0,0.124,0,0,,25f802e,the gated trees built first and the root after them: latency 1.335 ns slow; power 21.767 mW with the clock network at 5.77 mW (sg13g2_inv_16 in the gated trees); the views 0.112 ns optimistic at u_partition_3/tx_delay_out_data[3] hold (slow); not kept
 route-18,tfm_partition,final,0.426,0,0.126,0,0,,25f802e,as route-17 with -no_inverters (work tree): latency 1.403 ns; power 23.841 mW with the clock network at 7.79 mW (sg13g2_buf_16); not kept
 route-19,tfm_partition,final,0.240,0,0.131,0,0,,25f802e,one tree call again and a hold lead of 0.25 ns at the data inputs (working build): boundary-timing-4 worst hold flat capture fast +0.004 ns; func fast +0.058 ns; sign-off electrical failed on one repair buffer at 301.7 fF
-route-20,tfm_partition,final,0.260,0,0.128,0,0,402690,729d36e,hold lead 0.4 ns: boundary-timing-5 worst hold at fast +0.102 ns (func) and +0.101 ns (capture); out of the partition outputs at least +0.370 ns; make hierarchy-timing passes (largest difference 0.080 ns); power 20.03 mW (signoff-quick-16e)
+route-20,tfm_partition,final,0.260,0,0.128,0,0,402690,729d36e,hold lead 0.4 ns: boundary-timing-5 worst hold at fast +0.102 ns (func) and +0.101 ns (capture); out of the partition outputs at least +0.370 ns; make hierarchy-timing passes (largest difference 0.080 ns); power 20.03 mW by sign-off's power check on that layout
 signoff-16,tfm_partition,signoff,0.346,0,0.122,,0,402690,729d36e,full sign-off of route-20 in the working build: every check passes but record (the recorded figures were release 1.5's); power 20.03 mW; ir 0.070%
 top-quick-16,tfm_top,signoff,2.175,0,0.086,,,,729d36e,slack electrical clocks power frozen of the top with route-20's views: pass; power 90.54 mW; frozen 15 of 15; rebuilt failed on the top's committed views, renewed in 496c20f
 release-11,tfm_partition,signoff,0.346,0,0.122,,0,402690,496c20f,make release in a clean clone: SIGNOFF PASS at the release bars (31 checks); power 20.03 mW; ir 0.070%; mutant survivors as release 1.5 (four in the partition); fill.gds 609887fb...8b55
@@ -173,3 +173,7 @@ extra-part-3,tfm_partition,drc variant,,,,,0,,4bb47d9,signoff --only drc without
 extra-deep-4,tfm_top,drc variant,,,,,0,,4bb47d9,make extra-rules-deep on the filled top's GDS of release 1.6 (f9fcc606...9270 as top-release-12; made in a work tree of 496c20f with the two-step tree of 4bb47d9): 272 rules of the kit's extra deck 0 markers
 ci-28,both,bench,,,,,,,ab11c8f,.ci/run in a clean clone with an empty HOME on the release 1.6 products and its constraints' comment: passes
 top-extra-5,tfm_top,drc variant,,,,,0,,4bb47d9,make extra-rules-top in the release clone on the filled top of top-release-12 (f9fcc606...9270): sign-off's drc without the release bars ran 862 KLayout rules with density and no marker in 1320 s; tfm_partition a black box passed in its own report; the tool: row of signoff/pending removed
+boundary-timing-4,both,project checks,0.363,0,0.004,,,,25f802e,make hierarchy-timing and boundary-timing on route-19 (hold lead 0.25 ns): passes with worst hold at fast +0.058 ns (func) and +0.004 ns (capture, u_echo_ingress.west_data[108] to u_partition_0/echo_data[108]); the lead was raised to 0.4 ns
+boundary-timing-5,both,project checks,0.516,0,0.101,,,,729d36e,make hierarchy-timing and boundary-timing on route-20 (hold lead 0.4 ns): worst hold at fast +0.102 ns (func) and +0.101 ns (capture) flat and through the views; out of the partition outputs at least +0.370 ns; every pin within 0.080 ns; the reset pins read up to 1.499 ns better through the views (not judged)
+manifests-1.5,both,hand-off,,,,,,,a32d519,make handoff in a work tree of a32d519 whose build held a copy of release 1.5's partition build and the top's layout (its DEFs release 1.5's): GDS 4a82c77a...1695 and 71142155...14ce as release-10 and top-release-10; the manifests committed under views/release-1.5
+review-3,both,review,,,,,,,832aa3a,reading of the release 1.6 change (flow scripts and make files, constraints, RTL, sign-off configurations, the power breakdown and its window): make boundary-timing's before state removed (it read an uncommitted copy of release 1.5's build); make boundary-timing and boundary-timing-bad as before; no product changed

@@ -22,7 +22,7 @@ partition (31 checks, run `release-12`) and for the top (34 checks,
 fails (`project-checks-8`).
 
 It cuts the partition's power. A breakdown of release 1.5's partition
-(`make power-breakdown`, run `power-breakdown-1`) showed 25.94 mW in the
+(`make power-breakdown`, run `power-breakdown-1` at e7f1b67) showed 25.94 mW in the
 delay-solve window, with the configuration settings, the delay-and-sum's
 data banks and the data port registers clocked in every cycle while they
 held. Ten clock gates now stop their clock (`doc/clocking.rst`, Clock
@@ -42,7 +42,8 @@ to C4 of `doc/design_review.rst`.
   check, 15 of 15), timed with the new partition views. The partition's
   clock tree is built behind its gates first, which keeps its latency
   near release 1.5's, for 1.7 mW of clock power; with the tree of one call
-  the flat chip missed hold by 0.002 ns.
+  the flat chip missed hold by 0.002 ns (the project checks of the first
+  release run, at 496c20f, `project-checks-release-11`).
 - `doc/integration.rst` has the change notice, and
   `runs/2026-12-24-release-1.6.rst` the record, with the breakdown before
   and after.
@@ -158,8 +159,8 @@ release changes.
 
 | Target | Limit | Partition (`release-12`) | Top / chip (`top-release-12`) |
 |---|---|---|---|
-| Power, delay-solve window (`[[goal]]`) | <= 22.0 mW a partition, <= 98.5 mW the chip | 21.72 mW (25.94 mW in release 1.5, `release-10`) | 97.32 mW: the top's own 10.46 and four partitions (114.17 mW in release 1.5) |
-| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-2`) | no rise | 14.81 mW (21.37 mW in release 1.5, `power-breakdown-1`) | |
+| Power, delay-solve window (`[[goal]]`) | <= 22.0 mW a partition, <= 98.5 mW the chip | 21.72 mW (25.94 mW in release 1.5, `release-10` at a32d519) | 97.32 mW: the top's own 10.46 and four partitions (114.17 mW in release 1.5, `top-release-10` at a32d519) |
+| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-2` at 33b48b2 on release-12's layout) | no rise | 14.81 mW (21.37 mW in release 1.5, `power-breakdown-1` at e7f1b67) | |
 | Power, scan-shift workload | reported | 10.38 mW (10.10 mW in release 1.5) | 93.98 mW, partitions at their delay-solve power |
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.318 ns | +2.175 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.109 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
@@ -191,7 +192,7 @@ release changes.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
 | DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-12` |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-5`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-4`), both on the filled top's GDS of `top-release-12` (f9fcc606...9270) |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-5`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-4`, on release-12's top GDS from a work tree of 496c20f with 4bb47d9's clock-tree script), both on the filled top's GDS of `top-release-12` (f9fcc606...9270) |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 90% | 96.7%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
 | Cells at synthesis | planned 17,997 and 6,880 | 18,208 with the clock gates | 6,880 (first estimate 11,000) |
@@ -207,7 +208,7 @@ Both levels are signed off at the release bars (release 1.6), and the
 power goals hold: 21.72 mW a partition and 97.32 mW the chip in the
 delay-solve window. The kit's extra rules, which the release runs leave
 out, ran clean in sign-off on both filled levels (runs `extra-part-3` and
-`top-extra-5`), so the `tool:` row that sign-off's flat run on the top had
+`top-extra-5`, both at 4bb47d9), so the `tool:` row that sign-off's flat run on the top had
 kept since release 1.3 (out of memory in `top-extra-1` and `top-extra-3`)
 is closed. The pending list (`signoff/pending`) holds the project's own
 rows: the reset ports, which the view checks
