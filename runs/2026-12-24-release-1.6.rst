@@ -253,3 +253,26 @@ What failed or went unchecked
   ``dont_touch`` marks that the placed stage sets: a working build kept its
   clock-tree stage after the input buffers were first marked, until that
   stage was made again by hand. A clean build runs every stage.
+
+Review after landing
+--------------------
+
+Read again: the clock-tree and placed stages, the constraints' hold lead,
+the top's and the boundary make files, the hand-off's previous release,
+the sign-off configurations, the RTL of the three gated units, the power
+breakdown's make include, script and monitor (review-3). Mended in
+832aa3a: ``make boundary-timing`` had kept a before state that read a copy
+of release 1.5's build, which no make target makes and no clean checkout
+holds; it is gone, and figures before a change come from the earlier
+release's recorded run. Left as they are:
+
+- The ten ``tfm_clock_gate`` instances repeat the same six lines, as every
+  wrapped gate of the project does.
+- ``views/release-1.5/tfm_partition_layout`` holds the same views that
+  ``views/tfm_partition`` held from release 1.4 to commit 3eccce4, less the
+  first line. Reading them from the history instead would tie CI's top
+  layout stages to a full clone, and would rebuild the released top.
+- The input hold lead of 0.4 ns was sized for the tree of one call. The
+  two-step tree needs less, but a smaller lead loosens a bound, so it
+  stays.
+
