@@ -177,3 +177,4 @@ boundary-timing-4,both,project checks,0.363,0,0.004,,,,25f802e,make hierarchy-ti
 boundary-timing-5,both,project checks,0.516,0,0.101,,,,729d36e,make hierarchy-timing and boundary-timing on route-20 (hold lead 0.4 ns): worst hold at fast +0.102 ns (func) and +0.101 ns (capture) flat and through the views; out of the partition outputs at least +0.370 ns; every pin within 0.080 ns; the reset pins read up to 1.499 ns better through the views (not judged)
 manifests-1.5,both,hand-off,,,,,,,a32d519,make handoff in a work tree of a32d519 whose build held a copy of release 1.5's partition build and the top's layout (its DEFs release 1.5's): GDS 4a82c77a...1695 and 71142155...14ce as release-10 and top-release-10; the manifests committed under views/release-1.5
 review-3,both,review,,,,,,,832aa3a,reading of the release 1.6 change (flow scripts and make files, constraints, RTL, sign-off configurations, the power breakdown and its window): make boundary-timing's before state removed (it read an uncommitted copy of release 1.5's build); make boundary-timing and boundary-timing-bad as before; no product changed
+ci-29,both,bench,,,,,,,a5abbf7,.ci/run in a clean clone with an empty HOME after the review mend: passes
