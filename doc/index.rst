@@ -14,4 +14,5 @@ this order.
    floorplan
    verification
    design_review
+   plan_1_7
    integration
