@@ -16,7 +16,11 @@ partition's views against the flat partitions. Rows C1 to C4 come from the
 review of the partition's clock gates of release 1.6, which was given the
 requirements, the plan and the proposed gates with their power breakdown,
 row V10 from the project's boundary timing of that layout, and row P1 is
-the power target of that release.
+the power target of that release. Rows R17-1 to R17-16 come from the
+review of the release 1.7 plan (:doc:`plan_1_7`), which was given the
+requirements, the architecture, the plan and the proposal it answers,
+before any RTL or flow change of that release. Rows T1, P2, S4 and V11
+state the targets of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +373,131 @@ the power target of that release.
        (:doc:`clocking`).
      - ``[[goal]]`` power_mw at most 22.0 in the partition's sign-off and at
        most 98.5 in the top's (release 1.6 runs).
+   * - R17-1
+     - The proposed gate on the echo ingress takes ``echo_valid`` too.
+       Clocked only in accepted cycles, ``echo_valid`` can only load 1, so
+       after a one-cycle stall the partition writes the same beat twice
+       and valid stays high after ``echo_tlast``.
+     - serious
+     - ``echo_valid`` stays on the free clock. Only the data registers may
+       be gated, and only after the top's breakdown shows the saving and
+       the corrected gate is reviewed again.
+     - The locked bench's echo runs (stalls, back-pressure, ``echo_tlast``)
+       on the RTL and the final netlist, and the top's power breakdown.
+   * - R17-2
+     - A gate enable built from ``echo_tvalid`` (input delay 5.0 ns) must
+       reach gates near the die centre, 1.7 mm from the west pins, ahead
+       of the gate's own clock.
+     - moderate
+     - A gate, if added, takes a registered enable (``echo_tready``) and
+       ``echo_tvalid`` stays out of it.
+     - Sign-off's clock gating checks at the slow corner.
+   * - R17-3
+     - The input hold lead taken from mean arrivals in func at fast misses
+       the partition's own skew, OCV on unshared branches, the capture
+       mode's separate scan clocks and hold at slow, and it runs in one
+       direction only.
+     - serious
+     - The lead is set before the top exists from release 1.6's measured
+       arrivals, then checked per path on the flat chip in func, shift and
+       capture at slow and fast, in both directions; the partition is
+       closed again only by a larger lead, never a new tree.
+     - ``make flat-timing``, ``make boundary-timing`` and the flat arrival
+       report of ``make insertion-delay`` (release 1.7 runs).
+   * - R17-4
+     - The top's tree is built at slow only, and the five scan clocks run
+       from their own pins to their multiplexers, which func balancing
+       does not cover.
+     - moderate
+     - The flat arrivals of the top's and the partitions' flops are
+       reported at slow and fast in every mode, and the scan edge
+       separation check stays.
+     - ``make insertion-delay``, ``make edge-separation`` and ``make
+       flat-timing``.
+   * - R17-5
+     - Balancing the top against 1.68 ns moves every top flop about
+       0.47 ns later at slow, against the 5.1 ns flat insertion limit and
+       the port budgets.
+     - minor
+     - Flat insertion delay and port slack are reported before and after.
+     - ``make insertion-delay`` and sign-off's port timing.
+   * - R17-6
+     - One register copy a spine side does not shorten the nets that reach
+       all four partitions, synthesis may merge copies, and a copied reset
+       register needs its own bypass.
+     - moderate
+     - Copies are made only for a net that repair cannot bring under
+       0.5 ns. None was needed: every input met the bound by repair.
+     - ``make boundary-table`` on the routed top.
+   * - R17-7
+     - ``scan_in`` (1.174 ns) has no register to copy, and its route runs
+       up a 40 um channel from the south pins.
+     - moderate
+     - The channels keep a row band of about 19 um, where repair places
+       the buffers; ``scan_in`` hold in shift at fast is reported.
+     - ``make boundary-table`` and ``make flat-timing``.
+   * - R17-8
+     - ``keep`` on the tie cells does not stop synthesis from reading a
+       constant in the read multiplexer, leaving the cells loadless, and
+       neither equivalence nor the bench would notice.
+     - serious
+     - The read path is checked structurally: in the synthesized and the
+       final netlist each bit's multiplexer input must be the net of its
+       named tie cell, and the partner must be open.
+     - ``make revision-check``, which fails on a netlist that reads a
+       constant (``make revision-check-bad``).
+   * - R17-9
+     - The unused cell of a pair has no connection, so the placer would not
+       keep it beside its partner.
+     - moderate
+     - The placement stage sets each pair abutting in one row, fixed and
+       ``dont_touch``, the eight pairs in eight stacked rows.
+     - ``make revision-check`` on the final layout, which fails on a pair
+       pulled apart.
+   * - R17-10
+     - The REVISION test names no cases around resets.
+     - minor
+     - The test reads 0x008 in the first access after each reset, during a
+       core reset and after a write of all ones.
+     - The REVISION bench (``tb/tfm_revision_tb.sv``).
+   * - R17-11
+     - Spares inserted before stitching would be stitched into chains with
+       a tied clock, so the chain would fail shift.
+     - moderate
+     - Spares are created after the chains are stitched and are excluded by
+       name from the chain checks.
+     - ``make scan-sim`` through all 32 chains and ``make spare-check``.
+   * - R17-12
+     - Spare flops with tied clocks may show as unclocked endpoints, and
+       the project's scripts count cells they do not expect; dont_touch is
+       asserted but not checked.
+     - moderate
+     - ``make spare-check`` compares the spares of the final layout with
+       those created, checks ties, dont_touch, chains and counts.
+     - ``make spare-check`` and its damaged input, and sign-off's timing.
+   * - R17-13
+     - At the top, 250 um coverage of the spine and the channels could need
+       more than 5% of the top's cells.
+     - moderate
+     - The grid is sized from the rows that exist, and the farthest site
+       and the share are reported at both levels.
+     - ``make spare-check``.
+   * - R17-14
+     - The plan has no IR drop run for the added drivers.
+     - moderate
+     - Sign-off's drop at both levels in the delay-solve and scan-shift
+       workloads, and the chip sum at 1.25 times power.
+     - Release 1.7 runs and ``make scan-ir``.
+   * - R17-15
+     - The plan leaves out the pending rule, the checks and the release
+       steps of the proposal.
+     - moderate
+     - They are part of the release as for every earlier release (README,
+       :doc:`integration`).
+     - The release run from a clean clone.
+   * - R17-16
+     - The plan bounds "data and test" inputs, and ``rst_n`` (0.576 ns in
+       release 1.6) is neither.
+     - minor
+     - The views bound every input but ``clk``, ``rst_n`` included.
+     - ``make boundary-table``.
