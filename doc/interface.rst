@@ -229,6 +229,11 @@ Geometry registers hold a 16-bit value in bits 15:0 and read 0 above it.
      - 0
      - cycles of the last solve, from its start until every delay table is
        complete
+   * - 0x008
+     - REVISION
+     - RO
+     - layout
+     - bits 7:0 the layout revision (0x01 in release 1.7), bits 31:8 read 0
    * - 0x010 to 0x013
      - PROBE_X0, PROBE_Y0, PROBE_DX, PROBE_DY
      - RW
@@ -286,6 +291,12 @@ Geometry registers hold a 16-bit value in bits 15:0 and read 0 above it.
      - RW
      - none
      - table entry (address - 0x100); bits 15:0 value, bits 31:16 slope
+
+REVISION tells software which layout it runs on. Its eight bits are tied in
+metal, each to a tie-high or a tie-low cell of a pair that stands side by
+side, so a revised layout that changes only Metal1 and Metal2 sets a new
+value. A write to REVISION is ignored and sets no error bit, as for the
+other read-only registers, and a reset does not change it.
 
 Writes to CONTROL take effect once. A CONTROL write with both START and
 BIST_START set is refused, with both refusal bits set. REUSE without START

@@ -406,6 +406,18 @@ they are free to hold an older value.
 
 In shift mode every gate is open.
 
+Layout revision
+---------------
+
+The REVISION register (:doc:`interface`) reads the layout revision from the
+wrapper ``tfm_revision`` on the core side of the register port. Each of its
+eight bits is a net of its own, joined to one cell of a ``sg13g2_tiehi`` and
+``sg13g2_tielo`` pair. Synthesis keeps all sixteen cells, and the register
+read multiplexer reads the eight nets. The layout places each pair abutting
+in one row and keeps it out of repair (:doc:`floorplan`). The base value is
+``LAYOUT_REVISION`` in ``tfm_pkg``, 0x01 in release 1.7. A metal-only
+revision moves a bit's net from one cell of its pair to the other.
+
 Sizes
 -----
 

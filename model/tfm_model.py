@@ -41,6 +41,20 @@ def package_cordic_stages(path=PACKAGE):
     return int(match.group(1))
 
 
+def package_layout_revision(path=PACKAGE):
+    match = re.search(r"localparam\s+logic\s*\[7:0\]\s*LAYOUT_REVISION\s*=\s*8'h([0-9A-Fa-f]{1,2})\s*;", Path(path).read_text())
+    if match is None:
+        raise ValueError(f"no LAYOUT_REVISION in {path}")
+    return int(match.group(1), 16)
+
+
+def read_only_registers(path=PACKAGE):
+    return {
+        "ID": (0x000, 0x54464D31),
+        "REVISION": (0x008, package_layout_revision(path)),
+    }
+
+
 def wrap(value, bits):
     return value & ((1 << bits) - 1)
 

@@ -7,4 +7,7 @@ package tfm_pkg;
   localparam int SOLVER_LATENCY = (CORDIC_STAGES + 1) / 2 + 11;
   localparam int SOLVER_CONTEXTS = (SOLVER_LATENCY + 2) / 2;
 
+  // layout revision in the REVISION register, changed with the metal of every revised layout
+  localparam logic [7:0] LAYOUT_REVISION = 8'h01;
+
 endpackage

@@ -75,6 +75,7 @@ module tfm_reg_core (
   logic              want_start;
   logic              want_bist;
   logic [31:0]       register_rdata;
+  logic [7:0]        revision;
 
   // request synchronizer
   tfm_sync u_request_sync (
@@ -112,6 +113,11 @@ module tfm_reg_core (
   assign want_start = request_wdata[0];
   assign want_bist = request_wdata[2];
 
+  // layout revision, set in metal
+  tfm_revision #(.VALUE(tfm_pkg::LAYOUT_REVISION)) u_revision (
+    .revision(revision)
+  );
+
   // register read
   always_comb begin
     register_rdata = '0;
@@ -122,6 +128,7 @@ module tfm_reg_core (
       12'h004: register_rdata = {22'd0, frame_q};
       12'h005: register_rdata = {20'd0, 4'(tfm_pkg::CORDIC_STAGES), 8'(tfm_pkg::SOLVER_CONTEXTS)};
       12'h006: register_rdata = {12'd0, solve_cycles};
+      12'h008: register_rdata = {24'd0, revision};
       12'h030: register_rdata = {14'd0, bist_status};
       12'h040: register_rdata = {18'd0, delay_index_q};
       default: begin

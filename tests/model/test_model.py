@@ -273,3 +273,16 @@ def test_case_formats():
     assert len((directory / "slowness.hex").read_text().split()) == 256
     assert len((directory / "delays.hex").read_text().split()) == 4 * 8 * 8
     assert len((directory / "image.hex").read_text().split()) == 8
+
+
+def test_revision_register_holds_layout_revision():
+    registers = model.read_only_registers()
+    assert registers["REVISION"] == (0x008, 0x01)
+    assert registers["ID"] == (0x000, 0x54464D31)
+
+
+def test_revision_needs_package_field(tmp_path):
+    package = tmp_path / "tfm_pkg.sv"
+    package.write_text("package tfm_pkg;\n  localparam int CORDIC_STAGES = 10;\nendpackage\n")
+    with pytest.raises(ValueError):
+        model.package_layout_revision(package)
