@@ -23,10 +23,11 @@ set period [get_property [get_clocks $port_clock] period]
 set input_budget [expr {0.65 * $period}]
 set output_budget [expr {0.65 * $period}]
 
-# the top's tree was balanced against the partition's clock latency before its clock gates (1.21 ns at the slow
-# corner), and the gated partition's flops come later, so the top's data can change before the partition's mean
-# clock arrival; the reset keeps its own budget
-set input_hold_lead 0.4
+# the top's tree drives clk early by this block's own insertion delay, so the top's flops and these are balanced.
+# On the flat chip every partition's mean clock arrival came before the earliest top flop in func and capture at
+# both corners (doc/clocking.rst, Boundary hold), so the top's data can change no earlier than that mean, and the
+# lead is the 0.1 ns margin alone. The reset keeps its own budget
+set input_hold_lead 0.1
 
 # reset from the top's retiming register
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]

@@ -160,10 +160,13 @@ $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def flow/partition/pict
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/partition/picture.tcl > $(PARTITION_BUILD)/picture.log 2>&1
 
-# block views of the final database, one session for each corner
-$(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/final.def flow/partition/abstract.tcl
+# block views of the final database, one session for each corner. The top must bring every input within
+# PARTITION_INPUT_MAX_TRANSITION ns and load every output within its group's budget, which the views carry as pin limits
+PARTITION_INPUT_MAX_TRANSITION = 0.5
+$(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/final.def flow/partition/abstract.tcl flow/partition.mk \
+		$(PARTITION_BOUNDARY_SDC)
 	@echo "timing view $*"
-	@$(partition_env) FLOW_LIBS="$(call corner_libs,$*)" TIMING_VIEW=1 CORNER=$* \
+	@$(partition_env) FLOW_LIBS="$(call corner_libs,$*)" TIMING_VIEW=1 CORNER=$* INPUT_MAX_TRANSITION=$(PARTITION_INPUT_MAX_TRANSITION) BOUNDARY_SDC=$(PARTITION_BOUNDARY_SDC) \
 	STAGE_INPUT=$(PARTITION_BUILD)/final STAGE_OUTPUT=$(PARTITION_BUILD)/tfm_partition \
 	$(call pnr_stage,flow/partition/abstract.tcl,$(PARTITION_BUILD)/abstract_$*.log)
 

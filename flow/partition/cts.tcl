@@ -3,17 +3,9 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 
 # clock tree
-# leaves hold 8 sinks at most, which is the library's fanout limit, and skew is bounded so the builder spends none on timing.
-# the trees behind the clock gates are built first, so that the root's tree takes in their latency and drives the
-# gate with the deepest tree straight from the port, as the top's tree expects of the partition's latency
+# leaves hold 8 sinks at most, which is the library's fanout limit, and skew is bounded so the builder spends none on timing
 estimate_parasitics -placement
-set gated_nets {}
-foreach pin [get_pins -hierarchical *clock_gate*/GCLK] {
-  lappend gated_nets [get_full_name [get_nets -of_objects $pin]]
-}
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW)
-clock_tree_synthesis -clk_nets [get_full_name [get_nets -of_objects [get_ports clk]]] -sink_clustering_size 8 \
-  -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(STAGE_OUTPUT)_tree.txt
 
 # port budgets follow the tree
