@@ -40,14 +40,15 @@ POSITION_LIMIT = 430000
 
 .PHONY: project-checks project-checks-bad scan-sim scan-sim-partition scan-sim-top scan-sim-chip scan-sim-bad \
 	reset-check reset-check-bad flat-timing flat-timing-bad insertion-delay insertion-delay-bad \
-	edge-separation edge-separation-bad position position-bad check-parasitics
+	edge-separation edge-separation-bad position position-bad check-parasitics clock-arrivals
 
 project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor fill-timing \
-	hierarchy-timing boundary-check boundary-timing abstract-check
+	hierarchy-timing boundary-check boundary-timing abstract-check revision-check
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad abstract-check-bad
+	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad abstract-check-bad \
+	revision-check-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -229,6 +230,15 @@ insertion-delay: check-parasitics
 		^(mode|parasitics|core_clk|flops|memories|  |only|no flop|[0-9]+ clock pins|PASS|FAIL)) \
 	exit $$status
 
+# the latest clock arrival at the top's flops and at each partition's, in every mode at both corners: a report of how
+# the top's tree meets the partitions' latency
+clock-arrivals: check-parasitics
+	@mkdir -p $(CHECKS_BUILD)/clock_arrivals
+	@status=0; \
+	$(foreach mode,func shift capture,$(foreach corner,$(FLAT_CORNERS),$(call flat_step,scripts/clock_arrivals.tcl,$(mode),$(corner),propagated,\
+		$(CHECKS_BUILD)/clock_arrivals/$(mode)_$(corner).log,^(mode|arrival|FAIL)))) \
+	exit $$status
+
 insertion-delay-bad:
 	@$(call expect_failure,insertion-delay DAMAGE=tests/cases/insertion_delay_bad/damage.tcl,$(CHECKS_BUILD)/insertion_delay_bad.log,memories: .* 36 of 36 above)
 
@@ -290,7 +300,7 @@ POSITION_FILES = $(POSITION_BUILD)/cells.v $(BENCH_SRAM_MODELS) $(call design_fi
 position:
 	@mkdir -p $(POSITION_BUILD)
 	@$(PYTHON) scripts/liberty_models.py --liberty $(KIT_CELL_LIBERTY) --out $(POSITION_BUILD)/cells.v \
-		--require sg13g2_slgcp_1 sg13g2_mux2_2
+		--require sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_tiehi sg13g2_tielo
 	@$(call sim_build,$(POSITION_BUILD)/obj,tfm_tb,$(POSITION_FILES),$(POSITION_BUILD)/build.log) \
 		|| { tail -5 $(POSITION_BUILD)/build.log; exit 1; }
 	@start=$$(date +%s); \
@@ -313,3 +323,22 @@ position-bad:
 		fi; \
 	done; \
 	echo "the position check failed both damaged logs, as it must"
+
+# the REVISION bits read from their tie cells in the synthesized and final netlists, each pair abutting in the final
+# layout; a netlist that reads a constant and a pair pulled apart must fail
+REVISION_BUILD = $(CHECKS_BUILD)/revision
+revision_check = $(PYTHON) scripts/revision_ties.py --package rtl/tfm_pkg.sv --lef $(CELL_LEF) --netlist $1 --def $2
+
+.PHONY: revision-check revision-check-damaged revision-check-bad
+revision-check: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def
+	@$(call revision_check,$(TOP_BUILD)/synth.v $(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def)
+
+revision-check-damaged: $(TOP_BUILD)/final.def
+	@mkdir -p $(REVISION_BUILD)
+	@$(PYTHON) tests/cases/revision_bad/damage.py $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def \
+		$(REVISION_BUILD)/damaged.v $(REVISION_BUILD)/damaged.def
+	@$(call revision_check,$(REVISION_BUILD)/damaged.v,$(REVISION_BUILD)/damaged.def)
+
+revision-check-bad:
+	@mkdir -p $(REVISION_BUILD)
+	@$(call expect_failure,revision-check-damaged,$(REVISION_BUILD)/bad.log,FAIL revision: .*(reads no net|does not abut))

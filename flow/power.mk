@@ -31,7 +31,7 @@ $(PHASE_WINDOW): power-solve
 	@mkdir -p $(PHASE_BUILD)
 	@grep -v -E '^ sg13g2_(fill|antennanp)[a-z0-9_]* [^ ]+ \(.*\);$$' $(PHASE_NETLIST) > $(PHASE_BUILD)/partition.v
 	@$(PYTHON) scripts/liberty_models.py --liberty $(CELL_LIB_typ) --out $(PHASE_BUILD)/cells.v \
-		--require sg13g2_slgcp_1 sg13g2_mux2_2 --netlist $(PHASE_BUILD)/partition.v --macro $(PHASE_MACROS)
+		--require sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_tiehi sg13g2_tielo --netlist $(PHASE_BUILD)/partition.v --macro $(PHASE_MACROS)
 	@$(call sim_build,$(PHASE_BUILD)/obj,tfm_tb,$(PHASE_FILES),$(PHASE_BUILD)/build.log) \
 		|| { tail -5 $(PHASE_BUILD)/build.log; exit 1; }
 	@$(call sim_bench,$(PHASE_BUILD)/obj,$(PHASE_BUILD)/frame.log,+test=frame +period_ns=10) \

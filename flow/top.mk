@@ -3,10 +3,10 @@ include flow/common/common.mk
 TOP_BUILD = build/tfm_top
 TOP_MACROS = 512x32
 
-# the partition's views that the top's synthesis and layout were built against: release 1.4's final stage,
-# committed, so that the top's layout stays as released while the partition is laid out anew
+# the partition's views that the top's synthesis and layout are built against: the committed hand-off views,
+# which sign-off holds equal to the ones written from the partition's final layout
 TOP_PARTITION_BUILD ?= build/tfm_partition
-TOP_LAYOUT_VIEWS = views/release-1.5/tfm_partition_layout
+TOP_LAYOUT_VIEWS = views/tfm_partition
 TOP_PARTITION_LEF ?= $(TOP_LAYOUT_VIEWS)/tfm_partition.lef
 top_partition_lib = $(TOP_LAYOUT_VIEWS)/tfm_partition_$1.lib
 TOP_PARTITION_LIB ?= $(call top_partition_lib,slow)
@@ -66,7 +66,11 @@ top_scan_swap_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
 top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
 	SCAN_TAIL_EXCLUDE="$(TOP_SCAN_TAIL_EXCLUDE)"
-top_placed_settings =
+# the partitions' views bound every input's transition (0.5 ns) and every output's load (its group's budget), and
+# repair aims 20% below every limit so that the routed wires stay under them
+TOP_SLEW_MARGIN = 20
+TOP_CAP_MARGIN = 20
+top_placed_settings = SLEW_MARGIN=$(TOP_SLEW_MARGIN) CAP_MARGIN=$(TOP_CAP_MARGIN)
 
 # the late stages time both corners
 top_corner_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_lib,$1)
@@ -82,9 +86,9 @@ TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TOP_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
 
-top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
-	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
-top_global_route_settings = $(top_late_env) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	CAP_MARGIN=$(TOP_CAP_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+top_global_route_settings = $(top_late_env) SLEW_MARGIN=$(TOP_SLEW_MARGIN) CAP_MARGIN=$(TOP_CAP_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
 top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP_RC_RULES)
 top_final_settings = $(top_late_env) FILL_CELLS="$(TOP_FILL_CELLS)" RC_RULES=$(TOP_RC_RULES) \

@@ -13,7 +13,7 @@ read_modes
 # repair at both corners in every mode
 # scan_en and test_mode are constant in each mode, so their trees are built only when case ports are asked for
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

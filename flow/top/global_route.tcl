@@ -36,7 +36,7 @@ global_route -congestion_report_file $::env(STAGE_OUTPUT)_congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

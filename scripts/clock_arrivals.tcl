@@ -1,0 +1,34 @@
+source scripts/flat_design.tcl
+
+# latest arrival at every flop's clock pin, by level: the top's own flops and each partition's, for each clock.
+# The top's flops are timed against the partitions' through the views' insertion delay, so the two groups show
+# how well the top's tree is balanced at this corner
+set groups {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+  set level [expr {[regexp {^(u_partition_[0-3])/} $name -> partition] ? $partition : "top"}]
+  foreach clock [names [get_property $pin clocks]] {
+    dict lappend groups "$clock $level" [get_property $pin arrival_max_rise]
+  }
+}
+
+set failed 0
+foreach level {top u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+  set found 0
+  foreach key [lsort [dict keys $groups "* $level"]] {
+    set arrivals [lsort -real [dict get $groups $key]]
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+    }
+    puts [format "arrival %-28s %6d flops  earliest %.3f  mean %.3f  latest %.3f ns" $key [llength $arrivals] \
+      [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end]]
+    incr found
+  }
+  if {!$found} {
+    puts "FAIL clock arrivals: no clocked flop in $level"
+    incr failed
+  }
+}
+exit [expr {$failed ? 1 : 0}]
