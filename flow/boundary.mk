@@ -70,19 +70,19 @@ boundary-timing-bad:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@$(call expect_failure,boundary-timing-damaged,$(BOUNDARY_BUILD)/timing_bad.log,FAIL boundary timing: negative slack)
 
-# the partition's abstract against release 1.5's: the same size, pins and obstructions; only the
+# the partition's abstract against release 1.6's: the same size, pins and obstructions; only the
 # antenna figures of the pins may change. A copy with one pin moved must fail
-RELEASE_1_5 = a32d519
+RELEASE_1_6 = 4bb47d9
 .PHONY: abstract-check abstract-check-damaged abstract-check-bad
 abstract-check: handoff-partition
-	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_5) --path views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_6) --path views/tfm_partition/tfm_partition.lef \
 		--after $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef
 
 abstract-check-damaged:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@sed -f tests/cases/abstract_bad/damage.sed $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef > $(BOUNDARY_BUILD)/damaged.lef
 	@! cmp -s $(HANDOFF_DIR)/tfm_partition/tfm_partition.lef $(BOUNDARY_BUILD)/damaged.lef
-	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_5) --path views/tfm_partition/tfm_partition.lef \
+	@$(PYTHON) scripts/compare_abstract.py --commit $(RELEASE_1_6) --path views/tfm_partition/tfm_partition.lef \
 		--after $(BOUNDARY_BUILD)/damaged.lef
 
 abstract-check-bad:

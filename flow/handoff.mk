@@ -3,8 +3,8 @@ HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
 # the last release's manifests, whose files the hand-off names as replaced or unchanged
-HANDOFF_PREVIOUS = views/release-1.5
-HANDOFF_PREVIOUS_RELEASE = 1.5
+HANDOFF_PREVIOUS = views/release-1.6
+HANDOFF_PREVIOUS_RELEASE = 1.6
 
 # the netlist with supply pins and each mode's constraints, from the routed database
 $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.def \
