@@ -5,6 +5,10 @@ include flow/common/common.mk
 # make boundary-check holds both, and the sign-off configuration's port entries, to what the scripts write now
 BOUNDARY_BUILD = build/checks/boundary
 BOUNDARY_TABLE = constraints/budget/tfm_partition_boundary_table.txt
+# the same measure of the current routed top, which must lie inside the budget
+BOUNDARY_MEASURED = constraints/budget/tfm_partition_boundary_measured.txt
+# every partition input's transition, as the partition's views bound it
+BOUNDARY_MAX_TRANSITION = $(PARTITION_INPUT_MAX_TRANSITION)
 BOUNDARY_MODES = func shift capture
 # the top's routed layout and the partition's view that it was built against
 BOUNDARY_TOP_NETLIST = build/tfm_top/eco_supply.v
@@ -25,18 +29,21 @@ boundary_table = $(PYTHON) scripts/boundary_table.py table --raw $(foreach mode,
 	--modes $(BOUNDARY_MODES) --source "$(notdir $(BOUNDARY_TOP_NETLIST)) and $(notdir $(BOUNDARY_TOP_SPEF))" --out $1
 
 .PHONY: boundary-table boundary-budget boundary-check boundary-check-bad boundary-check-damaged boundary-timing-damaged \
-	boundary-timing-bad
+	boundary-timing-bad boundary-inside-damaged
 boundary-table: $(foreach mode,$(BOUNDARY_MODES),$(BOUNDARY_BUILD)/$(mode).txt)
-	$(call boundary_table,$(BOUNDARY_TABLE))
+	$(call boundary_table,$(BOUNDARY_MEASURED))
 
 boundary-budget:
 	$(PYTHON) scripts/boundary_table.py budget --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --out $(PARTITION_BOUNDARY_SDC)
 
-# the committed table and constraints equal what the scripts write from the routed top, and the configuration's
-# [[timing.port]] entries carry the same loads and drivers
+# the committed measure equals what the scripts write from the routed top and lies inside the budget, the budget's
+# constraints equal what its table gives, and the configuration's [[timing.port]] entries carry the same loads and drivers
+boundary_inside = $(PYTHON) scripts/boundary_table.py inside --table $1 --budget-table $(BOUNDARY_TABLE) \
+	--max-transition $(BOUNDARY_MAX_TRANSITION)
 boundary-check: $(foreach mode,$(BOUNDARY_MODES),$(BOUNDARY_BUILD)/$(mode).txt)
 	@$(call boundary_table,$(BOUNDARY_BUILD)/table.txt)
-	@diff $(BOUNDARY_TABLE) $(BOUNDARY_BUILD)/table.txt || { echo "FAIL boundary: the committed table is not the routed top's"; exit 1; }
+	@diff $(BOUNDARY_MEASURED) $(BOUNDARY_BUILD)/table.txt || { echo "FAIL boundary: the committed measure is not the routed top's"; exit 1; }
+	@$(call boundary_inside,$(BOUNDARY_MEASURED))
 	@$(PYTHON) scripts/boundary_table.py budget --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --out $(BOUNDARY_BUILD)/budget.sdc
 	@diff $(PARTITION_BOUNDARY_SDC) $(BOUNDARY_BUILD)/budget.sdc || { echo "FAIL boundary: the committed budget is not the table's"; exit 1; }
 	@$(PYTHON) scripts/boundary_table.py check --liberty $(CELL_LIB_slow) --table $(BOUNDARY_TABLE) --sdc $(PARTITION_BOUNDARY_SDC) --config signoff/tfm_partition.toml
@@ -51,6 +58,14 @@ boundary-check-damaged:
 boundary-check-bad:
 	@mkdir -p $(BOUNDARY_BUILD)
 	@$(call expect_failure,boundary-check-damaged,$(BOUNDARY_BUILD)/bad.log,FAIL boundary budget: output group tx_delay_out_data)
+	@$(call expect_failure,boundary-inside-damaged,$(BOUNDARY_BUILD)/inside_bad.log,FAIL boundary inside: (output partial_sum|input scan_in))
+
+# a measure with one partial sum loaded past its budget and one scan input above the bound must fail
+boundary-inside-damaged:
+	@mkdir -p $(BOUNDARY_BUILD)
+	@sed -f tests/cases/boundary_bad/inside.sed $(BOUNDARY_MEASURED) > $(BOUNDARY_BUILD)/inside_damaged.txt
+	@! cmp -s $(BOUNDARY_MEASURED) $(BOUNDARY_BUILD)/inside_damaged.txt
+	@$(call boundary_inside,$(BOUNDARY_BUILD)/inside_damaged.txt)
 
 # worst setup and hold in every mode at slow and fast, flat and with the partitions as views, over all paths and
 # over the paths out of the partitions' outputs, from the sessions of make hierarchy-timing

@@ -10,6 +10,8 @@ budget  writes the constraints of the budget from the table: one load for each o
         the same margin, rounded up to 10 fF.
 check   holds the table, the budget's constraints and the sign-off configuration's [[timing.port]] entries to
         one another.
+inside  holds a table measured in a later top to the budget: every output's load within its group's budget load,
+        every input's transition within its group's target and within the bound that the block's views carry.
 timing  writes the worst setup and hold of every session of make hierarchy-timing, over all paths and out of the
         partitions' outputs, and fails on an unread line or a negative slack.
 
@@ -326,6 +328,41 @@ def check(args):
           f"{args.config} and {args.sdc}")
 
 
+def inside(args):
+    before_loads, loads_ff, _, before_slews = groups(args.budget_table)
+    targets = {group: slew * (1 + MARGIN) for group, slew in before_slews.items()}
+    outputs, inputs = read_table(args.table)
+    if {group_of(port) for port in outputs} != set(loads_ff) or {group_of(port) for port in inputs} != set(targets):
+        raise TableError(f"{args.table} and {args.budget_table} do not hold the same port groups")
+    after_loads = defaultdict(float)
+    after_slews = defaultdict(float)
+    faults = []
+    for port, load in outputs.items():
+        group = group_of(port)
+        after_loads[group] = max(after_loads[group], load)
+        if load > loads_ff[group]:
+            faults.append(f"output {port}: {load:.2f} fF above the budget of {loads_ff[group]:g} fF")
+    for port, (slew, _) in inputs.items():
+        group = group_of(port)
+        after_slews[group] = max(after_slews[group], slew)
+        limit = min(targets[group], args.max_transition)
+        if slew > limit:
+            faults.append(f"input {port}: {slew:.4f} ns above {limit:.4f} ns")
+    print(f"{'output group':22} {'budget table fF':>16} {'budget fF':>10} {'measured fF':>12}")
+    for group in sorted(loads_ff):
+        print(f"{group:22} {before_loads[group]:16.2f} {loads_ff[group]:10g} {after_loads[group]:12.2f}")
+    print(f"{'input group':22} {'budget table ns':>16} {'limit ns':>10} {'measured ns':>12}")
+    for group in sorted(targets):
+        print(f"{group:22} {before_slews[group]:16.4f} {min(targets[group], args.max_transition):10.4f} "
+              f"{after_slews[group]:12.4f}")
+    for fault in faults:
+        print(f"FAIL boundary inside: {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"PASS boundary inside: {len(outputs)} outputs and {len(inputs)} inputs of {args.table} within the budget "
+          f"of {args.budget_table} and {args.max_transition} ns")
+
+
 def timing_summary(folder, modes, corners):
     """One line a session of make hierarchy-timing: its worst setup and hold over all paths and out of the outputs."""
     lines = []
@@ -388,6 +425,10 @@ def main():
     three.add_argument("--sdc", required=True)
     three.add_argument("--config", required=True)
     three.add_argument("--liberty", default=SLOW_LIBERTY, help="the cells' slow Liberty, for the input loads")
+    five = commands.add_parser("inside")
+    five.add_argument("--table", required=True, help="the table measured in the top under check")
+    five.add_argument("--budget-table", required=True, help="the table that the budget was written from")
+    five.add_argument("--max-transition", type=float, required=True, help="the bound on every input, in ns")
     four = commands.add_parser("timing")
     source = four.add_mutually_exclusive_group(required=True)
     source.add_argument("--folder", help="the sessions of make hierarchy-timing")
@@ -397,7 +438,7 @@ def main():
     four.add_argument("--out", help="the summary written from --folder")
     args = parser.parse_args()
     try:
-        {"table": table, "budget": budget, "check": check, "timing": timing}[args.command](args)
+        {"table": table, "budget": budget, "check": check, "inside": inside, "timing": timing}[args.command](args)
     except (TableError, OSError, KeyError, ValueError) as error:
         sys.exit(f"FAIL boundary: {error}")
 
