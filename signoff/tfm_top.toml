@@ -143,6 +143,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# the REVISION register around both resets; sign-off counts an extra bench outside release runs only
+[[extra_bench]]
+top = "tfm_revision_tb"
+files = ["tb/tfm_revision_tb.sv"]
+plusargs = ["+test=revision_reset", "+test=revision_release", "+test=revision_held", "+test=revision_write",
+            "+test=revision_decode"]
+
 [[fault]]
 patch = "tests/faults/error_clear_wins.patch"
 fails = "bench:run/test=errors"
