@@ -3,7 +3,8 @@ Verification
 
 The engine is verified by a self-checking top-level testbench, written
 from this specification, against a bit-exact reference model in Python. A
-second testbench checks what only the ports of a partition show.
+second testbench checks what only the ports of a partition show, and a
+third checks the REVISION register around the resets.
 The model computes the delay tables, partial sums and frames that the bench
 expects, and writes them into ``tests/cases/``.
 
@@ -492,6 +493,64 @@ within eight cycles.
        banks.
 
 Both runs take under 0.1 s on the RTL.
+
+REVISION testbench
+~~~~~~~~~~~~~~~~~~
+
+The testbench ``tfm_revision_tb`` (``tb/tfm_revision_tb.sv``) instantiates
+``tfm_top`` as ``dut`` and checks the REVISION register (0x008) through the
+register port. It keeps the clocks, reset timing and handshake timing of the
+top-level bench, holds the echo input idle and leaves the scan clocks low.
+Every read of REVISION is compared in all 32 bits with 0x00000001. A monitor
+counts the rising edges of ``reg_ack`` against the accesses that completed,
+and fails the run on an acknowledge without a request, on ``reg_rdata``
+changing while ``reg_ack`` is high and on ``reg_ack`` high during host
+reset. An access that is not acknowledged within 100 host cycles fails the
+run, and the watchdog ends a run after 100 us.
+
+Sign-off runs it as an extra bench of the top in the coverage and mutation
+checks. Sign-off counts an extra bench only outside release runs, so a
+release judges the top on ``tfm_tb`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=revision_reset``
+     - The first two accesses after the power-up reset of both domains read
+       REVISION, and a third read must be acknowledged with the latency of
+       the register port.
+   * - ``+test=revision_release``
+     - The first access after a core reset alone, raised 0 to 3 host cycles
+       after the release. A read acknowledged before a core reset must not
+       be acknowledged again. The first access after a host reset alone is
+       raised in the first host cycle and must take the latency given in
+       :doc:`interface`. A host reset then cuts a read before it is
+       sampled, in flight and while it is acknowledged, and both resets are
+       applied with the core released first. Each reset is followed by a
+       REVISION read as the first access.
+   * - ``+test=revision_held``
+     - A read raised while ``core_rst_n`` is low gets no acknowledge during
+       the reset and completes exactly once after it, with ``reg_ack`` on
+       the third ``host_clk`` edge after the fourth ``core_clk`` edge after
+       the release. The release steps through one host period.
+   * - ``+test=revision_write``
+     - Writes of 0xFFFFFFFF, 0, 0xFFFFFFFE, 0x000000FF and 0xA5A5A55A to
+       0x008, and a write held over a core reset, leave REVISION at
+       0x00000001 and ERROR at 0, with ``reg_rdata`` 0 after each write.
+       FRAME and ID keep their values, and 0x007 and 0x009 read 0 after a
+       write of all ones.
+   * - ``+test=revision_decode``
+     - REVISION alternates with 0x007, 0x009 and ID, so that stale read
+       data shows. Every address one bit from 0x008 is then read, except
+       0x108 (a SLOWNESS entry, which has no reset value). ID must read
+       0x54464D31 and the others 0.
+
+The five runs take under 0.1 s together on the RTL. Three faults made by
+hand in a copy of the RTL each fail the bench: REVISION reading 0x02 and
+bit 0 reading 0 fail every run, and a write to 0x008 that sets
+WRITE_REFUSED fails the write run.
 
 Figures
 ~~~~~~~
