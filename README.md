@@ -257,7 +257,7 @@ review or a failing test.
 | `doc/` | the specification, interface, clocking, floorplan, verification plan, design review and integration notes (reStructuredText; start at `doc/index.rst`) |
 | `rtl/` | SystemVerilog, one module per file: `tfm_pkg.sv`, wrappers in `common/`, `partition/`, `top/` |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level testbench, the partition testbench and the SRAM models that plant the memory faults |
+| `tb/` | the self-checking top-level testbench, the partition and REVISION testbenches and the SRAM models that plant the memory faults |
 | `tests/` | model unit tests, generated cases, the reset-check and scan-shift benches, bad inputs of the project checks |
 | `constraints/` | SDC by level and mode (func, shift, capture); `budget/` holds the partition's boundary table measured in the routed top and the budget written from it (both generated) |
 | `flow/` | layout stages of both levels, from floorplan to GDS, the partition's boundary-driver ECO, the top's supply ECO, fill, the hand-off views, and the project checks |
