@@ -18,10 +18,14 @@ SRAM = re.compile(r"RM_IHPSG13_\w+")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|tap|antenna)\w*")
 
 GROUPS = ("clock network", "registers", "combinational logic", "SRAM macros")
+BLOCK_GROUP = "hardened partitions"
 PHYSICAL_GROUP = "physical cells (fill, diodes)"
-PARTITION_UNIT = "partition (own registers)"
-UNATTRIBUTED = "partition (unattributed)"
-SPLIT_UNITS = ("u_solver",)
+
+EVERY_CYCLE = 0.99
+HOLDING_PCT = 95.0
+REGISTER_GROUPS = 20
+ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+REGISTER_SUFFIX = re.compile(r"(\[\d+\])*(\$\w+)?$")
 
 
 class BreakdownError(Exception):
@@ -36,6 +40,20 @@ class Cell:
         self.clock_gate = False
         self.clock_pin = None
         self.passes = None
+        self.selects = None
+        self.register_clock = None
+
+
+# the data inputs of a two-input multiplexer, such as (!S*A0)+(S*A1)
+def mux_inputs(function):
+    terms = [term.split("*") for term in function.replace("(", "").replace(")", "").split("+")]
+    if len(terms) != 2 or any(len(term) != 2 for term in terms):
+        return None
+    plain = {literal for term in terms for literal in term if not literal.startswith("!")}
+    negated = {literal[1:] for term in terms for literal in term if literal.startswith("!")}
+    select = plain & negated
+    data = sorted(plain - select)
+    return data if len(select) == 1 and len(data) == 2 else None
 
 
 # pin directions, registers, clock gates and buffers from the libraries
@@ -46,6 +64,9 @@ def read_libraries(paths):
         for group in library.find("cell"):
             cell = Cell(group.arguments[0])
             cell.register = bool(group.find("ff") or group.find("latch"))
+            for storage in group.find("ff") + group.find("latch"):
+                clock = storage.attributes.get("clocked_on") or storage.attributes.get("enable") or ""
+                cell.register_clock = re.sub(r"[!'() ]", "", clock) or None
             cell.clock_gate = "clock_gating_integrated_cell" in group.attributes
             inputs = []
             functions = {}
@@ -62,6 +83,8 @@ def read_libraries(paths):
                 function = next(iter(functions.values())).replace("(", "").replace(")", "")
                 if function in (inputs[0], f"!{inputs[0]}", f"{inputs[0]}'"):
                     cell.passes = (inputs[0], next(iter(functions)))
+            elif len(inputs) == 3 and len(functions) == 1:
+                cell.selects = mux_inputs(next(iter(functions.values())))
             cells[cell.name] = cell
     return cells
 
@@ -95,19 +118,64 @@ def read_instances(path):
     return rows
 
 
+FIGURES = ("internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw", "macro_power_mw",
+           "clock_power_mw")
+
+
 def read_report(path):
     with open(path) as handle:
         report = json.load(handle)
-    power = report.get("figures", {}).get("power_mw")
-    if not isinstance(power, (int, float)) or not power > 0.0:
+    figures = report.get("figures", {})
+    for name in FIGURES:
+        value = figures.get(name)
+        if not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0.0:
+            raise BreakdownError(f"{path} has no {name} figure")
+    if not figures["power_mw"] > 0.0:
         raise BreakdownError(f"{path} has no power_mw figure")
     if not isinstance(report.get("top"), str):
         raise BreakdownError(f"{path} names no top")
+    if report.get("checks", {}).get("power", {}).get("status") != "pass":
+        raise BreakdownError(f"{path}: sign-off's power check did not pass")
     window = ""
     for note in report.get("checks", {}).get("power", {}).get("notes", []):
         if note.startswith("activity is counted"):
             window = note
-    return report.get("top"), power, window
+    return report.get("top"), figures, window
+
+
+# transitions per second at each pin and port, as sign-off annotated them
+def read_activity(path):
+    activity = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.startswith('set "::so::activity('):
+                continue
+            match = ACTIVITY.fullmatch(line.rstrip("\n"))
+            try:
+                rate = float(match.group(2))
+                float(match.group(3))
+            except (AttributeError, ValueError):
+                raise BreakdownError(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
+            if not math.isfinite(rate) or rate < 0.0:
+                raise BreakdownError(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
+            activity[re.sub(r"\\(.)", r"\1", match.group(1))] = rate
+    if not activity:
+        raise BreakdownError(f"{path} gives no activity")
+    return activity
+
+
+def read_blocks(entries):
+    blocks = {}
+    for entry in entries:
+        cell, separator, path = entry.partition("=")
+        if not separator or not cell or not path:
+            raise BreakdownError(f"--block {entry}: give CELL=REPORT")
+        _, figures, window = read_report(path)
+        power = [figures[name] for name in FIGURES[:4]]
+        if abs(sum(power[:3]) - power[3]) > TOLERANCE_PCT / 100.0 * power[3]:
+            raise BreakdownError(f"{path}: power_mw is not the sum of its internal, switching and leakage power")
+        blocks[cell] = (path, power, window)
+    return blocks
 
 
 def find_netlist(run):
@@ -117,11 +185,11 @@ def find_netlist(run):
     return found[0]
 
 
-def unit_of(name, register):
+def unit_of(name, register, level, split):
     parts = name.split(".")
     if len(parts) == 1:
-        return PARTITION_UNIT if register else None
-    if parts[0] in SPLIT_UNITS:
+        return f"{level} (own registers)" if register else None
+    if parts[0] in split:
         if len(parts) > 2 and parts[1].startswith("u_"):
             return f"{parts[0]}.{parts[1]}"
         return f"{parts[0]} (own registers)"
@@ -136,6 +204,7 @@ class Design:
     def __init__(self, module, cells):
         self.instances = {}
         self.drivers = {}
+        self.driver_pins = {}
         self.loads = collections.defaultdict(list)
         alias = dict(module.assigns)
 
@@ -155,9 +224,10 @@ class Design:
                 nets = [root(bit) for bit in bits if not bit.startswith("1'b")]
                 (outputs if pin in cells[cell].outputs else inputs)[pin] = nets
             self.instances[name] = (cell, inputs, outputs)
-            for nets in outputs.values():
+            for pin, nets in outputs.items():
                 for net in nets:
                     self.drivers[net] = name
+                    self.driver_pins[net] = (name, pin)
             for pin, nets in inputs.items():
                 for net in nets:
                     self.loads[net].append((name, pin))
@@ -169,26 +239,86 @@ class Design:
         return [net for nets in self.instances[name][2].values() for net in nets]
 
 
-# clock buffers and inverters, and the gates with the trees behind them, from the clock port
-def trace_clock(design, cells, clock):
-    if clock not in design.loads:
-        raise BreakdownError(f"no clock net {clock} in the netlist")
+# Clock buffers and inverters, and the gates and multiplexers with the trees behind them, from the clock ports in
+# the order given. A tree reached again from a later port keeps its first row.
+def trace_clock(design, cells, clocks):
     tree = {}
-    pending = [(clock, f"clock tree ({clock})")]
-    while pending:
-        net, row = pending.pop()
-        for name, pin in design.loads[net]:
-            if name in tree:
-                continue
-            cell = cells[design.instances[name][0]]
-            if cell.passes and pin == cell.passes[0]:
-                tree[name] = row
-                pending.extend((out, row) for out in design.output_nets(name))
-            elif cell.clock_gate and pin == cell.clock_pin:
-                tree[name] = None
-                gated = f"clock tree (gated by {name.split('.')[0]})"
-                pending.extend((out, gated) for out in design.output_nets(name))
+    for clock in clocks:
+        if clock not in design.loads:
+            raise BreakdownError(f"no clock net {clock} in the netlist")
+        pending = [(clock, f"clock tree ({clock})")]
+        while pending:
+            net, row = pending.pop()
+            for name, pin in design.loads[net]:
+                if name in tree:
+                    continue
+                cell = cells[design.instances[name][0]]
+                if cell.passes and pin == cell.passes[0]:
+                    tree[name] = row
+                    pending.extend((out, row) for out in design.output_nets(name))
+                elif cell.clock_gate and pin == cell.clock_pin:
+                    tree[name] = None
+                    gated = f"clock tree (gated by {name.split('.')[0]})"
+                    pending.extend((out, gated) for out in design.output_nets(name))
+                elif cell.selects and pin in cell.selects:
+                    tree[name] = None
+                    muxed = f"clock tree (after {(name.split('.')[-2:])[0]})"
+                    pending.extend((out, muxed) for out in design.output_nets(name))
     return tree
+
+
+# the pin or port whose rate a register's clock pin is compared with: up through buffers and clock gates to a port
+# or to the first other driver, such as a clock multiplexer
+def clock_source(design, cells, name, pin):
+    nets = design.instances[name][1].get(pin)
+    if not nets:
+        raise BreakdownError(f"{name} has no net on its clock pin {pin}")
+    net = nets[0]
+    seen = set()
+    while net in design.driver_pins and net not in seen:
+        seen.add(net)
+        driver, output = design.driver_pins[net]
+        cell = cells[design.instances[driver][0]]
+        following = None
+        if cell.passes:
+            following = design.instances[driver][1].get(cell.passes[0])
+        elif cell.clock_gate:
+            following = design.instances[driver][1].get(cell.clock_pin)
+        if not following:
+            return f"{driver}.{output}"
+        net = following[0]
+    return net
+
+
+class Register:
+    def __init__(self, name, power, every_cycle, changes):
+        self.name = name
+        self.group = REGISTER_SUFFIX.sub("", name)
+        self.power = power
+        self.every_cycle = every_cycle
+        self.changes = changes
+
+    def holding(self):
+        return self.every_cycle and 100.0 * (1.0 - self.changes) >= HOLDING_PCT
+
+
+# Output changes per clocked cycle: each change of the output is one transition, and each cycle two at the clock pin.
+def read_register(design, cells, activity, name, power):
+    cell = cells[design.instances[name][0]]
+    if not cell.register_clock:
+        raise BreakdownError(f"the library gives no clock pin of {cell.name} ({name})")
+    clock_pin = f"{name}.{cell.register_clock}"
+    source = clock_source(design, cells, name, cell.register_clock)
+    outputs = [f"{name}.{pin}" for pin in sorted(cell.outputs) if design.instances[name][2].get(pin)]
+    for pin in [clock_pin, source] + outputs:
+        if pin not in activity:
+            raise BreakdownError(f"the activity file gives no rate for {pin}")
+    if not outputs:
+        raise BreakdownError(f"{name} drives no net")
+    rate = activity[clock_pin]
+    every_cycle = activity[source] > 0.0 and rate >= EVERY_CYCLE * activity[source]
+    changes = max(activity[pin] for pin in outputs) / (rate / 2.0) if rate > 0.0 else 0.0
+    return Register(name, power, every_cycle, min(changes, 1.0))
 
 
 # Registers, macros and the clock gate carry their unit in their names; synthesis and repair cells do not. Each of
@@ -226,7 +356,7 @@ def attribute(design, named, candidates):
     backward = search(design.output_nets, loads_of)
     units = {}
     for name in candidates:
-        units[name] = forward.get(name) or backward.get(name) or UNATTRIBUTED
+        units[name] = forward.get(name) or backward.get(name)
     return units
 
 
@@ -255,10 +385,25 @@ def power_row(label, count, power, whole):
     return [label, count] + [figure_text(value, 3) for value in power] + [figure_text(100.0 * power[3] / whole, 1)]
 
 
+def share(part, whole):
+    return figure_text(100.0 * part / whole, 1) if whole > 0.0 else "-"
+
+
+def check_sum(what, total, figure, name):
+    difference = 100.0 * (total - figure) / figure if figure > 0.0 else math.inf
+    if not abs(difference) <= TOLERANCE_PCT:
+        raise BreakdownError(f"{what} add up to {total:.3f} mW, {difference:+.1f}% from sign-off's {name} "
+                             f"of {figure:.3f} mW, beyond {TOLERANCE_PCT:.0f}%")
+    return difference
+
+
 def breakdown(args):
     run = args.run
-    top, figure, window = read_report(os.path.join(run, "report.json"))
+    top, figures, window = read_report(os.path.join(run, "report.json"))
+    figure = figures["power_mw"]
     rows = read_instances(os.path.join(run, "power", "instances.tsv"))
+    activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
+    blocks = read_blocks(args.block)
     netlist = args.netlist or find_netlist(run)
     cells = read_libraries(args.liberty)
     modules = verilog_netlist.read([netlist])
@@ -273,6 +418,12 @@ def breakdown(args):
     if absent:
         raise BreakdownError(f"{len(absent)} instances of {netlist} are not in instances.tsv, {absent[0]} first")
 
+    for cell in blocks:
+        if not any(row[0] == cell for row in rows.values()):
+            raise BreakdownError(f"instances.tsv holds no {cell}")
+
+    # cells that reach a hardened block first are the top's own, not the block's
+    glue = f"{args.level} glue (to the partitions)"
     clock_tree = trace_clock(design, cells, args.clock)
     group = {}
     named = {}
@@ -280,6 +431,10 @@ def breakdown(args):
     for name, (cell, _) in rows.items():
         if PHYSICAL.fullmatch(cell):
             group[name] = PHYSICAL_GROUP
+            continue
+        if cell in blocks:
+            group[name] = BLOCK_GROUP
+            named[name] = glue
             continue
         library = cells[cell]
         if library.clock_gate or name in clock_tree:
@@ -290,7 +445,7 @@ def breakdown(args):
             group[name] = "registers"
         else:
             group[name] = "combinational logic"
-        unit = unit_of(name, library.register or bool(SRAM.fullmatch(cell)))
+        unit = unit_of(name, library.register or bool(SRAM.fullmatch(cell)), args.level, args.split)
         if name in clock_tree and clock_tree[name]:
             continue
         if unit:
@@ -298,7 +453,14 @@ def breakdown(args):
         else:
             candidates.add(name)
     units = attribute(design, named, candidates)
+    unattributed = f"{args.level} (unattributed)"
+    for name, unit in units.items():
+        if unit is None:
+            units[name] = unattributed
     units.update(named)
+    for name, (cell, _) in rows.items():
+        if cell in blocks:
+            units[name] = name
     for name, row in clock_tree.items():
         if row:
             units[name] = row
@@ -307,49 +469,85 @@ def breakdown(args):
             units[name] = PHYSICAL_GROUP
 
     by_group = collections.defaultdict(lambda: [0, [0.0] * 4])
-    by_unit = collections.defaultdict(lambda: [0, 0, [0.0] * 4, 0.0])
+    by_unit = collections.defaultdict(lambda: [0, [0.0] * 4])
+    registers = collections.defaultdict(list)
+    own = [0.0] * 4
     total = [0.0] * 4
     for name, (cell, power) in rows.items():
         power = milliwatts(power)
-        entry = by_group[group[name]]
-        entry[0] += 1
-        entry[1] = [a + b for a, b in zip(entry[1], power)]
-        entry = by_unit[units[name]]
-        entry[0] += 1
-        entry[2] = [a + b for a, b in zip(entry[2], power)]
+        own = [a + b for a, b in zip(own, power)]
+        if cell in blocks:
+            power = [a + b for a, b in zip(power, blocks[cell][1])]
+        for entry in (by_group[group[name]], by_unit[units[name]]):
+            entry[0] += 1
+            entry[1] = [a + b for a, b in zip(entry[1], power)]
         if group[name] == "registers":
-            entry[1] += 1
-            entry[3] += power[3]
+            registers[units[name]].append(read_register(design, cells, activity, name, power[3]))
         total = [a + b for a, b in zip(total, power)]
 
+    # the whole against power_mw, the instances' own rows against the sum of sign-off's three parts, which leaves
+    # out the hardened blocks, and the macros against macro_power_mw
     if not total[3] > 0.0:
         raise BreakdownError("the instances add up to no power")
-    difference = 100.0 * (total[3] - figure) / figure
-    if abs(difference) > TOLERANCE_PCT:
-        raise BreakdownError(f"the instances add up to {total[3]:.3f} mW, {difference:+.1f}% from sign-off's power_mw "
-                             f"of {figure:.3f} mW, beyond {TOLERANCE_PCT:.0f}%")
+    difference = check_sum("the instances", total[3], figure, "power_mw")
+    own_figure = sum(figures[name] for name in FIGURES[:3])
+    own_difference = check_sum(f"{top}'s own instances", own[3], own_figure, "internal, switching and leakage power")
+    macros = by_group["SRAM macros"][1][3] + by_group[BLOCK_GROUP][1][3]
+    check_sum("the SRAM macros and hardened partitions", macros, figures["macro_power_mw"], "macro_power_mw")
 
     header = ["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)"]
-    group_rows = [power_row(name, str(by_group[name][0]), by_group[name][1], total[3]) for name in GROUPS]
-    group_rows.append(power_row(PHYSICAL_GROUP, str(by_group[PHYSICAL_GROUP][0]), by_group[PHYSICAL_GROUP][1], total[3]))
+    names = list(GROUPS) + ([BLOCK_GROUP] if blocks else []) + [PHYSICAL_GROUP]
+    group_rows = [power_row(name, str(by_group[name][0]), by_group[name][1], total[3]) for name in names]
     group_rows.append(power_row("total", str(len(rows)), total, total[3]))
     leakage = [0.0, 0.0, total[2], total[2]]
     group_rows.append(power_row("leakage, all groups", "-", leakage, total[3]))
 
-    last = [row for row in by_unit if row.startswith("clock tree")] + [UNATTRIBUTED, PHYSICAL_GROUP]
-    order = sorted((row for row in by_unit if row not in last), key=lambda row: -by_unit[row][2][3])
-    order += [row for row in last if row in by_unit or row == UNATTRIBUTED]
+    unattributed = f"{args.level} (unattributed)"
+    last = [row for row in by_unit if row.startswith("clock tree")] + [glue, unattributed, PHYSICAL_GROUP]
+    order = sorted((row for row in by_unit if row not in last), key=lambda row: -by_unit[row][1][3])
+    order += [row for row in last if row in by_unit or row == unattributed]
     unit_header = ["Unit", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)",
                    "Registers", "Per register (uW)"]
+    register_header = ["Unit", "Registers", "Power (mW)", "Of the unit (%)", "Clocked every cycle", "Holding",
+                       "Holding (mW)"]
     unit_rows = []
+    register_rows = []
+
+    def register_columns(found):
+        power = sum(register.power for register in found)
+        mean = f"{1e3 * power / len(found):.2f}" if found else "-"
+        holding = [register for register in found if register.holding()]
+        every = sum(1 for register in found if register.every_cycle)
+        return power, mean, [str(len(found)), f"{power:.3f}", None, str(every), str(len(holding)),
+                             f"{sum(register.power for register in holding):.3f}"]
+
     for row in order:
-        count, registers, power, register_power = by_unit[row]
-        mean = f"{1e3 * register_power / registers:.2f}" if registers else "-"
-        unit_rows.append(power_row(row, str(count), power, total[3]) + [str(registers), mean])
-    registers = sum(entry[1] for entry in by_unit.values())
-    register_power = sum(entry[3] for entry in by_unit.values())
-    unit_rows.append(power_row("total", str(len(rows)), total, total[3]) +
-                     [str(registers), f"{1e3 * register_power / registers:.2f}" if registers else "-"])
+        count, power = by_unit[row]
+        register_power, mean, columns = register_columns(registers[row])
+        unit_rows.append(power_row(row, str(count), power, total[3]) + [str(len(registers[row])), mean])
+        if registers[row]:
+            columns[2] = share(register_power, power[3])
+            register_rows.append([row] + columns)
+    every_register = [register for found in registers.values() for register in found]
+    register_power, mean, columns = register_columns(every_register)
+    unit_rows.append(power_row("total", str(len(rows)), total, total[3]) + [str(len(every_register)), mean])
+    columns[2] = share(register_power, total[3])
+    register_rows.append(["total"] + columns)
+
+    by_name = collections.defaultdict(list)
+    for register in every_register:
+        by_name[register.group].append(register)
+
+    def name_row(name, found):
+        power = sum(register.power for register in found)
+        changes = sum(register.changes for register in found) / len(found)
+        every = sum(1 for register in found if register.every_cycle)
+        return [name, str(len(found)), f"{power:.3f}", f"{1e3 * power / len(found):.2f}", str(every),
+                figure_text(100.0 * changes, 2)]
+
+    name_header = ["Registers", "Bits", "Power (mW)", "Per bit (uW)", "Clocked every cycle", "Output changes (%)"]
+    costliest = sorted(by_name, key=lambda name: -sum(register.power for register in by_name[name]))
+    name_rows = [name_row(name, by_name[name]) for name in costliest[:REGISTER_GROUPS]]
 
     title = args.title or f"Power of {top}"
     text = [f".. written by scripts/power_breakdown.py from {run}", "", title, "=" * len(title), ""]
@@ -357,12 +555,42 @@ def breakdown(args):
                 f"{figure_text(difference, 2)}% from it, within the {TOLERANCE_PCT:.0f}% allowed.")
     if window:
         text.append(f"In sign-off's words, {window}.")
+    for cell, (path, power, block_window) in sorted(blocks.items()):
+        count = sum(1 for row in rows.values() if row[0] == cell)
+        text += ["", f"Sign-off lists the {count} instances of {cell} without power of their own and adds to each "
+                 f"the power_mw of the block's own run, {power[3]:.3f} mW ({path}). It does so in every workload "
+                 f"of the top, so each instance stands at its power in the window of that run "
+                 f"({block_window or 'which the report does not name'}). The top's own instances add up to "
+                 f"{own[3]:.3f} mW, {figure_text(own_difference, 2)}% from the {own_figure:.3f} mW of sign-off's "
+                 f"internal, switching and leakage power. Unnamed cells that reach a partition first are tabled "
+                 f"as the top's glue."]
+    text.append(f"Sign-off's clock_power_mw is {figures['clock_power_mw']:.3f} mW; the clock network below "
+                f"is {by_group['clock network'][1][3]:.3f} mW.")
     text += ["", "By group", "--------", "", table(header, group_rows), "",
              "By unit", "-------", "",
-             "Registers, macros and the clock gate are named by their unit. Each unnamed cell goes to the unit of the "
+             "Registers, macros and clock gates are named by their unit. Each unnamed cell goes to the unit of the "
              "named cells its outputs reach first, else to the unit of the registers that drive it, else to the "
-             "unattributed row; clock buffers and inverters go to the tree of their clock.",
-             "", table(unit_header, unit_rows), ""]
+             "unattributed row. Clock buffers and inverters go to the tree of their clock, or of the clock gate or "
+             "clock multiplexer that they follow.",
+             "", table(unit_header, unit_rows), "",
+             "Registers by unit", "-----------------", "",
+             f"A register is clocked in every cycle when its clock pin toggles at {100 * EVERY_CYCLE:.0f}% or more of "
+             f"the rate of its clock's source (a port or a clock multiplexer, through buffers and clock gates). It is "
+             f"holding when it is clocked in every cycle and its output changes in no more than "
+             f"{100 - HOLDING_PCT:.0f}% of the cycles, so that nearly all of its power is spent at its clock pin.",
+             "", table(register_header, register_rows), "",
+             "Costliest registers", "-------------------", "",
+             f"The {REGISTER_GROUPS} register names, each with its bits, that draw the most power.",
+             "", table(name_header, name_rows), ""]
+    if args.registers:
+        pattern = re.compile(args.registers)
+        chosen = [name for name in sorted(by_name) if pattern.fullmatch(name)]
+        if not chosen:
+            raise BreakdownError(f"no register matches {args.registers}")
+        chosen_rows = [name_row(name, by_name[name]) for name in chosen]
+        chosen_rows.append(name_row("total", [register for name in chosen for register in by_name[name]]))
+        text += ["Registers asked for", "-------------------", "", f"Register names that match {args.registers}.",
+                 "", table(name_header, chosen_rows), ""]
     return "\n".join(text)
 
 
@@ -371,7 +599,11 @@ def main():
     parser.add_argument("--run", required=True, help="a sign-off output folder with its power check")
     parser.add_argument("--netlist", help="default: the layout's netlist in the run's folder")
     parser.add_argument("--liberty", nargs="+", required=True, help="libraries of every cell and macro")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", nargs="+", default=["clk"], help="clock ports, the main one first")
+    parser.add_argument("--level", default="partition", help="the name of the level's own rows")
+    parser.add_argument("--split", nargs="*", default=[], help="units that are tabled by their own units")
+    parser.add_argument("--block", nargs="*", default=[], help="CELL=REPORT: a hardened block and its own run")
+    parser.add_argument("--registers", help="a pattern of register names to table together")
     parser.add_argument("--title")
     parser.add_argument("--out", help="default: standard output")
     args = parser.parse_args()
