@@ -54,9 +54,11 @@ define power_breakdown
 	@$(SIGNOFF) run $(or $4,$(POWER_CONFIG)) -j $(POWER_JOBS) --only power $2 --out $(POWER_SIGNOFF)/$1/tfm_partition \
 		> $(POWER_BUILD)/signoff_$1.log 2>&1; \
 	status=$$?; tail -1 $(POWER_BUILD)/signoff_$1.log; exit $$status
-	@$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF)/$1/tfm_partition --liberty $(POWER_LIBS) \
+	@$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF)/$1/tfm_partition $(POWER_ARGS) \
 		--title "$3" --out $(POWER_BUILD)/breakdown_$1.rst
 endef
+
+POWER_ARGS = --liberty $(POWER_LIBS) --split u_solver
 
 window_time = $$(awk '$$2 == "$1" { print $$3 }' $(PHASE_WINDOW))
 
@@ -64,8 +66,9 @@ window_time = $$(awk '$$2 == "$1" { print $$3 }' $(PHASE_WINDOW))
 # capture-and-sum run reads a copy of the configuration with the window's times in place.
 POWER_SUM_CONFIG = $(POWER_BUILD)/sum/tfm_partition.toml
 
-.PHONY: power-breakdown power-solve power-sum power-shift power-breakdown-bad
-power-breakdown: power-solve power-sum power-shift
+.PHONY: power-breakdown power-solve power-sum power-shift power-top-config power-top-solve power-top-shift \
+	power-breakdown-bad
+power-breakdown: power-solve power-sum power-shift power-top-solve power-top-shift
 
 power-solve:
 	$(call power_breakdown,solve,,Delay solve (test=workload$(comma) solve_start_ns to solve_end_ns))
@@ -84,24 +87,77 @@ POWER_SHIFT_WORKLOAD = -D workload=test=scan -D from=shift_start_ns -D to=shift_
 power-shift:
 	$(call power_breakdown,shift,$(POWER_SHIFT_WORKLOAD),Scan shift (test=scan$(comma) shift_start_ns to shift_end_ns))
 
-# damaged copies of the delay-solve run: each must fail the breakdown with its own message
+# the top and its partitions
+# Named as the partition macro's report, the partition's power-only run left the partitions at nothing (10.459 mW
+# in the delay-solve window), so a copy of the configuration gives them that run's power_mw as power.macro_mw.
+# Sign-off adds that figure in every workload of the top, the scan-shift one included.
+POWER_TOP_CONFIG = $(POWER_BUILD)/top/tfm_top.toml
+POWER_TOP_LAYOUT = build/tfm_top/fill.def
+POWER_PARTITION_REPORT = $(POWER_SIGNOFF)/solve/tfm_partition/report.json
+POWER_TOP_LIBS = $(CELL_LIB_typ) $(call sram_lib,512x32,typ) build/tfm_partition/tfm_partition_typ.lib
+POWER_TOP_CLOCKS = core_clk host_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
+POWER_TOP_REGISTERS = u_echo_ingress\.(west_data|east_data|echo_valid)
+POWER_TOP_ARGS = --liberty $(POWER_TOP_LIBS) --clock $(POWER_TOP_CLOCKS) --level top \
+	--block tfm_partition=$(POWER_PARTITION_REPORT) --registers '$(POWER_TOP_REGISTERS)'
+
+power-top-config: power-solve
+	@mkdir -p $(dir $(POWER_TOP_CONFIG))
+	@power=$$($(PYTHON) -c 'import json, sys; print(repr(json.load(open(sys.argv[1]))["figures"]["power_mw"]))' \
+		$(POWER_PARTITION_REPORT)) || exit 1; \
+	sed -e '1i # written by make power-top-config from signoff/tfm_top.toml, each partition at the power_mw of $(POWER_PARTITION_REPORT)' \
+		-e "/^\[power\]$$/a macro_mw.tfm_partition = $$power" signoff/tfm_top.toml > $(POWER_TOP_CONFIG)
+	@grep -E -c '^macro_mw\.tfm_partition = [0-9.]+$$' $(POWER_TOP_CONFIG) | grep -qx 1 \
+		|| { echo "$(POWER_TOP_CONFIG) did not take the partition's power"; exit 1; }
+
+# $(call power_top_breakdown,NAME,WORKLOAD,TITLE)
+define power_top_breakdown
+	@test -f $(POWER_TOP_LAYOUT) || { echo "no $(POWER_TOP_LAYOUT): make fill-top first"; exit 1; }
+	@$(SIGNOFF) run $(POWER_TOP_CONFIG) -j $(POWER_JOBS) --only power $2 --out $(POWER_SIGNOFF)/top_$1/tfm_top \
+		> $(POWER_BUILD)/signoff_top_$1.log 2>&1; \
+	status=$$?; tail -1 $(POWER_BUILD)/signoff_top_$1.log; exit $$status
+	@$(PYTHON) scripts/power_breakdown.py --run $(POWER_SIGNOFF)/top_$1/tfm_top $(POWER_TOP_ARGS) \
+		--title "$3" --out $(POWER_BUILD)/breakdown_top_$1.rst
+endef
+
+power-top-solve: power-top-config
+	$(call power_top_breakdown,solve,,Top$(comma) delay solve (test=workload$(comma) solve_start_ns to solve_end_ns))
+
+power-top-shift: power-top-config
+	$(call power_top_breakdown,shift,$(POWER_SHIFT_WORKLOAD),Top$(comma) scan shift (test=scan$(comma) shift_start_ns to shift_end_ns))
+
+# Damaged copies of the delay-solve runs: each must fail the breakdown with its own message. A case damages the
+# partition's power/instances.tsv unless its lines name another run (top) or file (report.json,
+# activity/activity.tcl, or block/report.json, the partition's run as the top reads it).
 POWER_BAD = $(POWER_BUILD)/bad
 POWER_BAD_RUN = $(POWER_SIGNOFF)/solve/tfm_partition
+POWER_BAD_TOP_RUN = $(POWER_SIGNOFF)/top_solve/tfm_top
 POWER_BAD_CASES = tests/cases/power_breakdown_bad
 power-breakdown-bad:
 	@test -f $(POWER_BAD_RUN)/report.json || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-solve
+	@test -f $(POWER_BAD_TOP_RUN)/report.json \
+		|| $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-top-solve
 	@rm -rf $(POWER_BAD); mkdir -p $(POWER_BAD)
 	@for damage in $(POWER_BAD_CASES)/*.sed; do \
 		name=$$(basename $$damage .sed); \
-		mkdir -p $(POWER_BAD)/$$name/power; \
-		cp $(POWER_BAD_RUN)/report.json $(POWER_BAD)/$$name/; \
-		sed -f $$damage $(POWER_BAD_RUN)/power/instances.tsv > $(POWER_BAD)/$$name/power/instances.tsv; \
-		if cmp -s $(POWER_BAD_RUN)/power/instances.tsv $(POWER_BAD)/$$name/power/instances.tsv; then \
+		folder=$(POWER_BAD)/$$name; \
+		mkdir -p $$folder/power $$folder/activity $$folder/block; \
+		if [ "$$(sed -n 's/^# run: //p' $$damage)" = top ]; then \
+			run=$(POWER_BAD_TOP_RUN); arguments="$(POWER_TOP_ARGS)"; \
+			cp $(POWER_PARTITION_REPORT) $$folder/block/report.json; \
+			arguments=$$(echo "$$arguments" | sed "s|=$(POWER_PARTITION_REPORT)|=$$folder/block/report.json|"); \
+		else \
+			run=$(POWER_BAD_RUN); arguments="$(POWER_ARGS)"; \
+		fi; \
+		file=$$(sed -n 's/^# file: //p' $$damage); file=$${file:-power/instances.tsv}; \
+		for copied in report.json power/instances.tsv activity/activity.tcl; do cp $$run/$$copied $$folder/$$copied; done; \
+		cp $$folder/$$file $$folder/$$file.good; \
+		sed -f $$damage $$folder/$$file.good > $$folder/$$file; \
+		if cmp -s $$folder/$$file.good $$folder/$$file; then \
 			echo "$$damage changed nothing"; exit 1; \
 		fi; \
 		expected=$$(sed -n 's/^# fails with: //p' $$damage); \
-		if $(PYTHON) scripts/power_breakdown.py --run $(POWER_BAD)/$$name --netlist $(POWER_BAD_RUN)/layout/final.v \
-			--liberty $(POWER_LIBS) --out $(POWER_BAD)/$$name/breakdown.rst > $(POWER_BAD)/$$name.log 2>&1; then \
+		if eval $(PYTHON) scripts/power_breakdown.py --run $$folder --netlist $$run/layout/final.v $$arguments \
+			--out $$folder/breakdown.rst > $(POWER_BAD)/$$name.log 2>&1; then \
 			echo "the breakdown passed the damaged input $$name"; exit 1; \
 		elif grep -q -E "$$expected" $(POWER_BAD)/$$name.log; then \
 			echo "the breakdown failed $$name, as it must: $$(grep -m1 -E "$$expected" $(POWER_BAD)/$$name.log)"; \
