@@ -659,11 +659,12 @@ pass.
        the partitions' outputs, flat or through the views, in every mode at
        slow and fast; the partition's abstract with release 1.5's size,
        pins and obstructions
-   * - Power breakdown of the partition
+   * - Power breakdown of both levels
      - ``power-breakdown`` (outside ``project-checks``)
      - each table by group and by unit sums to within 2% of sign-off's
-       ``power_mw`` in the delay-solve, capture-and-sum and scan-shift
-       windows
+       ``power_mw`` in the partition's delay-solve, capture-and-sum and
+       scan-shift windows and in the top's delay-solve and scan-shift
+       workloads, and the top's own instances to within 2% of its own part
 
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
@@ -803,21 +804,113 @@ hierarchy-timing-bad`` one of ``make project-checks-bad``.
 Power breakdown
 ~~~~~~~~~~~~~~~
 
-``make power-breakdown`` runs sign-off's power check on the partition in
-three windows and tables each result by group (clock network, registers,
-combinational logic, SRAM macros, leakage) and by unit
-(``scripts/power_breakdown.py``). The delay-solve window and the
-scan-shift window are sign-off's own. The capture-and-sum window runs from
-the end of partition 0's solve to the end of its last sum in the frame run.
-Sign-off's bench may not reach into the design, so the window is taken in
-the project's own simulation of the same bench and netlist, with a monitor
-bound into it (``tb/tfm_phase_monitor.sv``), and given to sign-off as
-times. Registers carry their unit in their names. A cell without one is
-counted to the unit of the registers or memories that its output reaches
-first, else to that of the registers that drive it. Each table must sum to
-within 2% of sign-off's ``power_mw``, and the script fails on a missing
-file, column or value. ``make power-breakdown-bad`` runs it on four
-damaged copies of a run, each of which must fail with its own message.
+``make power-breakdown`` runs sign-off's power check on each level and
+tables every result by group (clock network, registers, combinational
+logic, SRAM macros, hardened partitions, leakage) and by unit
+(``scripts/power_breakdown.py``). It reads the files that the check
+leaves in its output folder: the per-instance table
+(``power/instances.tsv``), the annotated activity of every pin
+(``activity/activity.tcl``) and the figures of ``report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows
+     - Tables
+   * - ``tfm_partition``
+     - delay solve, capture and sum, scan shift
+     - ``build/power/breakdown_solve.rst``, ``breakdown_sum.rst``,
+       ``breakdown_shift.rst``
+   * - ``tfm_top``
+     - delay solve, scan shift
+     - ``build/power/breakdown_top_solve.rst``,
+       ``breakdown_top_shift.rst``
+
+The delay-solve window and the scan-shift window are sign-off's own. The
+capture-and-sum window runs from the end of partition 0's solve to the
+end of its last sum in the frame run. Sign-off's bench may not reach into
+the design, so the window is taken in the project's own simulation of the
+same bench and netlist, with a monitor bound into it
+(``tb/tfm_phase_monitor.sv``), and given to sign-off as times.
+
+Registers, memories and clock gates carry their unit in their names. A
+cell without one is counted to the unit of the named cells that its
+output reaches first, else to that of the registers that drive it. Clock
+buffers and inverters are counted to the tree of their clock port, clock
+gate or clock multiplexer. At the top, a cell that reaches a partition
+first is counted as the top's glue.
+
+At the top, sign-off lists the four partitions without power of their own
+and adds to each the ``power_mw`` of the partition's own run, in every
+workload of the top. The partitions therefore stand at their delay-solve
+power in the scan-shift table too. Sign-off takes that figure from the
+partition's whole run. Named as the macro's report, a power-only run of
+the partition left the partitions at nothing, so ``make power-breakdown``
+writes a copy of the top's configuration (``build/power/top/tfm_top.toml``)
+that gives the partition's delay-solve figure from the same make call as
+``power.macro_mw``.
+
+The breakdown fails unless, within 2%:
+
+* all instances, the partitions included, add up to sign-off's
+  ``power_mw``;
+* the level's own instances add up to sign-off's internal, switching and
+  leakage power, which leave out the partitions (at the top the chip's 2%
+  alone would let 1.9 mW of the top's own 10.5 mW go unseen);
+* the SRAMs and partitions add up to sign-off's ``macro_power_mw``.
+
+It also fails on a report whose power check did not pass, and on a
+missing file, column, figure or pin rate, or one that cannot be read.
+
+A register is clocked in every cycle when its clock pin toggles at 99% or
+more of the rate of its clock's source, which is a port or a clock
+multiplexer reached through buffers and clock gates. It holds when, in
+addition, its output changes in no more than 5% of the cycles, so that
+nearly all of its power is spent at its clock pin. The tables by unit
+give each unit's registers, their share of the unit's power and the
+number and power of those that hold. The 20 costliest register names
+follow, and at the top the echo ingress's data registers (``west_data``,
+``east_data`` and ``echo_valid``), which load in every cycle.
+
+Note that the scan-shift bench runs ``core_clk`` and ``host_clk``, which
+the shift constraints take as held low by the tester. Their trees ahead of
+the clock multiplexers (about 0.08 mW) are therefore in the top's
+scan-shift table, while sign-off's ``clock_power_mw`` leaves them out.
+
+``make power-breakdown-bad`` runs the script on damaged copies of the
+delay-solve runs, each of which must fail with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - Fails with
+   * - ``column_lost``
+     - the partition's last column cut from every line
+     - no column ``total_w``
+   * - ``macros_zeroed``
+     - the partition's four SRAMs without power
+     - the sum beyond 2% of ``power_mw``
+   * - ``rows_cut``
+     - the rows of the bracket update cut away
+     - instances of the netlist not in the table
+   * - ``value_unread``
+     - one switching power given as text
+     - a line that cannot be read
+   * - ``top_partition_power_lost``
+     - the partition's ``power_mw`` gone from its report
+     - no ``power_mw`` figure
+   * - ``top_ingress_zeroed``
+     - the echo ingress without power (1.3% of the chip)
+     - the top's own instances beyond 2%
+   * - ``top_clock_rate_unread``
+     - one register's clock rate given as text
+     - a line of the activity that cannot be read
+   * - ``top_clock_rates_lost``
+     - the register core's clock pins without a rate
+     - no rate for a clock pin
 
 Insertion delay
 ~~~~~~~~~~~~~~~

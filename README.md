@@ -287,7 +287,7 @@ is the project's sign-off.
 | `make extra-rules-deep` | the stand-in: the kit's extra deck in deep mode on the filled top's GDS; `make extra-rules-bad` must fail on a damaged layout |
 | `make project-checks` | scan shift through all 32 chains, the four-state reset check, flat timing, insertion delay, scan edge separation, the full-position cycle count, the supply entry with the fill's tap corridors, the fill XOR, timing with the fill, the partition's views against the flat partitions, the boundary budget (`make boundary-check`), the worst timing out of the partitions' outputs (`make boundary-timing`) and the partition's abstract against release 1.5's (`make abstract-check`); `make project-checks-bad` shows each failing on a bad input |
 | `make scan-ir` | the power and drop checks of both levels in the scan-shift workload |
-| `make power-breakdown` | the partition's power by group and by unit in the delay-solve, capture-and-sum and scan-shift windows (`build/power/breakdown_*.rst`), each within 2% of sign-off's figure; `make power-breakdown-bad` must fail four damaged runs |
+| `make power-breakdown` | the partition's power by group and by unit in the delay-solve, capture-and-sum and scan-shift windows, and the chip's in the delay-solve and scan-shift workloads, with the top's own units and each partition at its own run's figure (`build/power/breakdown_*.rst`, `breakdown_top_*.rst`), each within 2% of sign-off's figure; both levels table their registers by unit, with those clocked in every cycle while they hold; `make power-breakdown-bad` must fail eight damaged runs, four of them the top's |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the scan-shift drop, the project checks, the hand-off views, their reading and their comparison with release 1.0; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the same with sign-off's release bars (`--release`) |
 | `make handoff` | each level's hand-off views and manifest in `build/handoff/<level>/`, from the routed layouts |
