@@ -178,3 +178,6 @@ boundary-timing-5,both,project checks,0.516,0,0.101,,,,729d36e,make hierarchy-ti
 manifests-1.5,both,hand-off,,,,,,,a32d519,make handoff in a work tree of a32d519 whose build held a copy of release 1.5's partition build and the top's layout (its DEFs release 1.5's): GDS 4a82c77a...1695 and 71142155...14ce as release-10 and top-release-10; the manifests committed under views/release-1.5
 review-3,both,review,,,,,,,832aa3a,reading of the release 1.6 change (flow scripts and make files, constraints, RTL, sign-off configurations, the power breakdown and its window): make boundary-timing's before state removed (it read an uncommitted copy of release 1.5's build); make boundary-timing and boundary-timing-bad as before; no product changed
 ci-29,both,bench,,,,,,,a5abbf7,.ci/run in a clean clone with an empty HOME after the review mend: passes
+top-power-report-1,tfm_top,power,,,,,,,568a0d4,sign-off's power check on release 1.6's filled top with a scratch copy of the configuration naming the partition's power-only run (power-solve) as the macro's report: 10.459 mW; the partitions counted at nothing (note: only what Liberty and power.macro_mw state)
+power-breakdown-3,both,power,,,,,,,82c16bb,make power-breakdown on release-12's and top-release-12's layouts (fill.gds d5ff4eb2... and f9fcc606...): partition 21.715 / 14.813 / 10.379 mW as power-breakdown-2; chip delay solve 97.317 mW (top's own 10.459: clock network 3.627; registers 6.712; combinational 0.055; SRAM 0.065; partitions 4 x 21.715); chip scan shift 93.982 mW (top's own 7.124); every table within 0.00% of power_mw; 1593 of the top's 1602 registers clocked in every cycle while they held (6.674 mW); echo ingress data registers 260 bits 1.157 mW
+power-breakdown-bad-1,both,power,,,,,,,82c16bb,make power-breakdown-bad on the runs of power-breakdown-3: all eight damaged runs fail with their own messages (four of the partition and four of the top)
