@@ -262,7 +262,8 @@ def trace_clock(design, cells, clocks):
                     pending.extend((out, gated) for out in design.output_nets(name))
                 elif cell.selects and pin in cell.selects:
                     tree[name] = None
-                    muxed = f"clock tree (after {(name.split('.')[-2:])[0]})"
+                    owner = name.split(".")[-2] if "." in name else name
+                    muxed = f"clock tree (after {owner})"
                     pending.extend((out, muxed) for out in design.output_nets(name))
     return tree
 
@@ -493,7 +494,8 @@ def breakdown(args):
     own_figure = sum(figures[name] for name in FIGURES[:3])
     own_difference = check_sum(f"{top}'s own instances", own[3], own_figure, "internal, switching and leakage power")
     macros = by_group["SRAM macros"][1][3] + by_group[BLOCK_GROUP][1][3]
-    check_sum("the SRAM macros and hardened partitions", macros, figures["macro_power_mw"], "macro_power_mw")
+    if macros > 0.0 or figures["macro_power_mw"] > 0.0:
+        check_sum("the SRAM macros and hardened partitions", macros, figures["macro_power_mw"], "macro_power_mw")
 
     header = ["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)"]
     names = list(GROUPS) + ([BLOCK_GROUP] if blocks else []) + [PHYSICAL_GROUP]
