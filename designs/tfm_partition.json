@@ -46,6 +46,7 @@
       "rtl/top/tfm_image_egress.sv",
       "rtl/top/tfm_reg_core.sv",
       "rtl/top/tfm_reg_host.sv",
+      "rtl/top/tfm_revision.sv",
       "rtl/top/tfm_sequencer.sv",
       "rtl/top/tfm_top.sv",
       "rtl/top/tfm_tx_broadcast.sv",
