@@ -156,3 +156,61 @@ architecture:
 3. The revision bank through reset, scan and LVS.
 4. Spare flops and gates in shift and capture.
 5. IR drop with the added drivers.
+
+Top clock gates
+---------------
+
+This section was added after the review of the plan above and after the
+top's power breakdown of release 1.6 (``make power-breakdown``, run
+power-breakdown-3). It goes to review on its own before any RTL change.
+
+In the delay-solve window the top draws 10.459 mW of its own. It has no
+clock gate, and 1,593 of its 1,602 registers hold while clocked in every
+cycle, for 6.674 mW (about 4.3 uW a register). Three groups hold more than
+0.3 mW each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - mW, delay solve
+     - Loads
+   * - ``u_reg_core.geometry_q``
+     - 272
+     - 1.179
+     - on a register write to a geometry register while no position or BIST
+       runs
+   * - ``u_echo_ingress.west_data``, ``east_data`` (and ``echo_valid``)
+     - 256 (and 4)
+     - 1.157 with ``echo_valid``
+     - in every cycle, from ``echo_tdata``
+   * - ``u_geometry.cfg_wdata``
+     - 128
+     - 0.553
+     - in every cycle: the geometry pass's words while ``active``, else the
+       register port's ``host_cfg_wdata``
+
+Proposed gates, each the wrapper ``tfm_clock_gate`` with ``scan_en`` as its
+test enable (``scan_en`` opens every gate in shift):
+
+1. ``geometry_q``: enable ``access_start && request_write && is_geometry``.
+   The register keeps its full load enable (``!tables_locked`` and the
+   index), so the gate only stops the clock. The asynchronous reset needs
+   no clock.
+2. ``west_data`` and ``east_data``: enable ``capture_open`` (the registered
+   ``echo_tready``), as review rows R17-1 and R17-2 require. ``echo_valid``
+   and the framing registers stay on the free clock. A beat is accepted
+   only in a cycle with ``capture_open`` high, so every accepted beat is
+   loaded; outside capture the data registers hold an older value, which
+   no partition reads because ``echo_valid`` is low. The partitions' own
+   ``echo_data_q`` gate opens on ``echo_valid``.
+3. ``cfg_wdata`` and ``cfg_addr`` of ``u_geometry``: enable ``active ||
+   host_cfg_valid``. ``cfg_valid`` and ``cfg_write`` stay on the free
+   clock, so they still fall to 0 after a pass or an access. The
+   partitions take ``cfg_addr`` and ``cfg_wdata`` only with ``cfg_valid``.
+
+Expected saving about 2.5 mW of the top's 10.46 mW, less the gates' own
+latches and the trees behind them. The chip's goal (93.0 mW) holds
+without them (four partitions at about 20.06 mW and the top's own part),
+so the gates are taken only if the review finds them safe.
