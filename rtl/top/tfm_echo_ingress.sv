@@ -2,6 +2,7 @@ module tfm_echo_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         stream_rst_n,
+  input  logic         scan_en,
 
   input  logic [255:0] echo_tdata,
   input  logic         echo_tvalid,
@@ -80,14 +81,31 @@ module tfm_echo_ingress (
   end
 
   // echo buses, west pair lanes 0-7 and east pair lanes 8-15
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the data registers are clocked only while capture is open, since a beat is accepted in no other cycle, and
+  // echo_valid stays on the free clock so that it falls after every beat
+  logic data_clk;
+
+  tfm_clock_gate u_data_clock_gate (
+    .clk(clk),
+    .enable(capture_open),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       west_data <= '0;
       east_data <= '0;
-      echo_valid <= '0;
     end else begin
       west_data <= echo_tdata[127:0];
       east_data <= echo_tdata[255:128];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_valid <= '0;
+    end else begin
       echo_valid <= {{2{counted && beat_count[0]}}, {2{counted && !beat_count[0]}}};
     end
   end

@@ -1,6 +1,7 @@
 module tfm_geometry (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [271:0] geometry,
@@ -89,15 +90,35 @@ module tfm_geometry (
   end
 
   // configuration bus
+  // address and data are clocked only for a word of the pass or a port access, and the partitions read them only
+  // with cfg_valid, which stays on the free clock so that it falls after every word
+  logic bus_clk;
+
+  tfm_clock_gate u_bus_clock_gate (
+    .clk(clk),
+    .enable(active || host_cfg_valid),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
       cfg_write <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
     end else if (active) begin
       cfg_valid <= 1'b1;
       cfg_write <= 1'b1;
+    end else begin
+      cfg_valid <= host_cfg_valid;
+      cfg_write <= host_cfg_write;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else if (active) begin
       cfg_addr <= {8'h08, step};
       for (int p = 0; p < 4; p++) begin
         if (step < 5'd8) begin
@@ -111,8 +132,6 @@ module tfm_geometry (
         end
       end
     end else begin
-      cfg_valid <= host_cfg_valid;
-      cfg_write <= host_cfg_write;
       cfg_addr <= host_cfg_addr;
       cfg_wdata <= {4{host_cfg_wdata}};
     end

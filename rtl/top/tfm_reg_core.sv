@@ -2,6 +2,7 @@ module tfm_reg_core (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         handshake_rst_n,
+  input  logic         scan_en,
 
   input  logic         request,
   input  logic         request_write,
@@ -238,10 +239,27 @@ module tfm_reg_core (
     end
   end
 
+  // geometry registers, clocked only for a write to one of them; each keeps its own load enable
+  logic geometry_clk;
+
+  tfm_clock_gate u_geometry_clock_gate (
+    .clk(clk),
+    .enable(access_start && request_write && is_geometry),
+    .test_enable(scan_en),
+    .gated_clk(geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry_q <= '0;
+    end else if (access_start && request_write && is_geometry && !tables_locked) begin
+      geometry_q[geometry_index] <= request_wdata[15:0];
+    end
+  end
+
   // registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      geometry_q <= '0;
       frame_q <= 10'd512;
       delay_index_q <= '0;
       error_q <= '0;
@@ -262,9 +280,6 @@ module tfm_reg_core (
         end
         if (is_frame && !tables_locked && frame_value_valid) begin
           frame_q <= request_wdata[9:0];
-        end
-        if (is_geometry && !tables_locked) begin
-          geometry_q[geometry_index] <= request_wdata[15:0];
         end
         if (is_delay_index) begin
           delay_index_q <= request_wdata[13:0];

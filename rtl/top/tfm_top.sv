@@ -171,6 +171,7 @@ module tfm_top (
   tfm_reg_core u_reg_core (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .handshake_rst_n(handshake_reset_n),
     .request(host_request),
     .request_write(host_request_write),
@@ -237,6 +238,7 @@ module tfm_top (
   tfm_geometry u_geometry (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .start(geometry_start),
     .geometry(geometry),
     .pixel_count(position_pixels),
@@ -255,6 +257,7 @@ module tfm_top (
   tfm_echo_ingress u_echo_ingress (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .stream_rst_n(handshake_reset_n),
     .echo_tdata(echo_tdata),
     .echo_tvalid(echo_tvalid),
