@@ -19,8 +19,10 @@ row V10 from the project's boundary timing of that layout, and row P1 is
 the power target of that release. Rows R17-1 to R17-16 come from the
 review of the release 1.7 plan (:doc:`plan_1_7`), which was given the
 requirements, the architecture, the plan and the proposal it answers,
-before any RTL or flow change of that release. Rows T1, P2, S4 and V11
-state the targets of release 1.7.
+before any RTL or flow change of that release, and rows G1 to G4 from the
+review of the top's clock gates proposed after the top's power breakdown,
+given the same documents and the RTL that the gates touch. Rows T1, P2, S4
+and V11 state the targets of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +503,38 @@ state the targets of release 1.7.
      - minor
      - The views bound every input but ``clk``, ``rst_n`` included.
      - ``make boundary-table``.
+   * - G1
+     - The top's tree has had no gate. The flops behind a new gate arrive
+       later than their ungated neighbours, so a Q-to-SI step in shift from
+       an ungated ``echo_valid`` flop into a gated ``west_data`` flop can
+       miss hold at fast, and the echo port registers split over two
+       subtrees.
+     - moderate
+     - The tree is built in one call over the gates, and the placer puts
+       each gate beside its group. Per-group arrivals, shift hold at fast,
+       the port skew and the edge separation are checked on the routed top.
+     - ``make clock-arrivals``, ``make flat-timing``, ``make
+       edge-separation`` and sign-off's clock figures.
+   * - G2
+     - The enables are untimed. ``capture_open`` also drives the
+       ``echo_tready`` output, and ``host_cfg_valid`` is combinational from
+       the access engine at the east end.
+     - minor
+     - One gate a group. Sign-off times every enable as a clock gating
+       check at slow in every mode, with the ``echo_tready`` output budget.
+     - Sign-off's timing of the top (release 1.7 runs).
+   * - G3
+     - The saving was stated as 2.5 mW less the gated trees, but the trees
+       behind the gates stop too: about 2.9 mW less three latches.
+     - minor
+     - The saving is taken from the routed top's breakdown.
+     - ``make power-breakdown`` before and after.
+   * - G4
+     - A gate held open (enable or test enable at 1) changes nothing at the
+       ports, so such a mutant survives every port-level test, and the
+       bench cannot count gated edges because sign-off refuses a bench that
+       reaches inside the design.
+     - minor
+     - Listed as a known weakness: the gates are shown to close only by the
+       power breakdown, in which each gated group's clock power falls.
+     - ``make power-breakdown`` by unit (release 1.7 runs).
