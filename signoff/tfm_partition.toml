@@ -49,10 +49,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# power in the delay-solve window, 15% below release 1.5's 25.94 mW
+# power in the delay-solve window: release 1.6's 21.72 mW less the clock power that its latency-keeping tree cost
 [[goal]]
 figure = "power_mw"
-max = 22.0
+max = 20.5
 
 # the delay-solve phase of the workload run by default; the scan-shift
 # workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift

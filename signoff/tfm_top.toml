@@ -58,10 +58,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# the chip's power in the delay-solve window: four partitions at 22.0 mW and the top's own 10.45 mW
+# the chip's power in the delay-solve window: four partitions at 20.5 mW and the top's own, with its clock gates
 [[goal]]
 figure = "power_mw"
-max = 98.5
+max = 93.0
 
 # the delay-solve phase of the workload run by default; the scan-shift
 # workload is the variant -D workload=test=scan -D from=shift_start_ns -D to=shift_end_ns -D mode=shift
