@@ -17,6 +17,13 @@ PARTITION_PLACE_DENSITY = 0.65
 PARTITION_SCAN_CHAINS = 6
 PARTITION_SCAN_EXCLUDE =
 
+# spare groups on a staggered grid, 400 um apart in a grid row and 200 um between grid rows, which reaches every
+# point within 200 um and leaves 50 um of the reach for groups moved off the memories (doc/floorplan.rst, Spare cells).
+# The global placement stage places them, and every later stage checks them against that stage's list
+PARTITION_SPARE_PITCH_X = 400
+PARTITION_SPARE_PITCH_Y = 200
+partition_spare_settings = $(spare_settings) SPARE_LIST=$(PARTITION_BUILD)/global_place_spares.txt
+
 partition_env = \
 	DESIGN_NAME=tfm_partition \
 	FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(PARTITION_MACROS))" \
@@ -38,9 +45,11 @@ floorplan_settings = NETLIST=$(PARTITION_BUILD)/synth.v DIE_WIDTH=$(PARTITION_DI
 	CORE_MARGIN_Y=$(PARTITION_CORE_MARGIN_Y) MACRO_HALO=$(PARTITION_MACRO_HALO)
 pdn_settings = STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) STRAP_OFFSET=$(SUPPLY_STRAP_OFFSET)
 scan_swap_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)"
-global_place_settings = PLACE_DENSITY=$(PARTITION_PLACE_DENSITY) $(port_settings)
-scan_stitch_settings = SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" $(port_settings)
-placed_settings = $(port_settings)
+global_place_settings = PLACE_DENSITY=$(PARTITION_PLACE_DENSITY) $(port_settings) $(partition_spare_settings) \
+	SPARE_PITCH_X=$(PARTITION_SPARE_PITCH_X) SPARE_PITCH_Y=$(PARTITION_SPARE_PITCH_Y)
+scan_stitch_settings = SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" $(port_settings) \
+	$(partition_spare_settings)
+placed_settings = $(port_settings) $(partition_spare_settings)
 
 # the late stages time both corners. The platform's 1024x64 views give the read data's capacitance
 # limit in farads, which no wire meets, so these stages read the kit's own memory views
@@ -60,13 +69,15 @@ RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 PARTITION_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
 
 cts_settings = $(late_env) CTS_MAX_SKEW=$(PARTITION_CTS_MAX_SKEW) \
-	SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+	SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) $(partition_spare_settings)
 global_route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
-	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(PARTITION_ANTENNA_MARGIN)
+	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(PARTITION_ANTENNA_MARGIN) \
+	$(partition_spare_settings)
 route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
-	ROUTE_SEED=$(PARTITION_ROUTE_SEED) RC_RULES=$(RC_RULES)
+	ROUTE_SEED=$(PARTITION_ROUTE_SEED) RC_RULES=$(RC_RULES) $(partition_spare_settings)
 final_settings = $(late_env) FILL_CELLS="$(PARTITION_FILL_CELLS)" RC_RULES=$(RC_RULES) \
-	SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_BUILD)/tfm_partition $(port_settings)
+	SPEF_SCALES="$(PARTITION_SPEF_SCALES)" VIEW_STEM=$(PARTITION_BUILD)/tfm_partition $(port_settings) \
+	$(partition_spare_settings)
 
 # each stage starts from the database of the one before: $(call partition_stage,STAGE,INPUT)
 define partition_stage

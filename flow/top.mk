@@ -38,6 +38,12 @@ TOP_MAX_ROUTING_LAYER = TopMetal1
 
 TOP_PLACE_DENSITY = 0.60
 
+# spare groups in one line along the middle of the spine, 170 um apart (doc/floorplan.rst, Spare cells); the grid's
+# other rows fall on the partitions and give no group, so the channels between them take only what their reach needs
+TOP_SPARE_PITCH_X = 170
+TOP_SPARE_PITCH_Y = 800
+top_spare_settings = $(spare_settings) SPARE_LIST=$(TOP_BUILD)/global_place_spares.txt
+
 # group 0 chains leave out the reset synchronizers and retiming registers and the register-port synchronizers
 TOP_SCAN_CHAINS = 8
 TOP_SCAN_EXCLUDE = *_sync.* *.partition_reset_q*
@@ -63,10 +69,11 @@ top_floorplan_settings = NETLIST=$(TOP_BUILD)/synth.v DIE_WIDTH=$(TOP_DIE_WIDTH)
 	IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist IMAGE_BUFFER_EAST_GAP=$(TOP_IMAGE_BUFFER_EAST_GAP)
 top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist
 top_scan_swap_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
-top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(top_spare_settings) \
+	SPARE_PITCH_X=$(TOP_SPARE_PITCH_X) SPARE_PITCH_Y=$(TOP_SPARE_PITCH_Y)
 top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
-	SCAN_TAIL_EXCLUDE="$(TOP_SCAN_TAIL_EXCLUDE)"
-top_placed_settings =
+	SCAN_TAIL_EXCLUDE="$(TOP_SCAN_TAIL_EXCLUDE)" $(top_spare_settings)
+top_placed_settings = $(top_spare_settings)
 
 # the late stages time both corners
 top_corner_libs = $(CELL_LIB_$1) $(call sram_lib,$(TOP_MACROS),$1) $(call top_partition_lib,$1)
@@ -83,12 +90,12 @@ TOP_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TOP_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
 
 top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
-	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(top_spare_settings)
 top_global_route_settings = $(top_late_env) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
-top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP_RC_RULES)
+	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) $(top_spare_settings)
+top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP_RC_RULES) $(top_spare_settings)
 top_final_settings = $(top_late_env) FILL_CELLS="$(TOP_FILL_CELLS)" RC_RULES=$(TOP_RC_RULES) \
-	SPEF_SCALES="$(TOP_SPEF_SCALES)" VIEW_STEM=$(TOP_BUILD)/tfm_top
+	SPEF_SCALES="$(TOP_SPEF_SCALES)" VIEW_STEM=$(TOP_BUILD)/tfm_top $(top_spare_settings)
 
 # each stage starts from the database of the one before: $(call top_stage,STAGE,INPUT,INPUT FILE,MORE SCRIPTS)
 top_stage_inputs = $(TOP_PARTITION_LEF) $(foreach corner,slow fast,$(call top_partition_lib,$(corner)))
@@ -120,7 +127,8 @@ TOP_TAP_WIDTH = 10.0
 TOP_TAP_CLEARANCE = 5.0
 TOP_BRIDGE_VIA_LENGTH = 12.0
 top_eco_supply_settings = $(top_late_env) RC_RULES=$(TOP_RC_RULES) SPEF_SCALES="$(TOP_SPEF_SCALES)" \
-	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH)
+	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH) \
+	$(top_spare_settings)
 
 # the stage draws its via arrays with the grid stage's procedure, so that script is one of its inputs
 $(eval $(call top_stage,eco_supply,final,final.def,flow/top/pdn.tcl))
@@ -247,9 +255,10 @@ signoff-top-quick: $(TOP_BUILD)/eco_supply.gds
 # floorplan and scan targets of both levels, from their placed databases: $(call floorplan_check,LEVEL,DATABASE,LOG,SETTINGS)
 floorplan_check = ( LEVEL=$1 DATABASE=$2 $4 $(call pnr_stage,scripts/check_floorplan.tcl,$3) ); \
 	status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $3; exit $$status
-partition_check_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" KEEPOUT="RM_IHPSG13_1P_* $(PARTITION_MACRO_HALO)"
+partition_check_settings = SCAN_EXCLUDE="$(PARTITION_SCAN_EXCLUDE)" KEEPOUT="RM_IHPSG13_1P_* $(PARTITION_MACRO_HALO)" \
+	SPARE_PREFIX=$(SPARE_PREFIX)
 top_check_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
-	KEEPOUT="tfm_partition $(TOP_PARTITION_HALO) RM_IHPSG13_1P_* $(TOP_IMAGE_BUFFER_HALO)"
+	KEEPOUT="tfm_partition $(TOP_PARTITION_HALO) RM_IHPSG13_1P_* $(TOP_IMAGE_BUFFER_HALO)" SPARE_PREFIX=$(SPARE_PREFIX)
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PARTITION_BUILD)/placed.def $(TOP_BUILD)/placed.def

@@ -1,5 +1,28 @@
-proc check_constraints {} {
-  if {![check_setup -verbose]} {
+# the spare flops' clock pins are tied low, so the clock check leaves out the pins of instances named with
+# spare_prefix and counts every other unclocked pin
+proc check_constraints {{spare_prefix ""}} {
+  set passed [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks -clock_gating]
+  with_output_to_variable clock_report { check_setup -verbose -no_clock }
+  set unclocked {}
+  set spares 0
+  foreach line [split $clock_report \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Warning:* $pin]} continue
+    if {$spare_prefix ne "" && [string match "$spare_prefix*" $pin]} {
+      incr spares
+      continue
+    }
+    lappend unclocked $pin
+  }
+  if {$spares} {
+    puts "spare clock pins held low: $spares"
+  }
+  if {[llength $unclocked]} {
+    puts "unclocked register pins: [llength $unclocked], first [lindex $unclocked 0]"
+    set passed 0
+  }
+  if {!$passed} {
     error "the constraints leave ports, clocks or endpoints untimed"
   }
 }

@@ -25,6 +25,19 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SCAN_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 SYNTH_DONT_USE = $(DONT_USE) $(SCAN_CELLS)
 
+# spare groups of both levels, spread over the rows on a grid that each level's make file sets, so that every
+# row site lies within SPARE_REACH um of a group (doc/floorplan.rst, Spare cells). Every input is tied low by a
+# tie cell of the group, which drives at most the library's fanout limit
+SPARE_PREFIX = spare_
+SPARE_CELLS = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_a21oi_1 2 \
+	sg13g2_buf_4 2
+SPARE_TIE = sg13g2_tielo
+SPARE_TIE_FANOUT = 8
+SPARE_REACH = 250
+SPARE_SHARE_LIMIT = 5.0
+spare_settings = SPARE_PREFIX=$(SPARE_PREFIX) SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE=$(SPARE_TIE) \
+	SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) SPARE_REACH=$(SPARE_REACH)
+
 # the partition's TopMetal1 supply straps, which the top continues across the spine and the channels.
 # The pitch is a 24th of the spacing between the west and east partitions at the top (1,689.12 um), so
 # one pattern of top straps meets the straps of both; the top's power-grid stage checks that it does

@@ -11,6 +11,9 @@ check_placement -verbose
 check_macros
 check_supplies {VDD VSS}
 check_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_REACH) $::env(STAGE_OUTPUT)_port_buffers.txt
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
+write_spares $::env(STAGE_OUTPUT)_spares.txt final
 
 # extraction drops the router's patches, so the database is written first
 write_verilog $::env(STAGE_OUTPUT).v

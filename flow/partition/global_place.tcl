@@ -21,4 +21,11 @@ source flow/common/supplies.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# spare groups
+source flow/common/spares.tcl
+insert_spares $::env(SPARE_CELLS) $::env(SPARE_TIE) $::env(SPARE_TIE_FANOUT) $::env(SPARE_PITCH_X) $::env(SPARE_PITCH_Y) \
+  $::env(SPARE_REACH)
+source flow/common/supplies.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) [write_spares $::env(STAGE_OUTPUT)_spares.txt global_place]
+
 source flow/common/save_stage.tcl

@@ -36,4 +36,7 @@ estimate_parasitics -global_routing
 report_stage_timing $::env(STAGE_OUTPUT)_timing.txt
 report_wire_length -global_route -summary > $::env(STAGE_OUTPUT)_wires.txt
 
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
+
 source flow/common/save_stage.tcl

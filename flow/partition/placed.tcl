@@ -24,11 +24,13 @@ source flow/common/supplies.tcl
 
 # checks and reports under the constraints as sign-off reads them
 read_sdc $::env(FLOW_SDC)
-check_constraints
+check_constraints $::env(SPARE_PREFIX)
 check_macros
 check_placement -verbose
 check_supplies {VDD VSS}
 check_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_REACH)
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
 
 estimate_parasitics -placement
 set report $::env(STAGE_OUTPUT)_timing.txt

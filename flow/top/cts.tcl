@@ -23,4 +23,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_modes $::env(STAGE_OUTPUT)_timing.txt
 
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
+
 source flow/common/save_stage.tcl

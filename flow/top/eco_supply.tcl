@@ -250,6 +250,8 @@ close $report
 
 source flow/common/checks.tcl
 check_supplies {VDD VSS}
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
 
 write_verilog $::env(STAGE_OUTPUT).v
 source flow/common/save_stage.tcl

@@ -18,10 +18,12 @@ report_tns
 
 # checks and reports under the constraints as sign-off reads them
 read_sdc $::env(FLOW_SDC)
-check_constraints
+check_constraints $::env(SPARE_PREFIX)
 check_macros
 check_placement -verbose
 check_supplies {VDD VSS}
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
 
 set report $::env(STAGE_OUTPUT)_timing.txt
 report_worst_slack -max -digits 3 > $report

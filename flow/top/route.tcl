@@ -10,4 +10,7 @@ source flow/common/supplies.tcl
 check_antennas -report_file $::env(STAGE_OUTPUT)_antennas.rpt
 detailed_route -check_only -output_drc $::env(STAGE_OUTPUT)_drc.rpt
 
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
+
 source flow/common/save_stage.tcl
