@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", required=True,
+                        help="name prefix of spare flops, which belong on no chain; every other scan flop must")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -129,6 +131,24 @@ def main():
         used = [name for name in level.module.port_bits("input") if name.startswith("scan_in[")]
         if len(used) < args.chains:
             raise ChainError(f"{args.top} has only {len(used)} scan inputs for {args.chains} chains")
+
+        # each module's scan flops against its chains, with the spares named apart
+        chained = {args.top: set()}
+        for chain in range(args.chains):
+            chained[args.top].update(flop for flop in level.trace(f"scan_in[{chain}]")["flops"] if "/" not in flop)
+        for (cell, _), inner in level.inner.items():
+            chained.setdefault(cell, set()).update(inner["flops"])
+        spares = 0
+        for name, flops in chained.items():
+            for instance, (cell, _) in modules[name].instances.items():
+                if cell_kind(cell) != "flop":
+                    continue
+                spare = instance.startswith(args.spare_prefix)
+                if spare and instance in flops:
+                    raise ChainError(f"the spare flop {name}.{instance} is on a chain")
+                if not spare and instance not in flops:
+                    raise ChainError(f"the scan flop {name}.{instance} is on no chain")
+                spares += spare
     except (ChainError, verilog_netlist.NetlistError, KeyError, OSError) as error:
         print(f"FAIL scan chains: {error}")
         return 1
@@ -136,7 +156,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     lengths = [int(line.split()[0]) for line in lines]
-    print(f"{args.top}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+    print(f"{args.top}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all; "
+          f"{spares} spare flops ({args.spare_prefix}*) left off them")
     return 0
 
 
