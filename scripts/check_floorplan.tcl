@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set database $::env(DATABASE)
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
 set keepouts $::env(KEEPOUT)
+set spare_prefix $::env(SPARE_PREFIX)
 
 # targets of each level
 set utilization_target 53.0
@@ -257,13 +258,20 @@ foreach term $signal_terms {
 report pin_sides [expr {[llength $misplaced] == 0 && $counted > 0}] \
     "$counted of [llength $signal_terms] pins in place[expr {[llength $misplaced] ? ", first fault: [lindex $misplaced 0]" : ""}]"
 
-# scan chains, traced from each scan input through buffers to the next scan data pin
+# scan chains, traced from each scan input through buffers to the next scan data pin. Spare flops, named with
+# the spare prefix, belong on no chain
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst getMaster] findMTerm SCE] ne "NULL"} {
-        dict set scan_flops [$inst getName] 0
+        if {[string match "$spare_prefix*" [$inst getName]]} {
+            lappend spare_flops [$inst getName]
+        } else {
+            dict set scan_flops [$inst getName] 0
+        }
     }
 }
+set chained_spares {}
 
 proc scan_sinks {net out_name} {
     set sinks {}
@@ -323,7 +331,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         set flop [lindex $sinks 0]
         set name [$flop getName]
-        if {[dict get $scan_flops $name]} {
+        if {[lsearch -exact $spare_flops $name] >= 0} {
+            lappend chained_spares $name
+            lappend faults "chain $bit passes the spare flop $name"
+            break
+        }
+        if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
             lappend faults "chain $bit passes $name twice"
             break
         }
@@ -354,6 +367,8 @@ if {[llength $lengths] == $chains && [llength $faults] == 0} {
 set unchained [lmap {name seen} $scan_flops { if {$seen} continue; set name }]
 report scan_flops [expr {[dict size $scan_flops] > 0 && [llength $unchained] == 0}] \
     "[expr {[dict size $scan_flops] - [llength $unchained]}] of [dict size $scan_flops] scan flops on a chain[expr {[llength $unchained] ? ", first left out: [lindex $unchained 0]" : ""}]"
+report spare_flops [expr {[llength $chained_spares] == 0}] \
+    "[llength $spare_flops] spare flops ($spare_prefix*) left off the chains[expr {[llength $chained_spares] ? ", [lindex $chained_spares 0] is on a chain" : ""}]"
 set unmatched [lmap pattern $exclude {
     set hit 0
     foreach inst $cells {

@@ -26,7 +26,7 @@ $pin setPlacementStatus PLACED
 # a cell moved into the keep-out under the image buffers
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} continue
+    if {[$master isBlock] || [$master findMTerm SCD] ne "NULL" || [$inst isDoNotTouch]} continue
     foreach macro [$block getInsts] {
         if {[string match RM_* [[$macro getMaster] getName]]} break
     }
