@@ -43,11 +43,12 @@ POSITION_LIMIT = 430000
 	edge-separation edge-separation-bad position position-bad check-parasitics
 
 project-checks: scan-sim reset-check flat-timing insertion-delay edge-separation position check-supply fill-xor fill-timing \
-	hierarchy-timing boundary-check boundary-timing abstract-check
+	hierarchy-timing boundary-check boundary-timing abstract-check spare-check
 
 # each damaged input must make its check fail
 project-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad insertion-delay-bad edge-separation-bad position-bad \
-	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad abstract-check-bad
+	check-supply-bad fill-xor-bad fill-timing-bad extra-rules-bad hierarchy-timing-bad boundary-check-bad boundary-timing-bad abstract-check-bad \
+	spare-check-bad
 
 # must fail: $(call expect_failure,TARGET,LOG,MESSAGE)
 expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $1 > $2 2>&1; then \
@@ -61,7 +62,7 @@ expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)
 # scan shift through every chain: $(call scan_sim,NAME,TOP,CHAINS,GROUPS,NETLISTS,HARNESS,MORE FILES)
 define scan_sim
 	@mkdir -p $(CHECKS_BUILD)/scan_$1
-	@$(PYTHON) scripts/scan_chains.py --top $2 --chains $3 --out $(CHECKS_BUILD)/scan_$1/chains.txt $5 \
+	@$(PYTHON) scripts/scan_chains.py --top $2 --chains $3 --spare-prefix $(SPARE_PREFIX) --out $(CHECKS_BUILD)/scan_$1/chains.txt $5 \
 		> $(CHECKS_BUILD)/scan_$1/chains.log; status=$$?; tail -1 $(CHECKS_BUILD)/scan_$1/chains.log; exit $$status
 	@printf '%s\n' -DFUNCTIONAL $(SRAM_MODELS) $(KIT_CELL_MODELS) $5 $7 tests/scan_sim/$6 tests/scan_sim/tfm_scan_tb.sv \
 		> $(CHECKS_BUILD)/scan_$1/files.f
@@ -96,6 +97,44 @@ scan-sim-damaged:
 	@sed -f tests/cases/scan_sim_bad/damage.sed $(CHECK_NETLIST_tfm_partition) > $(CHECKS_BUILD)/scan_damaged/partition.v
 	@! cmp -s $(CHECK_NETLIST_tfm_partition) $(CHECKS_BUILD)/scan_damaged/partition.v
 	$(call scan_sim,damaged,tfm_partition,6,1,$(CHECKS_BUILD)/scan_damaged/partition.v,scan_partition.sv)
+
+# spare cells of each level in its last database: $(call spare_check,LEVEL,DATABASE,LIST,KEEP-OUTS,LIBRARIES,CONSTRAINTS,LOG,DAMAGE)
+spare_check = ( LEVEL=$1 DATABASE=$2 SPARE_LIST=$3 KEEPOUT="$4" CHECK_LIBS="$5" CHECK_SDC=$6 $(if $8,DAMAGE=$8) \
+	$(spare_settings) SPARE_SHARE_LIMIT=$(SPARE_SHARE_LIMIT) $(call pnr_check,scripts/spare_cells.tcl,$7) ); \
+	status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $7 || tail -3 $7; exit $$status
+spare_check_partition = $(call spare_check,tfm_partition,$(PARTITION_BUILD)/fill.odb,$(PARTITION_BUILD)/final_spares.txt,\
+	RM_IHPSG13_1P_* $(PARTITION_MACRO_HALO),$(call corner_libs,slow),$(PARTITION_SDC),$1,$2)
+spare_check_top = $(call spare_check,tfm_top,$(TOP_BUILD)/fill.odb,$(TOP_BUILD)/final_spares.txt,\
+	tfm_partition $(TOP_PARTITION_HALO) RM_IHPSG13_1P_* $(TOP_IMAGE_BUFFER_HALO),$(call top_corner_libs,slow),\
+	constraints/tfm_top_func.sdc,$1,$2)
+
+.PHONY: spare-check spare-check-partition spare-check-top spare-check-bad spare-check-damaged
+spare-check:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-check-partition || status=1; \
+	$(MAKE) --no-print-directory spare-check-top || status=1; \
+	exit $$status
+
+spare-check-partition: $(PARTITION_BUILD)/fill.def
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(call spare_check_partition,$(CHECKS_BUILD)/spares/tfm_partition.log)
+
+spare-check-top: $(TOP_BUILD)/fill.def
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(call spare_check_top,$(CHECKS_BUILD)/spares/tfm_top.log)
+
+# the partition with three groups removed, a flop's input untied, inverters driving nets, one of them in a path,
+# and a flop on a chain and free to move, made in memory; each of these items must fail
+SPARE_BAD_ITEMS = reach ties outputs dont_touch fixed chains timing list
+spare-check-damaged: $(PARTITION_BUILD)/fill.def
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(call spare_check_partition,$(CHECKS_BUILD)/spares/damaged.log,tests/cases/spares_bad/damage.tcl)
+
+spare-check-bad:
+	@$(call expect_failure,spare-check-damaged,$(CHECKS_BUILD)/spares_bad.log,FAIL reach)
+	@for item in $(SPARE_BAD_ITEMS); do \
+		grep -q "^FAIL $$item " $(CHECKS_BUILD)/spares_bad.log || { echo "spare-check passed $$item on the damaged input"; exit 1; }; \
+	done; echo "spare-check failed $(SPARE_BAD_ITEMS) on the damaged input"
 
 # four-state reset of the chip and a lone partition: $(call reset_check,NAME,DESIGN FILES,PLUSARGS)
 define reset_check
