@@ -46,18 +46,20 @@ handoff: handoff-partition handoff-top
 
 # each level hands off its filled layout, in place of the unfilled stream of the same database
 handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PARTITION_VIEWS) \
-		$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v
+		$(PARTITION_BUILD)/handoff/tfm_partition_supplies.v $(PARTITION_BUILD)/final_spares.txt
 	$(PYTHON) flow/handoff.py --level tfm_partition --build $(PARTITION_BUILD) --out $(HANDOFF_DIR)/tfm_partition \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timing-mode all \
 		--layout final --gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/final.gds \
+		--spares $(PARTITION_BUILD)/final_spares.txt \
 		--previous $(HANDOFF_PREVIOUS)/tfm_partition_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 
 # the top hands off its layout after the supply ECO, filled
 handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
+		$(TOP_BUILD)/final_spares.txt \
 		$(call handoff_ports_sdc,$(TOP_BUILD)/handoff)
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply \
-		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/eco_supply.gds \
+		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/eco_supply.gds --spares $(TOP_BUILD)/final_spares.txt \
 		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES) \
 		--previous $(HANDOFF_PREVIOUS)/tfm_top_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 

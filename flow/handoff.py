@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--previous", type=Path,
                         help="the manifest of the last release, whose file each handed-off file replaces or equals")
     parser.add_argument("--previous-release", help="that release's number, as the manifest names it")
+    parser.add_argument("--spares", type=Path, help="the layout's list of spare cells, as its final stage wrote it")
     parser.add_argument("--port-modes", nargs="*", default=[],
                         help="modes whose constraints are also handed off at the ports, LEVEL_MODE_CORNER_ports.sdc")
     args = parser.parse_args()
@@ -135,6 +136,8 @@ def main():
     take(build / "handoff" / f"{level}_supplies.v", f"{level}_supplies.v", "netlist with supply pins")
     for corner in args.corners:
         take(build / f"{spef}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner=corner)
+    if args.spares:
+        take(args.spares, f"{level}_spares.txt", "spare cells")
     for mode in args.modes:
         take(build / "handoff" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "constraints", mode=mode, neutral=True)
     for mode in args.port_modes:

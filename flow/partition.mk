@@ -179,7 +179,8 @@ $(PARTITION_BUILD)/tfm_partition_%.lib: $(PARTITION_BUILD)/final.def flow/partit
 	$(call pnr_stage,flow/partition/abstract.tcl,$(PARTITION_BUILD)/abstract_$*.log)
 
 $(PARTITION_BUILD)/tfm_partition.lef: $(PARTITION_BUILD)/tfm_partition_slow.lib
-$(PARTITION_BUILD)/final.v $(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).spef): $(PARTITION_BUILD)/final.def
+$(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final_spares.txt \
+	$(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).spef): $(PARTITION_BUILD)/final.def
 
 PARTITION_VIEWS = $(PARTITION_BUILD)/tfm_partition.lef $(PARTITION_BUILD)/final.v \
 	$(foreach corner,slow typ fast,$(PARTITION_BUILD)/tfm_partition_$(corner).lib $(PARTITION_BUILD)/tfm_partition_$(corner).spef)

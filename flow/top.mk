@@ -232,7 +232,7 @@ endef
 $(foreach mode,$(TOP_TEST_MODES),$(eval $(call top_mode_view,$(mode))))
 
 $(TOP_BUILD)/tfm_top.lef: $(TOP_BUILD)/tfm_top_slow.lib
-$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.def
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(TOP_BUILD)/final_spares.txt: $(TOP_BUILD)/final.def
 $(TOP_BUILD)/eco_supply.v $(foreach corner,slow typ fast,$(TOP_BUILD)/eco_supply_$(corner).spef): $(TOP_BUILD)/eco_supply.def
 
 TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/final.sdc \
