@@ -216,3 +216,7 @@ built = "build/handoff/tfm_partition/tfm_partition.lef"
 [[rebuilt]]
 committed = "views/tfm_partition/tfm_partition_*.lib"
 built = "build/handoff/tfm_partition/tfm_partition_*.lib"
+
+[[rebuilt]]
+committed = "views/tfm_partition/tfm_partition_spares.txt"
+built = "build/handoff/tfm_partition/tfm_partition_spares.txt"

@@ -164,3 +164,7 @@ built = "build/handoff/tfm_top/tfm_top.lef"
 [[rebuilt]]
 committed = "views/tfm_top/tfm_top_*.lib"
 built = "build/handoff/tfm_top/tfm_top_*.lib"
+
+[[rebuilt]]
+committed = "views/tfm_top/tfm_top_spares.txt"
+built = "build/handoff/tfm_top/tfm_top_spares.txt"
