@@ -99,7 +99,7 @@ scan-sim-damaged:
 	$(call scan_sim,damaged,tfm_partition,6,1,$(CHECKS_BUILD)/scan_damaged/partition.v,scan_partition.sv)
 
 # spare cells of each level in its last database: $(call spare_check,LEVEL,DATABASE,LIST,KEEP-OUTS,LIBRARIES,CONSTRAINTS,LOG,DAMAGE)
-spare_check = ( LEVEL=$1 DATABASE=$2 SPARE_LIST=$3 KEEPOUT="$4" CHECK_LIBS="$5" CHECK_SDC=$6 $(if $8,DAMAGE=$8) \
+spare_check = ( LEVEL=$1 DATABASE=$2 SPARE_LIST=$3 KEEPOUT="$(strip $4)" CHECK_LIBS="$(strip $5)" CHECK_SDC=$(strip $6) $(if $8,DAMAGE=$8) \
 	$(spare_settings) SPARE_SHARE_LIMIT=$(SPARE_SHARE_LIMIT) $(call pnr_check,scripts/spare_cells.tcl,$7) ); \
 	status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $7 || tail -3 $7; exit $$status
 spare_check_partition = $(call spare_check,tfm_partition,$(PARTITION_BUILD)/fill.odb,$(PARTITION_BUILD)/final_spares.txt,\
