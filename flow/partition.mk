@@ -61,6 +61,8 @@ PARTITION_CTS_MAX_SKEW = 0.2
 PARTITION_SETUP_MARGIN = 0.1
 PARTITION_HOLD_MARGIN = 0.1
 PARTITION_ANTENNA_MARGIN = 30
+# a 1.3 mm net of a repair buffer came out of detailed routing at 304 fF against the limit of 300 fF
+PARTITION_CAP_MARGIN = 10
 PARTITION_ROUTE_SEED = 0
 PARTITION_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -72,7 +74,7 @@ cts_settings = $(late_env) CTS_MAX_SKEW=$(PARTITION_CTS_MAX_SKEW) \
 	SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) $(partition_spare_settings)
 global_route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
 	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(PARTITION_ANTENNA_MARGIN) \
-	$(partition_spare_settings)
+	CAP_MARGIN=$(PARTITION_CAP_MARGIN) $(partition_spare_settings)
 route_settings = $(late_env) SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
 	ROUTE_SEED=$(PARTITION_ROUTE_SEED) RC_RULES=$(RC_RULES) $(partition_spare_settings)
 final_settings = $(late_env) FILL_CELLS="$(PARTITION_FILL_CELLS)" RC_RULES=$(RC_RULES) \

@@ -16,9 +16,9 @@ set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
 global_route -congestion_report_file $::env(STAGE_OUTPUT)_congestion.rpt
 
-# repair on global routes
+# repair on global routes, with capacitance in hand for the detours that detailed routing adds
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
