@@ -702,6 +702,131 @@ Slack after the tree is the worst over the three modes. The global router
 reports 730 gcell edges above the adjusted capacity, all with free tracks.
 Fill and extraction are as in the partition.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for functional changes made in metal
+alone. Every group holds the same cells, with each input tied low by a tie
+cell of its own group and each output left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 10
+   * - sg13g2_nand2_1
+     - 2
+     - 4
+   * - sg13g2_nor2_1
+     - 2
+     - 4
+   * - sg13g2_inv_1
+     - 2
+     - 2
+   * - sg13g2_mux2_1
+     - 2
+     - 6
+   * - sg13g2_a21oi_1
+     - 2
+     - 6
+   * - sg13g2_buf_4
+     - 2
+     - 2
+   * - sg13g2_tielo
+     - 5
+     - none
+
+The flop is the scan flop that the scan swap makes of the design's flops.
+Its clock, reset, data, scan data and scan enable are all tied low, so each
+spare flop is held in reset with no clock. The 34 inputs of a group share
+five tie cells, seven or six to each, within the library's fan-out limit of
+eight. Instances are named ``spare_<group>_<cell>_<n>`` and the tie nets
+``spare_<group>_tie_<n>``, and the flow, the scan stitch and the checks
+tell the spares apart by this prefix alone.
+
+A group takes two abutting rows and an outline of 38.40 um by 7.56 um. Where
+the rows are too narrow for it, as in the top's centre channels (18.72 um),
+the same cells take five rows and an outline of 16.80 um by 18.90 um.
+
+Placement
+~~~~~~~~~
+
+The global placement stage places the groups right after global placement,
+in rows clear of the SRAMs, the partitions and their halos and of fixed
+cells. Each cell is fixed and carries dont_touch, and so does each tie net,
+so detailed placement, the clock tree, every repair and the router leave
+them as placed. Every later stage checks the groups against the list that
+the global placement stage wrote and fails on any change. The final stage
+writes ``final_spares.txt`` (instance, cell, x and y in um, orientation),
+which ``make handoff`` hands off as ``<level>_spares.txt`` and which is
+committed under ``views/``.
+
+The spare flops keep dont_touch through the clock tree stage. Their clock
+pins are tied and lie on no clock net, and the tree builder passed them by
+at both levels.
+
+Reach
+~~~~~
+
+Every row site must lie within 250 um of a group, measured as the Manhattan
+distance from the site's centre to the nearest point of the group's outline.
+The groups start from a staggered grid with ``SPARE_PITCH_X`` between the
+points of a grid row and ``SPARE_PITCH_Y`` between grid rows, every other
+grid row shifted by half a pitch. A group goes to the free place nearest its
+grid point, unless none lies within half the finer pitch. A group is then
+added at each row site still out of reach, moved towards the nearest group
+by up to nine tenths of the reach, and last every group that the others can
+spare is removed, the most crowded first.
+
+In the partition the grid is 400 um by 200 um. Such a grid puts every point
+of an open core within 200 um of a grid point, which leaves 50 um of the
+reach for groups moved off the SRAMs and their halos.
+
+The rows of the top are the spine, 378 um high from 1,013.04 um to
+1,391.04 um, and the centre channels. A group on the middle of the spine
+leaves the sites on the spine's edges 183.3 um above or below its outline,
+so it reaches 66.7 um along them past each end of its outline. The groups
+must therefore stand no more than 2 x 66.7 + 38.4 = 171.8 um apart, and the
+grid's pitch along the spine is 170 um. The grid rows are 800 um apart, so
+that the middle one falls on the spine and the others on the partitions,
+where they give no group. The channels take only the groups that their
+reach needs, three in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Tie cells
+     - Cells of the level
+     - Share
+     - Farthest row site (um)
+   * - Partition
+     - 12
+     - 168
+     - 60
+     - 22,846
+     - 1.00%
+     - 247.7, at 498.96, 591.57
+   * - Top
+     - 26
+     - 364
+     - 130
+     - 10,359
+     - 4.77%
+     - 247.4, at 196.56, 1,014.93
+
+The cells of a level are the placed standard cells less fill, decap, tap,
+end-cap and antenna cells, and include the spares and their tie cells. The
+share counts the tie cells as spares and must stay at or below 5%. The
+figures are from ``make spare-check`` on the filled databases of run
+``spares-1``.
+
 Fill
 ----
 
@@ -988,6 +1113,9 @@ script on the top with faults made in memory by
    * - scan_flops
      - every scan flop on a chain
      - as for the partition
+   * - spare_flops
+     - no spare flop on a chain
+     - as for the partition
    * - scan_exclusion
      - no flop of the exclusion list on a chain
      - as for the partition, and every pattern names a flop
@@ -997,6 +1125,43 @@ script on the top with faults made in memory by
 
 Chains are traced through buffers and inverters that repair may add. An item
 that cannot be evaluated counts as failed.
+
+``make spare-check`` reads the filled database of each level and fails
+unless every item below holds. ``make spare-check-bad`` runs it on the
+partition with three groups removed, a flop's input untied, a spare inverter
+put into a functional path, another driving a net, and a spare flop joined
+to a chain and freed, made in memory by
+``tests/cases/spares_bad/damage.tcl``, and must fail on eight items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - groups
+     - every group holds two of each spare cell
+   * - ties
+     - every input tied by a tie cell of its group, with at most eight loads
+       a tie cell
+   * - outputs
+     - every output of a spare gate open
+   * - dont_touch
+     - every spare and tie net under dont_touch
+   * - fixed
+     - every spare fixed
+   * - chains
+     - no spare flop on a scan chain
+   * - timing
+     - no timed path through a spare pin
+   * - placement
+     - every spare on a row, clear of the keep-outs of ``make
+       check-floorplan``
+   * - list
+     - the final stage's list names every spare where it stands
+   * - reach
+     - every row site within 250 um of a group outline
+   * - share
+     - spare and tie cells at most 5% of the level's cells
 
 ``make check-supply`` reads the top's database after the supply ECO and
 fails unless every item below holds. ``make check-supply-bad`` runs it with
