@@ -179,5 +179,5 @@ manifests-1.5,both,hand-off,,,,,,,a32d519,make handoff in a work tree of a32d519
 review-3,both,review,,,,,,,832aa3a,reading of the release 1.6 change (flow scripts and make files, constraints, RTL, sign-off configurations, the power breakdown and its window): make boundary-timing's before state removed (it read an uncommitted copy of release 1.5's build); make boundary-timing and boundary-timing-bad as before; no product changed
 ci-29,both,bench,,,,,,,a5abbf7,.ci/run in a clean clone with an empty HOME after the review mend: passes
 signoff-spares-1,tfm_partition,signoff,0.297,0,0.105,,0,408989,221d9cc,signoff run -j 4 on the first partition layout with spare cells (views committed at 34a0657): SIGNOFF FAIL on electrical alone (load_slew4879/X 304.2 fF against 300 fF at the slow corner in func shift and capture); every other check passes; power 21.875 mW (goal 22.0)
-spares-1,both,project checks,0.316,0,0.103,,,,a2d9494,make spare-check on the filled partition built with PARTITION_CAP_MARGIN (a2d9494) and the filled top built with the flow of 221d9cc: partition 12 groups 228 spare cells (168 gates 60 ties) of 22846 cells 1.00% farthest row site 247.7 um at 498.96 591.57; top 26 groups 494 (364 gates 130 ties) of 10359 cells 4.77% farthest 247.4 um at 196.56 1014.93; 11 of 11 items each; make spare-check-bad fails 8 items
+spares-1,both,project checks,,,,,,,a2d9494,make spare-check on the filled partition built with PARTITION_CAP_MARGIN (a2d9494) and the filled top built with the flow of 221d9cc: partition 12 groups 228 spare cells (168 gates 60 ties) of 22846 cells 1.00% farthest row site 247.7 um at 498.96 591.57; top 26 groups 494 (364 gates 130 ties) of 10359 cells 4.77% farthest 247.4 um at 196.56 1014.93; 11 of 11 items each; make spare-check-bad fails 8 items
 signoff-spares-2,tfm_partition,signoff,0.316,0,0.103,,0,409164,a2d9494,signoff run -j 4 on the partition layout with spare cells and the capacitance margin (views at a2b3b6a): SIGNOFF PASS (31 checks; rebuilt 5 of 5 with the spares list); power 21.875 mW against release-12's 21.715 (clock network 5.866 against 5.715); setup +0.316 ns hold +0.103 ns against +0.318 and +0.109; nothing flagged about spares
