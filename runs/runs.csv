@@ -181,3 +181,6 @@ ci-29,both,bench,,,,,,,a5abbf7,.ci/run in a clean clone with an empty HOME after
 top-power-report-1,tfm_top,power,,,,,,,568a0d4,sign-off's power check on release 1.6's filled top with a scratch copy of the configuration naming the partition's power-only run (power-solve) as the macro's report: 10.459 mW; the partitions counted at nothing (note: only what Liberty and power.macro_mw state)
 power-breakdown-3,both,power,,,,,,,82c16bb,make power-breakdown on release-12's and top-release-12's layouts (fill.gds d5ff4eb2... and f9fcc606...): partition 21.715 / 14.813 / 10.379 mW as power-breakdown-2; chip delay solve 97.317 mW (top's own 10.459: clock network 3.627; registers 6.712; combinational 0.055; SRAM 0.065; partitions 4 x 21.715); chip scan shift 93.982 mW (top's own 7.124); every table within 0.00% of power_mw; 1593 of the top's 1602 registers clocked in every cycle while they held (6.674 mW); echo ingress data registers 260 bits 1.157 mW
 power-breakdown-bad-1,both,power,,,,,,,82c16bb,make power-breakdown-bad on the runs of power-breakdown-3: all eight damaged runs fail with their own messages (four of the partition and four of the top)
+signoff-spares-1,tfm_partition,signoff,0.297,0,0.105,,0,408989,221d9cc,signoff run -j 4 on the first partition layout with spare cells (views committed at 34a0657): SIGNOFF FAIL on electrical alone (load_slew4879/X 304.2 fF against 300 fF at the slow corner in func shift and capture); every other check passes; power 21.875 mW (goal 22.0)
+spares-1,both,project checks,,,,,,,a2d9494,make spare-check on the filled partition built with PARTITION_CAP_MARGIN (a2d9494) and the filled top built with the flow of 221d9cc: partition 12 groups 228 spare cells (168 gates 60 ties) of 22846 cells 1.00% farthest row site 247.7 um at 498.96 591.57; top 26 groups 494 (364 gates 130 ties) of 10359 cells 4.77% farthest 247.4 um at 196.56 1014.93; 11 of 11 items each; make spare-check-bad fails 8 items
+signoff-spares-2,tfm_partition,signoff,0.316,0,0.103,,0,409164,a2d9494,signoff run -j 4 on the partition layout with spare cells and the capacitance margin (views at a2b3b6a): SIGNOFF PASS (31 checks; rebuilt 5 of 5 with the spares list); power 21.875 mW against release-12's 21.715 (clock network 5.866 against 5.715); setup +0.316 ns hold +0.103 ns against +0.318 and +0.109; nothing flagged about spares

@@ -16,9 +16,9 @@ set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
 global_route -congestion_report_file $::env(STAGE_OUTPUT)_congestion.rpt
 
-# repair on global routes
+# repair on global routes, with capacitance in hand for the detours that detailed routing adds
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -35,5 +35,8 @@ global_route -congestion_report_file $::env(STAGE_OUTPUT)_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing $::env(STAGE_OUTPUT)_timing.txt
 report_wire_length -global_route -summary > $::env(STAGE_OUTPUT)_wires.txt
+
+source flow/common/spares.tcl
+check_spares $::env(SPARE_CELLS) $::env(SPARE_TIE_FANOUT) $::env(SPARE_LIST)
 
 source flow/common/save_stage.tcl
