@@ -199,6 +199,37 @@ during reset. Hardware resets those flops without a clock, but a two-state
 simulation that starts with ``rst_n`` already low sees no falling edge, and
 resets them only on clock edges.
 
+The top gates three register groups that hold in most cycles, each behind
+the same wrapper with the top's ``scan_en`` as its test enable. They came
+with release 1.7, where the top's power breakdown of release 1.6 showed
+them clocked in every cycle while they held (``make power-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Flops
+     - Enable
+   * - ``u_reg_core.u_geometry_clock_gate``
+     - ``geometry_q``
+     - 272
+     - a register write to a geometry register (``access_start``,
+       ``request_write``, ``is_geometry``)
+   * - ``u_echo_ingress.u_data_clock_gate``
+     - ``west_data``, ``east_data``
+     - 256
+     - ``capture_open`` (``echo_tready``)
+   * - ``u_geometry.u_bus_clock_gate``
+     - ``cfg_addr``, ``cfg_wdata``
+     - 141
+     - ``active || host_cfg_valid``
+
+``geometry_q`` keeps its load enable. The echo data and the configuration
+bus hold an older value in the cycles when their gate is closed, and no
+partition reads them then: ``echo_valid``, ``cfg_valid`` and ``cfg_write``
+stay on the free clock, so they fall after every beat or word.
+
 The three data port registers have no load enable. Each loads when its
 port's valid is high, since nothing reads it in other cycles: the echo
 banks write ``echo_data_q`` only with ``echo_valid_q``, the sum reads
@@ -211,30 +242,32 @@ partition input ends at a register. The path has the port's input budget
 and ends at the gate's latch, whose clock is earlier than the port
 registers'. Sign-off times it as a clock gating check in every mode.
 
-The trees behind the gates are built first, and the root's tree after
-them, so that the root's tree takes in the latency behind each gate and
-drives the solver's gate, whose 1,974 flops need five levels, straight from
-the port. Built in one call, the tree put two buffers ahead of the
-solver's gate, and the partition's mean clock latency grew from 1.21 ns
-(slow) and 0.50 ns (fast) in release 1.5 to 1.69 and 0.70 ns. Built in two
-steps it is 1.35 ns (slow). The gated trees of the first step are
-built of ``sg13g2_inv_16`` cells, so the clock network draws 5.7 mW in the
-delay-solve window against 4.0 mW for the tree of one call, which is the
-price of the shorter latency.
+The partition's tree is built in one call from ``clk``. Its mean latency
+is about 1.6 ns at slow and 0.6 ns at fast, longer than release 1.5's
+1.21 ns because the solver's gate sits two buffers below the port. Release
+1.6 kept the old latency by building the gated branches first, for 1.7 mW
+of clock power, because its top's tree had been balanced against the old
+latency. Release 1.7 lays the top out anew against the new views, so the
+partition keeps the tree of one call.
 
-The top's layout is frozen, and its tree still drives the partitions'
-``clk`` pins early by release 1.5's latency. A longer partition latency
-takes hold margin from the top's data at the partition's inputs, and in a
-flat session it moves the chip's mean clock arrival, from which the top's
-port budgets count, onto later partition flops. With the tree of one call
-``make flat-timing`` found -0.002 ns of hold at ``image_tdata[11]`` in
-capture at the fast corner. The partition's data inputs also have a hold
-budget that lets them change 0.4 ns before the partition's mean clock
-arrival (``input_hold_lead`` in ``tfm_partition_common.sdc``), and the
-partition's repair adds the delay. With both, the worst hold at the fast
-corner is +0.102 ns in func and +0.101 ns in capture through the views and
-across the partition boundary, and +0.093 and +0.092 ns over the flat chip
-(runs boundary-timing-6 and flat-timing-2).
+Boundary hold
+~~~~~~~~~~~~~
+
+The top's tree counts the partition's insertion delay from its view and
+drives each ``clk`` pin early by it, so the top's flops and the
+partitions' flops are balanced at the slow corner, at which the tree is
+built. At the fast corner the two trees shrink by different ratios. The
+partition's data inputs take a hold budget that lets them change
+``input_hold_lead`` before the partition's mean clock arrival
+(``tfm_partition_common.sdc``), and the partition's repair adds the delay
+that the budget asks for. The lead is the largest amount by which a
+partition's mean arrival follows the earliest top flop, over func and
+capture at slow and fast, plus a margin of 0.1 ns. On the flat chip every
+partition's mean arrival came before the earliest top flop in all four
+cases (``make clock-arrivals``), so the lead is the margin alone, 0.1 ns.
+Per path, with the timing derates and the partitions' own skew, hold is
+judged by ``make flat-timing`` and ``make boundary-timing`` in every mode at
+both corners.
 
 Scan protocol
 -------------

@@ -428,6 +428,39 @@ Each macro carries its halo, and no row lies within it. The 10 um halo of the
 partitions leaves a row band of about 19 um in each centre channel for the
 buffers of the test signals.
 
+Spine, ingress and boundary drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine holds all of the top's logic because every partition port faces
+it. The instrument's integration fixes the outline and the port positions,
+with the echo bus entering on the west edge and the register port and the
+image stream on the east edge, so the spine is the one region that every
+path between a port, a partition and the image buffers crosses. Its height
+of 400 um is the image buffer's height with its halos, plus a band of logic
+for the accumulator, egress and register port.
+
+Echo ingress stands at the west end of the spine, next to the ``echo_*``
+pins and under the west pair's ports. Each ``west_data`` register drives the
+same lane into ``u_partition_0`` above the spine and ``u_partition_2`` below
+it, so placement sets it at mid-height of the spine (x 30 to 166 um), and
+its net crosses the spine once. The ``east_data`` registers are placed at
+mid-height between the west pins and the centre channel (x 1,164 to
+1,562 um), where the path from the pins meets the east pair's ports on the
+far side of the channel. The ingress registers are not
+copied for each side of the spine. The partitions' views bound every input's
+transition at 0.5 ns (:doc:`integration`, Timing views), and the top's
+repair meets the bound with buffers alone: on the routed top of release 1.7
+every partition input is at most 0.23 ns at the slow corner, where release
+1.6 reached 1.06 ns on ``echo_data`` and 1.17 ns on ``scan_in`` (``make
+boundary-table``). A copy would add 256 flops clocked in every capture
+cycle and gain nothing the buffers do not give.
+
+The eight pairs of REVISION tie cells stand in eight stacked rows where
+placement first put them, near the register core's read multiplexer. Each
+pair abuts, its tie-high cell west of its tie-low cell, and both are fixed
+and kept from repair, so that moving a bit's net from one cell to the other
+needs only Metal1 and Metal2 (``make revision-check``).
+
 Pins
 ~~~~
 
