@@ -50,7 +50,7 @@ early: place-partition place-top
 # verdict comes last.
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv
 .PHONY: signoff signoff-top extra-rules-top
-signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) handoff-top
+signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) handoff-top
 	$(SIGNOFF) run signoff/tfm_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/tfm_top
 
 # the drop in the scan-shift workload, a variant of the power and drop checks of each level

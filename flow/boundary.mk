@@ -7,8 +7,8 @@ BOUNDARY_BUILD = build/checks/boundary
 BOUNDARY_TABLE = constraints/budget/tfm_partition_boundary_table.txt
 BOUNDARY_MODES = func shift capture
 # the top's routed layout and the partition's view that it was built against
-BOUNDARY_TOP_NETLIST = build/tfm_top/eco_supply.v
-BOUNDARY_TOP_SPEF = build/tfm_top/eco_supply_slow.spef
+BOUNDARY_TOP_NETLIST = build/tfm_top/final.v
+BOUNDARY_TOP_SPEF = build/tfm_top/tfm_top_slow.spef
 BOUNDARY_PARTITION_LIB = $(TOP_PARTITION_LIB)
 boundary_libs = $(call check_libs,slow) $(BOUNDARY_PARTITION_LIB)
 

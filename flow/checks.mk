@@ -8,17 +8,16 @@ CHECKS_BUILD = build/checks
 # the layout stage under check, for each level
 CHECK_STAGE ?= final
 CHECK_STAGE_tfm_partition ?= $(CHECK_STAGE)
-# the top's routed layout is the one after its supply ECO
-CHECK_STAGE_tfm_top ?= $(if $(filter final,$(CHECK_STAGE)),eco_supply,$(CHECK_STAGE))
+CHECK_STAGE_tfm_top ?= $(CHECK_STAGE)
 CHECK_NETLIST_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).v
 CHECK_NETLIST_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).v
 CHECK_NETLISTS = $(CHECK_NETLIST_tfm_top) $(CHECK_NETLIST_tfm_partition)
 
 # parasitics: the routed level's own extraction, or else an estimate from the stage's placement
 routed_stage_tfm_partition = final
-routed_stage_tfm_top = eco_supply
+routed_stage_tfm_top = final
 routed_spef_tfm_partition = build/tfm_partition/tfm_partition_$1.spef
-routed_spef_tfm_top = build/tfm_top/eco_supply_$1.spef
+routed_spef_tfm_top = build/tfm_top/tfm_top_$1.spef
 check_spef = $(or $(CHECK_SPEF_$1_$2),$(if $(filter $(routed_stage_$1),$(CHECK_STAGE_$1)),$(call routed_spef_$1,$2),$(CHECKS_BUILD)/parasitics/$1_estimated.spef))
 CHECK_DATABASE_tfm_partition ?= build/tfm_partition/$(CHECK_STAGE_tfm_partition).odb
 CHECK_DATABASE_tfm_top ?= build/tfm_top/$(CHECK_STAGE_tfm_top).odb
@@ -251,7 +250,7 @@ fill-xor: build/tfm_partition/fill.gds build/tfm_top/fill.gds
 	@mkdir -p $(FILL_XOR_BUILD)
 	@status=0; \
 	( $(call fill_xor,build/tfm_partition/fill.gds,build/tfm_partition/final.gds,$(FILL_XOR_BUILD)/tfm_partition.log) ) || status=1; \
-	( $(call fill_xor,build/tfm_top/fill.gds,build/tfm_top/eco_supply.gds,$(FILL_XOR_BUILD)/tfm_top.log) ) || status=1; \
+	( $(call fill_xor,build/tfm_top/fill.gds,build/tfm_top/final.gds,$(FILL_XOR_BUILD)/tfm_top.log) ) || status=1; \
 	exit $$status
 
 # a copy of the filled partition with one wire removed and one fill tile on the drawing datatype

@@ -73,7 +73,7 @@ fill_timing_sessions = \
 .PHONY: fill-timing fill-timing-bad
 
 fill_timing_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-fill-timing: $(FILL_LIST_tfm_partition) $(FILL_LIST_tfm_top) $(PARTITION_BUILD)/final.def $(TOP_BUILD)/eco_supply.def \
+fill-timing: $(FILL_LIST_tfm_partition) $(FILL_LIST_tfm_top) $(PARTITION_BUILD)/final.def $(TOP_BUILD)/final.def \
 		$(CHECK_NETLISTS) $(call fill_parasitics,tfm_partition,unfilled) $(call fill_parasitics,tfm_top,unfilled)
 	@rm -rf $(addprefix $(FILL_TIMING_BUILD)/,parasitics level $(foreach state,$(FILL_TIMING_STATES),flat_$(state)) summary.txt)
 	@mkdir -p $(FILL_TIMING_BUILD)

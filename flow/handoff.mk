@@ -19,13 +19,13 @@ $(PARTITION_BUILD)/handoff/tfm_partition_supplies.v: $(PARTITION_BUILD)/final.de
 		$(call pnr_stage,flow/handoff.tcl,$(PARTITION_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
 
-$(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/eco_supply.def $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/eco_supply_$(corner).spef) \
+$(TOP_BUILD)/handoff/tfm_top_supplies.v: $(TOP_BUILD)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/tfm_top_$(corner).spef) \
 		flow/handoff.tcl $(wildcard constraints/tfm_top_*.sdc)
 	@mkdir -p $(dir $@)
 	@for mode in $(HANDOFF_MODES); do \
 		$(top_env) $(foreach corner,$(HANDOFF_CORNERS),FLOW_LIBS_$(corner)="$(call top_timing_libs,$(corner))") \
-		STAGE_INPUT=$(TOP_BUILD)/eco_supply HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
-		HANDOFF_SPEF_STEM=$(TOP_BUILD)/eco_supply HANDOFF_MODE=$$mode \
+		STAGE_INPUT=$(TOP_BUILD)/final HANDOFF_STEM=$(TOP_BUILD)/handoff/tfm_top \
+		HANDOFF_SPEF_STEM=$(TOP_BUILD)/tfm_top HANDOFF_MODE=$$mode \
 		HANDOFF_SDC=constraints/tfm_top_$$mode.sdc \
 		$(call pnr_stage,flow/handoff.tcl,$(TOP_BUILD)/handoff/handoff_$$mode.log) || exit 1; \
 	done
@@ -36,9 +36,9 @@ HANDOFF_PORT_MODES = func shift capture
 handoff_ports_sdc = $(foreach mode,$(HANDOFF_PORT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1/tfm_top_$(mode)_$(corner)_ports.sdc))
 $(call handoff_ports_sdc,$(TOP_BUILD)/handoff): $(TOP_BUILD)/handoff/tfm_top_%_ports.sdc: $(TOP_BUILD)/handoff/tfm_top_supplies.v \
 		flow/handoff_ports.tcl $(RC_SCRIPT)
-	@$(top_env) FLOW_LIBS="$(call top_timing_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/eco_supply \
+	@$(top_env) FLOW_LIBS="$(call top_timing_libs,$(word 2,$(subst _, ,$*)))" STAGE_INPUT=$(TOP_BUILD)/final \
 	HANDOFF_SDC=$(TOP_BUILD)/handoff/tfm_top_$(word 1,$(subst _, ,$*)).sdc \
-	HANDOFF_SPEF=$(TOP_BUILD)/eco_supply_$(word 2,$(subst _, ,$*)).spef HANDOFF_PORTS_SDC=$@ \
+	HANDOFF_SPEF=$(TOP_BUILD)/tfm_top_$(word 2,$(subst _, ,$*)).spef HANDOFF_PORTS_SDC=$@ \
 	$(call pnr_stage,flow/handoff_ports.tcl,$(TOP_BUILD)/handoff/ports_$*.log)
 
 .PHONY: handoff handoff-partition handoff-top
@@ -52,12 +52,11 @@ handoff-partition: $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fill.gds $(PA
 		--layout final --gds $(PARTITION_BUILD)/fill.gds --replaces $(PARTITION_BUILD)/final.gds \
 		--previous $(HANDOFF_PREVIOUS)/tfm_partition_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 
-# the top hands off its layout after the supply ECO, filled
-handoff-top: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
+handoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/fill.gds $(TOP_VIEWS) $(TOP_BUILD)/handoff/tfm_top_supplies.v \
 		$(call handoff_ports_sdc,$(TOP_BUILD)/handoff)
 	$(PYTHON) flow/handoff.py --level tfm_top --build $(TOP_BUILD) --out $(HANDOFF_DIR)/tfm_top \
-		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout eco_supply --spef eco_supply \
-		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/eco_supply.gds \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --layout final \
+		--gds $(TOP_BUILD)/fill.gds --replaces $(TOP_BUILD)/final.gds \
 		--view-modes $(TOP_TEST_MODES) --port-modes $(HANDOFF_PORT_MODES) \
 		--previous $(HANDOFF_PREVIOUS)/tfm_top_manifest.json --previous-release $(HANDOFF_PREVIOUS_RELEASE)
 

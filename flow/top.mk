@@ -33,6 +33,10 @@ TOP_PARTITION_HALO = 10.0
 TOP_IMAGE_BUFFER_HALO = 20.0
 TOP_IMAGE_BUFFER_EAST_GAP = 20.0
 TOP_RING_WIDTH = 10.0
+# supply entry, derived in doc/floorplan.rst
+TOP_TAP_WIDTH = 10.0
+TOP_TAP_CLEARANCE = 5.0
+TOP_BRIDGE_VIA_LENGTH = 12.0
 TOP_MIN_ROUTING_LAYER = Metal2
 TOP_MAX_ROUTING_LAYER = TopMetal1
 
@@ -61,7 +65,9 @@ top_env = \
 top_floorplan_settings = NETLIST=$(TOP_BUILD)/synth.v DIE_WIDTH=$(TOP_DIE_WIDTH) SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) \
 	CORE_MARGIN=$(TOP_CORE_MARGIN) PARTITION_HALO=$(TOP_PARTITION_HALO) IMAGE_BUFFER_HALO=$(TOP_IMAGE_BUFFER_HALO) \
 	IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist IMAGE_BUFFER_EAST_GAP=$(TOP_IMAGE_BUFFER_EAST_GAP)
-top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist
+top_pdn_settings = RING_WIDTH=$(TOP_RING_WIDTH) STRAP_WIDTH=$(SUPPLY_STRAP_WIDTH) STRAP_PITCH=$(SUPPLY_STRAP_PITCH) \
+	IMAGE_BUFFER_MASTER=RM_IHPSG13_1P_$(TOP_MACROS)_c2_bm_bist \
+	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH)
 top_scan_swap_settings = SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
 top_global_place_settings = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 top_scan_stitch_settings = SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
@@ -114,17 +120,6 @@ $(eval $(call top_stage,global_route,cts,cts.def))
 $(eval $(call top_stage,route,global_route,global_route.def))
 $(eval $(call top_stage,final,route,route.def))
 
-# supply entry: every tap runs out to the die edge on TopMetal2, and the VDD ring opens around each VSS tap.
-# A metal-only change to the routed top, derived in doc/floorplan.rst
-TOP_TAP_WIDTH = 10.0
-TOP_TAP_CLEARANCE = 5.0
-TOP_BRIDGE_VIA_LENGTH = 12.0
-top_eco_supply_settings = $(top_late_env) RC_RULES=$(TOP_RC_RULES) SPEF_SCALES="$(TOP_SPEF_SCALES)" \
-	TAP_WIDTH=$(TOP_TAP_WIDTH) TAP_CLEARANCE=$(TOP_TAP_CLEARANCE) BRIDGE_VIA_LENGTH=$(TOP_BRIDGE_VIA_LENGTH)
-
-# the stage draws its via arrays with the grid stage's procedure, so that script is one of its inputs
-$(eval $(call top_stage,eco_supply,final,final.def,flow/top/pdn.tcl))
-
 # detailed routing is the one stage that pays for more threads
 $(TOP_BUILD)/route.def: private PNR_THREADS = 8
 
@@ -148,28 +143,26 @@ $(TOP_BUILD)/$2.sum: $(TOP_BUILD)/$1.def $$(top_partition_prerequisites) FORCE
 	@$$(call stamp,$$@,$(TOP_BUILD)/$1.def $(TOP_PARTITION_GDS) flow/common/gds_merge.py,$(TOP_GDS) $(TOP_GDS_EMPTY))
 endef
 
-# release 1.0's routed top, and the same after the supply ECO, which is the one handed off
 $(eval $(call top_gds,final,gds))
-$(eval $(call top_gds,eco_supply,eco_supply_gds))
 
-# fill, planned on the layout after the supply ECO for every layer of the kit's density rules that the top owns
+# fill, planned on the routed layout for every layer of the kit's density rules that the top owns
 # (doc/floorplan.rst, Fill), as in the partition. The filled partition's layout enters only the filled top
 TOP_PARTITION_FILL_GDS ?= $(TOP_PARTITION_BUILD)/fill.gds
 TOP_FILL_MACROS = $(foreach size,$(TOP_MACROS),RM_IHPSG13_1P_$(size)_c2_bm_bist) tfm_partition
 $(TOP_BUILD)/fill_shapes.txt: $(TOP_BUILD)/fill_plan.sum
 	@echo "fill plan $@"
-	@$(PYTHON) flow/common/fill.py plan --gds $(TOP_BUILD)/eco_supply.gds --abstract $(TOP_BUILD)/tfm_top.lef \
+	@$(PYTHON) flow/common/fill.py plan --gds $(TOP_BUILD)/final.gds --abstract $(TOP_BUILD)/tfm_top.lef \
 		--macro $(TOP_FILL_MACROS) --list $@ --report $(TOP_BUILD)/fill.rpt \
 		> $(TOP_BUILD)/fill_plan.log 2>&1 || { tail -5 $(TOP_BUILD)/fill_plan.log; exit 1; }
-$(TOP_BUILD)/fill_plan.sum: $(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/tfm_top.lef FORCE
-	@$(call stamp,$@,$(TOP_BUILD)/eco_supply.gds $(TOP_BUILD)/tfm_top.lef flow/common/fill.py,$(TOP_FILL_MACROS))
+$(TOP_BUILD)/fill_plan.sum: $(TOP_BUILD)/final.gds $(TOP_BUILD)/tfm_top.lef FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/final.gds $(TOP_BUILD)/tfm_top.lef flow/common/fill.py,$(TOP_FILL_MACROS))
 
 $(TOP_BUILD)/fill.def: $(TOP_BUILD)/fill.sum
 	@echo "layout stage fill"
-	@$(top_env) FILL_LIST=$(TOP_BUILD)/fill_shapes.txt STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/fill \
+	@$(top_env) FILL_LIST=$(TOP_BUILD)/fill_shapes.txt STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/fill \
 	$(call pnr_stage,flow/top/fill.tcl,$(TOP_BUILD)/fill.log)
-$(TOP_BUILD)/fill.sum: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/fill_shapes.txt FORCE
-	@$(call stamp,$@,$(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/fill_shapes.txt flow/top/fill.tcl,$(top_env))
+$(TOP_BUILD)/fill.sum: $(TOP_BUILD)/final.def $(TOP_BUILD)/fill_shapes.txt FORCE
+	@$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_BUILD)/fill_shapes.txt flow/top/fill.tcl,$(top_env))
 
 $(TOP_BUILD)/fill_metal.gds: $(TOP_BUILD)/fill_metal.sum
 	@echo "layout stream $@"
@@ -191,57 +184,56 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/routed.png: $(TOP_BUILD)/eco_supply.def flow/top/picture.tcl
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=4.0 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
 
-# the south supply entry at the middle VSS tap, before and after the supply ECO
+# the south supply entry at the middle VSS tap
 TOP_SUPPLY_PICTURE_AREA = 1690 0 1800 40
 $(TOP_BUILD)/supply_entry_%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl
 	@echo "picture $@"
 	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.05 PICTURE_AREA="$(TOP_SUPPLY_PICTURE_AREA)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP_BUILD)/supply_entry_$*.log 2>&1
 
-# hand-off views from the layout after the supply ECO, one session for each corner
-$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl $(call top_partition_timing_lib,%)
+# hand-off views from the routed layout, one session for each corner
+$(TOP_BUILD)/tfm_top_%.lib: $(TOP_BUILD)/final.def flow/top/abstract.tcl $(call top_partition_timing_lib,%)
 	@echo "timing view $*"
 	@$(top_env) FLOW_LIBS="$(call top_timing_libs,$*)" TIMING_VIEW=1 CORNER=$* \
-	STAGE_INPUT=$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$(TOP_BUILD)/tfm_top SPEF=$(TOP_BUILD)/eco_supply_$*.spef \
+	STAGE_INPUT=$(TOP_BUILD)/final STAGE_OUTPUT=$(TOP_BUILD)/tfm_top SPEF=$(TOP_BUILD)/tfm_top_$*.spef \
 	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
 
 # test-mode views, one session for each mode and corner, from the mode's constraints without the driving cell;
 # the func views above keep their names
 TOP_TEST_MODES = shift capture
 define top_mode_view
-$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/eco_supply.def flow/top/abstract.tcl flow/common/libraries.tcl \
+$$(TOP_BUILD)/tfm_top_$1_%.lib: $$(TOP_BUILD)/final.def flow/top/abstract.tcl flow/common/libraries.tcl \
 		constraints/tfm_top_$1.sdc $$(RC_SCRIPT) $$(call top_partition_timing_lib,%)
 	@echo "timing view $1 $$*"
 	@$$(top_env) FLOW_LIBS="$$(call top_timing_libs,$$*)" CORNER=$$* VIEW_MODE=$1 VIEW_SDC=constraints/tfm_top_$1.sdc \
-	STAGE_INPUT=$$(TOP_BUILD)/eco_supply STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/eco_supply_$$*.spef \
+	STAGE_INPUT=$$(TOP_BUILD)/final STAGE_OUTPUT=$$(TOP_BUILD)/tfm_top SPEF=$$(TOP_BUILD)/tfm_top_$$*.spef \
 	$$(call pnr_stage,flow/top/abstract.tcl,$$(TOP_BUILD)/abstract_$1_$$*.log)
 endef
 $(foreach mode,$(TOP_TEST_MODES),$(eval $(call top_mode_view,$(mode))))
 
 $(TOP_BUILD)/tfm_top.lef: $(TOP_BUILD)/tfm_top_slow.lib
-$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc: $(TOP_BUILD)/final.def
-$(TOP_BUILD)/eco_supply.v $(foreach corner,slow typ fast,$(TOP_BUILD)/eco_supply_$(corner).spef): $(TOP_BUILD)/eco_supply.def
+$(TOP_BUILD)/pdn_taps.txt: $(TOP_BUILD)/pdn.def
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc $(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).spef): $(TOP_BUILD)/final.def
 
-TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/eco_supply.v $(TOP_BUILD)/final.sdc \
-	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/eco_supply_$(corner).spef) \
+TOP_VIEWS = $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/final.v $(TOP_BUILD)/final.sdc \
+	$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(corner).lib $(TOP_BUILD)/tfm_top_$(corner).spef) \
 	$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow typ fast,$(TOP_BUILD)/tfm_top_$(mode)_$(corner).lib))
 
 .PHONY: floorplan-top place-top route-top gds-top fill-top views-top signoff-top-quick
 floorplan-top: $(TOP_BUILD)/pdn.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
-route-top: $(TOP_BUILD)/eco_supply.def $(TOP_BUILD)/routed.png $(TOP_BUILD)/supply_entry_final.png \
-	$(TOP_BUILD)/supply_entry_eco_supply.png
-gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco_supply.gds
+route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/routed.png $(TOP_BUILD)/supply_entry_final.png
+gds-top: $(TOP_BUILD)/final.gds
 fill-top: $(TOP_BUILD)/fill.gds
 views-top: $(TOP_VIEWS)
 
 # timing, limits and clocks of the routed top, without the long checks
-signoff-top-quick: $(TOP_BUILD)/eco_supply.gds
+signoff-top-quick: $(TOP_BUILD)/fill.gds
 	$(SIGNOFF) run signoff/tfm_top.toml -j 6 --only slack,electrical,clocks --out build/signoff-top-quick
 
 # floorplan and scan targets of both levels, from their placed databases: $(call floorplan_check,LEVEL,DATABASE,LOG,SETTINGS)
@@ -265,13 +257,13 @@ check-floorplan-bad: $(TOP_BUILD)/placed.def
 
 # supply entry of the filled top: partition pins joined, one pin a net with taps at the edges, taps equal to the
 # drop analysis's sources, and no TopMetal2 fill in a corridor that the abstract leaves free at a tap
-check_supply = ( DATABASE=$(TOP_BUILD)/fill.odb TAPS=$(TOP_BUILD)/eco_supply_taps.txt SIGNOFF_CONFIG=signoff/tfm_top.toml \
+check_supply = ( DATABASE=$(TOP_BUILD)/fill.odb TAPS=$(TOP_BUILD)/pdn_taps.txt SIGNOFF_CONFIG=signoff/tfm_top.toml \
 	$1 $(call pnr_stage,scripts/check_supply.tcl,$2) ); status=$$?; grep -E '^(PASS|FAIL)|passed|damaging' $2; exit $$status
 TOP_TAPS = 12
 check_fill_corridors = $(PYTHON) scripts/check_fill_corridors.py --gds $1 --abstract $(TOP_BUILD)/tfm_top.lef --taps $(TOP_TAPS)
 
 .PHONY: check-supply check-supply-bad
-check-supply: $(TOP_BUILD)/fill.def $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.lef
+check-supply: $(TOP_BUILD)/fill.def $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.lef $(TOP_BUILD)/pdn_taps.txt
 	@status=0; \
 	( $(call check_supply,,$(TOP_BUILD)/check_supply.log) ) || status=1; \
 	$(call check_fill_corridors,$(TOP_BUILD)/fill.gds) || status=1; \
@@ -279,7 +271,7 @@ check-supply: $(TOP_BUILD)/fill.def $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.l
 
 # the same checks with known faults, made in memory or in a copy of the fill, which they must refuse on every item
 .PHONY: check-supply-damaged check-fill-corridors-damaged
-check-supply-damaged: $(TOP_BUILD)/fill.def
+check-supply-damaged: $(TOP_BUILD)/fill.def $(TOP_BUILD)/pdn_taps.txt
 	@$(call check_supply,DAMAGE=tests/cases/supply_bad/damage.tcl DAMAGED_TAPS=$(TOP_BUILD)/check_supply_bad/taps.txt,$(TOP_BUILD)/check_supply_bad.log)
 
 check-fill-corridors-damaged: $(TOP_BUILD)/fill.gds $(TOP_BUILD)/tfm_top.lef

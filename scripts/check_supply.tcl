@@ -90,7 +90,7 @@ foreach term [$block getBTerms] {
 report supply_pins [expr {[llength $pin_faults] == 0}] \
     "[expr {[llength $pin_boxes] / 2}] taps on TopMetal2[expr {[llength $pin_faults] ? ", [lindex $pin_faults 0]" : ", each reaching its edge"}]"
 
-# the taps that the supply ECO reports stand on the pins and are the drop analysis's sources
+# the grid stage's taps stand on the pins and are the drop analysis's sources
 set sources {}
 set taps {}
 set tap_faults {}

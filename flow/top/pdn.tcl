@@ -19,6 +19,10 @@ if {$partitions eq ""} {
     error "no tfm_partition instance"
 }
 
+proc um {value} {
+    format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # the supply pins of a partition instance on one layer, as {xmin ymin xmax ymax} in die units
 proc partition_pins {inst net_name layer} {
     set master [$inst getMaster]
@@ -179,20 +183,21 @@ proc supply_via {block width height} {
     return $via
 }
 
-# the TopMetal2 ring side of a net to the north or south
-proc ring_side {net layer end} {
+# the TopMetal2 ring side of a net to the north or south; with a span, the piece of it that runs under the span
+proc ring_side {net layer end {x0 ""} {x1 ""}} {
     set side ""
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "RING"} continue
             if {[$box getDX] < [$box getDY]} continue
+            if {$x0 ne "" && ([$box xMin] > $x0 || [$box xMax] < $x1)} continue
             if {$side eq "" || ($end eq "north" && [$box yMin] > [$side yMin]) || ($end eq "south" && [$box yMin] < [$side yMin])} {
                 set side $box
             }
         }
     }
     if {$side eq ""} {
-        error "no TopMetal2 ring of [$net getName] on the $end side"
+        error "no TopMetal2 ring of [$net getName] on the $end side[expr {$x0 ne "" ? " under x [um $x0] to [um $x1] um" : ""}]"
     }
     return $side
 }
@@ -261,16 +266,14 @@ foreach inst $partitions {
 }
 puts "$bridges TopMetal1 pieces join the spine's straps to the partitions' pins, $ring_joins join the pins to the ring"
 
-# supply taps: three a net on each of the north and south sides of the TopMetal2 ring, each on the
-# TopMetal1 strap of its net nearest to one sixth, one half and five sixths of the die width
-set tap_file [open $::env(STAGE_OUTPUT)_taps.txt w]
+# supply taps: three a net on each of the north and south edges, each on the TopMetal1 strap of its net nearest
+# to one sixth, one half and five sixths of the die width
+set taps {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps [top_straps $net $top_metal1]
-    set index 0
-    foreach side [list [ring_side $net $top_metal2 north] [ring_side $net $top_metal2 south]] {
-        set half [expr {[$side getDY] / 2}]
-        set y [expr {([$side yMin] + [$side yMax]) / 2}]
+    foreach end {north south} {
+        set side [ring_side $net $top_metal2 $end]
         foreach share {1 3 5} {
             set target [expr {[$die xMin] + [$die dx] * $share / 6}]
             set x ""
@@ -283,18 +286,132 @@ foreach net_name {VDD VSS} {
             if {$x eq ""} {
                 error "no TopMetal1 strap of $net_name reaches the ring for the tap near x [expr {$target / double($dbu)}] um"
             }
-            set term [odb::dbBTerm_create $net "${net_name}_tap_$index"]
-            $term setSigType [$net getSigType]
-            $term setIoType INOUT
-            set pin [odb::dbBPin_create $term]
-            odb::dbBox_create $pin $top_metal2 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-            $pin setPlacementStatus FIRM
-            puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-            incr index
+            lappend taps [list $net_name $end $x]
         }
     }
 }
+
+# anything on a layer within its spacing of a box, other than the given net's own grid: other nets' grid
+# shapes and vias, pins and blocks, by name
+proc shapes_near {box layer own_net} {
+    set block [ord::get_db_block]
+    set spacing [$layer getSpacing]
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getName] eq $own_net} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                foreach piece [expr {[$shape isVia] ? [$shape getViaBoxes] : [list $shape]}] {
+                    if {[$piece getTechLayer] eq $layer && [overlap $area [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]} {
+                        lappend found [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    foreach term [$block getBTerms] {
+        if {[[$term getNet] getName] eq $own_net} continue
+        foreach pin [$term getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[$shape getTechLayer] eq $layer && [overlap $area [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    lappend found [$term getName]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set outline [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [overlap $area [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc overlap {area x0 y0 x1 y1} {
+    lassign $area ax0 ay0 ax1 ay1
+    expr {$ax0 < $x1 && $x0 < $ax1 && $ay0 < $y1 && $y0 < $ay1}
+}
+
+# each tap runs from the die edge to the inner edge of its own ring, and is fed where it leaves the die,
+# halfway between the edge and the outer ring
+set tap_width [expr {round($::env(TAP_WIDTH) * $dbu)}]
+set clearance [expr {round($::env(TAP_CLEARANCE) * $dbu)}]
+set via_length [expr {round($::env(BRIDGE_VIA_LENGTH) * $dbu)}]
+set vdd [$block findNet VDD]
+set tap_pins {}
+set tap_file [open $::env(STAGE_OUTPUT)_taps.txt w]
+foreach tap $taps {
+    lassign $tap net_name end x
+    set net [$block findNet $net_name]
+    set x0 [expr {$x - $tap_width / 2}]
+    set x1 [expr {$x + $tap_width / 2}]
+    set ring [ring_side $net $top_metal2 $end $x0 $x1]
+    set outer [ring_side $vdd $top_metal2 $end [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+    if {$end eq "south"} {
+        set shape [list $x0 [$die yMin] $x1 [$ring yMax]]
+        set source_y [expr {([$die yMin] + [$outer yMin]) / 2}]
+    } else {
+        set shape [list $x0 [$ring yMin] $x1 [$die yMax]]
+        set source_y [expr {([$die yMax] + [$outer yMax]) / 2}]
+    }
+
+    # a VSS tap crosses the VDD ring, which opens around it with the clearance on both sides; a TopMetal1
+    # bridge of the ring's width carries VDD under the opening, with a via array at each end
+    if {$net_name eq "VSS"} {
+        set open_x0 [expr {$x0 - $clearance}]
+        set open_x1 [expr {$x1 + $clearance}]
+        set ring_y0 [$outer yMin]
+        set ring_y1 [$outer yMax]
+        set bridge_x0 [expr {$open_x0 - $via_length}]
+        set bridge_x1 [expr {$open_x1 + $via_length}]
+        set bridge [list $bridge_x0 $ring_y0 $bridge_x1 $ring_y1]
+        set near [shapes_near $bridge $top_metal1 VDD]
+        if {$near ne ""} {
+            error "the TopMetal1 bridge at the $end VSS tap at x [um $x] um meets [join $near {, }]"
+        }
+
+        set ring_swire [$outer getSWire]
+        set ring_x0 [$outer xMin]
+        set ring_x1 [$outer xMax]
+        odb::dbSBox_destroy $outer
+        odb::dbSBox_create $ring_swire $top_metal2 $ring_x0 $ring_y0 $open_x0 $ring_y1 RING
+        odb::dbSBox_create $ring_swire $top_metal2 $open_x1 $ring_y0 $ring_x1 $ring_y1 RING
+        odb::dbSBox_create $ring_swire $top_metal1 {*}$bridge STRIPE
+        set via [supply_via $block $via_length [expr {$ring_y1 - $ring_y0}]]
+        foreach {via_x0 via_x1} [list $bridge_x0 $open_x0 $open_x1 $bridge_x1] {
+            odb::dbSBox_create $ring_swire $via [expr {($via_x0 + $via_x1) / 2}] [expr {($ring_y0 + $ring_y1) / 2}] STRIPE
+        }
+        set params [$via getViaParams]
+        puts [format "%s VSS tap at x %s: VDD ring open from %s to %s, TopMetal1 bridge from %s to %s, 2 arrays of %d TopVia2 cuts"             $end [um $x] [um $open_x0] [um $open_x1] [um $bridge_x0] [um $bridge_x1]             [expr {[$params getNumCutRows] * [$params getNumCutCols]}]]
+    }
+
+    set near [shapes_near $shape $top_metal2 $net_name]
+    if {$near ne ""} {
+        error "the $end $net_name tap at x [um $x] um meets [join $near {, }]"
+    }
+    odb::dbSBox_create [$ring getSWire] $top_metal2 {*}$shape STRIPE
+    lappend tap_pins $net_name $shape
+    puts $tap_file [format "%s TopMetal2 %s %s" $net_name [um $x] [um $source_y]]
+}
 close $tap_file
+
+# one supply pin a net, with its six taps as the ports
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set term [odb::dbBTerm_create $net $net_name]
+    $term setSigType [$net getSigType]
+    $term setIoType INOUT
+    $term setSpecial
+    foreach {pin_net shape} $tap_pins {
+        if {$pin_net ne $net_name} continue
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $top_metal2 {*}$shape
+        $pin setPlacementStatus FIRM
+    }
+}
 
 source flow/common/checks.tcl
 check_supplies {VDD VSS}
