@@ -12,15 +12,14 @@ synth = "build/tfm_top/synth.v"
 def = "build/tfm_top/fill.def"
 gds = "build/tfm_top/fill.gds"
 
-# the fill stage adds the metal fill to the database of the supply ECO and the device fill to the GDS alone. Every
-# item stays, and every layer that takes no fill; the wires on the filled layers are held to the supply ECO's by the
-# project's XOR of the layouts without their fill (make fill-xor), since this check counts fill as a change of its
-# layer. The supply ECO itself was held to release 1.0's routed top by this check in release 1.1 and 1.2
+# the fill stage adds the metal fill to the final database and the device fill to the GDS alone. Every item stays,
+# and every layer that takes no fill; the wires on the filled layers are held to the final stage's by the project's
+# XOR of the layouts without their fill (make fill-xor), since this check counts fill as a change of its layer
 [frozen]
-start = "build/tfm_top/eco_supply.def"
+start = "build/tfm_top/final.def"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "the fill stage adds fill alone, and changes no cell, wire, via or pin of the top after its supply ECO"
+reason = "the fill stage adds fill alone, and changes no cell, wire, via or pin of the final database"
 
 [[mode]]
 name = "func"
@@ -70,8 +69,8 @@ mode = "$mode"
 workload = "$workload"
 from_ns = "$from"
 to_ns = "$to"
-# three supply taps a net on each of the north and south edges, fed where they leave the die, as the supply
-# ECO reports them (build/tfm_top/eco_supply_taps.txt); the floorplan check compares the two
+# three supply taps a net on each of the north and south edges, fed where they leave the die, as the grid stage
+# writes them (build/tfm_top/pdn_taps.txt); the supply check compares the two
 sources.VDD = [["TopMetal2", 581.77, 2402.96], ["TopMetal2", 1707.85, 2402.96], ["TopMetal2", 2833.93, 2402.96], ["TopMetal2", 581.77, 1.12], ["TopMetal2", 1707.85, 1.12], ["TopMetal2", 2833.93, 1.12]]
 sources.VSS = [["TopMetal2", 546.58, 2402.96], ["TopMetal2", 1743.04, 2402.96], ["TopMetal2", 2798.74, 2402.96], ["TopMetal2", 546.58, 1.12], ["TopMetal2", 1743.04, 1.12], ["TopMetal2", 2798.74, 1.12]]
 
