@@ -254,7 +254,7 @@ The partition is closed against the loads and drivers that the routed top
 gives its ports, from its first layout stage on.
 
 **Measured boundary.** ``make boundary-table`` times the routed top
-(``eco_supply.v`` with its slow-corner parasitics) with the partition's view
+(``final.v`` with its slow-corner parasitics) with the partition's view
 that the top's layout was built against, in func, shift and capture. It
 writes ``constraints/budget/tfm_partition_boundary_table.txt``, a generated
 file. For each output, the table gives the top's wire and sink pins; for each
@@ -480,12 +480,13 @@ partition.
    * - TopMetal1
      - vertical straps over the spine and the channels, in line with the
        partitions' pins, and from those pins to the ring; ring sides east
-       and west
-     - 2.2, ring 10
+       and west; a bridge under each opening of the ``VDD`` ring
+     - 2.2, ring and bridge 10
      - 70.38
    * - TopMetal2
-     - horizontal straps across the whole die, ring sides north and south
-     - 6.0, ring 10
+     - horizontal straps across the whole die, ring sides north and south,
+       supply taps
+     - 6.0, ring and tap 10
      - 60
 
 The ring lies 3 um outside the core, with ``VSS`` inside and ``VDD`` outside
@@ -524,10 +525,7 @@ release 1.0 the ring carried at most 6.7 mA at a ``VSS`` tap, against the
 300 mA of 30 cuts at the layer's 10 mA a cut and the 150 mA of 10 um of
 TopMetal1. The bridge and its arrays have about 0.21 ohm, against 0.03 ohm
 for the 20 um of ring they replace, which adds at most about 1.2 mV at that
-current. The arrays are shortened by whole cut pitches where a TopMetal1
-signal wire passes within the layer's spacing, and the stage stops if not
-even one column fits. Every array of the current layout has its full
-30 cuts.
+current.
 
 .. list-table::
    :header-rows: 1
@@ -548,19 +546,24 @@ even one column fits. Every array of the current layout has its full
      - 10 wide, y 2,376.84 to 2,404.08 (north) and 0 to 27.24 (south)
      - 2,402.96 (north), 1.12 (south)
 
-The power-grid stage builds the rings with the taps as 10 um squares on them
-(release 1.0), and the supply ECO (``flow/top/eco_supply.tcl``) redraws the
-entry on TopMetal1, TopVia2 and TopMetal2 after the final stage, with no
-cell moved and no signal wire touched. Both stages stay in the flow, so that
-release 1.0's routed top can still be built and compared. The taps move with
-the outline. The ECO reports the taps of the current outline
-(``build/tfm_top/eco_supply_taps.txt``), each fed where it leaves the die,
-halfway between the edge and the outer ring (sign-off takes the 10 um square
-of the tap at the edge around that point), and the sources of the IR drop
-analysis in ``signoff/tfm_top.toml`` must be kept equal to them. The supply
-check (``make check-supply``) compares the two (``supply_taps``), checks
-that each tap reaches its edge (``supply_pins``), and checks that every
-partition pin meets a top strap at both ends (``supply_joins``).
+The power-grid stage (``flow/top/pdn.tcl``) draws the entry right after the
+rings and straps, before the cells are placed, so the router keeps every
+signal wire clear of the taps, the openings and the bridges. The tap width,
+the clearance and the length of a bridge's via array are the stage's
+settings ``TOP_TAP_WIDTH``, ``TOP_TAP_CLEARANCE`` and
+``TOP_BRIDGE_VIA_LENGTH`` in ``flow/top.mk``. The stage stops if a tap or a
+bridge comes within the layer's spacing of another net's grid, of a pin or of
+a partition. Releases 1.1 to 1.6 drew the same entry as a metal-only stage on
+the routed top.
+
+The taps move with the outline. The grid stage writes the taps of the
+current outline to ``build/tfm_top/pdn_taps.txt``, each fed where it leaves
+the die, halfway between the edge and the outer ring (sign-off takes the
+10 um square of the tap at the edge around that point). The sources of the
+IR drop analysis in ``signoff/tfm_top.toml`` must be kept equal to them. The
+supply check (``make check-supply``) compares the two (``supply_taps``),
+checks that each tap reaches its edge (``supply_pins``), and checks that
+every partition pin meets a top strap at both ends (``supply_joins``).
 
 Drop budget
 ~~~~~~~~~~~
@@ -709,7 +712,7 @@ Both levels carry metal and device fill, so that the kit's density rules
 hold on the merged chip, each block with the fill of the layers it owns.
 ``flow/common/fill.py plan`` lays the fill out on the routed layout, the
 partition's final one (in release 1.5 the one after its boundary-driver
-ECO) and the top's after the supply ECO, as a list of tiles. The fill stage
+ECO) and the top's final one, as a list of tiles. The fill stage
 (``flow/partition/fill.tcl``, ``flow/top/fill.tcl``) adds the metal tiles to
 that database as fill, so that the stage's database and DEF hold them, and
 the GDS stream maps them to each layer's filler datatype (22). Activ and
@@ -998,8 +1001,8 @@ script on the top with faults made in memory by
 Chains are traced through buffers and inverters that repair may add. An item
 that cannot be evaluated counts as failed.
 
-``make check-supply`` reads the top's database after the supply ECO and
-fails unless every item below holds. ``make check-supply-bad`` runs it with
+``make check-supply`` reads the top's filled database and fails unless every
+item below holds. ``make check-supply-bad`` runs it with
 a partition join removed, a ``VSS`` tap set back 2.24 um from its edge and a
 copy of the tap report with one tap moved 1 um
 (``tests/cases/supply_bad/damage.tcl``), and must fail on all three items.
@@ -1016,5 +1019,5 @@ copy of the tap report with one tap moved 1 um
      - one pin a net, ``VDD`` and ``VSS``, with three TopMetal2 taps reaching
        the north edge and three the south edge, and no other supply pin
    * - supply_taps
-     - the 12 taps of the ECO's report equal the sources of the drop
-       analysis, and each lies on a tap of its net
+     - the 12 taps of the grid stage's taps file equal the sources of the
+       drop analysis, and each lies on a tap of its net

@@ -668,8 +668,7 @@ pass.
 ``make project-checks`` runs all of them, and ``make project-checks-bad``
 runs each against its damaged input and fails unless every check refuses
 it. The netlists and parasitics come from the layout stage that
-``CHECK_STAGE`` names, ``final`` by default, which for the top means the
-layout after its supply ECO (``eco_supply``). An earlier stage such as
+``CHECK_STAGE`` names, ``final`` by default. An earlier stage such as
 ``placed`` or ``cts`` takes parasitics estimated from its placement, and
 ``CHECK_STAGE_tfm_partition`` or ``CHECK_STAGE_tfm_top`` set one level
 alone. ``CHECK_NETLIST_<level>`` and ``CHECK_SPEF_<level>_<corner>`` name
