@@ -385,7 +385,9 @@ foreach tap $taps {
             odb::dbSBox_create $ring_swire $via [expr {($via_x0 + $via_x1) / 2}] [expr {($ring_y0 + $ring_y1) / 2}] STRIPE
         }
         set params [$via getViaParams]
-        puts [format "%s VSS tap at x %s: VDD ring open from %s to %s, TopMetal1 bridge from %s to %s, 2 arrays of %d TopVia2 cuts"             $end [um $x] [um $open_x0] [um $open_x1] [um $bridge_x0] [um $bridge_x1]             [expr {[$params getNumCutRows] * [$params getNumCutCols]}]]
+        puts [format "%s VSS tap at x %s: VDD ring open from %s to %s, TopMetal1 bridge from %s to %s, 2 arrays of %d TopVia2 cuts" \
+            $end [um $x] [um $open_x0] [um $open_x1] [um $bridge_x0] [um $bridge_x1] \
+            [expr {[$params getNumCutRows] * [$params getNumCutCols]}]]
     }
 
     set near [shapes_near $shape $top_metal2 $net_name]
