@@ -16,10 +16,9 @@ Hand-off views
 ``make handoff`` collects the views of both levels from their routed layouts
 into ``build/handoff/<level>/``, where the level is ``tfm_partition`` or
 ``tfm_top``. The partition's views are written from its final database, the
-top's from its database after the supply ECO. Release 1.5 wrote the
-partition's views from its database after a boundary-driver ECO; release
-1.6 lays the partition out anew and writes them from its final database
-again.
+top's from its final database. Release 1.5 wrote the partition's views
+from its database after a boundary-driver ECO, and releases 1.1 to 1.6
+wrote the top's from its database after a supply ECO.
 
 .. list-table::
    :header-rows: 1
@@ -127,22 +126,22 @@ The abstract and Liberty views of both levels are committed under
 check (the ``[[rebuilt]]`` entries of ``signoff/tfm_partition.toml`` and
 ``signoff/tfm_top.toml``) compares them with the ones that ``make handoff``
 wrote from the layout being signed off, and holds the two equal. The
-committed views belong to the layouts of the release runs release-12
-(partition) and top-release-12 (top, after the supply ECO), made from a
-clean build. The partition's abstract differs from release 1.5's only in
-the antenna figures of its pins (``make abstract-check``); its timing views
-and the top's timing views are release 1.6's, and the top's abstract is
-release 1.1's. The other files are built,
-not committed, and the manifest identifies them by their sha256.
+committed views belong to the layouts of the release 1.7 runs, made from a
+clean build. The partition's abstract differs from release 1.6's only in
+the antenna figures of its pins (``make abstract-check``). Each level also
+hands off and commits the list of its spare cells
+(``views/<level>/<level>_spares.txt``), which sign-off holds equal in the
+same way. The other files are built, not committed, and the manifest
+identifies them by their sha256.
 
-The top's synthesis and layout stages read the partition's views that the
-top's layout was built against, release 1.4's final stage, committed under
-``views/release-1.5/tfm_partition_layout/``, so that the top's layout
-stays as released. The top's timing views, its hand-off constraints, the
-project's timing checks and the top's sign-off read the partition's views
-as built now (``build/tfm_partition/tfm_partition*``), and building the top
-never reruns a partition stage. ``TOP_REBUILD_PARTITION=1`` brings those
-views up to date first.
+The top's synthesis and layout stages read the committed partition views,
+so that the top's layout follows the views that are handed off. The top's
+timing views, its hand-off constraints, the project's timing checks and the
+top's sign-off read the partition's views as built
+(``build/tfm_partition/tfm_partition*``), which sign-off's ``rebuilt``
+check holds equal to the committed ones, and building the top never reruns a
+partition stage. ``TOP_REBUILD_PARTITION=1`` brings those views up to date
+first.
 
 Corners
 ~~~~~~~
@@ -806,7 +805,7 @@ The top's IR drop analysis feeds each tap where it leaves the die, at a
 point on its centre line 1.12 um inside the edge (``[power] sources`` in
 ``signoff/tfm_top.toml``), which sign-off takes as the 10 um square of the
 tap at the edge. The supply check holds the sources equal to the taps that
-the supply ECO reports (``build/tfm_top/eco_supply_taps.txt``).
+the top's grid stage reports (``build/tfm_top/pdn_taps.txt``).
 
 Inside the top, horizontal TopMetal2 straps (6.0 um at a 60 um pitch) cross
 the whole die, the partitions included, and drop onto the partitions'

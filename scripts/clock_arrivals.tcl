@@ -13,8 +13,29 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
+# the top's flops that launch into a partition's data inputs, whose earliest arrival sets the partitions' input
+# hold lead
+foreach register [all_registers -edge_triggered] {
+  set is_register([get_full_name $register]) 1
+}
+foreach pin [get_pins -of_objects [get_cells u_partition_*] -filter "direction==input"] {
+  if {[string match */clk [get_full_name $pin]]} continue
+  foreach start [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+    if {[info exists is_register([get_full_name $start])]} {
+      set launchers([get_full_name $start]) 1
+    }
+  }
+}
+foreach name [array names launchers] {
+  foreach clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
+    foreach clock [names [get_property $clock_pin clocks]] {
+      dict lappend groups "$clock launching" [get_property $clock_pin arrival_max_rise]
+    }
+  }
+}
+
 set failed 0
-foreach level {top u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+foreach level {top launching u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   set found 0
   foreach key [lsort [dict keys $groups "* $level"]] {
     set arrivals [lsort -real [dict get $groups $key]]
