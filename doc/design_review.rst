@@ -538,3 +538,39 @@ and V11 state the targets of release 1.7.
      - Listed as a known weakness: the gates are shown to close only by the
        power breakdown, in which each gated group's clock power falls.
      - ``make power-breakdown`` by unit (release 1.7 runs).
+   * - T1
+     - In the routed top of release 1.6, 195 of the 226 partition inputs
+       saw a transition above 0.5 ns at the slow corner, up to 1.174 ns on
+       ``scan_in`` and 1.064 ns on ``echo_data`` (boundary-table-1).
+     - moderate
+     - The partition's views carry a 0.5 ns limit on every input but
+       ``clk`` and each output group's budget load as its limit, and the
+       top's repair works 20% inside both.
+     - ``make boundary-check``: every input at most 0.222 ns, every output
+       load inside its group's release 1.6 budget (release 1.7 runs).
+   * - P2
+     - The partition drew 21.72 mW and the chip 97.32 mW in the delay-solve
+       window of release 1.6, 1.7 mW a partition of it in the clock tree
+       that kept the old latency.
+     - moderate
+     - The partition's tree is built in one call and the top gates three
+       register groups (rows G1 to G4).
+     - ``[[goal]]`` power_mw at most 20.5 in the partition's sign-off and at
+       most 93.0 in the top's (release 1.7 runs).
+   * - S4
+     - Neither level had spare cells, so no metal-only functional fix could
+       be made.
+     - moderate
+     - Spare groups at both levels, every row site within 250 um of one,
+       at most 5% of the level's cells, held by dont_touch, in no chain and
+       no timing path, listed and handed off.
+     - ``make spare-check`` and its damaged input: partition 247.7 um and
+       1.03%, top 247.4 um and 4.55% (release 1.7 runs).
+   * - V11
+     - No register told software which layout it ran on, so a metal-only
+       revision could not be told apart from the base layout.
+     - moderate
+     - The REVISION register at 0x008 reads eight tie-cell nets (rows R17-8
+       to R17-10).
+     - ``make revision-check``, the REVISION bench and the locked bench's
+       register runs.
