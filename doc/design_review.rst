@@ -400,10 +400,12 @@ and V11 state the targets of release 1.7.
        mode's separate scan clocks and hold at slow, and it runs in one
        direction only.
      - serious
-     - The lead is set before the top exists from release 1.6's measured
-       arrivals, then checked per path on the flat chip in func, shift and
-       capture at slow and fast, in both directions; the partition is
-       closed again only by a larger lead, never a new tree.
+     - The lead is the largest amount by which a partition's mean arrival
+       follows the earliest top flop that launches into it, over func and
+       capture at slow and fast, plus 0.1 ns. The first top of release 1.7
+       measured no such amount, so the lead is 0.1 ns, and the partition was
+       closed again with it. Per path, with derates, hold is judged on the
+       flat chip in every mode at both corners and in both directions.
      - ``make flat-timing``, ``make boundary-timing`` and the flat arrival
        report of ``make insertion-delay`` (release 1.7 runs).
    * - R17-4
@@ -466,8 +468,9 @@ and V11 state the targets of release 1.7.
      - Spares inserted before stitching would be stitched into chains with
        a tied clock, so the chain would fail shift.
      - moderate
-     - Spares are created after the chains are stitched and are excluded by
-       name from the chain checks.
+     - Spares are created right after global placement, and the stitch
+       stage and the chain checks leave out every ``spare_*`` instance by
+       name; a spare flop on a chain fails the checks.
      - ``make scan-sim`` through all 32 chains and ``make spare-check``.
    * - R17-12
      - Spare flops with tied clocks may show as unclocked endpoints, and
