@@ -26,17 +26,22 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
+# the layout flow repairs input hold against a reference PORT_HOLD_LEAD ns before this block's own mean clock
+# arrival, because in the flat chip the partitions' flops, which come earlier at the fast corner, set the mean that
+# these budgets count from; sign-off and the hand-off read the budgets without the lead
+set port_hold_lead [expr {[info exists ::env(PORT_HOLD_LEAD)] ? $::env(PORT_HOLD_LEAD) : 0.0}]
+
 # echo stream
 set core_outside [at_mean_arrival core_clk]
 set echo_inputs [get_ports {echo_tdata[*] echo_tvalid echo_tlast}]
 set_input_delay {*}$core_outside -max 5.0 $echo_inputs
-set_input_delay {*}$core_outside -min 0.0 $echo_inputs
+set_input_delay {*}$core_outside -min [expr {-$port_hold_lead}] $echo_inputs
 set_output_delay {*}$core_outside -max 5.0 [get_ports echo_tready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports echo_tready]
 
 # image stream
 set_input_delay {*}$core_outside -max 4.0 [get_ports image_tready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports image_tready]
+set_input_delay {*}$core_outside -min [expr {-$port_hold_lead}] [get_ports image_tready]
 set image_outputs [get_ports {image_tdata[*] image_tvalid image_tlast}]
 set_output_delay {*}$core_outside -max 4.0 $image_outputs
 set_output_delay {*}$core_outside -min 0.0 $image_outputs

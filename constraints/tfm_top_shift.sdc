@@ -25,6 +25,11 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
+# the layout flow repairs input hold against a reference PORT_HOLD_LEAD ns before this block's own mean clock
+# arrival, because in the flat chip the partitions' flops, which come earlier at the fast corner, set the mean that
+# these budgets count from; sign-off and the hand-off read the budgets without the lead
+set port_hold_lead [expr {[info exists ::env(PORT_HOLD_LEAD)] ? $::env(PORT_HOLD_LEAD) : 0.0}]
+
 # scan chains, data launched on the falling edge at the tester
 foreach {clock first count} {scan_clk_top 0 8 scan_clk_p0 8 6 scan_clk_p1 14 6 scan_clk_p2 20 6 scan_clk_p3 26 6} {
     set outside [at_mean_arrival $clock]
@@ -45,7 +50,7 @@ foreach {clock first count} {scan_clk_top 0 8 scan_clk_p0 8 6 scan_clk_p1 14 6 s
 set top_outside [at_mean_arrival scan_clk_top]
 set data_inputs [get_ports {echo_tdata[*] echo_tvalid echo_tlast image_tready reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$top_outside -max 10.0 $data_inputs
-set_input_delay {*}$top_outside -min 0.0 $data_inputs
+set_input_delay {*}$top_outside -min [expr {-$port_hold_lead}] $data_inputs
 set data_outputs [get_ports {echo_tready image_tdata[*] image_tvalid image_tlast reg_ack reg_rdata[*]}]
 set_output_delay {*}$top_outside -max 10.0 $data_outputs
 set_output_delay {*}$top_outside -min 0.0 $data_outputs

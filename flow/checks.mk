@@ -174,7 +174,7 @@ flat_session = CHECK_LIBS="$(call check_libs,$3)" \
 	CHECK_TOP_NETLIST=$(CHECK_NETLIST_tfm_top) CHECK_PARTITION_NETLIST=$(CHECK_NETLIST_tfm_partition) \
 	CHECK_TOP_SPEF=$(call check_spef,tfm_top,$3) CHECK_PARTITION_SPEF=$(call check_spef,tfm_partition,$3) \
 	CHECK_SDC=$(or $(strip $7),constraints/tfm_top_$2.sdc) CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_CLOCKS=$(strip $4) DAMAGE=$6 \
-	INSERTION_LIMIT=$(INSERTION_LIMIT) SEPARATION_LIMIT=$(SEPARATION_LIMIT) \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SEPARATION_LIMIT=$(SEPARATION_LIMIT) SPARE_PREFIX=$(SPARE_PREFIX) \
 	$(call pnr_check,$1,$5)
 
 FLAT_MODES = func shift capture
@@ -264,7 +264,7 @@ insertion-delay: check-parasitics
 	@mkdir -p $(CHECKS_BUILD)/insertion_delay
 	@status=0; \
 	$(call flat_step,scripts/insertion_delay.tcl,func,slow,propagated,$(CHECKS_BUILD)/insertion_delay/func_slow.log,\
-		^(mode|parasitics|core_clk|flops|memories|  |only|no flop|[0-9]+ clock pins|PASS|FAIL)) \
+		^(mode|parasitics|core_clk|flops|memories|  |only|no flop|[0-9]+ (spare flop )?clock pins|PASS|FAIL)) \
 	exit $$status
 
 # the latest clock arrival at the top's flops and at each partition's, in every mode at both corners: a report of how

@@ -99,9 +99,13 @@ TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TOP_SPEF_SCALES = slow 1.12 typ 1.0 fast 0.88
 
-top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+# hold repair at the input ports counts from a reference this much before the top's mean clock arrival, which the
+# flat chip's mean comes up to (constraints/tfm_top_*.sdc)
+TOP_PORT_HOLD_LEAD = 0.2
+top_cts_settings = $(top_late_env) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SLEW_MARGIN=$(TOP_SLEW_MARGIN) PORT_HOLD_LEAD=$(TOP_PORT_HOLD_LEAD) \
 	CAP_MARGIN=$(TOP_CAP_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(top_spare_settings)
 top_global_route_settings = $(top_late_env) SLEW_MARGIN=$(TOP_SLEW_MARGIN) CAP_MARGIN=$(TOP_CAP_MARGIN) \
+	PORT_HOLD_LEAD=$(TOP_PORT_HOLD_LEAD) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) $(top_spare_settings)
 top_route_settings = $(top_late_env) ROUTE_SEED=$(TOP_ROUTE_SEED) RC_RULES=$(TOP_RC_RULES) $(top_spare_settings)
