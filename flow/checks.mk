@@ -283,7 +283,7 @@ edge-separation: check-parasitics
 	@mkdir -p $(CHECKS_BUILD)/edge_separation
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_step,scripts/edge_separation.tcl,shift,$(corner),propagated,\
-		$(CHECKS_BUILD)/edge_separation/shift_$(corner).log,^(mode|parasitics|group|u_|PASS|FAIL))) \
+		$(CHECKS_BUILD)/edge_separation/shift_$(corner).log,^(mode|parasitics|group|u_|[0-9]+ spare|PASS|FAIL))) \
 	exit $$status
 
 edge-separation-bad:
