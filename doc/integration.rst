@@ -1266,6 +1266,49 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Change notice, release 1.7
+--------------------------
+
+Release 1.7 lays both levels out anew from synthesis. Its layouts pass
+sign-off in place (runs signoff-17-1 and top-signoff-17-1), but the
+clean-clone release run and its hand-off have not been made, so the files
+below are not yet released. Outline, pins, pin order and SRAM places of
+the partition, and the top's outline and port positions, are release 1.6's.
+
+* **REVISION.** A read-only register at 0x008 holds the layout revision in
+  bits 7:0, 0x01 in release 1.7 (:doc:`interface`). Its bits come from eight
+  pairs of ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells, named
+  ``u_reg_core.u_revision.g_bit[N].u_high`` and ``u_low``, each pair abutting
+  in one row near the register core. A metal-only revision moves bit N's
+  net from one cell of its pair to the other on Metal1 and Metal2 and sets
+  ``LAYOUT_REVISION`` in ``tfm_pkg`` to match; ``make revision-check`` then
+  holds the netlists and the layout to the new value.
+* **Spare cells.** Each level holds groups of two ``sg13g2_sdfrbpq_1`` and
+  two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+  ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_4``, with their
+  inputs tied low by the group's ``sg13g2_tielo`` cells, outputs open, fixed
+  and under dont_touch (:doc:`floorplan`, Spare cells). The lists
+  ``views/tfm_partition/tfm_partition_spares.txt`` (12 groups) and
+  ``views/tfm_top/tfm_top_spares.txt`` (26 groups) give every instance, cell
+  and place, and are handed off with the views. A metal-only ECO picks the
+  nearest group to the fix, disconnects the inputs it needs from their tie
+  net, connects them and the outputs on the routing layers alone, routes
+  the changed nets again incrementally, and must then pass sign-off with
+  ``[frozen]`` keeping the base layers. A spare flop's clock and reset must
+  be taken off their ties as well.
+* **Views.** Every view of both levels is new. The partition's Liberty
+  views carry a ``max_transition`` of 0.5 ns on every input but ``clk`` and,
+  on every output, its group's budget load as ``max_capacitance`` (30 to
+  220 fF), which a chip that rebuilds the top must meet. The partition's
+  inputs take a hold budget 0.1 ns before its mean clock arrival (release
+  1.6: 0.4 ns), so its input arcs carry less hold delay. The partition's
+  clock latency from its views is about 1.7 ns at slow and 0.7 ns at fast
+  (release 1.6: 1.35 ns at slow).
+* **Supply.** The top's grid stage draws the supply entry, with the taps,
+  pins and ring openings of release 1.6 (``build/tfm_top/pdn_taps.txt``).
+* **Power.** 19.76 mW a partition and 85.42 mW the chip in the delay-solve
+  window, with three clock gates in the top (:doc:`clocking`).
+
 Change notice, release 1.6
 --------------------------
 
@@ -1565,8 +1608,8 @@ each with its figure and run. The release has the following open items and limit
   latency that the frozen top's tree was balanced against, and its data
   inputs take a hold budget 0.4 ns before its mean clock arrival. Keeping
   the latency close to release 1.5's costs 1.7 mW of clock power in the
-  partition. A new top layout would balance its tree against the new views
-  and could drop both.
+  partition. Release 1.7's layouts drop both, but they are not released
+  yet (change notice of release 1.7).
 * The partition's inputs are timed with the top's measured transitions
   through a pin load at each input, because sign-off wants a driving cell
   on every input and a driving cell takes precedence over an input

@@ -23,16 +23,16 @@ tfm_top,bench_shift_start_ns,284
 tfm_top,bench_shot_cycles,4106
 tfm_top,bench_solve_end_ns,519184
 tfm_top,bench_solve_start_ns,283984
-tfm_top,cell_area_um2,180466
+tfm_top,cell_area_um2,199374
 tfm_top,core_area_um2,7.82612e+06
 tfm_top,die_area_um2,8.17387e+06
-tfm_top,excepted_endpoints,7564
+tfm_top,excepted_endpoints,7540
 tfm_top,exceptions,19
-tfm_top,hold_slack_ns,0.086365
+tfm_top,hold_slack_ns,0.09315
 tfm_top,max_delays_ns,30
 tfm_top,period_ns,10
-tfm_top,power_mw,97.317
-tfm_top,setup_slack_ns,2.17456
-tfm_top,synth_cells,6880
-tfm_top,timed_endpoints,17860
-tfm_top,wire_length_um,1.64322e+06
+tfm_top,power_mw,85.4156
+tfm_top,setup_slack_ns,1.89167
+tfm_top,synth_cells,6932
+tfm_top,timed_endpoints,17881
+tfm_top,wire_length_um,1.66724e+06

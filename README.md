@@ -13,6 +13,41 @@ frame buffers.
 
 ![The routed chip: four partitions around the spine of the top](runs/tfm_top_routed.png)
 
+## Release 1.7 (not yet released)
+
+Release 1.7 is a base-layer spin of both levels, laid out anew from
+synthesis at commit 8a2ffcb and signed off in place: SIGNOFF PASS for the
+partition (30 checks, run `signoff-17-1`) and for the top (33 checks,
+`top-signoff-17-1`), every project check passing and every damaged input
+failing (`project-checks-17-1`). The clean-clone `make release` and `make
+handoff` of the release have not been run, so release 1.6 stays the
+released design (`runs/2026-12-24-release-1.7.rst`).
+
+- The top drives its boundary on purpose. The partition's views bound
+  every input's transition at 0.5 ns and every output's load at its
+  group's release 1.6 budget, and the top's repair works 20% inside both:
+  every partition input is at most 0.222 ns at the slow corner (release
+  1.6: up to 1.174 ns on `scan_in` and 1.064 ns on `echo_data`), and every
+  output load lies inside its budget (`make boundary-check`).
+- The partition's clock tree is built in one call again, and the top's
+  tree is balanced against the partitions' latency from their views. The
+  partitions' input hold lead, derived from the flat clock arrivals
+  (`make clock-arrivals`), is 0.1 ns (release 1.6: 0.4 ns).
+- Power in the delay-solve window: 19.76 mW a partition (goal 20.5 mW,
+  release 1.6 21.72 mW) and 85.42 mW the chip (goal 93.0 mW, release 1.6
+  97.32 mW), with three clock gates in the top after its power breakdown
+  (the top's own part 6.40 mW, release 1.6 10.46 mW).
+- A REVISION register at 0x008 reads the layout revision, 0x01, from eight
+  tie-cell pairs that a Metal1 and Metal2 change can set
+  (`make revision-check`), with a testbench of its own.
+- Spare cells at both levels, every row site within 250 um of a group:
+  12 groups (1.03% of the cells) in the partition and 26 (4.55%) in the
+  top, listed and handed off (`make spare-check`).
+- The top's supply entry is drawn by its grid stage; the supply ECO stage
+  is gone.
+- Plan and reviews: `doc/plan_1_7.rst`, rows R17-1 to R17-16, G1 to G4,
+  T1, P2, S4 and V11 of `doc/design_review.rst`.
+
 ## Release 1.6
 
 Release 1.6 is commit 4bb47d9. Both levels are signed off at the release
@@ -204,6 +239,10 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
+Release 1.7's layouts pass sign-off and the project checks in place (see
+Release 1.7 above), but its clean-clone release run and hand-off have not
+been made; the rest of this section describes release 1.6.
+
 Both levels are signed off at the release bars (release 1.6), and the
 power goals hold: 21.72 mW a partition and 97.32 mW the chip in the
 delay-solve window. The kit's extra rules, which the release runs leave
@@ -296,3 +335,6 @@ is the project's sign-off.
 | `make test-mode-table TEST_MODE_TABLE_RUN=NAME` | the table of test-mode timing at the scan ports in `doc/test_mode_timing.inc`, from the last `make read-views` |
 | `make compare-views` | how the top's views differ from release 1.0's: pins, supply pins and every timing table |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make spare-check` | each level's spare cells: groups, ties, open outputs, dont_touch, no chain or timed path, the final list, every row site within 250 um and at most 5% of the cells; `make spare-check-bad` must fail a damaged partition |
+| `make revision-check` | the REVISION bits read from their tie cells in the synthesized and final netlists and each tie pair abutting in the layout; `make revision-check-bad` must fail a netlist that reads a constant and a pair pulled apart |
+| `make clock-arrivals` | the flat clock arrivals of the top's flops, of those that launch into the partitions and of each partition's flops, in every mode at slow and fast |
