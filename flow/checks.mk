@@ -273,7 +273,7 @@ clock-arrivals: check-parasitics
 	@mkdir -p $(CHECKS_BUILD)/clock_arrivals
 	@status=0; \
 	$(foreach mode,func shift capture,$(foreach corner,$(FLAT_CORNERS),$(call flat_step,scripts/clock_arrivals.tcl,$(mode),$(corner),propagated,\
-		$(CHECKS_BUILD)/clock_arrivals/$(mode)_$(corner).log,^(mode|arrival|FAIL)))) \
+		$(CHECKS_BUILD)/clock_arrivals/$(mode)_$(corner).log,^(mode|arrival|[0-9]+ spare|FAIL)))) \
 	exit $$status
 
 insertion-delay-bad:

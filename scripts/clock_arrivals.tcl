@@ -4,9 +4,14 @@ source scripts/flat_design.tcl
 # The top's flops are timed against the partitions' through the views' insertion delay, so the two groups show
 # how well the top's tree is balanced at this corner
 set groups {}
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+  if {[is_spare_pin $name]} {
+    incr spare_pins
+    continue
+  }
   set level [expr {[regexp {^(u_partition_[0-3])/} $name -> partition] ? $partition : "top"}]
   foreach clock [names [get_property $pin clocks]] {
     dict lappend groups "$clock $level" [get_property $pin arrival_max_rise]
@@ -34,6 +39,7 @@ foreach name [array names launchers] {
   }
 }
 
+puts "$spare_pins spare flop clock pins left out"
 set failed 0
 foreach level {top launching u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   set found 0

@@ -5,7 +5,7 @@ set period [get_property [get_clocks scan_clk_top] period]
 set group_clocks {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
 
 # group 0 is the top with its host side, group N + 1 is u_partition_N
-# spare flops, named by their prefix, have their clock pins tied low and are counted apart
+# spare flops are counted apart
 set failed 0
 set spare_pins 0
 foreach group {0 1 2 3 4} {
@@ -16,7 +16,7 @@ foreach group {0 1 2 3 4} {
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
-  if {[string match "$::env(SPARE_PREFIX)*" [lindex [split $name /] end-1]]} {
+  if {[is_spare_pin $name]} {
     incr spare_pins
     continue
   }

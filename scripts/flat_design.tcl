@@ -9,6 +9,11 @@ proc names {objects} {
   lmap object $objects { get_full_name $object }
 }
 
+# spare flops, named by their prefix at either level, have their clock pins tied low
+proc is_spare_pin {name} {
+  string match "$::env(SPARE_PREFIX)*" [lindex [split $name /] end-1]
+}
+
 set partitions [lsort [names [get_cells u_partition_*]]]
 if {$partitions ne {u_partition_0 u_partition_1 u_partition_2 u_partition_3}} {
   error "the top holds partitions {$partitions}, not u_partition_0 to u_partition_3"

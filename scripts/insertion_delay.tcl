@@ -2,15 +2,14 @@ source scripts/flat_design.tcl
 
 set limit $::env(INSERTION_LIMIT)
 
-# every register clock pin and every memory clock pin that core_clk reaches. Spare flops, named by their prefix,
-# have their clock pins tied low and are counted apart
+# every register clock pin and every memory clock pin that core_clk reaches, the spare flops counted apart
 set sram_pins [concat [get_pins -hierarchical */A_CLK] [get_pins -hierarchical */A_BIST_CLK]]
 set sram_names [names $sram_pins]
 set flop_pins {}
 set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match "$::env(SPARE_PREFIX)*" [lindex [split $name /] end-1]]} {
+  if {[is_spare_pin $name]} {
     incr spare_pins
   } elseif {$name ni $sram_names} {
     lappend flop_pins $pin
