@@ -2,8 +2,10 @@ Release 1.7: the top's boundary drivers and clock balance, the one-call partitio
 ================================================================================================================
 
 Both levels were laid out anew from synthesis, the partition first, and
-signed off in place at commit 8a2ffcb's flow (partition layout of
-e8fe05f, top layout of da2eea4). The clean-clone ``make release`` and the
+signed off in place: the partition's layout was built at e8fe05f and
+signed off at d8449d1 (signoff-17-1), the top's was built at d8449d1 and
+signed off at da2eea4 (top-signoff-17-1), and the project checks ran on
+both with the scripts of 8a2ffcb (project-checks-17-1). The clean-clone ``make release`` and the
 hand-off of the release were started and stopped unfinished, so release
 1.7 is not released and release 1.6 stays the released design.
 
@@ -96,6 +98,29 @@ stop the clock of ``geometry_q`` (272 flops), the echo ingress's data (256)
 and the geometry pass's configuration bus (141). The breakdown by unit of
 release 1.7's layouts, the partition's capture-and-sum window and the
 scan-shift figures were not run.
+
+Supply entry, spares and REVISION
+---------------------------------
+
+The grid stage now draws the supply entry that release 1.1's ECO drew on
+the routed top. Laid out again on release 1.6's top (supply-1), the taps
+file equals release 1.6's line for line, the supply wiring equals the
+ECO's DEF, and LVS, IR, power and the frozen check against the final
+database pass (signoff-supply-1). A DRC run there failed on 14,336
+off-grid pin markers inside the partition's SRAM, because that build held
+no passing partition run and sign-off looked inside the partition
+(signoff-supply-drc-1); the release 1.7 top's DRC passes with the
+partition's run in place.
+
+Spare groups are placed right after global placement and checked at every
+later stage. The first partition with spares failed sign-off's electrical
+check on one repair buffer's net, 304.2 fF against 300 fF, far from any
+spare (signoff-spares-1); global-route repair now keeps 10% of each
+capacitance limit in hand, and the partition passed (signoff-spares-2).
+
+The REVISION bench passes its five runs and fails three hand-made faults
+(bench-revision-1). It adds no caught mutant to sign-off's draw, which has
+none in ``u_revision`` (mutants-revision-1).
 
 Checks
 ------

@@ -16,10 +16,12 @@ frame buffers.
 ## Release 1.7 (not yet released)
 
 Release 1.7 is a base-layer spin of both levels, laid out anew from
-synthesis at commit 8a2ffcb and signed off in place: SIGNOFF PASS for the
-partition (30 checks, run `signoff-17-1`) and for the top (33 checks,
-`top-signoff-17-1`), every project check passing and every damaged input
-failing (`project-checks-17-1`). The clean-clone `make release` and `make
+synthesis (the partition at e8fe05f, the top at d8449d1) and signed off in
+place: SIGNOFF PASS for the partition (30 checks, run `signoff-17-1` at
+d8449d1) and for the top (33 checks, `top-signoff-17-1` at da2eea4), every
+project check passing and every damaged input failing
+(`project-checks-17-1`, scripts of 8a2ffcb). Figures below come from these
+three runs. The clean-clone `make release` and `make
 handoff` of the release have not been run, so release 1.6 stays the
 released design (`runs/2026-12-24-release-1.7.rst`).
 
@@ -27,16 +29,21 @@ released design (`runs/2026-12-24-release-1.7.rst`).
   every input's transition at 0.5 ns and every output's load at its
   group's release 1.6 budget, and the top's repair works 20% inside both:
   every partition input is at most 0.222 ns at the slow corner (release
-  1.6: up to 1.174 ns on `scan_in` and 1.064 ns on `echo_data`), and every
-  output load lies inside its budget (`make boundary-check`).
+  1.6: up to 1.174 ns on `scan_in` and 1.064 ns on `echo_data`, run
+  `boundary-table-1` at a9569d0), and every output load lies inside its
+  budget (`make boundary-check`).
 - The partition's clock tree is built in one call again, and the top's
   tree is balanced against the partitions' latency from their views. The
   partitions' input hold lead, derived from the flat clock arrivals
-  (`make clock-arrivals`), is 0.1 ns (release 1.6: 0.4 ns).
+  (`make clock-arrivals`, runs `arrivals-1` at 0aa8a71 and
+  `project-checks-17-1`), is 0.1 ns (release 1.6: 0.4 ns). Flat hold at
+  the fast corner is +0.049 ns in func, +0.111 ns in shift and +0.109 ns
+  in capture (`flat-timing-17-3` at d8449d1).
 - Power in the delay-solve window: 19.76 mW a partition (goal 20.5 mW,
   release 1.6 21.72 mW) and 85.42 mW the chip (goal 93.0 mW, release 1.6
   97.32 mW), with three clock gates in the top after its power breakdown
-  (the top's own part 6.40 mW, release 1.6 10.46 mW).
+  (the top's own part 6.40 mW; release 1.6 10.46 mW, run
+  `power-breakdown-3` at 82c16bb).
 - A REVISION register at 0x008 reads the layout revision, 0x01, from eight
   tie-cell pairs that a Metal1 and Metal2 change can set
   (`make revision-check`), with a testbench of its own.
