@@ -58,7 +58,7 @@ define power_breakdown
 		--title "$3" --out $(POWER_BUILD)/breakdown_$1.rst
 endef
 
-POWER_ARGS = --liberty $(POWER_LIBS) --split u_solver
+POWER_ARGS = --liberty $(POWER_LIBS) --split u_solver --spare-prefix $(SPARE_PREFIX)
 
 window_time = $$(awk '$$2 == "$1" { print $$3 }' $(PHASE_WINDOW))
 
@@ -97,7 +97,7 @@ POWER_PARTITION_REPORT = $(POWER_SIGNOFF)/solve/tfm_partition/report.json
 POWER_TOP_LIBS = $(CELL_LIB_typ) $(call sram_lib,512x32,typ) build/tfm_partition/tfm_partition_typ.lib
 POWER_TOP_CLOCKS = core_clk host_clk scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
 POWER_TOP_REGISTERS = u_echo_ingress\.(west_data|east_data|echo_valid)
-POWER_TOP_ARGS = --liberty $(POWER_TOP_LIBS) --clock $(POWER_TOP_CLOCKS) --level top \
+POWER_TOP_ARGS = --liberty $(POWER_TOP_LIBS) --clock $(POWER_TOP_CLOCKS) --level top --spare-prefix $(SPARE_PREFIX) \
 	--block tfm_partition=$(POWER_PARTITION_REPORT) --registers '$(POWER_TOP_REGISTERS)'
 
 power-top-config: power-solve

@@ -20,6 +20,7 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|tap|antenna)\w*")
 GROUPS = ("clock network", "registers", "combinational logic", "SRAM macros")
 BLOCK_GROUP = "hardened partitions"
 PHYSICAL_GROUP = "physical cells (fill, diodes)"
+SPARE_GROUP = "spare cells"
 
 EVERY_CYCLE = 0.99
 HOLDING_PCT = 95.0
@@ -433,6 +434,12 @@ def breakdown(args):
         if PHYSICAL.fullmatch(cell):
             group[name] = PHYSICAL_GROUP
             continue
+        # spare cells have tied inputs and open outputs: they draw leakage only and belong to no unit
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            if name in clock_tree:
+                raise BreakdownError(f"the spare cell {name} is on the clock tree")
+            group[name] = SPARE_GROUP
+            continue
         if cell in blocks:
             group[name] = BLOCK_GROUP
             named[name] = glue
@@ -466,8 +473,8 @@ def breakdown(args):
         if row:
             units[name] = row
     for name in rows:
-        if group[name] == PHYSICAL_GROUP:
-            units[name] = PHYSICAL_GROUP
+        if group[name] in (PHYSICAL_GROUP, SPARE_GROUP):
+            units[name] = group[name]
 
     by_group = collections.defaultdict(lambda: [0, [0.0] * 4])
     by_unit = collections.defaultdict(lambda: [0, [0.0] * 4])
@@ -498,14 +505,15 @@ def breakdown(args):
         check_sum("the SRAM macros and hardened partitions", macros, figures["macro_power_mw"], "macro_power_mw")
 
     header = ["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)"]
-    names = list(GROUPS) + ([BLOCK_GROUP] if blocks else []) + [PHYSICAL_GROUP]
+    names = list(GROUPS) + ([BLOCK_GROUP] if blocks else []) + [PHYSICAL_GROUP] \
+        + ([SPARE_GROUP] if args.spare_prefix else [])
     group_rows = [power_row(name, str(by_group[name][0]), by_group[name][1], total[3]) for name in names]
     group_rows.append(power_row("total", str(len(rows)), total, total[3]))
     leakage = [0.0, 0.0, total[2], total[2]]
     group_rows.append(power_row("leakage, all groups", "-", leakage, total[3]))
 
     unattributed = f"{args.level} (unattributed)"
-    last = [row for row in by_unit if row.startswith("clock tree")] + [glue, unattributed, PHYSICAL_GROUP]
+    last = [row for row in by_unit if row.startswith("clock tree")] + [glue, unattributed, PHYSICAL_GROUP, SPARE_GROUP]
     order = sorted((row for row in by_unit if row not in last), key=lambda row: -by_unit[row][1][3])
     order += [row for row in last if row in by_unit or row == unattributed]
     unit_header = ["Unit", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)",
@@ -606,6 +614,7 @@ def main():
     parser.add_argument("--split", nargs="*", default=[], help="units that are tabled by their own units")
     parser.add_argument("--block", nargs="*", default=[], help="CELL=REPORT: a hardened block and its own run")
     parser.add_argument("--registers", help="a pattern of register names to table together")
+    parser.add_argument("--spare-prefix", help="instances whose names begin so are spare cells, tabled apart")
     parser.add_argument("--title")
     parser.add_argument("--out", help="default: standard output")
     args = parser.parse_args()
