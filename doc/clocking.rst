@@ -126,7 +126,7 @@ with 0.094 ns of skew for the partition (run signoff-1), and 2.606 ns with
 Clock gates
 -----------
 
-Each partition gates its clock to eleven register groups that are idle in
+Each partition gates its clock to fifteen register groups that are idle in
 most cycles. Every gate is the wrapper ``tfm_clock_gate``, one
 ``sg13g2_slgcp_1``: its latch is open while the clock is low and holds the
 enable OR the test enable, and the gated clock is the clock AND that
@@ -185,10 +185,32 @@ functional enable, like any other captured logic.
      - ``cfg_addr_q``, ``cfg_wdata_q``
      - 45
      - port ``cfg_valid``
+   * - ``u_echo_bank_0.g_output_gate.u_output_clock_gate``
+     - ``u_echo_bank_0.rdata``
+     - 64
+     - ``read_issued || reset_hold``
+   * - ``u_echo_bank_1.g_output_gate.u_output_clock_gate``
+     - ``u_echo_bank_1.rdata``
+     - 64
+     - ``read_issued || reset_hold``
+   * - ``u_delay_table.g_output_gate.u_output_clock_gate``
+     - ``u_delay_table.rdata``
+     - 64
+     - ``read_issued || reset_hold``
+   * - ``u_slowness_table.g_output_gate.u_output_clock_gate``
+     - ``u_slowness_table.rdata``
+     - 32
+     - ``read_issued || reset_hold``
 
-The first gate has been in the partition since release 1.0. The other ten
+The first gate has been in the partition since release 1.0. The next ten
 came with release 1.6, where the power breakdown of the delay-solve window
-showed these groups clocked in every cycle while they hold. Every group
+showed these groups clocked in every cycle while they hold. The four SRAM
+output registers followed in release 1.7, after the breakdown of the
+capture-and-sum window showed them clocked in every cycle while their
+outputs changed in under 1% of cycles. The gate sits in the SRAM wrapper
+``tfm_sram`` behind the parameter ``GATE_OUTPUT``, which the partition
+sets and the top leaves clear, since its two image buffers' output
+registers draw 0.14 mW each. Every group
 behind one of the new gates that had a load enable keeps it, so a register
 loads exactly as it did, whether its gate is open or not. The gate only
 stops the clock in cycles in which the enable would hold the register.

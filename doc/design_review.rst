@@ -21,8 +21,11 @@ review of the release 1.7 plan (:doc:`plan_1_7`), which was given the
 requirements, the architecture, the plan and the proposal it answers,
 before any RTL or flow change of that release, and rows G1 to G4 from the
 review of the top's clock gates proposed after the top's power breakdown,
-given the same documents and the RTL that the gates touch. Rows T1, P2, S4
-and V11 state the targets of release 1.7.
+given the same documents and the RTL that the gates touch. Rows G5 to G11
+come from the review of the partition's SRAM output gates, proposed after
+the breakdown of release 1.7's partition and given the requirements, the
+architecture, the proposal, the wrapper and the breakdowns. Rows T1, P2,
+S4 and V11 state the targets of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +544,77 @@ and V11 state the targets of release 1.7.
      - Listed as a known weakness: the gates are shown to close only by the
        power breakdown, in which each gated group's clock power falls.
      - ``make power-breakdown`` by unit (release 1.7 runs).
+   * - G5
+     - The partition's input hold lead of 0.1 ns holds only while each
+       partition's mean clock arrival comes before the earliest top flop
+       that launches into it, by 0.017 ns at slow and 0.031 ns at fast.
+       Moving 224 flops behind new gates and building the tree again could
+       use up that margin.
+     - moderate
+     - The change is laid out at both levels, the partition first, and the
+       arrivals are measured before the lead is kept. With the gates the
+       partitions' means lead the earliest launching top flop by 0.020 ns
+       (slow) and 0.034 ns (fast), so the lead stays 0.1 ns.
+     - ``make clock-arrivals`` (arrivals-2), ``make flat-timing``, ``make
+       boundary-timing`` and ``make hierarchy-timing``.
+   * - G6
+     - The ``rdata`` flops end the partition's worst setup path (from
+       ``scan_in`` into ``u_delay_table.rdata``) and its worst reset
+       removal paths, and a 64-bit group spans 763 um of its macro's pin
+       edge, so one gate drives a wide branch.
+     - moderate
+     - The tree is built in one call over the gates. Setup, hold, removal
+       and the clock gating checks are read from sign-off at every mode
+       and corner; a group would be split into two gates only if a slack
+       fell below its earlier figure.
+     - Sign-off's timing of the partition (signoff-17-2) and ``make
+       edge-separation``.
+   * - G7
+     - Without a reset term in the enable and without the load enable, a
+       two-state simulation that starts with ``rst_n`` low leaves
+       ``rdata`` at a random value until its first read.
+     - minor
+     - The enable is ``read_issued || reset_hold`` and the register keeps
+       ``if (read_issued)``, as the gates of release 1.6 do.
+     - ``make reset-check``, the locked bench on the RTL and the netlists,
+       and equivalence of the final netlist.
+   * - G8
+     - The saving was estimated from how rarely ``rdata`` changes, but the
+       gate opens on every read. The slowness table is read in 64 of 72
+       solve cycles, and in a frame of 512 pixels the echo banks are read
+       in every sum cycle, so the capture-and-sum figure of the 8-pixel
+       frame is that window's only.
+     - minor
+     - The saving is measured on the routed partition in each window and
+       stated for the frame the bench runs.
+     - ``make power-breakdown`` before and after.
+   * - G9
+     - A scan chain step from a free flop into a gated ``rdata`` flop can
+       miss hold at fast in shift, and the scan-shift drop was not run on
+       release 1.7.
+     - minor
+     - Hold repair covers shift at fast. The chains are simulated and the
+       scan-shift drop is run.
+     - ``make scan-sim``, sign-off's hold in shift and capture, ``make
+       flat-timing`` and ``make scan-ir``.
+   * - G10
+     - A gate held open changes nothing at the ports, because the register
+       keeps its load enable and the SRAM model changes its output only
+       on a read. Mutants that hold the enable or the test enable high, or
+       drop ``reset_hold``, survive every bench run.
+     - minor
+     - Listed as a known weakness with G4. The gates are shown to close by
+       the breakdown's register table, in which the four ``rdata`` groups
+       leave the column of registers clocked in every cycle.
+     - ``make power-breakdown`` by unit and ``make scan-sim``.
+   * - G11
+     - The wrapper is shared with the top, whose two instances leave the
+       new inputs unused.
+     - minor
+     - The top ties ``reset_hold`` and ``test_enable`` low and keeps
+       ``GATE_OUTPUT`` clear; the wrapper waives the unused inputs for
+       lint. :doc:`clocking` lists the four new gates.
+     - Sign-off's design, bench and equivalence checks at both levels.
    * - T1
      - In the routed top of release 1.6, 195 of the 226 partition inputs
        saw a transition above 0.5 ns at the slow corner, up to 1.174 ns on
@@ -557,9 +631,13 @@ and V11 state the targets of release 1.7.
        that kept the old latency.
      - moderate
      - The partition's tree is built in one call and the top gates three
-       register groups (rows G1 to G4).
+       register groups (rows G1 to G4). The one-call tree alone raised the
+       partition's capture-and-sum power to 14.888 mW, above release 1.6's
+       14.813 mW, so the partition also gates its four SRAM output
+       registers (rows G5 to G11).
      - ``[[goal]]`` power_mw at most 20.5 in the partition's sign-off and at
-       most 93.0 in the top's (release 1.7 runs).
+       most 93.0 in the top's, and the capture-and-sum window of ``make
+       power-breakdown`` at most 14.81 mW (release 1.7 runs).
    * - S4
      - Neither level had spare cells, so no metal-only functional fix could
        be made.

@@ -214,3 +214,26 @@ Expected saving about 2.5 mW of the top's 10.46 mW, less the gates' own
 latches and the trees behind them. The chip's goal (93.0 mW) holds
 without them (four partitions at about 20.06 mW and the top's own part),
 so the gates are taken only if the review finds them safe.
+
+Partition SRAM output gates
+---------------------------
+
+This section was added after the breakdown of the release 1.7 partition
+(``make power-breakdown`` on the layout of signoff-17-1, run
+power-breakdown-4). It went to review on its own before the RTL change.
+
+In the capture-and-sum window the partition drew 14.888 mW, above release
+1.6's 14.813 mW. The SRAM power was unchanged (11.204 mW), and the clock
+network rose from 0.925 to 1.091 mW with the one-call tree. The register
+table showed the four SRAM output registers (``rdata`` of the two echo
+banks, the delay table and the slowness table, 224 flops) clocked in every
+cycle while their outputs changed in under 1% of cycles: 0.81 mW in the
+capture-and-sum window and 0.96 mW in the delay-solve window. They load
+with ``read_issued``, so each holds through its feedback multiplexer.
+
+Each wrapper gets one ``tfm_clock_gate`` behind the parameter
+``GATE_OUTPUT``, with ``read_issued || reset_hold`` as its enable and the
+partition's ``scan_en`` as its test enable. The register keeps its load
+enable, so it loads exactly as before whether the gate is open or not, as
+for the gates of release 1.6. The top's image buffers keep the free clock
+(0.14 mW each, under the 0.3 mW rule for a top gate).

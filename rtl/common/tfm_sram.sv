@@ -1,10 +1,15 @@
 module tfm_sram #(
   parameter int WORDS = 1024,
   parameter int BITS = 64,
-  parameter int ADDR_BITS = $clog2(WORDS)
+  parameter int ADDR_BITS = $clog2(WORDS),
+  parameter bit GATE_OUTPUT = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                 reset_hold,
+  input  logic                 test_enable,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic                 req,
   input  logic                 write,
@@ -28,6 +33,7 @@ module tfm_sram #(
   logic            macro_men;
   logic            macro_bist_men;
   logic            read_issued;
+  logic            output_clk;
   logic [BITS-1:0] macro_dout;
 
   // bist port switch
@@ -59,7 +65,21 @@ module tfm_sram #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // between reads the register holds, and a gated one gets no clock edge then
+  generate
+    if (GATE_OUTPUT) begin : g_output_gate
+      tfm_clock_gate u_output_clock_gate (
+        .clk(clk),
+        .enable(read_issued || reset_hold),
+        .test_enable(test_enable),
+        .gated_clk(output_clk)
+      );
+    end else begin : g_output_clock
+      assign output_clk = clk;
+    end
+  endgenerate
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else if (read_issued) begin

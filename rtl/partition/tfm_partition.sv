@@ -424,10 +424,13 @@ module tfm_partition (
   // memories
   tfm_sram #(
     .WORDS(1024),
-    .BITS(64)
+    .BITS(64),
+    .GATE_OUTPUT(1'b1)
   ) u_echo_bank_0 (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
+    .test_enable(scan_en),
     .req(echo_bank_0_req),
     .write(echo_bank_0_write),
     .addr(echo_bank_0_addr),
@@ -443,10 +446,13 @@ module tfm_partition (
 
   tfm_sram #(
     .WORDS(1024),
-    .BITS(64)
+    .BITS(64),
+    .GATE_OUTPUT(1'b1)
   ) u_echo_bank_1 (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
+    .test_enable(scan_en),
     .req(echo_bank_1_req),
     .write(echo_bank_1_write),
     .addr(echo_bank_1_addr),
@@ -462,10 +468,13 @@ module tfm_partition (
 
   tfm_sram #(
     .WORDS(1024),
-    .BITS(64)
+    .BITS(64),
+    .GATE_OUTPUT(1'b1)
   ) u_delay_table (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
+    .test_enable(scan_en),
     .req(delay_table_req),
     .write(delay_table_write),
     .addr(delay_table_addr),
@@ -481,10 +490,13 @@ module tfm_partition (
 
   tfm_sram #(
     .WORDS(256),
-    .BITS(32)
+    .BITS(32),
+    .GATE_OUTPUT(1'b1)
   ) u_slowness_table (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_hold(reset_hold),
+    .test_enable(scan_en),
     .req(slowness_table_req),
     .write(slowness_table_write),
     .addr(slowness_table_addr),

@@ -327,6 +327,8 @@ module tfm_top (
   ) u_image_buffer_a (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .reset_hold(1'b0),
+    .test_enable(1'b0),
     .req(accumulator_request[0] || egress_request[0]),
     .write(accumulator_request[0] && accumulator_write),
     .addr(egress_request[0] ? egress_addr : accumulator_addr),
@@ -346,6 +348,8 @@ module tfm_top (
   ) u_image_buffer_b (
     .clk(top_clk),
     .rst_n(core_reset_n),
+    .reset_hold(1'b0),
+    .test_enable(1'b0),
     .req(accumulator_request[1] || egress_request[1]),
     .write(accumulator_request[1] && accumulator_write),
     .addr(egress_request[1] ? egress_addr : accumulator_addr),
