@@ -25,23 +25,29 @@ foreach register [all_registers -edge_triggered] {
 }
 foreach pin [get_pins -of_objects [get_cells u_partition_*] -filter "direction==input"] {
   if {[string match */clk [get_full_name $pin]]} continue
+  regexp {^(u_partition_[0-3])/} [get_full_name $pin] -> partition
   foreach start [get_fanin -to $pin -flat -startpoints_only -only_cells] {
     if {[info exists is_register([get_full_name $start])]} {
-      set launchers([get_full_name $start]) 1
+      dict set launchers [get_full_name $start] $partition 1
     }
   }
 }
-foreach name [array names launchers] {
+dict for {name partitions} $launchers {
   foreach clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
+    set arrival [get_property $clock_pin arrival_max_rise]
     foreach clock [names [get_property $clock_pin clocks]] {
-      dict lappend groups "$clock launching" [get_property $clock_pin arrival_max_rise]
+      dict lappend groups "$clock launching" $arrival
+      foreach partition [dict keys $partitions] {
+        dict lappend groups "$clock launching_$partition" $arrival
+      }
     }
   }
 }
 
 puts "$spare_pins spare flop clock pins left out"
 set failed 0
-foreach level {top launching u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+foreach level {top launching launching_u_partition_0 launching_u_partition_1 launching_u_partition_2
+    launching_u_partition_3 u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   set found 0
   foreach key [lsort [dict keys $groups "* $level"]] {
     set arrivals [lsort -real [dict get $groups $key]]
