@@ -24,9 +24,8 @@ set input_budget [expr {0.65 * $period}]
 set output_budget [expr {0.65 * $period}]
 
 # the top's tree drives clk early by this block's own insertion delay, so the top's flops and these are balanced.
-# On the flat chip every partition's mean clock arrival came before the earliest top flop in func and capture at
-# both corners (doc/clocking.rst, Boundary hold), so the top's data can change no earlier than that mean, and the
-# lead is the 0.1 ns margin alone. The reset keeps its own budget
+# The lead is the 0.1 ns margin alone (doc/clocking.rst, Boundary hold, which gives the arrivals and the flat
+# checks that judge it). The reset keeps its own budget
 set input_hold_lead 0.1
 
 # reset from the top's retiming register

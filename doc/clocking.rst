@@ -284,12 +284,19 @@ partition's data inputs take a hold budget that lets them change
 (``tfm_partition_common.sdc``), and the partition's repair adds the delay
 that the budget asks for. The lead is the largest amount by which a
 partition's mean arrival follows the earliest top flop, over func and
-capture at slow and fast, plus a margin of 0.1 ns. On the flat chip every
-partition's mean arrival came before the earliest top flop in all four
-cases (``make clock-arrivals``), so the lead is the margin alone, 0.1 ns.
-Per path, with the timing derates and the partitions' own skew, hold is
-judged by ``make flat-timing`` and ``make boundary-timing`` in every mode at
-both corners.
+capture at slow and fast, plus a margin of 0.1 ns. On the first flat chip
+of release 1.7 every partition's mean arrival came before the earliest top
+flop in all four cases (``make clock-arrivals``), so the lead is the margin
+alone, 0.1 ns. The released top, laid out against the partition with its
+SRAM output gates, clocks ``u_partition_2`` 0.115 ns after the earliest
+top flop that launches into it in capture mode at slow, which is more
+than the lead. The top's tree balances func mode only, and each new
+partition view gives it a new tree: a trial with a lead of 0.22 ns
+produced a top that measured 0.153 ns in func at slow. The lead therefore
+stays 0.1 ns, and the flat checks decide. Per path, with the timing
+derates and the partitions' own skew, hold is judged by ``make
+flat-timing`` and ``make boundary-timing`` in every mode at both corners:
++0.091 ns at fast and +0.391 ns at slow on the released layouts.
 
 Scan protocol
 -------------

@@ -408,7 +408,13 @@ S4 and V11 state the targets of release 1.7.
        capture at slow and fast, plus 0.1 ns. The first top of release 1.7
        measured no such amount, so the lead is 0.1 ns, and the partition was
        closed again with it. Per path, with derates, hold is judged on the
-       flat chip in every mode at both corners and in both directions.
+       flat chip in every mode at both corners and in both directions. The
+       top laid out against the gated partition (rows G5 to G11) measured
+       0.115 ns (``u_partition_2``, capture, slow), and a trial with a lead
+       of 0.22 ns gave a new top tree that measured 0.153 ns (func, slow):
+       each new partition view gives the top a new tree, so the rule does
+       not converge. The lead stays 0.1 ns, and the flat check, which
+       passes at +0.091 ns (fast) and +0.391 ns (slow), is the judge.
      - ``make flat-timing``, ``make boundary-timing`` and the flat arrival
        report of ``make insertion-delay`` (release 1.7 runs).
    * - R17-4
@@ -552,9 +558,11 @@ S4 and V11 state the targets of release 1.7.
        use up that margin.
      - moderate
      - The change is laid out at both levels, the partition first, and the
-       arrivals are measured before the lead is kept. With the gates the
-       partitions' means lead the earliest launching top flop by 0.020 ns
-       (slow) and 0.034 ns (fast), so the lead stays 0.1 ns.
+       arrivals are measured again. In func the partitions' means lead the
+       earliest launching top flop by 0.021 ns (slow) and 0.029 ns (fast).
+       In capture at slow the top laid out against the gated partition
+       clocks ``u_partition_2`` 0.115 ns after that flop, which breaks the
+       premise of row R17-3 (see there). The lead stays 0.1 ns.
      - ``make clock-arrivals`` (arrivals-2), ``make flat-timing``, ``make
        boundary-timing`` and ``make hierarchy-timing``.
    * - G6
