@@ -239,13 +239,13 @@ hierarchy-timing: hierarchy-sessions scripts/compare_partition_pins.py
 		> $(HIERARCHY_BUILD)/summary.txt; \
 	status=$$?; cat $(HIERARCHY_BUILD)/summary.txt; exit $$status
 
-# the partition's views with every slow table 10% faster must fail it, at pins of u_partition_0, where the real
-# views pass
+# the partition's views with every slow table 10% faster must fail it at a partition pin, where the real views
+# pass; which partition shows the difference first follows the top's layout
 hierarchy-timing-bad:
 	@rm -rf $(CHECKS_BUILD)/hierarchy_bad_views
 	@$(PYTHON) tests/cases/read_views_bad/damage.py views/tfm_partition $(CHECKS_BUILD)/hierarchy_bad_views tfm_partition 0.9
 	@$(call expect_failure,hierarchy-timing HIERARCHY_PARTITION_VIEWS=$(CHECKS_BUILD)/hierarchy_bad_views \
-		HIERARCHY_BUILD=$(CHECKS_BUILD)/partition_pins_bad,$(CHECKS_BUILD)/hierarchy_timing_bad.log,DIFFERS u_partition_0/)
+		HIERARCHY_BUILD=$(CHECKS_BUILD)/partition_pins_bad,$(CHECKS_BUILD)/hierarchy_timing_bad.log,DIFFERS u_partition_[0-3]/)
 
 .PHONY: flat-ports
 flat-ports: $(call flat_port_files,) $(call flat_port_files,_handoff)
