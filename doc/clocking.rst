@@ -265,7 +265,7 @@ and ends at the gate's latch, whose clock is earlier than the port
 registers'. Sign-off times it as a clock gating check in every mode.
 
 The partition's tree is built in one call from ``clk``. Its mean latency
-is 1.72 ns at slow and 0.69 ns at fast (run signoff-17-1), longer than release 1.5's
+is 1.56 ns at slow and 0.63 ns at fast (run signoff-17-2), longer than release 1.5's
 1.21 ns because the solver's gate sits two buffers below the port. Release
 1.6 kept the old latency by building the gated branches first, for 1.7 mW
 of clock power, because its top's tree had been balanced against the old

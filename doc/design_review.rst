@@ -631,7 +631,7 @@ S4 and V11 state the targets of release 1.7.
      - The partition's views carry a 0.5 ns limit on every input but
        ``clk`` and each output group's budget load as its limit, and the
        top's repair works 20% inside both.
-     - ``make boundary-check``: every input at most 0.222 ns, every output
+     - ``make boundary-check``: every input at most 0.230 ns, every output
        load inside its group's release 1.6 budget (release 1.7 runs).
    * - P2
      - The partition drew 21.72 mW and the chip 97.32 mW in the delay-solve
@@ -654,7 +654,7 @@ S4 and V11 state the targets of release 1.7.
        at most 5% of the level's cells, held by dont_touch, in no chain and
        no timing path, listed and handed off.
      - ``make spare-check`` and its damaged input: partition 247.7 um and
-       1.03%, top 247.4 um and 4.55% (release 1.7 runs).
+       1.01%, top 247.4 um and 4.36% (release 1.7 runs).
    * - V11
      - No register told software which layout it ran on, so a metal-only
        revision could not be told apart from the base layout.

@@ -442,10 +442,10 @@ for the accumulator, egress and register port.
 Echo ingress stands at the west end of the spine, next to the ``echo_*``
 pins and under the west pair's ports. Each ``west_data`` register drives the
 same lane into ``u_partition_0`` above the spine and ``u_partition_2`` below
-it, so placement sets it at mid-height of the spine (x 30 to 166 um), and
+it, so placement sets it at mid-height of the spine (x 30 to 175 um), and
 its net crosses the spine once. The ``east_data`` registers are placed at
-mid-height between the west pins and the centre channel (x 1,164 to
-1,562 um), where the path from the pins meets the east pair's ports on the
+mid-height between the west pins and the centre channel (x 1,029 to
+1,603 um), where the path from the pins meets the east pair's ports on the
 far side of the channel. The ingress registers are not
 copied for each side of the spine. The partitions' views bound every input's
 transition at 0.5 ns (:doc:`integration`, Timing views), and the top's
@@ -846,22 +846,22 @@ reach needs, three in each.
      - 12
      - 168
      - 60
-     - 22,846
-     - 1.00%
+     - 22,626
+     - 1.01%
      - 247.7, at 498.96, 591.57
    * - Top
      - 26
      - 364
      - 130
-     - 10,359
-     - 4.77%
+     - 11,328
+     - 4.36%
      - 247.4, at 196.56, 1,014.93
 
 The cells of a level are the placed standard cells less fill, decap, tap,
 end-cap and antenna cells, and include the spares and their tie cells. The
 share counts the tie cells as spares and must stay at or below 5%. The
-figures are from ``make spare-check`` on the filled databases of run
-``spares-1``.
+figures are from ``make spare-check`` on the filled databases of release
+1.7 (run project-checks-17-4).
 
 Fill
 ----

@@ -1269,11 +1269,12 @@ supply ECO keeps them.
 Change notice, release 1.7
 --------------------------
 
-Release 1.7 lays both levels out anew from synthesis. Its layouts pass
-sign-off in place (runs signoff-17-1 and top-signoff-17-1), but the
-clean-clone release run and its hand-off have not been made, so the files
-below are not yet released. Outline, pins, pin order and SRAM places of
-the partition, and the top's outline and port positions, are release 1.6's.
+Release 1.7 lays both levels out anew from synthesis and replaces every
+file of the hand-off; each manifest names the release 1.6 file that a file
+replaces. A chip team must time the chip again with the new views. Outline,
+pins, pin order and SRAM places of the partition, and the top's outline
+and port positions, are release 1.6's, and ``make abstract-check`` finds
+the partition's abstract of the same size, pins and obstructions.
 
 * **REVISION.** A read-only register at 0x008 holds the layout revision in
   bits 7:0, 0x01 in release 1.7 (:doc:`interface`). Its bits come from eight
@@ -1302,12 +1303,23 @@ the partition, and the top's outline and port positions, are release 1.6's.
   220 fF), which a chip that rebuilds the top must meet. The partition's
   inputs take a hold budget 0.1 ns before its mean clock arrival (release
   1.6: 0.4 ns), so its input arcs carry less hold delay. The partition's
-  clock latency from its views is about 1.7 ns at slow and 0.7 ns at fast
-  (release 1.6: 1.35 ns at slow).
+  clock latency is 1.56 ns at slow and 0.63 ns at fast (release 1.6:
+  1.35 ns at slow).
 * **Supply.** The top's grid stage draws the supply entry, with the taps,
   pins and ring openings of release 1.6 (``build/tfm_top/pdn_taps.txt``).
-* **Power.** 19.76 mW a partition and 85.42 mW the chip in the delay-solve
-  window, with three clock gates in the top (:doc:`clocking`).
+* **Power.** 18.67 mW a partition and 80.80 mW the chip in the delay-solve
+  window, and 13.78 mW a partition in the capture-and-sum window, with
+  three clock gates in the top and one on each of the partition's four
+  SRAM output registers (:doc:`clocking`, Clock gates). The SRAM wrapper
+  ``tfm_sram`` has two new inputs, ``reset_hold`` and ``test_enable``,
+  which the top ties low.
+* **Hand-off.** The filled GDS are ``tfm_partition.gds`` (sha256
+  758460043e29943763b95ec8f4c8148cf954b581d398b9edbd2c4aa46589c23f,
+  replacing release 1.6's d5ff4eb2...c8fb) and ``tfm_top.gds``
+  (bc5ab1e3154f84bfe846831c10bba40ebacf40118e5d8856e75509d91ab5368e,
+  replacing f9fcc606...9270), from the release run at 5d063a5 (runs
+  release-15 and top-release-15). Each manifest names the release 1.6
+  file that each file replaces.
 
 Change notice, release 1.6
 --------------------------
@@ -1568,48 +1580,52 @@ passes under each ``VSS`` tap.
 Open items and limitations
 --------------------------
 
-Both levels are signed off at the release bars (runs release-12 and
-top-release-12, release 1.6), with the kit's density rules judged on the
+Both levels are signed off at the release bars (runs release-15 and
+top-release-15, release 1.7), with the kit's density rules judged on the
 merged chip. The pending list (``signoff/pending``) holds the project's
 own rows for the reset ports that the view checks report and don't judge,
 each with its figure and run. The release has the following open items and limitations:
 
-* Sign-off's ``utilisation_pct`` reads 131% for the partition, because it
+* Sign-off's ``utilisation_pct`` reads 130% for the partition, because it
   takes the core from the cut rows. The floorplan check gives 52.9% of the
-  free core against the target of 53% on release 1.0's placement; release
-  1.6's synthesis starts the partition's placement at 43.4%.
+  free core against the target of 53% on release 1.0's placement.
 * The chip's scan-shift drop counts the partitions at their delay-solve
-  power (21.72 mW each) instead of their scan-shift power (10.38 mW), so it
+  power (18.67 mW each) instead of their scan-shift power (9.85 mW), so it
   overstates the drop.
 * The partition has no TopMetal2 fill and reads 0% on that layer alone;
   the top fills TopMetal2 over it, and the density rules are judged on the
   merged chip (change notice of release 1.4).
-* The kit's extra rules, which the release runs leave out, ran clean in
-  sign-off on both filled levels of release 1.6 (862 rules each, runs
-  extra-part-3 and top-extra-5), the top's with the partitions taken as
-  signed off. The top's run had been killed out of memory twice at
-  release 1.3 (runs top-extra-1 and top-extra-3). The same deck in deep
-  mode (``make extra-rules-deep``) also finds no marker in its 272 rules on
-  the filled top (run extra-deep-4).
+* The kit's extra rules, which the release runs leave out at the top, ran
+  clean in sign-off on both filled levels of release 1.7 (862 rules each,
+  runs signoff-17-2 and top-extra-6), the top's with the partitions taken
+  as signed off. The same deck in deep mode (``make extra-rules-deep``)
+  also finds no marker in its 272 rules on the filled top (run
+  extra-deep-5).
 * Fill adds capacitance that no timing view carries: see the change notice
   of release 1.3.
 * The SRAM layouts of the kit hold placeholder bit cells that have no
   shapes. The GDS merge accepts them by name, so a chip-level layout check
   will see them as empty cells.
 * The views can't carry the resets' bound, an exception without clock
-  latency: at the top's ports they read the resets up to 2.40 ns better
+  latency: at the top's ports they read the resets up to 2.56 ns better
   than the flat design, and through the partition's views the top reads
-  ``rst_n`` up to 0.99 ns better. Reset timing comes from the top's own
+  ``rst_n`` up to 1.29 ns better (run project-checks-17-4). Reset timing comes from the top's own
   sign-off and the flat check, not from the views.
 * Timed from its views at its pins, the top reads up to 0.254 ns less
   slack than its sign-off at outputs launched by its own registers, whose
   sign-off credits the clock tree shared with the reference register.
-* The partition's clock latency is about 0.12 ns (slow) longer than the
-  latency that the frozen top's tree was balanced against, and its data
-  inputs take a hold budget 0.4 ns before its mean clock arrival. Keeping
-  the latency close to release 1.5's costs 1.7 mW of clock power in the
-  partition. Release 1.7's layouts drop both, but they are not released
-  yet (change notice of release 1.7).
+* The partitions' data inputs take a hold budget 0.1 ns before their mean
+  clock arrival, and the released top clocks ``u_partition_2`` 0.115 ns
+  after the earliest top flop that launches into it in capture mode at the
+  slow corner. Hold across the boundary is judged by the flat checks, which
+  pass with +0.091 ns at fast and +0.391 ns at slow (:doc:`clocking`,
+  Boundary hold).
+* A clock gate held open changes nothing at the ports and survives every
+  port-level test (rows G4 and G10 of :doc:`design_review`). Only the
+  power breakdown shows that the gates close.
+* No metal-only change of REVISION has been drawn as a trial. That a
+  change on Metal1 and Metal2 sets any value rests on the abutting tie
+  pairs that ``make revision-check`` checks.
 * The partition's inputs are timed with the top's measured transitions
   through a pin load at each input, because sign-off wants a driving cell
   on every input and a driving cell takes precedence over an input
@@ -1617,12 +1633,12 @@ each with its figure and run. The release has the following open items and limit
   delay then counts in the input paths, which is pessimistic.
 * The input arcs of the timing views start at the pin, with no driver. The
   chip must time its own drivers.
-* Five mutants survive the mutation check of the release runs (four in
-  the partition, run release-12, as since release-3, and one in the top,
-  top-release-12). The partition testbench, which sign-off counts outside
-  its release runs, catches three of the four in the partition (run
-  bench-16 on the gated RTL). The one left there, and the top's, change nothing
-  that the specification defines at the ports (:doc:`verification`). The
+* Four mutants survive the mutation check of the release runs, all in
+  the partition (run release-15, as since release-3); the top's draw is
+  caught in full (top-release-15). The partition testbench, which sign-off
+  counts outside its release runs, catches three of the four (run
+  signoff-17-2). The one left changes nothing that the specification
+  defines at the ports (:doc:`verification`). The
   BIST fail path is tested only with the stuck read-data bits of the
   project's SRAM models, one macro at a time. The full list of what is not
   covered is in :doc:`verification`.

@@ -642,6 +642,19 @@ through, since every gated group keeps its load enable. A mutant that
 holds such an enable high changes only power, and one that holds it low
 stops loads that the benches check.
 
+Release 1.7 changed the RTL of both levels, and with it both draws. At the
+release bars the partition's draw is caught 28 of 30 and 18 of 20 by the
+top-level bench alone (run release-15), and 29 of 30 and 20 of 20 with the
+partition testbench (run signoff-17-2). The survivors are the four
+described above: the echo capture past the 1,024th sample, bit 5 of the
+delay index, and the resets of ``cfg_rvalid`` and ``ctrl_solve_busy``. The
+top's draw is caught 30 of 30 and 20 of 20 (run top-release-15). One
+mutant of the new SRAM output gates, a test enable held at 0, is set
+aside by sign-off's rule for changes that act in scan mode only. Such a
+gate would stop its flops in shift, which the scan simulation of the
+netlists would show; that mutant was not run there. A gate enable held at 1 changes only
+power (rows G4 and G10 of :doc:`design_review`).
+
 The sign-off configuration of the top also plants two faults of its own,
 each a patch under ``tests/faults/`` that the named run must fail.
 

@@ -11,48 +11,51 @@ hardened partitions (`tfm_partition`, eight receive elements and four SRAMs
 each) around a top level (`tfm_top`) that holds the shared logic and two
 frame buffers.
 
-![The routed chip: four partitions around the spine of the top](runs/tfm_top_routed.png)
+![The routed chip of release 1.7: four partitions around the spine of the top](runs/tfm_top_routed_1.7.png)
 
-## Release 1.7 (not yet released)
+## Release 1.7
 
-Release 1.7 is a base-layer spin of both levels, laid out anew from
-synthesis (the partition at e8fe05f, the top at d8449d1) and signed off in
-place: SIGNOFF PASS for the partition (30 checks, run `signoff-17-1` at
-d8449d1) and for the top (33 checks, `top-signoff-17-1` at da2eea4), every
-project check passing and every damaged input failing
-(`project-checks-17-1`, scripts of 8a2ffcb). Figures below come from these
-three runs. The clean-clone `make release` and `make
-handoff` of the release have not been run, so release 1.6 stays the
-released design (`runs/2026-12-24-release-1.7.rst`).
+Release 1.7 is commit 5d063a5, a base-layer spin of both levels laid out
+anew from synthesis. Both levels are signed off at the release bars:
+`make release` from a clean clone gives SIGNOFF PASS for the partition
+(31 checks, run `release-15`) and for the top (34 checks, with density on
+the merged chip, `top-release-15`). Every project check passes and every
+damaged input fails (`project-checks-17-4`, in the same run). The record
+is `runs/2026-12-24-release-1.7.rst`, and `doc/integration.rst` has the
+change notice.
 
 - The top drives its boundary on purpose. The partition's views bound
   every input's transition at 0.5 ns and every output's load at its
   group's release 1.6 budget, and the top's repair works 20% inside both:
-  every partition input is at most 0.222 ns at the slow corner (release
+  every partition input is at most 0.230 ns at the slow corner (release
   1.6: up to 1.174 ns on `scan_in` and 1.064 ns on `echo_data`, run
   `boundary-table-1` at a9569d0), and every output load lies inside its
   budget (`make boundary-check`).
 - The partition's clock tree is built in one call again, and the top's
   tree is balanced against the partitions' latency from their views. The
-  partitions' input hold lead, derived from the flat clock arrivals
-  (`make clock-arrivals`, runs `arrivals-1` at 0aa8a71 and
-  `project-checks-17-1`), is 0.1 ns (release 1.6: 0.4 ns). Flat hold at
-  the fast corner is +0.049 ns in func, +0.111 ns in shift and +0.109 ns
-  in capture (`flat-timing-17-3` at d8449d1).
-- Power in the delay-solve window: 19.76 mW a partition (goal 20.5 mW,
-  release 1.6 21.72 mW) and 85.42 mW the chip (goal 93.0 mW, release 1.6
-  97.32 mW), with three clock gates in the top after its power breakdown
-  (the top's own part 6.40 mW; release 1.6 10.46 mW, run
-  `power-breakdown-3` at 82c16bb).
+  partitions' input hold lead is 0.1 ns (release 1.6: 0.4 ns). Flat hold
+  is +0.091 ns at the fast corner in every mode and +0.391 ns at slow
+  (`flat-timing-17-4`). The flat arrivals are reported by `make
+  clock-arrivals` (`arrivals-2`); in capture at slow the released top
+  clocks `u_partition_2` 0.115 ns after the earliest top flop that
+  launches into it, more than the lead, and the flat check judges those
+  paths (`doc/clocking.rst`, Boundary hold).
+- Power in the delay-solve window: 18.67 mW a partition (goal 20.5 mW,
+  release 1.6 21.72 mW) and 80.80 mW the chip (goal 93.0 mW, release 1.6
+  97.32 mW). The partition's capture-and-sum window draws 13.78 mW
+  (release 1.6: 14.81 mW). The top gates three register groups and the
+  partition its four SRAM output registers, each after a power breakdown
+  and a review (`power-breakdown-3`, `power-breakdown-4`,
+  `power-breakdown-5`).
 - A REVISION register at 0x008 reads the layout revision, 0x01, from eight
   tie-cell pairs that a Metal1 and Metal2 change can set
   (`make revision-check`), with a testbench of its own.
 - Spare cells at both levels, every row site within 250 um of a group:
-  12 groups (1.03% of the cells) in the partition and 26 (4.55%) in the
+  12 groups (1.01% of the cells) in the partition and 26 (4.36%) in the
   top, listed and handed off (`make spare-check`).
 - The top's supply entry is drawn by its grid stage; the supply ECO stage
   is gone.
-- Plan and reviews: `doc/plan_1_7.rst`, rows R17-1 to R17-16, G1 to G4,
+- Plan and reviews: `doc/plan_1_7.rst`, rows R17-1 to R17-16, G1 to G11,
   T1, P2, S4 and V11 of `doc/design_review.rst`.
 
 ## Release 1.6
@@ -189,90 +192,88 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 1.6, made at commit
-4bb47d9 from a clean clone by `make release` and named in its column,
+Every figure below comes from the runs of release 1.7, made at commit
+5d063a5 from a clean clone by `make release` and named in its column,
 unless the row names another. Scan-shift figures come from variant runs of
 the power and drop checks on the same layouts (`make scan-ir`, runs
-`scan-ir-10` and `top-scan-ir-11`), and the project checks' figures from
-`project-checks-8` in the same run. Channels and the top's chain lengths
+`scan-ir-12` and `top-scan-ir-12`), and the project checks' figures from
+`project-checks-17-4` in the same run. Channels and the top's chain lengths
 come from the floorplan check (`make check-floorplan`, run
-`floorplan-check-1` at d120707) on the top's placed layout, which no later
-release changes.
+`floorplan-check-1` at d120707) on the top's placed layout, whose outline,
+ports and macros no later release changes; the project checks' scan run
+shifts the same chain lengths in release 1.7.
 
-| Target | Limit | Partition (`release-12`) | Top / chip (`top-release-12`) |
+| Target | Limit | Partition (`release-15`) | Top / chip (`top-release-15`) |
 |---|---|---|---|
-| Power, delay-solve window (`[[goal]]`) | <= 22.0 mW a partition, <= 98.5 mW the chip | 21.72 mW (25.94 mW in release 1.5, `release-10` at a32d519) | 97.32 mW: the top's own 10.46 and four partitions (114.17 mW in release 1.5, `top-release-10` at a32d519) |
-| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-2` at 33b48b2 on release-12's layout) | no rise | 14.81 mW (21.37 mW in release 1.5, `power-breakdown-1` at e7f1b67) | |
-| Power, scan-shift workload | reported | 10.38 mW (10.10 mW in release 1.5) | 93.98 mW, partitions at their delay-solve power |
-| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.318 ns | +2.175 ns |
-| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.109 ns | +0.086 ns (shift and capture), +0.095 ns (func) |
-| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +9.918 ns | +2.622 ns (shift), +9.193 ns (capture) |
-| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.305 ns setup, +0.092 ns hold |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.090 ns | |
-| Worst hold at the fast corner, every mode, flat and through the views, over all paths and out of the partitions' outputs (`make boundary-timing`) | >= 0 | | +0.101 ns over all paths, +0.207 ns out of the outputs (release 1.5: +0.101 and +0.297 ns) |
-| Output load and input transition budget against the routed top (`make boundary-check`) | worst plus 25% | 30 to 220 fF by output group; input loads for the top's transitions up to 1.47 ns (`boundary-table-1` at a9569d0, measured again in `project-checks-8`) | |
-| Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 at 13.1 to 26.9 um (27 um reach) | |
-| Abstract against release 1.5's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed on 309 pins | |
-| Top's layout against release 1.5 (sign-off's frozen check of the fill stage against the supply ECO; the top's DEFs rebuilt equal) | unchanged | | 15 of 15 items unchanged |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.486 ns flops, 2.316 ns SRAMs |
-| Partition clock latency and skew (sign-off's clock figures) | | 1.345 ns, 0.147 ns (1.214 and 0.093 ns in release 1.5) | |
-| Scan edge separation in shift (project check) | >= 6 ns | | 7.27 ns (groups 1 to 2, slow corner) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199 (`floorplan-check-1`); all 32 shift |
+| Power, delay-solve window (`[[goal]]`) | <= 20.5 mW a partition, <= 93.0 mW the chip | 18.67 mW (21.72 mW in release 1.6, `release-12` at 4bb47d9) | 80.80 mW: the top's own 6.11 and four partitions (97.32 mW in release 1.6, `top-release-12`) |
+| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-5` at 99efd9b on release 1.7's layouts) | <= 14.81 mW (release 1.6) | 13.78 mW (14.89 mW on the first layouts of release 1.7, `power-breakdown-4`) | |
+| Power, scan-shift workload | reported | 9.85 mW (10.38 mW in release 1.6) | 82.02 mW, partitions at their delay-solve power |
+| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.362 ns | +1.990 ns |
+| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.099 ns | +0.142 ns |
+| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +9.962 ns | +3.072 ns (shift), +9.130 ns (capture) |
+| Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.418 ns setup, +0.091 ns hold |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.031 ns | |
+| Worst hold at the fast corner, every mode, flat and through the views, over all paths and out of the partitions' outputs (`make boundary-timing`) | >= 0 | | +0.091 ns over all paths, +0.257 ns out of the outputs (release 1.6: +0.101 and +0.207 ns) |
+| Partition input transition at the slow corner, in the routed top (`make boundary-check`) | <= 0.5 ns | every input at most 0.230 ns (release 1.6: up to 1.174 ns, `boundary-table-1` at a9569d0) | |
+| Partition output load in the routed top against release 1.6's budget (`make boundary-check`) | inside the group's budget (30 to 220 fF) | every output inside, at most 126 fF (`partial_sum`, `tx_delay_out_data`) | |
+| Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 within 27 um | |
+| Abstract against release 1.6's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed | |
+| Spare cells (`make spare-check`) | every row site within 250 um of a group, <= 5% of cells | 12 groups, 247.7 um, 1.01% | 26 groups, 247.4 um, 4.36% |
+| REVISION read from its tie cells, pairs abutting (`make revision-check`) | 0x01 | | 0x01 in the synthesized and the final netlist, eight pairs abutting |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.878 ns flops, 2.601 ns SRAMs |
+| Partition clock latency and skew (sign-off's clock figures) | | 1.561 ns, 0.118 ns (1.345 and 0.147 ns in release 1.6) | |
+| Scan edge separation in shift (project check) | >= 6 ns | | 7.203 ns (groups 3 to 4, slow corner) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199; all 32 shift |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
-| Static IR drop a level, delay-solve phase | <= 0.8% | 0.119% (21.7 mW) | 0.235% (97.3 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.033% (10.4 mW) | 0.202% (94.0 mW, partitions at their delay-solve power) |
-| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.428%, `VSS` 0.406% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.292%, `VSS` 0.258% |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-9`), and reaches its edge in the layout (`make check-supply`) |
+| Static IR drop a level, delay-solve phase | <= 0.8% | 0.072% (18.7 mW) | 0.188% (80.8 mW, partitions included) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.029% (9.9 mW) | 0.180% (82.0 mW, partitions at their delay-solve power) |
+| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.310%, `VSS` 0.296% |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.261%, `VSS` 0.222% |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-11`), and reaches its edge in the layout (`make check-supply`) |
 | Filled GDS without its fill against the unfilled one (`make fill-xor`) | 0 differences | 0 | 0 |
 | Global and local density after fill | the kit's | judged on the merged chip | clean: sign-off's density rules on the whole die with the filled partitions |
-| Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`) | >= 0 | | +0.167 ns setup, +0.116 ns hold |
+| Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`) | >= 0 | | +0.276 ns setup, +0.120 ns hold |
 | TopMetal2 fill in a supply tap's corridor (`make check-supply`) | none within 3.0 um | | none |
-| Partition utilization (cells over core less SRAM) | 53% | 43.4% of the free core after synthesis; sign-off's own figure, 131%, takes the core from the rows | |
+| Partition utilization (cells over core less SRAM) | 53% | sign-off's own figure, 130%, takes the core from the rows | |
 | Channels | <= 40 um | | 38.88 um (`floorplan-check-1`) |
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
-| DRC, LVS | clean | clean (590 rules; the density rules at the top) | clean, with the partitions taken as signed off by `release-12` |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars on the filled partition (`extra-part-3` at 4bb47d9, the GDS of `release-12`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-5`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-4`, on release-12's top GDS from a work tree of 496c20f with 4bb47d9's clock-tree script), both on the filled top's GDS of `top-release-12` (f9fcc606...9270) |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 90% | 96.7%, 100% |
-| Lines and branches covered | 90% | 98.4%, 95.8% | 98.2%, 96.6% |
-| Cells at synthesis | planned 17,997 and 6,880 | 18,208 with the clock gates | 6,880 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.002 ns and 0.025 ns (`read-views-9`) | within 0.004 ns and 0.009 ns (`read-views-9`) |
-| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.0156 ns; resets not judged (`read-views-9`) |
+| DRC, LVS | clean | clean (590 rules) | clean, with the partitions taken as signed off by `release-15`, and the density rules on the merged chip |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars (`signoff-17-2`, on the GDS of `release-15`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-6`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-5`), both on the filled top's GDS of `top-release-15` |
+| Mutants caught, all and control, at the release bars | 85%, 70% | 93.3%, 90% | 100%, 100% |
+| Lines and branches covered | 90% | 98.4%, 95.8% | 98.1%, 96.4% |
+| Cells at synthesis | planned 17,997 and 6,880 | 18,259 with the clock gates | 6,915 (first estimate 11,000) |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.003 ns and 0.043 ns (`read-views-11`) | within 0.004 ns and 0.012 ns (`read-views-11`) |
+| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.035 ns; resets not judged (`read-views-11`) |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Release 1.7's layouts pass sign-off and the project checks in place (see
-Release 1.7 above), but its clean-clone release run and hand-off have not
-been made; the rest of this section describes release 1.6.
-
-Both levels are signed off at the release bars (release 1.6), and the
-power goals hold: 21.72 mW a partition and 97.32 mW the chip in the
-delay-solve window. The kit's extra rules, which the release runs leave
-out, ran clean in sign-off on both filled levels (runs `extra-part-3` and
-`top-extra-5`, both at 4bb47d9), so the `tool:` row that sign-off's flat run on the top had
-kept since release 1.3 (out of memory in `top-extra-1` and `top-extra-3`)
-is closed. The pending list (`signoff/pending`) holds the project's own
-rows: the reset ports, which the view checks
-report without judging, each with its figure and run. The project checks
-pass on the filled layouts, and each fails on its damaged input: scan
-shift through all 32 chains, the four-state reset check, flat timing, the
+Release 1.7 is the released design. Both levels are signed off at the
+release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
+the chip in the delay-solve window, and 13.78 mW a partition in the
+capture-and-sum window. The kit's extra rules, which the release runs
+leave out at the top, ran clean on both filled levels (`signoff-17-2`,
+`top-extra-6`, `extra-deep-5`). The pending list (`signoff/pending`) holds
+the project's own rows: the reset ports, which the view checks report
+without judging, each with its figure and run. The project checks pass on
+the filled layouts, and each fails on its damaged input: scan shift
+through all 32 chains, the four-state reset check, flat timing, the
 partition's views against the flat partitions, insertion delay, scan edge
 separation, the full position, the supply entry with the fill's tap
-corridors, the fill XOR, timing with the fill, the boundary budget and its
-timing, the partition's abstract against release 1.5's, and the hand-off
-views with the supply taps' reach and each mode's views at the top's
-ports. The release's first run (at 496c20f, with the partition's clock tree
-built in one call) failed the flat timing check by 0.002 ns of hold, which
-release 1.6 fixed in the partition's clock tree
-(`runs/2026-12-24-release-1.6.rst`).
+corridors, the fill XOR, timing with the fill, the boundary measure inside
+the budget and its timing, the partition's abstract against release
+1.6's, REVISION, the spare cells, and the hand-off views with the supply
+taps' reach and each mode's views at the top's ports. The first clean-clone
+run of the gated layouts (at 20d6e09) failed only in the damaged case of
+`make hierarchy-timing`, whose expected message named one partition, and
+passed after the fix (`runs/2026-12-24-release-1.7.rst`).
 
 Open items and limitations of the release, each stated in
-`doc/integration.rst`: sign-off's `utilisation_pct` reads 131% because it
+`doc/integration.rst`: sign-off's `utilisation_pct` reads 130% because it
 takes the core from the rows; the chip's scan-shift drop counts the
 partitions at their delay-solve power; the kit's SRAM layouts hold
 placeholder bit cells; the views can't carry the resets' bound (an
@@ -281,19 +282,23 @@ flat design and reset timing comes from sign-off and the flat check; at
 outputs launched by the top's registers, the views at the pins read below
 sign-off, which credits their shared clock tree; the fill's capacitance is
 in no view and in neither level's sign-off timing, only bounded by `make
-fill-timing`; the partition's clock latency is 0.13 ns above the one that
-the frozen top was balanced against, and its data inputs carry a 0.4 ns
-hold budget for it; keeping the latency costs 1.7 mW of clock power against a
-tree built in one call; the input transitions are modelled by a pin load on
-each input's driving cell, which also slows that cell; mutants survive in
-the release runs (four in the partition and one in the top, none visible at
-the chip's ports, `doc/verification.rst`); the bench checks the exact reset
-and access latencies with its own clock phases only; the hand-off manifest
-can name only a run already in the checkout's run table.
+fill-timing`; the released top clocks `u_partition_2` 0.115 ns after the
+earliest top flop that launches into it in capture at slow, more than the
+partitions' 0.1 ns input hold lead, and hold across the boundary is judged
+by the flat checks (`doc/clocking.rst`, Boundary hold); the input
+transitions are modelled by a pin load on each input's driving cell, which
+also slows that cell; a clock gate held open survives every port-level
+test (rows G4 and G10); no trial metal-only change of REVISION has been
+drawn; mutants survive in the partition's release run (four, none visible
+at the chip's ports, `doc/verification.rst`); the bench checks the exact
+reset and access latencies with its own clock phases only; the hand-off
+manifest can name only a run already in the checkout's run table.
 
 The RTL was frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Release 1.6
-changed the partition's RTL for its clock gates (91727ec), for the reason
-of the power breakdown. Later RTL changes need a reason from a report, a
+changed the partition's RTL for its clock gates (91727ec), and release 1.7
+the top's for REVISION and its three clock gates and the SRAM wrapper for
+the partition's output gates (2ee50ab), each for the reason of a power
+breakdown or a review row. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Layout of the repository
@@ -306,7 +311,7 @@ review or a failing test.
 | `tb/` | the self-checking top-level testbench, the partition and REVISION testbenches and the SRAM models that plant the memory faults |
 | `tests/` | model unit tests, generated cases, the reset-check and scan-shift benches, bad inputs of the project checks |
 | `constraints/` | SDC by level and mode (func, shift, capture); `budget/` holds the partition's boundary table measured in the routed top and the budget written from it (both generated) |
-| `flow/` | layout stages of both levels, from floorplan to GDS, the partition's boundary-driver ECO, the top's supply ECO, fill, the hand-off views, and the project checks |
+| `flow/` | layout stages of both levels, from floorplan to GDS, with spare cells, fill, the hand-off views, and the project checks |
 | `scripts/` | the project checks: floorplan and scan, supply entry, scan shift, flat timing, insertion delay, edge separation, reading of the hand-off views at the layout, at the top's ports and the supply taps' reach, the partition's views against the flat partitions; the partition's boundary measured in the routed top, its budget and timing, and its abstract against release 1.4's; the comparison of the views with release 1.0 and the table of test-mode timing |
 | `signoff/` | sign-off configuration of each level with the specification's locked limits, and the pending list |
 | `views/` | the abstract and the Liberty views of each level at three corners (the top's of each mode), generated by `make handoff` from the signed-off layouts and committed for chip integration; `release-1.4/` holds release 1.4's hand-off manifests, which the hand-off names its replaced files from |
@@ -326,7 +331,7 @@ is the project's sign-off.
 | `make route-partition gds-partition views-partition` | the partition from RTL to GDS, with a buffer at each output port, and the views of its final database |
 | `make ports-partition` | the final database and the picture of its south edge with the port buffers highlighted (`build/tfm_partition/port_buffers.png`); `build/tfm_partition/final_port_buffers.txt` lists each output's buffer and distance |
 | `make boundary-table`, `make boundary-budget` | the partition's boundary measured in the routed top (`constraints/budget/tfm_partition_boundary_table.txt`), and the budget written from it (`constraints/budget/tfm_partition_boundary.sdc`) |
-| `make route-top gds-top views-top` | the chip from the partition's views to release 1.0's routed top, the supply ECO on it, the GDS of both and the top's views from the ECO's layout |
+| `make route-top gds-top views-top` | the top from synthesis against the committed partition views to its routed layout with the grid-drawn supply entry, its GDS and its views |
 | `make fill-partition`, `make fill-top` | each level's fill stage: the plan, the filled database and the filled GDS |
 | `make fill-xor`, `make fill-timing` | each filled GDS without its fill against the unfilled one, and every level and the flat chip timed with the fill grounded; `make fill-xor-bad` and `make fill-timing-bad` must fail on damaged inputs |
 | `make extra-rules-top` | the kit's extra rules once on the filled top in sign-off, which its configuration leaves out as at a release |
