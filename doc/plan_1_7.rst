@@ -220,7 +220,9 @@ Partition SRAM output gates
 
 This section was added after the breakdown of the release 1.7 partition
 (``make power-breakdown`` on the layout of signoff-17-1, run
-power-breakdown-4). It went to review on its own before the RTL change.
+power-breakdown-4). It went to review on its own. The change was laid
+out as a trial while the review ran, and merged after it (rows G5 to
+G11).
 
 In the capture-and-sum window the partition drew 14.888 mW, above release
 1.6's 14.813 mW. The SRAM power was unchanged (11.204 mW), and the clock
