@@ -1,5 +1,6 @@
 source flow/common/open_stage.tcl
 source flow/common/checks.tcl
+source flow/common/input_buffers.tcl
 source flow/partition/port_buffers.tcl
 
 # repair on placement wires
@@ -7,17 +8,7 @@ estimate_parasitics -placement
 buffer_ports -inputs
 repair_design
 
-# every input keeps the buffer that it has now, since later repairs would otherwise remove some
-set input_buffers {}
-foreach port [get_ports -filter "direction == input"] {
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend input_buffers $cell
-    }
-  }
-}
-set_dont_touch $input_buffers
+keep_input_buffers
 
 detailed_placement
 source flow/common/supplies.tcl

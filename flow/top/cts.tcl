@@ -10,19 +10,6 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(STAGE_OUTPUT)_tree.txt
 read_modes
 
-# every input keeps the buffer that it has now, since setup repair removed the one of echo_tvalid, which sign-off
-# requires at each port
-set input_buffers {}
-foreach port [get_ports -filter "direction == input"] {
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend input_buffers $cell
-    }
-  }
-}
-set_dont_touch $input_buffers
-
 # repair at both corners in every mode
 # scan_en and test_mode are constant in each mode, so their trees are built only when case ports are asked for
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source flow/common/open_stage.tcl
 source flow/common/checks.tcl
+source flow/common/input_buffers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # revision ties: each bit's tie-high and tie-low cells abut in one row, the eight pairs in eight rows stacked where
@@ -56,6 +57,7 @@ foreach pair [lsort -dictionary -index 0 $pairs] row_entry [lrange $rows $first 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+keep_input_buffers
 detailed_placement
 source flow/common/supplies.tcl
 
