@@ -23,6 +23,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 foreach register [all_registers -edge_triggered] {
   set is_register([get_full_name $register]) 1
 }
+set launchers {}
 foreach pin [get_pins -of_objects [get_cells u_partition_*] -filter "direction==input"] {
   if {[string match */clk [get_full_name $pin]]} continue
   regexp {^(u_partition_[0-3])/} [get_full_name $pin] -> partition
