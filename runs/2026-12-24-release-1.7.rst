@@ -256,9 +256,37 @@ Not met or not done
 - The rule for the partitions' input hold lead is not met on the released
   top (0.115 ns in capture at slow against a 0.1 ns lead), and setting the
   lead from it does not converge (lead-trial-1). Hold is judged by the
-  flat checks, which pass.
+  flat checks, which pass. The miss is a row of ``signoff/pending``.
 - A trial metal-only change of REVISION was not made. That Metal1 and
   Metal2 suffice rests on the abutting pairs that ``make revision-check``
   checks, not on a drawn change.
 - Weaknesses G4 and G10: a clock gate held open survives every port-level
   test. Only the power breakdown shows the gates close.
+- The layout stages are redone when the content of the previous stage's
+  DEF changes. A setting that lives only in the database, such as
+  dont_touch, does not start the later stages again in a build that
+  already holds them; a clean build is not affected.
+
+Review after the release
+------------------------
+
+Read again (review-8): ``git diff b49cc41`` over ``rtl/common/tfm_sram.sv``,
+``rtl/partition/tfm_partition.sv``, ``rtl/top/tfm_top.sv``,
+``flow/top/cts.tcl``, ``flow/top/placed.tcl``, ``flow/partition/placed.tcl``,
+``flow/checks.mk``, ``scripts/clock_arrivals.tcl``, ``scripts/power_breakdown.py``,
+``flow/power.mk``, ``constraints/tfm_partition_common.sdc``, the README and
+this record. The views and the boundary measure were checked by
+sign-off's rebuilt check and ``make boundary-check``, not read.
+
+- The top's tree stage held a copy of the partition's loop that keeps the
+  input buffers, and run after the tree it also put the seven clock-root
+  buffers under dont_touch. One procedure,
+  ``flow/common/input_buffers.tcl``, now serves both levels in their
+  placement stages and leaves clock ports to the tree (556c938). Both
+  levels were laid out again with it (input-buffers-1): every final
+  database equals the release's, so the filled GDS stay
+  75846004...c23f and bc5ab1e3...368e.
+- ``scripts/clock_arrivals.tcl`` starts its launching-flop table empty
+  (b38f201); its report is unchanged.
+- The README's release 1.7 figures now name their run and commit, and the
+  lead's miss stands in ``signoff/pending``.

@@ -30,29 +30,31 @@ change notice.
   every partition input is at most 0.230 ns at the slow corner (release
   1.6: up to 1.174 ns on `scan_in` and 1.064 ns on `echo_data`, run
   `boundary-table-1` at a9569d0), and every output load lies inside its
-  budget (`make boundary-check`).
+  budget (`make boundary-check`, `project-checks-17-4` at 5d063a5).
 - The partition's clock tree is built in one call again, and the top's
   tree is balanced against the partitions' latency from their views. The
   partitions' input hold lead is 0.1 ns (release 1.6: 0.4 ns). Flat hold
   is +0.091 ns at the fast corner in every mode and +0.391 ns at slow
-  (`flat-timing-17-4`). The flat arrivals are reported by `make
-  clock-arrivals` (`arrivals-2`); in capture at slow the released top
+  (`project-checks-17-4` at 5d063a5). The flat arrivals are reported by
+  `make clock-arrivals` (`arrivals-2` at ab99da2); in capture at slow the released top
   clocks `u_partition_2` 0.115 ns after the earliest top flop that
   launches into it, more than the lead, and the flat check judges those
   paths (`doc/clocking.rst`, Boundary hold).
 - Power in the delay-solve window: 18.67 mW a partition (goal 20.5 mW,
   release 1.6 21.72 mW) and 80.80 mW the chip (goal 93.0 mW, release 1.6
-  97.32 mW). The partition's capture-and-sum window draws 13.78 mW
-  (release 1.6: 14.81 mW). The top gates three register groups and the
-  partition its four SRAM output registers, each after a power breakdown
-  and a review (`power-breakdown-3`, `power-breakdown-4`,
-  `power-breakdown-5`).
+  97.32 mW), from `release-15` and `top-release-15` at 5d063a5. The
+  partition's capture-and-sum window draws 13.78 mW (release 1.6:
+  14.81 mW; `power-breakdown-5` at 99efd9b, on the same layouts). The top
+  gates three register groups and the partition its four SRAM output
+  registers, each after a power breakdown and a review
+  (`power-breakdown-3` at 82c16bb, `power-breakdown-4` at b49cc41).
 - A REVISION register at 0x008 reads the layout revision, 0x01, from eight
   tie-cell pairs that a Metal1 and Metal2 change can set
   (`make revision-check`), with a testbench of its own.
 - Spare cells at both levels, every row site within 250 um of a group:
   12 groups (1.01% of the cells) in the partition and 26 (4.36%) in the
-  top, listed and handed off (`make spare-check`).
+  top, listed and handed off (`make spare-check`, `project-checks-17-4`
+  at 5d063a5).
 - The top's supply entry is drawn by its grid stage; the supply ECO stage
   is gone.
 - Plan and reviews: `doc/plan_1_7.rst`, rows R17-1 to R17-16, G1 to G11,
@@ -206,7 +208,7 @@ shifts the same chain lengths in release 1.7.
 | Target | Limit | Partition (`release-15`) | Top / chip (`top-release-15`) |
 |---|---|---|---|
 | Power, delay-solve window (`[[goal]]`) | <= 20.5 mW a partition, <= 93.0 mW the chip | 18.67 mW (21.72 mW in release 1.6, `release-12` at 4bb47d9) | 80.80 mW: the top's own 6.11 and four partitions (97.32 mW in release 1.6, `top-release-12`) |
-| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-5` at 99efd9b on release 1.7's layouts) | <= 14.81 mW (release 1.6) | 13.78 mW (14.89 mW on the first layouts of release 1.7, `power-breakdown-4`) | |
+| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-5` at 99efd9b on release 1.7's layouts) | <= 14.81 mW (release 1.6) | 13.78 mW (14.89 mW on the first layouts of release 1.7, `power-breakdown-4` at b49cc41) | |
 | Power, scan-shift workload | reported | 9.85 mW (10.38 mW in release 1.6) | 82.02 mW, partitions at their delay-solve power |
 | Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.362 ns | +1.990 ns |
 | Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.099 ns | +0.142 ns |
@@ -240,7 +242,7 @@ shifts the same chain lengths in release 1.7.
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
 | DRC, LVS | clean | clean (590 rules) | clean, with the partitions taken as signed off by `release-15`, and the density rules on the merged chip |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars (`signoff-17-2`, on the GDS of `release-15`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-6`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-5`), both on the filled top's GDS of `top-release-15` |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars (`signoff-17-2` at 99efd9b, on the GDS of `release-15`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-6` at 20d6e09), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-5` at 99efd9b), both on the filled top's GDS of `top-release-15` |
 | Mutants caught, all and control, at the release bars | 85%, 70% | 93.3%, 90% | 100%, 100% |
 | Lines and branches covered | 90% | 98.4%, 95.8% | 98.1%, 96.4% |
 | Cells at synthesis | planned 17,997 and 6,880 | 18,259 with the clock gates | 6,915 (first estimate 11,000) |
@@ -256,10 +258,12 @@ Release 1.7 is the released design. Both levels are signed off at the
 release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
 the chip in the delay-solve window, and 13.78 mW a partition in the
 capture-and-sum window. The kit's extra rules, which the release runs
-leave out at the top, ran clean on both filled levels (`signoff-17-2`,
-`top-extra-6`, `extra-deep-5`). The pending list (`signoff/pending`) holds
-the project's own rows: the reset ports, which the view checks report
-without judging, each with its figure and run. The project checks pass on
+leave out at the top, ran clean on both filled levels (`signoff-17-2` at
+99efd9b, `top-extra-6` at 20d6e09, `extra-deep-5` at 99efd9b, all on the
+release's GDS). The pending list (`signoff/pending`) holds the project's
+own rows, each with its figure and run: the reset ports, which the view
+checks report without judging, and the partitions' input hold lead, whose
+rule the released top does not meet. The project checks pass on
 the filled layouts, and each fails on its damaged input: scan shift
 through all 32 chains, the four-state reset check, flat timing, the
 partition's views against the flat partitions, insertion delay, scan edge
