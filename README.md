@@ -22,7 +22,10 @@ anew from synthesis. Both levels are signed off at the release bars:
 the merged chip, `top-release-15`). Every project check passes and every
 damaged input fails (`project-checks-17-4`, in the same run). The record
 is `runs/2026-12-24-release-1.7.rst`, and `doc/integration.rst` has the
-change notice.
+change notice. A later commit moved the top's input-buffer hold into the
+placement stage as one procedure shared with the partition; laid out
+again with it, both final databases equal the release's (`input-buffers-1`
+at 556c938).
 
 - The top drives its boundary on purpose. The partition's views bound
   every input's transition at 0.5 ns and every output's load at its
