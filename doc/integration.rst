@@ -181,8 +181,8 @@ its own driver. A Liberty view holds port arcs only.
 
 The partition's views keep the scan arcs, because ``test_mode`` and
 ``scan_en`` are left free when they are written, and the top times shift and
-capture through them. ``test_mode`` and ``tx_delay_in_valid`` have no arc,
-because nothing in the partition reads them. `Timing through the partition's
+capture through them. ``test_mode`` has no arc, because only assertions
+read it. `Timing through the partition's
 views`_ holds them to the flat partitions.
 
 The top has a view of each mode at each corner. Its func views,
@@ -1070,7 +1070,12 @@ At power-up:
 
 The release latencies, the first ``host_clk`` cycle in which a request may
 be raised and the effect of each reset alone are given under Resets in
-:doc:`interface`. Either reset may be asserted alone at any time. Reset is
+:doc:`interface`. Either reset may be asserted alone at any time. After a
+core reset the front end goes on with the shot it was sending, and ingress
+drops the rest of a cut shot. A host reset that falls before the core
+logic's first active edge after a core reset makes ingress forget the cut
+shot, so when both resets have been asserted the front end must start at
+the first beat of a shot. Reset is
 verified only with the clocks running (the four-state reset check of
 :doc:`verification`, which holds both resets for 12 core cycles).
 

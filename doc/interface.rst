@@ -204,9 +204,11 @@ Geometry registers hold a 16-bit value in bits 15:0 and read 0 above it.
      - STATUS
      - RO
      - 0
-     - bit 0 POSITION_BUSY, bit 1 SOLVING, bit 2 BIST_BUSY, bit 3
+     - bit 0 POSITION_BUSY (from an accepted START until the frame is
+       complete in its buffer), bit 1 SOLVING, bit 2 BIST_BUSY, bit 3
        BIST_DONE, bit 4 BIST_FAIL, bit 5 EGRESS_BUSY, bits 12:8 current
-       shot
+       shot (the shot being captured or summed, 0 from START to the first
+       capture and after reset, 31 after the position)
    * - 0x003
      - ERROR
      - RW1C
@@ -314,7 +316,7 @@ Conflicts on one resource
    * - write FRAME, a geometry register or SLOWNESS
      - a position or BIST runs
      - acknowledged, not applied, WRITE_REFUSED set
-   * - write FRAME with 0 or above 512
+   * - write FRAME with a word of 0 or above 512 (bits 31:10 included)
      - any time
      - acknowledged, not applied, WRITE_REFUSED set
    * - read SLOWNESS or DELAY_DATA
@@ -349,9 +351,15 @@ Resets
        the values above. SRAM contents are kept. A shot in progress ends
        bad, and ingress drops beats up to the next ``echo_tlast`` before it
        counts a new shot. The one flop that remembers an interrupted shot
-       is reset by ``host_rst_n`` only, so it survives a core reset. A register access that has not completed waits, and
-       runs exactly once after the reset ends; one that completed is not
-       repeated.
+       is reset by ``host_rst_n`` only, so it survives a core reset. A host
+       reset before the core logic's first active edge clears it, so after
+       both resets the front end must start at the first beat of a shot. A
+       drop that is under way when the reset comes goes on after it. The
+       cut shot sets no error bit. A register access that has not completed
+       waits, and runs exactly once after the reset ends; one that
+       completed is not repeated. A table read has completed once the
+       partition's data has returned; one cut earlier runs again, and
+       DELAY_DATA then reads the entry at DELAY_INDEX 0.
    * - ``host_rst_n`` alone
      - The handshake of the register port returns to idle on both sides,
        and ``reg_ack`` stays low while it is asserted. An access that had
