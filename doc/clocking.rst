@@ -326,9 +326,13 @@ Resets
 
 ``core_rst_n`` and ``host_rst_n`` are asynchronous on assertion and
 synchronized on release, each in its own domain. The core side of the
-register-port handshake is reset by ``host_rst_n`` alone, through its own
-synchronizer on ``core_clk``. Each partition receives a registered
-``rst_n`` from the top.
+register-port handshake is reset by ``host_rst_n`` alone, through a
+two-flop synchronizer on ``core_clk`` whose output clears it synchronously.
+Its request synchronizer and the request's address and data have no reset,
+so neither reset changes what the core reads in mid-cycle. The ingress flop
+that remembers an interrupted shot is reset by ``host_rst_n`` alone,
+asynchronously, through a reset synchronizer of its own. Each partition
+receives a registered ``rst_n`` from the top.
 
 In test mode every reset net, the partitions' ``rst_n`` included, is driven
 straight from ``core_rst_n`` after its last register, so the reset

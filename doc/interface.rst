@@ -167,11 +167,15 @@ ignored).
 ``reg_req`` is sampled on the rising edges of ``host_clk``. The core applies
 an access on the third ``core_clk`` rising edge after the ``host_clk`` edge
 that first samples ``reg_req`` high, and ``reg_ack`` rises on the third
-``host_clk`` rising edge after the core edge that applies it. A read of
-SLOWNESS or DELAY_DATA that is not refused waits in addition for the
-partition's configuration read. With ``core_clk`` at four times the
-frequency of ``host_clk``, ``reg_ack`` therefore rises three ``host_clk``
-cycles after ``reg_req`` is sampled. These counts hold when no edge of one
+``host_clk`` rising edge after the core edge that completes it. An access
+completes on the edge that applies it, with two exceptions that are not
+refused. A write to SLOWNESS completes three ``core_clk`` edges later,
+once the word is in every partition's table. A read of SLOWNESS or
+DELAY_DATA completes on the ``core_clk`` edge after the partition's data
+returns. With ``core_clk`` at four times the frequency of ``host_clk``,
+``reg_ack`` therefore rises three ``host_clk`` cycles after ``reg_req`` is
+sampled for an access that completes on the edge that applies it, and a
+write to SLOWNESS may take one ``host_clk`` cycle more. These counts hold when no edge of one
 clock falls within the setup and hold window of the other. Otherwise a
 synchronizer may take one edge more.
 
@@ -350,23 +354,32 @@ Resets
        ``echo_tready`` and ``image_tvalid`` stay low, registers return to
        the values above. SRAM contents are kept. A shot in progress ends
        bad, and ingress drops beats up to the next ``echo_tlast`` before it
-       counts a new shot. The one flop that remembers an interrupted shot
-       is reset by ``host_rst_n`` only, so it survives a core reset. A host
-       reset before the core logic's first active edge clears it, so after
-       both resets the front end must start at the first beat of a shot. A
-       drop that is under way when the reset comes goes on after it. The
-       cut shot sets no error bit. A register access that has not completed
-       waits, and runs exactly once after the reset ends; one that
-       completed is not repeated. A table read has completed once the
-       partition's data has returned; one cut earlier runs again, and
-       DELAY_DATA then reads the entry at DELAY_INDEX 0.
+       counts a new shot. A shot is in progress from the edge that takes
+       its first beat until the edge that takes its ``echo_tlast`` beat. The
+       one flop that remembers an interrupted shot is reset by
+       ``host_rst_n`` only, so it survives a core reset. A host reset before
+       the core logic's first active edge clears it, so after both resets
+       the front end must start at the first beat of a shot. A drop that is
+       under way when the reset comes goes on after it. The cut shot sets
+       no error bit. A register access that has not completed (see Register
+       port) waits, and runs exactly once after the reset ends; one that
+       completed is not repeated. A table read cut before it completes
+       therefore runs again, and DELAY_DATA then reads the entry at
+       DELAY_INDEX 0.
    * - ``host_rst_n`` alone
      - The handshake of the register port returns to idle on both sides,
        and ``reg_ack`` stays low while it is asserted. An access that had
        already been applied stays applied. The core keeps running.
 
 Both resets are asynchronous on assertion and synchronized on release in
-their own domains. In functional mode each reset is released on a fixed
+their own domains. The core side of the register handshake is the
+exception: it takes ``host_rst_n`` through a two-flop synchronizer on
+``core_clk`` as a synchronous clear, so it also sees the reset only from the
+second ``core_clk`` edge after the pin falls. A core reset that falls within
+the setup and hold window of the edge that completes an access leaves the
+access either completed or waiting. A register read that completes less
+than one ``core_clk`` cycle before a core reset returns the register's
+reset value. In functional mode each reset is released on a fixed
 rising edge of its clock, counted from the first edge after the pin rises.
 The logic keeps its reset values through that edge and first changes on the
 next one.

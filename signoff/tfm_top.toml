@@ -78,13 +78,13 @@ sources.VSS = [["TopMetal2", 546.58, 2402.96], ["TopMetal2", 1743.04, 2402.96], 
 scheme = "synchroniser"
 from = ["u_reg_host.request"]
 modes = ["func"]
-reason = "the host's request level enters the core through the two-flop u_reg_core.u_request_sync"
+reason = "the host's request level enters the core through the two-flop u_reg_core.u_request_sync, which has no reset; the synchronized host reset masks its output on a core_clk edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_host.request_write", "u_reg_host.request_addr", "u_reg_host.request_wdata"]
 modes = ["func"]
-reason = "the request's fields are captured with its rising edge and held until the acknowledge returns, and the core reads them only while the synchronized request is high"
+reason = "the fields have no reset and load only when a new request is sampled, and the host holds them while reg_req is high, so neither reset changes them; the core reads them only while the synchronized request is high, which ends two core edges after the request falls or on the core_clk edge on which the synchronized host reset arrives"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,13 +96,13 @@ reason = "the core's acknowledge level returns to the host through the two-flop 
 scheme = "qualified"
 from = ["u_reg_core.core_rdata"]
 modes = ["func"]
-reason = "the read data is held while the acknowledge is high, and the host samples it once, on the rising edge of the synchronized acknowledge"
+reason = "the read data is loaded no later than the edge on which core_ack rises, and a register read acknowledged as a core reset clears the engine takes the register's reset value one edge after that; it is then held while the acknowledge is high, and the host samples it once, on the rising edge of the synchronized acknowledge, at least two host cycles after core_ack rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through their own synchronizers, the handshake's core side through u_handshake_reset_sync"
+reason = "core_rst_n asserts asynchronously on the core logic and the partitions and is released through u_core_reset_sync. The handshake registers, on host_rst_n alone, decide an acknowledge from one bit: the applying edge of a register access, whose data a reset found on the next edge replaces with the register's reset value, or the completed flag of a table access, set a core cycle after the access took effect so that a reset that disturbs the access has cleared it first. u_echo_ingress.interrupted loads only with a taken beat. host_rst_n asserts asynchronously on the host side and on that marker through u_stream_reset_sync, and reaches the core side of the handshake only through the two-flop u_handshake_reset_sync, as a clear on a core_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -17,6 +17,7 @@ module tfm_clock_reset (
 
   output logic       core_reset_n,
   output logic       host_reset_n,
+  output logic       stream_reset_n,
   output logic       handshake_reset_n,
   output logic [3:0] partition_rst_n
 );
@@ -24,6 +25,7 @@ module tfm_clock_reset (
   logic [3:0] partition_scan_clk;
   logic       core_synced_rst_n;
   logic       host_synced_rst_n;
+  logic       stream_synced_rst_n;
   logic       handshake_synced_rst_n;
   logic [3:0] partition_reset_q;
 
@@ -112,10 +114,19 @@ module tfm_clock_reset (
     .synced_rst_n(host_synced_rst_n)
   );
 
-  tfm_reset_sync u_handshake_reset_sync (
+  tfm_reset_sync u_stream_reset_sync (
     .clk(top_clk),
     .rst_n(host_rst_n),
-    .synced_rst_n(handshake_synced_rst_n)
+    .synced_rst_n(stream_synced_rst_n)
+  );
+
+  // the core side of the register handshake takes the host reset as a synchronous clear, so that it changes
+  // on a core_clk edge and never in the middle of a cycle in which the core reads the request
+  tfm_sync u_handshake_reset_sync (
+    .clk(top_clk),
+    .rst_n(1'b1),
+    .data_in(host_rst_n),
+    .data_out(handshake_synced_rst_n)
   );
 
   // partition reset retiming
@@ -130,6 +141,7 @@ module tfm_clock_reset (
   // test-mode reset bypass
   assign core_reset_n = test_mode ? core_rst_n : core_synced_rst_n;
   assign host_reset_n = test_mode ? core_rst_n : host_synced_rst_n;
+  assign stream_reset_n = test_mode ? core_rst_n : stream_synced_rst_n;
   assign handshake_reset_n = test_mode ? core_rst_n : handshake_synced_rst_n;
   assign partition_rst_n = test_mode ? {4{core_rst_n}} : partition_reset_q;
 

@@ -33,18 +33,16 @@ module tfm_echo_ingress (
   assign counted = accept && !dropping;
   assign ending = counted && (echo_tlast || final_beat);
 
-  // a shot cut by a core reset goes on at the front end, so this marker is
-  // reset with the host side only and holds through a core reset. ingress
-  // then drops the rest of that shot through its echo_tlast.
-  /* verilator lint_off SYNCASYNCNET */
+  // a shot cut by a core reset goes on at the front end, so ingress must know after the reset whether the
+  // last beat taken was a tlast beat. the marker is reset with the host side only, and it loads only with a
+  // taken beat, so a core reset reaches it through capture_open, the same register that drives echo_tready.
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
       interrupted <= 1'b0;
-    end else if (rst_n) begin
-      interrupted <= dropping || (beat_count != 11'd0);
+    end else if (accept) begin
+      interrupted <= !echo_tlast;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   // shot framing
   always_ff @(posedge clk or negedge rst_n) begin

@@ -44,10 +44,20 @@ module tfm_reg_core (
   localparam int ERROR_START_REFUSED = 3;
   localparam int ERROR_READ_REFUSED = 4;
 
+  logic              request_arrived;
   logic              request_synced;
   logic              access_start;
   logic              access_done;
+  logic              access_load;
+  logic              access_complete;
   logic [31:0]       access_rdata;
+  logic              completed;
+  logic [1:0]        write_wait;
+  logic              engine_busy;
+  logic              ack_seen;
+  logic              register_read;
+  logic              reread_due;
+  logic [31:0]       reset_rdata;
   logic              tables_locked;
 
   logic [16:0][15:0] geometry_q;
@@ -81,21 +91,36 @@ module tfm_reg_core (
   // request synchronizer
   tfm_sync u_request_sync (
     .clk(clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(1'b1),
     .data_in(request),
-    .data_out(request_synced)
+    .data_out(request_arrived)
   );
 
-  // handshake registers, reset by the host reset alone
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
+  assign request_synced = request_arrived && handshake_rst_n;
+
+  // handshake registers, cleared on core_clk by the synchronized host reset alone. a core reset clears the
+  // engine asynchronously, so these take from it only what was settled a cycle before: core_ack loads the
+  // completed flag one edge after the access completes, and a register read acknowledged on the edge that
+  // applies it takes the register's reset value if the engine is found in reset on the next edge.
+  always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       core_ack <= 1'b0;
+      ack_seen <= 1'b0;
+      reread_due <= 1'b0;
       core_rdata <= '0;
-    end else if (!request_synced) begin
-      core_ack <= 1'b0;
-    end else if (access_done) begin
-      core_ack <= 1'b1;
-      core_rdata <= access_rdata;
+    end else begin
+      ack_seen <= core_ack;
+      reread_due <= core_ack && !ack_seen && register_read && !engine_ready;
+      if (!request_synced) begin
+        core_ack <= 1'b0;
+      end else if (access_done || completed) begin
+        core_ack <= 1'b1;
+      end
+      if (access_load) begin
+        core_rdata <= access_rdata;
+      end else if (reread_due) begin
+        core_rdata <= reset_rdata;
+      end
     end
   end
 
@@ -111,6 +136,7 @@ module tfm_reg_core (
 
   assign tables_locked = position_busy || bist_busy;
   assign frame_value_valid = (request_wdata != 32'd0) && (request_wdata <= 32'd512);
+  assign register_read = !request_write && !is_slowness && !is_delay_data;
   assign want_start = request_wdata[0];
   assign want_bist = request_wdata[2];
 
@@ -140,10 +166,22 @@ module tfm_reg_core (
     endcase
   end
 
+  // register values after a core reset
+  always_comb begin
+    case (request_addr)
+      12'h000: reset_rdata = ID_VALUE;
+      12'h004: reset_rdata = 32'd512;
+      12'h005: reset_rdata = {20'd0, 4'(tfm_pkg::CORDIC_STAGES), 8'(tfm_pkg::SOLVER_CONTEXTS)};
+      12'h008: reset_rdata = {24'd0, revision};
+      default: reset_rdata = '0;
+    endcase
+  end
+
   // access engine
   // a request that arrives during a core reset waits for engine_ready, so
   // that it is neither acknowledged unapplied nor run twice
-  assign access_start = request_synced && !core_ack && !read_pending && engine_ready;
+  assign engine_busy = read_pending || (write_wait != 2'd0) || completed;
+  assign access_start = request_synced && !core_ack && !engine_busy && engine_ready;
 
   always_comb begin
     selected_rdata = partition_cfg_rdata[32*read_partition +: 32];
@@ -154,6 +192,8 @@ module tfm_reg_core (
 
   always_comb begin
     access_done = 1'b0;
+    access_load = 1'b0;
+    access_complete = 1'b0;
     access_rdata = '0;
     host_cfg_valid = 1'b0;
     host_cfg_write = 1'b0;
@@ -168,12 +208,16 @@ module tfm_reg_core (
 
     if (read_pending) begin
       if (partition_cfg_rvalid[read_partition]) begin
-        access_done = request_synced && !request_dropped;
+        access_load = request_synced && !request_dropped;
+        access_complete = access_load;
         access_rdata = selected_rdata;
       end
+    end else if (write_wait == 2'd1) begin
+      access_complete = request_synced;
     end else if (access_start) begin
       if (request_write) begin
-        access_done = 1'b1;
+        access_done = !(is_slowness && !tables_locked);
+        access_load = 1'b1;
         if (is_error) begin
           error_clear = request_wdata[4:0];
         end
@@ -201,6 +245,7 @@ module tfm_reg_core (
       end else if (is_slowness || is_delay_data) begin
         if (tables_locked) begin
           access_done = 1'b1;
+          access_load = 1'b1;
           error_set[ERROR_READ_REFUSED] = 1'b1;
         end else begin
           host_cfg_valid = 1'b1;
@@ -208,21 +253,36 @@ module tfm_reg_core (
         end
       end else begin
         access_done = 1'b1;
+        access_load = 1'b1;
         access_rdata = register_rdata;
       end
     end
   end
 
-  // cfg read tracking
+  // table access tracking
+  // a SLOWNESS write is in every partition's table on the second edge after the one that applies it, and
+  // completes there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_ready <= 1'b0;
+      write_wait <= '0;
+      completed <= 1'b0;
       read_pending <= 1'b0;
       request_dropped <= 1'b0;
       read_partition <= '0;
       read_delay <= 1'b0;
     end else begin
       engine_ready <= 1'b1;
+      if (access_complete) begin
+        completed <= 1'b1;
+      end else if (core_ack || !request_synced) begin
+        completed <= 1'b0;
+      end
+      if (host_cfg_valid && host_cfg_write) begin
+        write_wait <= 2'd2;
+      end else if (write_wait != 2'd0) begin
+        write_wait <= write_wait - 2'd1;
+      end
       if (host_cfg_valid && !host_cfg_write) begin
         read_pending <= 1'b1;
         request_dropped <= 1'b0;

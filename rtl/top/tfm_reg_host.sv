@@ -23,16 +23,17 @@ module tfm_reg_host (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
     end else begin
       request <= reg_req;
-      if (reg_req && !request) begin
-        request_write <= reg_write;
-        request_addr <= reg_addr;
-        request_wdata <= reg_wdata;
-      end
+    end
+  end
+
+  // the fields have no reset, so that a host reset never changes them while the core reads them
+  always_ff @(posedge clk) begin
+    if (reg_req && !request) begin
+      request_write <= reg_write;
+      request_addr <= reg_addr;
+      request_wdata <= reg_wdata;
     end
   end
 

@@ -40,6 +40,7 @@ module tfm_top (
   logic [3:0]   partition_clk;
   logic         core_reset_n;
   logic         host_reset_n;
+  logic         stream_reset_n;
   logic         handshake_reset_n;
   logic [3:0]   partition_rst_n;
 
@@ -144,6 +145,7 @@ module tfm_top (
     .partition_clk(partition_clk),
     .core_reset_n(core_reset_n),
     .host_reset_n(host_reset_n),
+    .stream_reset_n(stream_reset_n),
     .handshake_reset_n(handshake_reset_n),
     .partition_rst_n(partition_rst_n)
   );
@@ -258,7 +260,7 @@ module tfm_top (
     .clk(top_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .stream_rst_n(handshake_reset_n),
+    .stream_rst_n(stream_reset_n),
     .echo_tdata(echo_tdata),
     .echo_tvalid(echo_tvalid),
     .echo_tlast(echo_tlast),
