@@ -1652,3 +1652,13 @@ each with its figure and run. The release has the following open items and limit
   3.7 ns off the core edges). With other phases a synchronizer may take one
   edge more, as :doc:`interface` states.
 * Reset is verified only with the clocks running.
+* A reset that falls within the setup and hold window of a clock edge
+  can't be simulated with zero delays. The handshake's and the ingress
+  marker's behaviour then rests on their structure, which the crossing
+  reasons of the top's sign-off state and which sign-off checks as
+  structure only. Ingress and the front end both sample ``echo_tready`` as
+  a core reset clears it, so on the edge that the reset meets one of them
+  can take a beat that the other does not, and the next shot can then be
+  misnumbered.
+* The bench's ``resets`` run ends 3.69 ms into simulation, against its
+  4 ms watchdog.

@@ -298,7 +298,17 @@ The ten runs take about 8 s together on the RTL.
        release steps through the four core cycles of a host period. In
        each, ``reg_ack`` must rise on exactly the host edge that the
        latencies give, so that a reset released one cycle early or late
-       moves it by a host cycle in at least one step.
+       moves it by a host cycle in at least one step. A SLOWNESS write
+       with a core reset 0.3, 5.0, 10.3, 15.0 and 18.3 ns after the core
+       edge that applies it, after which the entry is read back from
+       partition 0 and a one-pixel solve gives every partition's delays of
+       ``frame8`` (the same solve with the entry at 0 must differ). A core
+       reset in the cycle after a taken ``echo_tlast`` beat (the early
+       one of a bad shot, the one that ends a drop and that of a good
+       shot) and in the cycle after a shot's first beat, held 1 to 5
+       cycles. The front end goes on with its stream, and the next shot
+       must be counted as shot 0 with no error bit. The last reset of each
+       kind is followed by a whole position that must match ``frame8``.
      - R3, R10, reset release
    * - ``+test=errors``
      - ``bad8`` with an early ``echo_tlast`` in shot 0 and a missing one
@@ -654,6 +664,17 @@ aside by sign-off's rule for changes that act in scan mode only. Such a
 gate would stop its flops in shift, which the scan simulation of the
 netlists would show; that mutant was not run there. A gate enable held at 1 changes only
 power (rows G4 and G10 of :doc:`design_review`).
+
+The reset mends after release 1.7 changed the top's RTL and with it the
+top's draw, which is caught 30 of 30 and 19 of 20 (run
+top-reset-signoff-1). The survivor holds the output of
+``u_clock_reset.u_handshake_reset_sync`` at 1, so that a host reset never
+clears the core side of the handshake. No port shows it, because the
+handshake returns to idle without that clear: a host reset clears the
+host's request flop, the request synchronizer falls two core edges later
+and ``core_ack`` falls on the next edge. The clear gives the core side a
+known state before the host's request has crossed. The partition's draw
+is release 1.7's (run reset-signoff-1).
 
 The sign-off configuration of the top also plants two faults of its own,
 each a patch under ``tests/faults/`` that the named run must fail.
