@@ -287,16 +287,19 @@ partition's mean arrival follows the earliest top flop, over func and
 capture at slow and fast, plus a margin of 0.1 ns. On the first flat chip
 of release 1.7 every partition's mean arrival came before the earliest top
 flop in all four cases (``make clock-arrivals``), so the lead is the margin
-alone, 0.1 ns. The released top, laid out against the partition with its
-SRAM output gates, clocks ``u_partition_2`` 0.115 ns after the earliest
-top flop that launches into it in capture mode at slow, which is more
-than the lead. The top's tree balances func mode only, and each new
-partition view gives it a new tree: a trial with a lead of 0.22 ns
-produced a top that measured 0.153 ns in func at slow. The lead therefore
-stays 0.1 ns, and the flat checks decide. Per path, with the timing
-derates and the partitions' own skew, hold is judged by ``make
-flat-timing`` and ``make boundary-timing`` in every mode at both corners:
-+0.091 ns at fast and +0.391 ns at slow on the released layouts.
+alone, 0.1 ns. The top of release 1.7 clocks ``u_partition_2`` 0.115 ns
+after the earliest top flop that launches into it in capture mode at slow,
+which is more than the lead, and a trial with a lead of 0.22 ns produced a
+top that measured 0.153 ns in func at slow. The top's tree balances func
+mode only, and each new top gives a new tree. The top laid out after
+release 1.7 clocks every partition before the earliest top flop that
+launches into it in all four cases, by 0.005 ns at least
+(``u_partition_0`` in capture at slow, run arrivals-3), so it meets the
+rule with the 0.1 ns lead. The margin is small, so the flat checks still
+decide. Per path, with the timing derates and the partitions' own skew,
+hold is judged by ``make flat-timing`` and ``make boundary-timing`` in
+every mode at both corners: +0.091 ns at fast and +0.372 ns at slow on the
+current layouts (project-checks-18).
 
 Scan protocol
 -------------

@@ -1271,6 +1271,30 @@ nets (eight ``echo_tdata`` bits, four ``reg_addr`` bits, thirteen
 ``scan_clk_p3``), whose pins therefore also show a diffusion area. The
 supply ECO keeps them.
 
+Changes after release 1.7
+-------------------------
+
+The top's RTL changes in three places around the resets, and the top is
+laid out again; the partition and its views are release 1.7's. A chip
+team must time the chip again with the top's new views
+(``views/tfm_top/``).
+
+* **Register port.** A write to SLOWNESS completes once it is in every
+  partition's table, three ``core_clk`` edges after the edge that applies
+  it, and a read of SLOWNESS or DELAY_DATA completes one ``core_clk`` edge
+  after the partition's data returns. ``reg_ack`` of such an access can
+  therefore rise one ``host_clk`` cycle later than in release 1.7
+  (:doc:`interface`, Register port). A register read that completes less
+  than one ``core_clk`` cycle before a core reset returns the register's
+  reset value.
+* **Host reset.** The core side of the handshake takes ``host_rst_n``
+  through a two-flop synchronizer on ``core_clk`` as a synchronous clear,
+  and the request's address and data have no reset. ``host_rst_n`` keeps
+  setup arcs against ``host_clk`` and ``core_clk`` and no hold arcs in the
+  top's func views.
+* **Ingress.** After a core reset, ingress drops the rest of a shot only if
+  the last beat it took before the reset was not a tlast beat.
+
 Change notice, release 1.7
 --------------------------
 
@@ -1620,11 +1644,12 @@ each with its figure and run. The release has the following open items and limit
   slack than its sign-off at outputs launched by its own registers, whose
   sign-off credits the clock tree shared with the reference register.
 * The partitions' data inputs take a hold budget 0.1 ns before their mean
-  clock arrival, and the released top clocks ``u_partition_2`` 0.115 ns
+  clock arrival. The top of release 1.7 clocks ``u_partition_2`` 0.115 ns
   after the earliest top flop that launches into it in capture mode at the
-  slow corner. Hold across the boundary is judged by the flat checks, which
-  pass with +0.091 ns at fast and +0.391 ns at slow (:doc:`clocking`,
-  Boundary hold).
+  slow corner, and the top laid out after it clocks every partition before
+  that flop by at least 0.005 ns. Hold across the boundary is judged by the
+  flat checks, which pass with +0.091 ns at fast and +0.372 ns at slow
+  (:doc:`clocking`, Boundary hold).
 * A clock gate held open changes nothing at the ports and survives every
   port-level test (rows G4 and G10 of :doc:`design_review`). Only the
   power breakdown shows that the gates close.

@@ -1,0 +1,157 @@
+Reset faults of the top: ingress marker, SLOWNESS acknowledge and the register port's reset crossings
+======================================================================================================
+
+Five faults of the top's RTL showed around a reset asserted alone in
+mid-traffic. Three are seen in zero-delay simulation at the top's ports,
+and two follow from the structure of the reset crossings. The top's RTL was
+mended at b976323 and the top laid out again from synthesis; the
+partition's RTL did not change. The build started empty on a new machine,
+so the partition was laid out again from synthesis as well, and its
+filled GDS came out byte for byte release 1.7's (758460043e29...c23f).
+
+Causes and mends
+----------------
+
+Ingress kept a marker of an interrupted shot on the host reset, which it
+loaded with ``dropping || beat_count != 0`` under the core reset as a load
+enable. The marker took the state from before each edge, so it lagged the
+shot by a cycle. A core reset in the cycle after a tlast beat froze a 1,
+the next complete shot was dropped and every later shot took the previous
+element's delays. A core reset in the cycle after a shot's first beat froze
+a 0, and the rest of the cut shot was counted as a bad shot 0. The marker
+now loads ``!echo_tlast`` with every taken beat and holds otherwise, so it
+says whether the last beat taken ended a shot or a drop. The core reset
+reaches it only through ``capture_open``, the register behind
+``echo_tready``, and no longer as a load enable.
+
+The core acknowledged a SLOWNESS write on the edge that applied it, while
+the word reached the tables two edges later (the geometry unit's bus
+register, the partition's port register, then the macro). The partitions'
+reset is cleared from the pin, so a core reset in those two cycles lost an
+acknowledged write. The write now completes on the edge after the macro
+write, through a completed flag on the core reset, and a write that a reset
+cuts is not acknowledged and runs again after it. Table reads complete
+through the same flag, one edge after their data returns.
+
+The host reset cleared the request's fields on the host side and the
+request synchronizer and acknowledge on the core side, through two
+asynchronous reset trees, while core registers loaded from them. The fields
+and the request synchronizer now have no reset, and the core side takes
+``host_rst_n`` through the two-flop ``u_handshake_reset_sync`` as a
+synchronous clear. A core reset clears the engine asynchronously at any
+moment, so the acknowledge now decides from one bit settled a cycle before:
+the applying edge of a register access, or the completed flag of a table
+access. A register read acknowledged on its applying edge takes the
+register's reset value on the edge after next when the engine is found in
+reset on the next edge, so ``core_rdata`` is never a mix of old, new and
+reset bits. This rule is not exercised by any test: the bench places no
+reset in the cycle after a register read.
+
+Tests
+-----
+
+Three tests joined the bench's ``resets`` run (7b67484): a SLOWNESS write
+with a core reset 0.3, 5.0, 10.3, 15.0 and 18.3 ns after the applying
+edge, checked by a read of partition 0 and a one-pixel solve of all four;
+a core reset in the cycle after a taken tlast beat (early tlast of a bad
+shot, end of a drop, good shot) and in the cycle after a shot's first
+beat, held 1 to 5 cycles. Built with the RTL of 125a5c9 the run fails 32
+checks, and with the mended RTL it passes (bench-resets-1):
+
+.. code-block:: text
+
+   BENCH FAIL: SLOWNESS[41] written with a core reset 0.3 ns after the core applied it: SLOWNESS[41] reads 0x00000000, expected 0x00115095
+   BENCH FAIL: core reset after the tlast of a good shot, held for 3 cycles, in shot 1: STATUS reads 0x00000001, expected 0x00000101
+   BENCH FAIL: core reset after the first beat of a shot, held for 1 cycle, in shot 0: ERROR reads 0x00000001, expected 0x00000000
+   BENCH FAIL: 32 checks failed in run resets
+
+With one file swapped at a time, the ingress tests depend on the ingress
+marker alone and the SLOWNESS test on the register port alone. The run now
+ends 3.685 ms into simulation, against its 4 ms watchdog. The two
+structural faults can't be shown in zero-delay simulation; the crossing
+rows of ``signoff/tfm_top.toml`` state the reasons, and sign-off's
+crossings check passed on the new top (crossings-1) before the whole run.
+
+Layout and sign-off
+-------------------
+
+The new top synthesized to 7,051 cells (6,915 at release 1.7). Its
+layout's final stage reported setup +1.987 ns and hold +0.135 ns, and the
+first run of sign-off on it passed every check.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS tfm_top: 33 passed; not applicable: record
+
+Both runs renewed ``runs/signoff.csv`` in place (``--record``). The only
+figures that moved at the partition are the bench's solve window, which
+starts 10.24 us later, because each of the 256 SLOWNESS writes of the
+bench now takes one more host cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.7 (top-release-15)
+     - Now (top-reset-signoff-1)
+   * - setup, func slow
+     - +1.990 ns
+     - +2.005 ns
+   * - hold, fast, every mode
+     - +0.142 ns
+     - +0.135 ns
+   * - setup, shift / capture slow
+     - +3.072 / +9.130 ns
+     - +2.771 / +9.299 ns
+   * - chip power, delay solve
+     - 80.80 mW
+     - 81.38 mW
+   * - static drop VDD / VSS
+     - 0.188% / 0.165%
+     - 0.229% / 0.187%
+   * - chip drop at 1.25 times, delay solve
+     - 0.310% / 0.296%
+     - 0.361% / 0.324%
+   * - scan shift (top-scan-ir-13): power, chip drop
+     - 82.02 mW, 0.261% / 0.222%
+     - 82.01 mW, 0.260% / 0.229%
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 19 of 20
+   * - worst partition input transition
+     - 0.230 ns
+     - 0.233 ns
+
+The surviving top mutant holds ``u_handshake_reset_sync``'s output at 1.
+The handshake returns to idle without that clear, because a host reset
+also clears the host's request flop, so no port shows it
+(``doc/verification.rst``).
+
+The committed boundary measure had to be written again from the new top
+(``make boundary-table``); ``make boundary-check`` failed on the old one
+until then (project-checks-17-5, stopped there). With it, every project
+check passed and every damaged input failed, with the hand-off views read
+back (project-checks-18 at d888897): flat timing +0.418 ns setup, hold
++0.091 ns at fast and +0.372 ns at slow, the views against the flat
+partitions within 0.005 ns of optimism, every partition input at most
+0.233 ns, the top's spares 4.39% of its cells.
+
+``make clock-arrivals`` on the new top (arrivals-3) puts every
+partition's mean clock arrival before the earliest top flop that launches
+into it, in func and capture at both corners, by 0.005 ns at least
+(``u_partition_0``, capture, slow). The input hold lead's rule, which the
+top of release 1.7 missed by 0.115 ns at ``u_partition_2``, is therefore
+met, and its row left ``signoff/pending``. The margin is small, and the
+flat checks still judge hold.
+
+The routed top is ``runs/tfm_top_routed_reset.png``.
+
+Not done
+--------
+
+No release run was made: the sign-off runs are in-place runs of the
+working build. The reread of a register read cut by a core reset has no
+test. A reset in the setup and hold window of a core edge is covered by
+structure only, and the beat taken on that edge can be seen differently by
+ingress and by the front end.

@@ -13,6 +13,60 @@ frame buffers.
 
 ![The routed chip of release 1.7: four partitions around the spine of the top](runs/tfm_top_routed_1.7.png)
 
+## After release 1.7: reset faults mended
+
+Commits 402e4be to the head of `main` mend five faults of the top's RTL
+around a reset asserted alone in mid-traffic, and make the interface and
+integration text exact where a reader had to guess. The top is laid out
+again from synthesis; the partition's RTL is unchanged, and its layout,
+rebuilt from a clean build, is byte for byte release 1.7's (filled GDS
+758460043e29...c23f). Both levels pass sign-off: partition SIGNOFF PASS
+with 30 checks (`reset-signoff-1`) and top SIGNOFF PASS with 33 checks,
+density on the merged chip included (`top-reset-signoff-1`), both run at
+bdc3f4b, whose RTL and layouts the later commits keep. These are sign-off runs, not a release run. The
+record is `runs/2026-12-25-reset-faults.rst`.
+
+- Ingress remembers whether the last beat taken was a tlast beat, so a
+  core reset in the cycle after a tlast beat or after a shot's first beat
+  no longer misnumbers the shots (bench run `resets`, three new tests that
+  fail 32 checks on release 1.7's RTL, `bench-resets-1`).
+- A SLOWNESS write is acknowledged once it is in every partition's table,
+  three core edges after the edge that applies it, so a core reset can no
+  longer lose an acknowledged write; `reg_ack` of such a write may come
+  one host cycle later (`doc/interface.rst`, Register port).
+- The register port's fields have no reset, and the core side of the
+  handshake takes `host_rst_n` through a two-flop synchronizer as a
+  synchronous clear. A core reset reaches the acknowledge as one bit
+  settled a cycle earlier, and a register read acknowledged just before a
+  core reset returns the register's reset value, never a mix. The crossing
+  rows of `signoff/tfm_top.toml` give the reasons.
+- New top: setup +2.005 ns, hold +0.135 ns, chip 81.38 mW in the
+  delay-solve window (goal 93.0 mW), 7,051 cells at synthesis; static
+  drop VDD 0.229%, VSS 0.187% (`top-reset-signoff-1`); chip drop at
+  1.25 times, with the partition's release 1.7 figures, VDD 0.361% and VSS
+  0.324% in the delay solve and VDD 0.260% and VSS 0.229% in scan shift
+  (`top-scan-ir-13`, 82.01 mW). Mutants 30 of 30 and 19 of 20; the
+  survivor is described in `doc/verification.rst`.
+- Every project check passes on the new layouts and fails on its damaged
+  input (`project-checks-18` at d888897): flat timing +0.418 ns setup and
+  +0.091 ns hold at fast (+0.372 ns at slow), every partition input at
+  most 0.233 ns, 26 spare groups in the top (4.39% of its cells, farthest
+  row site 247.4 um). Every partition's mean clock arrival now comes
+  before the earliest top flop that launches into it, by 0.005 ns at
+  least (`arrivals-3`), so the input hold lead's rule is met and its row
+  has left `signoff/pending`.
+- `eco/` keeps the two layout ECO scripts that the flow no longer needs,
+  outside the build and CI: `partition_boundary_drivers.tcl` runs as
+  `flow/partition/eco.tcl` at release 1.5 (a32d519), and
+  `top_supply_entry.tcl` as `flow/top/eco_supply.tcl` at release 1.6
+  (4bb47d9).
+
+![The routed top after the reset mends (layout of bdc3f4b): the spine between the four partitions](runs/tfm_top_routed_reset.png)
+
+The table under Targets and results gives release 1.7's figures. The
+partition's are unchanged; the top's new figures are those above and in
+the record.
+
 ## Release 1.7
 
 Release 1.7 is commit 5d063a5, a base-layer spin of both levels laid out
@@ -257,7 +311,10 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Release 1.7 is the released design. Both levels are signed off at the
+Release 1.7 is the released design. After it, the reset mends above are
+signed off at both levels in place (`reset-signoff-1`,
+`top-reset-signoff-1`) and pass every project check (`project-checks-18`),
+but no release run has been made of them. Release 1.7 is signed off at the
 release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
 the chip in the delay-solve window, and 13.78 mW a partition in the
 capture-and-sum window. The kit's extra rules, which the release runs
@@ -265,8 +322,8 @@ leave out at the top, ran clean on both filled levels (`signoff-17-2` at
 99efd9b, `top-extra-6` at 20d6e09, `extra-deep-5` at 99efd9b, all on the
 release's GDS). The pending list (`signoff/pending`) holds the project's
 own rows, each with its figure and run: the reset ports, which the view
-checks report without judging, and the partitions' input hold lead, whose
-rule the released top does not meet. The project checks pass on
+checks report without judging. The partitions' input hold lead, whose
+rule the released top does not meet, is met by the top laid out after it. The project checks pass on
 the filled layouts, and each fails on its damaged input: scan shift
 through all 32 chains, the four-state reset check, flat timing, the
 partition's views against the flat partitions, insertion delay, scan edge
@@ -292,7 +349,10 @@ in no view and in neither level's sign-off timing, only bounded by `make
 fill-timing`; the released top clocks `u_partition_2` 0.115 ns after the
 earliest top flop that launches into it in capture at slow, more than the
 partitions' 0.1 ns input hold lead, and hold across the boundary is judged
-by the flat checks (`doc/clocking.rst`, Boundary hold); the input
+by the flat checks (`doc/clocking.rst`, Boundary hold); a reset in the
+setup and hold window of a core edge is covered by the crossings'
+structure only, and the register read that a core reset cuts returns the
+reset value by a rule that no test exercises; the input
 transitions are modelled by a pin load on each input's driving cell, which
 also slows that cell; a clock gate held open survives every port-level
 test (rows G4 and G10); no trial metal-only change of REVISION has been
