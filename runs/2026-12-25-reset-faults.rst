@@ -47,6 +47,26 @@ reset on the next edge, so ``core_rdata`` is never a mix of old, new and
 reset bits. This rule is not exercised by any test: the bench places no
 reset in the cycle after a register read.
 
+Other crossings read
+--------------------
+
+The RTL of the top was read for every register on one reset that loads
+from logic the other reset clears, and for every write that completes
+after its acknowledge. Host side: ``u_ack_sync`` and ``reg_rdata`` load
+from ``core_ack`` and ``core_rdata``, which no reset now clears
+asynchronously, and ``reg_rdata`` loads only on the synchronized
+acknowledge's rising edge. Core side: ingress loads ``dropping`` from the
+marker only on the first edge after a core reset, one bit that a host
+reset on that edge leaves either way, as the interface states. The
+partitions' reset register and the core logic share ``core_rst_n``. Of
+the writes, only SLOWNESS reaches its target after the applying edge;
+FRAME, DELAY_INDEX, the geometry registers, ERROR and CONTROL load core
+registers on that edge. The partitions' configuration port registers hold
+a table write's address and data without a reset, so a core reset at the
+macro's write edge lets the write land whole or not at all. The partition's
+RTL was not changed and not read for crossings of its own beyond that
+port.
+
 Tests
 -----
 
