@@ -96,7 +96,7 @@ reason = "the core's acknowledge level returns to the host through the two-flop 
 scheme = "qualified"
 from = ["u_reg_core.core_rdata"]
 modes = ["func"]
-reason = "the read data is loaded no later than the edge on which core_ack rises, and a register read acknowledged as a core reset clears the engine takes the register's reset value one edge after that; it is then held while the acknowledge is high, and the host samples it once, on the rising edge of the synchronized acknowledge, at least two host cycles after core_ack rises"
+reason = "the read data is loaded no later than the edge on which core_ack rises, and a register read acknowledged on the edge before a core reset clears the engine takes the register's reset value two edges after the acknowledge; it is then held while the acknowledge is high, and the host samples it once, on the rising edge of the synchronized acknowledge, at least two host cycles after core_ack rises"
 
 [[crossing]]
 scheme = "reset"
