@@ -167,11 +167,29 @@ flat checks still judge hold.
 
 The routed top is ``runs/tfm_top_routed_reset.png``.
 
+Clean-clone run
+---------------
+
+A clean clone of 1303e7e, with its own empty build and an empty HOME, ran
+``make signoff`` as a whole in 60.5 minutes and exited 0. Both levels were
+built from synthesis, and both filled GDS came out byte for byte equal to
+the working build's (partition 758460043e29...c23f, top 0bb2bc4c...b603).
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS tfm_top: 34 passed
+
+The record check compared every figure with ``runs/signoff.csv``
+(reset-signoff-2, top-reset-signoff-2). Every project check passed and
+every damaged input failed, with the hand-off views read back
+(project-checks-18-2).
+
 Not done
 --------
 
-No release run was made: the sign-off runs are in-place runs of the
-working build. The reread of a register read cut by a core reset has no
+No release run was made (``make release``, the release bars), and no
+release number was given to the result. The reread of a register read cut by a core reset has no
 test. A reset in the setup and hold window of a core edge is covered by
 structure only, and the beat taken on that edge can be seen differently by
 ingress and by the front end.

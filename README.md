@@ -23,7 +23,12 @@ rebuilt from a clean build, is byte for byte release 1.7's (filled GDS
 758460043e29...c23f). Both levels pass sign-off: partition SIGNOFF PASS
 with 30 checks (`reset-signoff-1`) and top SIGNOFF PASS with 33 checks,
 density on the merged chip included (`top-reset-signoff-1`), both run at
-bdc3f4b, whose RTL and layouts the later commits keep. These are sign-off runs, not a release run. The
+bdc3f4b, whose RTL and layouts the later commits keep. A clean clone of
+1303e7e then ran `make signoff` as a whole with an empty HOME (exit 0): the
+partition passed with 31 checks (`reset-signoff-2`) and the top with 34
+(`top-reset-signoff-2`), with the figures compared to `runs/signoff.csv`,
+both filled GDS equal to this build's, and every project check passed
+(`project-checks-18-2`). These are sign-off runs, not a release run. The
 record is `runs/2026-12-25-reset-faults.rst`.
 
 - Ingress remembers whether the last beat taken was a tlast beat, so a
