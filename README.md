@@ -60,11 +60,12 @@ record is `runs/2026-12-25-reset-faults.rst`.
   before the earliest top flop that launches into it, by 0.005 ns at
   least (`arrivals-3`), so the input hold lead's rule is met and its row
   has left `signoff/pending`.
-- `eco/` keeps the two layout ECO scripts that the flow no longer needs,
-  outside the build and CI: `partition_boundary_drivers.tcl` runs as
-  `flow/partition/eco.tcl` at release 1.5 (a32d519), and
-  `top_supply_entry.tcl` as `flow/top/eco_supply.tcl` at release 1.6
-  (4bb47d9).
+- The mends are a new layout of the top, not an ECO, and no earlier ECO
+  script was in the tree when they began. The two that earlier releases
+  ran left the flow in release 1.7 (7fac01c and 9d528c4), and run from the
+  commits of those releases: the partition's boundary-driver ECO as
+  `flow/partition/eco.tcl` at release 1.5 (a32d519), and the top's supply
+  ECO as `flow/top/eco_supply.tcl` at release 1.6 (4bb47d9).
 
 ![The routed top after the reset mends (layout of bdc3f4b): the spine between the four partitions](runs/tfm_top_routed_reset.png)
 
