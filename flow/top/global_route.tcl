@@ -39,6 +39,14 @@ estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# test_mode and scan_en are constant in every mode, so the repairs above take the nets behind their port nets
+# as constants and leave their edges alone, while sign-off holds those nets to their slew limits too. they are
+# repaired once more with the two controls free, as the partition's stages time them
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+read_modes
+
 detailed_placement
 source flow/common/supplies.tcl
 global_route -congestion_report_file $::env(STAGE_OUTPUT)_congestion.rpt
