@@ -57,6 +57,7 @@ module tfm_reg_core (
   logic              ack_seen;
   logic              register_read;
   logic              reread_due;
+  logic [31:0]       reset_rdata;
   logic              tables_locked;
 
   logic [16:0][15:0] geometry_q;
@@ -100,9 +101,7 @@ module tfm_reg_core (
   // handshake registers, cleared on core_clk by the synchronized host reset alone. a core reset clears the
   // engine asynchronously, so these take from it only what was settled a cycle before: core_ack loads the
   // completed flag one edge after the access completes, and a register read acknowledged on the edge that
-  // applies it is read again on the edge after next if the engine is found in reset on the next edge. the
-  // registers still hold their reset values then, because the core's first active edge is at the earliest the
-  // third edge after the reset falls.
+  // applies it takes the register's reset value if the engine is found in reset on the next edge.
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       core_ack <= 1'b0;
@@ -120,7 +119,7 @@ module tfm_reg_core (
       if (access_load) begin
         core_rdata <= access_rdata;
       end else if (reread_due) begin
-        core_rdata <= register_rdata;
+        core_rdata <= reset_rdata;
       end
     end
   end
@@ -164,6 +163,17 @@ module tfm_reg_core (
           register_rdata = {16'd0, geometry_q[geometry_index]};
         end
       end
+    endcase
+  end
+
+  // register values after a core reset
+  always_comb begin
+    case (request_addr)
+      12'h000: reset_rdata = ID_VALUE;
+      12'h004: reset_rdata = 32'd512;
+      12'h005: reset_rdata = {20'd0, 4'(tfm_pkg::CORDIC_STAGES), 8'(tfm_pkg::SOLVER_CONTEXTS)};
+      12'h008: reset_rdata = {24'd0, revision};
+      default: reset_rdata = '0;
     endcase
   end
 
