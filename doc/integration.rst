@@ -1647,8 +1647,8 @@ each with its figure and run. The release has the following open items and limit
   clock arrival. The top of release 1.7 clocks ``u_partition_2`` 0.115 ns
   after the earliest top flop that launches into it in capture mode at the
   slow corner, and the top laid out after it clocks every partition before
-  that flop by at least 0.005 ns. Hold across the boundary is judged by the
-  flat checks, which pass with +0.091 ns at fast and +0.372 ns at slow
+  that flop by at least 0.015 ns. Hold across the boundary is judged by the
+  flat checks, which pass with +0.091 ns at fast and +0.362 ns at slow
   (:doc:`clocking`, Boundary hold).
 * A clock gate held open changes nothing at the ports and survives every
   port-level test (rows G4 and G10 of :doc:`design_review`). Only the

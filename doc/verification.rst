@@ -666,8 +666,8 @@ netlists would show; that mutant was not run there. A gate enable held at 1 chan
 power (rows G4 and G10 of :doc:`design_review`).
 
 The reset mends after release 1.7 changed the top's RTL and with it the
-top's draw, which is caught 30 of 30 and 19 of 20 (run
-top-reset-signoff-1). The survivor holds the output of
+top's draw, which is caught 30 of 30 and 19 of 20 (runs
+top-reset-signoff-1 and top-reset-signoff-4). The survivor holds the output of
 ``u_clock_reset.u_handshake_reset_sync`` at 1, so that a host reset never
 clears the core side of the handshake. No port shows it, because the
 handshake returns to idle without that clear: a host reset clears the

@@ -44,8 +44,11 @@ the applying edge of a register access, or the completed flag of a table
 access. A register read acknowledged on its applying edge takes the
 register's reset value on the edge after next when the engine is found in
 reset on the next edge, so ``core_rdata`` is never a mix of old, new and
-reset bits. This rule is not exercised by any test: the bench places no
-reset in the cycle after a register read.
+reset bits. The bench places no reset in the cycle after a register read.
+A probe outside the bench, a copy of it with one extra task, read FRAME as
+512 with a core reset 0.3 and 5.0 ns after the applying edge and as the
+written 8 at 12.0 ns (reread-probe-1 at 6eb1a35, reread-probe-2 on the
+final RTL).
 
 Other crossings read
 --------------------
@@ -94,6 +97,9 @@ crossings check passed on the new top (crossings-1) before the whole run.
 
 Layout and sign-off
 -------------------
+
+This section gives the first layout of the mends (bdc3f4b); the final
+layout and its runs are under Review after the sign-off.
 
 The new top synthesized to 7,051 cells (6,915 at release 1.7). Its
 layout's final stage reported setup +1.987 ns and hold +0.135 ns, and the
@@ -185,11 +191,60 @@ The record check compared every figure with ``runs/signoff.csv``
 every damaged input failed, with the hand-off views read back
 (project-checks-18-2).
 
+Review after the sign-off (review-9)
+------------------------------------
+
+``git diff 125a5c9`` was read again over ``rtl/top/tfm_reg_core.sv``,
+``tfm_reg_host.sv``, ``tfm_echo_ingress.sv``, ``tfm_clock_reset.sv`` and
+``tfm_top.sv``, the bench's new tasks in ``tb/tfm_tb.sv``,
+``signoff/tfm_top.toml``, ``signoff/pending``, the README, the record and
+the changed chapters, and ``eco/``. The views and the boundary measure were
+checked by their own checks, not read line by line. Three changes came of
+it, and one of them was taken back.
+
+- ``eco/`` went again (9245226). Its two scripts were copies of flow
+  stages retired in release 1.7; they repeated the current final and grid
+  stages line for line and could not run outside their old flow. The
+  README names the commits at which they run.
+- The reread of a register read cut by a core reset was made to read the
+  registers, which still hold their reset values then, in place of a
+  second table of reset values (6eb1a35). A probe outside the bench read
+  FRAME as 512 with a core reset 0.3 and 5.0 ns after the applying edge,
+  and as the written 8 at 12.0 ns (reread-probe-1). The new netlist's
+  layout then failed twice, once from a cause in the flow and once by
+  chance. Sign-off's electrical check found the partitions' ``test_mode``
+  pins at 0.715 ns against 0.5 ns (top-reset-signoff-3). The CTS stage's
+  timing repair had driven them from an ``sg13g2_inv_1`` pair, and the
+  flow's repairs take those nets as constants in every mode. With the
+  controls free the flow saw 0.66 ns, so the global-route stage now
+  repairs them once more that way (aa78c0d). The next layout passed the
+  electrical check, but its clock tree drove ``u_partition_3/clk`` from an
+  ``sg13g2_inv_8`` at 0.104 ns against the 0.085 ns clock-input budget
+  (boundary-check-19). The reread change was reverted (02a2b15), because
+  this RTL's netlist builds the tree that meets the budget. The table of
+  reset values therefore stays, and it repeats four values of the register
+  read.
+- The flow guards the partitions' clock-input transition only through
+  ``make boundary-check``. No stage of the top's flow sizes the tree's
+  drivers of the partitions' ``clk`` pins against that budget.
+
+The final top is laid out from 02a2b15's RTL with the global-route change
+(c885148): setup +1.996 ns, hold +0.123 ns, chip 81.38 mW, drop VDD
+0.228% and VSS 0.186%, every partition input at most 0.239 ns and clk
+0.065 ns. Its first whole sign-off (top-reset-signoff-4) passed every
+check but ``levels``, because the partition's report came from the run on
+6eb1a35's top RTL. The partition was signed off again on the final RTL
+(reset-signoff-4, SIGNOFF PASS with 31 checks), then the top
+(top-reset-signoff-5, SIGNOFF PASS with 33 checks, renewing
+``runs/signoff.csv``). The project checks passed on this layout and every
+damaged input failed (project-checks-19, read-views-12), and CI passed in
+a clean clone of c885148 (ci-37).
+
 Not done
 --------
 
 No release run was made (``make release``, the release bars), and no
-release number was given to the result. The reread of a register read cut by a core reset has no
-test. A reset in the setup and hold window of a core edge is covered by
+release number was given to the result. The reread of a register read
+cut by a core reset is probed but not tested in the bench. A reset in the setup and hold window of a core edge is covered by
 structure only, and the beat taken on that edge can be seen differently by
 ingress and by the front end.

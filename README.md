@@ -17,24 +17,15 @@ frame buffers.
 
 Commits 402e4be to the head of `main` mend five faults of the top's RTL
 around a reset asserted alone in mid-traffic, and make the interface and
-integration text exact where a reader had to guess. The top is laid out
-again from synthesis; the partition's RTL is unchanged, and its layout,
-rebuilt from a clean build, is byte for byte release 1.7's (filled GDS
-758460043e29...c23f). Both levels pass sign-off: partition SIGNOFF PASS
-with 30 checks (`reset-signoff-1`) and top SIGNOFF PASS with 33 checks,
-density on the merged chip included (`top-reset-signoff-1`), both run at
-bdc3f4b, whose RTL and layouts the later commits keep. A clean clone of
-1303e7e then ran `make signoff` as a whole with an empty HOME (exit 0): the
-partition passed with 31 checks (`reset-signoff-2`) and the top with 34
-(`top-reset-signoff-2`), with the figures compared to `runs/signoff.csv`,
-both filled GDS equal to this build's, and every project check passed
-(`project-checks-18-2`). These are sign-off runs, not a release run. The
-record is `runs/2026-12-25-reset-faults.rst`.
+integration text exact where a reader had to guess. These are sign-off
+runs in the working build, not a release run. The record is
+`runs/2026-12-25-reset-faults.rst`.
 
 - Ingress remembers whether the last beat taken was a tlast beat, so a
   core reset in the cycle after a tlast beat or after a shot's first beat
-  no longer misnumbers the shots (bench run `resets`, three new tests that
-  fail 32 checks on release 1.7's RTL, `bench-resets-1`).
+  no longer misnumbers the shots. Three new tests in the bench's `resets`
+  run fail 32 checks on release 1.7's RTL and pass on the mended RTL
+  (`bench-resets-1`, tests at 7b67484).
 - A SLOWNESS write is acknowledged once it is in every partition's table,
   three core edges after the edge that applies it, so a core reset can no
   longer lose an acknowledged write; `reg_ack` of such a write may come
@@ -42,24 +33,14 @@ record is `runs/2026-12-25-reset-faults.rst`.
 - The register port's fields have no reset, and the core side of the
   handshake takes `host_rst_n` through a two-flop synchronizer as a
   synchronous clear. A core reset reaches the acknowledge as one bit
-  settled a cycle earlier, and a register read acknowledged just before a
-  core reset returns the register's reset value, never a mix. The crossing
-  rows of `signoff/tfm_top.toml` give the reasons.
-- New top: setup +2.005 ns, hold +0.135 ns, chip 81.38 mW in the
-  delay-solve window (goal 93.0 mW), 7,051 cells at synthesis; static
-  drop VDD 0.229%, VSS 0.187% (`top-reset-signoff-1`); chip drop at
-  1.25 times, with the partition's release 1.7 figures, VDD 0.361% and VSS
-  0.324% in the delay solve and VDD 0.260% and VSS 0.229% in scan shift
-  (`top-scan-ir-13`, 82.01 mW). Mutants 30 of 30 and 19 of 20; the
-  survivor is described in `doc/verification.rst`.
-- Every project check passes on the new layouts and fails on its damaged
-  input (`project-checks-18` at d888897): flat timing +0.418 ns setup and
-  +0.091 ns hold at fast (+0.372 ns at slow), every partition input at
-  most 0.233 ns, 26 spare groups in the top (4.39% of its cells, farthest
-  row site 247.4 um). Every partition's mean clock arrival now comes
-  before the earliest top flop that launches into it, by 0.005 ns at
-  least (`arrivals-3`), so the input hold lead's rule is met and its row
-  has left `signoff/pending`.
+  settled a cycle earlier, and a register read acknowledged less than a
+  core cycle before a core reset returns the register's reset value,
+  never a mix (`reread-probe-2` at 02a2b15, a probe outside the bench).
+  The crossing rows of `signoff/tfm_top.toml` give the reasons.
+- The top's global-route stage repairs the nets behind `test_mode` and
+  `scan_en` once more with the two controls free (aa78c0d), because a
+  layout had driven the partitions' `test_mode` pins at 0.715 ns against
+  0.5 ns (`top-reset-signoff-3` at 70c50f9).
 - The mends are a new layout of the top, not an ECO, and no earlier ECO
   script was in the tree when they began. The two that earlier releases
   ran left the flow in release 1.7 (7fac01c and 9d528c4), and run from the
@@ -67,11 +48,27 @@ record is `runs/2026-12-25-reset-faults.rst`.
   `flow/partition/eco.tcl` at release 1.5 (a32d519), and the top's supply
   ECO as `flow/top/eco_supply.tcl` at release 1.6 (4bb47d9).
 
-![The routed top after the reset mends (layout of bdc3f4b): the spine between the four partitions](runs/tfm_top_routed_reset.png)
+The partition's RTL is unchanged, and its layout, rebuilt from an empty
+build, is byte for byte release 1.7's (filled GDS 758460043e29...c23f).
+Its figures are release 1.7's, and it passes sign-off with 30 checks
+(`reset-signoff-4` at c885148). The top's layout is that of c885148:
 
-The table under Targets and results gives release 1.7's figures. The
-partition's are unchanged; the top's new figures are those above and in
-the record.
+| Figure (top, run at c885148) | Release 1.7 (`top-release-15`) | Now |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | see Status below (`top-reset-signoff-4`, `top-reset-signoff-5`) |
+| Setup, func slow / shift / capture | +1.990 / +3.072 / +9.130 ns | +1.996 / +2.866 / +9.233 ns |
+| Hold, fast, every mode | +0.142 ns | +0.123 ns |
+| Chip power, delay solve (goal 93.0 mW) | 80.80 mW | 81.38 mW |
+| Static drop VDD / VSS | 0.188% / 0.165% | 0.228% / 0.186% |
+| Chip drop at 1.25 times, delay solve, with the partition's figures | 0.310% / 0.296% | 0.360% / 0.323% |
+| Scan shift power and chip drop (`top-scan-ir-14`) | 82.02 mW, 0.261% / 0.222% | 82.01 mW, 0.260% / 0.229% |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 30 of 30 / 19 of 20 (`doc/verification.rst`) |
+| Cells at synthesis | 6,915 | 7,051 |
+| Worst partition input transition (`make boundary-check`) | 0.230 ns | 0.239 ns (`ctrl_element`), clk 0.065 ns |
+
+![The routed top after the reset mends (layout of c885148): the spine between the four partitions](runs/tfm_top_routed_reset.png)
+
+The table under Targets and results gives release 1.7's figures.
 
 ## Release 1.7
 
@@ -318,10 +315,13 @@ reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 ## Status
 
 Release 1.7 is the released design. After it, the reset mends above are
-signed off at both levels in place (`reset-signoff-1`,
-`top-reset-signoff-1`) and pass every project check (`project-checks-18`),
-but no release run has been made of them. Release 1.7 is signed off at the
-release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
+signed off in place at both levels on their final layouts (partition
+`reset-signoff-4`, top `top-reset-signoff-5`, both at c885148) and pass
+every project check, each failing on its damaged input
+(`project-checks-19` and `read-views-12` at c885148: flat timing +0.418 ns
+setup, +0.091 ns hold at fast and +0.362 ns at slow, the top's spares
+4.39% of its cells). No release run has been made of them. Release 1.7 is
+signed off at the release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
 the chip in the delay-solve window, and 13.78 mW a partition in the
 capture-and-sum window. The kit's extra rules, which the release runs
 leave out at the top, ran clean on both filled levels (`signoff-17-2` at
@@ -329,7 +329,9 @@ leave out at the top, ran clean on both filled levels (`signoff-17-2` at
 release's GDS). The pending list (`signoff/pending`) holds the project's
 own rows, each with its figure and run: the reset ports, which the view
 checks report without judging. The partitions' input hold lead, whose
-rule the released top does not meet, is met by the top laid out after it. The project checks pass on
+rule the released top does not meet, is met by the final top after it:
+every partition's mean clock arrival comes at least 0.015 ns before the
+earliest top flop that launches into it (`arrivals-4` at c885148). The project checks pass on
 the filled layouts, and each fails on its damaged input: scan shift
 through all 32 chains, the four-state reset check, flat timing, the
 partition's views against the flat partitions, insertion delay, scan edge
