@@ -102,7 +102,7 @@ reason = "the read data is loaded no later than the edge on which core_ack rises
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "core_rst_n asserts asynchronously on the core logic and the partitions and is released through u_core_reset_sync. The handshake registers, on host_rst_n alone, decide an acknowledge from one bit: the applying edge of a register access, whose data a reset found on the next edge replaces with the register's reset value, or the completed flag of a table access, set a core cycle after the access took effect so that a reset that disturbs the access has cleared it first. u_echo_ingress.interrupted loads only with a taken beat. host_rst_n asserts asynchronously on the host side and on that marker through u_stream_reset_sync, and reaches the core side of the handshake only through the two-flop u_handshake_reset_sync, as a clear on a core_clk edge"
+reason = "core_rst_n asserts asynchronously on the core logic and the partitions and is released through u_core_reset_sync. The handshake registers, on host_rst_n alone, decide an acknowledge from one bit: the applying edge of a register access, whose data a reset found on the next edge replaces with the register's reset value, or the completed flag of a table access, set a core cycle after the access took effect so that a reset that disturbs the access has cleared it first. u_echo_ingress.interrupted loads only with a taken beat, and its u_stream_reset_sync is reset by host_rst_n OR core_rst_n, so it asserts only while both pins are low and neither reset alone clears the marker. host_rst_n asserts asynchronously on the host side, and reaches the core side of the handshake only through the two-flop u_handshake_reset_sync, as a clear on a core_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -25,6 +25,7 @@ module tfm_clock_reset (
   logic [3:0] partition_scan_clk;
   logic       core_synced_rst_n;
   logic       host_synced_rst_n;
+  logic       stream_rst_n;
   logic       stream_synced_rst_n;
   logic       handshake_synced_rst_n;
   logic [3:0] partition_reset_q;
@@ -114,9 +115,13 @@ module tfm_clock_reset (
     .synced_rst_n(host_synced_rst_n)
   );
 
+  // the ingress marker must outlast either reset alone, so its synchronizer asserts only while both pins are
+  // low together, and is released when either rises
+  assign stream_rst_n = host_rst_n | core_rst_n;
+
   tfm_reset_sync u_stream_reset_sync (
     .clk(top_clk),
-    .rst_n(host_rst_n),
+    .rst_n(stream_rst_n),
     .synced_rst_n(stream_synced_rst_n)
   );
 

@@ -34,8 +34,9 @@ module tfm_echo_ingress (
   assign ending = counted && (echo_tlast || final_beat);
 
   // a shot cut by a core reset goes on at the front end, so ingress must know after the reset whether the
-  // last beat taken was a tlast beat. the marker is reset with the host side only, and it loads only with a
-  // taken beat, so a core reset reaches it through capture_open, the same register that drives echo_tready.
+  // last beat taken was a tlast beat. the marker loads only with a taken beat, so a core reset reaches it
+  // through capture_open, the same register that drives echo_tready. its own reset asserts only while both
+  // reset pins are low together (u_clock_reset.u_stream_reset_sync), so neither reset alone clears it.
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
       interrupted <= 1'b0;
