@@ -333,8 +333,9 @@ register-port handshake is reset by ``host_rst_n`` alone, through a
 two-flop synchronizer on ``core_clk`` whose output clears it synchronously.
 Its request synchronizer and the request's address and data have no reset,
 so neither reset changes what the core reads in mid-cycle. The ingress flop
-that remembers an interrupted shot is reset by ``host_rst_n`` alone,
-asynchronously, through a reset synchronizer of its own. Each partition
+that remembers an interrupted shot has a reset synchronizer of its own on
+``core_clk``, whose asynchronous input is the OR of the two reset pins, so
+it is cleared only while both resets are asserted together. Each partition
 receives a registered ``rst_n`` from the top.
 
 In test mode every reset net, the partitions' ``rst_n`` included, is driven

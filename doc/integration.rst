@@ -1072,10 +1072,10 @@ The release latencies, the first ``host_clk`` cycle in which a request may
 be raised and the effect of each reset alone are given under Resets in
 :doc:`interface`. Either reset may be asserted alone at any time. After a
 core reset the front end goes on with the shot it was sending, and ingress
-drops the rest of a cut shot. A host reset that falls before the core
-logic's first active edge after a core reset makes ingress forget the cut
-shot, so when both resets have been asserted the front end must start at
-the first beat of a shot. Reset is
+drops the rest of a cut shot. A host reset alone changes nothing that a
+later core reset does. A host reset that overlaps a core reset makes
+ingress forget the cut shot, so after such a pair the front end must start
+at the first beat of a shot. Reset is
 verified only with the clocks running (the four-state reset check of
 :doc:`verification`, which holds both resets for 12 core cycles).
 
@@ -1293,7 +1293,10 @@ team must time the chip again with the top's new views
   setup arcs against ``host_clk`` and ``core_clk`` and no hold arcs in the
   top's func views.
 * **Ingress.** After a core reset, ingress drops the rest of a shot only if
-  the last beat it took before the reset was not a tlast beat.
+  the last beat it took before the reset was not a tlast beat. The flop
+  that remembers it loads with each taken beat and is cleared only while
+  ``host_rst_n`` and ``core_rst_n`` are low together, so, as in release
+  1.7, a host reset alone does not change what a later core reset does.
 
 Change notice, release 1.7
 --------------------------
@@ -1685,5 +1688,7 @@ each with its figure and run. The release has the following open items and limit
   a core reset clears it, so on the edge that the reset meets one of them
   can take a beat that the other does not, and the next shot can then be
   misnumbered.
-* The bench's ``resets`` run ends 3.69 ms into simulation, against its
-  4 ms watchdog.
+* The bench's ``resets`` run ends 5.35 ms into simulation, against its
+  6 ms watchdog, and takes about 15 s on the RTL.
+* A host reset that overlaps a core reset, the one case that clears the
+  ingress marker, is not tested.

@@ -356,10 +356,10 @@ Resets
        bad, and ingress drops beats up to the next ``echo_tlast`` before it
        counts a new shot. A shot is in progress from the edge that takes
        its first beat until the edge that takes its ``echo_tlast`` beat. The
-       one flop that remembers an interrupted shot is reset by
-       ``host_rst_n`` only, so it survives a core reset. A host reset before
-       the core logic's first active edge clears it, so after both resets
-       the front end must start at the first beat of a shot. A drop that is
+       one flop that remembers an interrupted shot is cleared only while
+       both reset pins are low at the same time, so it survives either
+       reset alone. After a host reset that overlapped a core reset, the
+       front end must start at the first beat of a shot. A drop that is
        under way when the reset comes goes on after it. The cut shot sets
        no error bit. A register access that has not completed (see Register
        port) waits, and runs exactly once after the reset ends; one that
@@ -369,7 +369,9 @@ Resets
    * - ``host_rst_n`` alone
      - The handshake of the register port returns to idle on both sides,
        and ``reg_ack`` stays low while it is asserted. An access that had
-       already been applied stays applied. The core keeps running.
+       already been applied stays applied. The core keeps running, and
+       ingress keeps its memory of a shot in progress or a drop under way,
+       so a later core reset alone still drops the rest of that shot.
 
 Both resets are asynchronous on assertion and synchronized on release in
 their own domains. The core side of the register handshake is the

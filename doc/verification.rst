@@ -193,7 +193,7 @@ The bench consists of the following parts:
        ``echo_tready`` is low while BIST runs or no position runs.
    * - Watchdog
      - Ends a run after 4 ms of simulated time (1 ms for the shot and scan
-       runs, 8 ms for the full position).
+       runs, 6 ms for the resets run, 8 ms for the full position).
 
 A run passes when its last line is ``BENCH PASS``. Every failed check
 prints a line starting with ``BENCH FAIL`` and the simulated time.
@@ -307,8 +307,15 @@ The ten runs take about 8 s together on the RTL.
        one of a bad shot, the one that ends a drop and that of a good
        shot) and in the cycle after a shot's first beat, held 1 to 5
        cycles. The front end goes on with its stream, and the next shot
-       must be counted as shot 0 with no error bit. The last reset of each
-       kind is followed by a whole position that must match ``frame8``.
+       must be counted as shot 0 with no error bit. A host reset alone of
+       1 to 3 host cycles, followed 3 to 40 core cycles later by a core
+       reset of 1 to 5 cycles, while the front end pauses after beat 1,
+       1,000 or 2,000 of shot 1, and again while the tail of a shot 31
+       without its ``echo_tlast`` (1, 150 or 300 beats) waits for the next
+       position. The rest of the shot or the tail must be dropped, and the
+       next shot counted as shot 0 with no error bit. The last reset of
+       each kind is followed by a whole position that must match
+       ``frame8``.
      - R3, R10, reset release
    * - ``+test=errors``
      - ``bad8`` with an early ``echo_tlast`` in shot 0 and a missing one
@@ -604,6 +611,11 @@ sends and the partition testbench checks, or the exact cycle at which a sum
 releases the echo banks. A late release shows only in
 the shot spacing, and an early one only in the zero-delay frame of the
 slowness run.
+
+After a failed position the bench drains the front end's queue with a
+START, and that position can still be running when the next test begins.
+One failed test of the ``resets`` run can therefore stop the next one on
+its time-out before that test's own checks fail.
 
 The mutation check of sign-off catches 29 of 30 mutants over all modules
 and 20 of 20 in control logic at the top (run top-signoff-8). In the
