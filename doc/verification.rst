@@ -863,12 +863,14 @@ top's hand-off constraints of each mode rather than ``constraints/``:
   ``scripts/compare_partition_pins.py``) times the top twice in each mode at
   both corners, once with the partitions flat and once through their Liberty
   views as sign-off does, with the same parasitics, and holds every
-  partition pin within 0.1 ns: the worst setup and hold slack into the
+  partition pin within 0.05 ns: the worst setup and hold slack into the
   partition at an input, the latest and earliest arrival at the first load
-  outside it at an output. ``rst_n`` is reported and not judged, since its
-  bound is an exception that a view can't carry. ``make
-  hierarchy-timing-bad`` makes every slow table of the partition's views 10%
-  faster and must fail at pins of ``u_partition_0``.
+  outside it at an output, each transition at the pin read on its own.
+  ``rst_n`` is reported and not judged, since its bound is an exception
+  that a view can't carry. ``make hierarchy-timing-bad`` makes every slow
+  table of the partition's views 10% faster and must fail at a partition
+  pin. Such views read an output at most 0.091 ns early, so the bound is
+  0.05 ns.
 
 Until release 1.4, ``make hierarchy-timing`` failed and was a listed miss.
 At the slow corner, in every mode, ``u_partition_3/tx_delay_out_data[12]``
@@ -886,6 +888,16 @@ buffers), every pin agrees within 0.090 ns, at most at
 From release
 1.5 the check is one of ``make project-checks``, and ``make
 hierarchy-timing-bad`` one of ``make project-checks-bad``.
+
+Until 2417cae an output was read from its worst-slack path alone, whichever
+way the pin switched. On the top laid out for the ingress mend, the rise
+and fall slacks out of ``u_partition_3/tx_delay_out_data[8]`` differ by
+0.0003 ns at the slow corner, and the two sessions took opposite
+transitions: the arrivals then differed by 0.114 ns, while each transition
+agreed within 0.006 ns (project-checks-20). With the transitions read apart,
+every pin agrees within 0.007 ns. The views with every slow table 10%
+faster then read no pin more than 0.091 ns off, which the bound of 0.1 ns
+let pass, so the bound became 0.05 ns.
 
 * ``make boundary-check`` measures the routed top again
   (``scripts/boundary_loads.tcl``) and holds the committed boundary table,

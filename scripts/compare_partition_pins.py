@@ -22,7 +22,8 @@ from pathlib import Path
 
 from read_views import SIGNOFF_CORNER
 
-TOLERANCE_NS = 0.1
+# a view with every slow table 10% faster reads an output under 0.1 ns early, so the bound is half that
+TOLERANCE_NS = 0.05
 
 
 def load(path):
