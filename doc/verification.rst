@@ -686,7 +686,11 @@ handshake returns to idle without that clear: a host reset clears the
 host's request flop, the request synchronizer falls two core edges later
 and ``core_ack`` falls on the next edge. The clear gives the core side a
 known state before the host's request has crossed. The partition's draw
-is release 1.7's (run reset-signoff-1).
+is release 1.7's (run reset-signoff-1). After the ingress marker's reset
+was mended, the top's draw is again caught 30 of 30 and 19 of 20, with the
+same survivor, and no mutant of that draw falls on the OR of the two
+resets (run top-ingress-signoff-2). The ``resets`` run fails 17 checks
+on the RTL without that gate (run bench-resets-2).
 
 The sign-off configuration of the top also plants two faults of its own,
 each a patch under ``tests/faults/`` that the named run must fail.
