@@ -291,15 +291,14 @@ alone, 0.1 ns. The top of release 1.7 clocks ``u_partition_2`` 0.115 ns
 after the earliest top flop that launches into it in capture mode at slow,
 which is more than the lead, and a trial with a lead of 0.22 ns produced a
 top that measured 0.153 ns in func at slow. The top's tree balances func
-mode only, and each new top gives a new tree. The top laid out after
-release 1.7 clocks every partition before the earliest top flop that
-launches into it in all four cases, by 0.015 ns at least
-(``u_partition_3`` in capture at slow, run arrivals-4), so it meets the
-rule with the 0.1 ns lead. The margin is small, so the flat checks still
-decide. Per path, with the timing derates and the partitions' own skew,
-hold is judged by ``make flat-timing`` and ``make boundary-timing`` in
-every mode at both corners: +0.091 ns at fast and +0.362 ns at slow on the
-current layouts (project-checks-19).
+mode only, and each new top gives a new tree. The current top clocks
+every partition before the earliest top flop that launches into it in all
+four cases, by 0.043 ns at least (``u_partition_3`` in func at fast, run
+arrivals-5), so it meets the rule with the 0.1 ns lead. The margin is
+small, so the flat checks still decide. Per path, with the timing derates
+and the partitions' own skew, hold is judged by ``make flat-timing`` and
+``make boundary-timing`` in every mode at both corners: +0.091 ns at fast
+and +0.363 ns at slow on the current layouts (project-checks-20).
 
 Scan protocol
 -------------

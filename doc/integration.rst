@@ -430,15 +430,15 @@ Two kinds of figure are reported and not judged:
   Liberty view can't carry, and a view's recovery arc counts from the clock
   pin. The views therefore read ``core_rst_n`` and ``host_rst_n`` better
   than the flat design by the clock latency of the registers that they
-  reach, by up to 2.40 ns (``host_rst_n``, shift and capture, slow corner).
+  reach, by up to 2.45 ns (``core_rst_n``, shift and capture, slow corner).
   The bound is signed off inside the top. A chip must not take it from the
   views, and has only to meet the resets' input budgets at the pins.
 * The worst output slacks, set beside sign-off's ``output_setup`` and
   ``output_hold`` items. At outputs launched by the top's own registers the
-  views read up to 0.254 ns lower than sign-off (output hold, shift and
+  views read up to 0.257 ns lower than sign-off (output hold, shift and
   capture, slow corner), for the reason above. At the scan outputs of
   groups 1 to 4, whose budgets count from the pin, they read up to
-  0.054 ns higher (output setup, shift, fast corner), which is within what
+  0.046 ns higher (output setup, shift, fast corner), which is within what
   sign-off's own extraction differs by.
 
 ``make read-views-bad`` hands the check three damaged copies of the top's
@@ -458,7 +458,7 @@ Test-mode timing at the scan ports
 
 For each scan group, at the slow and fast corners, the table gives what the
 shift views read under the shift constraints at the ports, in the views
-session of ``make read-views`` (``make test-mode-table``, run read-views-5):
+session of ``make read-views`` (``make test-mode-table``, run read-views-13):
 the worst
 ``scan_in`` setup and hold slack; the setup and hold times that these slacks
 imply at the pin, before the rising edge that captures and after the rising
@@ -479,17 +479,19 @@ with ``test_mode`` and ``scan_en`` left free. ``make hierarchy-timing``
 shows how far that is from the flat partitions. It times the top under its
 hand-off constraints of each mode at the slow and fast corners twice, with
 the same parasitics: once with the partitions flat and once through their
-committed views. At every partition pin the two must agree within 0.1 ns: at
-an input the worst setup and hold slack into the partition, at an output
-the latest and earliest arrival at the first load outside it, so that what
-the top's own gates make of the signal further on is not counted against
-the view. ``rst_n`` is reported and not judged, because its bound is an
-exception that a view can't carry; in shift and capture its view reads
-0.99 ns (slow) and 0.40 ns (fast) better than flat, and in func, where
-``rst_n`` comes from a register, within 6 ps.
+committed views. At every partition pin the two must agree within
+0.05 ns: at an input the worst setup and hold slack into the partition, at
+an output the latest and earliest arrival at the first load outside it,
+with the rising and falling pin read apart, so that what the top's own
+gates make of the signal further on is not counted against the view.
+``rst_n`` is reported and not judged, because its bound is an exception
+that a view can't carry; in shift and capture its view reads 1.29 ns
+(slow) and 0.53 ns (fast) better than flat, and in func, where ``rst_n``
+comes from a register, within 5 ps.
 
 The worst slacks of the whole top, for each mode and corner (run
-project-checks-7, on the layouts of release-10 and top-release-10):
+hierarchy-timing-8, on the layouts of ingress-signoff-1 and
+top-ingress-signoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -501,48 +503,46 @@ project-checks-7, on the layouts of release-10 and top-release-10):
      - Flat, setup and hold (ns)
    * - func
      - slow
-     - 2.175, 0.323
-     - 2.057, 0.326
-     - 0.546, 0.326
+     - 2.113, 0.407
+     - 2.071, 0.405
+     - 0.418, 0.392
    * - func
      - fast
-     - 3.826, 0.095
-     - 3.848, 0.102
-     - 3.848, 0.102
+     - 3.816, 0.126
+     - 3.837, 0.138
+     - 3.837, 0.091
    * - shift
      - slow
-     - 2.836, 0.323
-     - 2.933, 0.326
-     - 2.927, 0.326
+     - 2.628, 0.392
+     - 2.724, 0.363
+     - 2.720, 0.363
    * - shift
      - fast
-     - 5.263, 0.086
-     - 5.358, 0.101
-     - 5.355, 0.101
+     - 5.198, 0.126
+     - 5.277, 0.135
+     - 5.275, 0.091
    * - capture
      - slow
-     - 9.193, 0.323
-     - 9.132, 0.326
-     - 9.132, 0.326
+     - 9.525, 0.392
+     - 9.467, 0.363
+     - 9.467, 0.363
    * - capture
      - fast
-     - 15.372, 0.086
-     - 15.428, 0.101
-     - 15.425, 0.101
+     - 15.487, 0.126
+     - 15.529, 0.135
+     - 15.527, 0.091
 
 Sign-off extracts its own parasitics; the other two columns use the
-layout's. In shift and capture the top timed through the views and the flat
-top agree within 6 ps, and sign-off is lower than both but for capture
-setup at the slow corner, where its figure (9.193 ns) is 0.061 ns above
-both on a path of ``core_rst_n`` to a reset pin inside the top, which no
-partition is on and which the layout's parasitics time equally in both
-sessions. The flat func setup (0.546 ns) is a path inside a partition,
-which the top does not see and the partition's own sign-off covers.
+layout's. The top timed through the views and the flat top agree within
+5 ps but for three flat figures, each a path inside a partition, which the
+top does not see and the partition's own sign-off covers: func setup at
+slow (0.418 ns, in a CORDIC of ``u_partition_1``), func hold at slow
+(0.392 ns, in ``u_partition_0``) and hold at fast (0.091 ns, into an SRAM
+of ``u_partition_1``).
 
-At every pin the check passes, in every mode at both corners: the views'
-largest difference is 0.089 ns, at the input ``u_partition_2/echo_data[119]``,
-and 0.055 ns at an output (``u_partition_3/tx_delay_out_data[3]``, fast
-corner; run project-checks-7).
+At every pin the check passes, in every mode at both corners: the views
+read at most 0.0042 ns optimistic and 0.0064 ns pessimistic (run
+hierarchy-timing-8).
 
 Until release 1.4 the check failed at two pins and was a listed miss: at
 the slow corner, in every mode, ``u_partition_3/tx_delay_out_data[12]``
@@ -1643,15 +1643,15 @@ each with its figure and run. The release has the following open items and limit
   than the flat design, and through the partition's views the top reads
   ``rst_n`` up to 1.29 ns better (run project-checks-17-4). Reset timing comes from the top's own
   sign-off and the flat check, not from the views.
-* Timed from its views at its pins, the top reads up to 0.254 ns less
+* Timed from its views at its pins, the top reads up to 0.257 ns less
   slack than its sign-off at outputs launched by its own registers, whose
   sign-off credits the clock tree shared with the reference register.
 * The partitions' data inputs take a hold budget 0.1 ns before their mean
   clock arrival. The top of release 1.7 clocks ``u_partition_2`` 0.115 ns
   after the earliest top flop that launches into it in capture mode at the
-  slow corner, and the top laid out after it clocks every partition before
-  that flop by at least 0.015 ns. Hold across the boundary is judged by the
-  flat checks, which pass with +0.091 ns at fast and +0.362 ns at slow
+  slow corner, and the current top clocks every partition before that flop
+  by at least 0.043 ns. Hold across the boundary is judged by the flat
+  checks, which pass with +0.091 ns at fast and +0.363 ns at slow
   (:doc:`clocking`, Boundary hold).
 * A clock gate held open changes nothing at the ports and survives every
   port-level test (rows G4 and G10 of :doc:`design_review`). Only the
