@@ -23,16 +23,16 @@ tfm_top,bench_shift_start_ns,284
 tfm_top,bench_shot_cycles,4106
 tfm_top,bench_solve_end_ns,529424
 tfm_top,bench_solve_start_ns,294224
-tfm_top,cell_area_um2,201019
+tfm_top,cell_area_um2,200181
 tfm_top,core_area_um2,7.82612e+06
 tfm_top,die_area_um2,8.17387e+06
-tfm_top,excepted_endpoints,8738
+tfm_top,excepted_endpoints,8714
 tfm_top,exceptions,19
-tfm_top,hold_slack_ns,0.123101
+tfm_top,hold_slack_ns,0.125825
 tfm_top,max_delays_ns,30
 tfm_top,period_ns,10
-tfm_top,power_mw,81.3774
-tfm_top,setup_slack_ns,1.99629
-tfm_top,synth_cells,7051
+tfm_top,power_mw,80.9427
+tfm_top,setup_slack_ns,2.11325
+tfm_top,synth_cells,7050
 tfm_top,timed_endpoints,17695
-tfm_top,wire_length_um,1.66758e+06
+tfm_top,wire_length_um,1.67036e+06

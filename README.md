@@ -13,62 +13,38 @@ frame buffers.
 
 ![The routed chip of release 1.7: four partitions around the spine of the top](runs/tfm_top_routed_1.7.png)
 
-## After release 1.7: reset faults mended
+## After release 1.7
 
-Commits 402e4be to the head of `main` mend five faults of the top's RTL
-around a reset asserted alone in mid-traffic, and make the interface and
-integration text exact where a reader had to guess. These are sign-off
-runs in the working build, not a release run. The record is
-`runs/2026-12-25-reset-faults.rst`.
+The head of `main` is not a release. After release 1.7 the top's RTL
+changed for resets asserted alone in mid-traffic, and the top was laid out
+again from synthesis. The partition's RTL did not change, and its layout,
+rebuilt from an empty build, is byte for byte release 1.7's (filled GDS
+758460043e29...c23f). Each change at the ports is listed under Changes
+after release 1.7 in `doc/integration.rst`:
 
-- Ingress remembers whether the last beat taken was a tlast beat, so a
-  core reset in the cycle after a tlast beat or after a shot's first beat
-  no longer misnumbers the shots. Three new tests in the bench's `resets`
-  run fail 32 checks on release 1.7's RTL and pass on the mended RTL
-  (`bench-resets-1`, tests at 7b67484).
+- Ingress remembers whether the last beat it took was a tlast beat, in a
+  flop that only the two resets asserted together clear. A core reset
+  therefore drops the rest of a shot in progress, or goes on with a drop
+  under way, also after a host reset alone.
 - A SLOWNESS write is acknowledged once it is in every partition's table,
-  three core edges after the edge that applies it, so a core reset can no
-  longer lose an acknowledged write; `reg_ack` of such a write may come
-  one host cycle later (`doc/interface.rst`, Register port).
-- The register port's fields have no reset, and the core side of the
-  handshake takes `host_rst_n` through a two-flop synchronizer as a
-  synchronous clear. A core reset reaches the acknowledge as one bit
-  settled a cycle earlier, and a register read acknowledged less than a
-  core cycle before a core reset returns the register's reset value,
-  never a mix (`reread-probe-2` at 02a2b15, a probe outside the bench).
-  The crossing rows of `signoff/tfm_top.toml` give the reasons.
-- The top's global-route stage repairs the nets behind `test_mode` and
-  `scan_en` once more with the two controls free (aa78c0d), because a
-  layout had driven the partitions' `test_mode` pins at 0.715 ns against
-  0.5 ns (`top-reset-signoff-3` at 70c50f9).
-- The mends are a new layout of the top, not an ECO, and no earlier ECO
-  script was in the tree when they began. The two that earlier releases
-  ran left the flow in release 1.7 (7fac01c and 9d528c4), and run from the
-  commits of those releases: the partition's boundary-driver ECO as
-  `flow/partition/eco.tcl` at release 1.5 (a32d519), and the top's supply
-  ECO as `flow/top/eco_supply.tcl` at release 1.6 (4bb47d9).
+  three core edges after the edge that applies it, and a table read
+  completes one edge after its data returns.
+- The register port's request fields have no reset, and the core side of
+  the handshake takes `host_rst_n` through a two-flop synchronizer as a
+  synchronous clear. A register read acknowledged less than a core cycle
+  before a core reset returns the register's reset value.
 
-The partition's RTL is unchanged, and its layout, rebuilt from an empty
-build, is byte for byte release 1.7's (filled GDS 758460043e29...c23f).
-Its figures are release 1.7's, and it passes sign-off with 30 checks
-(`reset-signoff-4` at c885148). The top's layout is that of c885148:
+The table under Targets and results gives the figures of these layouts,
+and Status says what is signed off. The records are
+`runs/2026-12-25-reset-faults.rst` and `runs/2026-12-25-ingress-marker.rst`.
 
-| Figure (top, run at c885148) | Release 1.7 (`top-release-15`) | Now |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | see Status below (`top-reset-signoff-4`, `top-reset-signoff-5`) |
-| Setup, func slow / shift / capture | +1.990 / +3.072 / +9.130 ns | +1.996 / +2.866 / +9.233 ns |
-| Hold, fast, every mode | +0.142 ns | +0.123 ns |
-| Chip power, delay solve (goal 93.0 mW) | 80.80 mW | 81.38 mW |
-| Static drop VDD / VSS | 0.188% / 0.165% | 0.228% / 0.186% |
-| Chip drop at 1.25 times, delay solve, with the partition's figures | 0.310% / 0.296% | 0.360% / 0.323% |
-| Scan shift power and chip drop (`top-scan-ir-14`) | 82.02 mW, 0.261% / 0.222% | 82.01 mW, 0.260% / 0.229% |
-| Mutants, all / control | 30 of 30 / 20 of 20 | 30 of 30 / 19 of 20 (`doc/verification.rst`) |
-| Cells at synthesis | 6,915 | 7,051 |
-| Worst partition input transition (`make boundary-check`) | 0.230 ns | 0.239 ns (`ctrl_element`), clk 0.065 ns |
+The ECO scripts of earlier releases, which the flow no longer needs, stand
+in `eco/`, outside the build and CI (`eco/README.rst`). Each runs only at
+its release's commit: the partition's boundary-driver ECO as
+`flow/partition/eco.tcl` at release 1.5 (a32d519), and the top's supply
+ECO as `flow/top/eco_supply.tcl` at release 1.6 (4bb47d9).
 
-![The routed top after the reset mends (layout of c885148): the spine between the four partitions](runs/tfm_top_routed_reset.png)
-
-The table under Targets and results gives release 1.7's figures.
+![The routed top at the head of main: the spine between the four partitions](runs/tfm_top_routed_ingress.png)
 
 ## Release 1.7
 
@@ -254,44 +230,47 @@ integration manual.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 1.7, made at commit
-5d063a5 from a clean clone by `make release` and named in its column,
-unless the row names another. Scan-shift figures come from variant runs of
-the power and drop checks on the same layouts (`make scan-ir`, runs
-`scan-ir-12` and `top-scan-ir-12`), and the project checks' figures from
-`project-checks-17-4` in the same run. Channels and the top's chain lengths
-come from the floorplan check (`make check-floorplan`, run
-`floorplan-check-1` at d120707) on the top's placed layout, whose outline,
-ports and macros no later release changes; the project checks' scan run
-shifts the same chain lengths in release 1.7.
+Every figure below comes from the layouts at the head of `main`, the
+partition of release 1.7 and the top laid out with the ingress mend, unless
+the row names another run. The partition's sign-off is `ingress-signoff-1`
+(at bb6f254) and the top's `top-ingress-signoff-2` (at 2417cae, which
+changes only documents after it), both in the working build and with the
+extra benches counted, as outside a release. The project checks' figures
+come from `project-checks-20` and from `hierarchy-timing-8` (at 8039b7a,
+which changed that check), and the views' from `read-views-13`. The
+partition's layout is byte for byte release 1.7's, so its figures from
+runs of release 1.7 on that layout stand where the row names them. Channels come from the floorplan check
+(`make check-floorplan`, run `floorplan-check-1` at d120707), whose
+outline, ports and macros no later layout changes.
 
-| Target | Limit | Partition (`release-15`) | Top / chip (`top-release-15`) |
+| Target | Limit | Partition (`ingress-signoff-1`) | Top / chip (`top-ingress-signoff-2`) |
 |---|---|---|---|
-| Power, delay-solve window (`[[goal]]`) | <= 20.5 mW a partition, <= 93.0 mW the chip | 18.67 mW (21.72 mW in release 1.6, `release-12` at 4bb47d9) | 80.80 mW: the top's own 6.11 and four partitions (97.32 mW in release 1.6, `top-release-12`) |
-| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-5` at 99efd9b on release 1.7's layouts) | <= 14.81 mW (release 1.6) | 13.78 mW (14.89 mW on the first layouts of release 1.7, `power-breakdown-4` at b49cc41) | |
-| Power, scan-shift workload | reported | 9.85 mW (10.38 mW in release 1.6) | 82.02 mW, partitions at their delay-solve power |
-| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.362 ns | +1.990 ns |
-| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.099 ns | +0.142 ns |
-| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +9.962 ns | +3.072 ns (shift), +9.130 ns (capture) |
+| Power, delay-solve window (`[[goal]]`) | <= 20.5 mW a partition, <= 93.0 mW the chip | 18.67 mW (21.72 mW in release 1.6, `release-12` at 4bb47d9) | 80.94 mW: the top's own 6.26 and four partitions (97.32 mW in release 1.6, `top-release-12`) |
+| Power, capture-and-sum window (`make power-breakdown`, `power-breakdown-5` at 99efd9b on the same partition layout) | <= 14.81 mW (release 1.6) | 13.78 mW | |
+| Power, scan-shift workload (`make scan-ir`) | reported | 9.85 mW (`scan-ir-12` at 5d063a5, the same layout) | 81.94 mW, partitions at their delay-solve power (`top-scan-ir-15`) |
+| Setup slack, func, slow corner, 5% OCV, 3% uncertainty | >= 0 at 10 ns | +0.362 ns | +2.113 ns |
+| Hold slack, fast corner, every mode | >= 0 (50 ps) | +0.099 ns | +0.126 ns |
+| Setup slack, shift and capture, slow corner | >= 0 at 40 ns | +9.962 ns | +2.628 ns (shift), +9.525 ns (capture) |
 | Flat timing across the hierarchy, every mode, both corners (project check) | >= 0 | | +0.418 ns setup, +0.091 ns hold |
-| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.1 ns | every pin within 0.031 ns | |
-| Worst hold at the fast corner, every mode, flat and through the views, over all paths and out of the partitions' outputs (`make boundary-timing`) | >= 0 | | +0.091 ns over all paths, +0.257 ns out of the outputs (release 1.6: +0.101 and +0.207 ns) |
-| Partition input transition at the slow corner, in the routed top (`make boundary-check`) | <= 0.5 ns | every input at most 0.230 ns (release 1.6: up to 1.174 ns, `boundary-table-1` at a9569d0) | |
-| Partition output load in the routed top against release 1.6's budget (`make boundary-check`) | inside the group's budget (30 to 220 fF) | every output inside, at most 126 fF (`partial_sum`, `tx_delay_out_data`) | |
+| Partition's views against the flat partitions, every pin, every mode, slow and fast (`make hierarchy-timing`) | 0.05 ns | every pin within 0.007 ns; `rst_n` not judged | |
+| Worst hold at the fast corner, every mode, flat and through the views, over all paths and out of the partitions' outputs (`make boundary-timing`) | >= 0 | | +0.091 ns over all paths, +0.261 ns out of the outputs |
+| Partition input transition at the slow corner, in the routed top (`make boundary-check`) | <= 0.5 ns | every input at most 0.253 ns (`echo_data`), `clk` 0.067 ns against its 0.085 ns budget | |
+| Partition output load in the routed top against release 1.6's budget (`make boundary-check`) | inside the group's budget (30 to 220 fF) | every output inside, at most 124 fF (`partial_sum`, `cfg_rdata`) | |
+| Partition's mean clock arrival before the earliest top flop that launches into it, func and capture, slow and fast (`make clock-arrivals`, `arrivals-5`) | 0.1 ns lead taken by the partition's repair | | every partition before, by at least 0.043 ns (`u_partition_3`, func fast) |
 | Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 within 27 um | |
 | Abstract against release 1.6's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed | |
-| Spare cells (`make spare-check`) | every row site within 250 um of a group, <= 5% of cells | 12 groups, 247.7 um, 1.01% | 26 groups, 247.4 um, 4.36% |
+| Spare cells (`make spare-check`) | every row site within 250 um of a group, <= 5% of cells | 12 groups, 247.7 um, 1.01% | 26 groups, 247.4 um, 4.39% |
 | REVISION read from its tie cells, pairs abutting (`make revision-check`) | 0x01 | | 0x01 in the synthesized and the final netlist, eight pairs abutting |
-| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.878 ns flops, 2.601 ns SRAMs |
+| Functional insertion delay, flops and 36 SRAM clock pins (project check) | <= 5.1 ns | | 2.711 ns flops, 2.537 ns SRAMs |
 | Partition clock latency and skew (sign-off's clock figures) | | 1.561 ns, 0.118 ns (1.345 and 0.147 ns in release 1.6) | |
-| Scan edge separation in shift (project check) | >= 6 ns | | 7.203 ns (groups 3 to 4, slow corner) |
-| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 198 to 199; all 32 shift |
+| Scan edge separation in shift (project check) | >= 6 ns | | 7.236 ns (groups 1 to 2, slow corner) |
+| Scan chains | 32, within 5% in a group | 6 x 547 to 548 | 8 x 199 to 200; all 32 shift |
 | Die area | <= 1,603,200 and 8,174,000 um2 | 1,603,142 um2 | 8,173,872 um2 |
-| Static IR drop a level, delay-solve phase | <= 0.8% | 0.072% (18.7 mW) | 0.188% (80.8 mW, partitions included) |
-| Static IR drop a level, scan-shift workload | <= 0.8% | 0.029% (9.9 mW) | 0.180% (82.0 mW, partitions at their delay-solve power) |
-| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.310%, `VSS` 0.296% |
-| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.261%, `VSS` 0.222% |
-| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`, `read-views-11`), and reaches its edge in the layout (`make check-supply`) |
+| Static IR drop a level, delay-solve phase | <= 0.8% | 0.072% (18.7 mW) | 0.196% (80.9 mW, partitions included) |
+| Static IR drop a level, scan-shift workload | <= 0.8% | 0.029% (9.9 mW, `scan-ir-12`) | 0.178% (81.9 mW, partitions at their delay-solve power, `top-scan-ir-15`) |
+| Chip drop, tap to cell, (partition + top) x 1.25, delay-solve phase | <= 2% a rail | | `VDD` 0.321%, `VSS` 0.303% |
+| Chip drop, tap to cell, (partition + top) x 1.25, scan shift | <= 2% a rail | | `VDD` 0.259%, `VSS` 0.223% |
+| Supply taps, six a net on TopMetal2, reachable from the edge (project checks) | 12 | | 12 of 12: each meets only its own pin in the abstract (`make read-views`), and reaches its edge in the layout (`make check-supply`) |
 | Filled GDS without its fill against the unfilled one (`make fill-xor`) | 0 differences | 0 | 0 |
 | Global and local density after fill | the kit's | judged on the merged chip | clean: sign-off's density rules on the whole die with the filled partitions |
 | Worst slack with the fill grounded, flat chip, every mode (`make fill-timing`) | >= 0 | | +0.276 ns setup, +0.120 ns hold |
@@ -301,50 +280,38 @@ shifts the same chain lengths in release 1.7.
 | `FIGURE delay_cycles` | <= 72 | 72 | 72 |
 | `FIGURE shot_cycles` (512 pixels) | <= 4,200 | 4,106 | 4,106 |
 | Full position, 512 pixels (project check) | about 430,000 | | 426,292 cycles |
-| DRC, LVS | clean | clean (590 rules) | clean, with the partitions taken as signed off by `release-15`, and the density rules on the merged chip |
-| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars (`signoff-17-2` at 99efd9b, on the GDS of `release-15`) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-6` at 20d6e09), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-5` at 99efd9b), both on the filled top's GDS of `top-release-15` |
-| Mutants caught, all and control, at the release bars | 85%, 70% | 93.3%, 90% | 100%, 100% |
-| Lines and branches covered | 90% | 98.4%, 95.8% | 98.1%, 96.4% |
-| Cells at synthesis | planned 17,997 and 6,880 | 18,259 with the clock gates | 6,915 (first estimate 11,000) |
-| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.003 ns and 0.043 ns (`read-views-11`) | within 0.004 ns and 0.012 ns (`read-views-11`) |
-| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.035 ns; resets not judged (`read-views-11`) |
+| DRC, LVS | clean | clean (590 rules) | clean, with the partitions taken as signed off by `ingress-signoff-1`, and the density rules on the merged chip |
+| Kit's extra rules on the filled layout | no marker | none: 862 rules in sign-off without the release bars (`signoff-17-2` at 99efd9b, on the same GDS) | none: 862 rules in sign-off without the release bars, the partitions taken as signed off (`make extra-rules-top`, `top-extra-8`), and 272 rules in deep mode (`make extra-rules-deep`, `extra-deep-6`) |
+| Mutants caught, all and control (in place, the extra benches counted) | 85%, 70% | 96.7%, 100% (29 of 30, 20 of 20) | 100%, 95% (30 of 30, 19 of 20) |
+| Lines and branches covered | 90% | 98.6%, 96.3% | 98.1%, 96.5% |
+| Cells at synthesis | planned 17,997 and 6,880 | 18,259 with the clock gates | 7,050 (first estimate 11,000) |
+| Hand-off views against the layout and sign-off (`make read-views`) | 1%, or 0.1 ns against sign-off | within 0.003 ns and 0.043 ns | within 0.005 ns and 0.011 ns |
+| Top's views of each mode at its ports against the flat design, every port, func, shift and capture, slow and fast (`make read-views`) | 0.1 ns | | 437 ports within 0.021 ns; resets not judged |
 
 The chip drop is the project's own sum of the per-rail drops that sign-off
 reports, formed as `doc/floorplan.rst` derives it, not a check of its own.
 
 ## Status
 
-Release 1.7 is the released design. After it, the reset mends above are
-signed off in place at both levels on their final layouts (partition
-`reset-signoff-4`, top `top-reset-signoff-5`, both at c885148) and pass
-every project check, each failing on its damaged input
-(`project-checks-19` and `read-views-12` at c885148: flat timing +0.418 ns
-setup, +0.091 ns hold at fast and +0.362 ns at slow, the top's spares
-4.39% of its cells). No release run has been made of them. Release 1.7 is
-signed off at the release bars, and the power goals hold: 18.67 mW a partition and 80.80 mW
-the chip in the delay-solve window, and 13.78 mW a partition in the
-capture-and-sum window. The kit's extra rules, which the release runs
-leave out at the top, ran clean on both filled levels (`signoff-17-2` at
-99efd9b, `top-extra-6` at 20d6e09, `extra-deep-5` at 99efd9b, all on the
-release's GDS). The pending list (`signoff/pending`) holds the project's
-own rows, each with its figure and run: the reset ports, which the view
-checks report without judging. The partitions' input hold lead, whose
-rule the released top does not meet, is met by the final top after it:
-every partition's mean clock arrival comes at least 0.015 ns before the
-earliest top flop that launches into it (`arrivals-4` at c885148). The project checks pass on
-the filled layouts, and each fails on its damaged input: scan shift
-through all 32 chains, the four-state reset check, flat timing, the
+Release 1.7 is the released design. The head of `main` changes the top
+after it (After release 1.7, above) and is signed off in place at both
+levels on its layouts: SIGNOFF PASS for the partition (31 checks,
+`ingress-signoff-1`) and for the top (33 checks, with density on the merged
+chip, `top-ingress-signoff-2`). Every project check passes and each fails
+on its damaged input (`project-checks-20`, `hierarchy-timing-8`,
+`read-views-13`): scan shift through all 32 chains, the four-state reset check, flat timing, the
 partition's views against the flat partitions, insertion delay, scan edge
 separation, the full position, the supply entry with the fill's tap
 corridors, the fill XOR, timing with the fill, the boundary measure inside
-the budget and its timing, the partition's abstract against release
-1.6's, REVISION, the spare cells, and the hand-off views with the supply
-taps' reach and each mode's views at the top's ports. The first clean-clone
-run of the gated layouts (at 20d6e09) failed only in the damaged case of
-`make hierarchy-timing`, whose expected message named one partition, and
-passed after the fix (`runs/2026-12-24-release-1.7.rst`).
+the budget and its timing, the partition's abstract against release 1.6's,
+REVISION, the spare cells, and the hand-off views with the supply taps'
+reach and each mode's views at the top's ports. No release run has been
+made of these layouts. The power goals hold: 18.67 mW a partition and
+80.94 mW the chip in the delay-solve window. The pending list
+(`signoff/pending`) holds the project's own rows, each with its figure and
+run: the reset ports, which the view checks report without judging.
 
-Open items and limitations of the release, each stated in
+Open items and limitations, each stated in
 `doc/integration.rst`: sign-off's `utilisation_pct` reads 130% because it
 takes the core from the rows; the chip's scan-shift drop counts the
 partitions at their delay-solve power; the kit's SRAM layouts hold
@@ -354,18 +321,22 @@ flat design and reset timing comes from sign-off and the flat check; at
 outputs launched by the top's registers, the views at the pins read below
 sign-off, which credits their shared clock tree; the fill's capacitance is
 in no view and in neither level's sign-off timing, only bounded by `make
-fill-timing`; the released top clocks `u_partition_2` 0.115 ns after the
+fill-timing`; release 1.7's top clocks `u_partition_2` 0.115 ns after the
 earliest top flop that launches into it in capture at slow, more than the
-partitions' 0.1 ns input hold lead, and hold across the boundary is judged
-by the flat checks (`doc/clocking.rst`, Boundary hold); a reset in the
-setup and hold window of a core edge is covered by the crossings'
-structure only, and the register read that a core reset cuts returns the
-reset value by a rule that no test exercises; the input
+partitions' 0.1 ns input hold lead (the top at the head of `main` meets
+that rule), and hold across the boundary is judged by the flat checks
+(`doc/clocking.rst`, Boundary hold); a reset in the setup and hold window
+of a core edge is covered by the crossings' structure only, the register
+read that a core reset cuts returns the reset value by a rule that no test
+exercises, and a host reset that overlaps a core reset, the one case that
+clears the ingress marker, is not tested; the input
 transitions are modelled by a pin load on each input's driving cell, which
 also slows that cell; a clock gate held open survives every port-level
 test (rows G4 and G10); no trial metal-only change of REVISION has been
 drawn; mutants survive in the partition's release run (four, none visible
-at the chip's ports, `doc/verification.rst`); the bench checks the exact
+at the chip's ports) and one in the top's draw (the host reset's clear of
+the handshake's core side held inactive, which no port shows,
+`doc/verification.rst`); the bench checks the exact
 reset and access latencies with its own clock phases only; the hand-off
 manifest can name only a run already in the checkout's run table.
 
@@ -373,7 +344,9 @@ The RTL was frozen at commit d5c0a4f (`CORDIC_STAGES` = 10). Release 1.6
 changed the partition's RTL for its clock gates (91727ec), and release 1.7
 the top's for REVISION and its three clock gates and the SRAM wrapper for
 the partition's output gates (2ee50ab), each for the reason of a power
-breakdown or a review row. Later RTL changes need a reason from a report, a
+breakdown or a review row. After release 1.7 the top's RTL changed for the
+reset faults (b976323, 02a2b15 and 1485d0a), each with a test that fails
+without it. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Layout of the repository
