@@ -197,3 +197,22 @@ The two ECO scripts of earlier releases are back in ``eco/``, byte for byte
 as ``flow/partition/eco.tcl`` of a32d519 and ``flow/top/eco_supply.tcl`` of
 4bb47d9, with ``eco/README.rst`` naming the commit and stage at which each
 runs. Neither the build nor CI reads the folder.
+
+Clean-clone run
+---------------
+
+A clean clone of 457451f, with its own empty build and an empty HOME, ran
+``make signoff`` as a whole and exited 0 (clean-40). Both levels were
+built from synthesis, and both filled GDS came out byte for byte the
+working build's (partition 758460043e29...c23f, top 2dca8837...6188).
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_partition: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS tfm_top: 33 passed; not applicable: lock
+
+The record check compared every figure with ``runs/signoff.csv``. The lock
+check had nothing to compare in a clone outside the project's folder. The
+scan-shift drop, every project check with each damaged input failing, the
+hand-off, the views read back and their comparison with release 1.0 passed
+in the same run. CI passed in a clean clone of 190af43 (ci-38).

@@ -305,8 +305,10 @@ separation, the full position, the supply entry with the fill's tap
 corridors, the fill XOR, timing with the fill, the boundary measure inside
 the budget and its timing, the partition's abstract against release 1.6's,
 REVISION, the spare cells, and the hand-off views with the supply taps'
-reach and each mode's views at the top's ports. No release run has been
-made of these layouts. The power goals hold: 18.67 mW a partition and
+reach and each mode's views at the top's ports. A clean clone of 457451f
+ran `make signoff` as a whole with an empty HOME, exited 0, and rebuilt
+both filled GDS byte for byte (`clean-40`). No release run has been made
+of these layouts. The power goals hold: 18.67 mW a partition and
 80.94 mW the chip in the delay-solve window. The pending list
 (`signoff/pending`) holds the project's own rows, each with its figure and
 run: the reset ports, which the view checks report without judging.
