@@ -893,16 +893,6 @@ From release
 1.5 the check is one of ``make project-checks``, and ``make
 hierarchy-timing-bad`` one of ``make project-checks-bad``.
 
-Until 2417cae an output was read from its worst-slack path alone, whichever
-way the pin switched. On the top laid out for the ingress mend, the rise
-and fall slacks out of ``u_partition_3/tx_delay_out_data[8]`` differ by
-0.0003 ns at the slow corner, and the two sessions took opposite
-transitions: the arrivals then differed by 0.114 ns, while each transition
-agreed within 0.006 ns (project-checks-20). With the transitions read apart,
-every pin agrees within 0.007 ns. The views with every slow table 10%
-faster then read no pin more than 0.091 ns off, which the bound of 0.1 ns
-let pass, so the bound became 0.05 ns.
-
 * ``make boundary-check`` measures the routed top again
   (``scripts/boundary_loads.tcl``) and holds the committed boundary table,
   the budget's constraints and the sign-off configuration's port entries

@@ -44,7 +44,11 @@ proc pin_worst {pin direction side session} {
     if {[llength $values] == 0} {
       return none
     }
-    set value [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$values]
+    if {$side eq "max"} {
+      set value [tcl::mathfunc::max {*}$values]
+    } else {
+      set value [tcl::mathfunc::min {*}$values]
+    }
   }
   if {![string is double -strict $value]} {
     error "a path through [get_full_name $pin] has '$value'"
