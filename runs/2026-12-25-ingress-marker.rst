@@ -174,7 +174,8 @@ read each transition on its own: rising 4.0702 ns flat and 4.0762 ns
 through the views, falling 3.9495 and 3.9565 ns. The views were right and
 the measure was not. ``scripts/partition_pin_slacks.tcl`` now reads the
 rising and falling paths out of each output apart and keeps the later
-arrival (the earlier for hold). Every pin then agrees within 0.007 ns.
+arrival (the earlier for hold). Every pin then agrees within 0.007 ns. The
+probe is transition-probe-1.
 
 ``make hierarchy-timing-bad``, whose views have every slow table 10%
 faster, then passed, and so failed its purpose: the damaged views read no
@@ -184,6 +185,13 @@ views' own differences, up to 0.031 ns in release 1.7 or the transition
 flip above, came on top. The bound is now 0.05 ns (8039b7a): the real
 views pass with 0.007 ns at most, and the damaged ones fail at 666 checks
 in func at slow.
+
+The integration manual's table of the whole top's worst slacks now comes
+from hierarchy-timing-8. Its three flat figures below the views' are paths
+inside a partition, which a probe of the flat chip located
+(flat-paths-probe-1): func setup at slow in a CORDIC of ``u_partition_1``,
+func hold at slow in ``u_partition_0``'s solver, and hold at fast into an
+echo bank SRAM of ``u_partition_1``.
 
 The kit's extra rules, which the top's configuration leaves out as at a
 release, ran alone on the new filled top: 862 rules with density and no
@@ -216,3 +224,42 @@ check had nothing to compare in a clone outside the project's folder. The
 scan-shift drop, every project check with each damaged input failing, the
 hand-off, the views read back and their comparison with release 1.0 passed
 in the same run. CI passed in a clean clone of 190af43 (ci-38).
+
+Review after the sign-off (review-10)
+-------------------------------------
+
+``git diff 3fe70e3`` was read again over ``rtl/top/tfm_clock_reset.sv``,
+``rtl/top/tfm_echo_ingress.sv``, the bench's reset-step tasks in
+``tb/tfm_tb.sv`` (the two new ones and the two before them),
+``scripts/partition_pin_slacks.tcl``, ``scripts/compare_partition_pins.py``,
+``signoff/tfm_top.toml``, ``signoff/pending``, ``eco/README.rst``, the
+interface, clocking, integration and verification chapters, the README and
+this record. The two ECO scripts in ``eco/`` were compared byte for byte
+with their releases' files (``git show``, ``cmp``), not read; their lines
+that match the current final and grid stages are there because the current
+stages grew out of them, and they stay as their releases ran them. The
+views were checked by sign-off's rebuilt check, not read.
+
+Mended in a commit of its own:
+
+- The four reset-step tests of the ``resets`` run opened with the same five
+  lines (``frame8``, full back-pressure, first burst) and closed with the
+  same three (frame, settle, ERROR). Both are now one task each,
+  ``prepare_reset_steps`` and ``check_last_position``. The run still ends
+  at 5.350 ms and passes, and on the RTL of 3fe70e3 it fails the same 17
+  checks with the same lines (bench-resets-3).
+- ``scripts/partition_pin_slacks.tcl`` picked ``max`` or ``min`` by
+  building the function's name; it is now a plain ``if``. The probe read
+  the same figures, and ``make hierarchy-timing hierarchy-timing-bad`` ran
+  again (hierarchy-timing-9).
+- ``doc/verification.rst`` had taken a paragraph of this record's story of
+  the transition flip; it keeps the rule and the reason for the 0.05 ns
+  bound only.
+- The README's port-buffer figure now names its run (``clean-40``), and the
+  two probe sessions that decided text have rows in ``runs/runs.csv``.
+
+Left as is: the wait for beat 2,047 in ``host_reset_keeps_drop`` is a loop
+like the one in ``reset_after_beat`` with another condition, and the rule of
+the partition-pin bound is stated in both the verification and the
+integration chapters, as the 0.1 ns bound was before. No check, bound or
+test was loosened.

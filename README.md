@@ -257,7 +257,7 @@ outline, ports and macros no later layout changes.
 | Partition input transition at the slow corner, in the routed top (`make boundary-check`) | <= 0.5 ns | every input at most 0.253 ns (`echo_data`), `clk` 0.067 ns against its 0.085 ns budget | |
 | Partition output load in the routed top against release 1.6's budget (`make boundary-check`) | inside the group's budget (30 to 220 fF) | every output inside, at most 124 fF (`partial_sum`, `cfg_rdata`) | |
 | Partition's mean clock arrival before the earliest top flop that launches into it, func and capture, slow and fast (`make clock-arrivals`, `arrivals-5`) | 0.1 ns lead taken by the partition's repair | | every partition before, by at least 0.043 ns (`u_partition_3`, func fast) |
-| Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 within 27 um | |
+| Output buffer at every output port | one `sg13g2_buf_8` within 30 um | 84 of 84 within 27 um, at most 26.86 um (the final stage's list, `clean-40`) | |
 | Abstract against release 1.6's (`make abstract-check`) | same size, pins, obstructions | same; antenna figures changed | |
 | Spare cells (`make spare-check`) | every row site within 250 um of a group, <= 5% of cells | 12 groups, 247.7 um, 1.01% | 26 groups, 247.4 um, 4.39% |
 | REVISION read from its tie cells, pairs abutting (`make revision-check`) | 0x01 | | 0x01 in the synthesized and the final netlist, eight pairs abutting |
